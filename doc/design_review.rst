@@ -1,0 +1,158 @@
+======================
+Unst-BPU design review
+======================
+
+The architecture was reviewed before any design work, against the requirements alone, by working
+concrete cases through it: area and pin counts against the floorplan, timing budgets across
+boundaries and corners, the clock and power plans, and the design's own hazards. Only faults that
+could be shown with a failing case were reported. Each was fixed in the architecture, and
+DR-1 to DR-14 below are that first round. The fixed architecture was reviewed again in the same
+way, and that second review found DR-15 and DR-16, whose fixes are the refinements listed in
+*Unst-BPU specification*, section Refinements of the architecture.
+
+A serious finding makes the block fail, hang or miss a target. A minor one gives a wrong size or a
+late prediction. Each finding is covered by a testbench run (named by its ``test`` plusarg) or by a
+layout report. None of these has been run yet, and a cover that does not exist yet is marked
+planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Block n mispredicts with provider T3 and an allocation in T6. Only hit, counter and useful
+       bits reached the metadata, so training had no row or tag for T3 and T6, nor the corrector
+       table 1 row, and wrote the wrong rows.
+     - serious
+     - Each table forwards its row, entry bit and tag to P3. The metadata carries the provider and
+       allocation rows, the allocation tag and the corrector table 1 row. The alternate row, first
+       listed too, is left out because the alternate is not trained.
+     - ``test=workload`` and ``test=random`` seeds 1 and 2, with each table write (address, data,
+       mask) compared with the model
+   * - DR-2
+     - With requests in cycles 0, 1 and 4 only, the last block saw block n-2 rather than n-4 as
+       stated, and after a restart the first block saw m-1.
+     - serious
+     - First fixed by stating the rule in cycles. That rule is replaced by the fixed lag of DR-15.
+     - ``test=fixed_lag``
+   * - DR-3
+     - The fetch unit, redirected a cycle earlier, issues the correct target in R0. The redirect
+       dropped it silently, and the target queue waited for it forever.
+     - serious
+     - The fetch unit sees the redirect in R0, and no request accepted up to and including R0 is
+       answered.
+     - ``test=random`` seeds 1 and 2, checking that a request accepted in R0 is never answered and
+       its tag is reused
+   * - DR-4
+     - BIST starts with 40 blocks in flight. March C- zeroes all checkpoints while the ring,
+       pointers, folds and history keep their state. A later redirect restores zeros, and the folds
+       stay wrong until reset.
+     - serious
+     - A BIST start drops the blocks in flight and holds both ports not ready. The end of the run
+       initializes the core state as a core reset does. Chip test runs BIST with fetch and retire
+       idle.
+     - ``test=bist_traffic``, with the traffic after the run compared with a model from reset
+   * - DR-5
+     - NUM_TAGGED = 8 gives 12 macros, while the BIST register and the sweep were fixed at 14 and
+       13 macros.
+     - minor
+     - Widths follow NUM_TAGGED (NUM_TAGGED + 4 and NUM_TAGGED + 3).
+     - ``test=bist``, ``test=bist_stuck`` and ``test=tap`` at NUM_TAGGED = 10. Runs at 8 and 9
+       planned.
+   * - DR-6
+     - Tags 10 to 25 are live and an update arrives with tag 11. It was ignored, so tag 10 was never
+       released, all later updates mismatched, and the ring filled and stopped fetch until reset.
+     - serious
+     - A plain update releases the oldest tag whatever it carries, and a mismatch only sets the
+       error bit. The first rule for redirect tags is replaced by DR-16.
+     - ``test=bad_tags``
+   * - DR-7
+     - The core acknowledges a register read at 3.5 ns, a core reset clears the acknowledge and data
+       at 17.6 ns, and the port side's second acknowledge flop still rises at 20 ns with cleared or
+       mixed data.
+     - serious
+     - The core side holds its acknowledge and read data until the request falls, also through a
+       core reset, and an access that arrives during a core reset waits for its end.
+     - ``test=regport``, with a core reset in each phase of the handshake, and ``test=resets``
+   * - DR-8
+     - ``core_rst_n`` falls at 0.3 ns and the synchronizer clears ready only at 3.5 ns, so three
+       requests are accepted in reset and lost. With the clocks stopped at power-up, ready and
+       valid hold random values.
+     - serious
+     - The handshake outputs are also forced low by their domain's reset pin. The interface gives
+       the clock edges needed during reset.
+     - ``test=resets``, with each reset alone, in mid-traffic, and an access in the first cycle after
+       each reset. Four-state power-up simulation planned.
+   * - DR-9
+     - In a tight loop the redirecting block's retired count was written in U2, after the
+       retired-to-speculative copy, so the loop exit was predicted one or two iterations late.
+     - minor
+     - The retired update is made in U1 and the copy in R2, so the copy follows the redirecting
+       update's own write.
+     - ``test=workload`` and ``test=random`` seeds 1 and 2, with loop exits after a redirect
+       compared with the model
+   * - DR-10
+     - At the fast corner a macro input needs 55 ps of derated hold and 8 ps of uncertainty, 63 ps.
+       A 50 ps clock lead set at the slow corner is about 28 ps there, so the path arrives at about
+       61 ps. Buffers for 2,136 inputs do not fit the channels.
+     - serious
+     - The macro clock branch leads by at least 40 ps at the fast corner, and one or two hold cells
+       per macro input are budgeted in the channels.
+     - Sign-off hold at the fast corner on every macro input, and the clock script's macro clock
+       lead report at both corners
+   * - DR-11
+     - The channels of a 13-macro row at 53% are about 10.5 um wide. With write registers, BIST
+       multiplexers, comparators and hold cells they fill to about 60%, and any growth overflows.
+     - serious
+     - The channel contents are budgeted, and an L floorplan at the same utilization is the
+       fallback above about 65%.
+     - Floorplan run record (channel densities)
+   * - DR-12
+     - Checkerboard bumps at 50 um give each rail one bump per 5,000 um\ :sup:`2`, which scales to
+       about 4% drop at 1.25 times the load, against 3%.
+     - serious
+     - The M8 and M9 mesh is sized from an early IR run, with sources on the straps under each pad,
+       and both loads are computed. Sign-off reads macro views without the kit's placeholder power,
+       so macro power is the specification's figure alone.
+     - Sign-off ir on both loads
+   * - DR-13
+     - A capacity reduction on M7 leaves a third of each routing cell free but no track free end to
+       end, and the power via stacks on M7 were in no budget.
+     - serious
+     - Full-height M7 obstruction bands over a third of the width, clear of the via stacks, and a
+       check that counts the tracks free end to end.
+     - The project's own M7 band check
+   * - DR-14
+     - The 1000 ps placement gate passes a path into a macro pin that fails by 13 ps, because macro
+       paths have about 100 ps less.
+     - minor
+     - The gate is slack at the slow corner with OCV, uncertainty, macro derate and clock lead
+       modelled, WNS within 5% of the period (-59 ps).
+     - Placement timing report at each trial
+   * - DR-15
+     - Blocks A, B, C, D and X accepted in cycles 0 to 4 make X hash the history through A. On the
+       next pass over the same path with a three-cycle pause before X, X hashes through D, so its
+       rows and tags differ and the trained entry is not found.
+     - serious
+     - Block n always hashes the history and path bits through block n-4. Newer bits wait outside
+       the folds, the pending path bits are saved in the checkpoint, the checkpoint is written in P1,
+       and table history is capped at 444 bits.
+     - ``test=fixed_lag``
+   * - DR-16
+     - Tags 0 to 62 are live and block 0 is the oldest, but its redirect arrives with tag 62. The
+       redirect restores checkpoint 62 and releases only tag 62, so tags 0 to 61 leak and only two
+       blocks can be in flight from then on.
+     - serious
+     - Updates come in program order, so a valid redirect names the oldest live tag. Any other
+       redirect tag sets the error bit and starts the error recovery, and a plain update on an
+       empty ring releases nothing and sets the error bit.
+     - ``test=bad_tags``
+
+The review did not check the metadata map field by field, logic power, the actual bump positions on
+the die, clock tree skew, the SLVT share, or the read-during-write behaviour of real macros, which
+the kit's views do not state.

@@ -1,0 +1,150 @@
+===========================
+Unst-BPU integration notes
+===========================
+
+Unst-BPU is delivered as one flat hard block, ``unst_bpu``, placed once per core. The fetch unit
+connects on the north edge, the retire side on the east edge, and chip test and the register
+requester on the west edge, with ``core_clk`` and ``core_rst_n`` at the middle of the south edge.
+These notes cover what chip integration and chip test need beyond the port list in
+*Unst-BPU interface*.
+
+
+Clocks and resets
+=================
+
+The block takes three asynchronous clocks: ``core_clk`` at 850 MHz, ``port_clk`` at 100 MHz and
+``tck`` at 50 MHz. It has one active-low reset per domain, each asynchronous at the pin, and the
+resets may be asserted and released in any order.
+
+``core_clk`` and ``port_clk`` must keep running while their resets are low, for the number of edges
+given in *Unst-BPU interface*, section Resets, because both domains reset through synchronizers. The
+handshake outputs are forced low by the reset pins themselves, so they are safe while the clocks are
+still stopped at power-up. After ``core_rst_n`` rises, the block clears its tables for about
+130 ``core_clk`` cycles (0.15 us) before fetch and update become ready.
+
+The static IR limit of the block covers its own grid from the bumps down. Drop in the package and
+the chip's bump connections comes on top of it.
+
+
+Fetch and retire at a redirect
+==============================
+
+A redirect is the update of a mispredicted block with ``upd_redirect`` = 1. The cycle in which it
+is accepted is R0, and the fetch unit must see that same handshake (``upd_valid``, ``upd_redirect``
+and ``upd_ready``) in R0.
+
+The fetch unit must do the following.
+
+* Drop the response given in R0, which belongs to the old path.
+* Treat each request accepted up to and including R0 as cancelled. None of them is answered, and
+  their target queue slots can be freed.
+* Offer the first request of the new path from R1 on. It is accepted in R3 at the earliest.
+
+The retire side must do the following.
+
+* Send one update per answered block, in program order, with the block's address, metadata and
+  tag.
+* Send the mispredicted block's update as the redirect. Since all older blocks have been updated by
+  then, its tag is the oldest live tag, which is the only tag a redirect may carry.
+* Send no update for the blocks answered after the mispredicted one on the old path. The redirect
+  releases their tags.
+* Expect ``upd_ready`` low in R1 and R2.
+
+The same applies after a BIST run or a core reset, which drop all blocks in flight. An update for
+such a block finds an empty ring and only sets the protocol error bit.
+
+
+Register port
+=============
+
+The register port is a four-phase request and acknowledge on ``port_clk``, given in full in
+*Unst-BPU interface*, section Register port handshake. A requester on ``port_clk`` can drive it
+directly. An access takes about five ``port_clk`` cycles to be acknowledged, because the request and
+acknowledge each cross two synchronizers. The CONTROL bits should be set once after reset, with fetch
+and retire idle.
+
+
+Running BIST from chip test
+===========================
+
+Chip test runs BIST through the TAP with the fetch and retire sides idle. A run drops all blocks in
+flight and leaves the ring empty, so traffic must not be in progress. When the run ends, the core
+initializes its state and sweeps its tables, and fetch and update become ready again about 130
+``core_clk`` cycles later. The result can also be read from the BIST register of the register port.
+
+The TAP instructions and data registers are the following.
+
+.. include:: specification.rst
+   :start-after: .. begin tap table
+   :end-before: .. end tap table
+
+A BIST run goes as follows. Instruction and data registers shift least significant bit first.
+
+1. Reset the TAP with ``trst_n``, or with five ``tck`` cycles with ``tap_tms`` high. IDCODE is then
+   selected, and a DR scan of 32 bits can check it.
+2. Shift the BIST instruction into the IR (``tap_tdi`` 0, 0, 0, 1). The IR shifts out 1, 0, 1, 0
+   meanwhile.
+3. Scan the BIST data register with bit 0 = 1 and the other bits 0, and pass Update-DR. The run
+   starts.
+4. Wait at least 1 us (50 ``tck`` cycles). The run takes about 780 ``core_clk`` cycles.
+5. Scan the BIST data register with all bits 0 and read it. Repeat until done (bit 0) is 1 and
+   running (bit 1) is 0. A run starts only when bit 0 rises from one Update-DR to the next, so a
+   second run needs an update with bit 0 = 0 first (such as these polls).
+6. The run passed when all fail bits (bit 2+k for macro k) are 0.
+
+``tap_tdo`` has no enable. It is driven 0 outside Shift-IR and Shift-DR, so the TAPs of several
+cores can be chained directly, while a shared TDO line needs a multiplexer. The manufacturer field of
+IDCODE is 0 in this build. Chip integration provides its code, which is a package constant of the
+RTL and needs a new build of the block.
+
+
+Scan
+====
+
+The block has 24 scan chains over all ``core_clk`` and ``port_clk`` flops, balanced to within one
+flop. The TAP flops are not on the chains. The settings per mode are the following.
+
+.. include:: specification.rst
+   :start-after: .. begin mode table
+   :end-before: .. end mode table
+
+In shift, ``core_clk`` and ``port_clk`` must come from one source at 100 MHz. Capture runs
+``core_clk`` at speed. ``test_mode`` bypasses the reset synchronizers, so the reset pins act
+directly on the logic in capture and are controlled by the patterns. We recommend holding
+``trst_n`` low through scan, so that the TAP stays in Test-Logic-Reset and cannot start a BIST run.
+
+The ASAP7 scan flops have only an inverted output, so each flop inverts the data it passes on, and a
+chain's output is the input inverted once per flop. The scan definition gives the order and
+polarity of each chain, and the pattern generator must read it from there. Lockup latches sit
+wherever a chain passes between ``core_clk`` and ``port_clk``.
+
+
+Hand-off views
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - View
+     - Contents
+   * - GDS
+     - Final layout of ``unst_bpu`` with the kit's macro and cell layouts merged.
+   * - Netlist
+     - Routed Verilog netlist with scan chains stitched, matching the GDS.
+   * - LEF abstract
+     - Outline, pins on their edges in the pin order of *Unst-BPU interface*, section Pin order,
+       obstructions on M1 to M7, with the M7 bands left free for the core's routes, and the M8 and
+       M9 power straps.
+   * - Liberty timing model
+     - Interface timing of the block at the slow and fast corners.
+   * - SPEF
+     - Parasitics of the routed block.
+   * - SDC
+     - Constraints of the block for each mode (func, shift and capture).
+   * - Scan definition
+     - The 24 chains with their ports, order, length and polarity, and the ``test_mode`` and
+       ``scan_en`` settings.
+
+These notes are the BIST and TAP notes for chip test. The register map is given in
+*Unst-BPU interface*, section Registers.

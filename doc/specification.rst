@@ -1,0 +1,938 @@
+======================
+Unst-BPU specification
+======================
+
+Unst-BPU is the conditional branch predictor of one core. It is a TAGE-SC-L predictor that takes one
+fetch block per cycle, predicts the two conditional slots of the block and trains on one resolved
+block per cycle. The top level ``unst_bpu`` is built flat in ASAP7 with about 48,000 cells and 14
+SRAM macros, and the predictor runs on ``core_clk`` at 850 MHz (1176 ps). The block has full scan,
+a March C- memory BIST and an IEEE 1149.1 TAP.
+
+A prediction combines ten tagged tables of geometric history length, a bimodal base table, a
+statistical corrector with two weight tables and a 16-entry loop predictor. History is updated
+speculatively when a block is accepted, and a checkpoint is kept for each block in flight so that a
+redirect can restore it. Training reads no table. The old values and rows that training needs
+travel with the block in its metadata word, which the fetch unit returns with the update.
+
+The ports, handshakes and registers are given in *Unst-BPU interface*. This document describes the
+design behind them. The RTL, the reference model and the testbench follow the rules below bit for
+bit.
+
+
+Sizes and macros
+================
+
+The number of tagged tables is the package parameter ``NUM_TAGGED``, 10 in this build, with 8 and 9
+also legal. The number of macros ``NUM_MACROS`` is ``NUM_TAGGED + 4``. Below, N stands for
+``NUM_TAGGED``, and widths are given for N = 10.
+
+Macros are numbered in one order, which the BIST result bits, the init sweep and all other lists of
+macros follow. Indices 0 to N+2 are two-port macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 24 36
+
+   * - Index
+     - Instance
+     - Macro
+     - Contents
+   * - 0 to N-1
+     - ``u_tage_t0`` to ``u_tage_t9``
+     - fakeregfile_128x64
+     - Tagged tables T0 to T(N-1)
+   * - N
+     - ``u_bimodal``
+     - fakeregfile_128x64
+     - Bimodal base, 4,096 two-bit counters
+   * - N+1
+     - ``u_sc_w0``
+     - fakeregfile_128x64
+     - Corrector weight table 0
+   * - N+2
+     - ``u_sc_w1``
+     - fakeregfile_128x64
+     - Corrector weight table 1
+   * - N+3
+     - ``u_ckpt``
+     - fakeram7_64x256
+     - History checkpoints
+
+Each macro sits behind a wrapper (``bpu_ram_2p`` or ``bpu_ram_1p``) that holds its BIST multiplexer,
+its clock gates and its BIST comparator. Inside the wrapper the macro instance is ``u_macro``.
+
+The two-port macro has a read port (``rclk``, ``ren_in``, ``raddr_in[6:0]``, ``rdata_out[63:0]``)
+and a write port (``wclk``, ``wen_in``, ``waddr_in[6:0]``, ``wdata_in[63:0]``, ``wmask_in[63:0]``).
+The single-port macro has ``clk``, ``ce_in``, ``we_in``, ``addr_in[5:0]``, ``wd_in[255:0]`` and
+``rd_out[255:0]``. We use behavioural models of our own for both, because the kit's models are stubs.
+Enables are active high, and the models behave as follows.
+
+* Two-port read. At a rising ``rclk`` edge with ``ren_in`` = 1, ``rdata_out`` takes
+  ``mem[raddr_in]``. A row written on the same edge returns its old contents. Otherwise
+  ``rdata_out`` holds.
+* Two-port write. At a rising ``wclk`` edge with ``wen_in`` = 1, bit b of ``mem[waddr_in]`` takes
+  ``wdata_in[b]`` for each b with ``wmask_in[b]`` = 1.
+* Single-port. At a rising ``clk`` edge with ``ce_in`` = 1, a write (``we_in`` = 1) stores
+  ``wd_in`` at ``addr_in`` and ``rd_out`` holds, and a read (``we_in`` = 0) loads ``rd_out`` with
+  ``mem[addr_in]``.
+
+Read data is registered inside the macro. An address presented in cycle c is captured at the edge
+ending c, and its data can be used in cycle c+1.
+
+
+Pipeline
+========
+
+A fetch request is accepted in cycle P0 and answered in P4, four cycles later, and a new request can
+be accepted in each cycle. An update is accepted in U0 and its table writes land at the end of U2.
+A redirect is an update with ``upd_redirect`` = 1. Its accept cycle is called R0, and it runs through
+U1 and U2 for its training like any other update.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 82
+
+   * - Stage
+     - Cycle
+     - Work
+   * - P0
+     - a
+     - ``fetch_req_valid`` and ``fetch_req_ready`` are high. The address is registered, the block
+       takes the ring's tail tag, and the acceptance update of the history is made (see `Fixed lag`_).
+   * - P1
+     - a+1
+     - Hashes from the registered address and the folds and path history of this cycle. The read
+       addresses of the 13 two-port macros are captured at the edge ending P1. The checkpoint is
+       written. The loop table is searched.
+   * - P2
+     - a+2
+     - Macro data arrives. Per table, the slot's entry is selected, its tag compared, and its counter
+       and useful bits extracted. Bimodal counters and corrector weights are selected. All registered.
+   * - P3
+     - a+3
+     - Provider and alternate pick, corrector, loop override and metadata, all registered. The loop
+       fields of the entry found in P1 are read, and its speculative count is written at the edge
+       ending P3.
+   * - P4
+     - a+4
+     - ``fetch_rsp_valid`` is high with ``fetch_rsp_taken``, ``fetch_rsp_ckpt`` (the tag taken in
+       P0) and ``fetch_rsp_meta``. The block's history bit is written to ``GH[W]`` at the edge ending
+       P4, and W increments.
+   * - U0
+     - u
+     - ``upd_valid`` and ``upd_ready`` are high. The update inputs are registered at the edge ending U0.
+   * - U1
+     - u+1
+     - Ring action and training computation. The loop retired update or allocation, the new
+       threshold and the event counters are written at the edge ending U1.
+   * - U2
+     - u+2
+     - Registered write address, data, mask and enable drive the write ports of the two-port macros,
+       and the writes land at the edge ending U2.
+   * - R0
+     - u
+     - A redirect is accepted. All predictions in flight are squashed at the edge ending R0, the
+       request accepted in R0 included.
+   * - R1
+     - u+1
+     - The redirect's ring action. A valid redirect empties the ring and reads its checkpoint, and
+       any other starts the error recovery at the edge ending R1. Both ready outputs are low.
+   * - R2
+     - u+2
+     - A valid redirect restores the history from the checkpoint, and the loop table copies retired
+       counts into speculative ones, both at the edge ending R2. Both ready outputs are low.
+   * - R3
+     - u+3
+     - The first request on the new path can be accepted.
+
+For example, a redirect accepted in cycle 20 holds both ready outputs low in cycles 21 and 22, and a
+request can be accepted again in cycle 23. The response given in cycle 20 belongs to the block
+accepted in cycle 16, and the fetch unit drops it because it sees the same redirect. Requests
+accepted in cycles 17 to 20 are never answered.
+
+The squash clears the valid bits of the blocks in P0 to P3, from the live handshake
+(``upd_valid``, ``upd_redirect`` and ``upd_ready`` in R0), and no loop speculative write is made at
+that edge. The block in P3 therefore does not reach P4, so ``fetch_rsp_valid`` is low in R1, and no
+request accepted up to and including R0 is answered after R0. The request accepted in R0 still took a
+tag, which the redirect releases with all the others.
+
+
+History and checkpoints
+=======================
+
+Block address
+-------------
+
+The hashes start from a 32-bit value A of the block address, folded from the 46 bits above the
+word offset::
+
+   A[31:0] = fetch_req_addr[33:2] ^ {18'b0, fetch_req_addr[47:34]}
+
+At update the same function is applied to ``upd_addr``.
+
+History state
+-------------
+
+The global history ``GH[0..511]`` is a circular buffer of one bit per block, in flops. Three 9-bit
+pointers run over it.
+
+* S is the sequence number of the next block. Block n gets seq(n) = S on acceptance, and S then
+  increments.
+* W is the write pointer. A block's history bit is written to ``GH[seq]`` at its P4, and W
+  increments on each valid P4.
+* F is the fold pointer, the sequence number of the newest block whose bit is in the folds. After the
+  acceptance update of block n, F = seq(n) - 4 = S - 5.
+
+The history bit of a block is ``h = taken[0] | taken[1]`` of its final prediction
+(``fetch_rsp_taken``). At a redirect the resolved bit ``h = |(upd_taken & upd_br_valid)`` replaces
+it. Pointer arithmetic and ``GH`` indices are modulo 512.
+
+The path history P[15:0] holds one path bit per block, and the pending queue Q[3:0] holds the path
+bits of the four newest blocks, newest in Q[0]. The path bit of a block is ``pb = A[0] ^ A[3]``.
+
+Folds
+-----
+
+A fold of length L and width W (here W is a fold width, not the pointer) compresses the newest L
+folded history bits into W bits::
+
+   F(L, W) = XOR over j = 0 .. L-1 of (h_j << (j mod W))
+
+Here h_0 is the newest folded bit ``GH[F]``, h_1 is ``GH[F-1]``, and so on. When a new bit b enters,
+the fold is updated in place, with h_(L-1) the bit that leaves::
+
+   new = rotl_W(old, 1) ^ b ^ (h_(L-1) << (L mod W))
+
+Each tagged table i keeps an index fold IF_i = F(L_i, 8) and a tag fold TF_i = F(L_i, 11). The
+corrector keeps SF = F(12, 7) for its table 1.
+
+As an example, take L = 5 and W = 3, so that fold bit 0 is h_0 ^ h_3, bit 1 is h_1 ^ h_4 and bit 2
+is h_2. With the history 1, 0, 1, 1, 1 (newest first) the fold is 3'b110. A new bit b = 0 enters and
+the bit h_4 = 1 leaves. Rotating 3'b110 left gives 3'b101, b changes nothing, and the leaving bit at
+position 5 mod 3 = 2 gives 3'b001. The new history 0, 1, 0, 1, 1 folds directly to 3'b001 as well.
+
+Fixed lag
+---------
+
+Block n's hashes always use the history bits and path bits of blocks up to n-4, and no newer ones,
+whatever the timing of requests (gaps, stalls or restarts). Blocks n-3 to n-1 are not visible to
+block n. One program path therefore always gives one set of rows and tags.
+
+The acceptance update of block n makes this true. At the edge ending its P0:
+
+* F increments to seq(n) - 4. Each fold takes in b = ``GH[seq(n)-4]`` and drops
+  h = ``GH[seq(n)-4-L]``. Block n-4's P4 is in this cycle or earlier. When it is in this cycle, its
+  bit is taken from the P4 register, because the write to ``GH`` lands at the same edge.
+* P takes {P[14:0], Q[3]}, and Q takes {Q[2:0], pb(n)}.
+* S increments.
+
+In block n's P1 cycle the folds, P and Q are therefore the state after n's acceptance update.
+The path bits of blocks n-3 to n wait in Q outside the hashes.
+
+For example, blocks A, B, C, D and X are accepted with sequence numbers 100 to 104. If they are
+accepted in cycles 0 to 4, X hashes the history through A (F = 100). If the fetch unit pauses for
+three cycles before X on a later pass over the same path, X still hashes the history through A,
+while B, C and D have written their bits to ``GH`` and wait outside the folds.
+
+Reset puts ``GH``, S, W, the folds, P and Q to zero and F to 507 (S - 5), so the first block after
+reset takes in ``GH[508]``. Blocks before reset count as zero bits.
+
+Checkpoints
+-----------
+
+In block n's P1 cycle the checkpoint macro is written at the row given by the block's tag, with the
+history state of that same cycle. This is the state that the block's P1 uses, so a redirect to
+block n can restore it directly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Bits
+     - Field
+     - Contents
+   * - [8:0]
+     - seq
+     - seq(n)
+   * - [24:9]
+     - P
+     - Path history
+   * - [28:25]
+     - Q
+     - Pending path bits
+   * - [35:29]
+     - SF
+     - Corrector table 1 fold
+   * - [36+19i +: 8]
+     - IF_i
+     - Index fold of table i, i = 0 to N-1
+   * - [36+19i+8 +: 11]
+     - TF_i
+     - Tag fold of table i
+   * - [255:226]
+     - zero
+     - Unused for N = 10
+
+Because the write is made in P1, it cannot meet the checkpoint read of a redirect. The read is in
+R1, and the only block that could be in P1 then was accepted in R0 and has been squashed.
+
+Checkpoint ring
+---------------
+
+Tags come from a ring of 64, with a head (the oldest live tag), a tail (the next tag to give) and a
+count from 0 to 64 of tags given and not yet released. Reset sets head, tail and count to zero. A
+block accepted in P0 takes the tail tag, and the tail and count increment. When the count reaches
+64, ``fetch_req_ready`` falls (*Unst-BPU interface*, section Fetch handshake).
+
+Updates arrive in program order, so the tag of a correct update is always the head. The ring action
+is made in U1.
+
+* A plain update (``upd_redirect`` = 0) with a count above zero releases the head (head increments,
+  count decrements) and sets the sticky protocol error bit if ``upd_ckpt`` was not the old head. With
+  a count of zero it releases nothing and sets the error bit.
+* A redirect is valid when the count is above zero and ``upd_ckpt`` is the head, both as they are in
+  R1, after R0's acceptance has been counted. Any other redirect sets the error bit and starts the
+  error recovery.
+
+A valid redirect empties the ring in R1 (head = tail = ``upd_ckpt`` + 1, count = 0) and reads its
+checkpoint, whose address is captured at the edge ending R1. At the edge ending R2, S and W become
+seq + 1 and F becomes seq - 4, P, Q, SF and all IF_i and TF_i are loaded from the checkpoint, and
+``GH[seq]`` takes the resolved bit.
+
+The error recovery resets the ring (head = tail = count = 0), S, W, F, ``GH``, the folds, P, Q and
+the whole loop table (all entries invalid) at the edge ending R1, so the block goes on from a clean
+history without a reset. The tables and the threshold keep their contents, and the update's
+training proceeds normally in U1 and U2.
+
+
+Tables and memories
+===================
+
+History lengths
+---------------
+
+The tagged tables use geometric history lengths, shortest first, capped at 444.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - N
+     - L_0 to L_(N-1)
+   * - 10
+     - 5, 8, 14, 22, 37, 60, 99, 163, 268, 444
+   * - 9
+     - 5, 8, 14, 22, 37, 60, 99, 163, 444
+   * - 8
+     - 5, 8, 14, 22, 37, 60, 163, 444
+
+The cap comes from the buffer size. A redirect can go back over 64 blocks in flight, and the four
+pending bits sit between the folds and the newest block, so the oldest bit that a fold must still
+drop after a restore is intact only while 64 + 4 + L <= 512.
+
+Tagged tables
+-------------
+
+A row of a tagged table holds four 16-bit entries, entry j at bits [16j+15:16j].
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [15:13]
+     - ctr
+     - 3-bit unsigned counter, predicts taken when ctr[2] = 1
+   * - [12:11]
+     - u
+     - 2-bit useful counter
+   * - [10:0]
+     - tag
+     - Partial tag
+
+The hashes of a block use its A and the folds and P of its P1 cycle. For table i, Pm_i is P masked to
+its low min(L_i, 16) bits::
+
+   H_i[7:0]    = A[7:0] ^ A[15:8] ^ IF_i ^ Pm_i[7:0] ^ Pm_i[15:8]
+   row_i       = H_i[6:0]
+   e_i         = H_i[7]
+   tag_i[10:0] = A[10:0] ^ A[21:11] ^ TF_i
+
+Slot s of a block uses entry 2s + e_i of row row_i in table i. Rows are per block, so the two slots
+always use one row of a table.
+
+Other tables
+------------
+
+The bimodal table is read at row A[6:0]. Slot s uses the 2-bit counter at column
+c_s = {A[10:7], s}, bits [2c+1:2c] of the row, so a row holds 32 counters.
+
+A corrector row holds ten 6-bit signed weights, weight k at bits [6k+5:6k], with bits 63:60 unused.
+Table 0 is read at row A[6:0] ^ A[13:7] and table 1 at row A[6:0] ^ SF.
+
+The loop table is in flops (see `Loop predictor`_) and is searched with the loop tag
+LT[9:0] = A[9:0] ^ A[19:10].
+
+
+Provider, alternate and allocation
+==================================
+
+The pick is made per slot s in P3. Table indices count from 0 (T0 has the shortest history), while
+the values of prov, alt and alloc count from 1, with 0 meaning the bimodal table (or none).
+
+* hit_i is 1 when the entry's tag equals tag_i.
+* prov is 1 + the largest i with hit_i, or 0 with no hit.
+* alt is 1 + the largest i below prov-1 with hit_i, or 0 when there is none (also when prov = 0).
+* bim is the slot's bimodal counter, which predicts taken when bim[1] = 1.
+* prov_pred = ctr_prov[2], and alt_pred is bim[1] when alt = 0 and ctr_alt[2] otherwise.
+* use_alt is 1 when prov is not 0, ctr_prov is 3 or 4, and u_prov = 0.
+* tage_pred is bim[1] when prov = 0, alt_pred when use_alt = 1, and prov_pred otherwise.
+
+For example, with hits in T2 and T5, prov = 6 and alt = 3. If T5's counter is 4 with u = 0, the
+slot takes T2's prediction.
+
+The allocation candidate is the table that training will claim if the slot mispredicts. It is the
+smallest table index j >= prov (a table longer than the provider's) whose slot entry has u = 0. The
+useful bits are read whether or not the entry hits.
+
+* If such a table exists, alloc = j+1 and alloc_free = 1.
+* Otherwise, if prov < N, alloc = prov+1 (the next longer table), alloc_free = 0, and alloc_u is the
+  u of that table's slot entry.
+* If prov = N, alloc = 0 and alloc_free = 0.
+
+alloc_row, alloc_e and alloc_tag are that table's row_j, e_j and tag_j for this block, and alloc_u is
+the u of its slot entry. When alloc = 0 all four are 0.
+
+
+Statistical corrector
+=====================
+
+The corrector checks the tagged prediction of each slot s against a sum of two weights and the
+provider's counter.
+
+* The class cls is 4 when prov = 0. Otherwise it follows ctr_prov: 3 or 4 give 0, 2 or 5 give 1,
+  1 or 6 give 2, and 0 or 7 give 3.
+* The slot uses weight k = 5s + cls of each table, w0 from table 0 and w1 from table 1.
+* The centred counter c is 2*bim - 3 when prov = 0 and 2*ctr_prov - 7 otherwise.
+* sum = w0 + w1 + 2c, signed, in the range -78 to 76, and sc_pred = (sum >= 0).
+* override = sc_enable and sc_pred differs from tage_pred and abs(sum) >= THETA, with THETA the
+  8-bit threshold as it is in cycle P3.
+* pred_sc is sc_pred when override = 1 and tage_pred otherwise.
+
+``sc_enable`` and ``loop_enable`` are bits of the CONTROL register.
+
+
+Loop predictor
+==============
+
+The loop table has 16 entries in flops. An entry holds valid, slot, tag[9:0], trip[9:0], spec[9:0],
+ret[9:0] and conf[1:0]. spec counts the iterations predicted so far and ret the iterations retired.
+Reset leaves all entries invalid.
+
+* In P1 an entry matches slot s when it is valid, its slot is s and its tag equals LT. When several
+  match, the lowest index wins. The hit index is registered through P2 to P3.
+* In P3, on a hit, spec, trip and conf of that index are read in cycle a+3. Then
+  loop_valid = loop_enable and hit and conf = 3, and loop_pred = (spec < trip).
+* The final direction of the slot, final_s, is loop_pred when loop_valid = 1 and pred_sc otherwise.
+* At the edge ending P3, on a hit whatever conf is, spec becomes spec+1 (saturating at 1023) when
+  final_s = 1 and 0 otherwise.
+
+The fields are read in P3, not P1, so that two blocks of one loop in consecutive cycles see each
+other's speculative counts. The P3 read takes whatever entry is at the registered index then.
+
+Retired counts are trained in U1 (see `Training`_). At the edge ending R2 of a valid redirect each
+valid entry copies ret into spec. The redirecting update's retired update has already landed at
+the edge ending R1, so the copy includes it. The order of loop writes that land at one edge is given
+in *Unst-BPU interface*, section Where requests meet.
+
+
+Training
+========
+
+Training is computed in U1 for each slot s with ``upd_br_valid[s]`` = 1, with t = ``upd_taken[s]``
+and the fields of ``upd_meta``. From prov, prov_ctr, prov_u, alt, alt_ctr and bim, U1 derives
+prov_pred, alt_pred, use_alt and tage_pred as in P3, and from w0, w1 and cls it derives c, sum and
+sc_pred. The tables are written in U2 and the threshold at the end of U1.
+
+1. Provider. With prov not 0, entry 2s+prov_e of row prov_row in table prov-1 gets
+   ctr' = min(ctr+1, 7) when t = 1 and max(ctr-1, 0) when t = 0. If prov_pred differs from
+   alt_pred, u' = min(u+1, 3) when prov_pred = t and max(u-1, 0) otherwise, else u' = u. The write
+   covers the ctr and u fields (entry bits [15:11]). With prov = 0 the bimodal counter is trained
+   instead, at the row and column recomputed from ``upd_addr``, with a saturating 2-bit step
+   towards t.
+2. Allocation. If tage_pred differs from t and alloc is not 0, table alloc-1 is written at row
+   alloc_row, entry 2s+alloc_e. With alloc_free = 1 the whole entry is written with tag = alloc_tag,
+   ctr = 4 when t = 1 and 3 when t = 0, and u = 0. With alloc_free = 0 only the u field is written,
+   with max(alloc_u - 1, 0).
+3. Corrector weights. If sc_enable = 1 and either sc_pred differs from t or abs(sum) < THETA, then
+   w0' and w1' are w0 and w1 plus 1 when t = 1 or minus 1 when t = 0, saturating at -32 and 31.
+   Weight 5s+cls is written in table 0 at the row recomputed from ``upd_addr``
+   (A[6:0] ^ A[13:7]) and in table 1 at sc1_row. Otherwise nothing is written. THETA is the value in
+   cycle U1.
+4. Threshold. For each trained slot, d_s is 0 unless sc_enable = 1 and sc_pred differs from
+   tage_pred, and then d_s is -1 when sc_pred = t and +1 otherwise.
+   THETA' = clamp(THETA + d_0 + d_1, 0, 255), written at the edge ending U1. The reset value of
+   THETA is 16.
+
+The useful bits age only through step 2. A failed allocation takes one from the u of the next longer
+table's entry, so entries that have stopped being useful are claimed in time. There is no periodic
+reset of the useful bits.
+
+All writes of one update to one table go to one row, because rows are per block, and to different
+entries, so they are merged into one write with one mask. A table with nothing to write gets
+``wen_in`` = 0.
+
+The loop table is trained in U1 for each slot s with ``upd_br_valid[s]`` = 1, with LT from
+``upd_addr`` and the search of P1.
+
+* On a hit with t = 1, ret becomes ret+1 (saturating at 1023).
+* On a hit with t = 0, if ret equals trip, conf becomes min(conf+1, 3), otherwise trip takes ret and
+  conf becomes 0. In both cases ret becomes 0.
+* Without a hit, if final_s from the metadata differs from t, an entry is allocated at the
+  round-robin victim pointer V (4 bits, reset 0, incremented per allocation). It gets valid = 1,
+  slot = s, tag = LT, and zero trip, spec, ret and conf. An update allocates at most once, slot 0
+  first.
+
+
+Metadata
+========
+
+``fetch_rsp_meta`` carries per slot s the fields below at offset o = 68s, then the corrector table 1
+row of the block. The fetch unit returns it unchanged as ``upd_meta``. The alternate provider is not
+trained, so its row is not carried. 143 of the 192 bits are used.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 62
+
+   * - Bits
+     - Field
+     - Contents
+   * - [o+3:o]
+     - prov
+     - Provider, 0 for the bimodal table
+   * - [o+6:o+4]
+     - prov_ctr
+     - Provider counter, 0 when prov = 0
+   * - [o+8:o+7]
+     - prov_u
+     - Provider useful bits, 0 when prov = 0
+   * - [o+15:o+9]
+     - prov_row
+     - Row of the provider table, 0 when prov = 0
+   * - [o+16]
+     - prov_e
+     - Entry bit of the provider table, 0 when prov = 0
+   * - [o+20:o+17]
+     - alt
+     - Alternate, 0 for the bimodal table
+   * - [o+23:o+21]
+     - alt_ctr
+     - Alternate counter, 0 when alt = 0
+   * - [o+25:o+24]
+     - bim
+     - Bimodal counter of the slot
+   * - [o+29:o+26]
+     - alloc
+     - Allocation candidate, 0 for none
+   * - [o+30]
+     - alloc_free
+     - The candidate entry has u = 0
+   * - [o+32:o+31]
+     - alloc_u
+     - u of the candidate entry
+   * - [o+39:o+33]
+     - alloc_row
+     - Row of the candidate table
+   * - [o+40]
+     - alloc_e
+     - Entry bit of the candidate table
+   * - [o+51:o+41]
+     - alloc_tag
+     - Tag of the block in the candidate table
+   * - [o+57:o+52]
+     - w0
+     - Corrector table 0 weight
+   * - [o+63:o+58]
+     - w1
+     - Corrector table 1 weight
+   * - [o+66:o+64]
+     - cls
+     - Corrector class
+   * - [o+67]
+     - final_s
+     - Final direction of the slot
+   * - [142:136]
+     - sc1_row
+     - Corrector table 1 row of the block
+   * - [191:143]
+     - reserved
+     - Driven 0, ignored at update
+
+Only the bimodal and corrector table 0 rows are recomputed from ``upd_addr`` at update, because
+they depend on the address alone.
+
+
+Init sweep
+==========
+
+After a core reset the init sweep writes zeros with an all-ones mask to rows 0 to 127 of each
+two-port macro, one row per cycle for 128 cycles, and both ports stay not ready until it ends. A
+zero entry is a strongly not-taken counter with u = 0 and tag 0, and a zero weight is neutral, so no
+prediction depends on power-up contents. The checkpoint macro is not swept, because a row is written
+at a block's P1 before a redirect to that block can read it.
+
+
+Memory BIST
+===========
+
+The BIST controller runs March C- at speed on ``core_clk``:
+
+   up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0)
+
+Words are all zeros or all ones. One address sequencer drives all two-port macros, with writes on
+the write port and reads on the read port. In an element that reads and writes, address a is read in
+one cycle and written in the next, while address a+1 is read. Each element therefore takes
+128 + 1 = 129 cycles, and the two-port run takes 6 x 129 = 774 cycles. The checkpoint macro has its
+own sequencer over 64 rows, one operation per cycle, and takes 64 x 10 = 640 cycles in parallel. A
+run is done when both sequencers have finished, about 780 ``core_clk`` cycles (0.92 us) after the
+start reaches the core. The last element leaves all words zero.
+
+Each macro has a comparator, which checks all read bits against the expected value in the cycle the
+data is valid, and a sticky fail flag. The flags are cleared when a run starts. The done status is
+cleared when a run starts and set when it ends, and the fail flags then hold that run's result.
+
+A run starts from the TAP. The start squashes all blocks in flight and holds both ports not ready
+for the whole run. When the run ends, the core state is initialized as after a core reset (ring,
+S, W, F, ``GH``, folds, P, Q, loop table and THETA), and the init sweep runs again before the ready
+outputs rise. No checkpoint written before the run can therefore be restored after it. The protocol
+error bit, the CONTROL register and the register-port counters are not changed by BIST.
+
+
+Test access port
+================
+
+The TAP follows IEEE 1149.1 on ``tck`` with the asynchronous reset ``trst_n``. The instruction
+register has 4 bits and captures 4'b0101. Test-Logic-Reset selects IDCODE.
+
+.. begin tap table
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 12 62
+
+   * - Instruction
+     - Code
+     - DR bits
+     - Data register
+   * - IDCODE
+     - 4'b0001
+     - 32
+     - Captures 32'h1B5D_0001
+   * - BIST
+     - 4'b1000
+     - ``NUM_MACROS`` + 2 (16)
+     - Captures {fail[N+3:0], running, done}, with done at bit 0, running at bit 1 and the fail flag
+       of macro k at bit 2+k. Update-DR copies bit 0 to the start request, and a run starts
+       when the request rises while no run is in progress.
+   * - BYPASS
+     - 4'b1111
+     - 1
+     - Captures 0
+
+.. end tap table
+
+Any other code selects BYPASS. The IDCODE holds version 1, part number 0xB5D0 and bit 0 = 1, with
+the manufacturer field 0 until chip integration sets it.
+
+The start request crosses into ``core_clk`` as a level through a two-flop synchronizer, and the
+controller starts on its rising edge. A TAP reset only lowers the level, so it never starts a run,
+and polling with bit 0 still set does not start a second one. Done crosses back through a two-flop
+synchronizer. The fail flags are taken into the ``tck`` domain when the synchronized done rises, so
+they are stable when captured.
+
+
+Register map
+============
+
+The register port is on ``port_clk`` at the pins, and the registers themselves are in ``core_clk``.
+The handshake is given in *Unst-BPU interface*, section Register port handshake, and the
+registers are the following.
+
+.. include:: interface.rst
+   :start-after: .. begin register table
+   :end-before: .. end register table
+
+
+Clocks, modes and resets
+========================
+
+The three clocks are asynchronous to each other. ``core_clk`` runs the predictor, the BIST controller
+and the registers, ``port_clk`` the pin side of the register port, and ``tck`` the TAP.
+
+.. begin mode table
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 18 18 20
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``core_clk``
+     - ``port_clk``
+     - ``tck``
+   * - func
+     - 0
+     - 0
+     - 1176 ps
+     - 10 ns
+     - 20 ns
+   * - shift
+     - 1
+     - 1
+     - 10 ns
+     - 10 ns
+     - 20 ns
+   * - capture
+     - 1
+     - 0
+     - 1176 ps
+     - 10 ns
+     - 20 ns
+
+.. end mode table
+
+BIST runs in func mode. In shift the test controller drives ``core_clk`` and ``port_clk`` from one
+source, so the two are timed together there and the lockup paths are checked.
+
+Each domain has its own active-low reset pin, asynchronous at the pin: ``core_rst_n``,
+``port_rst_n`` and ``trst_n``. The scan flops of ASAP7 have no reset pin, so the ``core_clk`` and
+``port_clk`` domains use synchronous resets from a two-flop synchronizer each, and only the TAP flops
+use ``trst_n`` asynchronously. Because the synchronized reset arrives two cycles late, the handshake
+outputs of each domain are also gated by the raw pin and fall at once.
+
+A reset of one domain leaves the other two running.
+
+* ``core_rst_n`` alone resets all ``core_clk`` flops. Blocks in flight are lost, history, ring, loop
+  table and threshold return to their reset values, the registers return to theirs (the error bit,
+  the counters and the BIST status included), and a BIST run in progress stops. The init sweep runs
+  after the reset. A register access that reaches the core during the reset waits for its end, and
+  one that was answered before it keeps its acknowledge and read data until the request falls.
+* ``port_rst_n`` alone resets the pin side of the register port. An access in progress is abandoned
+  at the pins, and the core side drops its acknowledge when it sees the request fall. The registers
+  and the predictor are not affected.
+* ``trst_n`` alone puts the TAP in Test-Logic-Reset with IDCODE selected. The core and a BIST run in
+  progress are not affected, and the result of a finished run can still be read afterwards.
+
+
+Scan
+====
+
+Each ``core_clk`` and ``port_clk`` flop is on one of 24 scan chains, inserted after synthesis. The
+TAP flops stay off the chains, so that scan does not disturb the test access port. The RTL ties
+``scan_out`` to 0 and leaves ``scan_in`` unread.
+
+Chain lengths are balanced to within one flop and stitched in placement order, and no chain's wire
+is longer than 1.5 times the mean. A lockup latch is placed wherever a chain passes between
+``core_clk`` and ``port_clk``. The scan flops of ASAP7 have only an inverted output, so the chains
+invert, and the scan definition gives each chain's polarity.
+
+With ``test_mode`` = 1 the reset synchronizers are bypassed and the raw reset pins reach the logic.
+``scan_en`` drives the test enable of the clock gates. Each macro clock pin has a clock gate of its
+own: ``rclk`` is enabled by the read enable, ``wclk`` by the write enable and the single-port ``clk`` by
+``ce_in``.
+
+
+Floorplan and clocking
+======================
+
+Die size
+--------
+
+The die is a rectangle near 1.6:1 with the long edge north, at a starting utilization of 53%
+(cells and macros over the core area).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Area
+   * - 13 two-port macros, 8.36 x 33.6 um each
+     - 3,652 um\ :sup:`2`
+   * - Checkpoint macro, 33.25 x 46.8 um
+     - 1,556 um\ :sup:`2`
+   * - Cells, 48,000 at about 0.12 um\ :sup:`2` on average, scan flops included
+     - 5,800 um\ :sup:`2`
+   * - Total placed
+     - 11,008 um\ :sup:`2`
+   * - Core at 53%
+     - 20,770 um\ :sup:`2`
+
+At 1.6:1 the core comes to about 182 by 114 um. The cell area is an estimate, and the first
+scan-inserted netlist fixes the figure.
+
+Macros and channels
+-------------------
+
+The 13 two-port macros stand in one row along the south edge, 33.6 um tall, with their pins facing a
+logic channel. Adjacent macros are mirrored in pairs that share one channel, so six pairs and the
+thirteenth macro need seven channels. The row leaves 182 - 13 x 8.36 = 73.3 um, or about 10.5 um
+per channel. Each channel holds both tables' hash, compare, P2 and write registers, the BIST
+multiplexers and comparators, and the hold cells, and by estimate it is about 60% full. The bimodal
+and corrector tables take the middle of the row, below the pick and corrector logic, and the tagged
+tables run outward from there, shortest histories nearest the centre.
+
+If the first synthesis shows the channels above about 65%, the floorplan becomes an L at the same
+utilization, with the ten tagged tables in five mirrored pairs on the south edge and the bimodal,
+corrector and checkpoint macros on the east edge. The floorplan run record says which was used, with
+the channel densities.
+
+The checkpoint macro stands at the east edge above the row, from 33.6 to 80.4 um, with its pins
+facing west. The history buffer, folds, pointers and ring sit beside it, close to the update pins
+that carry ``upd_redirect`` and ``upd_ckpt``. The fetch registers line the north edge, which leaves
+33.6 um above the checkpoint macro for them. The register port, TAP, BIST controller and scan ports
+are on the west.
+
+Routing layers and power
+------------------------
+
+Signals route on M1 to M7, and M8 and M9 carry power. A third of the M7 tracks is kept free from the
+south edge to the north edge for the core's routes over the block. M7 runs vertically at a
+64 nm pitch, so 182 um holds about 2,850 tracks, and about 950 of them (61 um) are covered by
+full-height routing obstructions in evenly spaced bands. A capacity reduction would not do, because
+it leaves a third of each routing cell free but no track free end to end. The power via stacks
+through M7 stay outside the bands and count against the block's two thirds. The project's own check
+counts the tracks that are free end to end.
+
+The power grid has rails on M1 and M2, sparse M5 and M6 straps, macro grids over the macros' M4 pins,
+via stacks through M7 and a dense M8 and M9 mesh fed at the bumps. The mesh is sized from an early IR
+run.
+
+Bumps sit on a 50 um grid over the block, VDD and VSS alternating in a checkerboard, which is the
+stricter reading of a 50 um pitch. Each rail then has one bump per 5,000 um\ :sup:`2`, about four
+over the core. Each bump feeds the M9 straps under its pad.
+
+Static IR is limited to 3% of the supply per rail at 1.25 times the higher of two loads (sustained
+prediction and update, or BIST on all macros). Static drop scales with current, so this is 2.4% at
+the load itself, 15.1 mV of the 0.63 V supply at the slow corner. Macro power is taken as 2.0 mW per
+two-port macro and 3.0 mW for the checkpoint macro, 29.0 mW in all. The kit's macro views carry
+placeholder clock-pin energies of about 2.3 mW per clock pin at 850 MHz, which would add to that
+figure, so sign-off reads macro views with the power tables removed and the timing unchanged, made
+at build time by a committed script. Both loads are computed from the first full layout.
+
+Macro clock lead
+----------------
+
+The macro views give a 50 ps input hold, 55 ps with the 10% macro derate, and the hold uncertainty
+is 8 ps, so a macro input needs 63 ps of hold at the fast corner. The shortest path into a macro
+pin, from a register's clock to the pin, is about 33 ps there. With no lead that misses by 30 ps on
+each of the 2,136 macro inputs, too many to fix with buffers in 10.5 um channels.
+
+The macro clock pins therefore hang on a branch of their own that leads the registers driving them
+by at least 40 ps at the fast corner, which gives 33 + 40 = 73 ps against 63 ps. The same branch
+leads by about 70 ps at the slow corner. One or two hold cells per macro input are still budgeted in
+the channels for shorter paths. The lead is taken from the setup time of paths into a macro pin and
+added to paths from the macro read data. The clock script reports the lead per macro at both corners.
+
+Timing budget
+-------------
+
+At the slow corner the period is 1176 ps less 35 ps of setup uncertainty, 1141 ps, with 5% OCV on
+cells and nets and 10% on the macros, whose views are typical only. A path that ends at a macro pin
+also loses the 70 ps lead and the derated 55 ps setup, so it has 1016 ps. A path that starts at a
+macro gains the lead, and its 218 ps read, 240 ps derated, ends 170 ps after the edge. The estimates
+below are the logic delays with OCV added, so all figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 14 16 16
+
+   * - Stage
+     - Path
+     - Available
+     - Estimate
+     - Margin
+   * - P0
+     - Fold, path and pointer update at acceptance, from registers
+     - 1141 ps
+     - 473 ps
+     - 668 ps
+   * - P1
+     - Hash to macro read address
+     - 1016 ps
+     - 473 ps
+     - 543 ps
+   * - P2
+     - Macro read, entry select, tag compare
+     - 1141 ps
+     - 170 + 296 ps
+     - 675 ps
+   * - P3
+     - Pick, loop override, corrector sum and threshold, metadata
+     - 1141 ps
+     - 840 ps
+     - 301 ps
+   * - R2
+     - Checkpoint read to restored folds
+     - 1141 ps
+     - 170 + 454 ps
+     - 517 ps
+   * - U2
+     - Write registers to macro pins
+     - 1016 ps
+     - 315 ps
+     - 701 ps
+
+P3 is the critical stage. Two paths start at an input pin and end inside the block, so they have only
+what the port budget leaves (*Unst-BPU interface*, section Ports). These are ``fetch_req_valid`` to
+the acceptance enables of the history, ring and fetch registers in P0 (671 ps), and ``upd_valid`` and
+``upd_redirect`` to the squash of the blocks in flight and the ready registers in R0 (491 ps).
+Their delays come from the first synthesis.
+
+The gate after placement is slack, not delay. WNS at the slow corner, with scan flops, clock gates,
+OCV, uncertainty, the macro derate and the macro clock lead modelled, must be within 5% of the period
+(-59 ps). A path that misses it is moved in the RTL before layout work goes on.
+
+
+Refinements of the architecture
+===============================
+
+This specification follows *Unst-BPU architecture* and the fixes of *Unst-BPU design review*, and
+refines the architecture in five places.
+
+Fixed lag instead of a window in cycles
+   The architecture hashed block n with each history bit whose P4 had ended before n's P1, so the
+   window moved with fetch timing. Blocks A, B, C, D and X accepted in cycles 0 to 4 make X hash the
+   history through A, but on the next pass over the same path with a three-cycle pause before X,
+   X hashes through D. Its rows and tags then differ and the trained entry is not found. The design
+   now always hashes block n with the history and path bits through block n-4, keeps newer bits
+   pending outside the folds, saves the pending path bits in the checkpoint, and caps table history
+   at 444 bits. This is DR-15 in *Unst-BPU design review*.
+
+Redirect tags
+   The architecture let a redirect with a live tag restore that checkpoint and release it with
+   every younger tag. With tags 0 to 62 live and block 0 the oldest, a redirect carrying tag 62
+   restored checkpoint 62 and released only tag 62, so tags 0 to 61 leaked and only two blocks could
+   then be in flight. Because updates come in program order, a valid redirect always names the
+   oldest live tag. Any other redirect tag now goes to the error recovery, and a plain update on an
+   empty ring releases nothing and sets the error bit. This is DR-16.
+
+Checkpoint written at P1
+   The architecture wrote the checkpoint at P4. With the fixed lag, the checkpoint content is the
+   state that the block's P1 uses, so it is written in P1. The single-port checkpoint macro then
+   cannot meet a write in the redirect's read cycle.
+
+Loop table timing
+   The loop table is searched in P1, its fields are read and the speculative count written in P3, the
+   retired update is made in U1, and the retired-to-speculative copy in R2. The copy follows the
+   redirecting update's U1 write, as DR-9 requires, without the bypass that the architecture
+   planned for writes in U2.
+
+Metadata without the alternate row
+   The alternate provider is not trained, so its row is not in the metadata, although DR-1 listed
+   it. The metadata carries the provider and allocation rows and tags and the corrector table 1 row,
+   143 of the 192 bits.
