@@ -1,0 +1,94 @@
+# Unst-BPU build. The tools behind each step are set in tools/tools.mk.
+
+include tools/tools.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+KIT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+.PHONY: all synth equivalence early views clean FORCE
+all: synth
+
+FORCE:
+
+# Stamps are kept, though pattern rules make them.
+.SECONDARY:
+
+# Content stamps: NAME.sha256 lies beside each output and holds the sums of its inputs. It is
+# rewritten only when they change, so a stage is redone when an input's content changes, not its date.
+define stamp
+@mkdir -p $(@D)
+@{ sha256sum $(1); echo "$(TOOL_VERSIONS)"; } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# sources
+RTL_FILES := rtl/bpu_pkg.sv $(filter-out rtl/bpu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SIGNOFF_SDC_HELPER := /opt/signoff/sdc.tcl
+
+# Slow-corner cells: LVT for the bulk, SLVT for late paths, and RVT for the port drivers that the
+# SDC names and any RVT cell that the RTL instantiates. The macro views come last.
+CELL_LIBS := $(foreach vt,LVT SLVT,\
+	$(foreach group,INVBUF SIMPLE AO OA,$(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)) \
+	$(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+	$(KIT_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+	$(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_*.lib.gz)
+
+# macro views without power
+MACROS := fakeregfile_128x64 fakeram7_64x256
+MACRO_VIEWS := $(MACROS:%=build/views/%.lib)
+
+views: $(MACRO_VIEWS)
+
+build/views/%.lib: build/views/%.lib.sha256
+	tclsh flow/scripts/strip_macro_power.tcl $(KIT_LIB_DIR)/$*.lib $@
+
+build/views/%.lib.sha256: FORCE
+	$(call stamp,$(KIT_LIB_DIR)/$*.lib flow/scripts/strip_macro_power.tcl)
+
+# synthesis
+SYNTH_DIR := build/syn
+SYNTH_NETLIST := $(SYNTH_DIR)/unst_bpu.v
+SYNTH_SDC := constraints/func.sdc constraints/macro_clock_lead.sdc
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(SYNTH_NETLIST).sha256
+	@echo "synthesis: $@"
+	@rm -rf $(SYNTH_DIR)/stages
+	@$(call synthesize,$(SYNTH_DIR),$(CELL_LIBS) $(MACRO_VIEWS),$(SYNTH_SDC),$(RTL_FILES))
+
+$(SYNTH_NETLIST).sha256: $(MACRO_VIEWS) FORCE
+	$(call stamp,$(RTL_FILES) $(SYNTH_SDC) $(SIGNOFF_SDC_HELPER) tools/synth.tcl $(CELL_LIBS) $(MACRO_VIEWS))
+
+# layout, from its own include, which may set EQUIVALENCE_NETLIST and EARLY_DATABASE below
+-include flow/layout.mk
+
+# equivalence
+# The layout flow may point EQUIVALENCE_NETLIST at its placed netlist. The checker runs in the real
+# folder behind build/, because it refuses paths through links.
+EQUIVALENCE_NETLIST ?= $(SYNTH_NETLIST)
+EQUIVALENCE_RESULT := build/equivalence/result.txt
+
+equivalence: $(EQUIVALENCE_RESULT)
+
+$(EQUIVALENCE_RESULT): $(EQUIVALENCE_RESULT).sha256
+	@echo "equivalence: $(EQUIVALENCE_NETLIST) against the RTL"
+	@rm -f $@
+	@test -d "$(realpath build)"
+	@$(call prove_equal,$(realpath build)/equivalence/work,$(EQUIVALENCE_NETLIST),$(SYNTH_DIR)/stages,$(CELL_LIBS) $(MACRO_VIEWS),$(RTL_FILES))
+	@echo "$(EQUIVALENCE_NETLIST) equal to the RTL" > $@
+
+$(EQUIVALENCE_RESULT).sha256: $(EQUIVALENCE_NETLIST) $(SYNTH_NETLIST) FORCE
+	$(call stamp,$(EQUIVALENCE_NETLIST) $(SYNTH_NETLIST) $(RTL_FILES) $(EQUIVALENCE_SCRIPTS) $(CELL_LIBS) $(MACRO_VIEWS))
+
+# constraints before routing
+# The layout flow may point EARLY_DATABASE at its placed DEF, which also has its taps judged.
+EARLY_DATABASE ?= $(SYNTH_NETLIST)
+
+early: $(EARLY_DATABASE)
+	signoff run signoff/unst_bpu.toml --early $(EARLY_DATABASE) --out build/signoff_early -j 4
+
+CLEAN_DIRS += build/views build/syn build/equivalence build/signoff_early
+
+clean:
+	rm -rf $(CLEAN_DIRS)

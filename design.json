@@ -1,0 +1,112 @@
+{
+ "top": "unst_bpu",
+ "files": [
+  "rtl/bpu_pkg.sv",
+  "rtl/bpu_bimodal_channel.sv",
+  "rtl/bpu_clock_gate.sv",
+  "rtl/bpu_core.sv",
+  "rtl/bpu_corrector.sv",
+  "rtl/bpu_fold.sv",
+  "rtl/bpu_frontend.sv",
+  "rtl/bpu_history.sv",
+  "rtl/bpu_init.sv",
+  "rtl/bpu_loop.sv",
+  "rtl/bpu_loop_lookup.sv",
+  "rtl/bpu_mbist.sv",
+  "rtl/bpu_pick.sv",
+  "rtl/bpu_predict.sv",
+  "rtl/bpu_ram_1p.sv",
+  "rtl/bpu_ram_2p.sv",
+  "rtl/bpu_regport_core.sv",
+  "rtl/bpu_regport_port.sv",
+  "rtl/bpu_reset_sync.sv",
+  "rtl/bpu_ring.sv",
+  "rtl/bpu_sync.sv",
+  "rtl/bpu_tage_channel.sv",
+  "rtl/bpu_tap.sv",
+  "rtl/bpu_update.sv",
+  "rtl/unst_bpu.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "core_clk",
+   "period_ns": 1.1765,
+   "target_ns": 1.1765
+  },
+  {
+   "port": "port_clk",
+   "period_ns": 10.0,
+   "target_ns": 10.0
+  },
+  {
+   "port": "tck",
+   "period_ns": 20.0,
+   "target_ns": 20.0
+  }
+ ],
+ "reset": {
+  "port": "core_rst_n",
+  "active": "low",
+  "sync": false
+ },
+ "more_resets": [
+  {
+   "port": "port_rst_n",
+   "active": "low",
+   "sync": false
+  },
+  {
+   "port": "trst_n",
+   "active": "low",
+   "sync": false
+  }
+ ],
+ "bench": {
+  "top": "unst_bpu_tb",
+  "files": [
+   "tb/bpu_fault_pkg.sv",
+   "tb/bpu_tb_pkg.sv",
+   "tb/bpu_ref_model.sv",
+   "tb/unst_bpu_tb.sv"
+  ],
+  "inc": [],
+  "data": [],
+  "seconds": 40,
+  "plusargs": [
+   "+test=workload +seed=1",
+   "+test=random +seed=1",
+   "+test=random +seed=2 +mix=stress",
+   "+test=resets +seed=3",
+   "+test=regport +seed=4",
+   "+test=tap",
+   "+test=bist",
+   "+test=bist_fault",
+   "+test=bist_traffic +seed=5",
+   "+test=bad_tags +seed=6",
+   "+test=fixed_lag +seed=7",
+   "+test=controls +seed=8"
+  ]
+ },
+ "spec": "doc/specification.rst",
+ "model": "tb/bpu_ref_model.sv",
+ "macros": [
+  "fakeregfile_128x64",
+  "fakeram7_64x256"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "flow/layout.mk",
+  "sdc": [
+   "constraints/func.sdc"
+  ]
+ },
+ "goal": {
+  "figure": null,
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}
