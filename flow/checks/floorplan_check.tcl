@@ -1,0 +1,870 @@
+# Placed design and flow settings against the floorplan and scan targets
+
+set target_utilization 0.53
+set utilization_tolerance 0.005
+set target_aspect 1.6
+set aspect_tolerance 0.05
+set chain_count 24
+set wire_ratio_limit 1.5
+set channel_density_limit 0.65
+set m7_share [expr {1.0 / 3}]
+set signal_top_layer M7
+set supply_top_layer M9
+
+set platform_dir $::env(PLATFORM_DIR)
+set flow_dir $::env(FLOW_DIR)
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform_dir/lef/fakeregfile_128x64.lef
+read_lef $platform_dir/lef/fakeram7_64x256.lef
+read_def $::env(CHECK_DEF)
+
+set db [ord::get_db]
+set tech [$db getTech]
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDefUnits])}]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+
+# Signal routes, from the DEF's NETS section, once the design is routed
+set channel [open $::env(CHECK_DEF)]
+set def_text [read $channel]
+close $channel
+set nets_start [string first "\nNETS " $def_text]
+set signal_routes [expr {$nets_start < 0 ? "" : [string range $def_text $nets_start [string first "END NETS" $def_text $nets_start]]}]
+unset def_text
+
+# One line per item. An item that cannot be worked out fails like a miss.
+set failures 0
+proc item {name body} {
+  global failures
+  if {[catch {uplevel #0 $body} result]} {
+    puts "FAIL  $name: could not be evaluated: $result"
+    incr failures
+    return
+  }
+  lassign $result passed detail
+  if {$passed} {
+    puts "PASS  $name: $detail"
+  } else {
+    puts "FAIL  $name: $detail"
+    incr failures
+  }
+}
+
+proc um {value} {
+  global dbu
+  return [expr {$value / $dbu}]
+}
+
+proc box_area {box} {
+  return [expr {double([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin])}]
+}
+
+proc overlaps {a b} {
+  return [expr {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]}]
+}
+
+proc setting {file pattern} {
+  global flow_dir
+  set channel [open $flow_dir/$file]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line $pattern $text -> value]} {
+    error "no match for '$pattern' in $file"
+  }
+  return $value
+}
+
+# Edge of a macro that carries its signal pins
+proc pin_side {inst} {
+  set box [$inst getBBox]
+  set west 0
+  set east 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    if {[$pin xMin] - [$box xMin] < [$box xMax] - [$pin xMax]} {
+      incr west
+    } else {
+      incr east
+    }
+  }
+  if {$west && !$east} {
+    return west
+  }
+  if {$east && !$west} {
+    return east
+  }
+  return mixed
+}
+
+# The clock port behind a clock pin, through buffers, inverters and clock gates
+proc clock_source {iterm} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master_name [[$driver getMaster] getName]
+    if {[string match ICG* $master_name]} {
+      set iterm [$driver findITerm CLK]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master_name]} {
+      set iterm [$driver findITerm A]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc is_register {master_name} {
+  return [regexp {^(DFF|SDF|DHL|DLL)} $master_name]
+}
+
+proc centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+# Instances by kind
+set two_port {}
+set checkpoint {}
+set cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  switch -- [$master getName] {
+    fakeregfile_128x64 { lappend two_port $inst }
+    fakeram7_64x256 { lappend checkpoint $inst }
+    default {
+      if {![$master isBlock]} {
+        lappend cells $inst
+      }
+    }
+  }
+}
+
+# Utilization at the start, from the scan-inserted netlist before placement
+item "starting utilization" {
+  set channel [open $::env(CHECK_START_DEF)]
+  set text [read $channel]
+  close $channel
+  if {![regexp {DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)} $text -> x1 y1 x2 y2]} {
+    error "no DIEAREA in the starting DEF"
+  }
+  if {$x2 != [$die xMax] || $y2 != [$die yMax]} {
+    error "the starting DEF has another die"
+  }
+  set section [string range $text [string first "\nCOMPONENTS" $text] [string first "END COMPONENTS" $text]]
+  set area 0.0
+  set count 0
+  foreach {- name master_name} [regexp -all -inline -line {^\s*- (\S+) (\S+)} $section] {
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL"} {
+      error "unknown master $master_name"
+    }
+    if {[$master getType] eq "CORE_WELLTAP"} {
+      continue
+    }
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    incr count
+  }
+  if {$count == 0} {
+    error "no components in the starting DEF"
+  }
+  set utilization [expr {$area / [box_area $core]}]
+  set placed 0.0
+  foreach inst [$block getInsts] {
+    set placed [expr {$placed + [box_area [$inst getBBox]]}]
+  }
+  set placed [expr {$placed / [box_area $core]}]
+  list [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
+    [format "%.1f%% of %.0f um2 from %d instances, target %.0f%%; %.1f%% when placed" \
+      [expr {100 * $utilization}] [expr {[box_area $core] / $dbu / $dbu}] $count \
+      [expr {100 * $target_utilization}] [expr {100 * $placed}]]
+}
+
+item "die shape" {
+  set width [um [expr {[$die xMax] - [$die xMin]}]]
+  set height [um [expr {[$die yMax] - [$die yMin]}]]
+  set ratio [expr {$width / $height}]
+  list [expr {abs($ratio - $target_aspect) <= $aspect_tolerance}] \
+    [format "%.2f x %.2f um, %.3f:1 with the long edge north, target %.1f:1" $width $height $ratio $target_aspect]
+}
+
+item "floorplan settings" {
+  set utilization [setting floorplan.tcl {^set utilization (\S+)}]
+  set aspect [setting floorplan.tcl {^set aspect (\S+)}]
+  list [expr {$utilization == $target_utilization && $aspect == $target_aspect}] \
+    "utilization $utilization, aspect $aspect"
+}
+
+item "macros" {
+  set problems {}
+  set all [concat $two_port $checkpoint]
+  if {[llength $two_port] != 13 || [llength $checkpoint] != 1} {
+    lappend problems "[llength $two_port] two-port and [llength $checkpoint] checkpoint macros"
+  }
+  foreach inst $all {
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      lappend problems "[$inst getName] not fixed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend problems "[$inst getName] outside the core"
+    }
+    foreach other $all {
+      if {$other ne $inst && [overlaps $box [$other getBBox]]} {
+        lappend problems "[$inst getName] overlaps [$other getName]"
+      }
+    }
+  }
+  list [expr {[llength $problems] == 0}] [expr {[llength $problems] ? [join $problems "; "] : "13 two-port macros and the checkpoint macro, fixed, inside the core, apart"}]
+}
+
+# The row, from west to east
+set row [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $two_port]
+
+item "macro row" {
+  set problems {}
+  set bottom [[[lindex $row 0] getBBox] yMin]
+  foreach inst $row {
+    if {[[$inst getBBox] yMin] != $bottom} {
+      lappend problems "[$inst getName] out of line"
+    }
+  }
+  if {[um [expr {$bottom - [$core yMin]}]] > 0.1} {
+    lappend problems "row [format %.3f [um [expr {$bottom - [$core yMin]}]]] um above the core's south edge"
+  }
+  list [expr {[llength $problems] == 0}] [expr {[llength $problems] ? [join $problems "; "] : "[llength $row] macros in one row on the south edge"}]
+}
+
+item "macro orientation" {
+  set problems {}
+  set sides {}
+  foreach inst $row {
+    lappend sides [pin_side $inst]
+  }
+  set count [llength $row]
+  for {set i 0} {$i + 1 < $count} {incr i 2} {
+    set left [lindex $row $i]
+    set right [lindex $row [expr {$i + 1}]]
+    if {[lindex $sides $i] ne "east" || [lindex $sides [expr {$i + 1}]] ne "west"} {
+      lappend problems "[$left getName] and [$right getName] do not face each other"
+    }
+    if {[$left getOrient] ne "MY" || [$right getOrient] ne "R0"} {
+      lappend problems "[$left getName] [$left getOrient] and [$right getName] [$right getOrient] are not a mirrored pair"
+    }
+    set channel [um [expr {[[$right getBBox] xMin] - [[$left getBBox] xMax]}]]
+    if {$channel < 2.0} {
+      lappend problems "channel of [format %.2f $channel] um between [$left getName] and [$right getName]"
+    }
+  }
+  if {$count % 2} {
+    set lone [lindex $row end]
+    if {[lindex $sides end] ne "west" || [um [expr {[[$lone getBBox] xMin] - [[[lindex $row end-1] getBBox] xMax]}]] < 2.0} {
+      lappend problems "[$lone getName] does not face a channel of its own"
+    }
+  }
+  list [expr {[llength $problems] == 0}] [expr {[llength $problems] ? [join $problems "; "] : "[expr {$count / 2}] mirrored pairs sharing a channel each, [expr {$count % 2}] alone facing west"}]
+}
+
+item "macro order" {
+  set tables {}
+  foreach inst $row {
+    if {![regexp {(u_tage_t\d+|u_bimodal|u_sc_w\d)} [$inst getName] -> table]} {
+      error "[$inst getName] belongs to no table"
+    }
+    lappend tables $table
+  }
+  set middle [lsearch $tables u_bimodal]
+  set problems {}
+  if {[lindex $tables [expr {$middle - 1}]] ne "u_sc_w0" || [lindex $tables [expr {$middle + 1}]] ne "u_sc_w1"} {
+    lappend problems "the corrector tables do not flank the bimodal table"
+  }
+  set tagged [lsearch -all -inline $tables u_tage_t*]
+  set centre_x [expr {([[[lindex $row $middle] getBBox] xMin] + [[[lindex $row $middle] getBBox] xMax]) / 2.0}]
+  set previous -1
+  foreach table [lsort -dictionary $tagged] {
+    set inst [lindex $row [lsearch $tables $table]]
+    set distance [expr {abs(([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2.0 - $centre_x)}]
+    if {$distance < $previous - $dbu} {
+      lappend problems "$table is nearer the middle than a shorter history"
+    }
+    set previous $distance
+  }
+  list [expr {[llength $problems] == 0}] [expr {[llength $problems] ? [join $problems "; "] : "west to east: [join $tables { }]"}]
+}
+
+item "checkpoint macro" {
+  set inst [lindex $checkpoint 0]
+  set box [$inst getBBox]
+  set row_top 0
+  foreach other $row {
+    set row_top [expr {max($row_top, [[$other getBBox] yMax])}]
+  }
+  set gap [um [expr {[$core xMax] - [$box xMax]}]]
+  set passed [expr {$gap <= 0.2 && [$box yMin] > $row_top && [pin_side $inst] eq "west"}]
+  list $passed [format "%.3f um from the east edge, %.2f um above the row, pins %s" $gap [um [expr {[$box yMin] - $row_top}]] [pin_side $inst]]
+}
+
+item "keep-outs" {
+  set halo_x [expr {round([setting floorplan.tcl {^set halo_x (\S+)}] * $dbu)}]
+  set halo_y [expr {round([setting floorplan.tcl {^set halo_y (\S+)}] * $dbu)}]
+  set inside 0
+  set example ""
+  foreach macro [concat $two_port $checkpoint] {
+    set box [$macro getBBox]
+    set zone [odb::Rect]
+    $zone init [expr {[$box xMin] - $halo_x + 1}] [expr {[$box yMin] - $halo_y + 1}] \
+      [expr {[$box xMax] + $halo_x - 1}] [expr {[$box yMax] + $halo_y - 1}]
+    foreach cell $cells {
+      if {[overlaps $zone [$cell getBBox]]} {
+        incr inside
+        set example "[$cell getName] by [$macro getName]"
+      }
+    }
+    foreach row_piece [$block getRows] {
+      if {[overlaps $zone [$row_piece getBBox]]} {
+        incr inside
+        set example "row [$row_piece getName] by [$macro getName]"
+      }
+    }
+  }
+  list [expr {$inside == 0}] [expr {$inside ? "$inside cells or rows inside a keep-out, such as $example" : [format "no cell or row within %.2f um (x) and %.2f um (y) of a macro" [um $halo_x] [um $halo_y]]}]
+}
+
+item "pin sides" {
+  source $flow_dir/pin_order.tcl
+  set problems {}
+  set checked 0
+  foreach edge {north east west south} {
+    set expected [expand_pin_order $pin_order($edge)]
+    set placed {}
+    foreach name $expected {
+      set bterm [$block findBTerm $name]
+      if {$bterm eq "NULL"} {
+        lappend problems "$name is no port"
+        continue
+      }
+      set box [$bterm getBBox]
+      if {[$box xMin] <= [$die xMin]} {
+        set side west
+      } elseif {[$box xMax] >= [$die xMax]} {
+        set side east
+      } elseif {[$box yMin] <= [$die yMin]} {
+        set side south
+      } elseif {[$box yMax] >= [$die yMax]} {
+        set side north
+      } else {
+        set side inside
+      }
+      if {$side ne $edge} {
+        lappend problems "$name on the $side edge"
+      }
+      set position [expr {$edge in {north south} ? [$box xMin] : [$box yMin]}]
+      lappend placed [list $name $position]
+      incr checked
+    }
+    set sorted {}
+    foreach entry [lsort -integer -index 1 $placed] {
+      lappend sorted [lindex $entry 0]
+    }
+    if {$sorted ne $expected} {
+      lappend problems "the $edge edge is out of order"
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] ni {POWER GROUND} && [lsearch -exact [concat {*}[lmap edge {north east west south} {expand_pin_order $pin_order($edge)}]] [$bterm getName]] < 0} {
+      lappend problems "[$bterm getName] has no edge"
+    }
+  }
+  set middle [expr {([$die xMin] + [$die xMax]) / 2.0}]
+  set width [expr {[$die xMax] - [$die xMin]}]
+  foreach name {core_clk core_rst_n} {
+    set box [[$block findBTerm $name] getBBox]
+    if {abs(([$box xMin] + [$box xMax]) / 2.0 - $middle) > $width / 6.0} {
+      lappend problems "$name is not in the middle of the south edge"
+    }
+  }
+  list [expr {[llength $problems] == 0}] [expr {[llength $problems] ? [join [lrange $problems 0 9] "; "] : "$checked pins on their edges, in order"}]
+}
+
+item "routing layer settings" {
+  set signal [setting setup.tcl {set_routing_layers -signal \S+-(\S+)}]
+  set clock [setting setup.tcl {set_routing_layers -signal \S+ -clock \S+-(\S+)}]
+  list [expr {$signal eq $signal_top_layer && $clock eq $signal_top_layer}] "signals up to $signal, clocks up to $clock"
+}
+
+item "routing layers" {
+  set signal_limit [[$tech findLayer $signal_top_layer] getRoutingLevel]
+  set supply_limit [[$tech findLayer $supply_top_layer] getRoutingLevel]
+  set problems {}
+  foreach bterm [$block getBTerms] {
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        set level [[$box getTechLayer] getRoutingLevel]
+        set limit [expr {[[$bterm getNet] getSigType] in {POWER GROUND} ? $supply_limit : $signal_limit}]
+        if {$level > $limit} {
+          lappend problems "pin [$bterm getName] on [[$box getTechLayer] getName]"
+        }
+      }
+    }
+  }
+  set supply_levels {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+          set layer [$box getTechLayer]
+          if {[$box isVia]} {
+            continue
+          }
+          dict set supply_levels [$layer getRoutingLevel] 1
+          if {[$layer getRoutingLevel] > $supply_limit} {
+            lappend problems "[$net getName] on [$layer getName]"
+          }
+        }
+      }
+    } else {
+      foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+          if {![$box isVia] && [[$box getTechLayer] getRoutingLevel] > $signal_limit} {
+            lappend problems "[$net getName] on [[$box getTechLayer] getName]"
+          }
+        }
+      }
+    }
+  }
+  if {![dict exists $supply_levels $supply_limit]} {
+    lappend problems "no supply strap on $supply_top_layer"
+  }
+  foreach {- layer_name} [regexp -all -inline {(?:ROUTED|NEW|FIXED|COVER) (\w+)} $signal_routes] {
+    set layer [$tech findLayer $layer_name]
+    if {$layer eq "NULL" || [$layer getRoutingLevel] > $signal_limit} {
+      lappend problems "a signal wire on $layer_name"
+      break
+    }
+  }
+  list [expr {[llength $problems] == 0}] [expr {[llength $problems] ? [join [lrange $problems 0 9] "; "] : "signal pins up to $signal_top_layer, supplies on [lsort -integer [dict keys $supply_levels]] up to $supply_top_layer"}]
+}
+
+item "M7 bands" {
+  set m7 [$tech findLayer M7]
+  set grid [$block findTrackGrid $m7]
+  if {$grid eq "NULL"} {
+    error "no M7 tracks"
+  }
+  set tracks {}
+  foreach x [$grid getGridX] {
+    if {$x >= [$die xMin] && $x <= [$die xMax]} {
+      lappend tracks $x
+    }
+  }
+  set bands {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] eq $m7} {
+      lappend bands [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set reach [expr {[$m7 getWidth] / 2 + [$m7 getSpacing]}]
+  set metal {}
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          if {$via eq "NULL"} {
+            set via [$box getBlockVia]
+          }
+          if {[$via getBottomLayer] eq $m7 || [$via getTopLayer] eq $m7} {
+            lappend metal [list [$box xMin] [$box xMax]]
+          }
+        } elseif {[$box getTechLayer] eq $m7} {
+          lappend metal [list [$box xMin] [$box xMax]]
+        }
+      }
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        if {[$box getTechLayer] eq $m7} {
+          lappend metal [list [$box xMin] [$box xMax]]
+        }
+      }
+    }
+  }
+  set half [expr {[$m7 getWidth] / 2}]
+  foreach {- points} [regexp -all -inline {(?:ROUTED|NEW|FIXED|COVER) M7 ((?:\( [-\d*]+ [-\d*]+(?: \d+)? \) ?)+)} $signal_routes] {
+    set xs {}
+    set x ""
+    foreach {- px} [regexp -all -inline {\( ([-\d*]+) [-\d*]+} $points] {
+      if {$px ne "*"} {
+        set x $px
+      }
+      lappend xs $x
+    }
+    lappend metal [list [expr {[tcl::mathfunc::min {*}$xs] - $half}] [expr {[tcl::mathfunc::max {*}$xs] + $half}]]
+  }
+  set free 0
+  foreach x $tracks {
+    set covered 0
+    foreach band $bands {
+      lassign $band x1 y1 x2 y2
+      if {$x - [$m7 getWidth] / 2 >= $x1 && $x + [$m7 getWidth] / 2 <= $x2 && $y1 <= [$die yMin] && $y2 >= [$die yMax]} {
+        set covered 1
+        break
+      }
+    }
+    if {!$covered} {
+      continue
+    }
+    set clear 1
+    foreach span $metal {
+      if {[lindex $span 0] < $x + $reach && [lindex $span 1] > $x - $reach} {
+        set clear 0
+        break
+      }
+    }
+    incr free $clear
+  }
+  set needed [expr {int(ceil([llength $tracks] * $m7_share))}]
+  list [expr {$free >= $needed}] "$free of [llength $tracks] M7 tracks free from the south edge to the north edge in [llength $bands] bands, $needed needed"
+}
+
+# Scan chains from the scan definition
+set chains {}
+item "scan chains" {
+  set channel [open $::env(CHECK_SCANDEF)]
+  set text [read $channel]
+  close $channel
+  set problems {}
+  foreach {- name body} [regexp -all -inline {\n\s*- (\S+)([^;]*;)} $text] {
+    if {![regexp {\+ START PIN (\S+)} $body -> start] || ![regexp {\+ STOP PIN (\S+)} $body -> stop]} {
+      error "chain $name has no start or stop pin"
+    }
+    set elements {}
+    foreach {- inst in out} [regexp -all -inline -line {^\s*(\S+) \( IN (\S+) \) \( OUT (\S+) \)} $body] {
+      lappend elements [list $inst $in $out]
+    }
+    dict set chains $name [list $start $stop $elements]
+  }
+  set starts {}
+  dict for {name chain} $chains {
+    lassign $chain start stop elements
+    if {![regexp {^scan_in\[(\d+)\]$} $start -> index] || $stop ne "scan_out\[$index\]"} {
+      lappend problems "$name runs from $start to $stop"
+    }
+    lappend starts $start
+  }
+  if {[llength [lsort -unique $starts]] != $chain_count || [dict size $chains] != $chain_count} {
+    lappend problems "[dict size $chains] chains on [llength [lsort -unique $starts]] scan inputs, $chain_count needed"
+  }
+  set stitched [setting scan_stitch.tcl {^set chain_count (\d+)}]
+  if {$stitched != $chain_count} {
+    lappend problems "the stitch is set for $stitched chains"
+  }
+  list [expr {[llength $problems] == 0}] [expr {[llength $problems] ? [join $problems "; "] : "$chain_count chains from scan_in\[i\] to scan_out\[i\]"}]
+}
+
+proc chain_flops {elements} {
+  return [lsearch -all -inline -index 1 $elements SI]
+}
+
+item "scan coverage" {
+  set on_chain {}
+  dict for {name chain} $chains {
+    foreach element [chain_flops [lindex $chain 2]] {
+      dict incr on_chain [string map {\\ {}} [lindex $element 0]]
+    }
+  }
+  set missing 0
+  set doubled 0
+  set plain 0
+  set other_clock 0
+  set example ""
+  foreach inst $cells {
+    set master_name [[$inst getMaster] getName]
+    if {![regexp {^(DFF|SDF)} $master_name]} {
+      continue
+    }
+    set clock [clock_source [$inst findITerm CLK]]
+    if {$clock ni {core_clk port_clk}} {
+      incr other_clock
+      continue
+    }
+    set name [string map {\\ {}} [$inst getName]]
+    if {![string match SDFH* $master_name]} {
+      incr plain
+      set example $name
+    } elseif {![dict exists $on_chain $name]} {
+      incr missing
+      set example $name
+    } elseif {[dict get $on_chain $name] > 1} {
+      incr doubled
+      set example $name
+    }
+  }
+  set total [dict size $on_chain]
+  list [expr {$missing + $doubled + $plain == 0 && $total > 0}] \
+    [expr {$missing + $doubled + $plain ? "$plain plain flops, $missing off the chains, $doubled on two, such as $example" : "$total core_clk and port_clk flops on the chains, $other_clock flops of other clocks off them"}]
+}
+
+item "chain lengths" {
+  set lengths {}
+  dict for {name chain} $chains {
+    lappend lengths [llength [chain_flops [lindex $chain 2]]]
+  }
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  set longest [tcl::mathfunc::max {*}$lengths]
+  list [expr {$longest - $shortest <= 1}] "$shortest to $longest flops"
+}
+
+proc port_centre {name} {
+  global block
+  return [centre [[$block findBTerm $name] getBBox]]
+}
+
+item "chain wire" {
+  set wires {}
+  dict for {name chain} $chains {
+    lassign $chain start stop elements
+    set here [port_centre $start]
+    set wire 0.0
+    foreach element $elements {
+      set inst [$block findInst [lindex $element 0]]
+      if {$inst eq "NULL"} {
+        error "no instance [lindex $element 0]"
+      }
+      set next [centre [$inst getBBox]]
+      set wire [expr {$wire + abs([lindex $next 0] - [lindex $here 0]) + abs([lindex $next 1] - [lindex $here 1])}]
+      set here $next
+    }
+    set next [port_centre $stop]
+    set wire [expr {$wire + abs([lindex $next 0] - [lindex $here 0]) + abs([lindex $next 1] - [lindex $here 1])}]
+    lappend wires [um $wire]
+  }
+  set mean [expr {[tcl::mathop::+ {*}$wires] / [llength $wires]}]
+  set ratio [expr {[tcl::mathfunc::max {*}$wires] / $mean}]
+  list [expr {$ratio <= $wire_ratio_limit}] [format "mean %.0f um, longest %.2f of the mean, limit %.1f" $mean $ratio $wire_ratio_limit]
+}
+
+# Nets that a net reaches through buffers, which repair may put into a chain
+proc buffered {net} {
+  set reached [list $net]
+  set frontier [list $net]
+  for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
+    set next {}
+    foreach current $frontier {
+      foreach iterm [$current getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+          set output [[$inst findITerm Y] getNet]
+          if {$output ne "NULL" && $output ni $reached} {
+            lappend reached $output
+            lappend next $output
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $reached
+}
+
+item "chain connections" {
+  set problems {}
+  dict for {name chain} $chains {
+    lassign $chain start stop elements
+    set net [[$block findBTerm $start] getNet]
+    set broken 0
+    foreach element $elements {
+      lassign $element inst_name in out
+      set inst [$block findInst $inst_name]
+      set input [$inst findITerm $in]
+      if {$input eq "NULL" || $net eq "NULL" || [$input getNet] ni [buffered $net]} {
+        lappend problems "$name breaks before $inst_name"
+        set broken 1
+        break
+      }
+      set net [[$inst findITerm $out] getNet]
+    }
+    if {!$broken && [[$block findBTerm $stop] getNet] ni [buffered $net]} {
+      lappend problems "$name does not reach $stop"
+    }
+  }
+  list [expr {[llength $problems] == 0}] [expr {[llength $problems] ? [join [lrange $problems 0 5] "; "] : "the netlist follows every chain from scan input to scan output"}]
+}
+
+item "lockups" {
+  set problems {}
+  set latches 0
+  set crossings 0
+  dict for {name chain} $chains {
+    set previous_clock ""
+    set pending ""
+    foreach element [lindex $chain 2] {
+      set inst [$block findInst [lindex $element 0]]
+      set master_name [[$inst getMaster] getName]
+      if {[string match DLL* $master_name]} {
+        if {![string match lockup_* [$inst getName]]} {
+          lappend problems "latch [$inst getName] is not named lockup_*"
+        }
+        set pending [clock_source [$inst findITerm CLK]]
+        incr latches
+        continue
+      }
+      set clock [clock_source [$inst findITerm CLK]]
+      if {$previous_clock ne "" && $clock ne $previous_clock} {
+        incr crossings
+        if {$pending ne $previous_clock} {
+          lappend problems "$name passes from $previous_clock to $clock at [$inst getName] without a lockup clocked by $previous_clock"
+        }
+      } elseif {$pending ne ""} {
+        lappend problems "$name has a lockup where the clock does not change, before [$inst getName]"
+      }
+      set pending ""
+      set previous_clock $clock
+    }
+  }
+  list [expr {[llength $problems] == 0}] [expr {[llength $problems] ? [join [lrange $problems 0 5] "; "] : "$crossings clock crossings, $latches lockup latches"}]
+}
+
+# A chain must not end on a synchronizer's first stage, whose D comes from a
+# reset pin or straight from a flop of another clock
+item "chain ends" {
+  set problems {}
+  dict for {name chain} $chains {
+    set last [$block findInst [lindex [lindex $chain 2] end 0]]
+    set clock [clock_source [$last findITerm CLK]]
+    set iterm [$last findITerm D]
+    for {set depth 0} {$depth < 8} {incr depth} {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        break
+      }
+      if {[lsearch -regexp [lmap bterm [$net getBTerms] {$bterm getName}] {rst_n$}] >= 0} {
+        lappend problems "$name ends on [$last getName], behind a reset pin"
+        break
+      }
+      set driver ""
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set driver [$candidate getInst]
+        }
+      }
+      if {$driver eq ""} {
+        break
+      }
+      set master_name [[$driver getMaster] getName]
+      if {[is_register $master_name]} {
+        if {[clock_source [$driver findITerm CLK]] ne $clock} {
+          lappend problems "$name ends on [$last getName], the first stage of a synchronizer"
+        }
+        break
+      }
+      if {![regexp {^(BUF|INV|HB)} $master_name]} {
+        break
+      }
+      set iterm [$driver findITerm A]
+    }
+  }
+  list [expr {[llength $problems] == 0}] [expr {[llength $problems] ? [join $problems "; "] : "no chain ends on a synchronizer's first stage"}]
+}
+
+item "scan enable" {
+  set root [[$block findBTerm scan_en] getNet]
+  set problems {}
+  set widest 0
+  set reached 0
+  set nets [list $root]
+  set depth 0
+  while {[llength $nets] && $depth < 8} {
+    set next {}
+    foreach net $nets {
+      set loads [lsearch -all -inline -not -exact [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : ""}}] ""]
+      set widest [expr {max($widest, [llength $loads])}]
+      foreach iterm $loads {
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+          lappend next [[$inst findITerm Y] getNet]
+        } elseif {[[$iterm getMTerm] getName] eq "SE" && [string match SDFH* [[$inst getMaster] getName]]} {
+          incr reached
+        }
+      }
+    }
+    set nets $next
+    incr depth
+  }
+  set expected 0
+  dict for {name chain} $chains {
+    incr expected [llength [chain_flops [lindex $chain 2]]]
+  }
+  set port_loads [llength [$root getITerms]]
+  list [expr {$reached == $expected && $port_loads <= 8 && $widest <= 32}] \
+    "$reached of $expected scan enables reached through buffers, $port_loads loads on the port, at most $widest on one net, $depth levels"
+}
+
+# Channels between the pin faces of the row, as in the design review
+item "channel density" {
+  set bottom [$core yMin]
+  set figures {}
+  set worst 0.0
+  for {set i 0} {$i + 1 < [llength $row]} {incr i} {
+    set left [[lindex $row $i] getBBox]
+    set right [[lindex $row [expr {$i + 1}]] getBBox]
+    if {[$right xMin] - [$left xMax] < 2 * $dbu} {
+      continue
+    }
+    set zone [odb::Rect]
+    $zone init [$left xMax] $bottom [$right xMin] [$left yMax]
+    set free 0.0
+    foreach row_piece [$block getRows] {
+      set box [$row_piece getBBox]
+      if {[overlaps $zone $box]} {
+        set free [expr {$free + double(min([$box xMax], [$zone xMax]) - max([$box xMin], [$zone xMin])) * (min([$box yMax], [$zone yMax]) - max([$box yMin], [$zone yMin]))}]
+      }
+    }
+    set used 0.0
+    foreach cell $cells {
+      lassign [centre [$cell getBBox]] x y
+      if {$x > [$zone xMin] && $x < [$zone xMax] && $y > [$zone yMin] && $y < [$zone yMax]} {
+        set used [expr {$used + [box_area [$cell getBBox]]}]
+      }
+    }
+    if {$free <= 0} {
+      error "channel after [[lindex $row $i] getName] has no rows"
+    }
+    set density [expr {$used / $free}]
+    set worst [expr {max($worst, $density)}]
+    regexp {(u_tage_t\d+|u_bimodal|u_sc_w\d)} [[lindex $row $i] getName] -> west_table
+    regexp {(u_tage_t\d+|u_bimodal|u_sc_w\d)} [[lindex $row [expr {$i + 1}]] getName] -> east_table
+    lappend figures [format "%s|%s %.0f%%" $west_table $east_table [expr {100 * $density}]]
+  }
+  list [expr {$worst <= $channel_density_limit}] "[join $figures {, }]; limit [expr {round(100 * $channel_density_limit)}]%"
+}
+
+if {$failures} {
+  puts "floorplan check: $failures items failed"
+  exit 1
+}
+puts "floorplan check: every item passed"

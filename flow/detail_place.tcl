@@ -1,0 +1,44 @@
+# Repair and legal placement
+
+source [file join [file dirname [info script]] setup.tcl]
+read_stage scan_stitch
+
+set reports $results_dir/reports
+file mkdir $reports
+
+# A tie cell for every few loads, whatever Vt synthesis chose
+set tie_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {[regexp {^TIE(HI|LO)} $master_name -> level]} {
+    dict set tie_masters $master_name [expr {$level eq "HI" ? "H" : "L"}]
+  }
+}
+dict for {master_name pin} $tie_masters {
+  repair_tie_fanout -separation 1.0 $master_name/$pin
+}
+
+estimate_parasitics -placement
+repair_design
+
+detailed_placement
+improve_placement
+optimize_mirroring
+
+# Moves in the improvement can leave a few slews over the limit again
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_design_area
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded > $reports/detail_place_paths.rpt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack > $reports/detail_place_hold.rpt
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+save_stage detail_place

@@ -1,0 +1,166 @@
+# Die, macro row, checkpoint macro, rows and taps
+
+source [file join [file dirname [info script]] setup.tcl]
+read_stage netlist
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# Cell area as it will be after the scan swap
+proc scan_twin {master_name} {
+  if {[regexp {^DFFHQNx([123])(_ASAP7_75t_\w+)$} $master_name -> drive suffix]} {
+    return SDFHx$drive$suffix
+  }
+  return ""
+}
+
+set cell_area 0.0
+set macro_area 0.0
+set db [ord::get_db]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  set twin [$db findMaster [scan_twin [$master getName]]]
+  if {$twin ne "NULL"} {
+    set area [expr {double([$twin getWidth]) * [$twin getHeight] / ($dbu * $dbu)}]
+  }
+  set cell_area [expr {$cell_area + $area}]
+}
+
+# Core at the starting utilization, long edge north
+set utilization 0.53
+set aspect 1.6
+set site_width 0.054
+set row_height 0.27
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set core_width [expr {$site_width * round(sqrt($core_area * $aspect) / $site_width)}]
+set core_height [expr {$row_height * round($core_area / $core_width / $row_height)}]
+
+# The margin is a whole number of rows and sites, so that rows and tracks
+# start on the die's grid.
+set margin 1.08
+set core_lx $margin
+set core_ly $margin
+set core_ux [expr {$core_lx + $core_width}]
+set core_uy [expr {$core_ly + $core_height}]
+set die_ux [expr {$core_ux + $margin}]
+set die_uy [expr {$core_uy + $margin}]
+
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
+  $cell_area $macro_area $core_width $core_height $die_ux $die_uy]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_ux $die_uy] \
+  -core_area [list $core_lx $core_ly $core_ux $core_uy]
+source $platform_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Macros by table
+proc table_of {inst} {
+  if {[regexp {(u_tage_t\d+|u_bimodal|u_sc_w\d|u_ckpt)} [$inst getName] -> table]} {
+    return $table
+  }
+  return ""
+}
+
+set two_port {}
+set checkpoint ""
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {$master_name eq "fakeregfile_128x64"} {
+    dict set two_port [table_of $inst] $inst
+  } elseif {$master_name eq "fakeram7_64x256"} {
+    set checkpoint $inst
+  }
+}
+if {[dict exists $two_port ""] || $checkpoint eq ""} {
+  error "floorplan: a macro could not be matched to its table"
+}
+
+# Row order from west to east. The bimodal table is in the middle with one
+# corrector table on each side, and the tagged tables run outward from them,
+# shortest history nearest the middle, even indexes west and odd ones east.
+set tagged [lsort -dictionary [lsearch -all -inline [dict keys $two_port] u_tage_t*]]
+set west {}
+set east {}
+foreach table $tagged {
+  regexp {(\d+)$} $table -> index
+  if {$index % 2 == 0} {
+    set west [linsert $west 0 $table]
+  } else {
+    lappend east $table
+  }
+}
+set row_order [concat $west u_sc_w0 u_bimodal u_sc_w1 $east]
+if {[llength $row_order] != [dict size $two_port]} {
+  error "floorplan: row order $row_order does not cover [dict keys $two_port]"
+}
+
+# Adjacent pairs are mirrored so that their pins face one shared channel: the
+# west macro of a pair is flipped (MY, pins east) and the east one is not (R0,
+# pins west). Pairs stand back to back. An odd macro at the east end faces
+# west into a channel of its own, half as wide.
+set macro_master [[lindex [dict values $two_port] 0] getMaster]
+set macro_width [expr {double([$macro_master getWidth]) / $dbu}]
+set macro_height [expr {double([$macro_master getHeight]) / $dbu}]
+set count [llength $row_order]
+set pairs [expr {$count / 2}]
+set lone [expr {$count % 2}]
+set macro_step [expr {$site_width * ceil($macro_width / $site_width)}]
+set free_width [expr {$core_width - $count * $macro_step}]
+set channel [expr {$site_width * floor($free_width / ($pairs + 0.5 * $lone) / $site_width)}]
+
+# Macro pins sit on M4 tracks when the macro's y is a multiple of the M4 pitch.
+set m4_pitch 0.048
+set row_y [expr {$m4_pitch * ceil($core_ly / $m4_pitch - 1e-6)}]
+
+set x $core_lx
+set position 0
+foreach table $row_order {
+  set inst [dict get $two_port $table]
+  if {$position % 2 == 0 && $position < 2 * $pairs} {
+    set orientation MY
+  } else {
+    set orientation R0
+  }
+  if {$lone && $position == $count - 1} {
+    set x [expr {$core_lx + $site_width * floor(($core_ux - $macro_width - $core_lx) / $site_width)}]
+  }
+  place_macro -macro_name [$inst getName] -location [list $x $row_y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+  puts [format "floorplan: %-10s %-3s x %8.3f" $table $orientation $x]
+  if {$orientation eq "MY"} {
+    set x [expr {$x + $macro_width + $channel}]
+  } else {
+    set x [expr {$x + $macro_width}]
+  }
+  set x [expr {$core_lx + $site_width * ceil(($x - $core_lx) / $site_width - 1e-6)}]
+  incr position
+}
+puts [format "floorplan: channel %.3f um between pairs" $channel]
+
+# Checkpoint macro at the east edge, pins west, with a strip of rows between it
+# and the row so that the channels under it stay open to the north.
+set ckpt_width [expr {double([[$checkpoint getMaster] getWidth]) / $dbu}]
+set strip 5.4
+set row_top [expr {$row_y + $macro_height}]
+set ckpt_x [expr {$site_width * floor(($core_ux - $ckpt_width) / $site_width)}]
+set ckpt_y [expr {$m4_pitch * ceil(($row_top + $strip) / $m4_pitch)}]
+place_macro -macro_name [$checkpoint getName] -location [list $ckpt_x $ckpt_y] -orientation R0 -exact
+$checkpoint setPlacementStatus FIRM
+
+# Keep-outs around macros, then taps. Every row piece gets a tap at each end,
+# so the short rows in the channels are covered too.
+set halo_x 0.54
+set halo_y 0.54
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_R \
+  -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $halo_x \
+  -halo_width_y $halo_y
+
+save_stage floorplan

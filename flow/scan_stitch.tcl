@@ -1,0 +1,370 @@
+# Scan chains stitched in placement order
+
+source [file join [file dirname [info script]] setup.tcl]
+read_stage place
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc new_net {name} {
+  global block
+  return [odb::dbNet_create $block $name]
+}
+
+proc new_cell {master_name name location} {
+  global block db
+  set inst [odb::dbInst_create $block [$db findMaster $master_name] $name]
+  set master [$inst getMaster]
+  $inst setLocation [expr {[lindex $location 0] - [$master getWidth] / 2}] \
+    [expr {[lindex $location 1] - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc port_location {name} {
+  global block
+  set box [[$block findBTerm $name] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# A synchronizer's first stage takes D straight from a reset pin, which is
+# asynchronous at the pin, or from a flop of another clock. No chain may end
+# on one.
+proc first_stage {inst clock} {
+  set iterm [$inst findITerm D]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] in {core_rst_n port_rst_n trst_n}} {
+        return 1
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set master [$driver getMaster]
+    if {[regexp {^(DFF|SDF|DHL|DLL)} [$master getName]]} {
+      set clock_pin [$driver findITerm CLK]
+      return [expr {$clock_pin ne "NULL" && [clock_source $clock_pin] ne $clock}]
+    }
+    if {![regexp {^(BUF|INV|HB)} [$master getName]]} {
+      return 0
+    }
+    set iterm [$driver findITerm A]
+  }
+  return 0
+}
+
+# Shortens a path of {inst clock x y} entries between two fixed points by
+# reversing stretches of it where that saves wire (2-opt, within a window)
+proc shorten {entries start end} {
+  set points [concat [list [concat {{} {}} $start]] $entries [list [concat {{} {}} $end]]]
+  set last [expr {[llength $points] - 2}]
+  for {set pass 0} {$pass < 20} {incr pass} {
+    set improved 0
+    for {set i 1} {$i < $last} {incr i} {
+      lassign [lindex $points [expr {$i - 1}]] - - ax ay
+      lassign [lindex $points $i] - - bx by
+      set limit [expr {min($last, $i + 60)}]
+      for {set j [expr {$i + 1}]} {$j <= $limit} {incr j} {
+        lassign [lindex $points $j] - - cx cy
+        lassign [lindex $points [expr {$j + 1}]] - - dx dy
+        set before [expr {abs($ax - $bx) + abs($ay - $by) + abs($cx - $dx) + abs($cy - $dy)}]
+        set after [expr {abs($ax - $cx) + abs($ay - $cy) + abs($bx - $dx) + abs($by - $dy)}]
+        if {$after < $before} {
+          set points [lreplace $points $i $j {*}[lreverse [lrange $points $i $j]]]
+          lassign [lindex $points $i] - - bx by
+          set improved 1
+        }
+      }
+    }
+    if {!$improved} {
+      break
+    }
+  }
+  return [lrange $points 1 end-1]
+}
+
+# Flops of core_clk and port_clk
+set flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock [clock_source [$inst findITerm CLK]]
+  if {$clock ni {core_clk port_clk}} {
+    error "scan_stitch: scan flop [$inst getName] is clocked by '$clock'"
+  }
+  lappend flops [concat [list $inst $clock] [centre $inst]]
+}
+
+# Chains take horizontal stripes of equal flop count. Stripes go to chains in
+# the order of their scan_in pins on the west edge, lowest first.
+set chain_count 24
+set ports {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  lappend ports [list $chain [lindex [port_location "scan_in\[$chain\]"] 1]]
+}
+set chains_by_height {}
+foreach port [lsort -integer -index 1 $ports] {
+  lappend chains_by_height [lindex $port 0]
+}
+
+set flops [lsort -integer -index 3 [lsort -integer -index 2 $flops]]
+set count [llength $flops]
+set base [expr {$count / $chain_count}]
+set extra [expr {$count % $chain_count}]
+set start 0
+for {set stripe 0} {$stripe < $chain_count} {incr stripe} {
+  set size [expr {$base + ($stripe < $extra)}]
+  set members [lrange $flops $start [expr {$start + $size - 1}]]
+  incr start $size
+
+  # Out along the lower half, back along the upper, so both ends are west
+  set half [expr {($size + 1) / 2}]
+  set lower [lsort -integer -index 2 [lrange $members 0 [expr {$half - 1}]]]
+  set upper [lsort -integer -decreasing -index 2 [lrange $members $half end]]
+  set path [concat $lower $upper]
+
+  # port_clk flops first, so that a chain changes clock at most once
+  set chain [lindex $chains_by_height $stripe]
+  set port_part [lsearch -all -inline -index 1 $path port_clk]
+  set core_part [lsearch -all -inline -index 1 $path core_clk]
+  set scan_in_place [port_location "scan_in\[$chain\]"]
+  set scan_out_place [port_location "scan_out\[$chain\]"]
+  if {[llength $port_part]} {
+    set port_part [shorten $port_part $scan_in_place [lrange [lindex $core_part 0] 2 3]]
+    set core_part [shorten $core_part [lrange [lindex $port_part end] 2 3] $scan_out_place]
+  } else {
+    set core_part [shorten $core_part $scan_in_place $scan_out_place]
+  }
+  set order [concat $port_part $core_part]
+
+  # A synchronizer's first stage at the end moves to where it adds least wire
+  set tries 0
+  while {[first_stage [lindex $order end 0] [lindex $order end 1]]} {
+    if {[incr tries] > 16} {
+      error "scan_stitch: chain $chain keeps ending on a synchronizer"
+    }
+    set moved [lindex $order end]
+    set order [lrange $order 0 end-1]
+    set first [llength $port_part]
+    set best ""
+    for {set i $first} {$i < [llength $order] - 1} {incr i} {
+      lassign [lindex $order $i] - - ax ay
+      lassign [lindex $order [expr {$i + 1}]] - - bx by
+      lassign $moved - - mx my
+      set cost [expr {abs($ax - $mx) + abs($ay - $my) + abs($mx - $bx) + abs($my - $by) - abs($ax - $bx) - abs($ay - $by)}]
+      if {$best eq "" || $cost < $best} {
+        set best $cost
+        set position [expr {$i + 1}]
+      }
+    }
+    if {$best eq ""} {
+      error "scan_stitch: chain $chain has no place for [[lindex $moved 0] getName]"
+    }
+    set order [linsert $order $position $moved]
+  }
+  set chain_order($chain) $order
+}
+
+# Stitch. Chains invert at every flop, since SDFH has only QN. A lockup latch,
+# open while the launching clock is low, sits wherever the clock changes.
+set lockups 0
+set records {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set previous [$scan_in getNet]
+  if {$previous eq "NULL"} {
+    set previous [new_net "scan_in_net_$chain"]
+    $scan_in connect $previous
+  }
+  set previous_clock ""
+  set previous_inst ""
+  set elements {}
+  foreach entry $chain_order($chain) {
+    lassign $entry inst clock x y
+    if {$previous_clock ne "" && $clock ne $previous_clock} {
+      set location [centre $previous_inst]
+      set latch [new_cell DLLx1_ASAP7_75t_R lockup_$lockups $location]
+      [$latch findITerm D] connect $previous
+      [$latch findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]
+      set previous [new_net "lockup_net_$lockups"]
+      [$latch findITerm Q] connect $previous
+      lappend elements [list [$latch getName] D Q]
+      incr lockups
+    }
+    [$inst findITerm SI] connect $previous
+    set qn [$inst findITerm QN]
+    set previous [$qn getNet]
+    if {$previous eq "NULL"} {
+      set previous [new_net "scan_net_[$inst getName]"]
+      $qn connect $previous
+    }
+    lappend elements [list [$inst getName] SI QN]
+    set previous_clock $clock
+    set previous_inst $inst
+  }
+
+  # Synthesis drives each scan output low, through a port buffer or straight
+  # from a tie cell. A port buffer is given the chain's end instead, and a tie
+  # cell is replaced by a new buffer.
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set out_net [$scan_out getNet]
+  if {$out_net eq "NULL"} {
+    set out_net [new_net "scan_out_net_$chain"]
+    $scan_out connect $out_net
+  }
+  set driver ""
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver ne "" && [regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+    set buffer [$driver getInst]
+    [$buffer findITerm A] disconnect
+  } else {
+    if {$driver ne ""} {
+      set tie [$driver getInst]
+      $driver disconnect
+      if {[string match TIE* [[$tie getMaster] getName]]} {
+        odb::dbInst_destroy $tie
+      }
+    }
+    set location [port_location "scan_out\[$chain\]"]
+    set location [list [expr {max([lindex $location 0], [$core xMin] + 2 * $dbu)}] [lindex $location 1]]
+    set buffer [new_cell BUFx2_ASAP7_75t_R scan_out_buf_$chain $location]
+    [$buffer findITerm Y] connect $out_net
+  }
+  [$buffer findITerm A] connect $previous
+  lappend records [list $chain $elements]
+}
+
+# scan_en tree: a buffer for every 24 flops along each chain, one for each
+# chain, and one at the port
+set scan_en [$block findBTerm scan_en]
+set root_net [$scan_en getNet]
+if {$root_net eq "NULL"} {
+  set root_net [new_net scan_en_net]
+  $scan_en connect $root_net
+}
+set root [new_cell BUFx4_ASAP7_75t_R scan_en_root [list [expr {[$core xMin] + 3 * $dbu}] [lindex [port_location scan_en] 1]]]
+[$root findITerm A] connect $root_net
+set trunk [new_net scan_en_trunk]
+[$root findITerm Y] connect $trunk
+set leaves 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set groups {}
+  set order $chain_order($chain)
+  for {set i 0} {$i < [llength $order]} {incr i 24} {
+    lappend groups [lrange $order $i [expr {$i + 23}]]
+  }
+  set leaf_places {}
+  set leaf_inputs {}
+  foreach group $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach entry $group {
+      set sum_x [expr {$sum_x + [lindex $entry 2]}]
+      set sum_y [expr {$sum_y + [lindex $entry 3]}]
+    }
+    set place [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+    set leaf [new_cell BUFx4_ASAP7_75t_R scan_en_leaf_$leaves $place]
+    set leaf_net [new_net scan_en_leaf_net_$leaves]
+    [$leaf findITerm Y] connect $leaf_net
+    foreach entry $group {
+      [[lindex $entry 0] findITerm SE] connect $leaf_net
+    }
+    lappend leaf_places $place
+    lappend leaf_inputs [$leaf findITerm A]
+    incr leaves
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach place $leaf_places {
+    set sum_x [expr {$sum_x + [lindex $place 0]}]
+    set sum_y [expr {$sum_y + [lindex $place 1]}]
+  }
+  set branch [new_cell BUFx4_ASAP7_75t_R scan_en_branch_$chain \
+    [list [expr {$sum_x / [llength $leaf_places]}] [expr {$sum_y / [llength $leaf_places]}]]]
+  [$branch findITerm A] connect $trunk
+  set branch_net [new_net scan_en_branch_net_$chain]
+  [$branch findITerm Y] connect $branch_net
+  foreach input $leaf_inputs {
+    $input connect $branch_net
+  }
+}
+global_connect
+
+# Chain figures, wire counted between cell centres and ports
+set wires {}
+foreach record $records {
+  lassign $record chain elements
+  set here [port_location "scan_in\[$chain\]"]
+  set wire 0
+  set flop_count 0
+  foreach element $elements {
+    set next [centre [$block findInst [lindex $element 0]]]
+    set wire [expr {$wire + abs([lindex $next 0] - [lindex $here 0]) + abs([lindex $next 1] - [lindex $here 1])}]
+    set here $next
+    if {[lindex $element 1] eq "SI"} {
+      incr flop_count
+    }
+  }
+  set next [port_location "scan_out\[$chain\]"]
+  set wire [expr {$wire + abs([lindex $next 0] - [lindex $here 0]) + abs([lindex $next 1] - [lindex $here 1])}]
+  lappend wires [expr {double($wire) / $dbu}]
+  puts [format "scan_stitch: chain %2d  %4d flops  %7.1f um" $chain $flop_count [lindex $wires end]]
+}
+set mean [expr {[tcl::mathop::+ {*}$wires] / [llength $wires]}]
+puts [format "scan_stitch: %d flops, %d lockup latches, %d scan_en leaves, wire mean %.1f um, longest %.2f of the mean" \
+  $count $lockups $leaves $mean [expr {[tcl::mathfunc::max {*}$wires] / $mean}]]
+
+# Scan definition in the SCANCHAINS form of DEF
+set scandef [open $results_dir/scan_stitch.scandef w]
+puts $scandef "VERSION 5.8 ;"
+puts $scandef "DIVIDERCHAR \"/\" ;"
+puts $scandef "BUSBITCHARS \"\[\]\" ;"
+puts $scandef "DESIGN [$block getName] ;"
+puts $scandef ""
+puts $scandef "SCANCHAINS $chain_count ;"
+foreach record $records {
+  lassign $record chain elements
+  puts $scandef "  - chain_$chain"
+  puts $scandef "    + START PIN scan_in\[$chain\]"
+  puts $scandef "    + ORDERED"
+  foreach element $elements {
+    lassign $element name in out
+    puts $scandef "      $name ( IN $in ) ( OUT $out )"
+  }
+  puts $scandef "    + STOP PIN scan_out\[$chain\] ;"
+}
+puts $scandef "END SCANCHAINS"
+puts $scandef ""
+puts $scandef "END DESIGN"
+close $scandef
+
+# Every endpoint timed now, scan pins included
+set unconstrained [unconstrained_endpoints]
+if {[llength $unconstrained]} {
+  error "scan_stitch: [llength $unconstrained] unconstrained endpoints, such as [lindex $unconstrained 0]"
+}
+
+save_stage scan_stitch
