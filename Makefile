@@ -5,7 +5,7 @@ include tools/tools.mk
 FLOW_HOME ?= /opt/orfs/flow
 KIT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-.PHONY: all synth equivalence early views clean FORCE
+.PHONY: all synth equivalence early views docs ci clean FORCE
 all: synth
 
 FORCE:
@@ -87,6 +87,17 @@ EARLY_DATABASE ?= $(SYNTH_NETLIST)
 
 early: $(EARLY_DATABASE)
 	signoff run signoff/unst_bpu.toml --early $(EARLY_DATABASE) --out build/signoff_early -j 4
+
+# documents parse cleanly, with the generated pin-order table in place
+DOCS := $(wildcard doc/*.rst)
+
+docs: doc/pin_order.rst
+	@for doc in $(DOCS); do python3 -m docutils --strict --report=2 $$doc /dev/null || exit 1; done
+	@echo "documents parse: $(words $(DOCS)) files"
+
+# landing checks, run by CI
+ci:
+	bash scripts/ci.sh
 
 CLEAN_DIRS += build/views build/syn build/equivalence build/signoff_early
 

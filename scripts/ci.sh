@@ -1,0 +1,39 @@
+#!/usr/bin/env bash
+# Landing checks: bench and mutants, layout through placement, equivalence, early sign-off and the
+# floorplan check. Every step runs; the last line counts them.
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=""
+mkdir -p build/ci
+
+step() {
+  local name=$1
+  shift
+  echo "== $name"
+  if "$@" > "build/ci/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "FAIL $name"
+    tail -25 "build/ci/$name.log"
+  fi
+}
+
+step signoff_function signoff run signoff/unst_bpu.toml --only lock,design,bench,mutants --out build/signoff_ci/function -j 4
+step layout make layout
+step equivalence make equivalence EQUIVALENCE_NETLIST=build/pnr/detail_place.v
+step signoff_early signoff run signoff/unst_bpu.toml --early build/pnr/detail_place.def --out build/signoff_ci/early -j 4
+step floorplan_check make floorplan_check
+step documents make docs
+
+grep -h "^SIGNOFF" build/ci/signoff_function.log build/ci/signoff_early.log 2>/dev/null || true
+if [ "$failed" -ne 0 ]; then
+  echo "failed:$failures"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
