@@ -1,0 +1,1884 @@
+// Self-checking top-level testbench of unst_bpu
+`timescale 1ns / 1ps
+
+module unst_bpu_tb;
+  import bpu_ref_model_pkg::*;
+  import bpu_tb_pkg::*;
+
+  localparam int NUM_TAGGED = bpu_pkg::NUM_TAGGED;
+  localparam int NUM_MACROS = NUM_TAGGED + 4;
+  localparam logic [31:0] BPU_ID = 32'h4250_0A01;
+  localparam logic [31:0] IDCODE = 32'h1B5D_0001;
+
+  // ready must stay low for the synchronizer and the 128-row sweep after a core reset
+  localparam int SWEEP_EDGES_MIN = 130;
+  localparam int SWEEP_EDGES_MAX = 136;
+
+  // register map
+  localparam logic [7:0] REG_ID = 8'h00;
+  localparam logic [7:0] REG_STATUS = 8'h04;
+  localparam logic [7:0] REG_CONTROL = 8'h08;
+  localparam logic [7:0] REG_BIST = 8'h0C;
+  localparam logic [7:0] REG_UPDATES = 8'h10;
+  localparam logic [7:0] REG_REDIRECTS = 8'h14;
+
+  // instructions
+  localparam logic [3:0] IR_IDCODE = 4'b0001;
+  localparam logic [3:0] IR_BIST = 4'b1000;
+  localparam logic [3:0] IR_BYPASS = 4'b1111;
+
+  // run options
+  string test_name = "random";
+  string mix_name = "";
+  int unsigned seed = 1;
+  real core_period_ns = 1.1765;
+  real port_period_ns = 10.0;
+  real tck_period_ns = 20.0;
+  real watchdog_ns = 60000.0;
+
+  // pins
+  logic         core_clk = 0;
+  logic         core_rst_n = 0;
+  logic         port_clk = 0;
+  logic         port_rst_n = 0;
+  logic         tck = 0;
+  logic         trst_n = 0;
+  logic         fetch_req_valid = 0;
+  logic [47:0]  fetch_req_addr = '0;
+  logic         fetch_req_ready;
+  logic         fetch_rsp_valid;
+  logic [1:0]   fetch_rsp_taken;
+  logic [5:0]   fetch_rsp_ckpt;
+  logic [191:0] fetch_rsp_meta;
+  logic         upd_valid = 0;
+  logic [47:0]  upd_addr = '0;
+  logic [191:0] upd_meta = '0;
+  logic [5:0]   upd_ckpt = '0;
+  logic [1:0]   upd_br_valid = '0;
+  logic [1:0]   upd_taken = '0;
+  logic         upd_redirect = 0;
+  logic         upd_ready;
+  logic         rp_req = 0;
+  logic         rp_we = 0;
+  logic [7:0]   rp_addr = '0;
+  logic [31:0]  rp_wdata = '0;
+  logic         rp_ack;
+  logic [31:0]  rp_rdata;
+  logic         tap_tms = 1;
+  logic         tap_tdi = 0;
+  logic         tap_tdo;
+  logic         test_mode = 0;
+  logic         scan_en = 0;
+  logic [23:0]  scan_in = '0;
+  logic [23:0]  scan_out;
+
+  unst_bpu dut (
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .port_clk        (port_clk),
+    .port_rst_n      (port_rst_n),
+    .tck             (tck),
+    .trst_n          (trst_n),
+    .fetch_req_valid (fetch_req_valid),
+    .fetch_req_addr  (fetch_req_addr),
+    .fetch_req_ready (fetch_req_ready),
+    .fetch_rsp_valid (fetch_rsp_valid),
+    .fetch_rsp_taken (fetch_rsp_taken),
+    .fetch_rsp_ckpt  (fetch_rsp_ckpt),
+    .fetch_rsp_meta  (fetch_rsp_meta),
+    .upd_valid       (upd_valid),
+    .upd_addr        (upd_addr),
+    .upd_meta        (upd_meta),
+    .upd_ckpt        (upd_ckpt),
+    .upd_br_valid    (upd_br_valid),
+    .upd_taken       (upd_taken),
+    .upd_redirect    (upd_redirect),
+    .upd_ready       (upd_ready),
+    .rp_req          (rp_req),
+    .rp_we           (rp_we),
+    .rp_addr         (rp_addr),
+    .rp_wdata        (rp_wdata),
+    .rp_ack          (rp_ack),
+    .rp_rdata        (rp_rdata),
+    .tap_tms         (tap_tms),
+    .tap_tdi         (tap_tdi),
+    .tap_tdo         (tap_tdo),
+    .test_mode       (test_mode),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  // failures
+  int error_count = 0;
+
+  function automatic void fail(string text);
+    error_count++;
+    $display("BENCH FAIL %s (at %0.3f ns)", text, $realtime);
+    $error("%s", text);
+  endfunction
+
+  // -------------------------------------------------------------------------
+  // clocks and options
+  // -------------------------------------------------------------------------
+
+  initial begin
+    #0.25;
+    forever #(core_period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    #1.3;
+    forever #(port_period_ns / 2.0) port_clk = ~port_clk;
+  end
+
+  initial begin
+    #2.7;
+    forever #(tck_period_ns / 2.0) tck = ~tck;
+  end
+
+  initial begin
+    #(watchdog_ns);
+    fail($sformatf("watchdog: test %s still running", test_name));
+    $finish;
+  end
+
+  // -------------------------------------------------------------------------
+  // core side: reference model, fetch unit and retire queue
+  // -------------------------------------------------------------------------
+
+  typedef enum int {
+    CORE_RESET,
+    CORE_STRICT,
+    CORE_LOOSE,
+    CORE_BIST
+  } core_mode_t;
+
+  typedef struct {
+    int          trace_index;
+    bit          wrong;
+    bit          pre_retired;
+    longint      accept_cycle;
+    logic [47:0] addr;
+  } fetch_record_t;
+
+  typedef struct {
+    int           trace_index;
+    bit           wrong;
+    bit           redirect;
+    longint       ready_cycle;
+    logic [47:0]  addr;
+    logic [191:0] meta;
+    logic [5:0]   ckpt;
+    logic [1:0]   br_valid;
+    logic [1:0]   taken;
+    logic [1:0]   predicted;
+  } retire_record_t;
+
+  typedef struct {
+    bit           redirect;
+    bit           from_retire_head;
+    bit           tag_from_head;
+    int           tag_offset;
+    logic [5:0]   tag;
+    logic [1:0]   br_valid;
+    int           resume_index;
+  } injection_t;
+
+  typedef struct {
+    int           index;
+    logic [1:0]   taken;
+    logic [5:0]   ckpt;
+    logic [191:0] meta;
+    longint       cycle;
+  } response_log_t;
+
+  // traffic mix
+  typedef struct {
+    bit fetch_on;
+    int fetch_gap_pct;
+    int fetch_gap_max;
+    bit update_on;
+    int retire_delay_min;
+    int retire_delay_max;
+    int stall_pct;
+    int stall_max;
+    int redirect_mispredict_pct;
+    int redirect_random_pct;
+    int fetch_r0_pct;
+    int wrong_random_pct;
+    bit junk_taken;
+    bit neutral_updates;
+  } mix_t;
+
+  bpu_ref_model   model;
+  bpu_program     code_path;
+  bpu_random      rng;
+  mix_t           mix;
+  core_mode_t     core_mode = CORE_RESET;
+  fetch_record_t  inflight [$];
+  retire_record_t retire_queue [$];
+  injection_t     injections [$];
+  response_log_t  response_log [$];
+
+  longint core_cycle = 0;
+  int     edges_since_release = 0;
+  bit     core_reset_fell = 0;
+  int     cursor = 0;
+  int     sequence_end = -1;
+  bit     wrong_path = 0;
+  int     gap_left = 0;
+  int     stall_left = 0;
+  int     loose_low_cycles = 0;
+  bit     probe_fetch = 0;
+  bit     probe_update = 0;
+  bit     log_responses = 0;
+  bit     first_ready_cycle = 0;
+  bit     trace_cycles = 0;
+  bit     probe_update_fired_now = 0;
+  bit     bist_done_expected = 0;
+  logic [NUM_MACROS-1:0] bist_fail_expected = '0;
+
+  // statistics and figures
+  longint responses_checked = 0;
+  longint fetch_fires = 0;
+  longint update_fires = 0;
+  longint redirect_fires = 0;
+  longint r0_accepts = 0;
+  int     response_latency_max = 0;
+  int     redirect_restart_max = -1;
+  longint restart_from = -1;
+  bit     restart_clean = 0;
+  int     sweep_edges = 0;
+  int     mispredicts = 0;
+  int     provider_hits = 0;
+  bit     measuring = 0;
+  longint window_cycles = 0;
+  longint window_fetches = 0;
+  longint window_updates = 0;
+  longint window_redirects = 0;
+  logic [47:0] watch_addr = '0;
+  bit     watch_on = 0;
+  int     watch_mispredicts = 0;
+  int     watch_count = 0;
+
+  function automatic mix_t quiet_mix();
+    mix_t m;
+    m.fetch_on = 0;
+    m.fetch_gap_pct = 0;
+    m.fetch_gap_max = 1;
+    m.update_on = 0;
+    m.retire_delay_min = 2;
+    m.retire_delay_max = 2;
+    m.stall_pct = 0;
+    m.stall_max = 1;
+    m.redirect_mispredict_pct = 0;
+    m.redirect_random_pct = 0;
+    m.fetch_r0_pct = 0;
+    m.wrong_random_pct = 0;
+    m.junk_taken = 0;
+    m.neutral_updates = 0;
+    return m;
+  endfunction
+
+  // everyday traffic: gaps, stalls, redirects on most mispredictions
+  function automatic mix_t normal_mix();
+    mix_t m = quiet_mix();
+    m.fetch_on = 1;
+    m.fetch_gap_pct = 8;
+    m.fetch_gap_max = 4;
+    m.update_on = 1;
+    m.retire_delay_min = 0;
+    m.retire_delay_max = 20;
+    m.stall_pct = 4;
+    m.stall_max = 8;
+    m.redirect_mispredict_pct = 90;
+    m.redirect_random_pct = 3;
+    m.fetch_r0_pct = 50;
+    m.wrong_random_pct = 50;
+    m.junk_taken = 1;
+    return m;
+  endfunction
+
+  // long stalls that fill the ring, bursts of requests, same-cycle retirement
+  function automatic mix_t stress_mix();
+    mix_t m = normal_mix();
+    m.fetch_gap_pct = 20;
+    m.fetch_gap_max = 12;
+    m.retire_delay_min = 0;
+    m.retire_delay_max = 3;
+    m.stall_pct = 6;
+    m.stall_max = 90;
+    m.redirect_mispredict_pct = 60;
+    m.redirect_random_pct = 6;
+    m.fetch_r0_pct = 90;
+    m.wrong_random_pct = 80;
+    return m;
+  endfunction
+
+  // back-to-back requests and one update a cycle, mispredictions retire as plain updates
+  function automatic mix_t steady_mix(int retire_delay);
+    mix_t m = quiet_mix();
+    m.fetch_on = 1;
+    m.update_on = 1;
+    m.retire_delay_min = retire_delay;
+    m.retire_delay_max = retire_delay;
+    return m;
+  endfunction
+
+  function automatic int macro_index(string name);
+    for (int k = 0; k < NUM_TAGGED; k++) begin
+      if (name == $sformatf("u_tage_t%0d", k)) return k;
+    end
+    if (name == "u_bimodal") return NUM_TAGGED;
+    if (name == "u_sc_w0") return NUM_TAGGED + 1;
+    if (name == "u_sc_w1") return NUM_TAGGED + 2;
+    if (name == "u_ckpt") return NUM_TAGGED + 3;
+    return -1;
+  endfunction
+
+  function automatic string describe_meta_difference(logic [191:0] got, logic [191:0] want);
+    string text = "";
+    slot_meta_t g;
+    slot_meta_t w;
+    for (int s = 0; s < 2; s++) begin
+      g = got[SLOT_META_BITS * s +: SLOT_META_BITS];
+      w = want[SLOT_META_BITS * s +: SLOT_META_BITS];
+      if (g !== w) begin
+        text = {text, $sformatf(" slot%0d prov %0d/%0d ctr %0d/%0d u %0d/%0d row %0d/%0d e %0d/%0d alt %0d/%0d altctr %0d/%0d bim %0d/%0d",
+                                s, g.prov, w.prov, g.prov_ctr, w.prov_ctr, g.prov_u, w.prov_u, g.prov_row, w.prov_row,
+                                g.prov_e, w.prov_e, g.alt, w.alt, g.alt_ctr, w.alt_ctr, g.bim, w.bim)};
+        text = {text, $sformatf(" alloc %0d/%0d free %0d/%0d au %0d/%0d arow %0d/%0d ae %0d/%0d atag %0h/%0h w0 %0d/%0d w1 %0d/%0d cls %0d/%0d final %0d/%0d",
+                                g.alloc, w.alloc, g.alloc_free, w.alloc_free, g.alloc_u, w.alloc_u, g.alloc_row, w.alloc_row,
+                                g.alloc_e, w.alloc_e, g.alloc_tag, w.alloc_tag, g.w0, w.w0, g.w1, w.w1, g.cls, w.cls,
+                                g.final_taken, w.final_taken)};
+      end
+    end
+    if (got[191:136] !== want[191:136]) text = {text, $sformatf(" sc1_row/reserved %h/%h", got[191:136], want[191:136])};
+    return text;
+  endfunction
+
+  function automatic void check_strict(model_outputs_t expected);
+    if (fetch_req_ready !== expected.fetch_ready) begin
+      fail($sformatf("fetch_req_ready %b, model %b (count %0d)", fetch_req_ready, expected.fetch_ready, model.count));
+    end
+    if (upd_ready !== expected.update_ready) begin
+      fail($sformatf("upd_ready %b, model %b", upd_ready, expected.update_ready));
+    end
+    if (fetch_rsp_valid !== expected.rsp_valid) begin
+      fail($sformatf("fetch_rsp_valid %b, model %b", fetch_rsp_valid, expected.rsp_valid));
+    end else if (expected.rsp_valid) begin
+      check_response(expected);
+    end
+  endfunction
+
+  function automatic void check_response(model_outputs_t expected);
+    slot_meta_t m;
+    responses_checked++;
+    if (fetch_rsp_ckpt !== expected.rsp_ckpt) fail($sformatf("fetch_rsp_ckpt %0d, model %0d", fetch_rsp_ckpt, expected.rsp_ckpt));
+    if (fetch_rsp_taken !== expected.rsp_taken) fail($sformatf("fetch_rsp_taken %b, model %b", fetch_rsp_taken, expected.rsp_taken));
+    if (fetch_rsp_meta !== expected.rsp_meta) begin
+      fail($sformatf("fetch_rsp_meta of tag %0d differs:%s", expected.rsp_ckpt,
+                     describe_meta_difference(fetch_rsp_meta, expected.rsp_meta)));
+    end
+    for (int s = 0; s < 2; s++) begin
+      m = expected.rsp_meta[SLOT_META_BITS * s +: SLOT_META_BITS];
+      if (m.prov != 0) provider_hits++;
+    end
+  endfunction
+
+  function automatic void flush_fetch_unit();
+    inflight.delete();
+    retire_queue.delete();
+    wrong_path = 0;
+    gap_left = 0;
+    stall_left = 0;
+  endfunction
+
+  function automatic void mark_wrong_path();
+    wrong_path = 1;
+    foreach (inflight[k]) inflight[k].wrong = 1;
+  endfunction
+
+  // a response enters the fetch target queue and, later, the retire queue
+  function automatic void take_response();
+    fetch_record_t f;
+    retire_record_t r;
+    trace_entry_t entry;
+    int latency;
+    bit mispredicted;
+    if (inflight.size() == 0) begin
+      fail($sformatf("response with tag %0d but no request in flight", fetch_rsp_ckpt));
+      return;
+    end
+    f = inflight.pop_front();
+    latency = int'(core_cycle - f.accept_cycle);
+    if (latency > response_latency_max) response_latency_max = latency;
+    if (latency != 4) fail($sformatf("response %0d cycles after acceptance", latency));
+    if (f.pre_retired) return;
+    if (log_responses && !f.wrong) begin
+      response_log_t l;
+      l.index = f.trace_index;
+      l.taken = fetch_rsp_taken;
+      l.ckpt = fetch_rsp_ckpt;
+      l.meta = fetch_rsp_meta;
+      l.cycle = core_cycle;
+      response_log.push_back(l);
+    end
+    r.trace_index = f.trace_index;
+    r.wrong = f.wrong;
+    r.redirect = 0;
+    r.ready_cycle = core_cycle + longint'(rng.range(mix.retire_delay_min, mix.retire_delay_max));
+    r.addr = f.addr;
+    r.meta = fetch_rsp_meta;
+    r.ckpt = fetch_rsp_ckpt;
+    r.predicted = fetch_rsp_taken;
+    if (f.trace_index >= 0) begin
+      entry = code_path.at(f.trace_index);
+      r.br_valid = entry.br_valid;
+      r.taken = entry.taken;
+    end else begin
+      r.br_valid = 2'(rng.next());
+      r.taken = 2'(rng.next());
+    end
+    if (mix.junk_taken) r.taken = r.taken | (~r.br_valid & 2'(rng.next()));
+    if (mix.neutral_updates) r.br_valid = 2'b00;
+    if (!f.wrong) begin
+      mispredicted = ((r.predicted ^ r.taken) & r.br_valid) != 0;
+      if (mispredicted) mispredicts++;
+      if (watch_on && f.addr == watch_addr) begin
+        watch_count++;
+        if (mispredicted) watch_mispredicts++;
+      end
+      r.redirect = mispredicted ? rng.chance(mix.redirect_mispredict_pct) : rng.chance(mix.redirect_random_pct);
+      if (r.redirect) mark_wrong_path();
+    end
+    retire_queue.push_back(r);
+  endfunction
+
+  function automatic bit redirect_pending();
+    if (wrong_path) return 1;
+    foreach (retire_queue[k]) begin
+      if (retire_queue[k].redirect) return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic bit head_ready_to_retire();
+    return retire_queue.size() > 0 && retire_queue[0].ready_cycle <= core_cycle && !retire_queue[0].wrong;
+  endfunction
+
+  // this cycle's update, or none
+  bpu_update current_update;
+  retire_record_t current_record;
+  bit current_from_queue;
+  bit current_injected;
+  injection_t current_injection;
+
+  function automatic void choose_update();
+    bpu_update u;
+    injection_t j;
+    current_update = null;
+    current_from_queue = 0;
+    current_injected = 0;
+
+    if ((core_mode == CORE_RESET || first_ready_cycle) && probe_update) begin
+      u = new;
+      u.addr = '0;
+      u.meta = '0;
+      u.ckpt = '0;
+      u.br_valid = '0;
+      u.taken = '0;
+      u.redirect = 0;
+      current_update = u;
+      return;
+    end
+    if (core_mode != CORE_STRICT && core_mode != CORE_LOOSE) return;
+
+    // Injected updates wait for an idle update pipe, so that the model's head is the head at U1. A plain
+    // one lets a head that is due for a redirect go first, or the fetch unit would never leave its wrong path.
+    if (injections.size() > 0 && core_mode == CORE_STRICT
+        && !(injections[0].from_retire_head && !injections[0].redirect && retire_queue.size() > 0 && retire_queue[0].redirect)) begin
+      j = injections[0];
+      if (model.u1 != null || model.in_r1 || model.in_r2) return;
+      if (j.from_retire_head && !head_ready_to_retire()) return;
+      u = new;
+      if (j.from_retire_head) begin
+        current_record = retire_queue[0];
+        u.addr = current_record.addr;
+        u.meta = current_record.meta;
+        u.br_valid = current_record.br_valid;
+        u.taken = current_record.taken;
+      end else begin
+        u.addr = rng.address();
+        u.meta = '0;
+        u.br_valid = j.br_valid;
+        u.taken = 2'(rng.next());
+      end
+      u.redirect = j.redirect;
+      u.ckpt = j.tag_from_head ? 6'(int'(model.head) + j.tag_offset) : j.tag;
+      current_update = u;
+      current_injected = 1;
+      current_injection = j;
+      return;
+    end
+
+    if (!mix.update_on || !head_ready_to_retire()) return;
+    if (stall_left > 0) begin
+      stall_left--;
+      return;
+    end
+    if (rng.chance(mix.stall_pct)) begin
+      stall_left = rng.range(0, mix.stall_max - 1);
+      return;
+    end
+    current_record = retire_queue[0];
+    u = new;
+    u.addr = current_record.addr;
+    u.meta = current_record.meta;
+    u.ckpt = current_record.ckpt;
+    u.br_valid = current_record.br_valid;
+    u.taken = current_record.taken;
+    u.redirect = current_record.redirect;
+    current_update = u;
+    current_from_queue = 1;
+  endfunction
+
+  function automatic void drive_update();
+    if (current_update == null) begin
+      upd_valid = 0;
+      upd_redirect = rng.chance(30);
+      upd_addr = rng.address();
+      upd_ckpt = 6'(rng.next());
+      return;
+    end
+    upd_valid = 1;
+    upd_addr = current_update.addr;
+    upd_meta = current_update.meta;
+    upd_ckpt = current_update.ckpt;
+    upd_br_valid = current_update.br_valid;
+    upd_taken = current_update.taken;
+    upd_redirect = current_update.redirect;
+  endfunction
+
+  // what the fetch unit does once its update is accepted
+  function automatic void update_accepted();
+    int resume = -1;
+    update_fires++;
+    if (measuring) window_updates++;
+    if (current_injected) begin
+      void'(injections.pop_front());
+      if (current_injection.from_retire_head) begin
+        void'(retire_queue.pop_front());
+        resume = current_record.trace_index + 1;
+      end else begin
+        resume = current_injection.resume_index;
+      end
+    end else if (current_from_queue) begin
+      void'(retire_queue.pop_front());
+      resume = current_record.trace_index + 1;
+    end else if (probe_update) begin
+      probe_update = 0;
+    end
+    if (current_update.redirect) begin
+      redirect_fires++;
+      if (measuring) window_redirects++;
+      flush_fetch_unit();
+      if (resume >= 0) cursor = resume;
+      restart_from = core_cycle;
+      restart_clean = 1;
+    end
+  endfunction
+
+  // choose and drive this cycle's request; returns the fire flag
+  function automatic bit drive_fetch(bit redirect_now);
+    bit valid = 0;
+    logic [47:0] addr;
+    trace_entry_t entry;
+    bit use_trace;
+
+    if (core_mode == CORE_RESET || core_mode == CORE_BIST) begin
+      valid = probe_fetch;
+    end else if (first_ready_cycle && probe_fetch) begin
+      valid = 1;
+    end else if (mix.fetch_on && (sequence_end < 0 || cursor < sequence_end || wrong_path)) begin
+      if (redirect_now) begin
+        valid = rng.chance(mix.fetch_r0_pct);
+      end else if (gap_left > 0) begin
+        gap_left--;
+      end else if (rng.chance(mix.fetch_gap_pct)) begin
+        gap_left = rng.range(0, mix.fetch_gap_max - 1);
+      end else begin
+        valid = 1;
+      end
+    end
+
+    use_trace = !wrong_path || !rng.chance(mix.wrong_random_pct);
+    entry = code_path.at(cursor);
+    addr = use_trace ? entry.addr : rng.address();
+    fetch_req_valid = valid;
+    fetch_req_addr = addr;
+
+    if (restart_from >= 0 && !redirect_now && core_cycle > restart_from && !valid) restart_clean = 0;
+    if (!(valid && fetch_req_ready === 1'b1 && core_rst_n)) return 0;
+
+    fetch_fires++;
+    if (measuring) window_fetches++;
+    if (restart_from >= 0 && !redirect_now && core_cycle > restart_from) begin
+      if (restart_clean && int'(core_cycle - restart_from) > redirect_restart_max) begin
+        redirect_restart_max = int'(core_cycle - restart_from);
+      end
+      restart_from = -1;
+    end
+    if (redirect_now) begin
+      r0_accepts++;
+      return 1;
+    end
+    begin
+      fetch_record_t f;
+      f.trace_index = wrong_path ? -1 : cursor;
+      f.wrong = wrong_path;
+      f.pre_retired = probe_update_fired_now;
+      f.accept_cycle = core_cycle;
+      f.addr = addr;
+      inflight.push_back(f);
+    end
+    if (!wrong_path) cursor++;
+    return 1;
+  endfunction
+
+  // Macro writes expected by the model. The macro models keep no write log yet, so the list is only drained.
+  function automatic void check_macro_writes();
+    model.write_log.delete();
+  endfunction
+
+  function automatic void enter_reset_mode();
+    core_mode = CORE_RESET;
+    bist_done_expected = 0;
+    bist_fail_expected = '0;
+    flush_fetch_unit();
+    injections.delete();
+    restart_from = -1;
+  endfunction
+
+  always @(negedge core_rst_n) begin
+    core_reset_fell = 1;
+    #0.01;
+    if (core_rst_n === 1'b0 && (fetch_req_ready !== 1'b0 || fetch_rsp_valid !== 1'b0 || upd_ready !== 1'b0)) begin
+      fail("handshake outputs did not fall with core_rst_n");
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) edges_since_release <= 0;
+    else edges_since_release <= edges_since_release + 1;
+  end
+
+  always @(negedge core_clk) core_step();
+
+  function automatic void core_step();
+    model_outputs_t expected;
+    bit fetch_fire;
+    bit update_fire;
+    bit redirect_now;
+    logic [47:0] addr;
+    bit rsp_valid_now = (fetch_rsp_valid === 1'b1);
+
+    core_cycle++;
+    if (measuring) window_cycles++;
+    first_ready_cycle = 0;
+
+    // reset
+    if (!core_rst_n || core_reset_fell) begin
+      core_reset_fell = 0;
+      if (core_mode != CORE_RESET) enter_reset_mode();
+    end
+    if (core_mode == CORE_RESET && !core_rst_n) begin
+      if (fetch_req_ready !== 1'b0 || fetch_rsp_valid !== 1'b0 || upd_ready !== 1'b0) begin
+        fail("handshake output active during core reset");
+      end
+    end
+
+    // leaving reset or BIST: the model restarts at the first ready cycle
+    if ((core_mode == CORE_RESET && core_rst_n) || core_mode == CORE_BIST) begin
+      if (fetch_req_ready === 1'b1) begin
+        if (core_mode == CORE_RESET) begin
+          sweep_edges = edges_since_release;
+          if (sweep_edges < SWEEP_EDGES_MIN || sweep_edges > SWEEP_EDGES_MAX) begin
+            fail($sformatf("ready rose %0d edges after core_rst_n, expected %0d to %0d", sweep_edges,
+                           SWEEP_EDGES_MIN, SWEEP_EDGES_MAX));
+          end
+          model.core_reset();
+        end else begin
+          model.bist_reinit();
+        end
+        core_mode = CORE_STRICT;
+        first_ready_cycle = 1;
+      end else begin
+        if (fetch_rsp_valid !== 1'b0 || upd_ready !== 1'b0) begin
+          fail($sformatf("fetch_rsp_valid %b upd_ready %b while fetch_req_ready is low after reset or BIST",
+                         fetch_rsp_valid, upd_ready));
+        end
+        if (core_mode == CORE_RESET && edges_since_release > SWEEP_EDGES_MAX + 2) begin
+          fail("fetch_req_ready never rose after core reset");
+          core_mode = CORE_STRICT;
+          model.core_reset();
+        end
+      end
+    end
+
+    // compare with the model
+    expected = model.outputs();
+    if (core_mode == CORE_STRICT) begin
+      check_strict(expected);
+    end else if (core_mode == CORE_LOOSE) begin
+      // BIST start in flight: a response may still come, and must then match
+      if (rsp_valid_now) begin
+        if (!expected.rsp_valid) fail("response that the model does not expect while BIST starts");
+        else check_response(expected);
+      end
+      loose_low_cycles = (upd_ready === 1'b1) ? 0 : loose_low_cycles + 1;
+    end
+
+    // responses
+    if (core_mode == CORE_STRICT || core_mode == CORE_LOOSE) begin
+      if (rsp_valid_now) take_response();
+      else if (core_mode == CORE_LOOSE && expected.rsp_valid && inflight.size() > 0) void'(inflight.pop_front());
+    end
+
+    // update, then request
+    choose_update();
+    drive_update();
+    update_fire = (current_update != null) && upd_ready === 1'b1 && core_rst_n;
+    redirect_now = update_fire && current_update.redirect;
+    probe_update_fired_now = update_fire && !current_from_queue && !current_injected;
+    if (update_fire) update_accepted();
+    fetch_fire = drive_fetch(redirect_now);
+    addr = fetch_req_addr;
+    probe_update_fired_now = 0;
+
+    if (trace_cycles) begin
+      $display("TRACE %0d mode %s req %b/%b rsp %b/%0d/%b/%h upd %b/%b%s ckpt %0d count %0d inflight %0d retire %0d cursor %0d wrong %b theta %0d",
+               core_cycle, core_mode.name(), fetch_req_valid, fetch_req_ready, rsp_valid_now, fetch_rsp_ckpt,
+               fetch_rsp_taken, fetch_rsp_meta, upd_valid, upd_ready, upd_redirect ? " redirect" : "", upd_ckpt,
+               model.count, inflight.size(), retire_queue.size(), cursor, wrong_path, model.theta);
+    end
+
+    // the first ready cycle after a reset is already strict
+    if (core_mode == CORE_STRICT || core_mode == CORE_LOOSE) begin
+      model.tick(fetch_fire, addr, update_fire, update_fire ? current_update : null);
+      if (model.model_errors > 0) begin
+        fail("reference model reported an inconsistency");
+        model.model_errors = 0;
+      end
+      check_macro_writes();
+    end
+
+    if (core_mode == CORE_LOOSE && loose_low_cycles >= 4) begin
+      core_mode = CORE_BIST;
+      flush_fetch_unit();
+      injections.delete();
+    end
+  endfunction
+
+  // -------------------------------------------------------------------------
+  // core-side helpers for the tests
+  // -------------------------------------------------------------------------
+
+  task automatic core_cycles(int n);
+    repeat (n) @(negedge core_clk);
+  endtask
+
+  task automatic wait_core_strict(int limit = 4000);
+    int n = 0;
+    while (core_mode != CORE_STRICT) begin
+      @(negedge core_clk);
+      n++;
+      if (n > limit) begin
+        fail("core never became ready");
+        return;
+      end
+    end
+  endtask
+
+  // stop new requests, retire everything in flight, then stop updates
+  task automatic drain(int limit = 3000);
+    int n = 0;
+    mix.fetch_on = 0;
+    mix.redirect_random_pct = 0;
+    mix.stall_pct = 0;
+    while (!(inflight.size() == 0 && retire_queue.size() == 0 && injections.size() == 0 && model.idle()
+             && core_mode == CORE_STRICT)) begin
+      @(negedge core_clk);
+      n++;
+      if (n > limit) begin
+        fail($sformatf("traffic did not drain: %0d in flight, %0d to retire", inflight.size(), retire_queue.size()));
+        return;
+      end
+    end
+    core_cycles(2);
+  endtask
+
+  task automatic inject(injection_t j, int limit = 2000);
+    int n = 0;
+    int queued = injections.size();
+    injections.push_back(j);
+    while (injections.size() > queued) begin
+      @(negedge core_clk);
+      n++;
+      if (n > limit) begin
+        fail("injected update was never accepted");
+        injections.delete();
+        return;
+      end
+    end
+  endtask
+
+  function automatic injection_t plain_injection(logic [5:0] tag, logic [1:0] br_valid);
+    injection_t j;
+    j.redirect = 0;
+    j.from_retire_head = 0;
+    j.tag_from_head = 0;
+    j.tag_offset = 0;
+    j.tag = tag;
+    j.br_valid = br_valid;
+    j.resume_index = -1;
+    return j;
+  endfunction
+
+  // a redirect or update built from the oldest block in the retire queue, with its tag moved
+  function automatic injection_t head_injection(bit redirect, int tag_offset);
+    injection_t j = plain_injection(0, 0);
+    j.redirect = redirect;
+    j.from_retire_head = 1;
+    j.tag_from_head = 1;
+    j.tag_offset = tag_offset;
+    return j;
+  endfunction
+
+  // a redirect that releases nothing and trains nothing, so only the speculative state resets
+  function automatic injection_t recovery_injection(int resume_index);
+    injection_t j = plain_injection(0, 0);
+    j.redirect = 1;
+    j.tag_from_head = 1;
+    j.tag_offset = 40;
+    j.resume_index = resume_index;
+    return j;
+  endfunction
+
+  task automatic core_reset_pulse(real low_ns);
+    core_rst_n = 0;
+    #(low_ns);
+    core_rst_n = 1;
+  endtask
+
+  // -------------------------------------------------------------------------
+  // register port
+  // -------------------------------------------------------------------------
+
+  function automatic logic [31:0] expected_register(logic [7:0] addr);
+    logic [31:0] value = '0;
+    case (addr)
+      REG_ID: value = BPU_ID;
+      REG_STATUS: begin
+        value[0] = model.error;
+        value[3] = bist_done_expected;
+        value[4] = bist_done_expected && bist_fail_expected == 0;
+      end
+      REG_CONTROL: value = {30'b0, model.loop_enable, model.sc_enable};
+      REG_BIST: begin
+        value[NUM_MACROS-1:0] = bist_fail_expected;
+        value[16] = bist_done_expected;
+      end
+      REG_UPDATES: value = model.update_count;
+      REG_REDIRECTS: value = model.redirect_count;
+      default: value = '0;
+    endcase
+    return value;
+  endfunction
+
+  task automatic rp_raise(bit we, logic [7:0] addr, logic [31:0] wdata);
+    @(negedge port_clk);
+    rp_we = we;
+    rp_addr = addr;
+    rp_wdata = wdata;
+    rp_req = 1;
+  endtask
+
+  // wait for rp_ack at the given level; seen stays 0 on a time-out
+  task automatic rp_wait_ack(bit level, int limit, output bit seen);
+    int n = 0;
+    seen = 0;
+    while (n < limit) begin
+      @(negedge port_clk);
+      n++;
+      if (rp_ack === level) begin
+        seen = 1;
+        return;
+      end
+    end
+  endtask
+
+  task automatic reg_access(bit we, logic [7:0] addr, logic [31:0] wdata, output logic [31:0] rdata);
+    bit seen;
+    logic [31:0] held;
+    rdata = 'x;
+    if (rp_ack !== 1'b0) begin
+      rp_wait_ack(1'b0, 400, seen);
+      if (!seen) fail("rp_ack high before a new request");
+    end
+    rp_raise(we, addr, wdata);
+    rp_wait_ack(1'b1, 400, seen);
+    if (!seen) begin
+      fail($sformatf("register access to %h never acknowledged", addr));
+      rp_req = 0;
+      return;
+    end
+    rdata = rp_rdata;
+    held = rp_rdata;
+    rp_req = 0;
+    while (rp_ack === 1'b1) begin
+      if (rp_rdata !== held) fail("rp_rdata changed while rp_ack was high");
+      @(negedge port_clk);
+    end
+    if (we && addr == REG_CONTROL) begin
+      model.sc_enable = wdata[0];
+      model.loop_enable = wdata[1];
+      if (wdata[2]) model.error = 0;
+    end
+  endtask
+
+  task automatic reg_read(logic [7:0] addr, output logic [31:0] rdata);
+    reg_access(1'b0, addr, '0, rdata);
+  endtask
+
+  task automatic reg_write(logic [7:0] addr, logic [31:0] wdata);
+    logic [31:0] unused;
+    reg_access(1'b1, addr, wdata, unused);
+  endtask
+
+  task automatic reg_expect(logic [7:0] addr, logic [31:0] expected, string what = "");
+    logic [31:0] rdata;
+    reg_read(addr, rdata);
+    if (rdata !== expected) fail($sformatf("register %h %s reads %h, expected %h", addr, what, rdata, expected));
+  endtask
+
+  task automatic reg_expect_model(logic [7:0] addr);
+    reg_expect(addr, expected_register(addr), "against the model");
+  endtask
+
+  task automatic check_all_registers();
+    reg_expect_model(REG_ID);
+    reg_expect_model(REG_STATUS);
+    reg_expect_model(REG_CONTROL);
+    reg_expect_model(REG_BIST);
+    reg_expect_model(REG_UPDATES);
+    reg_expect_model(REG_REDIRECTS);
+  endtask
+
+  always @(negedge port_rst_n) begin
+    #0.01;
+    if (port_rst_n === 1'b0 && rp_ack !== 1'b0) fail("rp_ack did not fall with port_rst_n");
+  end
+
+  always @(negedge port_clk) begin
+    if (port_rst_n === 1'b0 && rp_ack !== 1'b0) fail("rp_ack high during port reset");
+  end
+
+  // -------------------------------------------------------------------------
+  // TAP
+  // -------------------------------------------------------------------------
+
+  typedef enum logic [3:0] {
+    TLR, RTI, SEL_DR, CAP_DR, SHIFT_DR, EXIT1_DR, PAUSE_DR, EXIT2_DR, UPD_DR,
+    SEL_IR, CAP_IR, SHIFT_IR, EXIT1_IR, PAUSE_IR, EXIT2_IR, UPD_IR
+  } tap_state_t;
+
+  tap_state_t tap_state = TLR;
+  realtime last_tck_fall = 0;
+  longint tdo_checks = 0;
+  int ir_shifts = 0;
+
+  function automatic tap_state_t tap_next(tap_state_t state, bit tms);
+    case (state)
+      TLR: return tms ? TLR : RTI;
+      RTI: return tms ? SEL_DR : RTI;
+      SEL_DR: return tms ? SEL_IR : CAP_DR;
+      CAP_DR: return tms ? EXIT1_DR : SHIFT_DR;
+      SHIFT_DR: return tms ? EXIT1_DR : SHIFT_DR;
+      EXIT1_DR: return tms ? UPD_DR : PAUSE_DR;
+      PAUSE_DR: return tms ? EXIT2_DR : PAUSE_DR;
+      EXIT2_DR: return tms ? UPD_DR : SHIFT_DR;
+      UPD_DR: return tms ? SEL_DR : RTI;
+      SEL_IR: return tms ? TLR : CAP_IR;
+      CAP_IR: return tms ? EXIT1_IR : SHIFT_IR;
+      SHIFT_IR: return tms ? EXIT1_IR : SHIFT_IR;
+      EXIT1_IR: return tms ? UPD_IR : PAUSE_IR;
+      PAUSE_IR: return tms ? EXIT2_IR : PAUSE_IR;
+      EXIT2_IR: return tms ? UPD_IR : SHIFT_IR;
+      default: return tms ? SEL_DR : RTI;
+    endcase
+  endfunction
+
+  // controller state as the testbench sees it; tdo is zero outside the shift states
+  always @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      tap_state <= TLR;
+    end else begin
+      if (tap_state != SHIFT_DR && tap_state != SHIFT_IR) begin
+        tdo_checks++;
+        if (tap_tdo !== 1'b0) fail($sformatf("tap_tdo %b in TAP state %s", tap_tdo, tap_state.name()));
+      end
+      tap_state <= tap_next(tap_state, tap_tms);
+    end
+  end
+
+  always @(negedge tck) last_tck_fall = $realtime;
+
+  always @(tap_tdo) begin
+    if (trst_n === 1'b1 && $realtime > 0 && $realtime != last_tck_fall) begin
+      fail("tap_tdo changed away from a falling tck edge");
+    end
+  end
+
+  task automatic tap_step(bit tms, bit tdi, output bit tdo);
+    @(negedge tck);
+    tap_tms = tms;
+    tap_tdi = tdi;
+    @(posedge tck);
+    tdo = tap_tdo;
+  endtask
+
+  task automatic tap_steps(bit tms, int n);
+    bit unused;
+    repeat (n) tap_step(tms, 1'b0, unused);
+  endtask
+
+  task automatic tap_reset_by_tms();
+    tap_steps(1'b1, 5);
+    tap_steps(1'b0, 1);
+  endtask
+
+  // from Run-Test/Idle (or Test-Logic-Reset) to Run-Test/Idle through Update-IR; every shift checks the capture value
+  task automatic tap_shift_ir(logic [3:0] instruction);
+    bit tdo;
+    logic [3:0] captured;
+    if (tap_state == TLR) tap_steps(1'b0, 1);
+    tap_steps(1'b1, 2);
+    tap_steps(1'b0, 2);
+    for (int k = 0; k < 4; k++) begin
+      tap_step(k == 3, instruction[k], tdo);
+      captured[k] = tdo;
+    end
+    tap_steps(1'b1, 1);
+    tap_steps(1'b0, 1);
+    ir_shifts++;
+    if (captured !== 4'b0101) fail($sformatf("IR capture %b, expected 0101", captured));
+  endtask
+
+  // from Run-Test/Idle (or Test-Logic-Reset) to Run-Test/Idle through Update-DR
+  task automatic tap_shift_dr(logic [63:0] data_in, int length, output logic [63:0] data_out,
+                              input bit on_update = 0);
+    bit tdo;
+    data_out = '0;
+    if (tap_state == TLR) tap_steps(1'b0, 1);
+    tap_steps(1'b1, 1);
+    tap_steps(1'b0, 2);
+    for (int k = 0; k < length; k++) begin
+      tap_step(k == length - 1, data_in[k], tdo);
+      data_out[k] = tdo;
+    end
+    if (on_update && core_mode == CORE_STRICT) core_mode = CORE_LOOSE;
+    if (on_update) loose_low_cycles = 0;
+    tap_steps(1'b1, 1);
+    tap_steps(1'b0, 1);
+  endtask
+
+  task automatic tap_expect_idcode(string when);
+    logic [63:0] value;
+    tap_shift_dr(64'h0, 32, value);
+    if (value[31:0] !== IDCODE) fail($sformatf("IDCODE %h %s, expected %h", value[31:0], when, IDCODE));
+  endtask
+
+  function automatic logic [15:0] expected_bist_dr(bit running);
+    logic [15:0] value = '0;
+    value[0] = bist_done_expected;
+    value[1] = running;
+    value[2 +: NUM_MACROS] = bist_fail_expected;
+    return value;
+  endfunction
+
+  realtime bist_start_ns = 0;
+  realtime bist_end_ns = 0;
+
+  task automatic bist_start();
+    logic [63:0] unused;
+    tap_shift_ir(IR_BIST);
+    bist_start_ns = $realtime;
+    tap_shift_dr(64'h1, NUM_MACROS + 2, unused, 1'b1);
+  endtask
+
+  // poll the BIST register through the TAP until the run is done
+  task automatic bist_wait_done(int limit_polls = 200);
+    logic [63:0] value;
+    int polls = 0;
+    bit seen_running = 0;
+    tap_shift_ir(IR_BIST);
+    forever begin
+      tap_shift_dr(64'h0, NUM_MACROS + 2, value);
+      polls++;
+      if (value[1] === 1'b1) seen_running = 1;
+      if (seen_running && value[0] === 1'b1 && value[1] === 1'b0) break;
+      if (polls > limit_polls) begin
+        fail(seen_running ? "BIST never reported done" : "BIST never reported running");
+        return;
+      end
+    end
+    bist_end_ns = $realtime;
+    bist_done_expected = 1;
+    if (value[15:0] !== expected_bist_dr(1'b0)) begin
+      fail($sformatf("BIST register through the TAP %h, expected %h", value[15:0], expected_bist_dr(1'b0)));
+    end
+  endtask
+
+  // -------------------------------------------------------------------------
+  // power-up
+  // -------------------------------------------------------------------------
+
+  task automatic power_up();
+    core_rst_n = 0;
+    port_rst_n = 0;
+    trst_n = 0;
+    #(20 * core_period_ns + 25.0);
+    trst_n = 1;
+    #3.1;
+    port_rst_n = 1;
+    #1.7;
+    core_rst_n = 1;
+    wait_core_strict();
+  endtask
+
+  // -------------------------------------------------------------------------
+  // tests
+  // -------------------------------------------------------------------------
+
+  task automatic test_workload();
+    mix = normal_mix();
+    mix.fetch_gap_pct = 0;
+    mix.stall_pct = 0;
+    mix.fetch_r0_pct = 100;
+    mix.redirect_random_pct = 4;
+    core_cycles(1500);
+
+    // let the last redirect pass before the window
+    mix = steady_mix(16);
+    while (redirect_pending()) @(negedge core_clk);
+    core_cycles(80);
+
+    $display("FIGURE workload_start_ns %0d", longint'($realtime));
+    measuring = 1;
+    core_cycles(3000);
+    measuring = 0;
+    $display("FIGURE workload_end_ns %0d", longint'($realtime));
+    if (window_redirects != 0) fail("redirect inside the measuring window");
+
+    mix = normal_mix();
+    mix.fetch_gap_pct = 0;
+    mix.stall_pct = 0;
+    mix.fetch_r0_pct = 0;
+    mix.redirect_random_pct = 6;
+    core_cycles(800);
+    drain();
+    check_all_registers();
+
+    $display("FIGURE fetch_rate_pct %0d", (window_fetches * 100) / window_cycles);
+    $display("FIGURE update_rate_pct %0d", (window_updates * 100) / window_cycles);
+    $display("FIGURE response_latency_max %0d", response_latency_max);
+    $display("FIGURE redirect_restart_max %0d", redirect_restart_max);
+    if (redirect_restart_max < 0) fail("no redirect restart was measured");
+  endtask
+
+  task automatic test_random();
+    mix = (mix_name == "stress") ? stress_mix() : normal_mix();
+    core_cycles(2500);
+    drain();
+    check_all_registers();
+    mix = (mix_name == "stress") ? stress_mix() : normal_mix();
+    core_cycles(2500);
+    drain();
+    check_all_registers();
+  endtask
+
+  // The register read raised here waits through the core reset. Request and update stay valid
+  // through the reset, so both are taken in the first ready cycle.
+  task automatic core_reset_mid_traffic(real phase, real low_ns);
+    logic [31:0] rdata;
+    probe_fetch = 1;
+    probe_update = 1;
+    #(core_period_ns * phase);
+    fork
+      core_reset_pulse(low_ns);
+      begin
+        #(low_ns / 3.0);
+        reg_read(REG_CONTROL, rdata);
+        if (rdata !== 32'h3) fail($sformatf("CONTROL read across a core reset gave %h, expected the reset value 3", rdata));
+      end
+    join
+    tap_expect_idcode("in the first cycles after a core reset");
+    wait_core_strict();
+    probe_fetch = 0;
+    if (probe_update) fail("the update waiting at the end of core reset was not accepted in the first ready cycle");
+    probe_update = 0;
+    $display("INFO core reset: ready rose %0d edges after core_rst_n", sweep_edges);
+  endtask
+
+  task automatic test_resets();
+    logic [63:0] value;
+    bit seen;
+
+    reg_write(REG_CONTROL, 32'h1);
+    mix = normal_mix();
+    core_cycles(1200);
+    core_reset_mid_traffic(0.37, 31.3);
+    mix = normal_mix();
+    core_cycles(1200);
+    core_reset_mid_traffic(0.81, 24.1);
+    mix = normal_mix();
+    core_cycles(600);
+
+    // Port reset with a read waiting for its acknowledge. The next read is raised during the
+    // reset, so the first port_clk edge after it takes the request.
+    drain();
+    reg_write(REG_CONTROL, 32'h2);
+    mix = normal_mix();
+    core_cycles(200);
+    rp_raise(1'b0, REG_ID, '0);
+    #(port_period_ns * 0.41);
+    port_rst_n = 0;
+    @(negedge port_clk);
+    rp_req = 0;
+    repeat (3) @(negedge port_clk);
+    rp_raise(1'b0, REG_CONTROL, '0);
+    #(port_period_ns * 0.23);
+    port_rst_n = 1;
+    rp_wait_ack(1'b1, 100, seen);
+    if (!seen) fail("read raised during the port reset never acknowledged");
+    if (rp_rdata !== expected_register(REG_CONTROL)) fail($sformatf("CONTROL after a port reset %h", rp_rdata));
+    rp_req = 0;
+    rp_wait_ack(1'b0, 100, seen);
+    reg_expect_model(REG_ID);
+    core_cycles(300);
+
+    // TAP reset ten bits into an IDCODE shift
+    tap_reset_by_tms();
+    tap_steps(1'b1, 1);
+    tap_steps(1'b0, 2);
+    tap_steps(1'b0, 10);
+    #(tck_period_ns * 0.3);
+    trst_n = 0;
+    repeat (3) @(negedge tck);
+    #(tck_period_ns * 0.3);
+    trst_n = 1;
+    tap_expect_idcode("in the first cycles after a TAP reset");
+    tap_shift_ir(IR_BYPASS);
+    tap_shift_dr(64'hA5, 8, value);
+    if (value[7:0] !== 8'h4A) fail($sformatf("BYPASS after a TAP reset shifted out %h", value[7:0]));
+    core_cycles(300);
+
+    drain();
+    check_all_registers();
+    if (responses_checked < 1000) fail("too few responses checked across the resets");
+  endtask
+
+  // core reset in each phase of a register read, with the error bit set beforehand
+  task automatic set_error_bit();
+    inject(plain_injection(6'd0, 2'b00));
+    core_cycles(4);
+    if (!model.error) fail("plain update on an empty ring did not set the model's error bit");
+  endtask
+
+  task automatic test_regport();
+    logic [31:0] pre;
+    bit seen;
+    int pre_count = 0;
+    int post_count = 0;
+
+    // every register after reset
+    check_all_registers();
+    reg_expect(8'h18, 0, "(unlisted)");
+    reg_expect(8'h1C, 0, "(unlisted)");
+    reg_expect(8'h80, 0, "(unlisted)");
+    reg_expect(8'hFC, 0, "(unlisted)");
+    reg_expect(8'h09, 0, "(unaligned)");
+
+    // writes to read-only and unlisted addresses are ignored
+    reg_write(REG_ID, 32'hFFFF_FFFF);
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    reg_write(REG_BIST, 32'hFFFF_FFFF);
+    reg_write(REG_UPDATES, 32'hFFFF_FFFF);
+    reg_write(REG_REDIRECTS, 32'hFFFF_FFFF);
+    reg_write(8'h18, 32'hFFFF_FFFF);
+    reg_write(8'h09, 32'h0);
+    reg_write(8'hFC, 32'h0);
+    check_all_registers();
+
+    // control bits
+    reg_write(REG_CONTROL, 32'hFFFF_FFF8);
+    reg_expect(REG_CONTROL, 32'h0, "after writing zeros to its bits");
+    reg_write(REG_CONTROL, 32'h2);
+    reg_expect(REG_CONTROL, 32'h2);
+    reg_write(REG_CONTROL, 32'h5);
+    reg_expect(REG_CONTROL, 32'h1);
+    reg_write(REG_CONTROL, 32'h3);
+
+    // sticky error and its clear
+    set_error_bit();
+    reg_expect(REG_STATUS, 32'h1, "with the error bit set");
+    reg_expect(REG_STATUS, 32'h1, "read twice");
+    reg_write(REG_CONTROL, 32'h7);
+    reg_expect(REG_STATUS, 32'h0, "after the error clear");
+    reg_expect(REG_CONTROL, 32'h3, "after the error clear");
+
+    // counters
+    mix = normal_mix();
+    core_cycles(1500);
+    drain();
+    check_all_registers();
+    if (model.redirect_count == 0 || model.update_count == 0) fail("no updates or redirects to count");
+
+    // phase 1: request raised as the core enters reset; the core never saw it, so the data is from after the reset
+    set_error_bit();
+    fork
+      rp_raise(1'b0, REG_STATUS, '0);
+      begin
+        @(negedge port_clk);
+        core_rst_n = 0;
+      end
+    join
+    repeat (4) begin
+      @(negedge port_clk);
+      if (rp_ack !== 1'b0) fail("rp_ack rose while the core was in reset");
+    end
+    core_rst_n = 1;
+    rp_wait_ack(1'b1, 100, seen);
+    if (!seen) fail("read raised during core reset never acknowledged");
+    if (rp_rdata !== 32'h2) fail($sformatf("read raised during core reset gave %h, expected 2 (sweep running)", rp_rdata));
+    rp_req = 0;
+    rp_wait_ack(1'b0, 100, seen);
+    wait_core_strict();
+
+    // phase 2: reset a few core cycles after the request, so either the old or the new data is right
+    for (int k = 0; k < 6; k++) begin
+      set_error_bit();
+      rp_raise(1'b0, REG_STATUS, '0);
+      #(port_period_ns * 0.5 + core_period_ns * (1.0 + 0.7 * k));
+      core_rst_n = 0;
+      #(core_period_ns * 12);
+      core_rst_n = 1;
+      rp_wait_ack(1'b1, 100, seen);
+      if (!seen) fail("read with core reset after its request never acknowledged");
+      if (rp_rdata === 32'h1) pre_count++;
+      else if (rp_rdata === 32'h2) post_count++;
+      else fail($sformatf("read with core reset after its request gave %h, neither 1 before nor 2 after", rp_rdata));
+      rp_req = 0;
+      rp_wait_ack(1'b0, 100, seen);
+      if (!seen) fail("rp_ack stayed high after the request fell");
+      wait_core_strict();
+    end
+    $display("INFO core reset after the request: %0d reads gave data from before, %0d from after", pre_count, post_count);
+
+    // phase 3: reset while rp_ack is high; ack and data hold until the request falls
+    set_error_bit();
+    rp_raise(1'b0, REG_STATUS, '0);
+    rp_wait_ack(1'b1, 100, seen);
+    pre = rp_rdata;
+    if (pre !== 32'h1) fail($sformatf("STATUS before the reset %h", pre));
+    #(port_period_ns * 0.3);
+    core_rst_n = 0;
+    repeat (5) begin
+      @(negedge port_clk);
+      if (rp_ack !== 1'b1 || rp_rdata !== pre) fail($sformatf("core reset disturbed an acknowledged read: ack %b data %h", rp_ack, rp_rdata));
+    end
+    rp_req = 0;
+    rp_wait_ack(1'b0, 20, seen);
+    if (!seen) fail("rp_ack did not fall after the request fell during core reset");
+    repeat (3) begin
+      @(negedge port_clk);
+      if (rp_ack !== 1'b0) fail("rp_ack rose again during core reset");
+    end
+    core_rst_n = 1;
+    wait_core_strict();
+
+    // phase 4: reset after the request fell while rp_ack is still high
+    set_error_bit();
+    rp_raise(1'b0, REG_STATUS, '0);
+    rp_wait_ack(1'b1, 100, seen);
+    rp_req = 0;
+    core_rst_n = 0;
+    rp_wait_ack(1'b0, 20, seen);
+    if (!seen) fail("rp_ack did not fall after the request fell, with the core in reset");
+    #(core_period_ns * 20);
+    core_rst_n = 1;
+    wait_core_strict();
+    reg_expect(REG_STATUS, 32'h0, "after a reset behind a finished read");
+
+    // phase 5: writes on both sides of a reset
+    fork
+      rp_raise(1'b1, REG_CONTROL, 32'h0);
+      begin
+        @(negedge port_clk);
+        core_rst_n = 0;
+      end
+    join
+    #(core_period_ns * 15);
+    core_rst_n = 1;
+    rp_wait_ack(1'b1, 100, seen);
+    if (!seen) fail("write raised during core reset never acknowledged");
+    rp_req = 0;
+    rp_wait_ack(1'b0, 100, seen);
+    wait_core_strict();
+    model.sc_enable = 0;
+    model.loop_enable = 0;
+    reg_expect(REG_CONTROL, 32'h0, "after a write that waited for the end of core reset");
+
+    rp_raise(1'b1, REG_CONTROL, 32'h1);
+    rp_wait_ack(1'b1, 100, seen);
+    core_rst_n = 0;
+    #(core_period_ns * 15);
+    rp_req = 0;
+    core_rst_n = 1;
+    rp_wait_ack(1'b0, 100, seen);
+    wait_core_strict();
+    reg_expect(REG_CONTROL, 32'h3, "after a write done before a core reset");
+
+    // port reset before and after the acknowledge
+    reg_write(REG_CONTROL, 32'h2);
+    rp_raise(1'b0, REG_UPDATES, '0);
+    #(port_period_ns * 0.6);
+    port_rst_n = 0;
+    #(port_period_ns * 0.3);
+    rp_req = 0;
+    repeat (3) @(negedge port_clk);
+    port_rst_n = 1;
+    reg_expect_model(REG_CONTROL);
+
+    rp_raise(1'b0, REG_ID, '0);
+    rp_wait_ack(1'b1, 100, seen);
+    #(port_period_ns * 0.2);
+    port_rst_n = 0;
+    #(port_period_ns * 0.4);
+    rp_req = 0;
+    repeat (3) @(negedge port_clk);
+    port_rst_n = 1;
+    reg_expect_model(REG_ID);
+    reg_expect_model(REG_CONTROL);
+    reg_write(REG_CONTROL, 32'h3);
+    mix = normal_mix();
+    core_cycles(300);
+    drain();
+    check_all_registers();
+  endtask
+
+  task automatic test_tap();
+    logic [63:0] value;
+
+    mix = normal_mix();
+    mix.fetch_gap_pct = 30;
+
+    // IDCODE straight after trst_n and after a TMS reset
+    tap_expect_idcode("after trst_n");
+    tap_shift_ir(IR_BYPASS);
+    tap_reset_by_tms();
+    tap_expect_idcode("after Test-Logic-Reset by TMS");
+
+    // IDCODE loaded by its code
+    tap_shift_ir(IR_IDCODE);
+    tap_expect_idcode("after loading IDCODE");
+
+    // BYPASS: one stage, capturing 0
+    tap_shift_ir(IR_BYPASS);
+    tap_shift_dr(64'hDEAD_BEEF_0123_4567, 64, value);
+    if (value !== {64'hDEAD_BEEF_0123_4567 << 1}) fail($sformatf("BYPASS shifted out %h", value));
+
+    // every other code is BYPASS
+    for (int code = 0; code < 16; code++) begin
+      if (code == int'(IR_IDCODE) || code == int'(IR_BIST)) continue;
+      tap_shift_ir(code[3:0]);
+      tap_shift_dr(64'h5A, 8, value);
+      if (value[7:0] !== 8'hB4) fail($sformatf("instruction %b shifted out %h, expected BYPASS", code[3:0], value[7:0]));
+    end
+
+    // BIST register without a start
+    tap_shift_ir(IR_BIST);
+    tap_shift_dr(64'h0, NUM_MACROS + 2, value);
+    if (value[15:0] !== 16'h0) fail($sformatf("BIST register before any run %h", value[15:0]));
+
+    // Pause-DR keeps the shift going
+    tap_shift_ir(IR_IDCODE);
+    begin
+      bit tdo;
+      logic [31:0] id;
+      tap_steps(1'b1, 1);
+      tap_steps(1'b0, 2);
+      for (int k = 0; k < 32; k++) begin
+        tap_step(k == 15 || k == 31, 1'b0, tdo);
+        id[k] = tdo;
+        if (k == 15) begin
+          tap_steps(1'b0, 3);
+          tap_steps(1'b1, 1);
+          tap_steps(1'b0, 1);
+        end
+      end
+      tap_steps(1'b1, 1);
+      tap_steps(1'b0, 1);
+      if (id !== IDCODE) fail($sformatf("IDCODE through Pause-DR %h", id));
+    end
+
+    drain();
+    check_all_registers();
+    if (tdo_checks < 100 || ir_shifts < 15) fail("TAP hardly exercised");
+  endtask
+
+  task automatic check_bist_results();
+    reg_expect_model(REG_BIST);
+    reg_expect_model(REG_STATUS);
+  endtask
+
+  task automatic test_bist();
+    logic [31:0] rdata;
+    mix = quiet_mix();
+    check_all_registers();
+
+    bist_start();
+    reg_read(REG_STATUS, rdata);
+    if (rdata[4:1] !== 4'b0010) fail($sformatf("STATUS during the first BIST run %h", rdata));
+    reg_read(REG_BIST, rdata);
+    if (rdata[17:16] !== 2'b10) fail($sformatf("BIST register during the run %h", rdata));
+    begin
+      logic [63:0] value;
+      tap_shift_dr(64'h0, NUM_MACROS + 2, value);
+      if (value[1:0] !== 2'b10) fail($sformatf("BIST register through the TAP during the run %h", value[15:0]));
+    end
+    bist_wait_done();
+    $display("FIGURE bist_start_ns %0d", longint'(bist_start_ns));
+    $display("FIGURE bist_end_ns %0d", longint'(bist_end_ns));
+    wait_core_strict();
+    check_bist_results();
+
+    // a second start while running is ignored
+    bist_start();
+    #(200.0);
+    begin
+      logic [63:0] unused;
+      tap_shift_ir(IR_BIST);
+      tap_shift_dr(64'h1, NUM_MACROS + 2, unused);
+    end
+    bist_wait_done();
+    wait_core_strict();
+    mix = normal_mix();
+    core_cycles(1500);
+    drain();
+    reg_read(REG_STATUS, rdata);
+    if (rdata[2] !== 1'b0) fail("a second BIST run followed a start given while running");
+    check_bist_results();
+    check_all_registers();
+  endtask
+
+  task automatic test_bist_fault();
+    int index = macro_index(bpu_fault_pkg::stuck_instance);
+    mix = quiet_mix();
+    if (index < 0) begin
+      fail($sformatf("no macro named %s", bpu_fault_pkg::stuck_instance));
+      return;
+    end
+    bist_fail_expected = '0;
+    bist_fail_expected[index] = 1'b1;
+    bist_start();
+    bist_wait_done();
+    wait_core_strict();
+    check_bist_results();
+    $display("INFO stuck bit in %s row %0d bit %0d flagged as macro %0d", bpu_fault_pkg::stuck_instance,
+             bpu_fault_pkg::stuck_row, bpu_fault_pkg::stuck_bit, index);
+  endtask
+
+  task automatic test_bist_traffic();
+    reg_write(REG_CONTROL, 32'h2);
+    mix = normal_mix();
+    core_cycles(800);
+    inject(head_injection(1'b0, 9));
+    core_cycles(400);
+
+    // long retire delays and no redirects, so the ring is nearly full
+    mix.fetch_gap_pct = 0;
+    mix.stall_pct = 0;
+    mix.redirect_mispredict_pct = 0;
+    mix.redirect_random_pct = 0;
+    mix.retire_delay_min = 36;
+    mix.retire_delay_max = 40;
+    core_cycles(150);
+
+    // Updates stop before the start, since what a start does to an update in U1 or U2 is not defined.
+    // The ring fills meanwhile, so every tag is in flight when the run starts.
+    mix.update_on = 0;
+    probe_fetch = 1;
+    bist_start();
+    if (model.count < 40) fail($sformatf("only %0d blocks in flight when BIST started", model.count));
+    bist_wait_done();
+    wait_core_strict();
+    probe_fetch = 0;
+    mix = normal_mix();
+    core_cycles(2000);
+    drain();
+    if (!model.error) fail("error bit was not set before the BIST run");
+    check_all_registers();
+  endtask
+
+  // sustained requests until the ring is full, with updates held back
+  task automatic fill_ring(int expected_count);
+    longint fires_before = fetch_fires;
+    mix = steady_mix(2);
+    mix.update_on = 0;
+    while (fetch_req_ready === 1'b1 || fetch_fires == fires_before) @(negedge core_clk);
+    core_cycles(6);
+    if (fetch_fires - fires_before != longint'(expected_count)) begin
+      fail($sformatf("ring took %0d blocks before fetch_req_ready fell, expected %0d", fetch_fires - fires_before, expected_count));
+    end
+  endtask
+
+  task automatic test_bad_tags();
+    longint fires_start;
+
+    // plain update with a wrong tag
+    mix = normal_mix();
+    core_cycles(600);
+    inject(head_injection(1'b0, 5));
+    core_cycles(400);
+    drain();
+    reg_expect(REG_STATUS, 32'h1, "after a plain update with a wrong tag");
+    reg_write(REG_CONTROL, 32'h7);
+    reg_expect(REG_STATUS, 32'h0, "after the error clear");
+
+    // redirect with a dead tag
+    mix = normal_mix();
+    mix.redirect_random_pct = 0;
+    mix.redirect_mispredict_pct = 0;
+    core_cycles(300);
+    while (model.count > 20 || retire_queue.size() == 0) @(negedge core_clk);
+    inject(head_injection(1'b1, 40));
+    core_cycles(600);
+    drain();
+    reg_expect(REG_STATUS, 32'h1, "after a redirect with a dead tag");
+    reg_write(REG_CONTROL, 32'h7);
+
+    // redirect with a live tag that is not the oldest
+    mix = normal_mix();
+    mix.redirect_random_pct = 0;
+    mix.redirect_mispredict_pct = 0;
+    mix.retire_delay_min = 20;
+    mix.retire_delay_max = 30;
+    core_cycles(300);
+    while (model.count < 8 || retire_queue.size() == 0) @(negedge core_clk);
+    mix.fetch_on = 0;
+    inject(head_injection(1'b1, 2));
+    core_cycles(4);
+    if (model.count != 0) fail("recovery left tags in the model's ring");
+
+    // the whole ring is usable again, then sustained traffic at full rate
+    fill_ring(64);
+    if (model.count != 64) fail($sformatf("model ring holds %0d after the fill", model.count));
+    mix = steady_mix(56);
+    core_cycles(400);
+    fires_start = fetch_fires;
+    core_cycles(400);
+    if (fetch_fires - fires_start != 400) begin
+      fail($sformatf("sustained traffic after recovery took %0d requests in 400 cycles", fetch_fires - fires_start));
+    end
+    $display("INFO ring after recovery: %0d blocks in flight at most", model.max_count);
+    drain();
+    reg_expect(REG_STATUS, 32'h1, "after a redirect with a live tag that is not the oldest");
+    reg_write(REG_CONTROL, 32'h7);
+
+    // plain update on an empty ring releases nothing
+    inject(plain_injection(6'd0, 2'b11));
+    core_cycles(4);
+    reg_expect(REG_STATUS, 32'h1, "after a plain update on an empty ring");
+    fill_ring(64);
+    mix = normal_mix();
+    core_cycles(500);
+    drain();
+    check_all_registers();
+  endtask
+
+  // one program path always gives one hash, whatever the timing
+  response_log_t reference [$];
+
+  task automatic fixed_lag_pass(int length, int pass);
+    int start = cursor;
+    int n = 0;
+    inject(recovery_injection(start));
+    response_log.delete();
+    log_responses = 1;
+    sequence_end = start + length;
+    case (pass)
+      0: mix = steady_mix(3);
+      1: begin
+        mix = steady_mix(3);
+        mix.fetch_gap_pct = 35;
+        mix.fetch_gap_max = 5;
+        mix.retire_delay_min = 0;
+        mix.retire_delay_max = 8;
+      end
+      default: begin
+        mix = steady_mix(3);
+        mix.stall_pct = 10;
+        mix.stall_max = 70;
+        mix.fetch_gap_pct = 5;
+        mix.fetch_gap_max = 3;
+      end
+    endcase
+    mix.neutral_updates = 1;
+    while (response_log.size() < length) begin
+      @(negedge core_clk);
+      n++;
+      if (n > 20 * length + 2000) begin
+        fail($sformatf("fixed-lag pass %0d got %0d of %0d responses", pass, response_log.size(), length));
+        break;
+      end
+    end
+    drain();
+    log_responses = 0;
+    sequence_end = -1;
+    if (pass == 0) begin
+      reference = response_log;
+    end else begin
+      for (int k = 0; k < length && k < response_log.size(); k++) begin
+        if (response_log[k].index != reference[k].index || response_log[k].taken !== reference[k].taken
+            || response_log[k].meta !== reference[k].meta || response_log[k].ckpt !== reference[k].ckpt) begin
+          fail($sformatf("fixed-lag pass %0d block %0d differs from the back-to-back pass:%s", pass, k,
+                         describe_meta_difference(response_log[k].meta, reference[k].meta)));
+          break;
+        end
+      end
+    end
+    cursor = start;
+  endtask
+
+  task automatic test_fixed_lag();
+    int taken_blocks = 0;
+    int provider_blocks = 0;
+    slot_meta_t m;
+
+    // train the tables, then replay one path three times from a reset history
+    mix = normal_mix();
+    core_cycles(2000);
+    drain();
+    for (int pass = 0; pass < 3; pass++) fixed_lag_pass(150, pass);
+    foreach (reference[k]) begin
+      if (reference[k].taken != 0) taken_blocks++;
+      m = reference[k].meta[SLOT_META_BITS-1:0];
+      if (m.prov != 0) provider_blocks++;
+    end
+    $display("INFO fixed-lag path: %0d of %0d blocks predicted taken, %0d with a tagged provider",
+             taken_blocks, reference.size(), provider_blocks);
+    if (taken_blocks == 0 || taken_blocks == reference.size() || provider_blocks == 0) begin
+      fail("fixed-lag path has too little history variation to test the hashes");
+    end
+
+    // loop exit after redirects in mid-loop
+    code_path = new(PROGRAM_LOOP, seed + 17);
+    cursor = 0;
+    inject(recovery_injection(0));
+    mix = normal_mix();
+    mix.redirect_random_pct = 12;
+    mix.redirect_mispredict_pct = 100;
+    core_cycles(1500);
+    watch_addr = code_path.block_addr[0];
+    watch_on = 1;
+    watch_count = 0;
+    watch_mispredicts = 0;
+    core_cycles(2500);
+    watch_on = 0;
+    $display("INFO loop branch after training: %0d mispredictions in %0d blocks, %0d redirects so far",
+             watch_mispredicts, watch_count, redirect_fires);
+    if (watch_count < 200) fail("loop branch was fetched too rarely");
+    if (watch_mispredicts != 0) fail("loop exit mispredicted after training, with redirects in mid-loop");
+    drain();
+    check_all_registers();
+  endtask
+
+  task automatic test_controls();
+    logic [31:0] control [4] = '{32'h0, 32'h1, 32'h2, 32'h3};
+    foreach (control[k]) begin
+      drain();
+      reg_write(REG_CONTROL, control[k]);
+      reg_expect_model(REG_CONTROL);
+      mix = normal_mix();
+      core_cycles(1200);
+    end
+    drain();
+    check_all_registers();
+  endtask
+
+  // -------------------------------------------------------------------------
+  // main
+  // -------------------------------------------------------------------------
+
+  initial begin
+    string stuck_instance;
+    int value;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("mix=%s", mix_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    trace_cycles = $test$plusargs("trace");
+    if (core_period_ns <= 0.0) core_period_ns = 1.1765;
+    if ($value$plusargs("stuck_instance=%s", stuck_instance)) bpu_fault_pkg::stuck_instance = stuck_instance;
+    if ($value$plusargs("stuck_row=%d", value)) bpu_fault_pkg::stuck_row = value;
+    if ($value$plusargs("stuck_bit=%d", value)) bpu_fault_pkg::stuck_bit = value;
+    if ($value$plusargs("stuck_value=%d", value)) bpu_fault_pkg::stuck_value = value[0];
+    if (test_name == "bist_fault" && bpu_fault_pkg::stuck_instance == "") begin
+      bpu_fault_pkg::stuck_instance = "u_tage_t6";
+      bpu_fault_pkg::stuck_row = 93;
+      bpu_fault_pkg::stuck_bit = 41;
+      bpu_fault_pkg::stuck_value = 1'b0;
+    end
+
+    model = new(NUM_TAGGED);
+    rng = new(seed * 7919 + 1);
+    code_path = new(PROGRAM_MIXED, seed);
+    mix = quiet_mix();
+    $display("INFO test %s seed %0d core period %0.4f ns", test_name, seed, core_period_ns);
+
+    power_up();
+    case (test_name)
+      "workload": test_workload();
+      "random": test_random();
+      "resets": test_resets();
+      "regport": test_regport();
+      "tap": test_tap();
+      "bist": test_bist();
+      "bist_fault": test_bist_fault();
+      "bist_traffic": test_bist_traffic();
+      "bad_tags": test_bad_tags();
+      "fixed_lag": test_fixed_lag();
+      "controls": test_controls();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    $display("INFO %0d responses checked, %0d requests, %0d updates, %0d redirects, %0d squashed requests from R0, %0d mispredictions",
+             responses_checked, fetch_fires, update_fires, redirect_fires, r0_accepts, mispredicts);
+    $display("INFO model: %0d provider hits, %0d allocations, %0d corrector overrides, %0d loop overrides, %0d restores, %0d recoveries",
+             provider_hits, model.stat_allocations, model.stat_sc_overrides, model.stat_loop_overrides, model.stat_restores,
+             model.stat_recoveries);
+    if (test_name != "bist_fault" && responses_checked == 0) fail("no response was checked");
+    if ((test_name == "random" || test_name == "workload") && (model.stat_allocations == 0 || model.stat_sc_overrides == 0
+        || model.stat_loop_overrides == 0 || model.stat_restores == 0 || provider_hits == 0)) begin
+      fail("traffic left a predictor feature unexercised");
+    end
+    if (test_name == "bad_tags" && model.stat_recoveries < 2) fail("fewer than two recoveries from bad redirects");
+    if (error_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors", error_count);
+    $finish;
+  end
+
+endmodule
