@@ -88,8 +88,8 @@ A BIST run goes as follows. Instruction and data registers shift least significa
    starts.
 4. Wait at least 1 us (50 ``tck`` cycles). The run takes about 780 ``core_clk`` cycles.
 5. Scan the BIST data register with all bits 0 and read it. Repeat until done (bit 0) is 1 and
-   running (bit 1) is 0. A run starts only when bit 0 rises from one Update-DR to the next, so a
-   second run needs an update with bit 0 = 0 first (such as these polls).
+   running (bit 1) is 0. Poll with bit 0 = 0, because an Update-DR with bit 0 = 1 after a finished
+   run starts a new one.
 6. The run passed when all fail bits (bit 2+k for macro k) are 0.
 
 ``tap_tdo`` has no enable. It is driven 0 outside Shift-IR and Shift-DR, so the TAPs of several

@@ -635,8 +635,8 @@ register has 4 bits and captures 4'b0101. Test-Logic-Reset selects IDCODE.
      - 4'b1000
      - ``NUM_MACROS`` + 2 (16)
      - Captures {fail[N+3:0], running, done}, with done at bit 0, running at bit 1 and the fail flag
-       of macro k at bit 2+k. Update-DR copies bit 0 to the start request, and a run starts
-       when the request rises while no run is in progress.
+       of macro k at bit 2+k. Update-DR with bit 0 = 1 starts a run, and is ignored while one
+       is running or while the previous start is still being acknowledged.
    * - BYPASS
      - 4'b1111
      - 1
@@ -647,10 +647,11 @@ register has 4 bits and captures 4'b0101. Test-Logic-Reset selects IDCODE.
 Any other code selects BYPASS. The IDCODE holds version 1, part number 0xB5D0 and bit 0 = 1, with
 the manufacturer field 0 until chip integration sets it.
 
-The start request crosses into ``core_clk`` as a level through a two-flop synchronizer, and the
-controller starts on its rising edge. A TAP reset only lowers the level, so it never starts a run,
-and polling with bit 0 still set does not start a second one. Done crosses back through a two-flop
-synchronizer. The fail flags are taken into the ``tck`` domain when the synchronized done rises, so
+The start crosses into ``core_clk`` as a request level through a two-flop synchronizer, and the
+controller starts on its rising edge. The synchronized request is echoed back to ``tck`` through
+another two-flop synchronizer, and the request falls when the echo arrives. A TAP reset only lowers
+the request, so it never starts a run. A start given while the core is in reset is acknowledged and
+dropped. Done crosses back through a two-flop synchronizer. The fail flags are taken into the ``tck`` domain when the synchronized done rises, so
 they are stable when captured.
 
 

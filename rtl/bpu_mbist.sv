@@ -7,6 +7,7 @@ module bpu_mbist (
   input  logic       clk,
   input  logic       rst_n,
   input  logic       start_request,
+  output logic       start_acknowledge,
 
   output logic       bist_hold,
   output logic       bist_active,
@@ -76,6 +77,7 @@ module bpu_mbist (
   end
 
   assign start = request_sync && !request_seen && !running;
+  assign start_acknowledge = request_sync;
 
   // two-port sequencer state
   logic [2:0] element2;

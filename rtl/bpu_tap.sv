@@ -1,7 +1,8 @@
 // IEEE 1149.1 test access port with BYPASS, IDCODE and BIST instructions. The controller and registers
 // run on the rising edge of tck, and TDO comes from a falling-edge register. An Update-DR of the BIST
-// register drives bit 0 onto a start request level that core_clk synchronizes, and a run starts on
-// its rising edge, so a TAP reset (which only lowers the level) never starts one. Results come back
+// register with bit 0 set raises a start request, which core_clk synchronizes and echoes back; the
+// request falls when the echo arrives. A run starts on the request's rising edge, so a TAP reset,
+// which only lowers it, never starts one. Results come back
 // through a synchronizer on done, and the fail flags are taken when it rises.
 module bpu_tap
   import bpu_pkg::*;
@@ -15,6 +16,7 @@ module bpu_tap
   input  logic                  bist_done,
   input  logic                  bist_running,
   input  logic [NUM_MACROS-1:0] bist_fail,
+  input  logic                  bist_start_acknowledge,
   output logic                  bist_start_request
 );
 
@@ -58,6 +60,7 @@ module bpu_tap
   logic                    done_seen;
   logic [NUM_MACROS-1:0]   fail_result;
   logic                    start_run;
+  logic                    acknowledge_sync;
 
   // controller
   always_comb begin
@@ -118,6 +121,13 @@ module bpu_tap
     .q     (done_sync)
   );
 
+  bpu_sync u_acknowledge_sync (
+    .clk   (tck),
+    .rst_n (1'b1),
+    .d     (bist_start_acknowledge),
+    .q     (acknowledge_sync)
+  );
+
   bpu_sync u_running_sync (
     .clk   (tck),
     .rst_n (1'b1),
@@ -159,13 +169,16 @@ module bpu_tap
   end
 
   // BIST start
-  assign start_run = state == UPDATE_DR && ir == INSTR_BIST && bist_dr[0] && !bist_start_request && !running_sync;
+  assign start_run = state == UPDATE_DR && ir == INSTR_BIST && bist_dr[0] && !bist_start_request
+                     && !acknowledge_sync && !running_sync;
 
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       bist_start_request <= 1'b0;
-    end else if (state == UPDATE_DR && ir == INSTR_BIST) begin
-      bist_start_request <= bist_dr[0];
+    end else if (start_run) begin
+      bist_start_request <= 1'b1;
+    end else if (acknowledge_sync) begin
+      bist_start_request <= 1'b0;
     end
   end
 

@@ -151,6 +151,7 @@ module unst_bpu
 
   // memory BIST
   logic bist_start_request;
+  logic bist_start_acknowledge;
   logic bist_running;
   logic bist_done;
 
@@ -158,6 +159,7 @@ module unst_bpu
     .clk            (core_clk),
     .rst_n          (core_rst_sync_n),
     .start_request  (bist_start_request),
+    .start_acknowledge (bist_start_acknowledge),
     .bist_hold      (bist_hold),
     .bist_active    (bist_active),
     .bist_clear     (bist_clear),
@@ -237,6 +239,7 @@ module unst_bpu
     .bist_done         (bist_done),
     .bist_running      (bist_running),
     .bist_fail         (bist_fail),
+    .bist_start_acknowledge (bist_start_acknowledge),
     .bist_start_request (bist_start_request)
   );
 

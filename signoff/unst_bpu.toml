@@ -164,6 +164,11 @@ reason = "BIST start request from tck into core_clk"
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_mbist.u_start_sync.stage2"]
+reason = "the synchronized BIST start request echoed back into tck as its acknowledge"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_mbist.done", "u_mbist.running"]
 reason = "BIST done and running from core_clk into tck"
 
