@@ -143,11 +143,13 @@ module unst_bpu
     .bist_fail         (bist_fail)
   );
 
-  // Handshake outputs also fall with the raw reset pin, because the synchronized reset
-  // arrives two edges later and the clocks may be stopped at power-up.
-  assign fetch_req_ready = core_fetch_req_ready & core_rst_n;
-  assign fetch_rsp_valid = core_fetch_rsp_valid & core_rst_n;
-  assign upd_ready = core_upd_ready & core_rst_n;
+  // Handshake outputs fall with the raw reset pin, because the synchronized reset arrives two
+  // edges later and the clocks may be stopped at power-up. They also stay low while the
+  // synchronized reset is asserted, because the registers behind them are first cleared on the
+  // edge after it arrives, which can come after the pin has risen.
+  assign fetch_req_ready = core_fetch_req_ready & core_rst_n & core_rst_sync_n;
+  assign fetch_rsp_valid = core_fetch_rsp_valid & core_rst_n & core_rst_sync_n;
+  assign upd_ready = core_upd_ready & core_rst_n & core_rst_sync_n;
 
   // memory BIST
   logic bist_start_request;
@@ -227,7 +229,7 @@ module unst_bpu
     .error_clear     (error_clear)
   );
 
-  assign rp_ack = port_ack & port_rst_n;
+  assign rp_ack = port_ack & port_rst_n & port_rst_sync_n;
 
   // test access port
   bpu_tap u_tap (
