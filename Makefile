@@ -63,6 +63,9 @@ $(SYNTH_NETLIST).sha256: $(MACRO_VIEWS) FORCE
 # layout, from its own include, which may set EQUIVALENCE_NETLIST and EARLY_DATABASE below
 -include flow/layout.mk
 
+# own checks beside sign-off
+-include checks/checks.mk
+
 # equivalence
 # The layout flow may point EQUIVALENCE_NETLIST at its placed netlist. The checker runs in the real
 # folder behind build/, because it refuses paths through links.

@@ -29,6 +29,8 @@ step layout make layout
 step equivalence make equivalence EQUIVALENCE_NETLIST=build/pnr/detail_place.v
 step signoff_early signoff run signoff/unst_bpu.toml --early build/pnr/detail_place.def --out build/signoff_ci/early -j 4
 step floorplan_check make floorplan_check
+step own_checks make -k checks
+step check_failures make check_failures
 step documents make docs
 
 grep -h "^SIGNOFF" build/ci/signoff_function.log build/ci/signoff_early.log 2>/dev/null || true

@@ -1,0 +1,142 @@
+# Own checks beside sign-off: scan flush, four-state reset check and threshold share
+
+include tools/sim_checks.mk
+
+.PHONY: checks checks_final check_failures
+.PHONY: scan_flush scan_flush_final xcheck xcheck_rtl xcheck_synth vt_share vt_share_final
+
+CHECKS_DIR := build/checks
+CHECK_TIMEOUT := 120
+CHECK_KIT_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CHECK_CELLS := $(CHECKS_DIR)/cells/asap7_cells.v
+CHECK_MACRO_MODELS = tb/bpu_fault_pkg.sv $(MACROS:%=tb/models/%.sv)
+
+CHECK_SYNTH_NETLIST ?= build/syn/unst_bpu.v
+CHECK_PLACED_NETLIST ?= build/pnr/detail_place.v
+CHECK_FINAL_NETLIST ?= build/pnr/final.v
+CHECK_SCAN_DEFINITION ?= build/pnr/scan_stitch.scandef
+
+# Clock edges during each reset, the minimum of the interface's reset rules
+XCHECK_RESET_EDGES := 2
+
+# SLVT share limit of the block's targets, in percent of standard cells
+SLVT_LIMIT_PCT := 28
+
+# CI runs the first set on the placed netlist, sign-off adds the second on the final one.
+checks: scan_flush xcheck vt_share
+checks_final: scan_flush_final vt_share_final
+
+# kit models under every threshold suffix
+$(CHECK_CELLS): checks/cell_models.tcl $(wildcard $(CHECK_KIT_MODELS)/*.v)
+	@tclsh checks/cell_models.tcl $(CHECK_KIT_MODELS) $@
+
+# $(call need,CHECK,FILES) stops the check when an input is missing
+need = for input in $(2); do test -f $$input || { echo "$(1): $$input is missing  FAIL"; \
+	echo "$(1): FAIL, cannot run"; exit 1; }; done
+
+# $(call verdict,CHECK,LOG) shows the check's lines. It passes only on a clean exit whose last
+# line of the check is its PASS summary.
+verdict = status=$$?; grep "^$(1)" $(2); \
+	if [ $$status -ne 0 ] || ! grep "^$(1)" $(2) | tail -n 1 | grep -q "^$(1)[^,]*: PASS"; then \
+		grep -q "^$(1)[^,]*: \(PASS\|FAIL\)," $(2) || { tail -n 15 $(2); \
+			echo "$(1): FAIL, the simulation stopped with exit $$status, see $(2)"; }; \
+		exit 1; \
+	fi
+
+# scan flush
+# $(call scan_flush,WORK_DIR,NETLIST,SCAN_DEFINITION)
+define scan_flush
+	@$(call need,scan_flush,$(2) $(3))
+	@mkdir -p $(1)
+	@tclsh checks/scan_chains.tcl $(3) $(1)/chains.txt > $(1)/chains.log 2>&1 \
+		|| { cat $(1)/chains.log; echo "scan_flush: FAIL, cannot read $(3)"; exit 1; }
+	@printf '%s\n' $(CHECK_MACRO_MODELS) $(CHECK_CELLS) $(2) checks/scan_flush_tb.sv > $(1)/files.f
+	@echo "scan_flush: $(2) with $(3)"
+	@timeout $(CHECK_TIMEOUT) $(SIM) $(SIM_CHECK_OPTIONS) $(SIM_NETLIST_OPTIONS) -f $(1)/files.f \
+		--top scan_flush_tb +chains=$(1)/chains.txt > $(1)/sim.log 2>&1; \
+		$(call verdict,scan_flush,$(1)/sim.log)
+endef
+
+SCAN_FLUSH_DIR ?= $(CHECKS_DIR)/scan_flush
+SCAN_FLUSH_NETLIST ?= $(CHECK_PLACED_NETLIST)
+
+scan_flush: $(CHECK_CELLS)
+	$(call scan_flush,$(SCAN_FLUSH_DIR),$(SCAN_FLUSH_NETLIST),$(CHECK_SCAN_DEFINITION))
+
+scan_flush_final: $(CHECK_CELLS)
+	$(call scan_flush,$(CHECKS_DIR)/scan_flush_final,$(CHECK_FINAL_NETLIST),$(CHECK_SCAN_DEFINITION))
+
+# four-state reset check
+# $(call xcheck,WORK_DIR,LABEL,SOURCES,OPTIONS)
+define xcheck
+	@$(call need,xcheck $(2),$(3))
+	@mkdir -p $(1)
+	@printf '%s\n' $(CHECK_MACRO_MODELS) $(CHECK_CELLS) $(3) checks/xcheck_tb.sv > $(1)/files.f
+	@timeout $(CHECK_TIMEOUT) $(SIM) $(SIM_CHECK_OPTIONS) $(4) \
+		$(call sim_define,CORE_EDGES,$(XCHECK_RESET_EDGES)) $(call sim_define,PORT_EDGES,$(XCHECK_RESET_EDGES)) \
+		-f $(1)/files.f --top xcheck_tb +label=$(2) > $(1)/sim.log 2>&1; \
+		$(call verdict,xcheck $(2),$(1)/sim.log)
+endef
+
+XCHECK_SYNTH_DIR ?= $(CHECKS_DIR)/xcheck_synth
+XCHECK_NETLIST ?= $(CHECK_SYNTH_NETLIST)
+
+xcheck: xcheck_rtl xcheck_synth
+
+xcheck_rtl: $(CHECK_CELLS)
+	$(call xcheck,$(CHECKS_DIR)/xcheck_rtl,rtl,$(RTL_FILES),)
+
+xcheck_synth: $(CHECK_CELLS)
+	$(call xcheck,$(XCHECK_SYNTH_DIR),netlist,$(XCHECK_NETLIST),$(SIM_NETLIST_OPTIONS))
+
+# threshold share
+VT_SHARE_NETLISTS ?= $(CHECK_SYNTH_NETLIST) $(CHECK_PLACED_NETLIST)
+
+vt_share:
+	@tclsh checks/vt_share.tcl $(SLVT_LIMIT_PCT) "$(MACROS)" $(VT_SHARE_NETLISTS)
+
+vt_share_final:
+	@tclsh checks/vt_share.tcl $(SLVT_LIMIT_PCT) "$(MACROS)" $(CHECK_FINAL_NETLIST)
+
+# Failure demonstrations. Each check runs on a faulty copy of its input and must fail on the
+# item that the fault touches.
+FAILURES_DIR := $(CHECKS_DIR)/failures
+BAD_INPUTS := tclsh checks/bad_inputs.tcl
+CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+# $(call expect_failure,TITLE,LOG,LINE PATTERN,MAKE ARGUMENTS)
+define expect_failure
+	@if $(CHECK_MAKE) $(4) > $(2) 2>&1; then \
+		echo "check_failures: $(1): the check passed  FAIL"; exit 1; \
+	elif grep -q "$(3)" $(2); then \
+		echo "check_failures: $(1): $$(grep -m 1 "$(3)" $(2) | tr -s ' ')  PASS"; \
+	else \
+		tail -n 15 $(2); echo "check_failures: $(1): failed without the expected line  FAIL"; exit 1; \
+	fi
+endef
+
+SHORT_CHAIN := $(FAILURES_DIR)/short_chain
+SHORT_CHAIN_RUN := scan_flush CHECK_SCAN_DEFINITION=$(SHORT_CHAIN).scandef SCAN_FLUSH_DIR=$(SHORT_CHAIN)
+BROKEN_LINK := $(FAILURES_DIR)/broken_link
+BROKEN_LINK_RUN := scan_flush SCAN_FLUSH_NETLIST=$(BROKEN_LINK).v SCAN_FLUSH_DIR=$(BROKEN_LINK)
+UNRESET := $(FAILURES_DIR)/unreset_output
+UNRESET_RUN := xcheck_synth XCHECK_NETLIST=$(UNRESET).v XCHECK_SYNTH_DIR=$(UNRESET)
+SLVT := $(FAILURES_DIR)/slvt
+SLVT_RUN := vt_share VT_SHARE_NETLISTS=$(SLVT).v
+UNREADABLE_RUN := vt_share VT_SHARE_NETLISTS=tests/cases/vt_share_unreadable.v
+
+check_failures: $(CHECK_CELLS)
+	@$(call need,check_failures,$(CHECK_SCAN_DEFINITION) $(CHECK_PLACED_NETLIST) $(CHECK_SYNTH_NETLIST))
+	@mkdir -p $(FAILURES_DIR)
+	@$(BAD_INPUTS) short_chain $(CHECK_SCAN_DEFINITION) 5 $(SHORT_CHAIN).scandef
+	$(call expect_failure,chain 5 one flop short in the scan definition,$(SHORT_CHAIN).log,^scan_flush: chain  5 .*FAIL$$,$(SHORT_CHAIN_RUN))
+	@$(BAD_INPUTS) broken_link $(CHECK_SCAN_DEFINITION) 9 40 $(CHECK_PLACED_NETLIST) $(BROKEN_LINK).v
+	$(call expect_failure,chain 9 cut at flop 40 in the netlist,$(BROKEN_LINK).log,^scan_flush: chain  9 .*FAIL$$,$(BROKEN_LINK_RUN))
+	@$(BAD_INPUTS) unreset_output $(CHECK_SYNTH_NETLIST) tap_tdo tck $(UNRESET).v
+	$(call expect_failure,tap_tdo from a flop without reset,$(UNRESET).log,^xcheck netlist: tap_tdo .*FAIL$$,$(UNRESET_RUN))
+	@$(BAD_INPUTS) slvt $(CHECK_PLACED_NETLIST) $(SLVT).v
+	$(call expect_failure,every LVT cell swapped to SLVT,$(SLVT).log,^vt_share: .*FAIL$$,$(SLVT_RUN))
+	$(call expect_failure,a netlist statement that cannot be read,$(FAILURES_DIR)/unreadable.log,^vt_share: .*cannot read statement,$(UNREADABLE_RUN))
+	@echo "check_failures: PASS, every check failed on its faulty input"
+
+CLEAN_DIRS += $(CHECKS_DIR)
