@@ -18,8 +18,9 @@ resets may be asserted and released in any order.
 
 ``core_clk`` and ``port_clk`` must keep running while their resets are low, for the number of edges
 given in *Unst-BPU interface*, section Resets, because both domains reset through synchronizers. The
-handshake outputs are forced low by the reset pins themselves, so they are safe while the clocks are
-still stopped at power-up. After ``core_rst_n`` rises, the block clears its tables for about
+handshake outputs are forced low by the reset pins themselves, and then by the synchronized resets
+until the registers behind them are cleared, so they are safe while the clocks are still stopped at
+power-up. After ``core_rst_n`` rises, the block clears its tables for about
 130 ``core_clk`` cycles (0.15 us) before fetch and update become ready.
 
 The static IR limit of the block covers its own grid from the bumps down. Drop in the package and

@@ -713,7 +713,9 @@ Each domain has its own active-low reset pin, asynchronous at the pin: ``core_rs
 ``port_rst_n`` and ``trst_n``. The scan flops of ASAP7 have no reset pin, so the ``core_clk`` and
 ``port_clk`` domains use synchronous resets from a two-flop synchronizer each, and only the TAP flops
 use ``trst_n`` asynchronously. Because the synchronized reset arrives two cycles late, the handshake
-outputs of each domain are also gated by the raw pin and fall at once.
+outputs of each domain are also gated by the raw pin and fall at once. They are gated by the
+synchronized reset as well, so they stay low until the registers behind them have been cleared,
+even when the pin was low for only two edges.
 
 A reset of one domain leaves the other two running.
 
