@@ -6,7 +6,7 @@ SIM_TOOL := poppy
 EQUIVALENCE_TOOL := eqcheck
 
 # Tool versions go into the content stamps, so a new tool redoes its steps.
-TOOL_VERSIONS := $(shell $(SYNTH_TOOL) --version 2>&1; $(EQUIVALENCE_TOOL) --version 2>&1)
+TOOL_VERSIONS := $(shell $(SYNTH_TOOL) --version 2>&1; $(EQUIVALENCE_TOOL) --version 2>&1; $(PNR_TOOL) -version 2>&1 | head -1)
 
 # synthesis
 # $(call synthesize,OUT_DIR,LIBERTY,SDC,RTL) writes OUT_DIR/unst_bpu.v, its stages and reports.
@@ -28,6 +28,9 @@ prove_equal = rm -rf $(1) && mkdir -p $(1)/in \
 # $(PNR) SCRIPT runs one layout script, which takes OpenROAD's commands and reads its settings
 # from the environment, and exits.
 PNR = $(PNR_TOOL) -no_splash -exit -threads $(PNR_THREADS)
+
+# The tree builder's skew bound, an option of this layout tool that the clock tree script passes on.
+CTS_ARGS := -max_skew 30
 
 # simulation
 # $(SIM) -f LIST --top TOP --seed N compiles and runs a testbench in four states.
