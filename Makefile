@@ -5,7 +5,7 @@ include tools/tools.mk
 FLOW_HOME ?= /opt/orfs/flow
 KIT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-.PHONY: all synth equivalence early views docs ci clean FORCE
+.PHONY: all synth equivalence early views docs ci signoff clean FORCE
 all: synth
 
 FORCE:
@@ -101,6 +101,15 @@ docs: doc/pin_order.rst
 # landing checks, run by CI
 ci:
 	bash scripts/ci.sh
+
+# Whole sign-off: every stage to GDS, the sign-off command on every check, and the own checks on
+# the final netlist. Failures that stand in signoff/pending leave the verdict open.
+SIGNOFF_OUT := build/signoff/unst_bpu
+
+signoff: views synth layout bumps
+	signoff run signoff/unst_bpu.toml --out $(SIGNOFF_OUT) -j 8; status=$$?; \
+	$(MAKE) -k checks checks_final floorplan_check clock_report || status=1; \
+	exit $$status
 
 CLEAN_DIRS += build/views build/syn build/equivalence build/signoff_early
 

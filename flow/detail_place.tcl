@@ -18,6 +18,15 @@ dict for {master_name pin} $tie_masters {
   repair_tie_fanout -separation 1.0 $master_name/$pin
 }
 
+# A buffer at every port that switches. The test inputs are under case
+# analysis in the functional mode, which buffer_ports passes over, so they get
+# theirs one by one.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+foreach port {test_mode scan_en} {
+  insert_buffer -net [get_nets -of_objects [get_ports $port]] -buffer_cell BUFx4_ASAP7_75t_L \
+    -buffer_name ${port}_port_buffer -net_name ${port}_buffered
+}
+
 estimate_parasitics -placement
 repair_design
 
@@ -40,5 +49,7 @@ report_wns
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+report_figures detail_place
 
 save_stage detail_place

@@ -112,7 +112,22 @@ set pairs [expr {$count / 2}]
 set lone [expr {$count % 2}]
 set macro_step [expr {$site_width * ceil($macro_width / $site_width)}]
 set free_width [expr {$core_width - $count * $macro_step}]
-set channel [expr {$site_width * floor($free_width / ($pairs + 0.5 * $lone) / $site_width)}]
+
+# Every pin edge stands at one phase of the vertical M3 and M5 tracks, whose
+# pitches repeat with the site width every 0.432 um. At other phases the
+# router put vias on the pins themselves, next to the macros' M4 supply
+# stripes, and left hundreds of spacing faults along some pin edges. Snapping
+# an edge moves it by up to one period, which the channels give up.
+set track_period 0.432
+set edge_phase(R0) 0.378
+set edge_phase(MY) 0.044
+proc on_phase {edge phase direction} {
+  global track_period
+  set periods [expr {($edge - $phase) / $track_period}]
+  set periods [expr {$direction > 0 ? ceil($periods - 1e-6) : floor($periods + 1e-6)}]
+  return [expr {$phase + $periods * $track_period}]
+}
+set channel [expr {$site_width * floor(($free_width / ($pairs + 0.5 * $lone) - $track_period) / $site_width)}]
 
 # Macro pins sit on M4 tracks when the macro's y is a multiple of the M4 pitch.
 set m4_pitch 0.048
@@ -124,11 +139,13 @@ foreach table $row_order {
   set inst [dict get $two_port $table]
   if {$position % 2 == 0 && $position < 2 * $pairs} {
     set orientation MY
+    set x [expr {[on_phase [expr {$x + $macro_width}] $edge_phase(MY) 1] - $macro_width}]
+  } elseif {$lone && $position == $count - 1} {
+    set orientation R0
+    set x [on_phase [expr {$core_ux - $macro_width}] $edge_phase(R0) -1]
   } else {
     set orientation R0
-  }
-  if {$lone && $position == $count - 1} {
-    set x [expr {$core_lx + $site_width * floor(($core_ux - $macro_width - $core_lx) / $site_width)}]
+    set x [on_phase $x $edge_phase(R0) 1]
   }
   place_macro -macro_name [$inst getName] -location [list $x $row_y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
@@ -138,10 +155,12 @@ foreach table $row_order {
   } else {
     set x [expr {$x + $macro_width}]
   }
-  set x [expr {$core_lx + $site_width * ceil(($x - $core_lx) / $site_width - 1e-6)}]
   incr position
 }
-puts [format "floorplan: channel %.3f um between pairs" $channel]
+if {$x > $core_ux + 1e-6} {
+  error "floorplan: the macro row overruns the core by [expr {$x - $core_ux}] um"
+}
+puts [format "floorplan: channel %.3f to %.3f um between pairs" $channel [expr {$channel + $track_period}]]
 
 # Checkpoint macro at the east edge, pins west, with a strip of rows between it
 # and the row so that the channels under it stay open to the north.

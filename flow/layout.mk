@@ -1,4 +1,4 @@
-# Layout from the synthesized netlist through detailed placement, included by the Makefile.
+# Layout from the synthesized netlist to the routed and filled design, included by the Makefile.
 # $(PNR) runs a layout script and exits. It is set with the other tools.
 
 PNR_DIR := build/pnr
@@ -6,60 +6,111 @@ PNR_NETLIST ?= $(SYNTH_NETLIST)
 PNR_SDC ?= constraints/func.sdc
 PNR_FLOW_SDC ?= constraints/macro_clock_lead.sdc
 PNR_THREADS ?= 4
+ROUTE_THREADS ?= 4
 OPENROAD ?= openroad
+KLAYOUT ?= klayout
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PNR_ENV = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(PNR_DIR) NETLIST=$(PNR_NETLIST) \
-	SDC_FILE=$(PNR_SDC) FLOW_SDC=$(PNR_FLOW_SDC) NUM_CORES=$(PNR_THREADS)
+	SDC_FILE=$(PNR_SDC) FLOW_SDC=$(PNR_FLOW_SDC) VIEWS_DIR=build/views NUM_CORES=$(PNR_THREADS) \
+	CTS_ARGS="$(CTS_ARGS)"
 
 # $(call pnr_run,STAGE) runs flow/STAGE.tcl, which writes STAGE.odb and STAGE.def
 pnr_run = @mkdir -p $(PNR_DIR)/logs && echo "layout: $(1)" \
 	&& $(PNR_ENV) $(PNR) flow/$(1).tcl > $(PNR_DIR)/logs/$(1).log 2>&1 \
 	|| { tail -20 $(PNR_DIR)/logs/$(1).log; exit 1; }
 
-PNR_COMMON := flow/setup.tcl $(PNR_SDC) $(PNR_FLOW_SDC)
+PNR_COMMON := flow/setup.tcl $(PNR_SDC) $(PNR_FLOW_SDC) $(MACRO_VIEWS)
 
-.PHONY: layout layout_floorplan layout_place floorplan_check layout_picture pin_order
+# Every stage is redone when the content of one of its inputs changes: its script, the common
+# settings and constraints, the stage before it (or the netlist) and any input of its own.
+# $(call layout_stage,STAGE,PREVIOUS,OWN INPUTS)
+define layout_stage
+$(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(1).odb.sha256
+	$$(call pnr_run,$(1))
+
+$(PNR_DIR)/$(1).odb.sha256: $(2) $(3) $(PNR_COMMON) FORCE
+	$$(call stamp,flow/$(1).tcl $(PNR_COMMON) $(2) $(3))
+endef
+
+$(eval $(call layout_stage,floorplan,$(PNR_NETLIST)))
+$(eval $(call layout_stage,pins,$(PNR_DIR)/floorplan.odb,flow/pin_order.tcl))
+$(eval $(call layout_stage,m7_bands,$(PNR_DIR)/pins.odb))
+$(eval $(call layout_stage,pdn,$(PNR_DIR)/m7_bands.odb))
+$(eval $(call layout_stage,scan_swap,$(PNR_DIR)/pdn.odb))
+$(eval $(call layout_stage,place,$(PNR_DIR)/scan_swap.odb))
+$(eval $(call layout_stage,scan_stitch,$(PNR_DIR)/place.odb))
+$(eval $(call layout_stage,detail_place,$(PNR_DIR)/scan_stitch.odb))
+$(eval $(call layout_stage,cts,$(PNR_DIR)/detail_place.odb,$(PNR_DIR)/cts_args.txt))
+$(eval $(call layout_stage,global_route,$(PNR_DIR)/cts.odb))
+$(eval $(call layout_stage,detail_route,$(PNR_DIR)/global_route.odb))
+$(eval $(call layout_stage,eco,$(PNR_DIR)/detail_route.odb))
+$(eval $(call layout_stage,fill,$(PNR_DIR)/eco.odb))
+
+# The tree builder's own options come with the tool settings. They are kept in
+# a file, so that a change of them redoes the tree.
+$(PNR_DIR)/cts_args.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "$(CTS_ARGS)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Detailed routing alone may take more threads, when nothing else heavy runs
+$(PNR_DIR)/detail_route.odb: private PNR_THREADS = $(ROUTE_THREADS)
+
+.PHONY: layout layout_floorplan layout_place layout_cts layout_route layout_final gds bumps
+.PHONY: floorplan_check clock_report layout_picture pin_order
 
 layout_floorplan: $(PNR_DIR)/scan_swap.odb
-layout_place: $(PNR_DIR)/scan_stitch.odb
-layout: $(PNR_DIR)/detail_place.odb
+layout_place: $(PNR_DIR)/detail_place.odb
+layout_cts: $(PNR_DIR)/cts.odb
+layout_route: $(PNR_DIR)/detail_route.odb
+layout_final: $(PNR_DIR)/fill.odb
+layout: $(PNR_DIR)/final.gds
 
-$(PNR_DIR)/floorplan.odb: flow/floorplan.tcl $(PNR_COMMON) $(PNR_NETLIST)
-	$(call pnr_run,floorplan)
+# The fill stage writes the final DEF and netlist beside its database
+$(PNR_DIR)/final.def $(PNR_DIR)/final.v: $(PNR_DIR)/fill.odb
 
-$(PNR_DIR)/pins.odb: flow/pins.tcl flow/pin_order.tcl $(PNR_DIR)/floorplan.odb
-	$(call pnr_run,pins)
+# GDS: the cells' layouts merged under the routed DEF
+gds: $(PNR_DIR)/final.gds
 
-$(PNR_DIR)/m7_bands.odb: flow/m7_bands.tcl $(PNR_DIR)/pins.odb
-	$(call pnr_run,m7_bands)
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.gds.sha256
+	@echo "layout: stream"
+	@$(KLAYOUT) -zz -rd platform_dir=$(PLATFORM_DIR) -rd def_file=$(PNR_DIR)/final.def -rd gds_file=$@ \
+		-r flow/scripts/stream_gds.py > $(PNR_DIR)/logs/stream.log 2>&1 \
+		|| { tail -20 $(PNR_DIR)/logs/stream.log; exit 1; }
 
-$(PNR_DIR)/pdn.odb: flow/pdn.tcl $(PNR_DIR)/m7_bands.odb
-	$(call pnr_run,pdn)
+$(PNR_DIR)/final.gds.sha256: $(PNR_DIR)/final.def FORCE
+	$(call stamp,flow/scripts/stream_gds.py $(PNR_DIR)/final.def)
 
-$(PNR_DIR)/scan_swap.odb: flow/scan_swap.tcl $(PNR_DIR)/pdn.odb
-	$(call pnr_run,scan_swap)
+# Bump feed points for static IR, read by sign-off beside its configuration
+bumps: signoff/bumps.toml
 
-$(PNR_DIR)/place.odb: flow/place.tcl $(PNR_DIR)/scan_swap.odb
-	$(call pnr_run,place)
+signoff/bumps.toml: $(PNR_DIR)/fill.odb flow/scripts/bump_sources.tcl
+	$(PNR_ENV) $(PNR) flow/scripts/bump_sources.tcl > $(PNR_DIR)/logs/bumps.log 2>&1 \
+		|| { tail -20 $(PNR_DIR)/logs/bumps.log; exit 1; }
+	@tail -3 $(PNR_DIR)/logs/bumps.log
 
-$(PNR_DIR)/scan_stitch.odb: flow/scan_stitch.tcl $(PNR_DIR)/place.odb
-	$(call pnr_run,scan_stitch)
+# floorplan and scan targets, on the placed design or on a later stage
+FLOORPLAN_CHECK_STAGE ?= detail_place
 
-$(PNR_DIR)/detail_place.odb: flow/detail_place.tcl $(PNR_DIR)/scan_stitch.odb
-	$(call pnr_run,detail_place)
-
-# floorplan and scan targets, on the placed design
-floorplan_check: $(PNR_DIR)/detail_place.odb
+floorplan_check: $(PNR_DIR)/$(FLOORPLAN_CHECK_STAGE).odb
 	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow \
-	CHECK_START_DEF=$(PNR_DIR)/scan_swap.def CHECK_DEF=$(PNR_DIR)/detail_place.def \
+	CHECK_START_DEF=$(PNR_DIR)/scan_swap.def CHECK_DEF=$(PNR_DIR)/$(FLOORPLAN_CHECK_STAGE).def \
 	CHECK_SCANDEF=$(PNR_DIR)/scan_stitch.scandef \
 	$(OPENROAD) -no_splash -exit flow/checks/floorplan_check.tcl
 
-# picture of the placed design for the README
-layout_picture: $(PNR_DIR)/detail_place.odb
+# macro clock lead, skew and insertion delay, on a database from the clock tree on
+CLOCK_REPORT_STAGE ?= fill
+
+clock_report: $(PNR_DIR)/$(CLOCK_REPORT_STAGE).odb
+	$(PNR_ENV) STAGE=$(CLOCK_REPORT_STAGE) $(PNR) flow/checks/clock_report.tcl
+
+# pictures of the placed and the routed design for the README
+layout_picture: $(PNR_DIR)/detail_place.odb $(PNR_DIR)/final.def
 	@mkdir -p doc/img
 	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(PNR_DIR)/detail_place.def PNG=doc/img/placed.png \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/picture.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(PNR_DIR)/final.def PNG=doc/img/routed.png ROUTED=1 \
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/picture.tcl
 
 # pin order table for the interface document

@@ -34,43 +34,6 @@ proc port_location {name} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# A synchronizer's first stage takes D straight from a reset pin, which is
-# asynchronous at the pin, or from a flop of another clock. No chain may end
-# on one.
-proc first_stage {inst clock} {
-  set iterm [$inst findITerm D]
-  for {set depth 0} {$depth < 8} {incr depth} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      return 0
-    }
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getName] in {core_rst_n port_rst_n trst_n}} {
-        return 1
-      }
-    }
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver [$candidate getInst]
-      }
-    }
-    if {$driver eq ""} {
-      return 0
-    }
-    set master [$driver getMaster]
-    if {[regexp {^(DFF|SDF|DHL|DLL)} [$master getName]]} {
-      set clock_pin [$driver findITerm CLK]
-      return [expr {$clock_pin ne "NULL" && [clock_source $clock_pin] ne $clock}]
-    }
-    if {![regexp {^(BUF|INV|HB)} [$master getName]]} {
-      return 0
-    }
-    set iterm [$driver findITerm A]
-  }
-  return 0
-}
-
 # Shortens a path of {inst clock x y} entries between two fixed points by
 # reversing stretches of it where that saves wire (2-opt, within a window)
 proc shorten {entries start end} {
@@ -113,6 +76,43 @@ foreach inst [$block getInsts] {
   }
   lappend flops [concat [list $inst $clock] [centre $inst]]
 }
+set count [llength $flops]
+
+# Synchronizers, found by the flop names of their module. A chain must leave a
+# first stage only into its own second stage, so the two stages are ordered
+# as one unit {instances clock x y}, first stage first.
+set sync_stages {stage1 stage2}
+set stages {}
+foreach entry $flops {
+  set name [[lindex $entry 0] getName]
+  if {[regexp {^(.+)\.(\w+?)(\$.*)?$} $name -> prefix stage] && $stage in $sync_stages} {
+    dict set stages $prefix $stage $entry
+  }
+}
+set paired {}
+dict for {prefix found} $stages {
+  if {[dict size $found] != [llength $sync_stages]} {
+    error "scan_stitch: synchronizer $prefix has only [dict keys $found] on the chains"
+  }
+  set first [dict get $found [lindex $sync_stages 0]]
+  set second [dict get $found [lindex $sync_stages 1]]
+  if {[lindex $first 1] ne [lindex $second 1]} {
+    error "scan_stitch: the stages of synchronizer $prefix have different clocks"
+  }
+  dict set paired [lindex $first 0] [list [list [lindex $first 0] [lindex $second 0]] [lindex $first 1] \
+    [expr {([lindex $first 2] + [lindex $second 2]) / 2}] [expr {([lindex $first 3] + [lindex $second 3]) / 2}]]
+  dict set paired [lindex $second 0] ""
+}
+set units {}
+foreach entry $flops {
+  set inst [lindex $entry 0]
+  if {![dict exists $paired $inst]} {
+    lappend units [lreplace $entry 0 0 [list $inst]]
+  } elseif {[dict get $paired $inst] ne ""} {
+    lappend units [dict get $paired $inst]
+  }
+}
+puts "scan_stitch: [dict size $stages] synchronizers kept in stage order"
 
 # Chains take horizontal stripes of equal flop count. Stripes go to chains in
 # the order of their scan_in pins on the west edge, lowest first.
@@ -126,62 +126,62 @@ foreach port [lsort -integer -index 1 $ports] {
   lappend chains_by_height [lindex $port 0]
 }
 
-set flops [lsort -integer -index 3 [lsort -integer -index 2 $flops]]
-set count [llength $flops]
+# A stripe with one place left takes the next single flop, so that a
+# synchronizer never makes two chains differ by more than one flop.
+set queue [lsort -integer -index 3 [lsort -integer -index 2 $units]]
 set base [expr {$count / $chain_count}]
 set extra [expr {$count % $chain_count}]
-set start 0
 for {set stripe 0} {$stripe < $chain_count} {incr stripe} {
   set size [expr {$base + ($stripe < $extra)}]
-  set members [lrange $flops $start [expr {$start + $size - 1}]]
-  incr start $size
+  set members {}
+  set filled 0
+  while {$filled < $size} {
+    set pick 0
+    while {[llength [lindex $queue $pick 0]] > $size - $filled} {
+      if {[incr pick] >= [llength $queue]} {
+        error "scan_stitch: stripe $stripe cannot be filled to $size flops"
+      }
+    }
+    set unit [lindex $queue $pick]
+    set queue [lreplace $queue $pick $pick]
+    lappend members $unit
+    incr filled [llength [lindex $unit 0]]
+  }
 
   # Out along the lower half, back along the upper, so both ends are west
-  set half [expr {($size + 1) / 2}]
+  set half [expr {([llength $members] + 1) / 2}]
   set lower [lsort -integer -index 2 [lrange $members 0 [expr {$half - 1}]]]
   set upper [lsort -integer -decreasing -index 2 [lrange $members $half end]]
   set path [concat $lower $upper]
 
-  # port_clk flops first, so that a chain changes clock at most once
+  # core_clk flops first and port_clk flops last, so that a chain changes clock
+  # at most once. The scan inputs are timed on core_clk in shift mode, and a
+  # port_clk flop behind one would need hold cells there.
   set chain [lindex $chains_by_height $stripe]
   set port_part [lsearch -all -inline -index 1 $path port_clk]
   set core_part [lsearch -all -inline -index 1 $path core_clk]
   set scan_in_place [port_location "scan_in\[$chain\]"]
   set scan_out_place [port_location "scan_out\[$chain\]"]
-  if {[llength $port_part]} {
-    set port_part [shorten $port_part $scan_in_place [lrange [lindex $core_part 0] 2 3]]
-    set core_part [shorten $core_part [lrange [lindex $port_part end] 2 3] $scan_out_place]
+  if {[llength $port_part] && [llength $core_part]} {
+    set core_part [shorten $core_part $scan_in_place [lrange [lindex $port_part 0] 2 3]]
+    set port_part [shorten $port_part [lrange [lindex $core_part end] 2 3] $scan_out_place]
+  } elseif {[llength $port_part]} {
+    set port_part [shorten $port_part $scan_in_place $scan_out_place]
   } else {
     set core_part [shorten $core_part $scan_in_place $scan_out_place]
   }
-  set order [concat $port_part $core_part]
 
-  # A synchronizer's first stage at the end moves to where it adds least wire
-  set tries 0
-  while {[first_stage [lindex $order end 0] [lindex $order end 1]]} {
-    if {[incr tries] > 16} {
-      error "scan_stitch: chain $chain keeps ending on a synchronizer"
+  # One entry {inst clock x y} a flop, synchronizer stages in order
+  set order {}
+  foreach unit [concat $core_part $port_part] {
+    foreach inst [lindex $unit 0] {
+      lappend order [concat [list $inst [lindex $unit 1]] [centre $inst]]
     }
-    set moved [lindex $order end]
-    set order [lrange $order 0 end-1]
-    set first [llength $port_part]
-    set best ""
-    for {set i $first} {$i < [llength $order] - 1} {incr i} {
-      lassign [lindex $order $i] - - ax ay
-      lassign [lindex $order [expr {$i + 1}]] - - bx by
-      lassign $moved - - mx my
-      set cost [expr {abs($ax - $mx) + abs($ay - $my) + abs($mx - $bx) + abs($my - $by) - abs($ax - $bx) - abs($ay - $by)}]
-      if {$best eq "" || $cost < $best} {
-        set best $cost
-        set position [expr {$i + 1}]
-      }
-    }
-    if {$best eq ""} {
-      error "scan_stitch: chain $chain has no place for [[lindex $moved 0] getName]"
-    }
-    set order [linsert $order $position $moved]
   }
   set chain_order($chain) $order
+}
+if {[llength $queue]} {
+  error "scan_stitch: [llength $queue] flops are left over after the stripes"
 }
 
 # Stitch. Chains invert at every flop, since SDFH has only QN. A lockup latch,

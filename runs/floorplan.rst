@@ -88,3 +88,46 @@ is still to come.
 
 Not checked in this run: global routing and its overflow, the clock tree, and
 hold repair and the channel densities after it.
+
+Later changes
+-------------
+
+Two changes to the placed design followed from the runs after it.
+
+The scan stitch left ``u_port_reset_sync.stage1`` feeding ``lockup_0``, which the
+crossings check rejects, because a synchronizer's first stage must feed its own
+second stage and nothing else. The stitch now finds the synchronizers by the
+flop names of their modules (``stage1`` and ``stage2``) and orders the two stages
+of each as one unit, first stage first, so a chain never leaves a first stage
+except into its second stage. The floorplan check has an item for this, which
+fails on the old chains::
+
+    FAIL  synchronizer stages: chain_14 passes from u_port_reset_sync.stage1$_DFF_P_ to lockup_0; ...
+
+Each chain also now takes its core_clk flops first and its port_clk flops last
+(see the routing record), and still changes clock once.
+
+The first detailed route left 532 spacing faults along four pin edges of the
+row, which the routing record explains. Every pin edge now stands at one phase
+of the vertical M3 and M5 tracks, which moves each macro by up to 0.43 um and
+narrows the pair channels from 7.94 to 7.68 um. The lone channel of
+``u_tage_t9`` is 4.17 um.
+
+Channel densities with the hold cells placed, from the floorplan check on the
+filled design (``make floorplan_check FLOORPLAN_CHECK_STAGE=fill``):
+
+==========================  =============  =======
+Channel                     Width (um)     Density
+==========================  =============  =======
+u_tage_t8, u_tage_t6        7.68           40%
+u_tage_t4, u_tage_t2        7.68           53%
+u_tage_t0, u_sc_w0          7.68           53%
+u_bimodal, u_sc_w1          7.68           52%
+u_tage_t1, u_tage_t3        7.68           51%
+u_tage_t5, u_tage_t7        7.68           53%
+u_tage_t7, u_tage_t9        4.17           40%
+==========================  =============  =======
+
+The hold cells went mostly elsewhere, since the macro clock lead left few macro
+inputs short of hold, so every channel stays under 65% and the row stands. The
+placed cells, taps included, take 55.2% of the core.

@@ -25,10 +25,10 @@ step() {
 }
 
 step signoff_function signoff run signoff/unst_bpu.toml --only lock,design,bench,mutants --out build/signoff_ci/function -j 4
-step layout make layout
+step layout make layout_place
 step equivalence make equivalence EQUIVALENCE_NETLIST=build/pnr/detail_place.v
 step signoff_early signoff run signoff/unst_bpu.toml --early build/pnr/detail_place.def --out build/signoff_ci/early -j 4
-step floorplan_check make floorplan_check
+step floorplan_check make floorplan_check FLOORPLAN_CHECK_STAGE=detail_place
 step own_checks make -k checks
 step check_failures make check_failures
 step documents make docs

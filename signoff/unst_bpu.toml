@@ -1,6 +1,19 @@
 # Unst-BPU sign-off, flat block
-include = "signoff/unst_bpu.limits.toml"
+include = ["signoff/unst_bpu.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
+
+# The two loads of the IR target: sustained prediction and update, or BIST on all macros. The
+# workload run is the higher of the two; -D load=test=bist -D window_start=bist_start_ns
+# -D window_end=bist_end_ns gives the other.
+[vars]
+load = "test=workload,seed=1"
+window_start = "workload_start_ns"
+window_end = "workload_end_ns"
+
+[power]
+workload = "$load"
+from_ns = "$window_start"
+to_ns = "$window_end"
 
 [files]
 synth = "build/syn/unst_bpu.v"

@@ -154,7 +154,7 @@ foreach inst [$block getInsts] {
     fakeregfile_128x64 { lappend two_port $inst }
     fakeram7_64x256 { lappend checkpoint $inst }
     default {
-      if {![$master isBlock]} {
+      if {![$master isBlock] && [$master getType] ne "CORE_SPACER"} {
         lappend cells $inst
       }
     }
@@ -192,7 +192,9 @@ item "starting utilization" {
   set utilization [expr {$area / [box_area $core]}]
   set placed 0.0
   foreach inst [$block getInsts] {
-    set placed [expr {$placed + [box_area [$inst getBBox]]}]
+    if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+      set placed [expr {$placed + [box_area [$inst getBBox]]}]
+    }
   }
   set placed [expr {$placed / [box_area $core]}]
   list [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
@@ -668,20 +670,35 @@ item "chain wire" {
   list [expr {$ratio <= $wire_ratio_limit}] [format "mean %.0f um, longest %.2f of the mean, limit %.1f" $mean $ratio $wire_ratio_limit]
 }
 
-# Nets that a net reaches through buffers, which repair may put into a chain
+# Nets that a net reaches through buffers, or through pairs of inverters, which
+# repair may put into a chain
 proc buffered {net} {
   set reached [list $net]
-  set frontier [list $net]
+  set seen [list [list $net 0]]
+  set frontier [list [list $net 0]]
   for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
     set next {}
-    foreach current $frontier {
+    foreach entry $frontier {
+      lassign $entry current inverted
       foreach iterm [$current getITerms] {
         set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-          set output [[$inst findITerm Y] getNet]
-          if {$output ne "NULL" && $output ni $reached} {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set master_name [[$inst getMaster] getName]
+        if {[regexp {^(BUF|HB)} $master_name]} {
+          set parity $inverted
+        } elseif {[regexp {^INV} $master_name]} {
+          set parity [expr {!$inverted}]
+        } else {
+          continue
+        }
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL" && [list $output $parity] ni $seen} {
+          lappend seen [list $output $parity]
+          lappend next [list $output $parity]
+          if {!$parity} {
             lappend reached $output
-            lappend next $output
           }
         }
       }
@@ -789,6 +806,42 @@ item "chain ends" {
     }
   }
   list [expr {[llength $problems] == 0}] [expr {[llength $problems] ? [join $problems "; "] : "no chain ends on a synchronizer's first stage"}]
+}
+
+# A synchronizer's first stage may pass the chain on only to its own second
+# stage. Synchronizers are found by their module's flop names.
+item "synchronizer stages" {
+  set problems {}
+  set first_stages {}
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]] && [regexp {^(.+)\.stage1(\$.*)?$} [$inst getName] -> prefix]} {
+      lappend first_stages $prefix
+    }
+  }
+  if {![llength $first_stages]} {
+    error "no synchronizer flops found on the chains"
+  }
+  set seen 0
+  dict for {name chain} $chains {
+    set elements [lindex $chain 2]
+    for {set i 0} {$i < [llength $elements]} {incr i} {
+      set element [string map {\\ {}} [lindex $elements $i 0]]
+      if {![regexp {^(.+)\.stage1(\$.*)?$} $element -> prefix]} {
+        continue
+      }
+      incr seen
+      set next [string map {\\ {}} [lindex $elements [expr {$i + 1}] 0]]
+      if {$next eq ""} {
+        lappend problems "$name ends on $element"
+      } elseif {![regexp {^(.+)\.stage2(\$.*)?$} $next -> next_prefix] || $next_prefix ne $prefix} {
+        lappend problems "$name passes from $element to $next"
+      }
+    }
+  }
+  if {$seen != [llength $first_stages]} {
+    lappend problems "$seen of [llength $first_stages] first stages found on the chains"
+  }
+  list [expr {[llength $problems] == 0}] [expr {[llength $problems] ? [join [lrange $problems 0 5] "; "] : "each of $seen first stages passes the chain to its own second stage"}]
 }
 
 item "scan enable" {

@@ -1,0 +1,101 @@
+# Timing ECO on the routed design: the last setup and hold misses
+
+source [file join [file dirname [info script]] setup.tcl]
+set ::clock_tree_built 1
+read_stage detail_route
+add_test_modes
+
+set block [ord::get_db_block]
+set reports $results_dir/reports
+file mkdir $reports
+
+# Each cell by name, with its master and place, to find what the repair touched
+proc cell_states {} {
+  set states {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $states
+}
+
+# Each net by name, with the pins on it
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+  }
+  return $pins
+}
+
+set figures [report_figures eco_start]
+set setup_miss [expr {[dict get $figures setup_wns] < 0}]
+set hold_miss [expr {[dict get $figures hold_wns] < 0}]
+
+if {$setup_miss || $hold_miss} {
+  set cells_before [cell_states]
+  set nets_before [net_pins]
+
+  # Repairs on the extracted wires. Cells that the repair leaves alone stay
+  # where they are, so that only new, moved and resized cells are placed again.
+  global_route -start_incremental
+  if {$setup_miss} {
+    repair_timing -setup -setup_margin 5
+  }
+  repair_timing -hold -hold_margin 5
+
+  set cells_after [cell_states]
+  set changed {}
+  set locked {}
+  dict for {name state} $cells_after {
+    set inst [$block findInst $name]
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} {
+      lappend changed $name
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # New wiring for every net whose pins changed, or whose cells moved or were resized
+  set moved [cell_states]
+  set touched {}
+  dict for {name pins} [net_pins] {
+    set redo [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins}]
+    foreach pin $pins {
+      set cell [lindex $pin 0]
+      if {!$redo && (![dict exists $cells_before $cell] || [dict get $cells_before $cell] ne [dict get $moved $cell])} {
+        set redo 1
+      }
+    }
+    set net [$block findNet $name]
+    if {$redo && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      lappend touched $name
+    }
+  }
+  puts "eco: [llength $changed] cells new or changed, wiring of [llength $touched] nets removed"
+  global_route -end_incremental
+
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+    -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+  set violations [route_violations $reports/eco_drc.rpt]
+  if {$violations} {
+    write_db $results_dir/eco_failed.odb
+    error "eco: $violations routing violations left, see $reports/eco_drc.rpt"
+  }
+  load_parasitics
+  read_spef -name extracted $results_dir/extracted.spef
+} else {
+  puts "eco: setup and hold are met, nothing to change"
+}
+
+report_figures eco
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded > $reports/eco_paths.rpt
+report_checks -path_delay min -group_path_count 20 -sort_by_slack -format full_clock_expanded > $reports/eco_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+save_stage eco

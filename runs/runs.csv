@@ -1,0 +1,9 @@
+run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,timed_by,record
+floorplan_row,detail_place,54,0,2.9,,,,flow (ideal clocks),floorplan.rst
+cts_branch,cts,45.8,0,10.0,,,,flow,cts.rst
+route_first,detail_route,,,,0,532,3588.9,flow,route.rst
+route_track_phase,detail_route,95.6,0,7.0,0,0,3602.9,flow,route.rst
+signoff_1,fill,98.4,0,-165.2,0,0,3602.9,sign-off (shift hold),route.rst
+signoff_2,fill,92.0,0,-39.8,0,0,3625.6,sign-off (shift hold),route.rst
+signoff_3,fill,91.2,0,-1.7,0,0,3606.9,sign-off (shift hold),route.rst
+signoff_4,fill,90.0,0,8.5,0,0,3614.4,sign-off (all modes pass),route.rst
