@@ -123,29 +123,63 @@ wherever a chain passes between ``core_clk`` and ``port_clk``.
 Hand-off views
 ==============
 
+``make handoff`` builds the views below from the final layout into ``build/handoff/``, and then
+fails if any of them is missing or empty. ``make handoff_check`` runs that last check alone. Each
+file is also a make target of its own, so ``make build/handoff/unst_bpu.lef`` writes the abstract
+alone.
+
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 16 30 54
 
    * - View
+     - File
      - Contents
    * - GDS
-     - Final layout of ``unst_bpu`` with the kit's macro and cell layouts merged.
+     - ``unst_bpu.gds``
+     - Final layout of ``unst_bpu`` with the kit's cell and macro layouts merged, as streamed by
+       ``make gds``.
    * - Netlist
-     - Routed Verilog netlist with scan chains stitched, matching the GDS.
+     - ``unst_bpu.v``
+     - Routed Verilog netlist with the scan chains stitched, without taps and fillers.
    * - LEF abstract
-     - Outline, pins on their edges in the pin order of *Unst-BPU interface*, section Pin order,
-       obstructions on M1 to M7, with the M7 bands left free for the core's routes, and the M8 and
-       M9 power straps.
-   * - Liberty timing model
-     - Interface timing of the block at the slow and fast corners.
+     - ``unst_bpu.lef``
+     - Outline, signal pins on their edges in the pin order of *Unst-BPU interface*, section Pin
+       order (M5 on the north and south edges, M4 on the east and west), and VDD and VSS on the
+       M9 straps. Every layer in use is blocked over the whole die, except M7, which is blocked
+       only between the 16 bands.
+   * - Liberty timing models
+     - ``unst_bpu_slow.lib``, ``unst_bpu_typical.lib``, ``unst_bpu_fast.lib``
+     - Interface timing of the block in functional mode, one model for each corner, on the
+       extracted wires.
    * - SPEF
-     - Parasitics of the routed block.
+     - ``unst_bpu_slow.spef``, ``unst_bpu_typical.spef``, ``unst_bpu_fast.spef``
+     - Parasitics extracted from the final layout.
    * - SDC
-     - Constraints of the block for each mode (func, shift and capture).
+     - ``sdc/func.sdc``, ``sdc/shift.sdc``, ``sdc/capture.sdc``, ``sdc/func_no_drivers.sdc``
+     - Constraints of the block for each mode, and the functional ones without the port drivers,
+       from which the timing models are written.
    * - Scan definition
-     - The 24 chains with their ports, order, length and polarity, and the ``test_mode`` and
-       ``scan_en`` settings.
+     - ``unst_bpu.scandef``
+     - The 24 chains with their ports, order and polarity, lockup latches included.
+
+The M7 bands are open one wire spacing wider on either side than the block's own obstructions,
+so a route of the top can use every track inside a band, 846 tracks from the south edge to the
+north edge. No metal of the block lies in that margin, and the abstract is not written if any
+does.
+
+Each timing model is written in a session that loads only its own corner, because with several
+corners loaded the fast model takes the slow corner's clock-to-output delays. The models come from
+the constraints without ``set_driving_cell``, since the model would otherwise count the driving
+cell into every arc, and the top would then time its own driver twice. They keep the block's OCV
+derates and the 10% derate of the typical-only macro views. Exceptions given with ``-to`` or
+``-through`` are left out of the models. A reset pin therefore has setup and hold checks against
+its clock in the models, where the block's own constraints bound it by one period and check no
+hold.
+
+The kit has one set of extraction rules, so the three SPEF files hold the same parasitics under
+each corner's name. The SDC files source the sign-off command's SDC helper, which sets the port
+budgets against the mean clock arrival at the block's registers.
 
 These notes are the BIST and TAP notes for chip test. The register map is given in
 *Unst-BPU interface*, section Registers.

@@ -4,8 +4,10 @@ Unst-BPU specification
 
 Unst-BPU is the conditional branch predictor of one core. It is a TAGE-SC-L predictor that takes one
 fetch block per cycle, predicts the two conditional slots of the block and trains on one resolved
-block per cycle. The top level ``unst_bpu`` is built flat in ASAP7 with about 48,000 cells and 14
-SRAM macros, and the predictor runs on ``core_clk`` at 850 MHz (1176 ps). The block has full scan,
+block per cycle. The top level ``unst_bpu`` is built flat in ASAP7 with 14 SRAM macros, and the
+predictor runs on ``core_clk`` at 850 MHz (1176 ps). The plan sized the logic at about 48,000 cells.
+With ten tagged tables, the largest count allowed, synthesis gives about 22,600 cells and the
+routed block about 26,000, because most of the state sits in the macros. The block has full scan,
 a March C- memory BIST and an IEEE 1149.1 TAP.
 
 A prediction combines ten tagged tables of geometric history length, a bimodal base table, a
@@ -755,8 +757,10 @@ Floorplan and clocking
 Die size
 --------
 
-The die is a rectangle near 1.6:1 with the long edge north, at a starting utilization of 53%
-(cells and macros over the core area).
+The die is a rectangle near 1.6:1 with the long edge north. The core is sized from the synthesized
+netlist at a starting utilization of 53% (cells and macros over the core area), with every flop
+counted at the area of its scan twin, and a margin of 1.08 um (four rows, twenty sites) surrounds
+it.
 
 .. list-table::
    :header-rows: 1
@@ -768,56 +772,126 @@ The die is a rectangle near 1.6:1 with the long edge north, at a starting utiliz
      - 3,652 um\ :sup:`2`
    * - Checkpoint macro, 33.25 x 46.8 um
      - 1,556 um\ :sup:`2`
-   * - Cells, 48,000 at about 0.12 um\ :sup:`2` on average, scan flops included
-     - 5,800 um\ :sup:`2`
+   * - Cells of the synthesized netlist, scan flops included
+     - 3,294 um\ :sup:`2`
    * - Total placed
-     - 11,008 um\ :sup:`2`
+     - 8,502 um\ :sup:`2`
    * - Core at 53%
-     - 20,770 um\ :sup:`2`
+     - 16,049 um\ :sup:`2`
 
-At 1.6:1 the core comes to about 182 by 114 um. The cell area is an estimate, and the first
-scan-inserted netlist fixes the figure.
+The core comes to 160.218 by 100.170 um and the die to 162.378 by 102.330 um (1.59:1). The
+netlist has about half the cells that the plan assumed, so the die is smaller than the plan's 182
+by 114 um. After the clock trees, timing repair and hold cells the layout holds 25,888 cells
+besides macros, taps and fill (3,583 um\ :sup:`2`), and the placed cells and taps take 55.3% of
+the core.
 
 Macros and channels
 -------------------
 
-The 13 two-port macros stand in one row along the south edge, 33.6 um tall, with their pins facing a
-logic channel. Adjacent macros are mirrored in pairs that share one channel, so six pairs and the
-thirteenth macro need seven channels. The row leaves 182 - 13 x 8.36 = 73.3 um, or about 10.5 um
-per channel. Each channel holds both tables' hash, compare, P2 and write registers, the BIST
-multiplexers and comparators, and the hold cells, and by estimate it is about 60% full. The bimodal
-and corrector tables take the middle of the row, below the pick and corrector logic, and the tagged
-tables run outward from there, shortest histories nearest the centre.
+The 13 two-port macros stand in one row along the south edge, with their pins facing a logic
+channel. Adjacent macros are mirrored in pairs that share one channel. The west macro of a pair is
+flipped (MY, pins east) and the east one is not (R0, pins west). The bimodal table is in the
+middle with one corrector table on each side, and the tagged tables run outward from them,
+shortest history nearest the middle, even indices west and odd ones east. From west to east the
+row is ``u_tage_t8``, ``u_tage_t6``, ``u_tage_t4``, ``u_tage_t2``, ``u_tage_t0``, ``u_sc_w0``,
+``u_bimodal``, ``u_sc_w1``, ``u_tage_t1``, ``u_tage_t3``, ``u_tage_t5``, ``u_tage_t7`` and
+``u_tage_t9``. The thirteenth macro, ``u_tage_t9``, faces west into a channel of its own at the
+east end.
 
-If the first synthesis shows the channels above about 65%, the floorplan becomes an L at the same
-utilization, with the ten tagged tables in five mirrored pairs on the south edge and the bimodal,
-corrector and checkpoint macros on the east edge. The floorplan run record says which was used, with
-the channel densities.
+Each macro takes 8.37 um, its width rounded up to whole sites, so the row leaves
+160.218 - 13 x 8.37 = 51.4 um for six pair channels and the lone one. A pair channel is 7.68 um
+wide and the lone channel 4.17 um. The keep-out of 0.54 um on each pin face leaves 6.60 um of rows
+in a pair channel.
 
-The checkpoint macro stands at the east edge above the row, from 33.6 to 80.4 um, with its pins
-facing west. The history buffer, folds, pointers and ring sit beside it, close to the update pins
-that carry ``upd_redirect`` and ``upd_ckpt``. The fetch registers line the north edge, which leaves
-33.6 um above the checkpoint macro for them. The register port, TAP, BIST controller and scan ports
-are on the west.
+Every pin edge of the row stands at one phase of the vertical M3 and M5 tracks. Their pitches (36
+and 48 nm) repeat with the 54 nm site every 0.432 um, and the pin edges of R0 macros sit at
+0.378 um of that period and those of MY macros at 0.044 um. At other phases the router put vias on
+the macros' 24 nm M4 pin stubs, next to the macros' own M4 supply stripes, and left spacing faults
+along the pin edge. Snapping an edge moves its macro by up to 0.43 um, which the channels give up.
+The row stands at y = 1.104 um, a multiple of the M4 pitch, so the pins also sit on M4 tracks.
+
+A channel must stay below 65% full, counted as the area of the cells placed in it over the area
+of its rows, or the floorplan becomes an L with the bimodal, corrector and checkpoint macros on the
+east edge. On the filled design, hold cells included, every channel is below that, so the row
+stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Channel
+     - Width
+     - Density
+   * - ``u_tage_t8``, ``u_tage_t6``
+     - 7.68 um
+     - 37%
+   * - ``u_tage_t4``, ``u_tage_t2``
+     - 7.68 um
+     - 54%
+   * - ``u_tage_t0``, ``u_sc_w0``
+     - 7.68 um
+     - 55%
+   * - ``u_bimodal``, ``u_sc_w1``
+     - 7.68 um
+     - 54%
+   * - ``u_tage_t1``, ``u_tage_t3``
+     - 7.68 um
+     - 51%
+   * - ``u_tage_t5``, ``u_tage_t7``
+     - 7.68 um
+     - 52%
+   * - ``u_tage_t7``, ``u_tage_t9``
+     - 4.17 um
+     - 49%
+
+The checkpoint macro stands at the east edge of the core with its pins facing west. A strip of
+rows 5.4 um high separates it from the row (it spans y = 40.13 to 86.93 um), so the channels below
+it stay open to the north. The history buffer, folds, pointers and ring sit beside it, close to the
+update pins that carry ``upd_redirect`` and ``upd_ckpt``. The fetch registers line the north edge,
+which leaves them 14.3 um above the checkpoint macro. The register port, TAP, BIST controller and
+scan ports are on the west.
 
 Routing layers and power
 ------------------------
 
-Signals route on M1 to M7, and M8 and M9 carry power. A third of the M7 tracks is kept free from the
-south edge to the north edge for the core's routes over the block. M7 runs vertically at a
-64 nm pitch, so 182 um holds about 2,850 tracks, and about 950 of them (61 um) are covered by
-full-height routing obstructions in evenly spaced bands. A capacity reduction would not do, because
-it leaves a third of each routing cell free but no track free end to end. The power via stacks
-through M7 stay outside the bands and count against the block's two thirds. The project's own check
-counts the tracks that are free end to end.
+Signals route on M2 to M7 and clocks on M4 to M7. M1 holds the cell pins and rails, and M8 and M9
+carry power. A third of the M7 tracks is kept free from the south edge to the north edge for the
+core's routes over the block. M7 runs vertically at a 64 nm pitch, and 846 of the die's 2,537
+tracks are covered by full-height routing obstructions in 16 evenly spaced bands of about
+3.3 um. A capacity reduction would not do, because it leaves a third of each routing cell free
+but no track free end to end. The project's own floorplan check counts the tracks that are free
+end to end, and finds 846.
 
-The power grid has rails on M1 and M2, sparse M5 and M6 straps, macro grids over the macros' M4 pins,
-via stacks through M7 and a dense M8 and M9 mesh fed at the bumps. The mesh is sized from an early IR
-run.
+The power grid has these layers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Layer
+     - Supply wires
+   * - M1, M2
+     - Rails along the cell rows, 0.018 um
+   * - M5
+     - Straps of 0.12 um at a 5.4 um pitch over the core, and at a 2.16 um pitch over the
+       macros, where they take the macros' M4 supply pins
+   * - M6
+     - Straps of 0.288 um at a 5.4 um pitch
+   * - M7
+     - One pair of 0.544 um straps in the middle of each of the 15 gaps between the bands,
+       carrying the vias from M6 to M8
+   * - M8, M9
+     - Straps of 1.6 um at a 5.2 um pitch with 1.0 um between them, VDD and VSS alternating
+
+The M9 straps are the block's supply pins. The vias from M6 to M7 and from M8 to M9 are set at cut
+pitches of 0.078 and 0.114 um, because the default via arrays break the kit's cut spacing.
 
 Bumps sit on a 50 um grid over the block, VDD and VSS alternating in a checkerboard, which is the
-stricter reading of a 50 um pitch. Each rail then has one bump per 5,000 um\ :sup:`2`, about four
-over the core. Each bump feeds the M9 straps under its pad.
+stricter reading of a 50 um pitch. The grid is centred on the die with as few bumps as that pitch
+allows, which gives three columns (x = 31.2, 81.2 and 131.2 um) and two rows (y = 26.2 and
+76.2 um), three bumps for each rail. A bump's pad is 16 um square and feeds each M9 strap of its
+net under it at one point, three or four straps a bump and ten feed points a rail. These points
+are the sign-off's power sources, written from the final layout by ``make bumps``.
 
 Static IR is limited to 3% of the supply per rail at 1.25 times the higher of two loads (sustained
 prediction and update, or BIST on all macros). Static drop scales with current, so this is 2.4% at
@@ -825,7 +899,9 @@ the load itself, 15.1 mV of the 0.63 V supply at the slow corner. Macro power is
 two-port macro and 3.0 mW for the checkpoint macro, 29.0 mW in all. The kit's macro views carry
 placeholder clock-pin energies of about 2.3 mW per clock pin at 850 MHz, which would add to that
 figure, so sign-off reads macro views with the power tables removed and the timing unchanged, made
-at build time by a committed script. Both loads are computed from the first full layout.
+at build time by a committed script. An early estimate on the placed design, with these bumps and
+the logic at an assumed activity of 0.2, gave a drop under 1% on each rail. Both loads are
+computed from the full layout.
 
 Macro clock lead
 ----------------
@@ -833,22 +909,93 @@ Macro clock lead
 The macro views give a 50 ps input hold, 55 ps with the 10% macro derate, and the hold uncertainty
 is 8 ps, so a macro input needs 63 ps of hold at the fast corner. The shortest path into a macro
 pin, from a register's clock to the pin, is about 33 ps there. With no lead that misses by 30 ps on
-each of the 2,136 macro inputs, too many to fix with buffers in 10.5 um channels.
+each of the 2,136 macro inputs, too many to fix with buffers in the channels.
 
-The macro clock pins therefore hang on a branch of their own that leads the registers driving them
-by at least 40 ps at the fast corner, which gives 33 + 40 = 73 ps against 63 ps. The same branch
-leads by about 70 ps at the slow corner. One or two hold cells per macro input are still budgeted in
-the channels for shorter paths. The lead is taken from the setup time of paths into a macro pin and
-added to paths from the macro read data. The clock script reports the lead per macro at both corners.
+Every macro clock pin must therefore lead the mean clock arrival of the registers that launch into
+it by at least 40 ps at the fast corner, which gives 33 + 40 = 73 ps against 63 ps. The lead is
+taken from the setup time of paths into a macro pin and added to paths from the macro read data.
+The clock report prints the lead of every macro clock pin at both corners.
+
+Clock trees
+-----------
+
+Each macro clock pin has a clock gate of its own in the RAM wrapper (``u_read_gate``,
+``u_write_gate`` or ``u_clock_gate``), 27 in all, and the lead is built on the gates' clock
+inputs. The gates leave ``core_clk`` before the register trees are built and hang on a branch of
+their own from the ``core_clk`` port. A root buffer at the port feeds one buffer for each channel
+of the row, and each of these drives the gates of its channel's macros. Gates within 12 um of each
+other along the row share a buffer, so the checkpoint macro's gate shares the buffer of
+``u_tage_t5``, and ``u_tage_t7`` has one of its own, eight in all. A macro clock pin loads 25 fF,
+which the wrapper's ICGx1 drives with a 230 ps edge at the slow corner, so the gates are sized up
+to ICGx5, which gives a 54 ps edge there.
+
+The register trees of ``core_clk``, ``port_clk`` and ``tck`` are built by the tree builder with a
+skew bound of 30 ps. The macro branch is about as deep as the ``core_clk`` register tree, so that
+tree starts behind delay buffers (BUFx4f) at the port. They are added one at a time until every
+macro clock pin leads its launching registers by at least 50 ps at the fast corner on the placed
+wires, which leaves 10 ps for routing.
+
+In shift mode ``port_clk`` and ``core_clk`` come from one source and are timed together, so the
+``port_clk`` tree also starts behind delay buffers. They are added until the mean arrival at its
+registers is within 10 ps of that of ``core_clk`` at the slow corner. The ``tck`` tree has none,
+since shift mode keeps ``tck`` apart.
+
+The final layout, on extracted wires, gives these figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - Slow corner
+     - Fast corner
+   * - Macro clock lead
+     - 100 to 119 ps
+     - 53 to 66 ps
+   * - ``core_clk`` mean insertion, skew
+     - 258 ps, 10 ps
+     - 149 ps, 9 ps
+   * - ``port_clk`` mean insertion, skew
+     - 253 ps, 1 ps
+     - 144 ps, 1 ps
+   * - ``tck`` mean insertion, skew
+     - 70 ps, 2 ps
+     - 40 ps, 2 ps
+
+The smallest lead is that of the checkpoint macro, whose gate lies beside the macro's clock pin
+near its top, about 34 um above its channel buffer. The lead at the slow corner is nearly twice
+that at the fast one, because the fast corner's delays are a little over half of the slow
+corner's.
+
+Scan chains in the layout
+-------------------------
+
+The flops are swapped for their scan twins after the floorplan and stitched after a first global
+placement. Each of the 24 chains takes a horizontal stripe of 150 or 151 flops, and the stripes go
+to the chains in the order of their ``scan_in`` pins on the west edge. A chain runs out along the
+lower half of its stripe and back along the upper half, so both its ends are on the west.
+
+The scan ports are timed on ``core_clk``. A ``port_clk`` flop at the head of a chain would miss
+hold in shift mode, and one at its tail would drive ``scan_out`` from the wrong clock, which sign-off
+reads as an unsynchronized crossing in the functional modes. So every chain begins and ends on
+``core_clk`` flops, and a chain that holds ``port_clk`` flops takes them as one stretch between two
+``core_clk`` flops, at the point of the ``core_clk`` order where the stretch adds the least wire.
+A lockup latch (DLLx1), open while the launching clock is low, sits at each change of clock, 20 in
+all on ten chains. The two stages of each synchronizer stay together, first stage first, so a
+chain leaves a first stage only into its own second stage. Within these rules the flops follow
+placement order, which gives a mean chain wire of about 420 um and a longest of 1.22 times the
+mean.
 
 Timing budget
 -------------
 
 At the slow corner the period is 1176 ps less 35 ps of setup uncertainty, 1141 ps, with 5% OCV on
 cells and nets and 10% on the macros, whose views are typical only. A path that ends at a macro pin
-also loses the 70 ps lead and the derated 55 ps setup, so it has 1016 ps. A path that starts at a
-macro gains the lead, and its 218 ps read, 240 ps derated, ends 170 ps after the edge. The estimates
-below are the logic delays with OCV added, so all figures are estimates.
+also loses the planned 70 ps lead and the derated 55 ps setup, so it has 1016 ps. A path that
+starts at a macro gains the lead, and its 218 ps read, 240 ps derated, ends 170 ps after the edge.
+The estimates below are the logic delays with OCV added, so all figures are estimates. The lead as
+built is 100 to 119 ps at the slow corner (see Clock trees), so P1 and U2 lose up to 49 ps more
+than the table shows, which their margins cover.
 
 .. list-table::
    :header-rows: 1

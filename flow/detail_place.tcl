@@ -27,6 +27,14 @@ foreach port {test_mode scan_en} {
     -buffer_name ${port}_port_buffer -net_name ${port}_buffered
 }
 
+# Timing-driven placement leaves trst_n on a single buffer, which buffer_ports
+# takes for a port buffer. The repairs behind the clock tree removed that
+# buffer and hung a dozen TAP clears straight on the port, so trst_n gets a
+# port buffer of its own that the repairs must keep.
+set trst_buffer [insert_buffer -net [get_nets -of_objects [get_ports trst_n]] -buffer_cell BUFx4_ASAP7_75t_L \
+  -buffer_name trst_n_port_buffer -net_name trst_n_buffered]
+set_dont_touch $trst_buffer
+
 estimate_parasitics -placement
 repair_design
 

@@ -154,26 +154,51 @@ for {set stripe 0} {$stripe < $chain_count} {incr stripe} {
   set upper [lsort -integer -decreasing -index 2 [lrange $members $half end]]
   set path [concat $lower $upper]
 
-  # core_clk flops first and port_clk flops last, so that a chain changes clock
-  # at most once. The scan inputs are timed on core_clk in shift mode, and a
-  # port_clk flop behind one would need hold cells there.
+  # The scan ports are timed on core_clk, so every chain starts and ends on
+  # core_clk flops. A port_clk flop at the head misses hold in shift mode, and
+  # one at the tail drives scan_out across the clocks. The port_clk flops go in
+  # as one stretch, with a lockup latch either side, between the two core_clk
+  # flops where they add the least wire.
   set chain [lindex $chains_by_height $stripe]
   set port_part [lsearch -all -inline -index 1 $path port_clk]
   set core_part [lsearch -all -inline -index 1 $path core_clk]
   set scan_in_place [port_location "scan_in\[$chain\]"]
   set scan_out_place [port_location "scan_out\[$chain\]"]
-  if {[llength $port_part] && [llength $core_part]} {
-    set core_part [shorten $core_part $scan_in_place [lrange [lindex $port_part 0] 2 3]]
-    set port_part [shorten $port_part [lrange [lindex $core_part end] 2 3] $scan_out_place]
-  } elseif {[llength $port_part]} {
-    set port_part [shorten $port_part $scan_in_place $scan_out_place]
+  set core_part [shorten $core_part $scan_in_place $scan_out_place]
+  if {[llength $port_part]} {
+    if {[llength $core_part] < 2} {
+      error "scan_stitch: chain $chain has [llength $core_part] core_clk units around its port_clk flops"
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach unit $port_part {
+      set sum_x [expr {$sum_x + [lindex $unit 2]}]
+      set sum_y [expr {$sum_y + [lindex $unit 3]}]
+    }
+    set port_x [expr {$sum_x / [llength $port_part]}]
+    set port_y [expr {$sum_y / [llength $port_part]}]
+    set best ""
+    for {set i 0} {$i + 1 < [llength $core_part]} {incr i} {
+      lassign [lindex $core_part $i] - - ax ay
+      lassign [lindex $core_part [expr {$i + 1}]] - - bx by
+      set detour [expr {abs($ax - $port_x) + abs($ay - $port_y) + abs($port_x - $bx) + abs($port_y - $by)
+        - abs($ax - $bx) - abs($ay - $by)}]
+      if {$best eq "" || $detour < $best} {
+        set best $detour
+        set split $i
+      }
+    }
+    set head [lrange $core_part 0 $split]
+    set tail [lrange $core_part [expr {$split + 1}] end]
+    set port_part [shorten $port_part [lrange [lindex $head end] 2 3] [lrange [lindex $tail 0] 2 3]]
+    set sequence [concat $head $port_part $tail]
   } else {
-    set core_part [shorten $core_part $scan_in_place $scan_out_place]
+    set sequence $core_part
   }
 
   # One entry {inst clock x y} a flop, synchronizer stages in order
   set order {}
-  foreach unit [concat $core_part $port_part] {
+  foreach unit $sequence {
     foreach inst [lindex $unit 0] {
       lappend order [concat [list $inst [lindex $unit 1]] [centre $inst]]
     }

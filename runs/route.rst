@@ -131,3 +131,57 @@ synthesized from, with scan held off.
 Not checked here: power and static IR drop, which need the bump feed points
 (``make bumps`` writes them to ``signoff/bumps.toml``) and the workload, and
 the sign-off checks on the RTL and the testbench.
+
+Scan chain ends and the TAP reset buffer
+----------------------------------------
+
+A whole sign-off run on the layout above failed the crossings check in the
+functional and capture modes, and one item of the electrical check::
+
+    fail unlisted/func: 8 crossings with no [[crossing]] entry: u_port_reset_sync.stage2 (port_clk) to scan_out[14] (core_clk), ...
+    fail synchroniser/u_regport_port.req_q: u_regport_port.req_q reaches scan_out[16], which is no flip-flop
+    fail qualified/u_regport_port.cmd_we: scan_out[15] takes u_regport_port.cmd_addr with no select, enable or clock gate that follows from a listed synchroniser out of port_clk
+    fail port_buffers: 1 ports meet logic with no buffer or pad between: trst_n
+
+The crossings came from the chain order of the second run. Ten chains ended
+on a port_clk flop, whose output reaches scan_out through the port buffer
+alone, and the SDC times scan_out on core_clk. The scan enable blocks no part
+of that path, so the check saw ten port_clk flops driving a core_clk output.
+The stitch now places each chain's port_clk flops as one stretch between two
+core_clk flops, with a lockup latch on either side, at the point of the
+core_clk order where the stretch adds the least wire. Every chain therefore
+starts and ends on core_clk, and each of the ten mixed chains carries two
+lockup latches. The floorplan check has a new item that fails a chain whose
+first or last flop is not on core_clk. On the old scan definition it fails
+chains 14 to 23.
+
+trst_n had lost its port buffer at the clock tree. Timing-driven placement had
+put one buffer on the net, so the port buffering passed it over, and the
+repairs behind the tree then removed that buffer and hung twelve TAP clears
+on the port. Detailed placement now gives trst_n a port buffer of its own
+(BUFx4), which the repairs are not allowed to touch.
+
+=============================  ==========================  ==========================
+Item                           Before                      After
+=============================  ==========================  ==========================
+crossings                      failed in func and capture  15 of 15 items
+electrical                     failed port_buffers         19 of 19 items
+slack                          not among the faults        63 of 63 items
+clocks                         not among the faults        33 of 33 items
+Sign-off setup, func SS        not in hand                 +85.3 ps
+Sign-off hold, shift FF        not in hand                 +4.4 ps
+Flow setup / hold at fill      +81.5 / +2.6 ps             +79.2 / +6.0 ps
+Lockup latches                 10                          20
+Chain wire, mean (longest)     421 um (1.21 of the mean)   426 um (1.22 of the mean)
+Cell area                      3,582.5 um2                 3,574.3 um2
+=============================  ==========================  ==========================
+
+The new layout was built from the same netlist. Its global route ends 6
+tracks over the reduced capacity on 6 gcell edges, all with free tracks, and
+the detailed route has no violation. The ECO stage found setup and hold met in
+all three modes and changed nothing. The worst hold at sign-off is +4.4 ps,
+from ``u_regport_core.ack`` into ``u_regport_port.u_ack_sync.stage1`` in shift
+mode at the fast corner. The floorplan check passed all its items on the placed
+and on the filled design, and every chain of the final netlist flushed in
+simulation. Sign-off's layout, equivalence and power checks were not run on
+this layout.

@@ -7,3 +7,4 @@ signoff_1,fill,98.4,0,-165.2,0,0,3602.9,sign-off (shift hold),route.rst
 signoff_2,fill,92.0,0,-39.8,0,0,3625.6,sign-off (shift hold),route.rst
 signoff_3,fill,91.2,0,-1.7,0,0,3606.9,sign-off (shift hold),route.rst
 signoff_4,fill,90.0,0,8.5,0,0,3614.4,sign-off (all modes pass),route.rst
+signoff_5,fill,85.3,0,4.4,6,0,3574.3,sign-off (chain ends and trst_n buffer),route.rst

@@ -766,6 +766,34 @@ item "lockups" {
   list [expr {[llength $problems] == 0}] [expr {[llength $problems] ? [join [lrange $problems 0 5] "; "] : "$crossings clock crossings, $latches lockup latches"}]
 }
 
+# The scan ports are timed on core_clk, so a chain that starts or ends on a
+# port_clk flop crosses the clocks at its port
+item "chain clocks" {
+  set problems {}
+  set mixed 0
+  dict for {name chain} $chains {
+    set flops [chain_flops [lindex $chain 2]]
+    set clocks {}
+    foreach element $flops {
+      set inst [$block findInst [lindex $element 0]]
+      if {$inst eq "NULL"} {
+        error "no instance [lindex $element 0]"
+      }
+      lappend clocks [clock_source [$inst findITerm CLK]]
+    }
+    if {[lindex $clocks 0] ne "core_clk"} {
+      lappend problems "$name starts on [lindex $clocks 0] at [string map {\\ {}} [lindex $flops 0 0]]"
+    }
+    if {[lindex $clocks end] ne "core_clk"} {
+      lappend problems "$name ends on [lindex $clocks end] at [string map {\\ {}} [lindex $flops end 0]]"
+    }
+    if {"port_clk" in $clocks} {
+      incr mixed
+    }
+  }
+  list [expr {[llength $problems] == 0}] [expr {[llength $problems] ? [join [lrange $problems 0 5] "; "] : "every chain starts and ends on core_clk, $mixed of them pass through port_clk"}]
+}
+
 # A chain must not end on a synchronizer's first stage, whose D comes from a
 # reset pin or straight from a flop of another clock
 item "chain ends" {
