@@ -201,6 +201,8 @@ package bpu_ref_model_pkg;
     int           stat_allocations;
     int           stat_restores;
     int           stat_recoveries;
+    int           stat_loop_saturations;
+    int           stat_loop_uses;
 
     function new(int tagged_tables);
       int lengths10 [10] = '{5, 8, 14, 22, 37, 60, 99, 163, 268, 444};
@@ -443,7 +445,10 @@ package bpu_ref_model_pkg;
         final_pred = pred_sc;
         if (b.loop_hit[s]) begin
           loop_entry = loop_table[b.loop_index[s]];
-          if (loop_enable && loop_entry.conf == 2'd3) final_pred = (loop_entry.spec < loop_entry.trip);
+          if (loop_enable && loop_entry.conf == 2'd3) begin
+            final_pred = (loop_entry.spec < loop_entry.trip);
+            stat_loop_uses++;
+          end
           if (final_pred != pred_sc) stat_loop_overrides++;
           loop_next[b.loop_index[s]].spec = final_pred ? ((loop_entry.spec == 10'h3ff) ? 10'h3ff : loop_entry.spec + 10'd1) : 10'd0;
         end
@@ -574,6 +579,7 @@ package bpu_ref_model_pkg;
         if (hit_index >= 0) begin
           entry = loop_table[hit_index];
           if (t) begin
+            if (entry.ret == 10'h3ff) stat_loop_saturations++;
             loop_next[hit_index].ret = (entry.ret == 10'h3ff) ? 10'h3ff : entry.ret + 10'd1;
           end else begin
             if (entry.ret == entry.trip) begin

@@ -47,7 +47,8 @@ package bpu_tb_pkg;
   typedef enum int {
     PROGRAM_MIXED,
     PROGRAM_LOOP,
-    PROGRAM_SCATTER
+    PROGRAM_SCATTER,
+    PROGRAM_ROUNDS
   } program_kind_t;
 
   // Correct-path block sequence, made on demand so that any index can be fetched again
@@ -63,6 +64,12 @@ package bpu_tb_pkg;
     int            iteration;
     int            trip;
     int            loop_trip;
+    bit            noise_next;
+
+    localparam int ROUNDS = 120;
+    localparam int LONG_TRIP = 1025;
+    localparam int LONG_BLOCKS = 5 * LONG_TRIP;
+    localparam int SHORT_ROUNDS = 45;
 
     function new(program_kind_t program_kind, int unsigned seed);
       kind = program_kind;
@@ -74,6 +81,7 @@ package bpu_tb_pkg;
       iteration = 0;
       trip = 5;
       loop_trip = 7;
+      noise_next = 0;
     endfunction
 
     function trace_entry_t at(int index);
@@ -106,6 +114,7 @@ package bpu_tb_pkg;
       case (kind)
         PROGRAM_LOOP: generate_loop();
         PROGRAM_SCATTER: generate_scatter();
+        PROGRAM_ROUNDS: generate_rounds();
         default: generate_mixed();
       endcase
     endfunction
@@ -119,6 +128,52 @@ package bpu_tb_pkg;
         push(block_addr[1], 2'b00, 2'b00);
         iteration = 0;
       end
+    endfunction
+
+    // Sixteen loop branches fetched in turn, so that every loop entry is counting at once. Branch k
+    // sits in slot k mod 2 and exits every 17 + k mod 2 rounds, so every retired count passes 16.
+    // Then one loop runs long enough to saturate the retired and speculative counts, five times, so
+    // that the loop predictor is confident of it in the last pass. Last come two sets of short rounds, with each branch in the other slot and then
+    // in its own. There a branchless block at a random address follows each loop block, and its path
+    // bit scrambles the tagged rows, so only the loop predictor can foresee the exits. Each set of
+    // rounds has addresses of its own, so every branch mispredicts in the first round and branch k
+    // claims loop entry k.
+    function void generate_rounds();
+      int trip_count;
+      bit slot;
+      if (noise_next) begin
+        push(rng.address(), 2'b00, 2'b00);
+        noise_next = 0;
+        return;
+      end
+      if (region == 1) begin
+        push(block_addr[16], 2'b01, {1'b0, iteration % LONG_TRIP != LONG_TRIP - 1});
+        iteration++;
+        if (iteration == LONG_BLOCKS) next_region(4);
+        return;
+      end
+      trip_count = (region == 0) ? 17 + step % 2 : 3 + step % 2;
+      slot = step[0] ^ (region == 2);
+      push((region == 0) ? block_addr[step] : scatter_addr[16 * region + step], slot ? 2'b10 : 2'b01,
+           (iteration % trip_count != trip_count - 1) ? {slot, !slot} : 2'b00);
+      noise_next = region >= 2;
+      step++;
+      if (step == 16) begin
+        step = 0;
+        iteration++;
+        if (iteration == ((region == 0) ? ROUNDS : SHORT_ROUNDS)) next_region(4);
+      end
+    endfunction
+
+    // first block of each part of the rounds program
+    function int rounds_part_start(int part);
+      case (part)
+        0: return 0;
+        1: return 16 * ROUNDS;
+        2: return 16 * ROUNDS + LONG_BLOCKS;
+        3: return 16 * ROUNDS + LONG_BLOCKS + 32 * SHORT_ROUNDS;
+        default: return 16 * ROUNDS + LONG_BLOCKS + 64 * SHORT_ROUNDS;
+      endcase
     endfunction
 
     function void generate_scatter();

@@ -14,6 +14,17 @@ module unst_bpu_tb;
   localparam int SWEEP_EDGES_MIN = 130;
   localparam int SWEEP_EDGES_MAX = 136;
 
+  // in test mode the reset pin bypasses its synchronizer
+  localparam int SWEEP_EDGES_MIN_TEST = 128;
+
+  // ports held by a BIST run: March C- over 6 x 129 cycles, the sweep and the crossings
+  localparam int BIST_HOLD_MIN = 6 * 129 + 128;
+  localparam int BIST_HOLD_MAX = 6 * 129 + 128 + 16;
+
+  // run age at the start of a TAP poll that surely captures the running bit
+  localparam int BIST_POLL_AGE_MIN = 40;
+  localparam int BIST_POLL_AGE_MAX = 600;
+
   // register map
   localparam logic [7:0] REG_ID = 8'h00;
   localparam logic [7:0] REG_STATUS = 8'h04;
@@ -183,6 +194,10 @@ module unst_bpu_tb;
     logic [5:0]   tag;
     logic [1:0]   br_valid;
     int           resume_index;
+    bit           given;
+    logic [47:0]  addr;
+    logic [191:0] meta;
+    logic [1:0]   taken;
   } injection_t;
 
   typedef struct {
@@ -238,6 +253,11 @@ module unst_bpu_tb;
   bit     probe_update_fired_now = 0;
   bit     bist_done_expected = 0;
   logic [NUM_MACROS-1:0] bist_fail_expected = '0;
+
+  // BIST runs as the core ports show them
+  int     bist_runs_seen = 0;
+  longint bist_run_start = 0;
+  int     bist_hold_cycles = 0;
 
   // statistics and figures
   longint responses_checked = 0;
@@ -510,10 +530,10 @@ module unst_bpu_tb;
         u.br_valid = current_record.br_valid;
         u.taken = current_record.taken;
       end else begin
-        u.addr = rng.address();
-        u.meta = '0;
+        u.addr = j.given ? j.addr : rng.address();
+        u.meta = j.given ? j.meta : '0;
         u.br_valid = j.br_valid;
-        u.taken = 2'(rng.next());
+        u.taken = j.given ? j.taken : 2'(rng.next());
       end
       u.redirect = j.redirect;
       u.ckpt = j.tag_from_head ? 6'(int'(model.head) + j.tag_offset) : j.tag;
@@ -647,9 +667,208 @@ module unst_bpu_tb;
     return 1;
   endfunction
 
-  // Macro writes expected by the model. The macro models keep no write log yet, so the list is only drained.
+  // -------------------------------------------------------------------------
+  // macro writes
+  // -------------------------------------------------------------------------
+
+  // Writes that land within this many edges of the reset pin falling come from blocks and updates in
+  // flight before the synchronized reset acts, and are not judged.
+  localparam int RESET_WRITE_GRACE = 3;
+
+  localparam int TWO_PORT_ROWS = 128;
+  localparam int CKPT_ROWS = 64;
+  localparam int MARCH_WRITE_ELEMENTS = 5;
+
+  macro_write_t expected_writes [$];
+  macro_write_t bist_writes [$];
+  macro_write_t reset_writes [$];
+  int           scope_macro [string];
+  longint       reset_fall_cycle = 0;
+  longint       writes_checked = 0;
+  longint       sweep_writes_checked = 0;
+  longint       bist_writes_checked = 0;
+
+  function automatic string macro_name(int macro);
+    if (macro < NUM_TAGGED) return $sformatf("u_tage_t%0d", macro);
+    if (macro == NUM_TAGGED) return "u_bimodal";
+    if (macro == NUM_TAGGED + 1) return "u_sc_w0";
+    if (macro == NUM_TAGGED + 2) return "u_sc_w1";
+    return "u_ckpt";
+  endfunction
+
+  // instance name inside a hierarchical or flattened name, not followed by a digit
+  function automatic bit names_instance(string scope, string name);
+    byte next;
+    for (int i = 0; i + name.len() <= scope.len(); i++) begin
+      if (scope.substr(i, i + name.len() - 1) == name) begin
+        if (i + name.len() == scope.len()) return 1;
+        next = scope.getc(i + name.len());
+        if (next < 8'h30 || next > 8'h39) return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // macro index of a write monitor scope, -1 for none and -2 for more than one
+  function automatic int scope_to_macro(string scope);
+    int found = -1;
+    if (scope_macro.exists(scope)) return scope_macro[scope];
+    for (int k = 0; k < NUM_MACROS; k++) begin
+      if (names_instance(scope, macro_name(k))) found = (found == -1) ? k : -2;
+    end
+    scope_macro[scope] = found;
+    return found;
+  endfunction
+
+  function automatic logic [255:0] macro_mask(int macro);
+    return (macro == NUM_TAGGED + 3) ? {256{1'b1}} : {192'b0, 64'hFFFF_FFFF_FFFF_FFFF};
+  endfunction
+
+  function automatic string describe_write(macro_write_t w);
+    return $sformatf("%s row %0d mask %h data %h", macro_name(w.macro), w.row, w.mask, w.data & w.mask);
+  endfunction
+
+  // row and mask exactly, data under the mask
+  function automatic bit same_write(macro_write_t seen, macro_write_t want);
+    return seen.macro == want.macro && seen.row == want.row && seen.mask === want.mask
+           && (seen.data & want.mask) === (want.data & want.mask);
+  endfunction
+
+  // writes that landed at the edge before this step, as the macro models report them
+  function automatic void take_write_events(ref macro_write_t seen [$]);
+    bpu_fault_pkg::write_event_t event_in;
+    macro_write_t w;
+    while (bpu_fault_pkg::write_events.size() > 0) begin
+      event_in = bpu_fault_pkg::write_events.pop_front();
+      w.macro = scope_to_macro(event_in.scope);
+      w.row = event_in.row;
+      w.data = event_in.data;
+      w.mask = event_in.mask;
+      w.cycle = core_cycle;
+      if (w.macro < 0) fail($sformatf("write from %s, which names no single macro", event_in.scope));
+      else seen.push_back(w);
+    end
+  endfunction
+
+  // Compare the writes that landed at the last edge with those the model made at its last tick. Writes
+  // in a BIST start, a BIST run or a reset are kept for the checks at their end.
   function automatic void check_macro_writes();
-    model.write_log.delete();
+    macro_write_t seen [$];
+    macro_write_t want [$];
+    int found;
+    want = expected_writes;
+    expected_writes.delete();
+    take_write_events(seen);
+    foreach (seen[k]) begin
+      found = -1;
+      foreach (want[j]) begin
+        if (found < 0 && want[j].macro == seen[k].macro) found = j;
+      end
+      case (core_mode)
+        CORE_STRICT: begin
+          if (found < 0) begin
+            fail($sformatf("write that the model does not make: %s", describe_write(seen[k])));
+          end else begin
+            if (!same_write(seen[k], want[found])) begin
+              fail($sformatf("write differs from the model: %s, model %s", describe_write(seen[k]),
+                             describe_write(want[found])));
+            end
+            writes_checked++;
+            want.delete(found);
+          end
+        end
+        CORE_LOOSE: begin
+          if (found >= 0 && same_write(seen[k], want[found])) writes_checked++;
+          else bist_writes.push_back(seen[k]);
+          if (found >= 0) want.delete(found);
+        end
+        CORE_BIST: bist_writes.push_back(seen[k]);
+        default: begin
+          if (core_cycle - reset_fall_cycle > RESET_WRITE_GRACE) reset_writes.push_back(seen[k]);
+        end
+      endcase
+    end
+    if (core_mode == CORE_STRICT) begin
+      foreach (want[j]) fail($sformatf("write of the model did not land: %s", describe_write(want[j])));
+    end
+  endfunction
+
+  // every row of every two-port macro once, zeros under a full mask, in 128 consecutive edges
+  function automatic void check_sweep(macro_write_t writes [$], string when);
+    bit row_seen [TWO_PORT_ROWS];
+    longint first_cycle;
+    int count;
+    for (int m = 0; m < NUM_MACROS; m++) begin
+      count = 0;
+      foreach (row_seen[r]) row_seen[r] = 0;
+      foreach (writes[k]) begin
+        if (writes[k].macro != m) continue;
+        if (m == NUM_TAGGED + 3) begin
+          fail($sformatf("checkpoint write in the sweep %s: %s", when, describe_write(writes[k])));
+          continue;
+        end
+        if (count == 0) first_cycle = writes[k].cycle;
+        count++;
+        if (writes[k].mask !== macro_mask(m) || (writes[k].data & writes[k].mask) !== '0
+            || writes[k].row < 0 || writes[k].row >= TWO_PORT_ROWS || row_seen[writes[k].row]) begin
+          fail($sformatf("sweep write %s: %s", when, describe_write(writes[k])));
+        end else begin
+          row_seen[writes[k].row] = 1;
+        end
+        if (writes[k].cycle != first_cycle + longint'(count - 1)) begin
+          fail($sformatf("sweep of %s %s skipped a cycle at row %0d", macro_name(m), when, writes[k].row));
+        end
+        sweep_writes_checked++;
+      end
+      if (m < NUM_TAGGED + 3 && count != TWO_PORT_ROWS) begin
+        fail($sformatf("sweep %s wrote %0d rows of %s", when, count, macro_name(m)));
+      end
+    end
+  endfunction
+
+  // The write elements of March C- in order, w0 up, w1 up, w0 up, w1 down and w0 down, one shared
+  // sequence for the two-port macros and one for the checkpoint macro. The sweep follows on the
+  // two-port macros.
+  function automatic void check_bist_writes();
+    macro_write_t march [$];
+    macro_write_t sweep [$];
+    macro_write_t want;
+    int rows;
+    int index;
+    longint lead_cycle [$];
+    for (int m = 0; m < NUM_MACROS; m++) begin
+      rows = (m == NUM_TAGGED + 3) ? CKPT_ROWS : TWO_PORT_ROWS;
+      march.delete();
+      foreach (bist_writes[k]) begin
+        if (bist_writes[k].macro != m) continue;
+        if (march.size() < MARCH_WRITE_ELEMENTS * rows) march.push_back(bist_writes[k]);
+        else sweep.push_back(bist_writes[k]);
+      end
+      if (march.size() != MARCH_WRITE_ELEMENTS * rows) begin
+        fail($sformatf("BIST wrote %0d rows of %s, expected %0d", march.size(), macro_name(m),
+                       MARCH_WRITE_ELEMENTS * rows));
+        continue;
+      end
+      foreach (march[k]) begin
+        index = k % rows;
+        want.macro = m;
+        want.row = (k / rows == 3 || k / rows == 4) ? rows - 1 - index : index;
+        want.mask = macro_mask(m);
+        want.data = (k / rows == 1 || k / rows == 3) ? macro_mask(m) : '0;
+        if (!same_write(march[k], want)) begin
+          fail($sformatf("BIST write %0d differs: %s, expected %s", k, describe_write(march[k]), describe_write(want)));
+          break;
+        end
+        if (m == 0) lead_cycle.push_back(march[k].cycle);
+        else if (m < NUM_TAGGED + 3 && march[k].cycle != lead_cycle[k]) begin
+          fail($sformatf("BIST write %0d of %s not in step with %s", k, macro_name(m), macro_name(0)));
+          break;
+        end
+        bist_writes_checked++;
+      end
+    end
+    check_sweep(sweep, "after BIST");
+    bist_writes.delete();
   endfunction
 
   function automatic void enter_reset_mode();
@@ -687,15 +906,21 @@ module unst_bpu_tb;
     core_cycle++;
     if (measuring) window_cycles++;
     first_ready_cycle = 0;
+    check_macro_writes();
 
     // reset
+    if (core_reset_fell) begin
+      reset_fall_cycle = core_cycle;
+      reset_writes.delete();
+      bist_writes.delete();
+    end
     if (!core_rst_n || core_reset_fell) begin
       core_reset_fell = 0;
       if (core_mode != CORE_RESET) enter_reset_mode();
     end
     if (core_mode == CORE_RESET && !core_rst_n) begin
       if (fetch_req_ready !== 1'b0 || fetch_rsp_valid !== 1'b0 || upd_ready !== 1'b0) begin
-        fail("handshake output active during core reset");
+        fail($sformatf("handshake output active during core reset: %b%b%b", fetch_req_ready, fetch_rsp_valid, upd_ready));
       end
     end
 
@@ -704,12 +929,20 @@ module unst_bpu_tb;
       if (fetch_req_ready === 1'b1) begin
         if (core_mode == CORE_RESET) begin
           sweep_edges = edges_since_release;
-          if (sweep_edges < SWEEP_EDGES_MIN || sweep_edges > SWEEP_EDGES_MAX) begin
+          if (sweep_edges < (test_mode ? SWEEP_EDGES_MIN_TEST : SWEEP_EDGES_MIN) || sweep_edges > SWEEP_EDGES_MAX) begin
             fail($sformatf("ready rose %0d edges after core_rst_n, expected %0d to %0d", sweep_edges,
-                           SWEEP_EDGES_MIN, SWEEP_EDGES_MAX));
+                           test_mode ? SWEEP_EDGES_MIN_TEST : SWEEP_EDGES_MIN, SWEEP_EDGES_MAX));
           end
+          check_sweep(reset_writes, "after core reset");
+          reset_writes.delete();
           model.core_reset();
         end else begin
+          check_bist_writes();
+          bist_hold_cycles = int'(core_cycle - bist_run_start);
+          if (bist_hold_cycles < BIST_HOLD_MIN || bist_hold_cycles > BIST_HOLD_MAX) begin
+            fail($sformatf("BIST held the ports for %0d cycles, expected %0d to %0d", bist_hold_cycles, BIST_HOLD_MIN,
+                           BIST_HOLD_MAX));
+          end
           model.bist_reinit();
         end
         core_mode = CORE_STRICT;
@@ -723,6 +956,11 @@ module unst_bpu_tb;
           fail("fetch_req_ready never rose after core reset");
           core_mode = CORE_STRICT;
           model.core_reset();
+        end
+        if (core_mode == CORE_BIST && core_cycle - bist_run_start > BIST_HOLD_MAX + 2) begin
+          fail("fetch_req_ready never rose after the BIST run");
+          core_mode = CORE_STRICT;
+          model.bist_reinit();
         end
       end
     end
@@ -771,10 +1009,13 @@ module unst_bpu_tb;
         fail("reference model reported an inconsistency");
         model.model_errors = 0;
       end
-      check_macro_writes();
+      expected_writes = model.write_log;
+      model.write_log.delete();
     end
 
     if (core_mode == CORE_LOOSE && loose_low_cycles >= 4) begin
+      bist_runs_seen++;
+      bist_run_start = core_cycle - loose_low_cycles + 1;
       core_mode = CORE_BIST;
       flush_fetch_unit();
       injections.delete();
@@ -843,6 +1084,23 @@ module unst_bpu_tb;
     j.tag = tag;
     j.br_valid = br_valid;
     j.resume_index = -1;
+    j.given = 0;
+    j.addr = '0;
+    j.meta = '0;
+    j.taken = '0;
+    return j;
+  endfunction
+
+  // a plain update with the given address, outcome and metadata
+  function automatic injection_t given_injection(logic [47:0] addr, logic [1:0] br_valid, logic [1:0] taken,
+                                                 slot_meta_t slot0, slot_meta_t slot1, logic [6:0] sc1_row);
+    injection_t j = plain_injection(6'(model.head), br_valid);
+    j.given = 1;
+    j.addr = addr;
+    j.taken = taken;
+    j.meta[SLOT_META_BITS-1:0] = slot0;
+    j.meta[2*SLOT_META_BITS-1:SLOT_META_BITS] = slot1;
+    j.meta[142:136] = sc1_row;
     return j;
   endfunction
 
@@ -865,6 +1123,13 @@ module unst_bpu_tb;
     j.resume_index = resume_index;
     return j;
   endfunction
+
+  // move the core reset pin away from core_clk edges, where the testbench samples it
+  task automatic set_core_reset_pin(bit level);
+    @(negedge core_clk);
+    #(core_period_ns * 0.3);
+    core_rst_n = level;
+  endtask
 
   task automatic core_reset_pulse(real low_ns);
     core_rst_n = 0;
@@ -906,12 +1171,14 @@ module unst_bpu_tb;
   endtask
 
   // wait for rp_ack at the given level; seen stays 0 on a time-out
-  task automatic rp_wait_ack(bit level, int limit, output bit seen);
-    int n = 0;
+  int ack_edges;
+
+  task automatic rp_wait_ack(bit level, int limit, output bit seen, output int edges);
     seen = 0;
-    while (n < limit) begin
+    edges = 0;
+    while (edges < limit) begin
       @(negedge port_clk);
-      n++;
+      edges++;
       if (rp_ack === level) begin
         seen = 1;
         return;
@@ -919,16 +1186,33 @@ module unst_bpu_tb;
     end
   endtask
 
+  // Acknowledge latency in port_clk cycles, of accesses with no reset in between. The pin registers,
+  // the two synchronizers and the core cycle give about five to rise and two to fall.
+  localparam int RP_ACK_RISE_MIN = 4;
+  localparam int RP_ACK_RISE_MAX = 7;
+  localparam int RP_ACK_FALL_MAX = 3;
+
+  int rp_rise_min = 1000;
+  int rp_rise_max = 0;
+  int rp_fall_max = 0;
+  int resets_seen = 0;
+
+  always @(negedge core_rst_n or negedge port_rst_n) resets_seen++;
+
   task automatic reg_access(bit we, logic [7:0] addr, logic [31:0] wdata, output logic [31:0] rdata);
     bit seen;
     logic [31:0] held;
+    int resets_before;
+    int rise_edges;
+    int fall_edges = 0;
     rdata = 'x;
     if (rp_ack !== 1'b0) begin
-      rp_wait_ack(1'b0, 400, seen);
+      rp_wait_ack(1'b0, 400, seen, ack_edges);
       if (!seen) fail("rp_ack high before a new request");
     end
+    resets_before = resets_seen;
     rp_raise(we, addr, wdata);
-    rp_wait_ack(1'b1, 400, seen);
+    rp_wait_ack(1'b1, 400, seen, rise_edges);
     if (!seen) begin
       fail($sformatf("register access to %h never acknowledged", addr));
       rp_req = 0;
@@ -936,10 +1220,20 @@ module unst_bpu_tb;
     end
     rdata = rp_rdata;
     held = rp_rdata;
+    if (we && rdata !== '0) fail($sformatf("write to %h acknowledged with read data %h", addr, rdata));
     rp_req = 0;
     while (rp_ack === 1'b1) begin
       if (rp_rdata !== held) fail("rp_rdata changed while rp_ack was high");
       @(negedge port_clk);
+      fall_edges++;
+    end
+    if (resets_seen == resets_before && core_rst_n && port_rst_n) begin
+      if (rise_edges < RP_ACK_RISE_MIN || rise_edges > RP_ACK_RISE_MAX || fall_edges < 1 || fall_edges > RP_ACK_FALL_MAX) begin
+        fail($sformatf("rp_ack rose %0d and fell %0d port_clk cycles after rp_req", rise_edges, fall_edges));
+      end
+      if (rise_edges < rp_rise_min) rp_rise_min = rise_edges;
+      if (rise_edges > rp_rise_max) rp_rise_max = rise_edges;
+      if (fall_edges > rp_fall_max) rp_fall_max = fall_edges;
     end
     if (we && addr == REG_CONTROL) begin
       model.sc_enable = wdata[0];
@@ -1111,33 +1405,61 @@ module unst_bpu_tb;
   realtime bist_start_ns = 0;
   realtime bist_end_ns = 0;
 
+  int bist_runs_before = 0;
+
   task automatic bist_start();
     logic [63:0] unused;
     tap_shift_ir(IR_BIST);
     bist_start_ns = $realtime;
+    bist_runs_before = bist_runs_seen;
     tap_shift_dr(64'h1, NUM_MACROS + 2, unused, 1'b1);
   endtask
 
-  // poll the BIST register through the TAP until the run is done
-  task automatic bist_wait_done(int limit_polls = 200);
+  // Poll the BIST register through the TAP until the ports are ready again after the run that the
+  // last start began. A run can end before the first poll, so the run is counted at the core ports
+  // and not by the running bit. A poll captured well inside the run must show it running.
+  task automatic bist_wait_done(int limit_polls = 16);
     logic [63:0] value;
+    logic [15:0] running_value;
     int polls = 0;
-    bit seen_running = 0;
+    bit finished;
+    longint age;
+    running_value = '0;
+    running_value[1] = 1'b1;
     tap_shift_ir(IR_BIST);
     forever begin
+      finished = bist_runs_seen > bist_runs_before && core_mode == CORE_STRICT;
+      age = (bist_runs_seen > bist_runs_before && core_mode == CORE_BIST) ? core_cycle - bist_run_start : -1;
       tap_shift_dr(64'h0, NUM_MACROS + 2, value);
       polls++;
-      if (value[1] === 1'b1) seen_running = 1;
-      if (seen_running && value[0] === 1'b1 && value[1] === 1'b0) break;
-      if (polls > limit_polls) begin
-        fail(seen_running ? "BIST never reported done" : "BIST never reported running");
+      if (finished) break;
+      if (age >= BIST_POLL_AGE_MIN && age <= BIST_POLL_AGE_MAX && value[15:0] !== running_value) begin
+        fail($sformatf("BIST register through the TAP %h %0d cycles into the run, expected %h", value[15:0], age,
+                       running_value));
+      end
+      if (polls >= limit_polls) begin
+        fail(bist_runs_seen > bist_runs_before ? "ports not ready again after the BIST run" : "BIST start did not hold the ports");
         return;
       end
     end
+    if (bist_runs_seen != bist_runs_before + 1) fail($sformatf("%0d BIST runs after one start", bist_runs_seen - bist_runs_before));
     bist_end_ns = $realtime;
     bist_done_expected = 1;
     if (value[15:0] !== expected_bist_dr(1'b0)) begin
       fail($sformatf("BIST register through the TAP %h, expected %h", value[15:0], expected_bist_dr(1'b0)));
+    end
+  endtask
+
+  // wait until the core ports show a BIST run
+  task automatic bist_wait_running(int limit = 400);
+    int n = 0;
+    while (bist_runs_seen == bist_runs_before) begin
+      @(negedge core_clk);
+      n++;
+      if (n > limit) begin
+        fail("BIST start did not hold the ports");
+        return;
+      end
     end
   endtask
 
@@ -1154,6 +1476,7 @@ module unst_bpu_tb;
     #3.1;
     port_rst_n = 1;
     #1.7;
+    bpu_fault_pkg::monitor_enable = 1'b1;
     core_rst_n = 1;
     wait_core_strict();
   endtask
@@ -1261,13 +1584,42 @@ module unst_bpu_tb;
     rp_raise(1'b0, REG_CONTROL, '0);
     #(port_period_ns * 0.23);
     port_rst_n = 1;
-    rp_wait_ack(1'b1, 100, seen);
+    rp_wait_ack(1'b1, 100, seen, ack_edges);
     if (!seen) fail("read raised during the port reset never acknowledged");
     if (rp_rdata !== expected_register(REG_CONTROL)) fail($sformatf("CONTROL after a port reset %h", rp_rdata));
     rp_req = 0;
-    rp_wait_ack(1'b0, 100, seen);
+    rp_wait_ack(1'b0, 100, seen, ack_edges);
     reg_expect_model(REG_ID);
     core_cycles(300);
+
+    // The shortest core reset, low over two rising edges only, with traffic on both sides. The pin
+    // rises before the edge at which the synchronized reset first clears the core.
+    mix = normal_mix();
+    core_cycles(200);
+    @(posedge core_clk);
+    #(core_period_ns * 0.1);
+    core_rst_n = 0;
+    @(posedge core_clk);
+    @(posedge core_clk);
+    #(core_period_ns * 0.1);
+    core_rst_n = 1;
+    wait_core_strict();
+    mix = normal_mix();
+    core_cycles(300);
+
+    // core reset in capture mode, with traffic after it
+    drain();
+    set_core_reset_pin(1'b0);
+    #(core_period_ns * 3);
+    test_mode = 1;
+    #(core_period_ns * 3);
+    core_rst_n = 1;
+    wait_core_strict();
+    mix = normal_mix();
+    core_cycles(300);
+    drain();
+    test_mode = 0;
+    core_cycles(20);
 
     // TAP reset ten bits into an IDCODE shift
     tap_reset_by_tms();
@@ -1335,6 +1687,8 @@ module unst_bpu_tb;
     set_error_bit();
     reg_expect(REG_STATUS, 32'h1, "with the error bit set");
     reg_expect(REG_STATUS, 32'h1, "read twice");
+    reg_write(REG_CONTROL, 32'h3);
+    reg_expect(REG_STATUS, 32'h1, "after a CONTROL write without the error clear");
     reg_write(REG_CONTROL, 32'h7);
     reg_expect(REG_STATUS, 32'h0, "after the error clear");
     reg_expect(REG_CONTROL, 32'h3, "after the error clear");
@@ -1360,11 +1714,11 @@ module unst_bpu_tb;
       if (rp_ack !== 1'b0) fail("rp_ack rose while the core was in reset");
     end
     core_rst_n = 1;
-    rp_wait_ack(1'b1, 100, seen);
+    rp_wait_ack(1'b1, 100, seen, ack_edges);
     if (!seen) fail("read raised during core reset never acknowledged");
     if (rp_rdata !== 32'h2) fail($sformatf("read raised during core reset gave %h, expected 2 (sweep running)", rp_rdata));
     rp_req = 0;
-    rp_wait_ack(1'b0, 100, seen);
+    rp_wait_ack(1'b0, 100, seen, ack_edges);
     wait_core_strict();
 
     // phase 2: reset a few core cycles after the request, so either the old or the new data is right
@@ -1375,13 +1729,13 @@ module unst_bpu_tb;
       core_rst_n = 0;
       #(core_period_ns * 12);
       core_rst_n = 1;
-      rp_wait_ack(1'b1, 100, seen);
+      rp_wait_ack(1'b1, 100, seen, ack_edges);
       if (!seen) fail("read with core reset after its request never acknowledged");
       if (rp_rdata === 32'h1) pre_count++;
       else if (rp_rdata === 32'h2) post_count++;
       else fail($sformatf("read with core reset after its request gave %h, neither 1 before nor 2 after", rp_rdata));
       rp_req = 0;
-      rp_wait_ack(1'b0, 100, seen);
+      rp_wait_ack(1'b0, 100, seen, ack_edges);
       if (!seen) fail("rp_ack stayed high after the request fell");
       wait_core_strict();
     end
@@ -1390,7 +1744,7 @@ module unst_bpu_tb;
     // phase 3: reset while rp_ack is high; ack and data hold until the request falls
     set_error_bit();
     rp_raise(1'b0, REG_STATUS, '0);
-    rp_wait_ack(1'b1, 100, seen);
+    rp_wait_ack(1'b1, 100, seen, ack_edges);
     pre = rp_rdata;
     if (pre !== 32'h1) fail($sformatf("STATUS before the reset %h", pre));
     #(port_period_ns * 0.3);
@@ -1400,7 +1754,7 @@ module unst_bpu_tb;
       if (rp_ack !== 1'b1 || rp_rdata !== pre) fail($sformatf("core reset disturbed an acknowledged read: ack %b data %h", rp_ack, rp_rdata));
     end
     rp_req = 0;
-    rp_wait_ack(1'b0, 20, seen);
+    rp_wait_ack(1'b0, 20, seen, ack_edges);
     if (!seen) fail("rp_ack did not fall after the request fell during core reset");
     repeat (3) begin
       @(negedge port_clk);
@@ -1412,10 +1766,10 @@ module unst_bpu_tb;
     // phase 4: reset after the request fell while rp_ack is still high
     set_error_bit();
     rp_raise(1'b0, REG_STATUS, '0);
-    rp_wait_ack(1'b1, 100, seen);
+    rp_wait_ack(1'b1, 100, seen, ack_edges);
     rp_req = 0;
     core_rst_n = 0;
-    rp_wait_ack(1'b0, 20, seen);
+    rp_wait_ack(1'b0, 20, seen, ack_edges);
     if (!seen) fail("rp_ack did not fall after the request fell, with the core in reset");
     #(core_period_ns * 20);
     core_rst_n = 1;
@@ -1432,22 +1786,22 @@ module unst_bpu_tb;
     join
     #(core_period_ns * 15);
     core_rst_n = 1;
-    rp_wait_ack(1'b1, 100, seen);
+    rp_wait_ack(1'b1, 100, seen, ack_edges);
     if (!seen) fail("write raised during core reset never acknowledged");
     rp_req = 0;
-    rp_wait_ack(1'b0, 100, seen);
+    rp_wait_ack(1'b0, 100, seen, ack_edges);
     wait_core_strict();
     model.sc_enable = 0;
     model.loop_enable = 0;
     reg_expect(REG_CONTROL, 32'h0, "after a write that waited for the end of core reset");
 
     rp_raise(1'b1, REG_CONTROL, 32'h1);
-    rp_wait_ack(1'b1, 100, seen);
+    rp_wait_ack(1'b1, 100, seen, ack_edges);
     core_rst_n = 0;
     #(core_period_ns * 15);
     rp_req = 0;
     core_rst_n = 1;
-    rp_wait_ack(1'b0, 100, seen);
+    rp_wait_ack(1'b0, 100, seen, ack_edges);
     wait_core_strict();
     reg_expect(REG_CONTROL, 32'h3, "after a write done before a core reset");
 
@@ -1463,7 +1817,7 @@ module unst_bpu_tb;
     reg_expect_model(REG_CONTROL);
 
     rp_raise(1'b0, REG_ID, '0);
-    rp_wait_ack(1'b1, 100, seen);
+    rp_wait_ack(1'b1, 100, seen, ack_edges);
     #(port_period_ns * 0.2);
     port_rst_n = 0;
     #(port_period_ns * 0.4);
@@ -1534,6 +1888,57 @@ module unst_bpu_tb;
       if (id !== IDCODE) fail($sformatf("IDCODE through Pause-DR %h", id));
     end
 
+    // Pause-IR in the middle of an instruction, left through Exit2-IR to Shift-IR
+    tap_shift_ir(IR_BYPASS);
+    begin
+      bit tdo;
+      logic [3:0] captured;
+      tap_steps(1'b1, 2);
+      tap_steps(1'b0, 2);
+      for (int k = 0; k < 4; k++) begin
+        tap_step(k == 1 || k == 3, IR_IDCODE[k], tdo);
+        captured[k] = tdo;
+        if (k == 1) begin
+          tap_steps(1'b0, 3);
+          tap_steps(1'b1, 1);
+          tap_steps(1'b0, 1);
+        end
+      end
+      tap_steps(1'b1, 1);
+      tap_steps(1'b0, 1);
+      if (captured !== 4'b0101) fail($sformatf("IR capture through Pause-IR %b", captured));
+    end
+    tap_expect_idcode("after an instruction shifted through Pause-IR");
+
+    // Exit2-IR straight to Update-IR
+    tap_shift_ir(IR_BYPASS);
+    begin
+      bit tdo;
+      tap_steps(1'b1, 2);
+      tap_steps(1'b0, 2);
+      for (int k = 0; k < 4; k++) tap_step(k == 3, IR_IDCODE[k], tdo);
+      tap_steps(1'b0, 2);
+      tap_steps(1'b1, 2);
+      tap_steps(1'b0, 1);
+    end
+    tap_expect_idcode("after Exit2-IR to Update-IR");
+
+    // Capture-IR to Exit1-IR loads the capture value 0101, which selects BYPASS
+    tap_steps(1'b1, 2);
+    tap_steps(1'b0, 1);
+    tap_steps(1'b1, 2);
+    tap_steps(1'b0, 1);
+    tap_shift_dr(64'h5A, 8, value);
+    if (value[7:0] !== 8'hB4) fail($sformatf("instruction left at the IR capture value shifted out %h", value[7:0]));
+
+    // Capture-DR to Exit1-DR updates IDCODE without a shift
+    tap_shift_ir(IR_IDCODE);
+    tap_steps(1'b1, 1);
+    tap_steps(1'b0, 1);
+    tap_steps(1'b1, 2);
+    tap_steps(1'b0, 1);
+    tap_expect_idcode("after an update without a shift");
+
     drain();
     check_all_registers();
     if (tdo_checks < 100 || ir_shifts < 15) fail("TAP hardly exercised");
@@ -1546,6 +1951,8 @@ module unst_bpu_tb;
 
   task automatic test_bist();
     logic [31:0] rdata;
+    logic [63:0] value;
+    longint update_cycle;
     mix = quiet_mix();
     check_all_registers();
 
@@ -1554,38 +1961,74 @@ module unst_bpu_tb;
     if (rdata[4:1] !== 4'b0010) fail($sformatf("STATUS during the first BIST run %h", rdata));
     reg_read(REG_BIST, rdata);
     if (rdata[17:16] !== 2'b10) fail($sformatf("BIST register during the run %h", rdata));
-    begin
-      logic [63:0] value;
-      tap_shift_dr(64'h0, NUM_MACROS + 2, value);
-      if (value[1:0] !== 2'b10) fail($sformatf("BIST register through the TAP during the run %h", value[15:0]));
-    end
+    tap_shift_dr(64'h0, NUM_MACROS + 2, value);
+    if (value[1:0] !== 2'b10) fail($sformatf("BIST register through the TAP during the run %h", value[15:0]));
     bist_wait_done();
     $display("FIGURE bist_start_ns %0d", longint'(bist_start_ns));
     $display("FIGURE bist_end_ns %0d", longint'(bist_end_ns));
-    wait_core_strict();
     check_bist_results();
 
     // a second start while running is ignored
     bist_start();
-    #(200.0);
-    begin
-      logic [63:0] unused;
-      tap_shift_ir(IR_BIST);
-      tap_shift_dr(64'h1, NUM_MACROS + 2, unused);
-    end
+    bist_wait_running();
+    tap_shift_dr(64'h1, NUM_MACROS + 2, value);
+    update_cycle = core_cycle;
     bist_wait_done();
-    wait_core_strict();
+    if (update_cycle - bist_run_start > BIST_POLL_AGE_MAX) fail("second start came too late in the run to test");
     mix = normal_mix();
-    core_cycles(1500);
+    core_cycles(1000);
     drain();
     reg_read(REG_STATUS, rdata);
     if (rdata[2] !== 1'b0) fail("a second BIST run followed a start given while running");
     check_bist_results();
     check_all_registers();
+
+    // A TAP reset while the start is still being acknowledged lowers the request without a new run,
+    // and the run goes on. The controller is held in Test-Logic-Reset by TMS as trst_n rises.
+    mix = quiet_mix();
+    bist_start();
+    tap_tms = 1'b1;
+    #(tck_period_ns * 0.6);
+    trst_n = 0;
+    #(tck_period_ns * 1.1);
+    trst_n = 1;
+    bist_wait_done();
+    check_bist_results();
+
+    // A start given during a core reset is dropped. The reset ends one tck cycle after Update-DR,
+    // while the request is still waiting for its acknowledge.
+    set_core_reset_pin(1'b0);
+    #(core_period_ns * 4);
+    tap_shift_dr(64'h1, NUM_MACROS + 2, value);
+    set_core_reset_pin(1'b1);
+    wait_core_strict();
+    tap_shift_dr(64'h0, NUM_MACROS + 2, value);
+    if (value[15:0] !== 16'h0) fail($sformatf("BIST register through the TAP after a start during core reset %h", value[15:0]));
+
+    // a core reset stops a run, and the next start runs in full
+    bist_start();
+    bist_wait_running();
+    core_cycles(300);
+    set_core_reset_pin(1'b0);
+    #(core_period_ns * 5);
+    set_core_reset_pin(1'b1);
+    wait_core_strict();
+    mix = normal_mix();
+    core_cycles(600);
+    drain();
+    check_all_registers();
+    bist_start();
+    bist_wait_done();
+    check_bist_results();
+    mix = normal_mix();
+    core_cycles(600);
+    drain();
+    check_all_registers();
   endtask
 
   task automatic test_bist_fault();
     int index = macro_index(bpu_fault_pkg::stuck_instance);
+    logic [63:0] value;
     mix = quiet_mix();
     if (index < 0) begin
       fail($sformatf("no macro named %s", bpu_fault_pkg::stuck_instance));
@@ -1599,6 +2042,48 @@ module unst_bpu_tb;
     check_bist_results();
     $display("INFO stuck bit in %s row %0d bit %0d flagged as macro %0d", bpu_fault_pkg::stuck_instance,
              bpu_fault_pkg::stuck_row, bpu_fault_pkg::stuck_bit, index);
+
+    // a bit stuck at 1 in the checkpoint macro, whose result is read again after a TAP reset
+    bpu_fault_pkg::stuck_instance = "u_ckpt";
+    bpu_fault_pkg::stuck_row = 41;
+    bpu_fault_pkg::stuck_bit = 203;
+    bpu_fault_pkg::stuck_value = 1'b1;
+    bist_fail_expected = '0;
+    bist_fail_expected[NUM_TAGGED + 3] = 1'b1;
+    bist_start();
+    bist_wait_done();
+    check_bist_results();
+    tap_tms = 1'b1;
+    trst_n = 0;
+    #(tck_period_ns * 1.3);
+    trst_n = 1;
+    tap_shift_ir(IR_BIST);
+    tap_shift_dr(64'h0, NUM_MACROS + 2, value);
+    if (value[15:0] !== expected_bist_dr(1'b0)) begin
+      fail($sformatf("BIST register through the TAP after a TAP reset %h, expected %h", value[15:0], expected_bist_dr(1'b0)));
+    end
+
+    // a core reset clears the flags and the done bit, and with a TAP reset after it nothing of the
+    // run is left to capture
+    set_core_reset_pin(1'b0);
+    #(core_period_ns * 4);
+    set_core_reset_pin(1'b1);
+    wait_core_strict();
+    check_bist_results();
+    tap_tms = 1'b1;
+    trst_n = 0;
+    #(tck_period_ns * 1.3);
+    trst_n = 1;
+    tap_shift_ir(IR_BIST);
+    tap_shift_dr(64'h0, NUM_MACROS + 2, value);
+    if (value[15:0] !== 16'h0) fail($sformatf("BIST register through the TAP after a core and a TAP reset %h", value[15:0]));
+
+    // a clean run clears the flags
+    bpu_fault_pkg::stuck_instance = "";
+    bist_fail_expected = '0;
+    bist_start();
+    bist_wait_done();
+    check_bist_results();
   endtask
 
   task automatic test_bist_traffic();
@@ -1766,6 +2251,8 @@ module unst_bpu_tb;
   task automatic test_fixed_lag();
     int taken_blocks = 0;
     int provider_blocks = 0;
+    int uses_before;
+    int rounds_cycles = 0;
     slot_meta_t m;
 
     // train the tables, then replay one path three times from a reset history
@@ -1804,10 +2291,100 @@ module unst_bpu_tb;
     if (watch_mispredicts != 0) fail("loop exit mispredicted after training, with redirects in mid-loop");
     drain();
     check_all_registers();
+
+    // every loop entry counting at once, in both slots, then counts that saturate
+    code_path = new(PROGRAM_ROUNDS, seed + 29);
+    uses_before = model.stat_loop_uses;
+    for (int part = 0; part < 4; part++) begin
+      if (part != 1) begin
+        inject(recovery_injection(code_path.rounds_part_start(part)));
+        mix = normal_mix();
+        mix.fetch_gap_pct = 2;
+        mix.redirect_mispredict_pct = 40;
+        mix.redirect_random_pct = 1;
+      end
+      while (cursor < code_path.rounds_part_start(part + 1)) begin
+        @(negedge core_clk);
+        if (++rounds_cycles > 24000) begin
+          fail($sformatf("loop rounds reached block %0d only", cursor));
+          break;
+        end
+      end
+      if (part != 0) drain();
+    end
+    check_all_registers();
+    $display("INFO loop rounds: %0d confident loop predictions, %0d saturated counts", model.stat_loop_uses - uses_before,
+             model.stat_loop_saturations);
+    if (model.stat_loop_uses - uses_before < 400 || model.stat_loop_saturations == 0) begin
+      fail("loop rounds left the loop predictor unconfident or its counts short of saturation");
+    end
+  endtask
+
+  // Training corners from hand-made metadata, each a plain update on an empty ring: weights that
+  // saturate at both ends, claims that only age the candidate's useful bits (also from 0, which no
+  // predictor sends), and the threshold driven to its clamp at 255 and back.
+  task automatic training_corners();
+    slot_meta_t slot0;
+    slot_meta_t slot1;
+    int theta_peak;
+
+    slot0 = '0;
+    slot0.bim = 2'd0;
+    slot0.cls = 3'd4;
+    slot0.w0 = 6'd31;
+    slot0.w1 = 6'h20;
+    slot0.final_taken = 1'b1;
+    inject(given_injection(48'h0000_1234_5678, 2'b01, 2'b01, slot0, '0, 7'd5));
+
+    slot0.bim = 2'd3;
+    slot0.w0 = 6'h20;
+    slot0.w1 = 6'd31;
+    slot0.final_taken = 1'b0;
+    inject(given_injection(48'h0000_1234_9abc, 2'b01, 2'b00, slot0, '0, 7'd6));
+
+    slot0 = '0;
+    slot0.prov = 4'd2;
+    slot0.prov_ctr = 3'd2;
+    slot0.prov_u = 2'd1;
+    slot0.prov_row = 7'd10;
+    slot0.prov_e = 1'b1;
+    slot0.alloc = 4'd3;
+    slot0.alloc_u = 2'd2;
+    slot0.alloc_row = 7'd20;
+    slot0.cls = 3'd1;
+    slot0.final_taken = 1'b1;
+    slot1 = slot0;
+    slot1.prov_ctr = 3'd1;
+    slot1.prov_u = 2'd0;
+    slot1.prov_e = 1'b0;
+    slot1.alloc_u = 2'd3;
+    slot1.alloc_e = 1'b1;
+    slot1.cls = 3'd2;
+    inject(given_injection(48'h0000_4321_0fed, 2'b11, 2'b11, slot0, slot1, 7'd7));
+
+    slot0.alloc_u = 2'd0;
+    slot1.alloc_u = 2'd0;
+    inject(given_injection(48'h0000_4321_0fed, 2'b11, 2'b11, slot0, slot1, 7'd7));
+
+    slot0 = '0;
+    slot0.bim = 2'd3;
+    slot0.cls = 3'd4;
+    slot0.w0 = 6'h20;
+    slot0.w1 = 6'h20;
+    slot0.final_taken = 1'b1;
+    repeat (125) inject(given_injection(48'h0000_0bad_cafe, 2'b11, 2'b11, slot0, slot0, 7'd8));
+    theta_peak = int'(model.theta);
+    slot0.final_taken = 1'b0;
+    repeat (120) inject(given_injection(48'h0000_0bad_cafe, 2'b11, 2'b00, slot0, slot0, 7'd8));
+    core_cycles(4);
+    $display("INFO training corners: threshold %0d at its peak, %0d after", theta_peak, model.theta);
+    if (theta_peak != 255) fail("threshold never reached its clamp");
+    reg_write(REG_CONTROL, 32'h7);
   endtask
 
   task automatic test_controls();
     logic [31:0] control [4] = '{32'h0, 32'h1, 32'h2, 32'h3};
+    training_corners();
     foreach (control[k]) begin
       drain();
       reg_write(REG_CONTROL, control[k]);
@@ -1844,6 +2421,7 @@ module unst_bpu_tb;
     end
 
     model = new(NUM_TAGGED);
+    model.log_writes = 1;
     rng = new(seed * 7919 + 1);
     code_path = new(PROGRAM_MIXED, seed);
     mix = quiet_mix();
@@ -1870,7 +2448,14 @@ module unst_bpu_tb;
     $display("INFO model: %0d provider hits, %0d allocations, %0d corrector overrides, %0d loop overrides, %0d restores, %0d recoveries",
              provider_hits, model.stat_allocations, model.stat_sc_overrides, model.stat_loop_overrides, model.stat_restores,
              model.stat_recoveries);
+    $display("INFO register port: acknowledge %0d to %0d port_clk cycles after the request, low %0d cycles after it falls",
+             rp_rise_min, rp_rise_max, rp_fall_max);
+    $display("INFO writes: %0d compared with the model, %0d sweep and %0d BIST writes checked", writes_checked,
+             sweep_writes_checked, bist_writes_checked);
     if (test_name != "bist_fault" && responses_checked == 0) fail("no response was checked");
+    if (test_name != "bist_fault" && writes_checked == 0) fail("no table write was compared with the model");
+    if (sweep_writes_checked == 0) fail("no sweep write was checked");
+    if (test_name.substr(0, 3) == "bist" && bist_writes_checked == 0) fail("no BIST write was checked");
     if ((test_name == "random" || test_name == "workload") && (model.stat_allocations == 0 || model.stat_sc_overrides == 0
         || model.stat_loop_overrides == 0 || model.stat_restores == 0 || provider_hits == 0)) begin
       fail("traffic left a predictor feature unexercised");
