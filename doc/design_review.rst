@@ -12,7 +12,9 @@ way, and that second review found DR-15 and DR-16, whose fixes are the refinemen
 
 A serious finding makes the block fail, hang or miss a target. A minor one gives a wrong size or a
 late prediction. Each finding is covered by a testbench run (named by its ``test`` plusarg) or by a
-layout report. None of these has been run yet, and a cover that does not exist yet is marked
+layout report. Every testbench run passes on the RTL under the sign-off command and, in its gate
+simulation, on the synthesized and the final netlist. The layout covers were read from the whole
+sign-off run and the layout records named in the README. A cover that does not exist yet is marked
 planned.
 
 .. list-table::
@@ -32,8 +34,8 @@ planned.
      - Each table forwards its row, entry bit and tag to P3. The metadata carries the provider and
        allocation rows, the allocation tag and the corrector table 1 row. The alternate row, first
        listed too, is left out because the alternate is not trained.
-     - ``test=workload`` and ``test=random`` seeds 1 and 2, with each table write (address, data,
-       mask) compared with the model
+     - ``test=workload`` and ``test=random`` seeds 1 and 2, with each table write (row, data under
+       the mask, mask) taken from the macro models' write monitor and compared with the model
    * - DR-2
      - With requests in cycles 0, 1 and 4 only, the last block saw block n-2 rather than n-4 as
        stated, and after a restart the first block saw m-1.
@@ -62,7 +64,7 @@ planned.
        13 macros.
      - minor
      - Widths follow NUM_TAGGED (NUM_TAGGED + 4 and NUM_TAGGED + 3).
-     - ``test=bist``, ``test=bist_stuck`` and ``test=tap`` at NUM_TAGGED = 10. Runs at 8 and 9
+     - ``test=bist``, ``test=bist_fault`` and ``test=tap`` at NUM_TAGGED = 10. Runs at 8 and 9
        planned.
    * - DR-6
      - Tags 10 to 25 are live and an update arrives with tag 11. It was ignored, so tag 10 was never
@@ -87,7 +89,9 @@ planned.
      - The handshake outputs are also forced low by their domain's reset pin. The interface gives
        the clock edges needed during reset.
      - ``test=resets``, with each reset alone, in mid-traffic, and an access in the first cycle after
-       each reset. Four-state power-up simulation planned.
+       each reset, and the own four-state reset check on the RTL and the synthesized netlist. That
+       check found the outputs unknown for a cycle after a two-edge reset, and they are now also
+       gated by the synchronized reset.
    * - DR-9
      - In a tight loop the redirecting block's retired count was written in U2, after the
        retired-to-speculative copy, so the loop exit was predicted one or two iterations late.
@@ -103,15 +107,15 @@ planned.
      - serious
      - The macro clock branch leads by at least 40 ps at the fast corner, and one or two hold cells
        per macro input are budgeted in the channels.
-     - Sign-off hold at the fast corner on every macro input, and the clock script's macro clock
-       lead report at both corners
+     - Sign-off hold at the fast corner on every macro input (met), and the clock report's macro
+       clock lead at both corners (every macro leads by more than 50 ps at the fast corner)
    * - DR-11
      - The channels of a 13-macro row at 53% are about 10.5 um wide. With write registers, BIST
        multiplexers, comparators and hold cells they fill to about 60%, and any growth overflows.
      - serious
      - The channel contents are budgeted, and an L floorplan at the same utilization is the
        fallback above about 65%.
-     - Floorplan run record (channel densities)
+     - Floorplan run record (channel densities 37% to 55%, so the row stays)
    * - DR-12
      - Checkerboard bumps at 50 um give each rail one bump per 5,000 um\ :sup:`2`, which scales to
        about 4% drop at 1.25 times the load, against 3%.
@@ -119,21 +123,22 @@ planned.
      - The M8 and M9 mesh is sized from an early IR run, with sources on the straps under each pad,
        and both loads are computed. Sign-off reads macro views without the kit's placeholder power,
        so macro power is the specification's figure alone.
-     - Sign-off ir on both loads
+     - Sign-off ir on both loads (2.38% and 2.29% of the supply, against 2.4%), in the power run
+       record
    * - DR-13
      - A capacity reduction on M7 leaves a third of each routing cell free but no track free end to
        end, and the power via stacks on M7 were in no budget.
      - serious
      - Full-height M7 obstruction bands over a third of the width, clear of the via stacks, and a
        check that counts the tracks free end to end.
-     - The project's own M7 band check
+     - The floorplan check's M7 band item (846 of 2,537 tracks free end to end)
    * - DR-14
      - The 1000 ps placement gate passes a path into a macro pin that fails by 13 ps, because macro
        paths have about 100 ps less.
      - minor
      - The gate is slack at the slow corner with OCV, uncertainty, macro derate and clock lead
        modelled, WNS within 5% of the period (-59 ps).
-     - Placement timing report at each trial
+     - Placement timing report at each trial (placed WNS 0 at the slow corner)
    * - DR-15
      - Blocks A, B, C, D and X accepted in cycles 0 to 4 make X hash the history through A. On the
        next pass over the same path with a three-cycle pause before X, X hashes through D, so its

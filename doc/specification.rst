@@ -1086,3 +1086,12 @@ Metadata without the alternate row
    The alternate provider is not trained, so its row is not in the metadata, although DR-1 listed
    it. The metadata carries the provider and allocation rows and tags and the corrector table 1 row,
    143 of the 192 bits.
+
+
+RTL freeze
+==========
+
+The RTL is frozen at commit eb302f0, after the layout, the sign-off runs and the own checks had
+called for their last changes (the BIST start acknowledge and the handshake outputs' gating by the
+synchronized reset). A later RTL change needs a reason from a report, a review finding or a
+failing test.

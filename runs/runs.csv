@@ -8,3 +8,4 @@ signoff_2,fill,92.0,0,-39.8,0,0,3625.6,sign-off (shift hold),route.rst
 signoff_3,fill,91.2,0,-1.7,0,0,3606.9,sign-off (shift hold),route.rst
 signoff_4,fill,90.0,0,8.5,0,0,3614.4,sign-off (all modes pass),route.rst
 signoff_5,fill,85.3,0,4.4,6,0,3574.3,sign-off (chain ends and trst_n buffer),route.rst
+record_f8244e2,fill,85.3,0,4.4,,0,3574.3,sign-off (whole run: SIGNOFF PASS),signoff.rst

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# Landing checks: bench and mutants, layout through placement, equivalence, early sign-off and the
-# floorplan check. Every step runs; the last line counts them.
+# Landing checks: bench, mutants and coverage, layout through placement, equivalence, early
+# sign-off, the floorplan check and the own checks. Every step runs; the last line counts them.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -24,7 +24,7 @@ step() {
   fi
 }
 
-step signoff_function signoff run signoff/unst_bpu.toml --only lock,design,bench,mutants --out build/signoff_ci/function -j 4
+step signoff_function signoff run signoff/unst_bpu.toml --only lock,design,bench,mutants,coverage --out build/signoff_ci/function -j 4
 step layout make layout_place
 step equivalence make equivalence EQUIVALENCE_NETLIST=build/pnr/detail_place.v
 step signoff_early signoff run signoff/unst_bpu.toml --early build/pnr/detail_place.def --out build/signoff_ci/early -j 4
