@@ -130,13 +130,13 @@ package bpu_tb_pkg;
       end
     endfunction
 
-    // Sixteen loop branches fetched in turn, so that every loop entry is counting at once. Branch k
-    // sits in slot k mod 2 and exits every 17 + k mod 2 rounds, so every retired count passes 16.
-    // Then one loop runs long enough to saturate the retired and speculative counts, five times, so
-    // that the loop predictor is confident of it in the last pass. Last come two sets of short rounds, with each branch in the other slot and then
-    // in its own. There a branchless block at a random address follows each loop block, and its path
-    // bit scrambles the tagged rows, so only the loop predictor can foresee the exits. Each set of
-    // rounds has addresses of its own, so every branch mispredicts in the first round and branch k
+    // Rounds of sixteen loop branches fetched in turn, so that every loop entry counts at once.
+    // Part 0 puts branch k in slot k mod 2 with trips of 17 and 18, so every retired count passes 16.
+    // Part 1 is one loop of 1025 trips, run five times, whose counts saturate and which the loop
+    // predictor knows by the last pass. Parts 2 and 3 have short trips, with each branch in the other
+    // slot and then in its own, and a branchless block at a random address after each loop block.
+    // Its path bit scrambles the tagged rows, so only the loop predictor can foresee the exits. Each
+    // part has addresses of its own, so every branch mispredicts in the first round and branch k
     // claims loop entry k.
     function void generate_rounds();
       int trip_count;

@@ -1170,9 +1170,9 @@ module unst_bpu_tb;
     rp_req = 1;
   endtask
 
-  // wait for rp_ack at the given level; seen stays 0 on a time-out
   int ack_edges;
 
+  // wait for rp_ack at the given level; seen stays 0 on a time-out
   task automatic rp_wait_ack(bit level, int limit, output bit seen, output int edges);
     seen = 0;
     edges = 0;
@@ -1568,6 +1568,26 @@ module unst_bpu_tb;
     core_reset_mid_traffic(0.81, 24.1);
     mix = normal_mix();
     core_cycles(600);
+
+    // A core reset with every history bit set, so that every fold had a bit to drop and only the
+    // reset clears what the history side read ahead. One branch taken in every block fills the
+    // buffer with ones.
+    drain();
+    code_path = new(PROGRAM_LOOP, seed + 41);
+    code_path.loop_trip = 1 << 20;
+    cursor = 0;
+    inject(recovery_injection(0));
+    mix = steady_mix(4);
+    core_cycles(700);
+    core_reset_mid_traffic(0.52, 17.9);
+    mix = steady_mix(4);
+    core_cycles(100);
+    drain();
+    code_path = new(PROGRAM_MIXED, seed + 43);
+    cursor = 0;
+    inject(recovery_injection(0));
+    mix = normal_mix();
+    core_cycles(300);
 
     // Port reset with a read waiting for its acknowledge. The next read is raised during the
     // reset, so the first port_clk edge after it takes the request.
