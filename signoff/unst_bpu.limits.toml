@@ -2,8 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# Ceiling at twice the planned 48,000 cells, because synthesis settings alone move the count by half
-cells = 96000
+# Ceiling at twice the planned size of about 23,000 cells (ten tagged tables, counted at the first
+# synthesis), because synthesis settings alone move the count by half
+cells = 46000
 
 # Static IR of 3% at 1.25 times the higher load, stated at the load itself
 [limits]
@@ -116,3 +117,8 @@ max = 5
 [[goal]]
 figure = "bench_redirect_restart_max"
 max = 4
+
+# Outline at the starting utilization of 53%, about 162.7 by 102.6 um
+[[goal]]
+figure = "die_area_um2"
+max = 16700
