@@ -65,6 +65,7 @@ $(SYNTH_NETLIST).sha256: $(MACRO_VIEWS) FORCE
 
 # own checks beside sign-off
 -include checks/checks.mk
+-include scripts/num_tagged.mk
 
 # equivalence
 # The layout flow may point EQUIVALENCE_NETLIST at its placed netlist. The checker runs in the real
