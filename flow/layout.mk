@@ -186,3 +186,37 @@ $(HANDOFF_DIR)/unst_bpu_%.lib: $(HANDOFF_DIR)/unst_bpu_%.spef $(HANDOFF_DIR)/sdc
 	$(call handoff_run,timing_model,timing_model_$*,CORNER=$* SDC_FILE=$(HANDOFF_DIR)/sdc/func_no_drivers.sdc)
 
 CLEAN_DIRS += $(PNR_DIR) $(HANDOFF_DIR)
+
+# Bump feed points with the chip's bump array moved by half a pitch against
+# the block, for the IR runs of the placement rule
+BUMP_SHIFTS := shift_x:25:0 shift_y:0:25 shift_xy:25:25
+BUMPS_SHIFTED := $(foreach shift,$(BUMP_SHIFTS),build/bumps/$(word 1,$(subst :, ,$(shift))).toml)
+
+.PHONY: bumps_shifted ir_breakdown
+bumps_shifted: $(BUMPS_SHIFTED)
+
+$(BUMPS_SHIFTED): build/bumps/%.toml: $(PNR_DIR)/fill.odb flow/scripts/bump_sources.tcl
+	@mkdir -p $(@D)
+	$(eval shift := $(subst :, ,$(filter $*:%,$(BUMP_SHIFTS))))
+	$(PNR_ENV) BUMPS_FILE=$@ BUMP_SHIFT_X=$(word 2,$(shift)) BUMP_SHIFT_Y=$(word 3,$(shift)) \
+		$(PNR) flow/scripts/bump_sources.tcl > build/bumps/$*.log 2>&1 || { tail -20 build/bumps/$*.log; exit 1; }
+	@grep "bump at\|feed points" build/bumps/$*.log
+
+# Static drop split by layer group, on the final layout, with the instance
+# power of a sign-off power run (IR_POWER) and the macros at the
+# specification's figures
+IR_POWER ?= $(SIGNOFF_OUT)/power/instances.tsv
+IR_BUMPS ?= signoff/bumps.toml
+IR_OUT ?= build/ir/breakdown
+IR_MACRO_MW := fakeregfile_128x64 2.0 fakeram7_64x256 3.0
+
+ir_breakdown: $(PNR_DIR)/fill.odb
+	@test -s $(IR_POWER) || { echo "ir_breakdown: no power report $(IR_POWER)"; exit 1; }
+	@mkdir -p $(IR_OUT)
+	@for net in VDD VSS; do \
+		PLATFORM_DIR=$(PLATFORM_DIR) IR_NET=$$net IR_POWER=$(IR_POWER) IR_BUMPS=$(IR_BUMPS) \
+		IR_DB=$(PNR_DIR)/fill.odb IR_OUT=$(IR_OUT) IR_MACRO_MW="$(IR_MACRO_MW)" \
+		$(PNR) flow/scripts/ir_breakdown.tcl > $(IR_OUT)/$$net.log 2>&1 \
+		|| { tail -5 $(IR_OUT)/$$net.log; exit 1; }; \
+		echo "$$net:"; cat $(IR_OUT)/$$net.txt; \
+	done

@@ -44,9 +44,12 @@ add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing \
   -pitch $band_pitch -offset $m7_offset -number_of_straps [expr {[llength $bands] - 1}]
 
 # Long M8 and M9 edges need 1 um of spacing in the kit's rules, so the mesh is
-# made of wide straps rather than many narrow ones.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 1.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 1.0
+# made of wide straps rather than many narrow ones. Most of the static drop is
+# taken in this mesh, between the bumps and the macro row, so M8 is at its
+# widest (2 um), and M9 straps are 3 um on an 8 um pitch, which still puts two
+# straps of each net under every 16 um bump pad.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 3.0 -spacing 1.0 -pitch 8.0 -offset 1.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

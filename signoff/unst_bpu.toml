@@ -1,11 +1,14 @@
 # Unst-BPU sign-off, flat block
-include = ["signoff/unst_bpu.limits.toml", "signoff/bumps.toml"]
+include = ["signoff/unst_bpu.limits.toml", "$bumps"]
 design = "design.json"
 
 # The two loads of the IR target: sustained prediction and update, or BIST on all macros. The
 # workload run is the higher of the two; -D load=test=bist -D window_start=bist_start_ns
-# -D window_end=bist_end_ns gives the other.
+# -D window_end=bist_end_ns gives the other. The bump feed points are those of the block's
+# placement rule under the chip's bump array; -D bumps=build/bumps/shift_x.toml (or shift_y,
+# shift_xy, from make bumps_shifted) moves the array by half a pitch.
 [vars]
+bumps = "signoff/bumps.toml"
 load = "test=workload,seed=1"
 window_start = "workload_start_ns"
 window_end = "workload_end_ns"

@@ -14,13 +14,24 @@ set die_uy [expr {[$die yMax] / $dbu}]
 
 # Bumps on a 50 um grid, VDD and VSS alternating in a checkerboard. The grid
 # is centred on the die with as few bumps as a 50 um pitch allows, which is
-# the stricter reading. Each bump's pad is 16 um square.
+# the stricter reading. Each bump's pad is 16 um square. BUMP_SHIFT_X and
+# BUMP_SHIFT_Y (um) move the grid against the block, as another placement
+# under the chip's bump array would, and every bump whose pad then overlaps
+# the die feeds it.
 set pitch 50.0
 set pad 16.0
-set columns [expr {max(1, int(floor(($die_ux - $die_lx) / $pitch)))}]
-set rows [expr {max(1, int(floor(($die_uy - $die_ly) / $pitch)))}]
-set first_x [expr {($die_lx + $die_ux - ($columns - 1) * $pitch) / 2}]
-set first_y [expr {($die_ly + $die_uy - ($rows - 1) * $pitch) / 2}]
+set shift_x [expr {[info exists ::env(BUMP_SHIFT_X)] ? double($::env(BUMP_SHIFT_X)) : 0.0}]
+set shift_y [expr {[info exists ::env(BUMP_SHIFT_Y)] ? double($::env(BUMP_SHIFT_Y)) : 0.0}]
+set centred_columns [expr {max(1, int(floor(($die_ux - $die_lx) / $pitch)))}]
+set centred_rows [expr {max(1, int(floor(($die_uy - $die_ly) / $pitch)))}]
+set origin_x [expr {($die_lx + $die_ux - ($centred_columns - 1) * $pitch) / 2 + $shift_x}]
+set origin_y [expr {($die_ly + $die_uy - ($centred_rows - 1) * $pitch) / 2 + $shift_y}]
+set first_column [expr {int(ceil(($die_lx - $pad / 2 - $origin_x) / $pitch + 1e-9))}]
+set last_column [expr {int(floor(($die_ux + $pad / 2 - $origin_x) / $pitch - 1e-9))}]
+set first_row [expr {int(ceil(($die_ly - $pad / 2 - $origin_y) / $pitch + 1e-9))}]
+set last_row [expr {int(floor(($die_uy + $pad / 2 - $origin_y) / $pitch - 1e-9))}]
+set columns [expr {$last_column - $first_column + 1}]
+set rows [expr {$last_row - $first_row + 1}]
 
 # M9 wires of each supply
 set m9 [[[ord::get_db] getTech] findLayer M9]
@@ -46,11 +57,11 @@ foreach name {VDD VSS} {
 
 # One feed point on each strap of the bump's net under its pad, in the middle
 # of what the pad covers
-for {set column 0} {$column < $columns} {incr column} {
-  for {set row 0} {$row < $rows} {incr row} {
+for {set column $first_column} {$column <= $last_column} {incr column} {
+  for {set row $first_row} {$row <= $last_row} {incr row} {
     set net [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
-    set x [expr {$first_x + $column * $pitch}]
-    set y [expr {$first_y + $row * $pitch}]
+    set x [expr {$origin_x + $column * $pitch}]
+    set y [expr {$origin_y + $row * $pitch}]
     set pad_lx [expr {max($die_lx, $x - $pad / 2)}]
     set pad_ly [expr {max($die_ly, $y - $pad / 2)}]
     set pad_ux [expr {min($die_ux, $x + $pad / 2)}]
@@ -67,7 +78,11 @@ for {set column 0} {$column < $columns} {incr column} {
         incr points
       }
     }
-    if {!$points} {
+    set clipped [expr {$x - $pad / 2 < $die_lx || $x + $pad / 2 > $die_ux || $y - $pad / 2 < $die_ly || $y + $pad / 2 > $die_uy}]
+    if {!$points && $clipped} {
+      puts [format "bump_sources: %s bump at (%.1f, %.1f) overhangs the die and meets no strap" $net $x $y]
+      continue
+    } elseif {!$points} {
       error [format "bump_sources: no %s strap under the bump at (%.1f, %.1f)" $net $x $y]
     }
     puts [format "bump_sources: %s bump at (%.1f, %.1f) feeds %d straps" $net $x $y $points]
