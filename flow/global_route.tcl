@@ -10,6 +10,7 @@ file mkdir $reports
 # A fifth of each layer is kept back for the detailed router's vias and pin
 # access. The M7 bands are obstructions and need no adjustment.
 set_global_routing_layer_adjustment M2-M7 0.20
+file delete -force $reports/congestion.rpt
 global_route -congestion_iterations 100 -congestion_report_file $reports/congestion.rpt -verbose
 
 estimate_parasitics -global_routing
@@ -22,7 +23,19 @@ repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose
+file delete -force $reports/congestion_repaired.rpt
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt -verbose
+
+# Detailed routing starts only from a global route with no overflow. The
+# router writes the report only where an edge is over capacity.
+set overflow 0
+if {[file exists $reports/congestion_repaired.rpt]} {
+  set overflow [route_violations $reports/congestion_repaired.rpt]
+}
+if {$overflow} {
+  write_db $results_dir/global_route_failed.odb
+  error "global_route: $overflow gcell edges over capacity, see $reports/congestion_repaired.rpt"
+}
 
 estimate_parasitics -global_routing
 report_figures global_route

@@ -64,7 +64,11 @@ if {[llength $unconstrained]} {
 
 # Timing-driven placement. The macro clock pins lead the registers by the
 # figure in the flow's own constraints, as the clock tree will build them.
-global_placement -timing_driven -routability_driven -density 0.60
+# The logic takes about a third of the area beside the macros. At a density
+# target of 0.60 the placer packed the history logic into one block at that
+# density and left the west of the core empty, and global routing ran over
+# capacity inside the block. At 0.45 the block spreads.
+global_placement -timing_driven -routability_driven -density 0.45
 
 estimate_parasitics -placement
 report_design_area

@@ -282,8 +282,27 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   lappend records [list $chain $elements]
 }
 
-# scan_en tree: a buffer for every 24 flops along each chain, one for each
-# chain, and one at the port
+# Splits {item x y ...} entries into compact groups of at most size entries,
+# halving the longer side of their box each time
+proc bisect {entries size} {
+  set count [llength $entries]
+  if {$count <= $size} {
+    return [list $entries]
+  }
+  set xs [lmap entry $entries {lindex $entry 1}]
+  set ys [lmap entry $entries {lindex $entry 2}]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $index $entries]
+  set groups [expr {($count + $size - 1) / $size}]
+  set split [expr {round(double($count) * ($groups / 2) / $groups)}]
+  return [concat [bisect [lrange $sorted 0 [expr {$split - 1}]] $size] [bisect [lrange $sorted $split end] $size]]
+}
+
+# scan_en tree: a leaf buffer for each compact group of up to 24 flops, a
+# branch buffer for each group of up to 8 leaves, and a root at the port.
+# Groups follow placement rather than chain order, because a group of chain
+# neighbours can stretch across the die and its net then crowds the router
+# where the logic is densest.
 set scan_en [$block findBTerm scan_en]
 set root_net [$scan_en getNet]
 if {$root_net eq "NULL"} {
@@ -294,48 +313,49 @@ set root [new_cell BUFx4_ASAP7_75t_R scan_en_root [list [expr {[$core xMin] + 3 
 [$root findITerm A] connect $root_net
 set trunk [new_net scan_en_trunk]
 [$root findITerm Y] connect $trunk
-set leaves 0
+
+set flops {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set groups {}
-  set order $chain_order($chain)
-  for {set i 0} {$i < [llength $order]} {incr i 24} {
-    lappend groups [lrange $order $i [expr {$i + 23}]]
-  }
-  set leaf_places {}
-  set leaf_inputs {}
-  foreach group $groups {
-    set sum_x 0
-    set sum_y 0
-    foreach entry $group {
-      set sum_x [expr {$sum_x + [lindex $entry 2]}]
-      set sum_y [expr {$sum_y + [lindex $entry 3]}]
-    }
-    set place [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
-    set leaf [new_cell BUFx4_ASAP7_75t_R scan_en_leaf_$leaves $place]
-    set leaf_net [new_net scan_en_leaf_net_$leaves]
-    [$leaf findITerm Y] connect $leaf_net
-    foreach entry $group {
-      [[lindex $entry 0] findITerm SE] connect $leaf_net
-    }
-    lappend leaf_places $place
-    lappend leaf_inputs [$leaf findITerm A]
-    incr leaves
-  }
-  set sum_x 0
-  set sum_y 0
-  foreach place $leaf_places {
-    set sum_x [expr {$sum_x + [lindex $place 0]}]
-    set sum_y [expr {$sum_y + [lindex $place 1]}]
-  }
-  set branch [new_cell BUFx4_ASAP7_75t_R scan_en_branch_$chain \
-    [list [expr {$sum_x / [llength $leaf_places]}] [expr {$sum_y / [llength $leaf_places]}]]]
-  [$branch findITerm A] connect $trunk
-  set branch_net [new_net scan_en_branch_net_$chain]
-  [$branch findITerm Y] connect $branch_net
-  foreach input $leaf_inputs {
-    $input connect $branch_net
+  foreach entry $chain_order($chain) {
+    lappend flops [list [lindex $entry 0] [lindex $entry 2] [lindex $entry 3]]
   }
 }
+
+proc group_centre {group} {
+  set sum_x 0
+  set sum_y 0
+  foreach entry $group {
+    set sum_x [expr {$sum_x + [lindex $entry 1]}]
+    set sum_y [expr {$sum_y + [lindex $entry 2]}]
+  }
+  return [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+}
+
+set leaves {}
+foreach group [bisect $flops 24] {
+  set index [llength $leaves]
+  set place [group_centre $group]
+  set leaf [new_cell BUFx4_ASAP7_75t_R scan_en_leaf_$index $place]
+  set leaf_net [new_net scan_en_leaf_net_$index]
+  [$leaf findITerm Y] connect $leaf_net
+  foreach entry $group {
+    [[lindex $entry 0] findITerm SE] connect $leaf_net
+  }
+  lappend leaves [concat [list $leaf] $place]
+}
+
+set branches 0
+foreach group [bisect $leaves 8] {
+  set branch [new_cell BUFx4_ASAP7_75t_R scan_en_branch_$branches [group_centre $group]]
+  [$branch findITerm A] connect $trunk
+  set branch_net [new_net scan_en_branch_net_$branches]
+  [$branch findITerm Y] connect $branch_net
+  foreach entry $group {
+    [[lindex $entry 0] findITerm A] connect $branch_net
+  }
+  incr branches
+}
+puts "scan_stitch: scan_en tree of $branches branches and [llength $leaves] leaves"
 global_connect
 
 # Chain figures, wire counted between cell centres and ports
@@ -360,7 +380,7 @@ foreach record $records {
 }
 set mean [expr {[tcl::mathop::+ {*}$wires] / [llength $wires]}]
 puts [format "scan_stitch: %d flops, %d lockup latches, %d scan_en leaves, wire mean %.1f um, longest %.2f of the mean" \
-  $count $lockups $leaves $mean [expr {[tcl::mathfunc::max {*}$wires] / $mean}]]
+  $count $lockups [llength $leaves] $mean [expr {[tcl::mathfunc::max {*}$wires] / $mean}]]
 
 # Scan definition in the SCANCHAINS form of DEF
 set scandef [open $results_dir/scan_stitch.scandef w]
