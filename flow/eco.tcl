@@ -27,9 +27,15 @@ proc net_pins {} {
   return $pins
 }
 
+# Hold is repaired to 10 ps or more at the fast corner in every mode, not just
+# to zero, because a block's hold reads 4 to 6 ps worse in flat timing at the
+# top than alone. The repair aims a little above that.
+set hold_target 10
+set hold_margin 12
+
 set figures [report_figures eco_start]
 set setup_miss [expr {[dict get $figures setup_wns] < 0}]
-set hold_miss [expr {[dict get $figures hold_wns] < 0}]
+set hold_miss [expr {[dict get $figures hold_worst] < $hold_target}]
 
 if {$setup_miss || $hold_miss} {
   set cells_before [cell_states]
@@ -41,7 +47,7 @@ if {$setup_miss || $hold_miss} {
   if {$setup_miss} {
     repair_timing -setup -setup_margin 5
   }
-  repair_timing -hold -hold_margin 5
+  repair_timing -hold -hold_margin $hold_margin
 
   set cells_after [cell_states]
   set changed {}
@@ -90,7 +96,7 @@ if {$setup_miss || $hold_miss} {
   load_parasitics
   read_spef -name extracted $results_dir/extracted.spef
 } else {
-  puts "eco: setup and hold are met, nothing to change"
+  puts "eco: setup is met and hold has its margin, nothing to change"
 }
 
 report_figures eco
