@@ -27,6 +27,29 @@ The static IR limit of the block covers its own grid from the bumps down. Drop i
 the chip's bump connections comes on top of it.
 
 
+Placement under the bump array
+==============================
+
+The block's static drop is signed off with the chip's 50 um bump array centred on the die, VDD and
+VSS in a checkerboard: bump centres at x = 31.2, 81.2 and 131.2 um and y = 26.2 and 76.2 um from
+the block's origin, with VDD at (31.2, 26.2), (131.2, 26.2) and (81.2, 76.2). Each instance must be
+placed so that the array meets it at this alignment, or at one of the moved alignments below,
+which were also run. Each instance's bumps must feed its M9 straps through pads of 16 um.
+
+=============================  ===========================  ===================
+Array against the block        VDD bump at                  Worst drop
+=============================  ===========================  ===================
+Centred (signed off)           (31.2, 26.2)                 1.82% (VSS)
+Moved 25 um in x               (56.2, 26.2)                 1.67% (VDD)
+Moved 25 um in y               (31.2, 51.2)                 1.55% (VDD)
+Moved 25 um in x and y         (6.2, 1.2)                   1.28% (VDD)
+=============================  ===========================  ===================
+
+The limit is 2.4% at the higher load. Any other alignment, and the moves above with VDD and VSS
+exchanged, has not been run, so the rule is binding: a placement at such an alignment needs its own
+IR run (``make bumps_shifted`` shows how the feed points are made for a moved array).
+
+
 Fetch and retire at a redirect
 ==============================
 

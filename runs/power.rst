@@ -4,31 +4,60 @@ Power and static IR on both loads
 The specification judges static IR at the higher of two loads: sustained prediction and update,
 or BIST on all macros. The macro power is the specification's figure alone (2.0 mW for each
 two-port macro and 3.0 mW for the checkpoint macro, 29.0 mW in all), because sign-off reads macro
-views whose placeholder power the build removes. Both loads were run by sign-off's power and ir
-checks on the same routed layout, with the bumps of ``signoff/bumps.toml`` (VDD and VSS in a
-checkerboard on a 50 um pitch, fed on the M9 straps under each 16 um pad)::
+views whose placeholder power the build removes. The limit is 2.4% of the 0.63 V supply
+(15.1 mV), and we aim at 2.16% or less to leave a tenth of it for what the package and the chip's
+bump connections add.
 
-    signoff run signoff/unst_bpu.toml --out build/signoff/unst_bpu -j 8
+All figures below come from sign-off's power and ir checks on the final layout (M8 straps of 2 um
+on a 6 um pitch, M9 straps of 3 um on an 8 um pitch, placement density target 0.45), the layout of
+the run of record, with the bumps of ``signoff/bumps.toml`` or of ``make bumps_shifted``::
+
     signoff run signoff/unst_bpu.toml --only power,ir -D load=test=bist \
-        -D window_start=bist_start_ns -D window_end=bist_end_ns --out build/signoff_runs/power_bist -j 4
+        -D window_start=bist_start_ns -D window_end=bist_end_ns --out build/signoff_runs/ir_bist -j 4
+    signoff run signoff/unst_bpu.toml --only power,ir -D bumps=build/bumps/shift_x.toml \
+        --out build/signoff_runs/ir_shift_x -j 4
 
 The workload window is the measuring window of ``test=workload`` (fetch and update every cycle,
 3,528 ns). The BIST window runs from the start request to the done bit of ``test=bist``
-(2,040 ns).
+(2,040 ns). The workload load was also run in the whole sign-off run of record.
 
-=============================  ===========  =========  ==========  ============  ============
-Load                           Total (mW)   Macros     Logic       IR drop (mV)  IR drop (%)
-=============================  ===========  =========  ==========  ============  ============
-Prediction and update          36.62        29.04      7.58        14.99         2.38
-BIST on all macros             34.36        29.00      5.36        14.42         2.29
-=============================  ===========  =========  ==========  ============  ============
+Both loads
+----------
 
-Sustained traffic is the higher load, so it is the configuration's ``[power]`` workload. Its drop
-of 2.38% meets the limit of 2.4% at the load itself (3% at 1.25 times the load, since static
-drop scales with current) with little to spare. The drop is set by the 29 mW of the macros in the
-south row, between two rows of bumps 50 um apart. A stronger M8 and M9 mesh, or a bump reading
-denser than the checkerboard, is the lever if the logic grows.
+Bumps centred on the die, three of each rail, which is the placement rule of the block:
 
-These figures come from the layout before the scan chains were changed to begin and end on
-core_clk flops. That change moves no power strap and adds two latches, and the whole sign-off run
-of record repeats the workload load.
+=============================  ===========  =========  ==========  ===================  ===================
+Load                           Total (mW)   Macros     Logic       VDD drop             VSS drop
+=============================  ===========  =========  ==========  ===================  ===================
+Prediction and update          36.71        29.04      7.67        1.68% (10.6 mV)      1.82% (11.5 mV)
+BIST on all macros             34.38        29.00      5.38        1.47% (9.3 mV)       1.76% (11.1 mV)
+=============================  ===========  =========  ==========  ===================  ===================
+
+Sustained traffic is the higher load, and its worst drop is 1.82% on VSS, at ``u_tage_t9`` in the
+south-east corner, which meets both the limit and the aim. The layout before the mesh was widened
+read 2.38% (VSS) and 1.83% (VDD) on the same load, and 2.29% on BIST (the record *Closure with
+margin* gives the breakdown by layer).
+
+Bump array moved against the block
+----------------------------------
+
+The chip's bump array is fixed at the top, and each instance of the block lies somewhere under it.
+Sign-off assumes the array centred on the die. With the array moved by half a pitch (25 um) the
+bumps fall on other places, and bumps at the die edge overhang it. A pad that overhangs still
+feeds each strap under the part that lies over the die.
+
+=============================  ============  ============  ===================  ===================
+Array against the block        VDD bumps     VSS bumps     VDD drop             VSS drop
+=============================  ============  ============  ===================  ===================
+Centred (placement rule)       3             3             1.68% (10.6 mV)      1.82% (11.5 mV)
+Moved 25 um in x               4             4             1.67% (10.5 mV)      1.53% (9.6 mV)
+Moved 25 um in y               4             5             1.55% (9.8 mV)       1.16% (7.3 mV)
+Moved 25 um in x and y         6             6             1.28% (8.1 mV)       1.20% (7.6 mV)
+=============================  ============  ============  ===================  ===================
+
+Every moved array reads lower than the centred one, because each puts more bumps over the die. The
+centred array, which has the fewest, is the worst of the four, so the limit holds at these four
+alignments. Other offsets, and the same moves with VDD and VSS exchanged (a move of -25 um), were
+not run. The exchanged moves should read close to the table with the two rails swapped, because
+the two nets' straps alternate evenly, but no run shows it. The placement rule in *Unst-BPU
+integration notes* therefore stays binding for any alignment not in the table.
