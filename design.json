@@ -81,8 +81,8 @@
    "+test=regport +seed=4",
    "+test=tap",
    "+test=bist",
-   "+test=bist_fault",
-   "+test=bist_traffic +seed=5",
+   "+test=bist_fault+bist_resets",
+   "+test=bist_traffic+bist_hold +seed=5",
    "+test=bad_tags +seed=6",
    "+test=fixed_lag +seed=7",
    "+test=controls +seed=8"

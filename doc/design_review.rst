@@ -8,14 +8,17 @@ boundaries and corners, the clock and power plans, and the design's own hazards.
 could be shown with a failing case were reported. Each was fixed in the architecture, and
 DR-1 to DR-14 below are that first round. The fixed architecture was reviewed again in the same
 way, and that second review found DR-15 and DR-16, whose fixes are the refinements listed in
-*Unst-BPU specification*, section Refinements of the architecture.
+*Unst-BPU specification*, section Refinements of the architecture. DR-17 and DR-18 came later from
+verification of the frozen RTL, where the specification had left two behaviours open. Their fixes
+state what the RTL does, and the RTL is unchanged.
 
 A serious finding makes the block fail, hang or miss a target. A minor one gives a wrong size or a
 late prediction. Each finding is covered by a testbench run (named by its ``test`` plusarg) or by a
 layout report. Every testbench run passes on the RTL under the sign-off command and, in its gate
 simulation, on the synthesized and the final netlist. The layout covers were read from the whole
 sign-off run and the layout records named in the README. A cover that does not exist yet is marked
-planned.
+planned. The runs of DR-17 and DR-18 have passed on the RTL, but have not yet been through gate
+simulation.
 
 .. list-table::
    :header-rows: 1
@@ -157,6 +160,29 @@ planned.
        redirect tag sets the error bit and starts the error recovery, and a plain update on an
        empty ring releases nothing and sets the error bit.
      - ``test=bad_tags``
+   * - DR-17
+     - An update with a tag that is not the oldest is accepted in the cycle before a BIST start
+       reaches the core, so it is in U1 in the first held cycle. Whether it released a tag or set
+       the error bit was not stated, the reference model judged it as usual, and the bench stopped
+       updates before every start. An RTL mutant that sets the error bit for such an update
+       survived the mutant run.
+     - minor
+     - The specification states what the RTL does. An update in U1 in the first held cycle, or
+       accepted in it, is dropped whole and only counted, because the run empties the ring and
+       rewrites every table. The bench takes the hold at the third ``core_clk`` edge after the start
+       request, and the model drops such updates there.
+     - ``test=bist_hold``, with one update at each cycle around the start (wrong, dead and oldest
+       tags, plain and redirect), the error bit and counters read after the run, and the ring
+       filled again. It fails on that mutant.
+   * - DR-18
+     - After a failing BIST run and a core reset, the TAP's BIST register still showed the fail
+       flags with done 0, while the register port read them cleared. Neither view after a reset was
+       stated, so a tester could not tell which to trust.
+     - minor
+     - The specification gives both views after each reset alone in a table. The TAP keeps its
+       copy until a new start, and takes it again after ``trst_n`` while done is high. A result
+       counts only with done = 1.
+     - ``test=bist_resets``, with each reset applied alone after a run with a planted stuck bit
 
 The review did not check the metadata map field by field, logic power, the actual bump positions on
 the die, clock tree skew, the SLVT share, or the read-during-write behaviour of real macros, which

@@ -75,7 +75,8 @@ The retire side must do the following.
 * Expect ``upd_ready`` low in R1 and R2.
 
 The same applies after a BIST run or a core reset, which drop all blocks in flight. An update for
-such a block finds an empty ring and only sets the protocol error bit.
+such a block finds an empty ring and only sets the protocol error bit. An update accepted as a BIST
+run starts is dropped without setting it (*Unst-BPU interface*, section Where requests meet).
 
 
 Register port
@@ -115,6 +116,11 @@ A BIST run goes as follows. Instruction and data registers shift least significa
    running (bit 1) is 0. Poll with bit 0 = 0, because an Update-DR with bit 0 = 1 after a finished
    run starts a new one.
 6. The run passed when all fail bits (bit 2+k for macro k) are 0.
+
+Read the fail bits only with done = 1. A core reset after the run clears done and the BIST register
+of the register port, but the TAP keeps the fail bits of the last run, with done = 0, until the next
+start or the next ``trst_n``. Both views after each reset are given in *Unst-BPU specification*,
+section BIST results after a reset.
 
 ``tap_tdo`` has no enable. It is driven 0 outside Shift-IR and Shift-DR, so the TAPs of several
 cores can be chained directly, while a shared TDO line needs a multiplexer. The manufacturer field of

@@ -293,7 +293,9 @@ Update handshake
 
 An update is accepted in a cycle in which ``upd_valid`` and ``upd_ready`` are both high, one per
 cycle. ``upd_ready`` is a registered output. It is high when the core is out of reset, the init
-sweep is done, no BIST run is in progress, and the block is not in R1 or R2 of a redirect.
+sweep is done, no BIST run is in progress, and the block is not in R1 or R2 of a redirect. Because
+it is registered, it is still high in the first cycle of a BIST hold, and an update accepted around
+the start of a run may be dropped (see `Where requests meet`_).
 
 Each answered block gets one update, in program order, unless a redirect of an older block has
 cancelled it. The update carries the block's ``fetch_req_addr``, ``fetch_rsp_meta`` and
@@ -334,7 +336,9 @@ Where requests meet
 
 The cases below are those in which two requests meet on one address, entry or resource, or in which
 a request arrives at an unusual time. A cycle name refers to the stages of
-*Unst-BPU specification*, section Pipeline.
+*Unst-BPU specification*, section Pipeline. The first held cycle of a BIST run follows the third
+rising edge of ``core_clk`` after the TAP raises the start request, which it does at the rising
+``tck`` edge that leaves Update-DR (*Unst-BPU specification*, section Start of a run).
 
 .. list-table::
    :header-rows: 1
@@ -374,10 +378,19 @@ a request arrives at an unusual time. A cycle name refers to the stages of
      - It is taken as valid and restores a checkpoint row that was not written for that block. A
        correct retire side cannot send it, because that block is not answered.
    * - A BIST start while blocks are in flight
-     - Blocks in flight are dropped. Responses stop from the cycle in which the start reaches the core
-       and both ready outputs stay low for the run and the init sweep after it. The ring is then
-       empty, so an update of a block from before the run counts as a plain update on an empty ring
-       or a redirect with a dead tag.
+     - Blocks in flight are dropped. The response in the first held cycle is still given and none
+       after it, and both ready outputs are low from the next cycle for the run and the init sweep
+       after it. The ring is then empty, so an update of a block from before the run counts as a
+       plain update on an empty ring or a redirect with a dead tag.
+   * - An update accepted in the cycle before the first held cycle, or in the first held cycle
+     - It is counted in UPDATES (and REDIRECTS) and then dropped whole. It releases no tag, writes no
+       table and leaves the protocol error bit as it is, whatever its tag, and a redirect starts no
+       restore or recovery.
+   * - An update accepted two cycles before the first held cycle
+     - Its ring action and error check are made as usual. Its table writes are lost, which changes
+       nothing, because the run rewrites every word.
+   * - A request accepted in the first held cycle
+     - It takes no tag and is not answered.
    * - A register write to CONTROL while fetch or update is active
      - Not allowed. The first block to see the new value is not defined.
    * - An error and an error clear in the same cycle
@@ -424,6 +437,14 @@ transfer while the logic behind it is in reset.
      - The TAP is in Test-Logic-Reset with IDCODE selected and ``tap_tdo`` low. ``tap_tms`` must be
        high while ``trst_n`` rises. The first state change is on the first rising ``tck`` edge with
        ``tap_tms`` low.
+
+The result of a finished BIST run is seen in the TAP's BIST register and in the BIST and STATUS
+registers. Each reset reaches only its own domain, so the two views can differ afterwards, as
+below (F stands for the run's fail flags). Only a TAP register read with done = 1 gives a result.
+
+.. include:: specification.rst
+   :start-after: .. begin bist reset table
+   :end-before: .. end bist reset table
 
 
 Registers

@@ -5,10 +5,12 @@ Unst-BPU specification
 Unst-BPU is the conditional branch predictor of one core. It is a TAGE-SC-L predictor that takes one
 fetch block per cycle, predicts the two conditional slots of the block and trains on one resolved
 block per cycle. The top level ``unst_bpu`` is built flat in ASAP7 with 14 SRAM macros, and the
-predictor runs on ``core_clk`` at 850 MHz (1176 ps). The plan sized the logic at about 48,000 cells.
-With ten tagged tables, the largest count allowed, synthesis gives about 22,600 cells and the
-routed block about 26,000, because most of the state sits in the macros. The block has full scan,
-a March C- memory BIST and an IEEE 1149.1 TAP.
+predictor runs on ``core_clk`` at 850 MHz (1176 ps). The planned size is about 23,000 cells, and
+the cell limit is twice that (46,000), because synthesis settings alone move the count by half.
+The plan first estimated 48,000 cells. The first synthesis with ten tagged tables, the largest
+count allowed, gave 22,912, because most of the state sits in the macros, so the planned size was
+corrected to that count. No logic was added or removed to meet either figure. The block has full
+scan, a March C- memory BIST and an IEEE 1149.1 TAP.
 
 A prediction combines ten tagged tables of geometric history length, a bimodal base table, a
 statistical corrector with two weight tables and a 16-entry loop predictor. History is updated
@@ -295,6 +297,9 @@ is made in U1.
 * A redirect is valid when the count is above zero and ``upd_ckpt`` is the head, both as they are in
   R1, after R0's acceptance has been counted. Any other redirect sets the error bit and starts the
   error recovery.
+
+No ring action is made in a cycle in which BIST holds the core, so an update whose U1 falls in the
+first held cycle releases nothing and is not judged (see `Start of a run`_).
 
 A valid redirect empties the ring in R1 (head = tail = ``upd_ckpt`` + 1, count = 0) and reads its
 checkpoint, whose address is captured at the edge ending R1. At the edge ending R2, S and W become
@@ -612,6 +617,54 @@ S, W, F, ``GH``, folds, P, Q, loop table and THETA), and the init sweep runs aga
 outputs rise. No checkpoint written before the run can therefore be restored after it. The protocol
 error bit, the CONTROL register and the register-port counters are not changed by BIST.
 
+Start of a run
+--------------
+
+The controller sets its running flag at the third rising edge of ``core_clk`` after the TAP raises
+the start request, two edges for the synchronizer and one for the flag, and the core is held from
+then on. A first synchronizer stage that resolves late adds one edge. We call the cycle after that
+edge the first held cycle. The ready outputs are registered,
+so they still show in that cycle what was computed before the hold, and a request or an update can
+be accepted in it. The response of the block in P4 is still given. From the next cycle both ready
+outputs and ``fetch_rsp_valid`` are low.
+
+The hold clears the ring, the history, the loop table, THETA and the U2 write registers at the edge
+that ends the first held cycle. In that cycle the BIST multiplexers already own the macro ports, and
+the ring action, training and loop update of the update in U1 are gated off. The updates around the
+start therefore fare as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Update accepted in
+     - Ring action and error bit
+     - Table and loop writes
+   * - Three or more cycles before the first held cycle
+     - As usual
+     - As usual
+   * - Two cycles before the first held cycle (U1 in the last cycle before the hold)
+     - As usual, so a wrong tag sets the error bit
+     - The table writes are lost, because they are due at the end of the first held cycle. The
+       loop update lands and is cleared with the loop table.
+   * - The cycle before the first held cycle (U1 in the first held cycle)
+     - None. No tag is released, the error bit is not set and a redirect starts no restore or
+       recovery, whatever the tag.
+     - None
+   * - The first held cycle
+     - None
+     - None
+
+In short, an update caught by the hold is dropped whole and is not judged for protocol errors.
+The run empties the ring and rewrites every word of every macro, so such an update has nothing left
+to release or train, and a tag judged against a ring that is being emptied would say nothing about
+the retire side. The UPDATES and REDIRECTS counters still count every accepted update, dropped or
+not. The error bit after the run shows only errors found before the hold. An update for a block
+from before the run that arrives after it is judged against the empty ring as usual.
+
+A request accepted in the first held cycle takes no tag and is never answered. The block in P1 in
+that cycle loses its checkpoint write, which no redirect can ask for after the run.
+
 
 Test access port
 ================
@@ -653,8 +706,54 @@ The start crosses into ``core_clk`` as a request level through a two-flop synchr
 controller starts on its rising edge. The synchronized request is echoed back to ``tck`` through
 another two-flop synchronizer, and the request falls when the echo arrives. A TAP reset only lowers
 the request, so it never starts a run. A start given while the core is in reset is acknowledged and
-dropped. Done crosses back through a two-flop synchronizer. The fail flags are taken into the ``tck`` domain when the synchronized done rises, so
-they are stable when captured.
+dropped. Done crosses back through a two-flop synchronizer. The fail flags are taken into the ``tck``
+domain when the synchronized done rises, so they are stable when captured.
+
+BIST results after a reset
+--------------------------
+
+A run's result can be read in two places. The TAP's BIST register captures its own copy of the fail
+flags in the ``tck`` domain, with done and running read live through their synchronizers. The
+register port reads the core's own fail flags, done and running. The two views part after a reset,
+because each reset reaches only its own domain. The table gives both views after each reset
+applied alone, and after a core reset followed by ``trst_n``, starting from a finished run whose
+fail flags are F.
+
+.. begin bist reset table
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Reset applied alone
+     - TAP BIST register (fail, running, done)
+     - Register port BIST and STATUS
+   * - ``core_rst_n``
+     - F, 0, 0
+     - Reset values (fail flags, done, running and pass 0)
+   * - ``port_rst_n``
+     - F, 0, 1, unchanged
+     - F with done 1, unchanged
+   * - ``trst_n``
+     - F, 0, 1, cleared and taken again at the first ``tck`` edge
+     - F with done 1, unchanged
+   * - Test-Logic-Reset through ``tap_tms``
+     - F, 0, 1, unchanged
+     - F with done 1, unchanged
+   * - ``core_rst_n``, then ``trst_n``
+     - 0, 0, 0
+     - Reset values
+
+.. end bist reset table
+
+A core reset clears the core's fail flags and done, so the register port reads the reset values.
+It does not reach the TAP, whose copy of F stays until a new start, so a tester can still see what
+the last run found after the system has reset the core. Done reads 0 there, and a result counts only
+with done = 1. The port reset touches neither the core nor the TAP.
+``trst_n`` clears the TAP's copy and its edge detector on done, but the core's done is still high,
+so the first ``tck`` edge after the reset sees done rise again and takes F once more. The register
+therefore reads as before, and it is cleared for good only when done is low, as after a core reset.
+Test-Logic-Reset reached through ``tap_tms`` only selects IDCODE and leaves the copy as it is.
 
 
 Register map
@@ -732,6 +831,9 @@ A reset of one domain leaves the other two running.
 * ``trst_n`` alone puts the TAP in Test-Logic-Reset with IDCODE selected. The core and a BIST run in
   progress are not affected, and the result of a finished run can still be read afterwards.
 
+What the TAP and the register port show of a BIST result after each of these resets is given in
+`BIST results after a reset`_.
+
 
 Scan
 ====
@@ -779,9 +881,10 @@ it.
    * - Core at 53%
      - 16,049 um\ :sup:`2`
 
-The core comes to 160.218 by 100.170 um and the die to 162.378 by 102.330 um (1.59:1). The
-netlist has about half the cells that the plan assumed, so the die is smaller than the plan's 182
-by 114 um. After the clock trees, timing repair and hold cells the layout holds 25,888 cells
+The core comes to 160.218 by 100.170 um and the die to 162.378 by 102.330 um (1.59:1), or
+16,616 um\ :sup:`2` against the limit of 16,700 um\ :sup:`2` that the outline at 53% sets. The
+plan's first estimate of 48,000 cells gave a die of 182 by 114 um, and the corrected size of
+about 23,000 cells gives this one. After the clock trees, timing repair and hold cells the layout holds 25,888 cells
 besides macros, taps and fill (3,583 um\ :sup:`2`), and the placed cells and taps take 55.3% of
 the core.
 
@@ -880,18 +983,26 @@ The power grid has these layers.
    * - M7
      - One pair of 0.544 um straps in the middle of each of the 15 gaps between the bands,
        carrying the vias from M6 to M8
-   * - M8, M9
-     - Straps of 1.6 um at a 5.2 um pitch with 1.0 um between them, VDD and VSS alternating
+   * - M8
+     - Straps of 2.0 um, the layer's widest, at a 6.0 um pitch, VDD and VSS alternating
+   * - M9
+     - Straps of 3.0 um at an 8.0 um pitch, VDD and VSS alternating
 
 The M9 straps are the block's supply pins. The vias from M6 to M7 and from M8 to M9 are set at cut
-pitches of 0.078 and 0.114 um, because the default via arrays break the kit's cut spacing.
+pitches of 0.078 and 0.114 um, because the default via arrays break the kit's cut spacing. Long M8
+and M9 edges need 1 um of spacing, so the mesh is made of a few wide straps. Most of the static
+drop is taken in this mesh between the bumps and the macro row, which draws 26 mW in the south of
+the die, so the straps are as wide as the rules allow on M8 and as wide on M9 as still leaves two
+straps of each net under every bump pad (see the record *Closure with margin*).
 
 Bumps sit on a 50 um grid over the block, VDD and VSS alternating in a checkerboard, which is the
 stricter reading of a 50 um pitch. The grid is centred on the die with as few bumps as that pitch
 allows, which gives three columns (x = 31.2, 81.2 and 131.2 um) and two rows (y = 26.2 and
 76.2 um), three bumps for each rail. A bump's pad is 16 um square and feeds each M9 strap of its
-net under it at one point, three or four straps a bump and ten feed points a rail. These points
-are the sign-off's power sources, written from the final layout by ``make bumps``.
+net under it at one point, two or three straps a bump and seven or eight feed points a rail. These
+points are the sign-off's power sources, written from the final layout by ``make bumps``. The
+chip's bump array is fixed at the top, so this alignment is a placement rule for each instance of
+the block, stated in *Unst-BPU integration notes*.
 
 Static IR is limited to 3% of the supply per rail at 1.25 times the higher of two loads (sustained
 prediction and update, or BIST on all macros). Static drop scales with current, so this is 2.4% at

@@ -791,6 +791,22 @@ package bpu_ref_model_pkg;
       cycle++;
     endfunction
 
+    function void count_update(bpu_update upd);
+      update_count++;
+      if (upd.redirect) redirect_count++;
+    endfunction
+
+    // The edge that ends the first cycle of a BIST hold. The hold empties the ring and the
+    // pipelines, so the update in U1 and one accepted in this cycle are dropped whole. They release
+    // no tag, train nothing and leave the error bit as it is, but the counters count both. The U2
+    // writes due at this edge and the checkpoint of the block in P1 are lost to the BIST multiplexers.
+    function void bist_hold(bit upd_fire, bpu_update upd);
+      if (u1 != null) count_update(u1);
+      if (upd_fire) count_update(upd);
+      reinit(1'b0);
+      cycle++;
+    endfunction
+
     // the restored folds must equal the folds of the buffer itself
     function void check_restored_folds();
       logic [10:0] index_value;

@@ -21,6 +21,10 @@ module unst_bpu_tb;
   localparam int BIST_HOLD_MIN = 6 * 129 + 128;
   localparam int BIST_HOLD_MAX = 6 * 129 + 128 + 16;
 
+  // The core is held from the third core_clk edge after the TAP raises the start request, two for
+  // the synchronizer and one for the running flag.
+  localparam int BIST_START_EDGES = 3;
+
   // run age at the start of a TAP poll that surely captures the running bit
   localparam int BIST_POLL_AGE_MIN = 40;
   localparam int BIST_POLL_AGE_MAX = 600;
@@ -161,7 +165,6 @@ module unst_bpu_tb;
   typedef enum int {
     CORE_RESET,
     CORE_STRICT,
-    CORE_LOOSE,
     CORE_BIST
   } core_mode_t;
 
@@ -244,7 +247,6 @@ module unst_bpu_tb;
   bit     wrong_path = 0;
   int     gap_left = 0;
   int     stall_left = 0;
-  int     loose_low_cycles = 0;
   bit     probe_fetch = 0;
   bit     probe_update = 0;
   bit     log_responses = 0;
@@ -258,6 +260,15 @@ module unst_bpu_tb;
   int     bist_runs_seen = 0;
   longint bist_run_start = 0;
   int     bist_hold_cycles = 0;
+
+  // start request as the TAP raises it, and core_clk edges since then
+  bit     bist_request_pending = 0;
+  int     bist_request_edges = 0;
+
+  // an update offered in one cycle only, named by its core_clk edges after the start request
+  bpu_update timed_update = null;
+  int     timed_update_edges = 0;
+  bit     timed_update_taken = 0;
 
   // statistics and figures
   longint responses_checked = 0;
@@ -493,6 +504,7 @@ module unst_bpu_tb;
   retire_record_t current_record;
   bit current_from_queue;
   bit current_injected;
+  bit current_timed;
   injection_t current_injection;
 
   function automatic void choose_update();
@@ -501,6 +513,7 @@ module unst_bpu_tb;
     current_update = null;
     current_from_queue = 0;
     current_injected = 0;
+    current_timed = 0;
 
     if ((core_mode == CORE_RESET || first_ready_cycle) && probe_update) begin
       u = new;
@@ -513,7 +526,16 @@ module unst_bpu_tb;
       current_update = u;
       return;
     end
-    if (core_mode != CORE_STRICT && core_mode != CORE_LOOSE) return;
+    if (core_mode != CORE_STRICT) return;
+
+    // nothing else is offered while a timed update waits for its cycle
+    if (timed_update != null) begin
+      if (bist_request_pending && bist_request_edges == timed_update_edges) begin
+        current_update = timed_update;
+        current_timed = 1;
+      end
+      return;
+    end
 
     // Injected updates wait for an idle update pipe, so that the model's head is the head at U1. A plain
     // one lets a head that is due for a redirect go first, or the fetch unit would never leave its wrong path.
@@ -597,6 +619,9 @@ module unst_bpu_tb;
     end else if (current_from_queue) begin
       void'(retire_queue.pop_front());
       resume = current_record.trace_index + 1;
+    end else if (current_timed) begin
+      timed_update = null;
+      timed_update_taken = 1;
     end else if (probe_update) begin
       probe_update = 0;
     end
@@ -751,7 +776,7 @@ module unst_bpu_tb;
   endfunction
 
   // Compare the writes that landed at the last edge with those the model made at its last tick. Writes
-  // in a BIST start, a BIST run or a reset are kept for the checks at their end.
+  // in a BIST run or a reset are kept for the checks at their end.
   function automatic void check_macro_writes();
     macro_write_t seen [$];
     macro_write_t want [$];
@@ -776,11 +801,6 @@ module unst_bpu_tb;
             writes_checked++;
             want.delete(found);
           end
-        end
-        CORE_LOOSE: begin
-          if (found >= 0 && same_write(seen[k], want[found])) writes_checked++;
-          else bist_writes.push_back(seen[k]);
-          if (found >= 0) want.delete(found);
         end
         CORE_BIST: bist_writes.push_back(seen[k]);
         default: begin
@@ -893,6 +913,10 @@ module unst_bpu_tb;
     else edges_since_release <= edges_since_release + 1;
   end
 
+  always @(posedge core_clk) begin
+    if (bist_request_pending) bist_request_edges++;
+  end
+
   always @(negedge core_clk) core_step();
 
   function automatic void core_step();
@@ -900,6 +924,7 @@ module unst_bpu_tb;
     bit fetch_fire;
     bit update_fire;
     bit redirect_now;
+    bit hold_now;
     logic [47:0] addr;
     bit rsp_valid_now = (fetch_rsp_valid === 1'b1);
 
@@ -922,6 +947,10 @@ module unst_bpu_tb;
       if (fetch_req_ready !== 1'b0 || fetch_rsp_valid !== 1'b0 || upd_ready !== 1'b0) begin
         fail($sformatf("handshake output active during core reset: %b%b%b", fetch_req_ready, fetch_rsp_valid, upd_ready));
       end
+    end
+
+    if (core_mode == CORE_BIST && core_cycle == bist_run_start && (fetch_req_ready !== 1'b0 || upd_ready !== 1'b0)) begin
+      fail("both ready outputs must be low in the cycle after the BIST hold begins");
     end
 
     // leaving reset or BIST: the model restarts at the first ready cycle
@@ -969,19 +998,7 @@ module unst_bpu_tb;
     expected = model.outputs();
     if (core_mode == CORE_STRICT) begin
       check_strict(expected);
-    end else if (core_mode == CORE_LOOSE) begin
-      // BIST start in flight: a response may still come, and must then match
-      if (rsp_valid_now) begin
-        if (!expected.rsp_valid) fail("response that the model does not expect while BIST starts");
-        else check_response(expected);
-      end
-      loose_low_cycles = (upd_ready === 1'b1) ? 0 : loose_low_cycles + 1;
-    end
-
-    // responses
-    if (core_mode == CORE_STRICT || core_mode == CORE_LOOSE) begin
       if (rsp_valid_now) take_response();
-      else if (core_mode == CORE_LOOSE && expected.rsp_valid && inflight.size() > 0) void'(inflight.pop_front());
     end
 
     // update, then request
@@ -989,7 +1006,7 @@ module unst_bpu_tb;
     drive_update();
     update_fire = (current_update != null) && upd_ready === 1'b1 && core_rst_n;
     redirect_now = update_fire && current_update.redirect;
-    probe_update_fired_now = update_fire && !current_from_queue && !current_injected;
+    probe_update_fired_now = update_fire && !current_from_queue && !current_injected && !current_timed;
     if (update_fire) update_accepted();
     fetch_fire = drive_fetch(redirect_now);
     addr = fetch_req_addr;
@@ -1003,7 +1020,19 @@ module unst_bpu_tb;
     end
 
     // the first ready cycle after a reset is already strict
-    if (core_mode == CORE_STRICT || core_mode == CORE_LOOSE) begin
+    hold_now = bist_request_pending && bist_request_edges == BIST_START_EDGES;
+    if (hold_now) bist_request_pending = 0;
+    if (core_mode == CORE_STRICT && hold_now) begin
+      model.bist_hold(update_fire, update_fire ? current_update : null);
+      expected_writes.delete();
+      bist_runs_seen++;
+      bist_run_start = core_cycle + 1;
+      core_mode = CORE_BIST;
+      flush_fetch_unit();
+      injections.delete();
+      if (timed_update != null) fail("the timed update was not accepted by the first cycle of the BIST hold");
+      timed_update = null;
+    end else if (core_mode == CORE_STRICT) begin
       model.tick(fetch_fire, addr, update_fire, update_fire ? current_update : null);
       if (model.model_errors > 0) begin
         fail("reference model reported an inconsistency");
@@ -1011,14 +1040,6 @@ module unst_bpu_tb;
       end
       expected_writes = model.write_log;
       model.write_log.delete();
-    end
-
-    if (core_mode == CORE_LOOSE && loose_low_cycles >= 4) begin
-      bist_runs_seen++;
-      bist_run_start = core_cycle - loose_low_cycles + 1;
-      core_mode = CORE_BIST;
-      flush_fetch_unit();
-      injections.delete();
     end
   endfunction
 
@@ -1382,10 +1403,14 @@ module unst_bpu_tb;
       tap_step(k == length - 1, data_in[k], tdo);
       data_out[k] = tdo;
     end
-    if (on_update && core_mode == CORE_STRICT) core_mode = CORE_LOOSE;
-    if (on_update) loose_low_cycles = 0;
     tap_steps(1'b1, 1);
     tap_steps(1'b0, 1);
+
+    // the start request rises at the edge that leaves Update-DR
+    if (on_update) begin
+      bist_request_pending = 1;
+      bist_request_edges = 0;
+    end
   endtask
 
   task automatic tap_expect_idcode(string when);
@@ -2047,8 +2072,15 @@ module unst_bpu_tb;
   endtask
 
   task automatic test_bist_fault();
-    int index = macro_index(bpu_fault_pkg::stuck_instance);
+    int index;
     logic [63:0] value;
+    if (bpu_fault_pkg::stuck_instance == "") begin
+      bpu_fault_pkg::stuck_instance = "u_tage_t6";
+      bpu_fault_pkg::stuck_row = 93;
+      bpu_fault_pkg::stuck_bit = 41;
+      bpu_fault_pkg::stuck_value = 1'b0;
+    end
+    index = macro_index(bpu_fault_pkg::stuck_instance);
     mix = quiet_mix();
     if (index < 0) begin
       fail($sformatf("no macro named %s", bpu_fault_pkg::stuck_instance));
@@ -2122,8 +2154,7 @@ module unst_bpu_tb;
     mix.retire_delay_max = 40;
     core_cycles(150);
 
-    // Updates stop before the start, since what a start does to an update in U1 or U2 is not defined.
-    // The ring fills meanwhile, so every tag is in flight when the run starts.
+    // Updates stop before the start, so the ring fills and every tag is in flight when the run starts
     mix.update_on = 0;
     probe_fetch = 1;
     bist_start();
@@ -2136,6 +2167,182 @@ module unst_bpu_tb;
     drain();
     if (!model.error) fail("error bit was not set before the BIST run");
     check_all_registers();
+  endtask
+
+  // One BIST run with a single update offered in one cycle next to the start. cycles_before counts
+  // back from the first held cycle, so 1 puts the update in U1 in that cycle. The error bit is
+  // cleared first, and the rule gives its value after the run. Filling the ring afterwards shows
+  // that the run emptied it.
+  typedef struct {
+    string what;
+    int    cycles_before;
+    bit    redirect;
+    bit    live_ring;
+    int    tag_offset;
+    bit    error_after;
+  } hold_case_t;
+
+  task automatic bist_hold_case(hold_case_t c);
+    bpu_update u = new;
+    slot_meta_t slot0 = '0;
+    slot_meta_t slot1 = '0;
+    drain();
+    reg_write(REG_CONTROL, 32'h7);
+    if (c.live_ring) begin
+      mix = steady_mix(2);
+      mix.update_on = 0;
+      while (model.count < 12) @(negedge core_clk);
+      mix.fetch_on = 0;
+      core_cycles(6);
+    end
+
+    // a provider hit in slot 0 and a free allocation in slot 1, so that training writes
+    slot0.prov = 4'd3;
+    slot0.prov_ctr = 3'(rng.next());
+    slot0.prov_u = 2'(rng.next());
+    slot0.prov_row = 7'(rng.next());
+    slot0.prov_e = 1'(rng.next());
+    slot0.cls = 3'(rng.range(0, 4));
+    slot0.w0 = 6'(rng.next());
+    slot1.bim = 2'(rng.next());
+    slot1.alloc = 4'd6;
+    slot1.alloc_free = 1'b1;
+    slot1.alloc_row = 7'(rng.next());
+    slot1.alloc_tag = 11'(rng.next());
+    slot1.cls = 3'(rng.range(0, 4));
+    slot1.w1 = 6'(rng.next());
+    u.addr = rng.address();
+    u.meta = '0;
+    u.meta[SLOT_META_BITS-1:0] = slot0;
+    u.meta[2*SLOT_META_BITS-1:SLOT_META_BITS] = slot1;
+    u.meta[142:136] = 7'(rng.next());
+    u.ckpt = 6'(int'(model.head) + c.tag_offset);
+    u.br_valid = 2'b11;
+    u.taken = 2'(rng.next());
+    u.redirect = c.redirect;
+    timed_update = u;
+    timed_update_edges = BIST_START_EDGES - c.cycles_before;
+    timed_update_taken = 0;
+
+    bist_start();
+    bist_wait_done();
+    wait_core_strict();
+    if (!timed_update_taken) fail($sformatf("%s: the update was not accepted", c.what));
+    if (model.error !== c.error_after) fail($sformatf("%s: the model's error bit is %b, not %b", c.what, model.error, c.error_after));
+    reg_expect_model(REG_STATUS);
+
+    fill_ring(64);
+    mix = normal_mix();
+    core_cycles(300);
+    drain();
+    check_all_registers();
+    $display("INFO BIST hold: %s, error bit %b", c.what, c.error_after);
+  endtask
+
+  task automatic test_bist_hold();
+    hold_case_t cases [8] = '{
+      // in U1 or accepted in the first held cycle, so dropped whole
+      '{"plain update with a live tag that is not the oldest in U1", 1, 0, 1, 5, 0},
+      '{"plain update on an empty ring in U1", 1, 0, 0, 0, 0},
+      '{"plain update with the oldest tag in U1", 1, 0, 1, 0, 0},
+      '{"redirect with a dead tag in R1", 1, 1, 0, 9, 0},
+      '{"redirect with a live tag that is not the oldest in R1", 1, 1, 1, 3, 0},
+      '{"plain update with a wrong tag accepted in the first held cycle", 0, 0, 1, 5, 0},
+
+      // in U1 one cycle before the hold, so judged as usual
+      '{"plain update with a wrong tag in U1 before the hold", 2, 0, 1, 5, 1},
+      '{"valid redirect in R1 before the hold", 2, 1, 1, 0, 0}
+    };
+    mix = quiet_mix();
+    foreach (cases[k]) bist_hold_case(cases[k]);
+  endtask
+
+  // What the TAP register ({fail, running, done}) and the register port show of a failing run after
+  // each reset alone, in the order of the specification's table. The core reset comes last because
+  // it clears the core's result, and a TAP reset after it shows that nothing is taken again.
+  typedef struct {
+    string after;
+    bit    tap_fail;
+    bit    tap_done;
+    bit    core_result;
+  } reset_view_t;
+
+  task automatic test_bist_resets();
+    reset_view_t views [6] = '{
+      '{"the failing run", 1, 1, 1},
+      '{"port_rst_n alone", 1, 1, 1},
+      '{"Test-Logic-Reset by TMS alone", 1, 1, 1},
+      '{"trst_n alone", 1, 1, 1},
+      '{"core_rst_n alone", 1, 0, 0},
+      '{"core_rst_n, then trst_n", 0, 0, 0}
+    };
+    logic [NUM_MACROS-1:0] planted = '0;
+    logic [63:0] value;
+    logic [15:0] tap_value;
+    logic [31:0] bist_value;
+    logic [31:0] status_value;
+
+    mix = quiet_mix();
+    bpu_fault_pkg::stuck_instance = "u_sc_w1";
+    bpu_fault_pkg::stuck_row = 77;
+    bpu_fault_pkg::stuck_bit = 12;
+    bpu_fault_pkg::stuck_value = 1'b1;
+    planted[macro_index(bpu_fault_pkg::stuck_instance)] = 1'b1;
+    bist_fail_expected = planted;
+    bist_start();
+    bist_wait_done();
+    wait_core_strict();
+
+    foreach (views[k]) begin
+      case (k)
+        1: begin
+          @(negedge port_clk);
+          #(port_period_ns * 0.3);
+          port_rst_n = 0;
+          repeat (3) @(negedge port_clk);
+          port_rst_n = 1;
+        end
+        2: tap_reset_by_tms();
+        3, 5: begin
+          @(negedge tck);
+          tap_tms = 1'b1;
+          #(tck_period_ns * 0.2);
+          trst_n = 0;
+          #(tck_period_ns * 1.3);
+          trst_n = 1;
+        end
+        4: begin
+          set_core_reset_pin(1'b0);
+          #(core_period_ns * 4);
+          set_core_reset_pin(1'b1);
+          wait_core_strict();
+        end
+        default: ;
+      endcase
+      if (k == 2 || k == 3) tap_expect_idcode({"after ", views[k].after});
+
+      tap_value = '0;
+      tap_value[0] = views[k].tap_done;
+      if (views[k].tap_fail) tap_value[2 +: NUM_MACROS] = planted;
+      tap_shift_ir(IR_BIST);
+      tap_shift_dr(64'h0, NUM_MACROS + 2, value);
+      if (value[15:0] !== tap_value) begin
+        fail($sformatf("BIST register through the TAP after %s %h, expected %h", views[k].after, value[15:0], tap_value));
+      end
+
+      bist_value = '0;
+      status_value = '0;
+      status_value[0] = model.error;
+      if (views[k].core_result) bist_value[NUM_MACROS-1:0] = planted;
+      bist_value[16] = views[k].core_result;
+      status_value[3] = views[k].core_result;
+      reg_expect(REG_BIST, bist_value, {"after ", views[k].after});
+      reg_expect(REG_STATUS, status_value, {"after ", views[k].after});
+    end
+
+    // The sweeps wrote the stuck bit into its row, so later traffic would read it. The next
+    // power-up sweep clears it.
+    bpu_fault_pkg::stuck_instance = "";
   endtask
 
   // sustained requests until the ring is full, with updates held back
@@ -2420,10 +2627,74 @@ module unst_bpu_tb;
   // main
   // -------------------------------------------------------------------------
 
+  // A run may name several tests joined by "+", which run one after the other, each from its own
+  // power-up. Sign-off allows twelve runs, and a comma would split the name in the scripts that
+  // turn run names back into plusargs.
+  function automatic void split_tests(string list, ref string names [$]);
+    int from = 0;
+    for (int k = 0; k <= list.len(); k++) begin
+      if (k == list.len() || list[k] == "+") begin
+        if (k > from) names.push_back(list.substr(from, k - 1));
+        from = k + 1;
+      end
+    end
+  endfunction
+
+  // One test from its own power-up, and what it must have exercised. Its power-up sweep counts
+  // with it.
+  task automatic run_test(string name);
+    longint responses_before = responses_checked;
+    longint writes_before = writes_checked;
+    longint sweep_before = sweep_writes_checked;
+    longint bist_before = bist_writes_checked;
+    longint hits_before = provider_hits;
+    int allocations_before = model.stat_allocations;
+    int overrides_before = model.stat_sc_overrides;
+    int loop_before = model.stat_loop_overrides;
+    int restores_before = model.stat_restores;
+    int recoveries_before = model.stat_recoveries;
+    bit quiet_test = name == "bist_fault" || name == "bist_resets";
+
+    test_name = name;
+    $display("INFO test %s seed %0d core period %0.4f ns", name, seed, core_period_ns);
+    mix = quiet_mix();
+    tap_tms = 1'b1;
+    power_up();
+    case (name)
+      "workload": test_workload();
+      "random": test_random();
+      "resets": test_resets();
+      "regport": test_regport();
+      "tap": test_tap();
+      "bist": test_bist();
+      "bist_fault": test_bist_fault();
+      "bist_traffic": test_bist_traffic();
+      "bist_hold": test_bist_hold();
+      "bist_resets": test_bist_resets();
+      "bad_tags": test_bad_tags();
+      "fixed_lag": test_fixed_lag();
+      "controls": test_controls();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+
+    if (!quiet_test && responses_checked == responses_before) fail($sformatf("%s checked no response", name));
+    if (!quiet_test && writes_checked == writes_before) fail($sformatf("%s compared no table write with the model", name));
+    if (sweep_writes_checked == sweep_before) fail($sformatf("%s checked no sweep write", name));
+    if (name.substr(0, 3) == "bist" && bist_writes_checked == bist_before) fail($sformatf("%s checked no BIST write", name));
+    if ((name == "random" || name == "workload") && (model.stat_allocations == allocations_before
+        || model.stat_sc_overrides == overrides_before || model.stat_loop_overrides == loop_before
+        || model.stat_restores == restores_before || provider_hits == hits_before)) begin
+      fail("traffic left a predictor feature unexercised");
+    end
+    if (name == "bad_tags" && model.stat_recoveries - recoveries_before < 2) fail("fewer than two recoveries from bad redirects");
+  endtask
+
   initial begin
+    string tests_arg;
+    string names [$];
     string stuck_instance;
     int value;
-    void'($value$plusargs("test=%s", test_name));
+    if (!$value$plusargs("test=%s", tests_arg)) tests_arg = "random";
     void'($value$plusargs("mix=%s", mix_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", core_period_ns));
@@ -2433,35 +2704,15 @@ module unst_bpu_tb;
     if ($value$plusargs("stuck_row=%d", value)) bpu_fault_pkg::stuck_row = value;
     if ($value$plusargs("stuck_bit=%d", value)) bpu_fault_pkg::stuck_bit = value;
     if ($value$plusargs("stuck_value=%d", value)) bpu_fault_pkg::stuck_value = value[0];
-    if (test_name == "bist_fault" && bpu_fault_pkg::stuck_instance == "") begin
-      bpu_fault_pkg::stuck_instance = "u_tage_t6";
-      bpu_fault_pkg::stuck_row = 93;
-      bpu_fault_pkg::stuck_bit = 41;
-      bpu_fault_pkg::stuck_value = 1'b0;
-    end
 
     model = new(NUM_TAGGED);
     model.log_writes = 1;
     rng = new(seed * 7919 + 1);
     code_path = new(PROGRAM_MIXED, seed);
-    mix = quiet_mix();
-    $display("INFO test %s seed %0d core period %0.4f ns", test_name, seed, core_period_ns);
 
-    power_up();
-    case (test_name)
-      "workload": test_workload();
-      "random": test_random();
-      "resets": test_resets();
-      "regport": test_regport();
-      "tap": test_tap();
-      "bist": test_bist();
-      "bist_fault": test_bist_fault();
-      "bist_traffic": test_bist_traffic();
-      "bad_tags": test_bad_tags();
-      "fixed_lag": test_fixed_lag();
-      "controls": test_controls();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    split_tests(tests_arg, names);
+    if (names.size() == 0) fail("no test named");
+    foreach (names[k]) run_test(names[k]);
 
     $display("INFO %0d responses checked, %0d requests, %0d updates, %0d redirects, %0d squashed requests from R0, %0d mispredictions",
              responses_checked, fetch_fires, update_fires, redirect_fires, r0_accepts, mispredicts);
@@ -2472,15 +2723,6 @@ module unst_bpu_tb;
              rp_rise_min, rp_rise_max, rp_fall_max);
     $display("INFO writes: %0d compared with the model, %0d sweep and %0d BIST writes checked", writes_checked,
              sweep_writes_checked, bist_writes_checked);
-    if (test_name != "bist_fault" && responses_checked == 0) fail("no response was checked");
-    if (test_name != "bist_fault" && writes_checked == 0) fail("no table write was compared with the model");
-    if (sweep_writes_checked == 0) fail("no sweep write was checked");
-    if (test_name.substr(0, 3) == "bist" && bist_writes_checked == 0) fail("no BIST write was checked");
-    if ((test_name == "random" || test_name == "workload") && (model.stat_allocations == 0 || model.stat_sc_overrides == 0
-        || model.stat_loop_overrides == 0 || model.stat_restores == 0 || provider_hits == 0)) begin
-      fail("traffic left a predictor feature unexercised");
-    end
-    if (test_name == "bad_tags" && model.stat_recoveries < 2) fail("fewer than two recoveries from bad redirects");
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", error_count);
     $finish;
