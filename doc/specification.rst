@@ -884,9 +884,9 @@ it.
 The core comes to 160.218 by 100.170 um and the die to 162.378 by 102.330 um (1.59:1), or
 16,616 um\ :sup:`2` against the limit of 16,700 um\ :sup:`2` that the outline at 53% sets. The
 plan's first estimate of 48,000 cells gave a die of 182 by 114 um, and the corrected size of
-about 23,000 cells gives this one. After the clock trees, timing repair and hold cells the layout holds 25,888 cells
-besides macros, taps and fill (3,583 um\ :sup:`2`), and the placed cells and taps take 55.3% of
-the core.
+about 23,000 cells gives this one. After the clock trees, timing repair and hold cells the layout
+holds 26,928 cells besides macros, taps and fill (3,667 um\ :sup:`2`), and the placed cells and
+taps take 55.8% of the core.
 
 Macros and channels
 -------------------

@@ -9,3 +9,7 @@ signoff_3,fill,91.2,0,-1.7,0,0,3606.9,sign-off (shift hold),route.rst
 signoff_4,fill,90.0,0,8.5,0,0,3614.4,sign-off (all modes pass),route.rst
 signoff_5,fill,85.3,0,4.4,6,0,3574.3,sign-off (chain ends and trst_n buffer),route.rst
 record_f8244e2,fill,85.3,0,4.4,,0,3574.3,sign-off (whole run: SIGNOFF PASS),signoff.rst
+rebuilt_0acde82,fill,85.3,0,4.4,6,,3574.3,sign-off slack (rebuilt run of record layout),closure.rst
+mesh,fill,91.3,0,13.6,2,0,3642.6,sign-off slack (M8 and M9 widened; scan_en by place; ECO hold margin),closure.rst
+density_0.60_gate,global_route,,,,2,,,flow (global route stops on overflow),closure.rst
+final,fill,43.2,0,14.1,0,0,3667.0,sign-off slack (placement density 0.45),closure.rst
