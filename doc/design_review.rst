@@ -17,8 +17,7 @@ late prediction. Each finding is covered by a testbench run (named by its ``test
 layout report. Every testbench run passes on the RTL under the sign-off command and, in its gate
 simulation, on the synthesized and the final netlist. The layout covers were read from the whole
 sign-off run and the layout records named in the README. A cover that does not exist yet is marked
-planned. The runs of DR-17 and DR-18 have passed on the RTL, but have not yet been through gate
-simulation.
+planned.
 
 .. list-table::
    :header-rows: 1

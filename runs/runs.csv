@@ -13,3 +13,4 @@ rebuilt_0acde82,fill,85.3,0,4.4,6,,3574.3,sign-off slack (rebuilt run of record 
 mesh,fill,91.3,0,13.6,2,0,3642.6,sign-off slack (M8 and M9 widened; scan_en by place; ECO hold margin),closure.rst
 density_0.60_gate,global_route,,,,2,,,flow (global route stops on overflow),closure.rst
 final,fill,43.2,0,14.1,0,0,3667.0,sign-off slack (placement density 0.45),closure.rst
+record_61503f7,fill,43.2,0,14.1,0,0,3667.0,sign-off (whole run: SIGNOFF PASS),signoff.rst
