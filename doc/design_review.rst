@@ -66,8 +66,10 @@ planned.
        13 macros.
      - minor
      - Widths follow NUM_TAGGED (NUM_TAGGED + 4 and NUM_TAGGED + 3).
-     - ``test=bist``, ``test=bist_fault`` and ``test=tap`` at NUM_TAGGED = 10. Runs at 8 and 9
-       planned.
+     - ``test=bist``, ``test=bist_fault`` and ``test=tap`` at NUM_TAGGED = 8, 9 and 10, with all
+       twelve bench runs at each value, and stuck bits placed in the last tagged table, the bimodal
+       table and both corrector tables at 8 and 9 (``make num_tagged``, record *Tagged tables at
+       8, 9 and 10*).
    * - DR-6
      - Tags 10 to 25 are live and an update arrives with tag 11. It was ignored, so tag 10 was never
        released, all later updates mismatched, and the ring filled and stopped fetch until reset.

@@ -28,7 +28,12 @@ Sizes and macros
 
 The number of tagged tables is the package parameter ``NUM_TAGGED``, 10 in this build, with 8 and 9
 also legal. The number of macros ``NUM_MACROS`` is ``NUM_TAGGED + 4``. Below, N stands for
-``NUM_TAGGED``, and widths are given for N = 10.
+``NUM_TAGGED``, and widths are given for N = 10. At N = 8 and 9 every testbench run passes, and
+the workload keeps one fetch and one update per cycle with a response latency of 4 cycles and a
+redirect restart of 3, as at N = 10. Synthesis gives 20,723 and 21,709 cells there, against 22,655
+at 10. The floorplan is given for N = 10 only. At N = 9 the row would hold twelve two-port macros in
+six pairs, and at N = 8 eleven with ``u_tage_t7`` alone at the east end, and neither has been laid
+out.
 
 Macros are numbered in one order, which the BIST result bits, the init sweep and all other lists of
 macros follow. Indices 0 to N+2 are two-port macros.
