@@ -43,11 +43,15 @@ Centred (signed off)           (31.2, 26.2)                 1.82% (VSS)
 Moved 25 um in x               (56.2, 26.2)                 1.67% (VDD)
 Moved 25 um in y               (31.2, 51.2)                 1.55% (VDD)
 Moved 25 um in x and y         (6.2, 1.2)                   1.28% (VDD)
+Moved -25 um in x              (6.2, 26.2)                  1.58% (VDD)
+Moved -25 um in y              (31.2, 1.2)                  1.44% (VSS)
+Moved 25 um in x, -25 in y     (6.2, 51.2)                  1.35% (VSS)
 =============================  ===========================  ===================
 
-The limit is 2.4% at the higher load. Any other alignment, and the moves above with VDD and VSS
-exchanged, has not been run, so the rule is binding: a placement at such an alignment needs its own
-IR run (``make bumps_shifted`` shows how the feed points are made for a moved array).
+The limit is 2.4% at the higher load. A move of -25 um gives the bump places of +25 um with VDD and
+VSS exchanged, so the table covers both colourings of every half-pitch alignment. No other offset
+has been run, so the rule is binding: a placement at another alignment needs its own IR run
+(``make bumps_shifted`` shows how the feed points are made for a moved array).
 
 
 Fetch and retire at a redirect

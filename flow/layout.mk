@@ -188,8 +188,9 @@ $(HANDOFF_DIR)/unst_bpu_%.lib: $(HANDOFF_DIR)/unst_bpu_%.spef $(HANDOFF_DIR)/sdc
 CLEAN_DIRS += $(PNR_DIR) $(HANDOFF_DIR)
 
 # Bump feed points with the chip's bump array moved by half a pitch against
-# the block, for the IR runs of the placement rule
-BUMP_SHIFTS := shift_x:25:0 shift_y:0:25 shift_xy:25:25
+# the block, for the IR runs of the placement rule. A move of -25 um puts the
+# bumps where +25 um does, with VDD and VSS exchanged.
+BUMP_SHIFTS := shift_x:25:0 shift_y:0:25 shift_xy:25:25 swap_x:-25:0 swap_y:0:-25 swap_xy:25:-25
 BUMPS_SHIFTED := $(foreach shift,$(BUMP_SHIFTS),build/bumps/$(word 1,$(subst :, ,$(shift))).toml)
 
 .PHONY: bumps_shifted ir_breakdown

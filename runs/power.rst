@@ -53,11 +53,14 @@ Centred (placement rule)       3             3             1.68% (10.6 mV)      
 Moved 25 um in x               4             4             1.67% (10.5 mV)      1.53% (9.6 mV)
 Moved 25 um in y               4             5             1.55% (9.8 mV)       1.16% (7.3 mV)
 Moved 25 um in x and y         6             6             1.28% (8.1 mV)       1.20% (7.6 mV)
+Moved -25 um in x              4             4             1.58% (10.0 mV)      1.38% (8.7 mV)
+Moved -25 um in y              5             4             1.32% (8.4 mV)       1.44% (9.1 mV)
+Moved 25 um in x, -25 in y     6             6             1.31% (8.3 mV)       1.35% (8.5 mV)
 =============================  ============  ============  ===================  ===================
 
-Every moved array reads lower than the centred one, because each puts more bumps over the die. The
-centred array, which has the fewest, is the worst of the four, so the limit holds at these four
-alignments. Other offsets, and the same moves with VDD and VSS exchanged (a move of -25 um), were
-not run. The exchanged moves should read close to the table with the two rails swapped, because
-the two nets' straps alternate evenly, but no run shows it. The placement rule in *Unst-BPU
-integration notes* therefore stays binding for any alignment not in the table.
+A move of -25 um puts the bumps where a move of +25 um does, with VDD and VSS exchanged, so the
+six moves cover both colourings of each half-pitch position. Every moved array reads lower than the
+centred one, because each puts more bumps over the die. The centred array, which has the fewest, is
+the worst of the seven, so the limit holds at all of them, with 0.58% to spare at worst. Offsets
+other than whole and half pitches were not run, so the placement rule in *Unst-BPU integration
+notes* stays binding for them.
