@@ -69,7 +69,9 @@ planned.
      - ``test=bist``, ``test=bist_fault`` and ``test=tap`` at NUM_TAGGED = 8, 9 and 10, with all
        twelve bench runs at each value, and stuck bits placed in the last tagged table, the bimodal
        table and both corrector tables at 8 and 9 (``make num_tagged``, record *Tagged tables at
-       8, 9 and 10*).
+       8, 9 and 10*). In the bench's own list, ``test=bist_fault+bist_resets`` places a stuck bit
+       in the bimodal table and in each corrector table, and expects the fail flag at NUM_TAGGED,
+       NUM_TAGGED + 1 and NUM_TAGGED + 2 and no other.
    * - DR-6
      - Tags 10 to 25 are live and an update arrives with tag 11. It was ignored, so tag 10 was never
        released, all later updates mismatched, and the ring filled and stopped fetch until reset.
@@ -184,6 +186,8 @@ planned.
        copy until a new start, and takes it again after ``trst_n`` while done is high. A result
        counts only with done = 1.
      - ``test=bist_resets``, with each reset applied alone after a run with a planted stuck bit
+       and again after a clean run. The TAP's BIST register and the BIST and STATUS registers, the
+       pass bit included, are read after every reset.
 
 The review did not check the metadata map field by field, logic power, the actual bump positions on
 the die, clock tree skew, the SLVT share, or the read-during-write behaviour of real macros, which

@@ -2071,6 +2071,21 @@ module unst_bpu_tb;
     check_all_registers();
   endtask
 
+  // one run with a single stuck bit, which must raise the fail flag of macro index and no other
+  task automatic bist_stuck_run(string macro, int row, int bit_index, bit value, int index);
+    bpu_fault_pkg::stuck_instance = macro;
+    bpu_fault_pkg::stuck_row = row;
+    bpu_fault_pkg::stuck_bit = bit_index;
+    bpu_fault_pkg::stuck_value = value;
+    bist_fail_expected = '0;
+    bist_fail_expected[index] = 1'b1;
+    bist_start();
+    bist_wait_done();
+    wait_core_strict();
+    check_bist_results();
+    $display("INFO stuck bit in %s row %0d bit %0d flagged as macro %0d", macro, row, bit_index, index);
+  endtask
+
   task automatic test_bist_fault();
     int index;
     logic [63:0] value;
@@ -2086,14 +2101,13 @@ module unst_bpu_tb;
       fail($sformatf("no macro named %s", bpu_fault_pkg::stuck_instance));
       return;
     end
-    bist_fail_expected = '0;
-    bist_fail_expected[index] = 1'b1;
-    bist_start();
-    bist_wait_done();
-    wait_core_strict();
-    check_bist_results();
-    $display("INFO stuck bit in %s row %0d bit %0d flagged as macro %0d", bpu_fault_pkg::stuck_instance,
-             bpu_fault_pkg::stuck_row, bpu_fault_pkg::stuck_bit, index);
+    bist_stuck_run(bpu_fault_pkg::stuck_instance, bpu_fault_pkg::stuck_row, bpu_fault_pkg::stuck_bit,
+                   bpu_fault_pkg::stuck_value, index);
+
+    // The bimodal and corrector tables are numbered after the tagged tables, so their flags move
+    // with NUM_TAGGED. Corrector table 1 is planted by bist_resets.
+    bist_stuck_run("u_bimodal", 127, 63, 1'b1, NUM_TAGGED);
+    bist_stuck_run("u_sc_w0", 0, 0, 1'b0, NUM_TAGGED + 1);
 
     // a bit stuck at 1 in the checkpoint macro, whose result is read again after a TAP reset
     bpu_fault_pkg::stuck_instance = "u_ckpt";
@@ -2257,7 +2271,7 @@ module unst_bpu_tb;
     foreach (cases[k]) bist_hold_case(cases[k]);
   endtask
 
-  // What the TAP register ({fail, running, done}) and the register port show of a failing run after
+  // What the TAP register ({fail, running, done}) and the register port show of a finished run after
   // each reset alone, in the order of the specification's table. The core reset comes last because
   // it clears the core's result, and a TAP reset after it shows that nothing is taken again.
   typedef struct {
@@ -2267,27 +2281,21 @@ module unst_bpu_tb;
     bit    core_result;
   } reset_view_t;
 
-  task automatic test_bist_resets();
+  task automatic bist_reset_views(logic [NUM_MACROS-1:0] planted, string run);
     reset_view_t views [6] = '{
-      '{"the failing run", 1, 1, 1},
+      '{"no reset", 1, 1, 1},
       '{"port_rst_n alone", 1, 1, 1},
       '{"Test-Logic-Reset by TMS alone", 1, 1, 1},
       '{"trst_n alone", 1, 1, 1},
       '{"core_rst_n alone", 1, 0, 0},
       '{"core_rst_n, then trst_n", 0, 0, 0}
     };
-    logic [NUM_MACROS-1:0] planted = '0;
+    string when;
     logic [63:0] value;
     logic [15:0] tap_value;
     logic [31:0] bist_value;
     logic [31:0] status_value;
 
-    mix = quiet_mix();
-    bpu_fault_pkg::stuck_instance = "u_sc_w1";
-    bpu_fault_pkg::stuck_row = 77;
-    bpu_fault_pkg::stuck_bit = 12;
-    bpu_fault_pkg::stuck_value = 1'b1;
-    planted[macro_index(bpu_fault_pkg::stuck_instance)] = 1'b1;
     bist_fail_expected = planted;
     bist_start();
     bist_wait_done();
@@ -2319,7 +2327,8 @@ module unst_bpu_tb;
         end
         default: ;
       endcase
-      if (k == 2 || k == 3) tap_expect_idcode({"after ", views[k].after});
+      when = {"after a ", run, " and ", views[k].after};
+      if (k == 2 || k == 3) tap_expect_idcode(when);
 
       tap_value = '0;
       tap_value[0] = views[k].tap_done;
@@ -2327,7 +2336,7 @@ module unst_bpu_tb;
       tap_shift_ir(IR_BIST);
       tap_shift_dr(64'h0, NUM_MACROS + 2, value);
       if (value[15:0] !== tap_value) begin
-        fail($sformatf("BIST register through the TAP after %s %h, expected %h", views[k].after, value[15:0], tap_value));
+        fail($sformatf("BIST register through the TAP %s %h, expected %h", when, value[15:0], tap_value));
       end
 
       bist_value = '0;
@@ -2336,13 +2345,28 @@ module unst_bpu_tb;
       if (views[k].core_result) bist_value[NUM_MACROS-1:0] = planted;
       bist_value[16] = views[k].core_result;
       status_value[3] = views[k].core_result;
-      reg_expect(REG_BIST, bist_value, {"after ", views[k].after});
-      reg_expect(REG_STATUS, status_value, {"after ", views[k].after});
+      status_value[4] = views[k].core_result && planted == '0;
+      reg_expect(REG_BIST, bist_value, when);
+      reg_expect(REG_STATUS, status_value, when);
     end
+  endtask
 
-    // The sweeps wrote the stuck bit into its row, so later traffic would read it. The next
-    // power-up sweep clears it.
+  task automatic test_bist_resets();
+    logic [NUM_MACROS-1:0] planted = '0;
+    mix = quiet_mix();
+
+    // failing run, corrector table 1 at NUM_TAGGED + 2
+    bpu_fault_pkg::stuck_instance = "u_sc_w1";
+    bpu_fault_pkg::stuck_row = 77;
+    bpu_fault_pkg::stuck_bit = 12;
+    bpu_fault_pkg::stuck_value = 1'b1;
+    planted[NUM_TAGGED + 2] = 1'b1;
+    bist_reset_views(planted, "failing run");
+
+    // The sweeps wrote the stuck bit into its row, and the clean run rewrites it. Its pass bit
+    // follows the core's done through every reset.
     bpu_fault_pkg::stuck_instance = "";
+    bist_reset_views('0, "clean run");
   endtask
 
   // sustained requests until the ring is full, with updates held back
