@@ -14,3 +14,4 @@ mesh,fill,91.3,0,13.6,2,0,3642.6,sign-off slack (M8 and M9 widened; scan_en by p
 density_0.60_gate,global_route,,,,2,,,flow (global route stops on overflow),closure.rst
 final,fill,43.2,0,14.1,0,0,3667.0,sign-off slack (placement density 0.45),closure.rst
 record_61503f7,fill,43.2,0,14.1,0,0,3667.0,sign-off (whole run: SIGNOFF PASS),signoff.rst
+record_bdb8b6c,fill,43.2,0,14.1,0,0,3667.0,sign-off (whole run: SIGNOFF PASS),signoff.rst

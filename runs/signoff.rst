@@ -1,41 +1,41 @@
 Sign-off run of record
 ======================
 
-The whole sign-off run on commit 61503f7, made with ``signoff run signoff/unst_bpu.toml --out
+The whole sign-off run on commit bdb8b6c, made with ``signoff run signoff/unst_bpu.toml --out
 build/signoff/unst_bpu -j 8 --record`` after ``make layout bumps``, which found every stage up to
 date. Its figures are in ``runs/signoff.csv``. The lines below are the verdict lines of its log, and
 a few figures from its report, with the notes left out::
 
-    N/A   frozen       the configuration freezes nothing
     N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
     N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 35 s
     PASS  size         2 of 2 items passed, 40 s
     PASS  structure    7 of 7 items passed, 42 s
-    PASS  design       14 of 14 items passed, 54 s
-    PASS  placement    4 of 4 items passed, 125 s
-    PASS  lvs          7 of 7 items passed, 140 s
-    PASS  grid         7 of 7 items passed, 179 s
-    PASS  equiv        6 of 6 items passed, 199 s
-    PASS  parasitics   3 of 3 items passed, 230 s
-    PASS  electrical   19 of 19 items passed, 230 s
-    PASS  slack        63 of 63 items passed, 231 s
-    PASS  corners      14 of 14 items passed, 231 s
-    PASS  rtl          6 of 6 items passed, 252 s
-    PASS  routing      6 of 6 items passed, 326 s
-    PASS  crossings    15 of 15 items passed, 354 s
-    PASS  macros       11 of 11 items passed, 362 s
-    PASS  bench        17 of 17 items passed, 657 s
-    PASS  coverage     3 of 3 items passed, 671 s
-    PASS  gatesim      24 of 24 items passed, 694 s
-    PASS  drc          3 of 3 items passed, 698 s
-    PASS  mutants      2 of 2 items passed, 744 s
-    PASS  power        5 of 5 items passed, 757 s
-    PASS  ir           2 of 2 items passed, 844 s
-    PASS  clocks       33 of 33 items passed, 888 s
-    PASS  constrained  26 of 26 items passed, 888 s
-    PASS  exceptions   3 of 3 items passed, 888 s
-    PASS  sdc          31 of 31 items passed, 889 s
+    PASS  design       14 of 14 items passed, 61 s
+    PASS  grid         7 of 7 items passed, 106 s
+    PASS  lvs          7 of 7 items passed, 147 s
+    PASS  rtl          6 of 6 items passed, 196 s
+    PASS  crossings    15 of 15 items passed, 282 s
+    PASS  parasitics   3 of 3 items passed, 338 s
+    PASS  electrical   19 of 19 items passed, 338 s
+    PASS  slack        63 of 63 items passed, 339 s
+    PASS  corners      14 of 14 items passed, 339 s
+    PASS  equiv        6 of 6 items passed, 424 s
+    PASS  routing      6 of 6 items passed, 457 s
+    PASS  coverage     3 of 3 items passed, 694 s
+    PASS  macros       11 of 11 items passed, 701 s
+    PASS  bench        17 of 17 items passed, 704 s
+    PASS  constrained  26 of 26 items passed, 707 s
+    PASS  clocks       33 of 33 items passed, 707 s
+    PASS  exceptions   3 of 3 items passed, 708 s
+    PASS  sdc          31 of 31 items passed, 708 s
+    PASS  gatesim      24 of 24 items passed, 716 s
+    PASS  drc          3 of 3 items passed, 730 s
+    PASS  mutants      2 of 2 items passed, 766 s
+    PASS  power        5 of 5 items passed, 794 s
+    PASS  ir           2 of 2 items passed, 868 s
     N/A   levels       no macro is a hardened block with a gds and no netlist
     PASS  goals        5 of 5 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
@@ -68,7 +68,8 @@ Against the run of record on f8244e2, setup in the functional mode is the same (
 slack of the block is now the raw ``core_rst_n`` path to ``upd_ready``, which only the capture mode
 times, and which the spread placement lengthened (see *Closure with margin*). The gate simulation
 ran every bench run on the synthesized and the final netlist, ``test=bist_hold`` and
-``test=bist_resets`` included.
+``test=bist_resets`` included. An earlier whole run on commit 61503f7, before the last bench
+change, gave the same verdict and the same figures.
 
 The size check reads the limits file's ``cells`` (46,000) as the planned size and bounds the
 synthesized count at 1.5 times that (69,000). The specification's planned size is about 23,000
