@@ -19,7 +19,8 @@ the run of record, with the bumps of ``signoff/bumps.toml`` or of ``make bumps_s
 
 The workload window is the measuring window of ``test=workload`` (fetch and update every cycle,
 3,528 ns). The BIST window runs from the start request to the done bit of ``test=bist``
-(2,040 ns). The workload load was also run in the whole sign-off run of record.
+(2,040 ns). The workload load was also run in the whole sign-off run of record, and the BIST load
+was run again on commit 8627a25, with the bench of the run of record, and gave the same figures.
 
 Both loads
 ----------
