@@ -63,6 +63,10 @@ $(SYNTH_NETLIST).sha256: $(MACRO_VIEWS) FORCE
 # layout, from its own include, which may set EQUIVALENCE_NETLIST and EARLY_DATABASE below
 -include flow/layout.mk
 
+# hand-off views, then the includes of their checks
+-include flow/handoff/handoff.mk
+-include $(filter-out flow/handoff/handoff.mk,$(sort $(wildcard flow/handoff/*.mk)))
+
 # own checks beside sign-off
 -include checks/checks.mk
 -include scripts/num_tagged.mk

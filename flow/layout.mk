@@ -117,75 +117,7 @@ layout_picture: $(PNR_DIR)/detail_place.odb $(PNR_DIR)/final.def
 pin_order: flow/pin_order.tcl flow/pin_table.tcl
 	tclsh flow/pin_table.tcl doc/pin_order.rst
 
-# Hand-off views for chip integration, from the final layout. Each corner's
-# timing model is written in a session of its own.
-HANDOFF_DIR := build/handoff
-HANDOFF_CORNERS := slow typical fast
-HANDOFF_MODES := func shift capture
-HANDOFF_SPEF := $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/unst_bpu_%.spef)
-HANDOFF_LIBERTY := $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/unst_bpu_%.lib)
-HANDOFF_SDC := $(HANDOFF_MODES:%=$(HANDOFF_DIR)/sdc/%.sdc) $(HANDOFF_DIR)/sdc/func_no_drivers.sdc
-HANDOFF_VIEWS := $(HANDOFF_DIR)/unst_bpu.gds $(HANDOFF_DIR)/unst_bpu.v $(HANDOFF_DIR)/unst_bpu.lef \
-	$(HANDOFF_SPEF) $(HANDOFF_LIBERTY) $(HANDOFF_SDC) $(HANDOFF_DIR)/unst_bpu.scandef
-HANDOFF_ENV = PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_DIR=$(HANDOFF_DIR) LAYOUT_DB=$(PNR_DIR)/fill.odb \
-	VIEWS_DIR=build/views CORNERS="$(HANDOFF_CORNERS)"
-
-# $(call handoff_run,SCRIPT,LOG,SETTINGS) runs flow/handoff/SCRIPT.tcl on the final database
-handoff_run = @mkdir -p $(HANDOFF_DIR)/logs && echo "hand-off: $(2)" \
-	&& $(HANDOFF_ENV) $(3) $(PNR) flow/handoff/$(1).tcl > $(HANDOFF_DIR)/logs/$(2).log 2>&1 \
-	|| { tail -20 $(HANDOFF_DIR)/logs/$(2).log; exit 1; }
-
-# Fails on any view that is missing or empty
-handoff_manifest = @missing=0; \
-	for view in $(HANDOFF_VIEWS); do \
-		if [ ! -s $$view ]; then echo "hand-off: $$view is missing or empty"; missing=$$((missing + 1)); fi; \
-	done; \
-	if [ $$missing -gt 0 ]; then echo "hand-off: $$missing of $(words $(HANDOFF_VIEWS)) views missing"; exit 1; fi; \
-	echo "hand-off: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF_DIR)"
-
-.PHONY: handoff handoff_check
-
-handoff: $(HANDOFF_VIEWS)
-	$(handoff_manifest)
-
-handoff_check:
-	$(handoff_manifest)
-
-$(HANDOFF_DIR)/unst_bpu.gds: $(PNR_DIR)/final.gds
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF_DIR)/unst_bpu.v: $(PNR_DIR)/final.v
-	@mkdir -p $(@D)
-	cp $< $@
-
-# The scan stitch writes the chains beside its database
-$(HANDOFF_DIR)/unst_bpu.scandef: $(PNR_DIR)/scan_stitch.odb
-	@mkdir -p $(@D)
-	cp $(PNR_DIR)/scan_stitch.scandef $@
-
-$(HANDOFF_MODES:%=$(HANDOFF_DIR)/sdc/%.sdc): $(HANDOFF_DIR)/sdc/%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
-
-# The timing models' SDC. Without the port drivers, which write_timing_model
-# would count into every arc, the top's own drivers are timed once.
-$(HANDOFF_DIR)/sdc/func_no_drivers.sdc: constraints/func.sdc
-	@mkdir -p $(@D)
-	sed '/^set_driving_cell/d' $< > $@
-	@if grep -q set_driving_cell $@; then echo "hand-off: a driving cell is left in $@"; rm $@; exit 1; fi
-
-$(HANDOFF_DIR)/unst_bpu.lef: $(PNR_DIR)/fill.odb flow/handoff/abstract.tcl
-	$(call handoff_run,abstract,abstract)
-
-$(HANDOFF_SPEF) &: $(PNR_DIR)/fill.odb flow/handoff/parasitics.tcl
-	$(call handoff_run,parasitics,parasitics)
-
-$(HANDOFF_DIR)/unst_bpu_%.lib: $(HANDOFF_DIR)/unst_bpu_%.spef $(HANDOFF_DIR)/sdc/func_no_drivers.sdc \
-		$(PNR_DIR)/fill.odb $(MACRO_VIEWS) flow/handoff/timing_model.tcl
-	$(call handoff_run,timing_model,timing_model_$*,CORNER=$* SDC_FILE=$(HANDOFF_DIR)/sdc/func_no_drivers.sdc)
-
-CLEAN_DIRS += $(PNR_DIR) $(HANDOFF_DIR)
+CLEAN_DIRS += $(PNR_DIR)
 
 # Bump feed points with the chip's bump array moved by half a pitch against
 # the block, for the IR runs of the placement rule. A move of -25 um puts the

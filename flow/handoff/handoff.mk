@@ -1,0 +1,63 @@
+# Hand-off views for chip integration and their checks, included by the Makefile
+
+# Views from the final layout. Each corner's timing model is written in a
+# session of its own.
+HANDOFF_DIR := build/handoff
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func shift capture
+HANDOFF_SPEF := $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/unst_bpu_%.spef)
+# The includes of the timing models and the constraints add theirs with +=.
+HANDOFF_VIEWS := $(HANDOFF_DIR)/unst_bpu.gds $(HANDOFF_DIR)/unst_bpu.v $(HANDOFF_DIR)/unst_bpu.lef \
+	$(HANDOFF_SPEF) $(HANDOFF_DIR)/unst_bpu.scandef
+HANDOFF_ENV = PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_DIR=$(HANDOFF_DIR) LAYOUT_DB=$(PNR_DIR)/fill.odb \
+	VIEWS_DIR=build/views CORNERS="$(HANDOFF_CORNERS)"
+
+# $(call handoff_run,SCRIPT,LOG,SETTINGS) runs flow/handoff/SCRIPT.tcl on the final database
+handoff_run = @mkdir -p $(HANDOFF_DIR)/logs && echo "hand-off: $(2)" \
+	&& $(HANDOFF_ENV) $(3) $(PNR) flow/handoff/$(1).tcl > $(HANDOFF_DIR)/logs/$(2).log 2>&1 \
+	|| { tail -20 $(HANDOFF_DIR)/logs/$(2).log; exit 1; }
+
+# Fails on any view that is missing or empty
+handoff_manifest = @missing=0; \
+	for view in $(HANDOFF_VIEWS); do \
+		if [ ! -s $$view ]; then echo "hand-off: $$view is missing or empty"; missing=$$((missing + 1)); fi; \
+	done; \
+	if [ $$missing -gt 0 ]; then echo "hand-off: $$missing of $(words $(HANDOFF_VIEWS)) views missing"; exit 1; fi; \
+	echo "hand-off: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF_DIR)"
+
+.PHONY: handoff handoff_views handoff_check handoff_checks
+
+# Each include names its views as prerequisites of handoff_views too, since
+# a prerequisite list is read before the later includes.
+handoff_views: $(HANDOFF_VIEWS)
+
+handoff: handoff_views
+	$(handoff_manifest)
+	@$(MAKE) -k --no-print-directory handoff_checks
+
+handoff_check:
+	$(handoff_manifest)
+
+# Each view's own check adds itself here, from its include beside this one.
+handoff_checks:
+
+$(HANDOFF_DIR)/unst_bpu.gds: $(PNR_DIR)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/unst_bpu.v: $(PNR_DIR)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The scan stitch writes the chains beside its database
+$(HANDOFF_DIR)/unst_bpu.scandef: $(PNR_DIR)/scan_stitch.odb
+	@mkdir -p $(@D)
+	cp $(PNR_DIR)/scan_stitch.scandef $@
+
+$(HANDOFF_DIR)/unst_bpu.lef: $(PNR_DIR)/fill.odb flow/handoff/abstract.tcl
+	$(call handoff_run,abstract,abstract)
+
+$(HANDOFF_SPEF) &: $(PNR_DIR)/fill.odb flow/handoff/parasitics.tcl
+	$(call handoff_run,parasitics,parasitics)
+
+CLEAN_DIRS += $(HANDOFF_DIR)
