@@ -25,7 +25,7 @@ handoff_manifest = @missing=0; \
 	if [ $$missing -gt 0 ]; then echo "hand-off: $$missing of $(words $(HANDOFF_VIEWS)) views missing"; exit 1; fi; \
 	echo "hand-off: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF_DIR)"
 
-.PHONY: handoff handoff_views handoff_check handoff_checks
+.PHONY: handoff handoff_views handoff_check handoff_checks handoff_failures
 
 # Each include names its views as prerequisites of handoff_views too, since
 # a prerequisite list is read before the later includes.
@@ -38,8 +38,11 @@ handoff: handoff_views
 handoff_check:
 	$(handoff_manifest)
 
-# Each view's own check adds itself here, from its include beside this one.
+# Each view's own check adds itself here, from its include beside this one,
+# and its run on a bad input to handoff_failures.
 handoff_checks:
+
+handoff_failures:
 
 $(HANDOFF_DIR)/unst_bpu.gds: $(PNR_DIR)/final.gds
 	@mkdir -p $(@D)
