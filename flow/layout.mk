@@ -105,13 +105,17 @@ CLOCK_REPORT_STAGE ?= fill
 clock_report: $(PNR_DIR)/$(CLOCK_REPORT_STAGE).odb
 	$(PNR_ENV) STAGE=$(CLOCK_REPORT_STAGE) $(PNR) flow/checks/clock_report.tcl
 
-# pictures of the placed and the routed design for the README
-layout_picture: $(PNR_DIR)/detail_place.odb $(PNR_DIR)/final.def
+# pictures of the placed and the routed design for the README, and an overview of the routed
+# block with its macros, M7 bands and supply mesh
+layout_picture: $(PNR_DIR)/detail_place.odb $(PNR_DIR)/final.def flow/picture.tcl \
+		flow/overview_picture.py
 	@mkdir -p doc/img
 	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(PNR_DIR)/detail_place.def PNG=doc/img/placed.png \
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/picture.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(PNR_DIR)/final.def PNG=doc/img/routed.png ROUTED=1 \
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/picture.tcl
+	$(or $(PYTHON_EXE),python3) flow/overview_picture.py --def $(PNR_DIR)/final.def \
+		--platform $(PLATFORM_DIR) --macros $(MACROS) --png doc/img/overview.png
 
 # pin order table for the interface document
 pin_order: flow/pin_order.tcl flow/pin_table.tcl
