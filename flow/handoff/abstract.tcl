@@ -5,9 +5,13 @@ read_db $::env(LAYOUT_DB)
 
 set block [ord::get_db_block]
 set m7 [[[ord::get_db] getTech] findLayer M7]
-set spacing [$m7 getSpacing]
 set half_width [expr {[$m7 getWidth] / 2}]
 set die [$block getDieArea]
+
+# The kit spaces a wire from an obstruction by the obstruction's own width
+# (USEMINSPACING OBS OFF), so the top's router keeps the wide-metal spacing
+# from the M7 obstruction, not the minimum.
+set spacing [$m7 getSpacing [$die dx] [$die dy]]
 set dbu [$block getDefUnits]
 
 # M7 bands, from the routing obstructions that kept the block's router off them

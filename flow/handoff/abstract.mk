@@ -1,0 +1,43 @@
+# LEF abstract against the final layout, and placed in a small top
+
+ABSTRACT_CHECK_LEF ?= $(HANDOFF_DIR)/unst_bpu.lef
+ABSTRACT_CHECK_DIR ?= $(HANDOFF_DIR)/checks/abstract
+ABSTRACT_CHECK_TIMEOUT := 600
+
+.PHONY: abstract_check abstract_check_failures
+handoff_checks: abstract_check
+handoff_failures: abstract_check_failures
+
+# Passes only on a clean exit whose last line of the check is its PASS summary
+abstract_check: $(ABSTRACT_CHECK_LEF) $(PNR_DIR)/final.def
+	@mkdir -p $(ABSTRACT_CHECK_DIR)
+	@echo "abstract_check: $(ABSTRACT_CHECK_LEF) against $(PNR_DIR)/final.def"
+	@PLATFORM_DIR=$(PLATFORM_DIR) ABSTRACT_LEF=$(ABSTRACT_CHECK_LEF) ABSTRACT_DEF=$(PNR_DIR)/final.def \
+		ABSTRACT_LOG=$(HANDOFF_DIR)/logs/abstract.log ABSTRACT_OUT=$(ABSTRACT_CHECK_DIR) \
+		timeout $(ABSTRACT_CHECK_TIMEOUT) $(PNR) flow/handoff/checks/abstract_check.tcl \
+		> $(ABSTRACT_CHECK_DIR)/check.log 2>&1; \
+	status=$$?; grep "^abstract_check" $(ABSTRACT_CHECK_DIR)/check.log; \
+	if [ $$status -ne 0 ] || ! grep "^abstract_check" $(ABSTRACT_CHECK_DIR)/check.log | tail -n 1 | grep -q "^abstract_check: PASS,"; then \
+		grep -q "^abstract_check: \(PASS\|FAIL\)," $(ABSTRACT_CHECK_DIR)/check.log || { tail -n 15 $(ABSTRACT_CHECK_DIR)/check.log; \
+			echo "abstract_check: FAIL, the layout tool stopped with exit $$status, see $(ABSTRACT_CHECK_DIR)/check.log"; }; \
+		exit 1; \
+	fi
+
+# Failure demonstrations, each on a faulty copy of the abstract
+ABSTRACT_FAILURES_DIR := $(HANDOFF_DIR)/checks/abstract_failures
+ABSTRACT_BAD := python3 flow/handoff/checks/abstract_bad.py
+# $(call abstract_bad_run,NAME) checks the copy NAME.lef in a folder of its own
+abstract_bad_run = abstract_check ABSTRACT_CHECK_LEF=$(ABSTRACT_FAILURES_DIR)/$(1).lef \
+	ABSTRACT_CHECK_DIR=$(ABSTRACT_FAILURES_DIR)/$(1)
+
+abstract_check_failures: $(HANDOFF_DIR)/unst_bpu.lef $(PNR_DIR)/final.def
+	@mkdir -p $(ABSTRACT_FAILURES_DIR)
+	@$(ABSTRACT_BAD) move_pin $< core_clk 0.048 $(ABSTRACT_FAILURES_DIR)/moved_pin.lef
+	$(call expect_failure,core_clk moved by one M5 track,$(ABSTRACT_FAILURES_DIR)/moved_pin.log,^abstract_check: signal pins .*core_clk .*FAIL$$,$(call abstract_bad_run,moved_pin))
+	@$(ABSTRACT_BAD) flip_direction $< 'fetch_rsp_taken[0]' $(ABSTRACT_FAILURES_DIR)/flipped_pin.lef
+	$(call expect_failure,fetch_rsp_taken[0] made an input,$(ABSTRACT_FAILURES_DIR)/flipped_pin.log,^abstract_check: signal pins .*fetch_rsp_taken.0. is INPUT .*FAIL$$,$(call abstract_bad_run,flipped_pin))
+	@$(ABSTRACT_BAD) close_band $< 7 $(ABSTRACT_FAILURES_DIR)/closed_band.lef
+	$(call expect_failure,the eighth M7 band closed,$(ABSTRACT_FAILURES_DIR)/closed_band.log,^abstract_check: M7 open bands .*is not open.*FAIL$$,$(call abstract_bad_run,closed_band))
+	@$(ABSTRACT_BAD) narrow_bands $< 0.040 $(ABSTRACT_FAILURES_DIR)/narrow_bands.lef
+	$(call expect_failure,bands opened by the minimum spacing only,$(ABSTRACT_FAILURES_DIR)/narrow_bands.log,^abstract_check: M7 free tracks .*LEF [0-9]* of [0-9]*.*FAIL$$,$(call abstract_bad_run,narrow_bands))
+	@echo "abstract_check_failures: PASS, the abstract check failed on each faulty copy"
