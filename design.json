@@ -81,7 +81,7 @@
    "+test=regport +seed=4",
    "+test=tap",
    "+test=bist",
-   "+test=bist_fault+bist_resets",
+   "+test=bist_fault+bist_resets+bist_read",
    "+test=bist_traffic+bist_hold +seed=5",
    "+test=bad_tags +seed=6",
    "+test=fixed_lag +seed=7",

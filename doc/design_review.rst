@@ -69,7 +69,7 @@ planned.
      - ``test=bist``, ``test=bist_fault`` and ``test=tap`` at NUM_TAGGED = 8, 9 and 10, with all
        twelve bench runs at each value, and stuck bits placed in the last tagged table, the bimodal
        table and both corrector tables at 8 and 9 (``make num_tagged``, record *Tagged tables at
-       8, 9 and 10*). In the bench's own list, ``test=bist_fault+bist_resets`` places a stuck bit
+       8, 9 and 10*). In the bench's own list, ``test=bist_fault`` (run as ``test=bist_fault+bist_resets+bist_read``) places a stuck bit
        in the bimodal table and in each corrector table, and expects the fail flag at NUM_TAGGED,
        NUM_TAGGED + 1 and NUM_TAGGED + 2 and no other.
    * - DR-6

@@ -712,13 +712,19 @@ controller starts on its rising edge. The synchronized request is echoed back to
 another two-flop synchronizer, and the request falls when the echo arrives. A TAP reset only lowers
 the request, so it never starts a run. A start given while the core is in reset is acknowledged and
 dropped. Done crosses back through a two-flop synchronizer. The fail flags are taken into the ``tck``
-domain when the synchronized done rises, so they are stable when captured.
+domain when the synchronized done rises, and the register's done bit is set on that same edge, so a
+read with done = 1 always carries the finished run's flags. A start clears the copy and the done bit
+together, and done then reads 0 until the new run's flags are taken, even while the synchronized done
+of the previous run is still high. Capturing the synchronized done itself would read done = 1 with
+the flags still cleared for one ``tck`` cycle at the end of a run, and for up to two cycles after a
+start, which on a failing part reads as a pass.
 
 BIST results after a reset
 --------------------------
 
 A run's result can be read in two places. The TAP's BIST register captures its own copy of the fail
-flags in the ``tck`` domain, with done and running read live through their synchronizers. The
+flags in the ``tck`` domain, with running read live through its synchronizer and done set when the
+flags are taken and cleared when the synchronized done falls. The
 register port reads the core's own fail flags, done and running. The two views part after a reset,
 because each reset reaches only its own domain. The table gives both views after each reset
 applied alone, and after a core reset followed by ``trst_n``, starting from a finished run whose
@@ -755,8 +761,8 @@ A core reset clears the core's fail flags and done, so the register port reads t
 It does not reach the TAP, whose copy of F stays until a new start, so a tester can still see what
 the last run found after the system has reset the core. Done reads 0 there, and a result counts only
 with done = 1. The port reset touches neither the core nor the TAP.
-``trst_n`` clears the TAP's copy and its edge detector on done, but the core's done is still high,
-so the first ``tck`` edge after the reset sees done rise again and takes F once more. The register
+``trst_n`` clears the TAP's copy, its done bit and its edge detector on done, but the core's done is
+still high, so the first ``tck`` edge after the reset sees done rise again and takes F once more. The register
 therefore reads as before, and it is cleared for good only when done is low, as after a core reset.
 Test-Logic-Reset reached through ``tap_tms`` only selects IDCODE and leaves the copy as it is.
 

@@ -3,7 +3,8 @@
 // register with bit 0 set raises a start request, which core_clk synchronizes and echoes back; the
 // request falls when the echo arrives. A run starts on the request's rising edge, so a TAP reset,
 // which only lowers it, never starts one. Results come back
-// through a synchronizer on done, and the fail flags are taken when it rises.
+// through a synchronizer on done, and the fail flags are taken when it rises. The register's done bit
+// is set on that same edge, so a capture never pairs done with flags from before the run's end.
 module bpu_tap
   import bpu_pkg::*;
 (
@@ -58,6 +59,7 @@ module bpu_tap
   logic                    done_sync;
   logic                    running_sync;
   logic                    done_seen;
+  logic                    done_taken;
   logic [NUM_MACROS-1:0]   fail_result;
   logic                    start_run;
   logic                    acknowledge_sync;
@@ -136,17 +138,24 @@ module bpu_tap
   );
 
   // The fail flags are only taken on the rising edge of the synchronized done, so they have been
-  // stable in core_clk for at least two tck cycles.
+  // stable in core_clk for at least two tck cycles. The done bit that the register captures is
+  // done_taken, set with them. It drops at a start, while the synchronized done of the last run may
+  // still be high, and when the synchronized done falls after a core reset.
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       done_seen <= 1'b0;
+      done_taken <= 1'b0;
       fail_result <= '0;
     end else begin
       done_seen <= done_sync;
       if (start_run) begin
+        done_taken <= 1'b0;
         fail_result <= '0;
       end else if (done_sync && !done_seen) begin
+        done_taken <= 1'b1;
         fail_result <= bist_fail;
+      end else if (!done_sync) begin
+        done_taken <= 1'b0;
       end
     end
   end
@@ -160,7 +169,7 @@ module bpu_tap
     end else if (state == CAPTURE_DR) begin
       bypass_dr <= 1'b0;
       idcode_dr <= TAP_IDCODE;
-      bist_dr <= {fail_result, running_sync, done_sync};
+      bist_dr <= {fail_result, running_sync, done_taken};
     end else if (state == SHIFT_DR) begin
       bypass_dr <= tdi;
       idcode_dr <= {tdi, idcode_dr[31:1]};

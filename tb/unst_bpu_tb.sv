@@ -49,6 +49,7 @@ module unst_bpu_tb;
   real core_period_ns = 1.1765;
   real port_period_ns = 10.0;
   real tck_period_ns = 20.0;
+  real tck_phase_ns = 2.7;
   real watchdog_ns = 60000.0;
 
   // pins
@@ -147,13 +148,18 @@ module unst_bpu_tb;
     forever #(port_period_ns / 2.0) port_clk = ~port_clk;
   end
 
+  // +tck_phase_ns moves tck against core_clk, so a crossing can be tried on either side of an edge
   initial begin
-    #2.7;
+    void'($value$plusargs("tck_phase_ns=%f", tck_phase_ns));
+    #(tck_phase_ns);
     forever #(tck_period_ns / 2.0) tck = ~tck;
   end
 
+  // each test of a chained run moves the deadline on
+  realtime watchdog_deadline = watchdog_ns;
+
   initial begin
-    #(watchdog_ns);
+    while ($realtime < watchdog_deadline) #(watchdog_deadline - $realtime);
     fail($sformatf("watchdog: test %s still running", test_name));
     $finish;
   end
@@ -2369,6 +2375,138 @@ module unst_bpu_tb;
     bist_reset_views('0, "clean run");
   endtask
 
+  // BIST register reads timed around the end of a run and straight after a start. Every read with
+  // done = 1 must carry the flags of the run that has just ended.
+  localparam int READ_IDLE_FIRST = 40;
+  localparam int READ_IDLE_LAST = 52;
+  localparam int READ_LIMIT = 12;
+
+  // from Select-DR-Scan through Capture-DR and Shift-DR to Update-DR
+  task automatic bist_dr_scan(logic [15:0] data_in, output logic [15:0] data_out);
+    bit tdo;
+    data_out = '0;
+    tap_steps(1'b0, 2);
+    for (int k = 0; k < NUM_MACROS + 2; k++) begin
+      tap_step(k == NUM_MACROS + 1, data_in[k], tdo);
+      data_out[k] = tdo;
+    end
+    tap_steps(1'b1, 1);
+  endtask
+
+  // From Run-Test/Idle to Update-DR with a start, and on to Run-Test/Idle or Select-DR-Scan. The
+  // request rises at the edge that leaves Update-DR.
+  task automatic bist_read_start(bit to_select);
+    logic [15:0] unused;
+    bist_runs_before = bist_runs_seen;
+    tap_steps(1'b1, 1);
+    bist_dr_scan(16'h1, unused);
+    tap_steps(to_select, 1);
+    bist_request_pending = 1;
+    bist_request_edges = 0;
+  endtask
+
+  // a read with done = 1 carries the finished run's flags, and running is low
+  function automatic void check_done_read(logic [15:0] value, logic [NUM_MACROS-1:0] flags, string read);
+    logic [15:0] expected = {flags, 2'b01};
+    if (value[0] !== 1'b0 && value !== expected) begin
+      fail($sformatf("BIST register read %s: read %h, expected %h or done = 0", read, value, expected));
+    end
+  endfunction
+
+  task automatic bist_read_finish(logic [NUM_MACROS-1:0] flags);
+    bist_wait_running();
+    wait_core_strict();
+    if (bist_runs_seen != bist_runs_before + 1) fail($sformatf("%0d BIST runs after one start", bist_runs_seen - bist_runs_before));
+    bist_done_expected = 1;
+    bist_fail_expected = flags;
+  endtask
+
+  // One new run for each wait in Run-Test/Idle, counted in tck edges with tap_tms low after the
+  // edge that leaves Update-DR, and one read after it. The window must hold reads on both sides
+  // of the end of the run.
+  task automatic bist_read_window(logic [NUM_MACROS-1:0] flags, string run);
+    logic [15:0] value;
+    string read;
+    int first_done = -1;
+    int last_running = -1;
+    for (int idle = READ_IDLE_FIRST; idle <= READ_IDLE_LAST; idle++) begin
+      bist_read_start(1'b0);
+      tap_steps(1'b0, idle);
+      tap_steps(1'b1, 1);
+      bist_dr_scan(16'h0, value);
+      tap_steps(1'b0, 1);
+      read = $sformatf("after %0d tck cycles in Run-Test/Idle from the start of a %s", idle, run);
+      check_done_read(value, flags, read);
+      if (value[0] === 1'b1 && first_done < 0) first_done = idle;
+      if (value[0] === 1'b0) begin
+        last_running = idle;
+        if (first_done >= 0) fail($sformatf("BIST register read %s: read %h, done fell again after %0d cycles", read,
+                                            value, first_done));
+      end
+      bist_read_finish(flags);
+    end
+    if (last_running < 0 || first_done < 0) begin
+      fail($sformatf("reads after %0d to %0d tck cycles in Run-Test/Idle do not bracket the end of a %s",
+                     READ_IDLE_FIRST, READ_IDLE_LAST, run));
+    end
+    $display("INFO BIST %s: first read with done = 1 after %0d tck cycles in Run-Test/Idle", run, first_done);
+  endtask
+
+  // A start left through Select-DR-Scan, so the first capture is two tck edges after the start,
+  // then reads back to back until one shows done.
+  task automatic bist_read_after_start(logic [NUM_MACROS-1:0] flags, string run);
+    logic [15:0] value;
+    string read;
+    int reads = 0;
+    bist_read_start(1'b1);
+    forever begin
+      bist_dr_scan(16'h0, value);
+      reads++;
+      read = $sformatf("%0d back to back from the start of a %s", reads, run);
+      if (reads > 1) begin
+        check_done_read(value, flags, read);
+      end else if ((value & ~16'h2) !== 16'h0) begin
+        fail($sformatf("BIST register read %s: read %h, expected 0000 or 0002 as the run has just started", read, value));
+      end
+      if (value[0] !== 1'b0 || reads == READ_LIMIT) break;
+      tap_steps(1'b1, 1);
+    end
+    tap_steps(1'b0, 1);
+    if (value[0] !== 1'b1) fail($sformatf("BIST register never read done in %0d reads from the start of a %s", reads, run));
+    bist_read_finish(flags);
+    $display("INFO BIST %s: done in read %0d back to back from the start", run, reads);
+  endtask
+
+  task automatic test_bist_read();
+    logic [NUM_MACROS-1:0] planted = '0;
+    mix = quiet_mix();
+    tap_shift_ir(IR_BIST);
+
+    // failing run, around its end
+    bpu_fault_pkg::stuck_instance = "u_tage_t6";
+    bpu_fault_pkg::stuck_row = 93;
+    bpu_fault_pkg::stuck_bit = 41;
+    bpu_fault_pkg::stuck_value = 1'b0;
+    planted[6] = 1'b1;
+    bist_read_window(planted, "failing run");
+    check_bist_results();
+
+    // another fault, read from its start while the last run's done is still high
+    bpu_fault_pkg::stuck_instance = "u_ckpt";
+    bpu_fault_pkg::stuck_row = 41;
+    bpu_fault_pkg::stuck_bit = 203;
+    bpu_fault_pkg::stuck_value = 1'b1;
+    planted = '0;
+    planted[NUM_TAGGED + 3] = 1'b1;
+    bist_read_after_start(planted, "run with another fault");
+    check_bist_results();
+
+    // clean part
+    bpu_fault_pkg::stuck_instance = "";
+    bist_read_after_start('0, "clean run");
+    check_bist_results();
+  endtask
+
   // sustained requests until the ring is full, with updates held back
   task automatic fill_ring(int expected_count);
     longint fires_before = fetch_fires;
@@ -2677,9 +2815,10 @@ module unst_bpu_tb;
     int loop_before = model.stat_loop_overrides;
     int restores_before = model.stat_restores;
     int recoveries_before = model.stat_recoveries;
-    bit quiet_test = name == "bist_fault" || name == "bist_resets";
+    bit quiet_test = name == "bist_fault" || name == "bist_resets" || name == "bist_read";
 
     test_name = name;
+    watchdog_deadline = $realtime + watchdog_ns;
     $display("INFO test %s seed %0d core period %0.4f ns", name, seed, core_period_ns);
     mix = quiet_mix();
     tap_tms = 1'b1;
@@ -2695,6 +2834,7 @@ module unst_bpu_tb;
       "bist_traffic": test_bist_traffic();
       "bist_hold": test_bist_hold();
       "bist_resets": test_bist_resets();
+      "bist_read": test_bist_read();
       "bad_tags": test_bad_tags();
       "fixed_lag": test_fixed_lag();
       "controls": test_controls();
@@ -2711,6 +2851,7 @@ module unst_bpu_tb;
       fail("traffic left a predictor feature unexercised");
     end
     if (name == "bad_tags" && model.stat_recoveries - recoveries_before < 2) fail("fewer than two recoveries from bad redirects");
+    $display("INFO test %s ended at %0.3f us", name, $realtime / 1000.0);
   endtask
 
   initial begin
