@@ -93,64 +93,384 @@ acknowledge each cross two synchronizers. The CONTROL bits should be set once af
 and retire idle.
 
 
-Running BIST from chip test
-===========================
+Chip test
+=========
 
-Chip test runs BIST through the TAP with the fetch and retire sides idle. A run drops all blocks in
-flight and leaves the ring empty, so traffic must not be in progress. When the run ends, the core
-initializes its state and sweeps its tables, and fetch and update become ready again about 130
-``core_clk`` cycles later. The result can also be read from the BIST register of the register port.
+The block has full scan over its ``core_clk`` and ``port_clk`` flops, a March C- memory BIST over
+its 14 macros, and an IEEE 1149.1 TAP on ``tck`` that starts BIST and reads its result. The TAP
+flops are not on the scan chains. BIST runs with the block in functional mode, while scan has two
+modes of its own, shift and capture.
 
-The TAP instructions and data registers are the following.
+Pins in each mode
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Pin
+     - Functional
+     - BIST
+     - Scan shift
+     - Scan capture
+   * - ``test_mode``
+     - 0
+     - 0
+     - 1
+     - 1
+   * - ``scan_en``
+     - 0
+     - 0
+     - 1
+     - 0
+   * - ``core_rst_n``
+     - 1, low to reset
+     - 1
+     - 1, steady
+     - Set by the pattern, steady near each pulse
+   * - ``port_rst_n``
+     - 1, low to reset
+     - 1
+     - 1, steady
+     - Set by the pattern, steady near each pulse
+   * - ``trst_n``
+     - 0, or 1 for TAP access
+     - 1
+     - 0
+     - 0
+   * - ``tap_tms``
+     - 1 while ``trst_n`` rises
+     - TAP sequence
+     - 1
+     - 1
+   * - ``core_clk``
+     - 1,176 ps
+     - 1,176 ps
+     - 10 ns, one source with ``port_clk``
+     - Pulses at 1,176 ps
+   * - ``port_clk``
+     - 10 ns
+     - 10 ns
+     - 10 ns, one source with ``core_clk``
+     - 10 ns, unrelated to ``core_clk``
+   * - ``tck``
+     - 20 ns
+     - 20 ns
+     - 20 ns or stopped
+     - 20 ns or stopped
+
+In shift the tester drives ``core_clk`` and ``port_clk`` from one 100 MHz source. The shift
+constraints give both a period of 10,000 ps with coincident rising edges and time them together,
+so a chain can pass between the two clocks through its lockup latches. ``scan_in``, ``scan_en``
+and ``scan_out`` are timed on ``core_clk`` with the budgets of *Unst-BPU interface*, section Scan.
+
+Capture runs ``core_clk`` at speed, with its pulses 1,176 ps apart. ``port_clk`` is not tested at
+speed. The capture constraints keep its functional period of 10 ns and treat it as asynchronous to
+``core_clk``, as in functional mode, so a path between the two clocks is bounded only by one
+``core_clk`` period and has no hold check. A pattern must therefore not launch on one of the two
+clocks and capture on the other, which is simplest to ensure by pulsing only one of them in each
+capture. The capture constraints hold ``scan_en`` at 0, and it is timed only at the shift rate, so
+the first capture pulse must come at least one shift period (10 ns) after the last shift edge.
+
+With ``test_mode`` = 1 the reset synchronizers are bypassed, and ``core_rst_n`` and ``port_rst_n``
+reach every flop of their domain directly, as a synchronous reset. Their paths are timed for setup
+within one period of their clock and have no hold check in shift or capture, so a reset pin must
+not change near a shift or capture edge. They are held at 1 through shift, and a pattern may set
+them for its capture.
+
+``trst_n`` is held low through scan, with ``tap_tms`` at 1. The TAP then stays in
+Test-Logic-Reset, cannot start a BIST run and drives ``tap_tdo`` low.
+
+Scan overwrites the core's BIST flags, and ``trst_n`` clears the TAP's copy of them, so a BIST
+result must be read before scan begins. After scan the flops hold pattern data. Before functional
+use or a BIST run, ``test_mode`` and ``scan_en`` go to 0 and both domains are reset with their
+clocks running, as given in `Clocks and resets`_.
+
+Scan chains
+-----------
+
+The 24 chains run from ``scan_in[c]`` to ``scan_out[c]`` and are balanced to within one flop.
+Each chain begins and ends on ``core_clk`` flops, and a chain that holds ``port_clk`` flops takes
+them as one stretch with a lockup latch at each change of clock. The two stages of a synchronizer
+are neighbours on their chain, first stage first.
+
+The ASAP7 scan flops have only an inverted output, so each flop inverts the data it passes on, and
+a chain's output is its input inverted once per flop. The ports, length, end flops, lockup
+latches, clock stretches and output polarity of each chain are given in the *Unst-BPU scan chains*
+table. The order of the flops is in the scan definition of the hand-off (``unst_bpu.scandef``),
+from which the pattern generator must read it.
+
+Test access port
+----------------
+
+The instruction register has 4 bits and captures 4'b0101 in Capture-IR, so the first four bits on
+``tap_tdo`` in Shift-IR are 1, 0, 1 and 0. Test-Logic-Reset, reached through ``trst_n`` or through
+five ``tck`` cycles with ``tap_tms`` high, selects IDCODE. All registers shift least significant
+bit first. ``tap_tms`` and ``tap_tdi`` are sampled on the rising edge of ``tck``, and ``tap_tdo``
+changes on the falling edge.
 
 .. include:: specification.rst
    :start-after: .. begin tap table
    :end-before: .. end tap table
 
-A BIST run goes as follows. Instruction and data registers shift least significant bit first.
+Any code other than those of IDCODE and BIST selects BYPASS. The IDCODE value 32'h1B5D_0001 holds
+the fields below, and it shifts out of ``tap_tdo`` as 1000 0000 0000 0000 1011 1010 1101 1000.
 
-1. Reset the TAP with ``trst_n``, or with five ``tck`` cycles with ``tap_tms`` high. IDCODE is then
-   selected, and a DR scan of 32 bits can check it.
-2. Shift the BIST instruction into the IR (``tap_tdi`` 0, 0, 0, 1). The IR shifts out 1, 0, 1, 0
-   meanwhile.
-3. Scan the BIST data register with bit 0 = 1 and the other bits 0, and pass Update-DR. The run
-   starts.
-4. Wait at least 1 us (50 ``tck`` cycles). The run takes about 780 ``core_clk`` cycles.
-5. Scan the BIST data register with all bits 0 and read it. Repeat until done (bit 0) is 1 and
-   running (bit 1) is 0. Poll with bit 0 = 0, because an Update-DR with bit 0 = 1 after a finished
-   run starts a new one.
-6. The run passed when all fail bits (bit 2+k for macro k) are 0.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
 
-Read the fail bits only with done = 1. A core reset after the run clears done and the BIST register
-of the register port, but the TAP keeps the fail bits of the last run, with done = 0, until the next
-start or the next ``trst_n``. Both views after each reset are given in *Unst-BPU specification*,
-section BIST results after a reset.
+   * - Bits
+     - Field
+     - Value
+   * - [31:28]
+     - Version
+     - 4'h1
+   * - [27:12]
+     - Part number
+     - 16'hB5D0
+   * - [11:1]
+     - Manufacturer identity
+     - 11'h000
+   * - [0]
+     - Fixed
+     - 1
+
+The manufacturer identity is the JEDEC code of the company that makes the chip, so it is not
+known to the block and is 0 in this build. Chip integration provides the code. It is set in the
+RTL package constant ``TAP_IDCODE`` and needs a new build of the block.
 
 ``tap_tdo`` has no enable. It is driven 0 outside Shift-IR and Shift-DR, so the TAPs of several
-cores can be chained directly, while a shared TDO line needs a multiplexer. The manufacturer field of
-IDCODE is 0 in this build. Chip integration provides its code, which is a package constant of the
-RTL and needs a new build of the block.
+cores can be chained directly, while a shared TDO line needs a multiplexer.
 
+BIST register
+-------------
 
-Scan
-====
+The BIST instruction selects a data register of ``NUM_MACROS`` + 2 bits, 16 in this build.
+Capture-DR loads it as below. Update-DR with bit 0 = 1 starts a run, unless one is running or
+the previous start is still being acknowledged, and the other bits are ignored at Update-DR.
 
-The block has 24 scan chains over all ``core_clk`` and ``port_clk`` flops, balanced to within one
-flop. The TAP flops are not on the chains. The settings per mode are the following.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 64 12
 
-.. include:: specification.rst
-   :start-after: .. begin mode table
-   :end-before: .. end mode table
+   * - Bit
+     - Name
+     - Captured value
+     - Reset
+   * - 0
+     - done
+     - 1 once the fail flags of a finished run are taken, on the same ``tck`` edge. Cleared by a
+       start and when the core's done falls after a core reset
+     - 0
+   * - 1
+     - running
+     - 1 while a run is in progress, read from the core through a two-flop synchronizer
+     - 0
+   * - 2 to 15
+     - fail
+     - Bit 2+k is the fail flag of macro k in the last run, taken from the core when done rises
+     - 0
 
-In shift, ``core_clk`` and ``port_clk`` must come from one source at 100 MHz. Capture runs
-``core_clk`` at speed. ``test_mode`` bypasses the reset synchronizers, so the reset pins act
-directly on the logic in capture and are controlled by the patterns. We recommend holding
-``trst_n`` low through scan, so that the TAP stays in Test-Logic-Reset and cannot start a BIST run.
+After power-up the register reads 16'h0000 until the first run ends. The fail bits
+belong to the macros as follows, with the instance names of the final netlist. Bit k of the BIST
+register of the register port belongs to the same macro k.
 
-The ASAP7 scan flops have only an inverted output, so each flop inverts the data it passes on, and a
-chain's output is the input inverted once per flop. The scan definition gives the order and
-polarity of each chain, and the pattern generator must read it from there. Lockup latches sit
-wherever a chain passes between ``core_clk`` and ``port_clk``.
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 50 30
+
+   * - Bit
+     - Macro
+     - Instance
+     - Cell
+   * - 2
+     - 0
+     - ``u_core.u_tage_t0.u_macro``
+     - fakeregfile_128x64
+   * - 3
+     - 1
+     - ``u_core.u_tage_t1.u_macro``
+     - fakeregfile_128x64
+   * - 4
+     - 2
+     - ``u_core.u_tage_t2.u_macro``
+     - fakeregfile_128x64
+   * - 5
+     - 3
+     - ``u_core.u_tage_t3.u_macro``
+     - fakeregfile_128x64
+   * - 6
+     - 4
+     - ``u_core.u_tage_t4.u_macro``
+     - fakeregfile_128x64
+   * - 7
+     - 5
+     - ``u_core.u_tage_t5.u_macro``
+     - fakeregfile_128x64
+   * - 8
+     - 6
+     - ``u_core.u_tage_t6.u_macro``
+     - fakeregfile_128x64
+   * - 9
+     - 7
+     - ``u_core.u_tage_t7.u_macro``
+     - fakeregfile_128x64
+   * - 10
+     - 8
+     - ``u_core.g_tage_t8.u_tage_t8.u_macro``
+     - fakeregfile_128x64
+   * - 11
+     - 9
+     - ``u_core.g_tage_t9.u_tage_t9.u_macro``
+     - fakeregfile_128x64
+   * - 12
+     - 10
+     - ``u_core.u_bimodal.u_macro``
+     - fakeregfile_128x64
+   * - 13
+     - 11
+     - ``u_core.u_sc_w0.u_macro``
+     - fakeregfile_128x64
+   * - 14
+     - 12
+     - ``u_core.u_sc_w1.u_macro``
+     - fakeregfile_128x64
+   * - 15
+     - 13
+     - ``u_core.u_ckpt.u_macro``
+     - fakeram7_64x256
+
+Running BIST
+------------
+
+Chip test runs BIST through the TAP in functional mode, with ``core_clk`` at speed, the core out
+of reset, and the fetch and retire sides idle. A start that reaches the core during a core
+reset is dropped. A run drops all blocks in flight and leaves the ring empty, so traffic must not
+be in progress. When the run ends, the core initializes its state and sweeps its tables, and fetch
+and update become ready again about 130 ``core_clk`` cycles later.
+
+The start request rises at the ``tck`` edge that leaves Update-DR. The controller starts at the
+third ``core_clk`` edge after it (two edges for the synchronizer and one for the running flag), or
+the fourth when the first synchronizer stage resolves late. March C- then takes 6 x 129 = 774
+cycles on the two-port macros, while the checkpoint macro's 640 cycles run alongside, and the last
+read is compared two cycles later. Done therefore rises at the 779th ``core_clk`` edge after the
+start request, or the 780th, at most 917 ns later at 1,176 ps. It reaches the TAP through two
+``tck`` flops, and the fail flags and the register's done bit are taken one ``tck`` edge later. With
+``tck`` at 50 MHz the first read that shows done = 1 follows 46 cycles in Run-Test/Idle between the
+start and the read, in simulation at every phase of ``tck`` against ``core_clk`` that was tried. A
+wait of 47 cycles covers a late synchronizer as well.
+
+A run is started and read as follows, from Test-Logic-Reset. The ``tap_tms`` and ``tap_tdi`` bits
+are listed in the order of the rising ``tck`` edges that sample them, and the ``tap_tdo`` bits in
+the order in which the tester samples them on the same edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 18 18 18
+
+   * - Step
+     - TAP states entered
+     - ``tap_tms``
+     - ``tap_tdi``
+     - ``tap_tdo``
+   * - Reset
+     - Test-Logic-Reset
+     - 1 while ``trst_n`` rises, or 1 for five cycles
+     - Any
+     - 0
+   * - Idle
+     - Run-Test/Idle
+     - 0
+     - Any
+     - 0
+   * - Load BIST
+     - Select-DR-Scan, Select-IR-Scan, Capture-IR, Shift-IR
+     - 1, 1, 0, 0
+     - Any
+     - 0
+   * -
+     - Shift-IR (4 bits), then Exit1-IR
+     - 0, 0, 0, 1
+     - 0, 0, 0, 1
+     - 1, 0, 1, 0
+   * -
+     - Update-IR, Run-Test/Idle
+     - 1, 0
+     - Any
+     - 0
+   * - Start
+     - Select-DR-Scan, Capture-DR, Shift-DR
+     - 1, 0, 0
+     - Any
+     - 0
+   * -
+     - Shift-DR (16 bits), then Exit1-DR
+     - 0 (15 times), 1
+     - 1, then 0 (15 times)
+     - The register before the run
+   * -
+     - Update-DR, Run-Test/Idle. The start request rises at the second edge.
+     - 1, 0
+     - Any
+     - 0
+   * - Wait
+     - Run-Test/Idle
+     - 0 (47 times or more)
+     - Any
+     - 0
+   * - Read
+     - Select-DR-Scan, Capture-DR, Shift-DR
+     - 1, 0, 0
+     - Any
+     - 0
+   * -
+     - Shift-DR (16 bits), then Exit1-DR
+     - 0 (15 times), 1
+     - 0 (16 times)
+     - done, running, fail bits 2 to 15
+   * -
+     - Update-DR, Run-Test/Idle
+     - 1, 0
+     - Any
+     - 0
+
+The read is repeated until it shows done = 1 and running = 0, which it does at once when
+``core_clk`` runs at 1,176 ps. A slower ``core_clk`` lengthens the run in proportion. Each poll
+shifts in 0 as bit 0, because an Update-DR with bit 0 = 1 after a finished run starts a new one.
+
+A read with done = 1 always carries the finished run's fail bits, whenever it is taken. From a
+start until then, done reads 0, even when the read follows the start at once and the last run's
+done is still passing through the synchronizer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Read
+     - ``tap_tdo``, first bit first
+     - Value
+   * - Before any run
+     - 0000 0000 0000 0000
+     - 16'h0000
+   * - During a run
+     - 0100 0000 0000 0000
+     - 16'h0002
+   * - Run passed
+     - 1000 0000 0000 0000
+     - 16'h0001
+   * - Run failed in ``u_tage_t6`` alone
+     - 1000 0000 1000 0000
+     - 16'h0101
+
+A run passed when the last read is 16'h0001. The same result can be read from the BIST and STATUS
+registers of the register port (*Unst-BPU interface*, section Registers).
+
+The result is read only with done = 1, and before any reset of the core. A core reset clears
+done and the register port's view, while the TAP keeps the fail bits of the last run with done = 0
+until the next start or the next ``trst_n``. What each view shows after ``core_rst_n``,
+``port_rst_n``, ``trst_n`` or a Test-Logic-Reset through ``tap_tms`` is given in
+*Unst-BPU specification*, section BIST results after a reset.
 
 
 Hand-off views

@@ -236,8 +236,9 @@ The TAP pins are on the west edge and clocked by ``tck``, with a budget of 40% o
 Scan
 ----
 
-The scan pins are on the west edge. ``scan_in`` and ``scan_out`` are clocked by ``core_clk`` and
-``port_clk`` in shift, and take 40% of the shift period (4.0 ns), as does ``scan_en``.
+The scan pins are on the west edge. ``scan_in``, ``scan_out`` and ``scan_en`` are timed on
+``core_clk`` and take 40% of the shift period (4.0 ns). Every chain begins and ends on a ``core_clk``
+flop, and its ``port_clk`` stretch is shifted by ``port_clk`` from the same source.
 
 .. list-table::
    :header-rows: 1
