@@ -109,10 +109,13 @@ ci:
 
 # Whole sign-off: every stage to GDS, the sign-off command on every check, and the own checks on
 # the final netlist. Failures that stand in signoff/pending leave the verdict open.
+# SIGNOFF_FLAGS=--release gives the release run, with the release bars.
 SIGNOFF_OUT := build/signoff/unst_bpu
+SIGNOFF_THREADS := 8
+SIGNOFF_FLAGS ?=
 
 signoff: views synth layout bumps
-	signoff run signoff/unst_bpu.toml --out $(SIGNOFF_OUT) -j 8; status=$$?; \
+	signoff run signoff/unst_bpu.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) -k checks checks_final floorplan_check clock_report || status=1; \
 	exit $$status
 

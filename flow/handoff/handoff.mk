@@ -12,9 +12,10 @@ HANDOFF_VIEWS := $(HANDOFF_DIR)/unst_bpu.gds $(HANDOFF_DIR)/unst_bpu.v $(HANDOFF
 HANDOFF_ENV = PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_DIR=$(HANDOFF_DIR) LAYOUT_DB=$(PNR_DIR)/fill.odb \
 	VIEWS_DIR=build/views CORNERS="$(HANDOFF_CORNERS)"
 
-# $(call handoff_run,SCRIPT,LOG,SETTINGS) runs flow/handoff/SCRIPT.tcl on the final database
+# $(call handoff_run,SCRIPT,LOG,SETTINGS[,TOOL]) runs flow/handoff/SCRIPT.tcl on the final database,
+# under the layout tool unless TOOL names another
 handoff_run = @mkdir -p $(HANDOFF_DIR)/logs && echo "hand-off: $(2)" \
-	&& $(HANDOFF_ENV) $(3) $(PNR) flow/handoff/$(1).tcl > $(HANDOFF_DIR)/logs/$(2).log 2>&1 \
+	&& $(HANDOFF_ENV) $(3) $(or $(4),$(PNR)) flow/handoff/$(1).tcl > $(HANDOFF_DIR)/logs/$(2).log 2>&1 \
 	|| { tail -20 $(HANDOFF_DIR)/logs/$(2).log; exit 1; }
 
 # Fails on any view that is missing or empty
@@ -60,7 +61,12 @@ $(HANDOFF_DIR)/unst_bpu.scandef: $(PNR_DIR)/scan_stitch.odb
 $(HANDOFF_DIR)/unst_bpu.lef: $(PNR_DIR)/fill.odb flow/handoff/abstract.tcl
 	$(call handoff_run,abstract,abstract)
 
-$(HANDOFF_SPEF) &: $(PNR_DIR)/fill.odb flow/handoff/parasitics.tcl
-	$(call handoff_run,parasitics,parasitics)
+# The router's own extraction gave 9% more wire capacitance than the sign-off
+# extraction from the same rules, so the hand-off SPEF is extracted by
+# OpenROAD, as sign-off's is (tools/README.rst).
+HANDOFF_EXTRACTOR := $(OPENROAD) -no_splash -exit -threads 4
+
+$(HANDOFF_SPEF) &: $(PNR_DIR)/final.def flow/handoff/parasitics.tcl
+	$(call handoff_run,parasitics,parasitics,LAYOUT_DEF=$(PNR_DIR)/final.def,$(HANDOFF_EXTRACTOR))
 
 CLEAN_DIRS += $(HANDOFF_DIR)

@@ -1,7 +1,17 @@
 # Parasitics of the final layout for the hand-off, one SPEF a corner
 
 set out_dir $::env(HANDOFF_DIR)
-read_db $::env(LAYOUT_DB)
+
+# The final DEF on the kit's LEF, since the extraction's database is not the
+# layout tool's
+set platform_dir $::env(PLATFORM_DIR)
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform_dir/lef/fakeregfile_128x64.lef
+read_lef $platform_dir/lef/fakeram7_64x256.lef
+read_def $::env(LAYOUT_DEF)
 
 # Via resistances
 # The technology LEF has none, so the extraction would count every via as a

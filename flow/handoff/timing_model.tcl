@@ -1,8 +1,9 @@
-# Liberty model of the block at one corner
+# Liberty model of the block in one mode at one corner
 
-set out_dir $::env(HANDOFF_DIR)
+set mode $::env(MODE)
 set corner $::env(CORNER)
 set process [dict get {slow SS typical TT fast FF} $corner]
+set model_file $::env(MODEL_FILE)
 
 # Only this corner's cells are read. With several corners loaded, the model
 # of the fast one takes the slow clock-to-output. The fast SIMPLE RVT cells
@@ -18,19 +19,18 @@ foreach view [lsort [glob $::env(VIEWS_DIR)/*.lib]] {
 }
 
 read_db $::env(LAYOUT_DB)
-read_spef $out_dir/unst_bpu_$corner.spef
+read_spef $::env(HANDOFF_DIR)/unst_bpu_$corner.spef
 
-# Port budgets count from the registers' mean clock arrival once the tree is
-# built. The SDC has no driving cells, which write_timing_model would add to
-# every arc.
-set ::clock_tree_built 1
-with_output_to_variable messages {read_sdc $::env(SDC_FILE)}
+# The SDC has no driving cells, which write_timing_model would add to every
+# arc.
+with_output_to_variable messages [list read_sdc $::env(SDC_FILE)]
 puts -nonewline $messages
-if {[regexp {WARNING|Warning|ERROR|Error} $messages]} {
+if {[regexp {WARNING|Warning|ERROR|Error} $messages] || ![llength [all_clocks]]} {
   error "timing model: $::env(SDC_FILE) does not read cleanly"
 }
 set_propagated_clock [all_clocks]
 
 report_worst_slack -max
 report_worst_slack -min
-write_timing_model -library_name unst_bpu_$corner -cell_name unst_bpu $out_dir/unst_bpu_$corner.lib
+write_timing_model -library_name unst_bpu_${mode}_$corner -cell_name unst_bpu $model_file
+puts "timing model: $model_file"
