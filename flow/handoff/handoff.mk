@@ -34,7 +34,7 @@ handoff_views: $(HANDOFF_VIEWS)
 
 handoff: handoff_views
 	$(handoff_manifest)
-	@$(MAKE) -k --no-print-directory handoff_checks
+	@$(MAKE) -k --no-print-directory handoff_checks handoff_failures
 
 handoff_check:
 	$(handoff_manifest)
@@ -58,15 +58,25 @@ $(HANDOFF_DIR)/unst_bpu.scandef: $(PNR_DIR)/scan_stitch.odb
 	@mkdir -p $(@D)
 	cp $(PNR_DIR)/scan_stitch.scandef $@
 
-$(HANDOFF_DIR)/unst_bpu.lef: $(PNR_DIR)/fill.odb flow/handoff/abstract.tcl
+# Views are redone when the content of an input changes, as the layout's
+# stages are: each view's stamp holds the sums of its inputs.
+$(HANDOFF_DIR)/unst_bpu.lef: $(HANDOFF_DIR)/unst_bpu.lef.sha256
 	$(call handoff_run,abstract,abstract)
+
+$(HANDOFF_DIR)/unst_bpu.lef.sha256: $(PNR_DIR)/fill.odb FORCE
+	$(call stamp,$(PNR_DIR)/fill.odb flow/handoff/abstract.tcl)
 
 # The router's own extraction gave 9% more wire capacitance than the sign-off
 # extraction from the same rules, so the hand-off SPEF is extracted by
 # OpenROAD, as sign-off's is (tools/README.rst).
 HANDOFF_EXTRACTOR := $(OPENROAD) -no_splash -exit -threads 4
 
-$(HANDOFF_SPEF) &: $(PNR_DIR)/final.def flow/handoff/parasitics.tcl
+HANDOFF_SPEF_STAMP := $(HANDOFF_DIR)/unst_bpu_spef.sha256
+
+$(HANDOFF_SPEF) &: $(HANDOFF_SPEF_STAMP)
 	$(call handoff_run,parasitics,parasitics,LAYOUT_DEF=$(PNR_DIR)/final.def,$(HANDOFF_EXTRACTOR))
+
+$(HANDOFF_SPEF_STAMP): $(PNR_DIR)/final.def FORCE
+	$(call stamp,$(PNR_DIR)/final.def flow/handoff/parasitics.tcl)
 
 CLEAN_DIRS += $(HANDOFF_DIR)

@@ -10,9 +10,11 @@ handoff_failures: sdc_check_failures
 
 # The generator is mostly one thread of reads and reports.
 $(HANDOFF_SDC): PNR_THREADS = 1
-$(HANDOFF_SDC): $(HANDOFF_DIR)/sdc/%.sdc: constraints/%.sdc flow/handoff/sdc.tcl $(PNR_DIR)/fill.odb \
-		$(HANDOFF_SPEF) $(MACRO_VIEWS)
+$(HANDOFF_SDC): $(HANDOFF_DIR)/sdc/%.sdc: $(HANDOFF_DIR)/sdc/%.sdc.sha256
 	$(call handoff_run,sdc,sdc_$*,MODE=$* HELPER=$(SIGNOFF_SDC_HELPER))
+
+$(HANDOFF_SDC:%=%.sha256): $(HANDOFF_DIR)/sdc/%.sdc.sha256: $(PNR_DIR)/fill.odb $(HANDOFF_SPEF) $(MACRO_VIEWS) FORCE
+	$(call stamp,constraints/$*.sdc flow/handoff/sdc.tcl $(SIGNOFF_SDC_HELPER) $(PNR_DIR)/fill.odb $(HANDOFF_SPEF) $(MACRO_VIEWS))
 
 # Check
 # Each mode and corner is timed in a session of its own, four at a time, with

@@ -21,11 +21,15 @@ handoff_views: $(TIMING_MODELS)
 
 # $(call timing_model,MODE,CORNER)
 define timing_model
-$(HANDOFF_DIR)/unst_bpu_$(1)_$(2).lib: $(PNR_DIR)/fill.odb $(HANDOFF_DIR)/unst_bpu_$(2).spef \
-		$(TIMING_SDC_DIR)/$(1)_no_drivers.sdc flow/handoff/timing_model.tcl $(MACRO_VIEWS)
+$(HANDOFF_DIR)/unst_bpu_$(1)_$(2).lib: $(HANDOFF_DIR)/unst_bpu_$(1)_$(2).lib.sha256
 	$$(call handoff_run,timing_model,timing_model_$(1)_$(2),MODE=$(1) CORNER=$(2) \
 		SDC_FILE=$(TIMING_SDC_DIR)/$(1)_no_drivers.sdc MODEL_FILE=$$@.new)
 	@mv $$@.new $$@
+
+$(HANDOFF_DIR)/unst_bpu_$(1)_$(2).lib.sha256: $(PNR_DIR)/fill.odb $(HANDOFF_DIR)/unst_bpu_$(2).spef \
+		$(TIMING_SDC_DIR)/$(1)_no_drivers.sdc $(MACRO_VIEWS) FORCE
+	$$(call stamp,$(PNR_DIR)/fill.odb $(HANDOFF_DIR)/unst_bpu_$(2).spef $(TIMING_SDC_DIR)/$(1)_no_drivers.sdc \
+		flow/handoff/timing_model.tcl $(MACRO_VIEWS))
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call timing_model,$(mode),$(corner)))))
 
