@@ -169,8 +169,12 @@ speed. The capture constraints keep its functional period of 10 ns and treat it 
 ``core_clk``, as in functional mode, so a path between the two clocks is bounded only by one
 ``core_clk`` period and has no hold check. A pattern must therefore not launch on one of the two
 clocks and capture on the other, which is simplest to ensure by pulsing only one of them in each
-capture. The capture constraints hold ``scan_en`` at 0, and it is timed only at the shift rate, so
-the first capture pulse must come at least one shift period (10 ns) after the last shift edge.
+capture. Every mode holds ``scan_en`` by case analysis, so no sign-off mode times its
+transitions. A single OpenSTA run of the shift constraints without that case analysis, on the
+final netlist at the slow corner, put the last scan enable pin 525 ps after the ``scan_en`` pin,
+which leaves 5.3 ns of a 10 ns shift cycle after the 4.0 ns input budget. The first capture pulse
+must therefore come at least one shift period (10 ns) after the last shift edge, and ``scan_en``
+must rise again no sooner after the last capture pulse.
 
 With ``test_mode`` = 1 the reset synchronizers are bypassed, and ``core_rst_n`` and ``port_rst_n``
 reach every flop of their domain directly, as a synchronous reset. Their paths are timed for setup
@@ -476,22 +480,21 @@ until the next start or the next ``trst_n``. What each view shows after ``core_r
 Hand-off views
 ==============
 
-``make handoff`` builds the views below from the final layout into ``build/handoff/``, and then
-fails if any of them is missing or empty. ``make handoff_check`` runs that last check alone. Each
-file is also a make target of its own, so ``make build/handoff/unst_bpu.lef`` writes the abstract
-alone.
+``make handoff`` builds the views below from the final layout into ``build/handoff/``, fails if any
+is missing or empty, and then runs the check of each view and each check's runs on bad inputs.
+Each file is also a make target of its own, and a view is rebuilt only when the content of one of
+its inputs changes.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 30 54
+   :widths: 16 34 50
 
    * - View
      - File
      - Contents
    * - GDS
      - ``unst_bpu.gds``
-     - Final layout of ``unst_bpu`` with the kit's cell and macro layouts merged, as streamed by
-       ``make gds``.
+     - Final layout of ``unst_bpu`` with the kit's cell and macro layouts merged.
    * - Netlist
      - ``unst_bpu.v``
      - Routed Verilog netlist with the scan chains stitched, without taps and fillers.
@@ -499,40 +502,154 @@ alone.
      - ``unst_bpu.lef``
      - Outline, signal pins on their edges in the pin order of *Unst-BPU interface*, section Pin
        order (M5 on the north and south edges, M4 on the east and west), and VDD and VSS on the
-       M9 straps. Every layer in use is blocked over the whole die, except M7, which is blocked
-       only between the 16 bands.
-   * - Liberty timing models
-     - ``unst_bpu_slow.lib``, ``unst_bpu_typical.lib``, ``unst_bpu_fast.lib``
-     - Interface timing of the block in functional mode, one model for each corner, on the
-       extracted wires.
+       20 M9 straps of each net. M1 to M6, M8 and M9 are blocked over the whole die, and M7
+       between the 16 bands only.
    * - SPEF
      - ``unst_bpu_slow.spef``, ``unst_bpu_typical.spef``, ``unst_bpu_fast.spef``
-     - Parasitics extracted from the final layout.
+     - Parasitics of the final layout from the extraction that sign-off uses, with the kit's via
+       resistances. The kit has one set of rules, so the three files hold the same values.
    * - SDC
-     - ``sdc/func.sdc``, ``sdc/shift.sdc``, ``sdc/capture.sdc``, ``sdc/func_no_drivers.sdc``
-     - Constraints of the block for each mode, and the functional ones without the port drivers,
-       from which the timing models are written.
+     - ``sdc/func.sdc``, ``sdc/shift.sdc``, ``sdc/capture.sdc``
+     - Constraints of each mode, read alone, with every port budget against a named register
+       clock pin. ``sdc/<mode>.reference`` gives that pin's clock latency at each corner.
+   * - Liberty timing models
+     - ``unst_bpu_<mode>_<corner>.lib`` for func, shift and capture at slow, typical and fast
+     - Interface timing of the block in each mode, one model a mode and corner, library
+       ``unst_bpu_<mode>_<corner>``, cell ``unst_bpu``.
    * - Scan definition
      - ``unst_bpu.scandef``
-     - The 24 chains with their ports, order and polarity, lockup latches included.
+     - The 24 chains with their order, lockup latches included. The *Unst-BPU scan chains* table
+       is generated from it.
 
-The M7 bands are open one wire spacing wider on either side than the block's own obstructions,
-so a route of the top can use every track inside a band, 846 tracks from the south edge to the
-north edge. No metal of the block lies in that margin, and the abstract is not written if any
-does.
+Constraints
+-----------
 
-Each timing model is written in a session that loads only its own corner, because with several
-corners loaded the fast model takes the slow corner's clock-to-output delays. The models come from
-the constraints without ``set_driving_cell``, since the model would otherwise count the driving
-cell into every arc, and the top would then time its own driver twice. They keep the block's OCV
-derates and the 10% derate of the typical-only macro views. Exceptions given with ``-to`` or
-``-through`` are left out of the models. A reset pin therefore has setup and hold checks against
-its clock in the models, where the block's own constraints bound it by one period and check no
-hold.
+The hand-off SDC of a mode is the block's own SDC with its port budgets written out. The block
+times its ports from the clock arrival at its registers, so each port delay names one register
+clock pin (``-reference_pin``) for its clock, the register whose latency lies nearest the mean of
+all the clock's registers at the slow, typical and fast corners together. The block is timed with
+propagated clocks on its own netlist and SPEF. A timer built on OpenSTA must read the kit's SEQ
+libraries without the clock-arc condition ``(ENA) + (!ENA * SE)`` of the ICG cell, because OpenSTA
+passes no rising edge through a clock gate whose enable or test enable is held at 1, and in shift
+the registers behind the macros' clock gates would otherwise go untimed.
+``flow/handoff/checks/sdc_liberty.tcl`` writes such copies.
 
-The kit has one set of extraction rules, so the three SPEF files hold the same parasitics under
-each corner's name. The SDC files source the sign-off command's SDC helper, which sets the port
-budgets against the mean clock arrival at the block's registers.
+Timing models
+-------------
 
-These notes are the BIST and TAP notes for chip test. The register map is given in
-*Unst-BPU interface*, section Registers.
+Each model was written in a session that loaded only its own corner, because with several corners
+loaded the fast model takes the slow corner's clock-to-output delays. The models come from each
+mode's SDC without ``set_driving_cell``, since a driving cell would be counted into every arc and
+the top would time its own driver twice. A model's delay arcs hold the block's delays without the
+OCV derate, while its setup and hold arcs come from derated paths. The top therefore applies the
+block's 0.95 and 1.05 ``-cell_delay`` derates to the ``unst_bpu`` cell and no ``-cell_check``
+derate. Left underated, the top reads up to 28 ps too optimistic at the slow corner.
+
+The port budgets of the block go into the top on a virtual twin of each clock, with the same
+waveform and uncertainty and a source latency equal to the reference register's clock arrival at
+that corner. Every exception that names the clock also names its twin. The arrivals on the final
+layout are the following (ps, early and late).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 48 12 12 12
+
+   * - Clock
+     - Reference pin
+     - Slow
+     - Typical
+     - Fast
+   * - ``core_clk``
+     - ``u_core.u_update.tage_row_q[4]$_DFFE_PP_/CLK``
+     - 219.0, 256.5
+     - 163.1, 189.9
+     - 131.4, 152.5
+   * - ``port_clk``
+     - ``u_regport_port.req_q$_DFFE_PP_/CLK``
+     - 233.3, 269.2
+     - 171.6, 197.3
+     - 135.9, 155.4
+   * - ``tck``
+     - ``u_tap.bist_dr[7]$_DFFE_PN0P_/CLK``
+     - 44.2, 52.9
+     - 34.1, 40.5
+     - 28.5, 33.6
+
+The context check writes such a top's constraints for each mode and corner
+(``checks/context/<mode>_<corner>/context.sdc`` under the hand-off folder). A top cannot share a
+clock path between a block register and the reference register, so it gives up the block's
+clock reconvergence credit on those paths, up to 36 ps at the slow corner on ``rp_ack`` and
+``rp_rdata``. The top's slack is lower by that amount, and no higher anywhere.
+
+The reset pins
+--------------
+
+The models cannot carry the block's reset exceptions, so ``core_rst_n``, ``port_rst_n`` and
+``trst_n`` appear as ordinary setup and hold checks against ``core_clk``, ``port_clk`` and ``tck``.
+The block bounds each reset by one period of its clock, without clock latency, and checks no hold
+on it. The top should do the same:
+
+* Cut the hold arcs with ``set_false_path -hold`` from the reset source to the model pin. They
+  stand for the reset synchronizer's first stage or, in shift and capture, for a reset that the
+  tester holds still around every edge.
+* Bound the setup arc by one period less the reference register's early latency at that corner
+  (table above), which matches the block's own bound within 2 ps. In shift and capture, where
+  the resets bypass their synchronizers, the arc covers every register of the domain.
+* Take the arcs from ``core_rst_n`` and ``port_rst_n`` to ``fetch_req_ready``, ``fetch_rsp_valid``,
+  ``upd_ready`` and ``rp_ack`` as they stand. They are combinational, and the block bounds them
+  by one period.
+
+``scan_en`` and ``test_mode`` have no arcs in any model, because every mode holds them by case
+analysis. Their transitions follow the rules of `Pins in each mode`_.
+
+Abstract
+--------
+
+The M7 bands are open in the abstract by 0.072 um more than the block's obstructions on either
+side. The kit spaces a wire from an obstruction by the obstruction's width, so a top's route on a
+band's outer track needs that spacing. No metal of the block lies in that margin, and the
+abstract is not written if any does. A top can then use every track inside a band, 847 of the
+2,539 M7 tracks, from the south edge to the north edge. The abstract has no SYMMETRY statement.
+Mirrored about the y axis, the M7 bands and the M5 pins cannot both sit on the top's tracks, so
+the block should be placed as drawn.
+
+Checks of the views
+-------------------
+
+Each view has a check of its own, run by ``make handoff`` on the final layout. Each check was
+also run on a faulty copy of its input and failed there, in the same run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Check
+     - What it compares
+     - Faulty inputs that it failed on
+   * - ``abstract_check``
+     - Size, every signal pin's name, direction, layer and rectangle, the supply straps, the
+       obstructions and the M7 bands and free tracks, against the final DEF. The abstract is then
+       placed as drawn and mirrored in a top built from the kit, a wire is checked on every M7
+       track over it, a net is routed across a band and one to ``core_clk``, and supply vias are
+       dropped on the straps.
+     - A pin moved by one track, a pin's direction flipped, a band closed, the bands opened by
+       the minimum spacing
+   * - ``sdc_check``
+     - Each mode's SDC read alone in a clean OpenSTA session a corner, with the kit's libraries,
+       the macro views, the netlist and its SPEF, with no warning. Its worst setup, hold, output
+       and recovery slacks must lie within 1 ps of the sign-off run's, and its reference pins'
+       arrivals within 1 ps of those of sign-off's own choice.
+     - An SDC that sources the budget helper, a reference pin missing from the netlist, the
+       register farthest from the mean as reference
+   * - ``context_check``
+     - Each model in a top with the block's budgets, against the flat timing of the netlist on
+       its SPEF in the same mode and corner, port by port: arrival, required time, setup and
+       hold slack and each reset's bound, within 2 ps once the reconvergence credit is set aside.
+     - The fast model against slow flat timing
+   * - ``chain_table_check``
+     - The committed *Unst-BPU scan chains* table against one generated from the scan
+       definition and the final database, with 24 chains, every scan flop on one chain, and a
+       lockup latch at every change of clock.
+     - A scan definition with chain 5 one flop short
+
+The register map is given in *Unst-BPU interface*, section Registers.
