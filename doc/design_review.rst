@@ -137,7 +137,8 @@ planned.
      - serious
      - Full-height M7 obstruction bands over a third of the width, clear of the via stacks, and a
        check that counts the tracks free end to end.
-     - The floorplan check's M7 band item (846 of 2,537 tracks free end to end)
+     - The floorplan check's M7 band item (847 of 2,539 tracks free end to end) and the hand-off's
+       abstract check, which routes a wire on each of them in a top
    * - DR-14
      - The 1000 ps placement gate passes a path into a macro pin that fails by 13 ps, because macro
        paths have about 100 ps less.

@@ -30,8 +30,8 @@ The number of tagged tables is the package parameter ``NUM_TAGGED``, 10 in this 
 also legal. The number of macros ``NUM_MACROS`` is ``NUM_TAGGED + 4``. Below, N stands for
 ``NUM_TAGGED``, and widths are given for N = 10. At N = 8 and 9 every testbench run passes, and
 the workload keeps one fetch and one update per cycle with a response latency of 4 cycles and a
-redirect restart of 3, as at N = 10. Synthesis gives 20,723 and 21,709 cells there, against 22,655
-at 10. The floorplan is given for N = 10 only. At N = 9 the row would hold twelve two-port macros in
+redirect restart of 3, as at N = 10. Synthesis gave 20,723 and 21,709 cells there, against 22,655
+at 10, before the BIST register fix of release 1.0. The floorplan is given for N = 10 only. At N = 9 the row would hold twelve two-port macros in
 six pairs, and at N = 8 eleven with ``u_tage_t7`` alone at the east end, and neither has been laid
 out.
 
@@ -886,17 +886,17 @@ it.
    * - Checkpoint macro, 33.25 x 46.8 um
      - 1,556 um\ :sup:`2`
    * - Cells of the synthesized netlist, scan flops included
-     - 3,294 um\ :sup:`2`
+     - 3,304 um\ :sup:`2`
    * - Total placed
-     - 8,502 um\ :sup:`2`
+     - 8,512 um\ :sup:`2`
    * - Core at 53%
-     - 16,049 um\ :sup:`2`
+     - 16,060 um\ :sup:`2`
 
-The core comes to 160.218 by 100.170 um and the die to 162.378 by 102.330 um (1.59:1), or
-16,616 um\ :sup:`2` against the limit of 16,700 um\ :sup:`2` that the outline at 53% sets. The
+The core comes to 160.326 by 100.170 um and the die to 162.486 by 102.330 um (1.59:1), or
+16,627 um\ :sup:`2` against the limit of 16,700 um\ :sup:`2` that the outline at 53% sets. The
 plan's first estimate of 48,000 cells gave a die of 182 by 114 um, and the corrected size of
 about 23,000 cells gives this one. After the clock trees, timing repair and hold cells the layout
-holds 26,928 cells besides macros, taps and fill (3,667 um\ :sup:`2`), and the placed cells and
+holds 26,549 cells besides macros, taps and fill (3,663 um\ :sup:`2`), and the placed cells and
 taps take 55.8% of the core.
 
 Macros and channels
@@ -913,7 +913,7 @@ row is ``u_tage_t8``, ``u_tage_t6``, ``u_tage_t4``, ``u_tage_t2``, ``u_tage_t0``
 east end.
 
 Each macro takes 8.37 um, its width rounded up to whole sites, so the row leaves
-160.218 - 13 x 8.37 = 51.4 um for six pair channels and the lone one. A pair channel is 7.68 um
+160.326 - 13 x 8.37 = 51.5 um for six pair channels and the lone one. A pair channel is 7.68 um
 wide and the lone channel 4.17 um. The keep-out of 0.54 um on each pin face leaves 6.60 um of rows
 in a pair channel.
 
@@ -970,11 +970,12 @@ Routing layers and power
 
 Signals route on M2 to M7 and clocks on M4 to M7. M1 holds the cell pins and rails, and M8 and M9
 carry power. A third of the M7 tracks is kept free from the south edge to the north edge for the
-core's routes over the block. M7 runs vertically at a 64 nm pitch, and 846 of the die's 2,537
+core's routes over the block. M7 runs vertically at a 64 nm pitch, and 847 of the die's 2,539
 tracks are covered by full-height routing obstructions in 16 evenly spaced bands of about
 3.3 um. A capacity reduction would not do, because it leaves a third of each routing cell free
 but no track free end to end. The project's own floorplan check counts the tracks that are free
-end to end, and finds 846.
+end to end, and finds 847. The abstract opens each band by the wide spacing of M7 (0.072 um)
+more on either side, so a top's router can use every one of those tracks.
 
 The power grid has these layers.
 
