@@ -39,13 +39,13 @@ which were also run. Each instance's bumps must feed its M9 straps through pads 
 =============================  ===========================  ===================
 Array against the block        VDD bump at                  Worst drop
 =============================  ===========================  ===================
-Centred (signed off)           (31.2, 26.2)                 1.82% (VSS)
-Moved 25 um in x               (56.2, 26.2)                 1.67% (VDD)
-Moved 25 um in y               (31.2, 51.2)                 1.55% (VDD)
-Moved 25 um in x and y         (6.2, 1.2)                   1.28% (VDD)
-Moved -25 um in x              (6.2, 26.2)                  1.58% (VDD)
-Moved -25 um in y              (31.2, 1.2)                  1.44% (VSS)
-Moved 25 um in x, -25 in y     (6.2, 51.2)                  1.35% (VSS)
+Centred (signed off)           (31.2, 26.2)                 1.81% (VSS)
+Moved 25 um in x               (56.2, 26.2)                 1.69% (VDD)
+Moved 25 um in y               (31.2, 51.2)                 1.54% (VDD)
+Moved 25 um in x and y         (6.2, 1.2)                   1.31% (VSS)
+Moved -25 um in x              (6.2, 26.2)                  1.57% (VDD)
+Moved -25 um in y              (31.2, 1.2)                  1.43% (VSS)
+Moved 25 um in x, -25 in y     (6.2, 51.2)                  1.34% (VSS)
 =============================  ===========================  ===================
 
 The limit is 2.4% at the higher load. A move of -25 um gives the bump places of +25 um with VDD and

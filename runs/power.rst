@@ -65,3 +65,28 @@ centred one, because each puts more bumps over the die. The centred array, which
 the worst of the seven, so the limit holds at all of them, with 0.58% to spare at worst. Offsets
 other than whole and half pitches were not run, so the placement rule in *Unst-BPU integration
 notes* stays binding for them.
+
+On the layout of release 1.0
+----------------------------
+
+The BIST register fix of release 1.0 changed the placement, so the BIST load and the six moved
+arrays were run again on the layout of the release run, in the clone of commit 9761671 after
+``make signoff SIGNOFF_FLAGS=--release``, with the commands above and ``make bumps_shifted``. The
+centred workload figures are those of the release run itself.
+
+=============================  ============  ============  ===================  ===================
+Load and array                 VDD bumps     VSS bumps     VDD drop             VSS drop
+=============================  ============  ============  ===================  ===================
+Workload, centred              3             3             1.52% (9.6 mV)       1.81% (11.4 mV)
+BIST (34.37 mW), centred       3             3             1.44% (9.1 mV)       1.75% (11.0 mV)
+Workload, 25 um in x           4             4             1.69% (10.7 mV)      1.52% (9.6 mV)
+Workload, 25 um in y           4             5             1.54% (9.7 mV)       1.23% (7.8 mV)
+Workload, 25 um in x and y     6             6             1.28% (8.1 mV)       1.31% (8.3 mV)
+Workload, -25 um in x          4             4             1.57% (9.9 mV)       1.54% (9.7 mV)
+Workload, -25 um in y          5             4             1.19% (7.5 mV)       1.43% (9.0 mV)
+Workload, 25 in x, -25 in y    6             6             1.32% (8.3 mV)       1.34% (8.5 mV)
+=============================  ============  ============  ===================  ===================
+
+The centred array is again the worst of the seven, at 1.81% on VSS, and the highest moved figure is
+1.69% on VDD with the array 25 um east. Every figure meets the limit of 2.4% and the aim of 2.16%.
+The layer breakdown of *Closure with margin* was not run again on this layout.
