@@ -37,15 +37,20 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(cal
 # Each model stands in a top that passes every port straight through, under
 # the block's port budgets, and its ports' timing is compared with the flat
 # timing of the final netlist on its extraction, mode by mode and corner by
-# corner.
+# corner. Both sessions of a pair time in OpenSTA, the sign-off timer, since
+# the router's timer reads output budgets and reconvergent inputs otherwise.
+# Each pair runs its two sessions in turn, four pairs at a time, with one
+# thread each. The sessions read the SEQ copies of the constraints check.
 CONTEXT_DIR ?= $(HANDOFF_DIR)/checks/context
 CONTEXT_MODES ?= $(HANDOFF_MODES)
 CONTEXT_CORNERS ?= $(HANDOFF_CORNERS)
 CONTEXT_WRAPPER := $(HANDOFF_DIR)/checks/context/unst_bpu_context.v
-CONTEXT_TIMEOUT := 300
+CONTEXT_TIMER ?= $(SDC_CHECK_TIMER)
+CONTEXT_TIMEOUT := 600
 # The failure demonstration gives every mode the model of another corner.
 CONTEXT_MODEL_CORNER ?=
 context_model = $(HANDOFF_DIR)/unst_bpu_$(1)_$(or $(CONTEXT_MODEL_CORNER),$(2)).lib
+CONTEXT_PAIRS := $(foreach mode,$(CONTEXT_MODES),$(CONTEXT_CORNERS:%=$(mode)_%))
 
 .PHONY: context_check context_check_wrong_corner
 handoff_checks: context_check
@@ -55,38 +60,46 @@ $(CONTEXT_WRAPPER): $(HANDOFF_DIR)/unst_bpu.v flow/handoff/checks/context_wrappe
 	@mkdir -p $(@D)
 	@tclsh flow/handoff/checks/context_wrapper.tcl $< $@
 
-# $(call context_pair,MODE,CORNER) runs the flat session and then the model's,
-# and leaves the pair's verdict as the last line of its check log.
-define context_pair
-	pair=$(CONTEXT_DIR)/$(1)_$(2); rm -rf $$pair; mkdir -p $$pair; \
-	$(HANDOFF_ENV) MODE=$(1) CORNER=$(2) CONTEXT_DIR=$$pair NETLIST=$(HANDOFF_DIR)/unst_bpu.v \
-		SPEF_FILE=$(HANDOFF_DIR)/unst_bpu_$(2).spef SDC_FILE=$(TIMING_SDC_DIR)/$(1)_no_drivers.sdc \
-		timeout $(CONTEXT_TIMEOUT) $(PNR) flow/handoff/checks/context_flat.tcl > $$pair/flat.log 2>&1 \
-	&& grep "^context_check" $$pair/flat.log \
-	&& $(HANDOFF_ENV) MODE=$(1) CORNER=$(2) CONTEXT_DIR=$$pair MODEL_FILE=$(call context_model,$(1),$(2)) \
-		BLOCK_LEF=$(HANDOFF_DIR)/unst_bpu.lef WRAPPER=$(CONTEXT_WRAPPER) \
-		timeout $(CONTEXT_TIMEOUT) $(PNR) flow/handoff/checks/context_check.tcl > $$pair/check.log 2>&1; \
-	status=$$?; grep "^context_check" $$pair/check.log; \
-	if [ $$status -ne 0 ] || ! tail -n 1 $$pair/check.log | grep -q "^context_check $(1) $(2): PASS,"; then \
-		tail -n 1 $$pair/check.log | grep -q "^context_check $(1) $(2): FAIL," || { \
+# One pair: sh -c CONTEXT_SESSIONS pair MODE CORNER runs the flat session and
+# then the model's, and leaves the exit status beside their logs.
+CONTEXT_SESSIONS = pair=$(CONTEXT_DIR)/$$1_$$2; rm -rf $$pair; mkdir -p $$pair; \
+	$(HANDOFF_ENV) SEQ_DIR=$(SDC_CHECK_SEQ_DIR) MODE=$$1 CORNER=$$2 CONTEXT_DIR=$$pair \
+		NETLIST=$(HANDOFF_DIR)/unst_bpu.v SPEF_FILE=$(HANDOFF_DIR)/unst_bpu_$$2.spef \
+		SDC_FILE=$(TIMING_SDC_DIR)/$$1_no_drivers.sdc \
+		timeout $(CONTEXT_TIMEOUT) $(CONTEXT_TIMER) flow/handoff/checks/context_flat.tcl > $$pair/flat.log 2>&1 \
+	&& MODE=$$1 CORNER=$$2 CONTEXT_DIR=$$pair MODEL_FILE=$(call context_model,$$1,$$2) WRAPPER=$(CONTEXT_WRAPPER) \
+		timeout $(CONTEXT_TIMEOUT) $(CONTEXT_TIMER) flow/handoff/checks/context_check.tcl > $$pair/check.log 2>&1; \
+	echo $$? > $$pair/status
+
+# $(call context_verdict,MODE,CORNER) prints a pair's lines and counts it if it failed
+define context_verdict
+	pair=$(CONTEXT_DIR)/$(1)_$(2); \
+	grep -h "^context_check" $$pair/flat.log $$pair/check.log 2>/dev/null; \
+	status=$$(cat $$pair/status 2>/dev/null || echo none); \
+	if [ "$$status" != 0 ] || ! tail -n 1 $$pair/check.log | grep -q "^context_check $(1) $(2): PASS,"; then \
+		tail -n 1 $$pair/check.log 2>/dev/null | grep -q "^context_check $(1) $(2): FAIL," || { \
 			tail -n 5 $$pair/flat.log $$pair/check.log 2>/dev/null; \
 			echo "context_check $(1) $(2): FAIL, a session stopped with exit $$status, see $$pair"; }; \
 		failed=$$((failed + 1)); \
 	fi;
 endef
 
-context_check: $(CONTEXT_WRAPPER) $(HANDOFF_DIR)/unst_bpu.lef $(CONTEXT_CORNERS:%=$(HANDOFF_DIR)/unst_bpu_%.spef) \
-		$(foreach mode,$(CONTEXT_MODES),$(TIMING_SDC_DIR)/$(mode)_no_drivers.sdc \
-			$(foreach corner,$(CONTEXT_CORNERS),$(call context_model,$(mode),$(corner))))
-	@for input in $(HANDOFF_DIR)/unst_bpu.v $(HANDOFF_DIR)/unst_bpu.lef \
-		$(foreach corner,$(CONTEXT_CORNERS),$(HANDOFF_DIR)/unst_bpu_$(corner).spef) \
-		$(foreach mode,$(CONTEXT_MODES),$(TIMING_SDC_DIR)/$(mode)_no_drivers.sdc \
-			$(foreach corner,$(CONTEXT_CORNERS),$(call context_model,$(mode),$(corner)))); do \
+CONTEXT_INPUTS = $(CONTEXT_WRAPPER) $(HANDOFF_DIR)/unst_bpu.v $(SDC_CHECK_SEQ_COPIES) \
+	$(CONTEXT_CORNERS:%=$(HANDOFF_DIR)/unst_bpu_%.spef) \
+	$(foreach mode,$(CONTEXT_MODES),$(TIMING_SDC_DIR)/$(mode)_no_drivers.sdc \
+		$(foreach corner,$(CONTEXT_CORNERS),$(call context_model,$(mode),$(corner))))
+
+context_check: $(CONTEXT_INPUTS)
+	@for input in $(CONTEXT_INPUTS); do \
 		test -s $$input || { echo "context_check: $$input is missing  FAIL"; echo "context_check: FAIL, cannot run"; exit 1; }; \
 	done
+	@test -n "$(SDC_CHECK_SEQ_COPIES)" || { echo "context_check: no SEQ library copies  FAIL"; echo "context_check: FAIL, cannot run"; exit 1; }
+	@mkdir -p $(CONTEXT_DIR)
+	@for pair in $(CONTEXT_PAIRS); do echo $${pair%_*} $${pair##*_}; done \
+		| xargs -P 4 -L 1 sh -c '$(CONTEXT_SESSIONS)' pair
 	@failed=0; \
-	$(foreach mode,$(CONTEXT_MODES),$(foreach corner,$(CONTEXT_CORNERS),$(call context_pair,$(mode),$(corner)))) \
-	pairs=$(words $(foreach mode,$(CONTEXT_MODES),$(CONTEXT_CORNERS))); \
+	$(foreach mode,$(CONTEXT_MODES),$(foreach corner,$(CONTEXT_CORNERS),$(call context_verdict,$(mode),$(corner)))) \
+	pairs=$(words $(CONTEXT_PAIRS)); \
 	if [ $$failed -ne 0 ]; then \
 		echo "context_check: FAIL, $$failed of $$pairs modes and corners differ from the flat timing"; exit 1; \
 	fi; \

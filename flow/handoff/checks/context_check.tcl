@@ -7,23 +7,23 @@ set model_file $::env(MODEL_FILE)
 set name "context_check $mode $corner"
 set tolerance 2.0
 
-foreach input [list $model_file $::env(BLOCK_LEF) $::env(WRAPPER) $context_dir/context.sdc $context_dir/flat.tsv] {
+foreach input [list $model_file $::env(WRAPPER) $context_dir/context.sdc $context_dir/flat.tsv] {
   if {![file exists $input]} {
     puts "$name: FAIL, $input is missing"
     exit 1
   }
 }
 
-read_lef $::env(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
-read_lef $::env(BLOCK_LEF)
 read_liberty $model_file
 read_verilog $::env(WRAPPER)
 link_design unst_bpu_context
 
-with_output_to_variable messages [list read_sdc $context_dir/context.sdc]
+sta::redirect_string_begin
+set failed [catch {read_sdc $context_dir/context.sdc} message]
+set messages [sta::redirect_string_end]
 puts -nonewline $messages
-if {[regexp {WARNING|Warning|ERROR|Error} $messages] || ![llength [all_clocks]]} {
-  puts "$name: FAIL, $context_dir/context.sdc does not read cleanly"
+if {$failed || [regexp -nocase {warning|error} $messages] || ![llength [all_clocks]]} {
+  puts "$name: FAIL, $context_dir/context.sdc does not read cleanly[expr {$failed ? ": $message" : ""}]"
   exit 1
 }
 set model_cell [get_lib_cells */unst_bpu]
@@ -128,8 +128,8 @@ proc context_rows {flat} {
 }
 
 # Differences: the context has no common clock path between a register of the
-# block and its reference register, so it lacks the flat timing's CRPR credit.
-# Its required times and slacks are expected that much tighter.
+# block and its reference register, so it lacks any CRPR credit that the flat
+# timing gives there. Its required times and slacks are expected that much tighter.
 # The sign of each column's difference where the context would be looser
 # than the block: a later output or an earlier hold bound.
 set looser_sign {3 -1 4 1 5 1 7 1 8 -1 9 1}
@@ -145,7 +145,8 @@ proc compare {flat context} {
     set worst 0.0
     set where ""
     set missing ""
-    set loosest 0.0
+    set loosest ""
+    set loosest_at ""
     dict for {column offset} $offsets {
       set flat_value [lindex $flat_row $column]
       set context_value [expr {[llength $context_row] ? [lindex $context_row $column] : "none"}]
@@ -161,11 +162,12 @@ proc compare {flat context} {
         set where $label
       }
       set looser [expr {[dict get $::looser_sign $column] * $difference}]
-      if {$looser > $loosest} {
+      if {$loosest eq "" || $looser > $loosest} {
         set loosest $looser
+        set loosest_at $label
       }
     }
-    dict set results $key [list $worst $where $missing $context_row $loosest]
+    dict set results $key [list $worst $where $missing $context_row $loosest $loosest_at]
   }
   return $results
 }
@@ -188,20 +190,28 @@ set tightest 0.0
 set tightest_at ""
 set largest 0.0
 set largest_at ""
+set loosest ""
+set loosest_at ""
 set terms {}
 dict for {key result} $results {
   lassign $key port direction paths
-  lassign $result worst where missing context_row loosest
+  lassign $result worst where missing context_row looser looser_at
+  if {$looser ne "" && ($loosest eq "" || $looser > $loosest)} {
+    set loosest $looser
+    set loosest_at "$port ($paths, $looser_at)"
+  }
   set flat_row [dict get $flat $key]
   if {![llength $context_row]} {
     set context_row [lrepeat [llength $::context::columns] none]
   }
-  # A context tighter than the block is safe, and is listed.
+  # A context tighter than the block is safe, and is listed. The model writer
+  # takes the inputs of a gate that share a net as switching together, so a
+  # few rows, such as the resets to the handshake outputs, come out some ps tighter.
   set verdict ""
   if {[llength $missing]} {
     set verdict "  FAIL, only one side has [join $missing {, }]"
     incr failures
-  } elseif {$loosest > $tolerance} {
+  } elseif {$looser ne "" && $looser > $tolerance} {
     set verdict "  FAIL, looser"
     incr failures
   } elseif {abs($worst) > $tolerance} {
@@ -230,7 +240,7 @@ dict for {key result} $results {
       lappend values [lindex $context_row $column]
     }
   }
-  set line [format $layout {*}$values [format %.2f $worst] $where $verdict]
+  set line [string trimright "[format $layout {*}$values [format %.2f $worst] $where]$verdict"]
   puts $table $line
   puts $line
   if {$verdict ne ""} {
@@ -241,7 +251,11 @@ close $table
 foreach {label text} {setup_crpr "setup CRPR" hold_crpr "hold CRPR" latency_term "reset latency term"} {
   if {[dict exists $terms $label]} {
     lassign [dict get $terms $label] value port
-    puts [format "%s: largest %s %.2f ps at %s" $name $text $value $port]
+    if {$value == 0} {
+      puts "$name: no $text at any port"
+    } else {
+      puts [format "%s: largest %s %.2f ps at %s" $name $text $value $port]
+    }
   }
 }
 
@@ -264,8 +278,11 @@ puts [format "%s: with the model's delays underated, the largest difference woul
 
 set rows [dict size $results]
 set summary [format "%d rows, largest difference %.2f ps at %s" $rows $largest $largest_at]
+if {$loosest ne ""} {
+  append summary [format ", largest looser difference %.2f ps at %s" $loosest $loosest_at]
+}
 if {$tighter} {
-  append summary [format ", %d rows tighter than %.1f ps (up to %.2f ps at %s)" $tighter $tolerance $tightest $tightest_at]
+  append summary [format ", %d rows tighter by more than %.1f ps (largest %.2f ps at %s)" $tighter $tolerance $tightest $tightest_at]
 } elseif {!$failures} {
   append summary [format ", all within %.1f ps" $tolerance]
 }

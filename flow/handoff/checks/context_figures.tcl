@@ -70,7 +70,8 @@ namespace eval ::context {
   # an output one for its paths from registers. A reset pin has one for its
   # paths into registers and one for those to outputs. References
   # {clock {early late}} give the reset rows' latency terms, in the flat
-  # timing only.
+  # timing only. An unclocked start, such as a reset input, has the start
+  # clock NULL, not empty.
   proc figures {port direction kind {references {}}} {
     switch -- $kind,$direction {
       data,input {set classes {all}}
@@ -85,7 +86,7 @@ namespace eval ::context {
         set chosen {}
         foreach end [ends $port $direction $side] {
           if {$paths eq "all"
-              || ($paths eq "registers" && $direction eq "output" && [get_property $end startpoint_clock] ne "")
+              || ($paths eq "registers" && $direction eq "output" && [get_property $end startpoint_clock] ni {"" NULL})
               || ($direction eq "input" && [get_property [$end pin] is_port] == ($paths eq "outputs"))} {
             lappend chosen $end
           }

@@ -8,17 +8,18 @@ set name "context_check $mode $corner"
 file mkdir $out_dir
 
 # Cells of this corner only, as for the timing model
-set platform_dir $::env(PLATFORM_DIR)
-read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-read_lef $platform_dir/lef/fakeregfile_128x64.lef
-read_lef $platform_dir/lef/fakeram7_64x256.lef
-set lib_dir $platform_dir/lib/NLDM
+# SEQ_DIR holds copies of the SEQ libraries whose clock gates pass every edge.
+set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 foreach vt {RVT LVT SLVT} {
   foreach group {AO INVBUF OA SEQ SIMPLE} {
-    read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_*.lib*]] 0]
+    set library [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_*.lib*]] 0]
+    if {$group eq "SEQ"} {
+      set library $::env(SEQ_DIR)/[regsub {\.gz$} [file tail $library] {}]
+      if {![file isfile $library]} {
+        error "$name: $library is missing"
+      }
+    }
+    read_liberty $library
   }
 }
 foreach view [lsort [glob $::env(VIEWS_DIR)/*.lib]] {
@@ -29,10 +30,12 @@ read_verilog $::env(NETLIST)
 link_design unst_bpu
 read_spef $::env(SPEF_FILE)
 
-with_output_to_variable messages [list read_sdc $::env(SDC_FILE)]
+sta::redirect_string_begin
+set failed [catch {read_sdc $::env(SDC_FILE)} message]
+set messages [sta::redirect_string_end]
 puts -nonewline $messages
-if {[regexp {WARNING|Warning|ERROR|Error} $messages] || ![llength [all_clocks]]} {
-  error "$name: $::env(SDC_FILE) does not read cleanly"
+if {$failed || [regexp -nocase {warning|error} $messages] || ![llength [all_clocks]]} {
+  error "$name: $::env(SDC_FILE) does not read cleanly[expr {$failed ? ": $message" : ""}]"
 }
 set_propagated_clock [all_clocks]
 report_worst_slack -max
@@ -54,7 +57,9 @@ close $channel
 
 # Sort the statements for the context. A port delay that counts from a
 # register inside the block moves to a virtual twin of its clock, whose
-# source latency is that register's clock arrival here.
+# source latency is that register's clock arrival here. Outputs take a
+# second twin, since the timer reads the reference register's late arrival
+# for an output's setup check and its early arrival for the hold check.
 set shapes {}
 set clock_ports {}
 set uncertainties {}
@@ -84,7 +89,7 @@ foreach statement $statements {
         error "$name: $clock has port delays from [dict get $references $clock] and from $pin"
       }
       dict set references $clock $pin
-      set clock ${clock}_budget
+      set clock [expr {$command eq "set_input_delay" ? "${clock}_budget" : "${clock}_out_budget"}]
     }
     if {$command eq "set_input_delay"} {
       dict set delayed $port 1
@@ -117,13 +122,17 @@ if {[lsort [dict keys $derates]] ne {-early -late}} {
 # Reference latency
 set latencies {}
 dict for {clock pin} $references {
-  set early [get_property [get_pins $pin] arrival_min_rise]
-  set late [get_property [get_pins $pin] arrival_max_rise]
-  if {![string is double -strict $early] || ![string is double -strict $late]} {
-    error "$name: no clock arrival at $pin"
+  set edge [sta::time_sta_ui [lindex [[lindex [get_clocks $clock] 0] waveform] 0]]
+  set times {}
+  foreach side {min max} {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [[lindex [get_pins $pin] 0] vertices] 0] rise $side]
+    if {$path in {"" NULL}} {
+      error "$name: no clock arrival at $pin"
+    }
+    lappend times [expr {[sta::time_sta_ui [$path arrival]] - $edge}]
   }
-  dict set latencies $clock [list $early $late]
-  puts [format "%s: %s latency %.2f early, %.2f late, at %s" $name $clock $early $late $pin]
+  dict set latencies $clock $times
+  puts [format "%s: %s latency %.2f early, %.2f late, at %s" $name $clock {*}$times $pin]
 }
 
 # Context constraints
@@ -137,35 +146,40 @@ foreach statement $kept {
   }
 }
 puts $channel "\n# port budgets, from the clock arrival at the reference register inside the block"
+puts $channel "# Inputs count from a twin of each clock with the reference's early and late arrival as"
+puts $channel "# its latency. Outputs count from a second twin with the two swapped, because OpenSTA takes"
+puts $channel "# the reference's late arrival for an output's setup check and its early one for hold."
 dict for {clock times} $latencies {
   lassign $times early late
-  set twin ${clock}_budget
   puts $channel "# $clock at [dict get $references $clock]"
-  puts $channel "create_clock -name $twin [dict get $shapes $clock]"
-  foreach side {-setup -hold} {
-    if {[dict exists $uncertainties $clock $side]} {
-      puts $channel "set_clock_uncertainty $side [dict get $uncertainties $clock $side] $twin"
+  foreach {twin first second} [list ${clock}_budget $early $late ${clock}_out_budget $late $early] {
+    puts $channel "create_clock -name $twin [dict get $shapes $clock]"
+    foreach side {-setup -hold} {
+      if {[dict exists $uncertainties $clock $side]} {
+        puts $channel "set_clock_uncertainty $side [dict get $uncertainties $clock $side] $twin"
+      }
     }
+    puts $channel [format "set_clock_latency -source -early %.4f \[get_clocks {%s}\]" $first $twin]
+    puts $channel [format "set_clock_latency -source -late %.4f \[get_clocks {%s}\]" $second $twin]
   }
-  puts $channel [format "set_clock_latency -source -early %.4f \[get_clocks {%s}\]" $early $twin]
-  puts $channel [format "set_clock_latency -source -late %.4f \[get_clocks {%s}\]" $late $twin]
 }
 foreach statement $delays {
   puts $channel $statement
 }
 puts $channel "\n# exceptions"
 foreach statement $exceptions {
-  dict for {clock times} $latencies {
-    set statement [string map [list "\[get_clocks {$clock}\]" "\[get_clocks {$clock ${clock}_budget}\]"] $statement]
-  }
   # The model's reset arcs are checks at its clock pin, with each register's
   # clock latency already taken off. The bound that ignores latency is cut by
   # the reference register's early latency to match.
-  if {[regexp {^set_max_delay -ignore_clock_latency -from \[get_ports \{(\S+)\}\] -to \[get_clocks \{(\S+) \S+_budget\}\] (\S+)$} \
-        $statement -> port clock bound]} {
+  if {[regexp {^set_max_delay -ignore_clock_latency -from \[get_ports \{(\S+)\}\] -to \[get_clocks \{(\S+)\}\] (\S+)$} \
+        $statement -> port clock bound] && [dict exists $latencies $clock]} {
     set early [lindex [dict get $latencies $clock] 0]
-    set statement [format "set_max_delay -ignore_clock_latency -from \[get_ports {%s}\] -to \[get_clocks {%s}\] %.4f" \
+    puts $channel [format "set_max_delay -ignore_clock_latency -from \[get_ports {%s}\] -to \[get_clocks {%s}\] %.4f" \
       $port $clock [expr {$bound - $early}]]
+    continue
+  }
+  dict for {clock times} $latencies {
+    set statement [string map [list "\[get_clocks {$clock}\]" "\[get_clocks {$clock ${clock}_budget ${clock}_out_budget}\]"] $statement]
   }
   puts $channel $statement
 }
@@ -192,7 +206,8 @@ close $channel
 # Port figures
 # The context cannot share a clock path between a register of the block and
 # the reference register, so the flat timing is read once more without CRPR.
-# The columns of CRPR hold the credit that it gives the slacks.
+# The columns of CRPR hold the credit that it gives the slacks, none where
+# the timer reads a reference pin's arrival as data.
 source [file dirname [info script]]/context_figures.tcl
 set ports {}
 foreach port [lsort -dictionary [lmap object [concat [all_inputs] [all_outputs]] {get_full_name $object}]] {
