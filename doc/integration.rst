@@ -545,10 +545,13 @@ OCV derate, while its setup and hold arcs come from derated paths. The top there
 block's 0.95 and 1.05 ``-cell_delay`` derates to the ``unst_bpu`` cell and no ``-cell_check``
 derate. Left underated, the top reads up to 28 ps too optimistic at the slow corner.
 
-The port budgets of the block go into the top on a virtual twin of each clock, with the same
-waveform and uncertainty and a source latency equal to the reference register's clock arrival at
-that corner. Every exception that names the clock also names its twin. The arrivals on the final
-layout are the following (ps, early and late).
+The port budgets of the block go into the top on virtual twins of each clock, with the same
+waveform and uncertainty. Inputs count from one twin (``core_clk_budget``) whose early and late
+source latency are the reference register's early and late clock arrival at that corner. Outputs
+count from a second twin (``core_clk_out_budget``) with the two swapped, because the sign-off
+timer takes the reference pin's late arrival for an output's setup check and its early arrival
+for its hold check. Every exception that names the clock also names both twins. The arrivals on
+the final layout, from OpenSTA, are the following (ps, early and late).
 
 .. list-table::
    :header-rows: 1
@@ -561,9 +564,9 @@ layout are the following (ps, early and late).
      - Fast
    * - ``core_clk``
      - ``u_core.u_update.tage_row_q[4]$_DFFE_PP_/CLK``
-     - 219.0, 256.5
+     - 219.1, 256.7
      - 163.1, 189.9
-     - 131.4, 152.5
+     - 131.4, 152.4
    * - ``port_clk``
      - ``u_regport_port.req_q$_DFFE_PP_/CLK``
      - 233.3, 269.2
@@ -576,10 +579,13 @@ layout are the following (ps, early and late).
      - 28.5, 33.6
 
 The context check writes such a top's constraints for each mode and corner
-(``checks/context/<mode>_<corner>/context.sdc`` under the hand-off folder). A top cannot share a
-clock path between a block register and the reference register, so it gives up the block's
-clock reconvergence credit on those paths, up to 36 ps at the slow corner on ``rp_ack`` and
-``rp_rdata``. The top's slack is lower by that amount, and no higher anywhere.
+(``checks/context/<mode>_<corner>/context.sdc`` under the hand-off folder), and a top can start from
+them. OpenSTA gives no reconvergence credit at the ports, so the top's timing of the model matches
+the block's flat timing within 0.3 ps wherever the top could be the more optimistic. A few checks
+come out lower in the top, up to 10.8 ps at the slow corner on the resets to the handshake outputs
+in shift and capture, 7.1 ps on the setup of ``tap_tdi`` and 3.8 ps on the hold of
+``fetch_req_valid``, because the model writer takes the inputs of a gate that carry one signal as
+switching together.
 
 The reset pins
 --------------
@@ -643,8 +649,9 @@ also run on a faulty copy of its input and failed there, in the same run.
        register farthest from the mean as reference
    * - ``context_check``
      - Each model in a top with the block's budgets, against the flat timing of the netlist on
-       its SPEF in the same mode and corner, port by port: arrival, required time, setup and
-       hold slack and each reset's bound, within 2 ps once the reconvergence credit is set aside.
+       its SPEF in the same mode and corner, both in OpenSTA, port by port: arrival, required
+       time, setup and hold slack and each reset's bound. A figure of the top may not be more
+       optimistic by over 2 ps. Figures that are more pessimistic are listed.
      - The fast model against slow flat timing
    * - ``chain_table_check``
      - The committed *Unst-BPU scan chains* table against one generated from the scan
