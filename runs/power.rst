@@ -70,9 +70,10 @@ On the layout of release 1.0
 ----------------------------
 
 The BIST register fix of release 1.0 changed the placement, so the BIST load and the six moved
-arrays were run again on the layout of the release run, in the clone of commit 9761671 after
-``make signoff SIGNOFF_FLAGS=--release``, with the commands above and ``make bumps_shifted``. The
-centred workload figures are those of the release run itself.
+arrays were run again on the layout of the first release run, in the clone of commit 9761671
+after ``make signoff SIGNOFF_FLAGS=--release``, with the commands above and ``make bumps_shifted``.
+The final DEF of that run is byte-identical to that of release 1.0 (``release.rst``). The centred
+workload figures are those of the release run itself.
 
 =============================  ============  ============  ===================  ===================
 Load and array                 VDD bumps     VSS bumps     VDD drop             VSS drop

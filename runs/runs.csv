@@ -15,3 +15,6 @@ density_0.60_gate,global_route,,,,2,,,flow (global route stops on overflow),clos
 final,fill,43.2,0,14.1,0,0,3667.0,sign-off slack (placement density 0.45),closure.rst
 record_61503f7,fill,43.2,0,14.1,0,0,3667.0,sign-off (whole run: SIGNOFF PASS),signoff.rst
 record_bdb8b6c,fill,43.2,0,14.1,0,0,3667.0,sign-off (whole run: SIGNOFF PASS),signoff.rst
+record_f6cfb5a,fill,104.0,0,14.1,0,0,3663.1,sign-off (whole run with --record: SIGNOFF PASS; BIST register fix),signoff.rst
+release_9761671,fill,104.0,0,14.1,0,0,3663.1,sign-off (release bars from a clean checkout: SIGNOFF PASS; context check then in the layout tool),release.rst
+release_1.0,fill,104.0,0,14.1,0,0,3663.1,sign-off (release run of 1.0 from a clean checkout of 411fff8: SIGNOFF PASS),release.rst
