@@ -1214,7 +1214,10 @@ Metadata without the alternate row
 RTL freeze
 ==========
 
-The RTL is frozen at commit eb302f0, after the layout, the sign-off runs and the own checks had
+The RTL was frozen at commit eb302f0, after the layout, the sign-off runs and the own checks had
 called for their last changes (the BIST start acknowledge and the handshake outputs' gating by the
-synchronized reset). A later RTL change needs a reason from a report, a review finding or a
+synchronized reset). It changed once since, at commit 2219ec7, after a simulation showed that a
+read of the BIST register could pair done with cleared fail flags (`Test access port`_). The bench
+run ``test=bist_read``, added with the change, fails on the earlier TAP. Release 1.0 carries that
+RTL. A later RTL change needs a reason from a report, a review finding or a
 failing test.
