@@ -150,6 +150,14 @@ router found the outer tracks of every band in violation, 814 usable tracks wher
 promised 846 on the previous layout. The bands now open by 0.072 um, and the same test finds all
 847 tracks of this layout clean.
 
+Continuous integration
+----------------------
+
+``.ci/run`` passed in a fresh clone of commit 9f9f550, the README of the release, with an empty
+``HOME``: 8 steps passed and none failed. It runs the bench and mutants, synthesis and the layout
+to detailed placement, the equivalence proof, the early sign-off, the floorplan check, the own
+checks and the document parse, not the hand-off.
+
 Not checked
 -----------
 
