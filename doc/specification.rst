@@ -6,7 +6,8 @@ Unst-BPU is the conditional branch predictor of one core. It is a TAGE-SC-L pred
 fetch block per cycle, predicts the two conditional slots of the block and trains on one resolved
 block per cycle. The top level ``unst_bpu`` is built flat in ASAP7 with 14 SRAM macros, and the
 predictor runs on ``core_clk`` at 850 MHz (1176 ps). The planned size is about 23,000 cells, and
-the cell limit is twice that (46,000), because synthesis settings alone move the count by half.
+the size figure of the sign-off limits is twice that (46,000), because synthesis settings alone
+move the count by half. Sign-off bounds the synthesized count at 1.5 times that figure (69,000).
 The plan first estimated 48,000 cells. The first synthesis with ten tagged tables, the largest
 count allowed, gave 22,912, because most of the state sits in the macros, so the planned size was
 corrected to that count. No logic was added or removed to meet either figure. The block has full

@@ -2,8 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# Ceiling at twice the planned size of about 23,000 cells (ten tagged tables, counted at the first
-# synthesis), because synthesis settings alone move the count by half
+# Size for the sign-off size check, which bounds the synthesized count at 1.5 times this figure.
+# It is twice the specification's planned size of about 23,000 cells (ten tagged tables, counted at
+# the first synthesis), because synthesis settings alone move the count by half.
 cells = 46000
 
 # Static IR of 3% at 1.25 times the higher load, stated at the load itself
