@@ -5,8 +5,10 @@ PNR_DIR := build/pnr
 PNR_NETLIST ?= $(SYNTH_NETLIST)
 PNR_SDC ?= constraints/func.sdc
 PNR_FLOW_SDC ?= constraints/macro_clock_lead.sdc
-PNR_THREADS ?= 4
-ROUTE_THREADS ?= 4
+# Thread counts are fixed, because a stage repeats its result exactly only at the same count, and a
+# later metal-only change must start from a rebuild equal to the released layout.
+override PNR_THREADS := 4
+override ROUTE_THREADS := 4
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
 
@@ -54,8 +56,8 @@ $(PNR_DIR)/cts_args.txt: FORCE
 	@echo "$(CTS_ARGS)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# Detailed routing alone may take more threads, when nothing else heavy runs
-$(PNR_DIR)/detail_route.odb: private PNR_THREADS = $(ROUTE_THREADS)
+# Detailed routing has a count of its own
+$(PNR_DIR)/detail_route.odb: private override PNR_THREADS = $(ROUTE_THREADS)
 
 .PHONY: layout layout_floorplan layout_place layout_cts layout_route layout_final gds bumps
 .PHONY: floorplan_check clock_report layout_picture pin_order

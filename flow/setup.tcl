@@ -5,11 +5,11 @@ set platform_dir $::env(PLATFORM_DIR)
 set results_dir $::env(RESULTS_DIR)
 file mkdir $results_dir
 
-if {[info exists ::env(NUM_CORES)]} {
-  set_thread_count $::env(NUM_CORES)
-} else {
-  set_thread_count 4
+# The thread count comes from the make file, which fixes it for each stage
+if {![info exists ::env(NUM_CORES)] || ![string is integer -strict $::env(NUM_CORES)]} {
+  error "setup: NUM_CORES is not set to a thread count"
 }
+set_thread_count $::env(NUM_CORES)
 
 # Technology and cells
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef

@@ -9,7 +9,7 @@ handoff_checks: sdc_check
 handoff_failures: sdc_check_failures
 
 # The generator is mostly one thread of reads and reports.
-$(HANDOFF_SDC): PNR_THREADS = 1
+$(HANDOFF_SDC): override PNR_THREADS = 1
 $(HANDOFF_SDC): $(HANDOFF_DIR)/sdc/%.sdc: $(HANDOFF_DIR)/sdc/%.sdc.sha256
 	$(call handoff_run,sdc,sdc_$*,MODE=$* HELPER=$(SIGNOFF_SDC_HELPER))
 
@@ -50,7 +50,7 @@ SDC_CHECK_SESSION = MODE=$$1 CORNER=$$2 SDC_FILE=$(SDC_CHECK_SDC_DIR)/$$1.sdc NE
 	timeout $(SDC_CHECK_TIMEOUT) $(SDC_CHECK_TIMER) flow/handoff/checks/sdc_check.tcl > $(SDC_CHECK_DIR)/$$1_$$2.log 2>&1; \
 	grep "^sdc_check" $(SDC_CHECK_DIR)/$$1_$$2.log | grep -v ": done$$"; true
 
-sdc_check: PNR_THREADS = 1
+sdc_check: override PNR_THREADS = 1
 sdc_check: $(SDC_CHECK_SEQ_COPIES)
 	@$(call need,sdc_check,$(SDC_CHECK_MODES:%=$(SDC_CHECK_SDC_DIR)/%.sdc) $(SDC_CHECK_NETLIST) \
 		$(SDC_CHECK_CORNERS:%=$(SDC_CHECK_PARASITICS_DIR)/unst_bpu_%.spef) $(SIGNOFF_OUT)/report.json $(MACRO_VIEWS))
