@@ -190,6 +190,60 @@ planned.
        and again after a clean run. The TAP's BIST register and the BIST and STATUS registers, the
        pass bit included, are read after every reset.
 
-The review did not check the metadata map field by field, logic power, the actual bump positions on
+The first review did not check the metadata map field by field, logic power, the actual bump positions on
 the die, clock tree skew, the SLVT share, or the read-during-write behaviour of real macros, which
 the kit's views do not state.
+
+Releases 1.1 and 1.2
+--------------------
+
+The plan for the releases after 1.0 (spare cells in the base layers in 1.1, then the control bit
+``alloc_disable`` as a metal-only change in 1.2) was reviewed in the same way against the
+requirements and the released design. DR-19 to DR-22 are that review. Their fixes are in the plan,
+and a cover that belongs to release 1.2 is marked planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-19
+     - The new bit was ``alloc_enable``, reset 1. Software written to the 1.0 register map writes
+       CONTROL = 0x7 to clear the error bit, which sets it to 0, and the tagged tables silently
+       stop allocating until the next core reset.
+     - serious
+     - The bit is ``alloc_disable``, reset 0, so a write of 0 keeps the behaviour of 1.0.
+     - Planned for 1.2: a testbench run that writes 0x3 and 0x7 after reset and checks that
+       allocations go on against the reference model
+   * - DR-20
+     - The plan counted one gate per slot on the allocation write, but synthesis keeps no net that
+       carries it alone, and its terms are shared with provider and threshold training, so a gate
+       there also stops that training and fails equivalence. The read decode, the hold mux, the
+       reset, the inverter and the buffers of a 150 um net were not counted.
+     - serious
+     - The change gates at register boundaries (the U1 allocation field reads as zero), about 25
+       cells in all, and is mapped as a dry run on the 1.1 netlist and spare table before 1.1 is
+       released.
+     - The dry run of the change on the final 1.1 layout (``make dry_run``, run record *Dry run of
+       the alloc_disable change*). Planned for 1.2: sign-off equiv and rtl of the change
+   * - DR-21
+     - The spare flops that take the command bit and the control bit keep their cluster names, so
+       the ``port_clk`` to ``core_clk`` crossing that they form is unlisted and the crossings check
+       fails.
+     - serious
+     - The change's sign-off configuration names those flops in its crossing entries.
+     - Planned for 1.2: sign-off crossings of the change
+   * - DR-22
+     - Routed databases are not committed, and the frozen check of 1.2 compares with a rebuild of
+       1.1. A rebuild at another thread count, or with hold cells moved by other parasitics,
+       differs from the released 1.1, and the new metal would not fit that base.
+     - serious
+     - Every layout stage runs at a fixed thread count, a digest of the base layers of 1.1 is
+       committed at its release, and the change's build stops unless the rebuilt 1.1 matches it.
+     - The base-layer check in ``make signoff``, seen to fail on a base with one cell moved, and
+       the release run of 1.1 from a clean checkout. Planned for 1.2: its release run from a clean
+       checkout
