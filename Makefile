@@ -62,6 +62,7 @@ $(SYNTH_NETLIST).sha256: $(MACRO_VIEWS) FORCE
 
 # layout, from its own include, which may set EQUIVALENCE_NETLIST and EARLY_DATABASE below
 -include flow/layout.mk
+-include flow/base.mk
 
 # hand-off views, then the includes of their checks
 -include flow/handoff/handoff.mk
@@ -116,7 +117,7 @@ SIGNOFF_FLAGS ?=
 
 signoff: views synth layout bumps
 	signoff run signoff/unst_bpu.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS); status=$$?; \
-	$(MAKE) -k checks checks_final floorplan_check clock_report || status=1; \
+	$(MAKE) -k checks checks_final floorplan_check clock_report base_check || status=1; \
 	exit $$status
 
 CLEAN_DIRS += build/views build/syn build/equivalence build/signoff_early
