@@ -104,6 +104,38 @@ proc slvt {netlist output} {
   puts "bad_inputs: $output has $count LVT cells swapped to SLVT"
 }
 
+# One spare cell is taken out of a copy of a layout's DEF, with its pins on
+# every net.
+proc spare_removed {def instance output} {
+  set text [read_text $def]
+  set escaped [string map {. \\. [ \\[ ] \\] $ \\$} $instance]
+  if {[regsub -line "^\\s*- $escaped \\S+ .*;\n" $text {} text] != 1} {
+    error "component $instance not found in $def"
+  }
+  if {![regexp {\nCOMPONENTS (\d+) ;} $text -> count]} {
+    error "no COMPONENTS section in $def"
+  }
+  regsub {\nCOMPONENTS \d+ ;} $text "\nCOMPONENTS [expr {$count - 1}] ;" text
+  set pins [regsub -all "\\( $escaped \\w+ \\) ?" $text {} text]
+  write_text $output $text
+  puts "bad_inputs: $output lacks $instance and its $pins pin connections"
+}
+
+# A copy of the spare table has one spare a site (0.054 um) east of its place.
+proc spare_row_moved {document instance output} {
+  set lines [split [read_text $document] \n]
+  set index [lsearch -regexp $lines "^$instance +\\S+ +\\d+\\.\\d+ "]
+  if {$index < 0} {
+    error "no row of $instance in $document"
+  }
+  set fields [regexp -inline {^(\S+ +\S+ +)(\d+\.\d+)(.*)$} [lindex $lines $index]]
+  lassign $fields - head x tail
+  set moved [format %.3f [expr {$x + 0.054}]]
+  lset lines $index "$head$moved[string range $tail [expr {[string length $moved] - [string length $x]}] end]"
+  write_text $output [join $lines \n]
+  puts "bad_inputs: $output has $instance at x $moved instead of $x"
+}
+
 set command [lindex $argv 0]
 set arguments [lrange $argv 1 end]
 set usages {
@@ -111,6 +143,8 @@ set usages {
   broken_link {SCAN_DEFINITION CHAIN POSITION NETLIST OUTPUT}
   unreset_output {NETLIST PORT CLOCK OUTPUT}
   slvt {NETLIST OUTPUT}
+  spare_removed {DEF INSTANCE OUTPUT}
+  spare_row_moved {DOCUMENT INSTANCE OUTPUT}
 }
 if {![dict exists $usages $command] || [llength $arguments] != [llength [dict get $usages $command]]} {
   dict for {name words} $usages {

@@ -124,9 +124,15 @@ UNRESET_RUN := xcheck_synth XCHECK_NETLIST=$(UNRESET).v XCHECK_SYNTH_DIR=$(UNRES
 SLVT := $(FAILURES_DIR)/slvt
 SLVT_RUN := vt_share VT_SHARE_NETLISTS=$(SLVT).v
 UNREADABLE_RUN := vt_share VT_SHARE_NETLISTS=tests/cases/vt_share_unreadable.v
+CHECK_PLACED_DEF ?= build/pnr/detail_place.def
+CHECK_SPARE_TABLE ?= build/pnr/spares.tsv
+SPARE_REMOVED := $(FAILURES_DIR)/spare_removed
+SPARE_REMOVED_RUN := spare_check SPARE_CHECK_DEF=$(SPARE_REMOVED).def SPARE_CHECK_TABLE=$(CHECK_SPARE_TABLE) \
+	SPARE_CHECK_LOG=$(SPARE_REMOVED).check.log
 
 check_failures: $(CHECK_CELLS)
-	@$(call need,check_failures,$(CHECK_SCAN_DEFINITION) $(CHECK_PLACED_NETLIST) $(CHECK_SYNTH_NETLIST))
+	@$(call need,check_failures,$(CHECK_SCAN_DEFINITION) $(CHECK_PLACED_NETLIST) $(CHECK_SYNTH_NETLIST) \
+		$(CHECK_PLACED_DEF) $(CHECK_SPARE_TABLE))
 	@mkdir -p $(FAILURES_DIR)
 	@$(BAD_INPUTS) short_chain $(CHECK_SCAN_DEFINITION) 5 $(SHORT_CHAIN).scandef
 	$(call expect_failure,chain 5 one flop short in the scan definition,$(SHORT_CHAIN).log,^scan_flush: chain  5 .*FAIL$$,$(SHORT_CHAIN_RUN))
@@ -137,6 +143,8 @@ check_failures: $(CHECK_CELLS)
 	@$(BAD_INPUTS) slvt $(CHECK_PLACED_NETLIST) $(SLVT).v
 	$(call expect_failure,every LVT cell swapped to SLVT,$(SLVT).log,^vt_share: .*FAIL$$,$(SLVT_RUN))
 	$(call expect_failure,a netlist statement that cannot be read,$(FAILURES_DIR)/unreadable.log,^vt_share: .*cannot read statement,$(UNREADABLE_RUN))
+	@$(BAD_INPUTS) spare_removed $(CHECK_PLACED_DEF) spare_c05_nand2 $(SPARE_REMOVED).def
+	$(call expect_failure,spare_c05_nand2 taken out of the placed layout,$(SPARE_REMOVED).log,^spares: spare_c05_nand2 is missing,$(SPARE_REMOVED_RUN))
 	@echo "check_failures: PASS, every check failed on its faulty input"
 
 CLEAN_DIRS += $(CHECKS_DIR)

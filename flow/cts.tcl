@@ -163,6 +163,7 @@ puts [format "cts: %d delay buffers on port_clk, %.1f ps behind core_clk at the 
 # The branch, the delays and the gates keep their cells through the repairs
 set_dont_touch [concat $branch_cells $delay_cells $port_delay_cells [lmap gate $macro_gates {get_cells [$gate getName]}]]
 detailed_placement
+audit_spares "the clock tree"
 
 # Timing behind the tree
 set ::clock_tree_built 1

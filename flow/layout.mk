@@ -41,7 +41,8 @@ $(eval $(call layout_stage,m7_bands,$(PNR_DIR)/pins.odb))
 $(eval $(call layout_stage,pdn,$(PNR_DIR)/m7_bands.odb))
 $(eval $(call layout_stage,scan_swap,$(PNR_DIR)/pdn.odb))
 $(eval $(call layout_stage,place,$(PNR_DIR)/scan_swap.odb))
-$(eval $(call layout_stage,scan_stitch,$(PNR_DIR)/place.odb))
+$(eval $(call layout_stage,spares,$(PNR_DIR)/place.odb,$(PNR_NETLIST)))
+$(eval $(call layout_stage,scan_stitch,$(PNR_DIR)/spares.odb))
 $(eval $(call layout_stage,detail_place,$(PNR_DIR)/scan_stitch.odb))
 $(eval $(call layout_stage,cts,$(PNR_DIR)/detail_place.odb,$(PNR_DIR)/cts_args.txt))
 $(eval $(call layout_stage,global_route,$(PNR_DIR)/cts.odb))
@@ -60,7 +61,7 @@ $(PNR_DIR)/cts_args.txt: FORCE
 $(PNR_DIR)/detail_route.odb: private override PNR_THREADS = $(ROUTE_THREADS)
 
 .PHONY: layout layout_floorplan layout_place layout_cts layout_route layout_final gds bumps
-.PHONY: floorplan_check clock_report layout_picture pin_order
+.PHONY: floorplan_check spare_check clock_report layout_picture pin_order
 
 layout_floorplan: $(PNR_DIR)/scan_swap.odb
 layout_place: $(PNR_DIR)/detail_place.odb
@@ -100,6 +101,24 @@ floorplan_check: $(PNR_DIR)/$(FLOORPLAN_CHECK_STAGE).odb
 	CHECK_START_DEF=$(PNR_DIR)/scan_swap.def CHECK_DEF=$(PNR_DIR)/$(FLOORPLAN_CHECK_STAGE).def \
 	CHECK_SCANDEF=$(PNR_DIR)/scan_stitch.scandef \
 	$(OPENROAD) -no_splash -exit flow/checks/floorplan_check.tcl
+
+# spare cells of a stage from the scan stitch on, against the table of the spares stage. It
+# passes only on a clean exit with every spare in place.
+SPARE_CHECK_STAGE ?= detail_place
+SPARE_CHECK_DEF ?= $(PNR_DIR)/$(SPARE_CHECK_STAGE).def
+SPARE_CHECK_TABLE ?= $(PNR_DIR)/spares.tsv
+SPARE_CHECK_LOG ?= build/checks/spare_check.log
+
+spare_check:
+	@for input in $(SPARE_CHECK_DEF) $(SPARE_CHECK_TABLE); do \
+		test -f $$input || { echo "spares: $$input is missing  FAIL"; exit 1; }; done
+	@mkdir -p $(dir $(SPARE_CHECK_LOG))
+	@$(PNR_ENV) RESULTS_DIR=build/checks/spares SPARE_CHECK_DEF=$(SPARE_CHECK_DEF) SPARE_TABLE=$(SPARE_CHECK_TABLE) \
+		$(PNR) flow/checks/spare_check.tcl > $(SPARE_CHECK_LOG) 2>&1; \
+		status=$$?; grep "^spares" $(SPARE_CHECK_LOG); \
+		if [ $$status -ne 0 ] || ! grep -q "^spares: \([0-9]*\) of \1 in place after" $(SPARE_CHECK_LOG); then \
+			tail -n 3 $(SPARE_CHECK_LOG); echo "spares: FAIL, see $(SPARE_CHECK_LOG)"; exit 1; \
+		fi
 
 # macro clock lead, skew and insertion delay, on a database from the clock tree on
 CLOCK_REPORT_STAGE ?= fill

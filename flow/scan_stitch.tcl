@@ -1,7 +1,7 @@
 # Scan chains stitched in placement order
 
 source [file join [file dirname [info script]] setup.tcl]
-read_stage place
+read_stage spares
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -126,13 +126,95 @@ foreach port [lsort -integer -index 1 $ports] {
   lappend chains_by_height [lindex $port 0]
 }
 
-# A stripe with one place left takes the next single flop, so that a
-# synchronizer never makes two chains differ by more than one flop.
-set queue [lsort -integer -index 3 [lsort -integer -index 2 $units]]
+# Every chain carries a core_clk spare flop for a later metal-only change.
+# The spares sit on the cluster rows, which the stripes do not follow, so
+# each stripe keeps one place for a spare. The spares are matched to the
+# stripes in height order, with the least total distance from each spare to
+# its stripe's band, and the rest join the other flops.
+set spare_flops {}
+foreach row [read_spare_table $results_dir/spares.tsv] {
+  if {[dict get $row kind] eq "flop" && [dict get $row domain] eq "core_clk"} {
+    dict set spare_flops [dict get $row instance] 1
+  }
+}
+set spare_units {}
+set other_units {}
+foreach unit $units {
+  if {[llength [lindex $unit 0]] == 1 && [dict exists $spare_flops [[lindex $unit 0 0] getName]]} {
+    lappend spare_units $unit
+  } else {
+    lappend other_units $unit
+  }
+}
+if {[llength $spare_units] != [dict size $spare_flops] || [llength $spare_units] < $chain_count} {
+  error "scan_stitch: [llength $spare_units] of [dict size $spare_flops] core_clk spare flops found for $chain_count chains"
+}
+set spare_units [lsort -integer -index 3 $spare_units]
 set base [expr {$count / $chain_count}]
 set extra [expr {$count % $chain_count}]
+
+# Bands of the stripes without the spares
+set queue [lsort -integer -index 3 [lsort -integer -index 2 $other_units]]
+set bands {}
+set position 0
 for {set stripe 0} {$stripe < $chain_count} {incr stripe} {
-  set size [expr {$base + ($stripe < $extra)}]
+  set size [expr {$base + ($stripe < $extra) - 1}]
+  set filled 0
+  set low ""
+  while {$filled < $size && $position < [llength $queue]} {
+    set unit [lindex $queue $position]
+    incr filled [llength [lindex $unit 0]]
+    if {$low eq ""} {
+      set low [lindex $unit 3]
+    }
+    set high [lindex $unit 3]
+    incr position
+  }
+  lappend bands [list $low $high]
+}
+
+proc band_distance {band y} {
+  lassign $band low high
+  return [expr {$y < $low ? $low - $y : ($y > $high ? $y - $high : 0)}]
+}
+
+# Least cost of matching the first k stripes among the first s spares
+set spare_count [llength $spare_units]
+for {set s 0} {$s <= $spare_count} {incr s} {
+  set cost(0,$s) 0
+}
+for {set k 1} {$k <= $chain_count} {incr k} {
+  set cost($k,[expr {$k - 1}]) ""
+  for {set s $k} {$s <= $spare_count} {incr s} {
+    set skip $cost($k,[expr {$s - 1}])
+    set take [expr {$cost([expr {$k - 1}],[expr {$s - 1}]) + [band_distance [lindex $bands [expr {$k - 1}]] [lindex $spare_units [expr {$s - 1}] 3]]}]
+    set cost($k,$s) [expr {$skip eq "" || $take <= $skip ? $take : $skip}]
+    set took($k,$s) [expr {$skip eq "" || $take <= $skip}]
+  }
+}
+set stripe_spare {}
+set s $spare_count
+for {set k $chain_count} {$k > 0} {incr k -1} {
+  while {!$took($k,$s)} {
+    incr s -1
+  }
+  incr s -1
+  dict set stripe_spare [expr {$k - 1}] [lindex $spare_units $s]
+}
+set detours [lmap {stripe unit} $stripe_spare {expr {[band_distance [lindex $bands $stripe] [lindex $unit 3]] / double($dbu)}}]
+foreach unit $spare_units {
+  if {$unit ni [dict values $stripe_spare]} {
+    lappend other_units $unit
+  }
+}
+puts [format "scan_stitch: %d of %d core_clk spare flops matched one to a stripe, %.1f um from the stripe's band at most, %.1f um in all" \
+  $chain_count $spare_count [tcl::mathfunc::max {*}$detours] [tcl::mathop::+ {*}$detours]]
+
+# A stripe with one place left takes the next single flop, so that a
+# synchronizer never makes two chains differ by more than one flop.
+set queue [lsort -integer -index 3 [lsort -integer -index 2 $other_units]]
+for {set stripe 0} {$stripe < $chain_count} {incr stripe} {
+  set size [expr {$base + ($stripe < $extra) - 1}]
   set members {}
   set filled 0
   while {$filled < $size} {
@@ -147,6 +229,7 @@ for {set stripe 0} {$stripe < $chain_count} {incr stripe} {
     lappend members $unit
     incr filled [llength [lindex $unit 0]]
   }
+  set members [lsort -integer -index 3 [concat $members [list [dict get $stripe_spare $stripe]]]]
 
   # Out along the lower half, back along the upper, so both ends are west
   set half [expr {([llength $members] + 1) / 2}]

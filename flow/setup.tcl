@@ -147,9 +147,13 @@ proc captured {command} {
   return $text
 }
 
-# Netlists leave out the taps, which have no logic
+# Netlists leave out the taps, which have no logic. From the spares stage on,
+# a stage saves nothing unless every spare is as the spares stage left it.
 proc save_stage {stage} {
-  global results_dir
+  global results_dir spare_stages
+  if {$stage in $spare_stages} {
+    audit_spares $stage [expr {$stage ne "spares"}]
+  }
   write_db $results_dir/$stage.odb
   write_def $results_dir/$stage.def
   write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $results_dir/$stage.v
@@ -406,4 +410,358 @@ proc add_test_modes {} {
     set_propagated_clock [all_clocks]
   }
   set_mode func
+}
+
+# Spare cells
+# The spares stage writes spares.tsv beside its database, one line a spare
+# cell, and later stages are held to it.
+set spare_stages {spares scan_stitch detail_place cts global_route detail_route eco fill}
+set spare_columns {instance cell cluster kind x_um y_um orientation domain}
+
+proc def_orient {orient} {
+  return [dict get {R0 N R90 W R180 S R270 E MY FN MYR90 FE MX FS MXR90 FW} $orient]
+}
+
+proc read_spare_table {file} {
+  global spare_columns
+  if {![file readable $file]} {
+    error "spares: $file is missing"
+  }
+  set channel [open $file]
+  set lines [split [string trimright [read $channel] \n] \n]
+  close $channel
+  if {[lindex $lines 0] ne [join $spare_columns \t]} {
+    error "spares: $file does not begin with the header '[join $spare_columns]'"
+  }
+  set rows {}
+  set number 1
+  foreach line [lrange $lines 1 end] {
+    incr number
+    set fields [split $line \t]
+    if {[llength $fields] != [llength $spare_columns]} {
+      error "spares: $file:$number: cannot read '$line'"
+    }
+    set row {}
+    foreach column $spare_columns field $fields {
+      dict set row $column $field
+    }
+    lappend rows $row
+  }
+  if {![llength $rows]} {
+    error "spares: $file lists no spare cell"
+  }
+  return $rows
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc net_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+proc signal_iterms {inst direction} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] ni {POWER GROUND} && [$mterm getIoType] eq $direction} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+# What is wrong with one spare, against its line of the table. The scan pins
+# are open until the chains are stitched.
+proc spare_problems {row ties stitched} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  dict with row {}
+  set inst [$block findInst $instance]
+  if {$inst eq "NULL"} {
+    return [list "$instance is missing"]
+  }
+  set found {}
+  set master [[$inst getMaster] getName]
+  if {$master ne $cell} {
+    lappend found "$instance is $master, not $cell"
+  }
+  lassign [$inst getLocation] x y
+  if {$x != round($x_um * $dbu) || $y != round($y_um * $dbu)} {
+    lappend found [format "%s moved to (%.3f %.3f) from (%s %s)" $instance [expr {double($x) / $dbu}] \
+      [expr {double($y) / $dbu}] $x_um $y_um]
+  }
+  if {[def_orient [$inst getOrient]] ne $orientation} {
+    lappend found "$instance turned to [def_orient [$inst getOrient]] from $orientation"
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+    lappend found "$instance is [$inst getPlacementStatus], not fixed"
+  }
+  switch -- $kind {
+    tielo {
+      foreach iterm [signal_iterms $inst OUTPUT] {
+        if {[$iterm getNet] eq "NULL"} {
+          lappend found "$instance drives no net"
+        }
+      }
+    }
+    flop {
+      set data [[$inst findITerm D] getNet]
+      set driver [expr {$data eq "NULL" ? "" : [net_driver $data]}]
+      if {$driver eq "" || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+        lappend found "D of $instance is not on a tie-low net"
+      }
+      set clock [clock_source [$inst findITerm CLK]]
+      if {$clock ne $domain} {
+        lappend found "CLK of $instance traces to '$clock', not to $domain"
+      }
+      if {$stitched} {
+        set enable [clock_source [$inst findITerm SE]]
+        if {$enable ne "scan_en"} {
+          lappend found "SE of $instance traces to '$enable', not to scan_en"
+        }
+        set scan_input [[$inst findITerm SI] getNet]
+        if {$scan_input eq "NULL" || ([net_driver $scan_input] eq "" && ![llength [$scan_input getBTerms]])} {
+          lappend found "SI of $instance is not driven"
+        }
+        set scan_output [[$inst findITerm QN] getNet]
+        if {$scan_output eq "NULL" || [net_loads $scan_output] == 0} {
+          lappend found "QN of $instance drives nothing"
+        }
+      }
+    }
+    default {
+      foreach iterm [signal_iterms $inst INPUT] {
+        set net [$iterm getNet]
+        set driver [expr {$net eq "NULL" ? "" : [net_driver $net]}]
+        if {$driver eq "" || [[$driver getInst] getName] ni [dict get $ties $cluster]} {
+          lappend found "[[$iterm getMTerm] getName] of $instance is not on the tie net of $cluster"
+        }
+      }
+      foreach iterm [signal_iterms $inst OUTPUT] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [net_loads $net]} {
+          lappend found "[[$iterm getMTerm] getName] of $instance drives [net_loads $net] loads"
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Counts the spares that are as the table has them, and stops on any other
+proc audit_spares {label {stitched 1} {table ""}} {
+  global results_dir
+  if {$table eq ""} {
+    set table $results_dir/spares.tsv
+  }
+  set rows [read_spare_table $table]
+  set ties {}
+  foreach row $rows {
+    dict lappend ties [dict get $row cluster]
+    if {[dict get $row kind] eq "tielo"} {
+      dict lappend ties [dict get $row cluster] [dict get $row instance]
+    }
+  }
+  set problems {}
+  set good 0
+  foreach row $rows {
+    set found [spare_problems $row $ties $stitched]
+    if {[llength $found]} {
+      lappend problems {*}$found
+    } else {
+      incr good
+    }
+  }
+  puts "spares: $good of [llength $rows] in place after $label"
+  if {[llength $problems]} {
+    foreach problem [lrange $problems 0 19] {
+      puts "spares: $problem"
+    }
+    if {[llength $problems] > 20} {
+      puts "spares: [expr {[llength $problems] - 20}] more problems"
+    }
+    error "spares: [expr {[llength $rows] - $good}] of [llength $rows] spares out of place after $label"
+  }
+}
+
+# Spare cells found by their names, spare_cNN_KIND in the clusters and
+# spare_pN_KIND beside the register port, as {name {cluster kind inst}}
+proc spare_cells {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^spare_([cp]\d+)_([a-z0-9]+)$} [$inst getName] -> cluster kind]} {
+      dict set found [$inst getName] [list $cluster $kind $inst]
+    }
+  }
+  return $found
+}
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+# The nearest of a list of {name x y} points to x y, as {name straight manhattan}
+proc nearest_point {points x y} {
+  set best ""
+  foreach point $points {
+    lassign $point name px py
+    set straight [expr {hypot($px - $x, $py - $y)}]
+    if {$best eq "" || $straight < [lindex $best 1]} {
+      set best [list $name $straight]
+    }
+  }
+  return $best
+}
+
+# Distances between the spares and the logic, in um, measured between cell
+# centres and to the centre of each cluster's bounding box. The register
+# port's pin registers are its port_clk flops.
+proc spare_figures {} {
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDefUnits])}]
+  set spares [spare_cells]
+  set boxes {}
+  set core_flops {}
+  set port_flops {}
+  dict for {name entry} $spares {
+    lassign $entry cluster kind inst
+    set box [$inst getBBox]
+    if {[string match c* $cluster]} {
+      set edges [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {[dict exists $boxes $cluster]} {
+        lassign [dict get $boxes $cluster] x1 y1 x2 y2
+        set edges [list [expr {min($x1, [$box xMin])}] [expr {min($y1, [$box yMin])}] \
+          [expr {max($x2, [$box xMax])}] [expr {max($y2, [$box yMax])}]]
+      }
+      dict set boxes $cluster $edges
+    }
+    if {$kind eq "flop"} {
+      lassign [inst_centre $inst] x y
+      if {[string match c* $cluster]} {
+        lappend core_flops [list $name [expr {$x / $dbu}] [expr {$y / $dbu}]]
+      } else {
+        lappend port_flops [list $name [expr {$x / $dbu}] [expr {$y / $dbu}]]
+      }
+    }
+  }
+  set clusters {}
+  dict for {cluster edges} $boxes {
+    lassign $edges x1 y1 x2 y2
+    lappend clusters [list $cluster [expr {($x1 + $x2) / 2.0 / $dbu}] [expr {($y1 + $y2) / 2.0 / $dbu}]]
+  }
+  if {![llength $clusters] || ![llength $core_flops] || ![llength $port_flops]} {
+    error "spares: [llength $clusters] clusters, [llength $core_flops] cluster flops and [llength $port_flops] port flops found"
+  }
+
+  # Before legal placement a cell may still lie on a macro. Such cells are
+  # counted and left out, since the legalizer will move them onto a row.
+  set row_spans {}
+  set row_bottom ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+    set row_height [expr {[$box yMax] - [$box yMin]}]
+    if {$row_bottom eq "" || [$box yMin] < $row_bottom} {
+      set row_bottom [$box yMin]
+    }
+  }
+
+  set straight {"" 0.0 ""}
+  set manhattan {"" 0.0 ""}
+  set from_flop {"" 0.0 ""}
+  set port_registers {}
+  set pin_registers {}
+  set off_rows 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$inst getName]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER} || [dict exists $spares $name]} {
+      continue
+    }
+    lassign [inst_centre $inst] x y
+    set row_y [expr {$row_bottom + $row_height * int(floor(($y - $row_bottom) / $row_height))}]
+    set on_row 0
+    if {[dict exists $row_spans $row_y]} {
+      foreach span [dict get $row_spans $row_y] {
+        if {$x >= [lindex $span 0] && $x <= [lindex $span 1]} {
+          set on_row 1
+        }
+      }
+    }
+    if {!$on_row} {
+      incr off_rows
+      continue
+    }
+    set x [expr {$x / $dbu}]
+    set y [expr {$y / $dbu}]
+    set near_straight ""
+    set near_manhattan ""
+    foreach cluster $clusters {
+      lassign $cluster cluster_name cx cy
+      set distance [expr {hypot($cx - $x, $cy - $y)}]
+      if {$near_straight eq "" || $distance < [lindex $near_straight 1]} {
+        set near_straight [list $cluster_name $distance]
+      }
+      set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+      if {$near_manhattan eq "" || $distance < [lindex $near_manhattan 1]} {
+        set near_manhattan [list $cluster_name $distance]
+      }
+    }
+    if {[lindex $near_straight 1] > [lindex $straight 1]} {
+      set straight [list $name [lindex $near_straight 1] [lindex $near_straight 0]]
+    }
+    if {[lindex $near_manhattan 1] > [lindex $manhattan 1]} {
+      set manhattan [list $name [lindex $near_manhattan 1] [lindex $near_manhattan 0]]
+    }
+    lassign [nearest_point $core_flops $x $y] flop distance
+    if {$distance > [lindex $from_flop 1]} {
+      set from_flop [list $name $distance $flop]
+    }
+    if {[regexp {^(DFF|SDF)} [$master getName]] && [clock_source [$inst findITerm CLK]] eq "port_clk"} {
+      lappend port_registers [list $name $x $y]
+      if {[string match u_regport_port.* $name]} {
+        lappend pin_registers [list $name $x $y]
+      }
+    }
+  }
+  if {![llength $pin_registers]} {
+    error "spares: no port_clk flop of u_regport_port found"
+  }
+
+  set from_port_flop {"" 0.0 ""}
+  foreach register $port_registers {
+    lassign $register name x y
+    lassign [nearest_point $port_flops $x $y] flop distance
+    if {$distance > [lindex $from_port_flop 1]} {
+      set from_port_flop [list $name $distance $flop]
+    }
+  }
+  set port_spares {}
+  foreach flop [lsort -index 0 $port_flops] {
+    lassign $flop name x y
+    lassign [nearest_point $pin_registers $x $y] register distance
+    lappend port_spares [list $name $distance $register]
+  }
+  return [dict create clusters $clusters straight $straight manhattan $manhattan from_flop $from_flop \
+    from_port_flop $from_port_flop port_spares $port_spares port_registers [llength $port_registers] \
+    pin_registers [llength $pin_registers] off_rows $off_rows]
 }

@@ -631,6 +631,32 @@ item "scan coverage" {
     [expr {$missing + $doubled + $plain ? "$plain plain flops, $missing off the chains, $doubled on two, such as $example" : "$total core_clk and port_clk flops on the chains, $other_clock flops of other clocks off them"}]
 }
 
+# Every chain carries a core_clk spare flop for metal-only changes. Spare
+# flops are found by their names (spare_cNN_flop).
+item "chain spares" {
+  set problems {}
+  set counts {}
+  dict for {name chain} $chains {
+    set count 0
+    foreach element [chain_flops [lindex $chain 2]] {
+      set flop_name [string map {\\ {}} [lindex $element 0]]
+      if {[regexp {^spare_c\d+_flop$} $flop_name]
+          && [clock_source [[$block findInst $flop_name] findITerm CLK]] eq "core_clk"} {
+        incr count
+      }
+    }
+    if {$count == 0} {
+      lappend problems "$name has no core_clk spare flop"
+    }
+    lappend counts $count
+  }
+  if {![llength $counts]} {
+    error "no chains"
+  }
+  list [expr {[llength $problems] == 0}] [expr {[llength $problems] ? [join [lrange $problems 0 5] "; "] : \
+    "every chain carries [tcl::mathfunc::min {*}$counts] to [tcl::mathfunc::max {*}$counts] core_clk spare flops, [tcl::mathop::+ {*}$counts] in all"}]
+}
+
 item "chain lengths" {
   set lengths {}
   dict for {name chain} $chains {
