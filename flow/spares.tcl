@@ -10,9 +10,11 @@ set core [$block getCoreArea]
 set reports $results_dir/reports
 file mkdir $reports
 
-# Cells of a cluster. The kit has no MUX2, so AO22 stands in for it.
+# Cells of a cluster. The kit has no MUX2, so AO22 stands in for it. The buffer is x4,
+# because a metal-only change takes it to repeat a long net, where an x2 on a 100 um segment
+# costs about 90 ps.
 set gate_masters {
-  inv INVx1_ASAP7_75t_L buf BUFx2_ASAP7_75t_L nand2 NAND2x1_ASAP7_75t_L nor2 NOR2x1_ASAP7_75t_L
+  inv INVx1_ASAP7_75t_L buf BUFx4f_ASAP7_75t_L nand2 NAND2x1_ASAP7_75t_L nor2 NOR2x1_ASAP7_75t_L
   and2 AND2x2_ASAP7_75t_L or2 OR2x2_ASAP7_75t_L aoi21 AOI21x1_ASAP7_75t_L oai21 OAI21x1_ASAP7_75t_L
   ao22 AO22x1_ASAP7_75t_L xor2 XOR2x1_ASAP7_75t_L
 }
