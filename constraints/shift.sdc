@@ -33,8 +33,8 @@ set_timing_derate -late 1.10 -cell_check $macro_cells
 # mode
 # The tester holds test_mode high in shift, which passes the reset pins straight to the registers.
 set_case_analysis 1 [get_ports test_mode]
-# The tester holds scan_en high in shift, so every flop takes its scan input.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its fall before a capture and its rise after it are timed at the
+# shift period into every scan enable pin.
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {core_clk port_clk tck}]

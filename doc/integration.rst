@@ -169,12 +169,7 @@ speed. The capture constraints keep its functional period of 10 ns and treat it 
 ``core_clk``, as in functional mode, so a path between the two clocks is bounded only by one
 ``core_clk`` period and has no hold check. A pattern must therefore not launch on one of the two
 clocks and capture on the other, which is simplest to ensure by pulsing only one of them in each
-capture. Every mode holds ``scan_en`` by case analysis, so no sign-off mode times its
-transitions. A single OpenSTA run of the shift constraints without that case analysis, on the
-final netlist at the slow corner, put the last scan enable pin 525 ps after the ``scan_en`` pin,
-which leaves 5.3 ns of a 10 ns shift cycle after the 4.0 ns input budget. The first capture pulse
-must therefore come at least one shift period (10 ns) after the last shift edge, and ``scan_en``
-must rise again no sooner after the last capture pulse.
+capture. How ``scan_en`` changes between shift and capture is given in `Scan enable timing`_.
 
 With ``test_mode`` = 1 the reset synchronizers are bypassed, and ``core_rst_n`` and ``port_rst_n``
 reach every flop of their domain directly, as a synchronous reset. Their paths are timed for setup
@@ -189,6 +184,63 @@ Scan overwrites the core's BIST flags, and ``trst_n`` clears the TAP's copy of t
 result must be read before scan begins. After scan the flops hold pattern data. Before functional
 use or a BIST run, ``test_mode`` and ``scan_en`` go to 0 and both domains are reset with their
 clocks running, as given in `Clocks and resets`_.
+
+Scan enable timing
+------------------
+
+``scan_en`` is a ``core_clk`` input with the budget of *Unst-BPU interface*, section Scan, so the
+tester may change it from 0 to 4.0 ns after a ``core_clk`` edge at the registers. The shift
+constraints leave it free, and sign-off times both of its transitions at the shift period into the
+scan enable pins of all 3,623 scan flops and 27 clock gates. The fall is checked at the edge one
+shift period after the last shift edge, and the rise at the edge one shift period after the last
+capture pulse. The first capture pulse must therefore come at least 10 ns after the last shift
+edge, and the next shift edge at least 10 ns after the last capture pulse.
+
+The shift constraints also time the functional input of every scan flop at the shift period,
+across ``core_clk`` and ``port_clk`` as well, because the two come from one source while shifting.
+This covers the launch at the last shift edge, which both clocks share, into the first capture
+pulse of either clock when that pulse comes at least 10 ns later. The hold of the paths between
+the two clocks would matter only if both pulsed together in a capture, which the tester avoids as
+given above, and it is met with 31 ps to spare at the fast corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 58 21 21
+
+   * - ``scan_en`` (ps)
+     - Slow
+     - Fast
+   * - Delay from the pin to the scan flops, least and most
+     - 222.7 to 536.0
+     - 111.3 to 274.2
+   * - Delay from the pin to the clock gates, least and most
+     - 43.8 to 236.0
+     - 24.6 to 130.5
+   * - Spread over all 3,650 pins
+     - 492.2
+     - 249.6
+   * - Setup slack with the change 4.0 ns after the edge
+     - 5,339.0
+     - 5,635.6
+   * - Hold slack with the change at the edge
+     - 169.1
+     - 76.1
+   * - Steady before the next edge at the block's ``core_clk`` pin
+     - 390.2
+     - 205.7
+   * - Steady after an edge at the block's ``core_clk`` pin
+     - 60.4
+     - 60.1
+
+The delays carry the sign-off derates, 0.95 on the least and 1.05 on the most. The slacks count
+from the clock arrival at the registers, as the budget does, so at the slow corner the block would
+take ``scan_en`` up to 9.3 ns after an edge. The last two rows give the window around each edge at
+the block's own ``core_clk`` pin, with the clock uncertainty of 35 ps for setup and 8 ps for hold.
+The chip's routes of ``core_clk`` and ``scan_en`` to the block come on top of them.
+
+These figures come from the sign-off run of release 1.1 on the layout of release 1.0, with the
+delays and the window read in OpenSTA on that run's extraction. They are to be replaced by the
+figures of the release run of 1.1 on its own layout.
 
 Scan chains
 -----------
@@ -605,8 +657,10 @@ on it. The top should do the same:
   ``upd_ready`` and ``rp_ack`` as they stand. They are combinational, and the block bounds them
   by one period.
 
-``scan_en`` and ``test_mode`` have no arcs in any model, because every mode holds them by case
-analysis. Their transitions follow the rules of `Pins in each mode`_.
+``test_mode`` has no arcs in any model, because every mode holds it by case analysis, and
+``scan_en`` has none in the func and capture models. The shift models give ``scan_en`` setup and
+hold arcs against ``core_clk`` and ``port_clk``, since it reaches the scan flops of both clocks. The
+top takes them as they stand, with ``scan_en`` timed as in `Scan enable timing`_.
 
 Abstract
 --------

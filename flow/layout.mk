@@ -47,7 +47,8 @@ $(eval $(call layout_stage,detail_place,$(PNR_DIR)/scan_stitch.odb))
 $(eval $(call layout_stage,cts,$(PNR_DIR)/detail_place.odb,$(PNR_DIR)/cts_args.txt))
 $(eval $(call layout_stage,global_route,$(PNR_DIR)/cts.odb))
 $(eval $(call layout_stage,detail_route,$(PNR_DIR)/global_route.odb))
-$(eval $(call layout_stage,eco,$(PNR_DIR)/detail_route.odb))
+# The ECO repairs hold in the test modes too, so their constraints are inputs of its own.
+$(eval $(call layout_stage,eco,$(PNR_DIR)/detail_route.odb,constraints/shift.sdc constraints/capture.sdc))
 $(eval $(call layout_stage,fill,$(PNR_DIR)/eco.odb))
 
 # The tree builder's own options come with the tool settings. They are kept in
