@@ -63,6 +63,7 @@ $(SYNTH_NETLIST).sha256: $(MACRO_VIEWS) FORCE
 # layout, from its own include, which may set EQUIVALENCE_NETLIST and EARLY_DATABASE below
 -include flow/layout.mk
 -include flow/base.mk
+-include flow/reports.mk
 
 # hand-off views, then the includes of their checks
 -include flow/handoff/handoff.mk
@@ -71,6 +72,7 @@ $(SYNTH_NETLIST).sha256: $(MACRO_VIEWS) FORCE
 # own checks beside sign-off
 -include checks/checks.mk
 -include scripts/num_tagged.mk
+-include flow/eco_plan/dry_run.mk
 
 # equivalence
 # The layout flow may point EQUIVALENCE_NETLIST at its placed netlist. The checker runs in the real
