@@ -14,6 +14,7 @@ import klayout.lay as lay
 
 SWAP_ORIENTATIONS = {"E", "W", "FE", "FW"}
 PHYSICAL_CELLS = re.compile(r"^(FILLER|TAPCELL|DECAP)")
+SPARE_NAME = re.compile(r"^spare_([cp]\d+)_")
 SEGMENT = re.compile(r"(?:ROUTED|NEW) (M8|M9) (\d+) .*?\( (\S+) (\S+) \) \( (\S+) (\S+) \)")
 
 
@@ -119,7 +120,7 @@ layout = db.Layout()
 layout.dbu = 1.0 / units
 top = layout.create_cell("overview")
 layer = {name: layout.layer(number, 0) for number, name in enumerate(
-    ["cells", "macro", "band", "m8", "m9", "die", "text"], start=1)}
+    ["cells", "macro", "spare", "band", "m8", "m9", "die", "text"], start=1)}
 
 # macros, and the logic as tiles of eight rows that hold cells
 die = db.Box(*design["die"])
@@ -128,6 +129,7 @@ columns = die.width() // tile + 1
 rows = die.height() // tile + 1
 used = [[0.0] * columns for _ in range(rows)]
 macros = []
+clusters = {}
 for name, cell, x, y, orientation in design["components"]:
     if cell not in sizes:
         fail(f"no LEF size for {cell}")
@@ -139,6 +141,10 @@ for name, cell, x, y, orientation in design["components"]:
         continue
     if PHYSICAL_CELLS.match(cell):
         continue
+    cluster = SPARE_NAME.match(name)
+    if cluster:
+        box = db.Box(x, y, x + width, y + height)
+        clusters[cluster.group(1)] = clusters[cluster.group(1)] + box if cluster.group(1) in clusters else box
     for row in range((y - die.bottom) // tile, (y + height - 1 - die.bottom) // tile + 1):
         for column in range((x - die.left) // tile, (x + width - 1 - die.left) // tile + 1):
             left, bottom = die.left + column * tile, die.bottom + row * tile
@@ -153,6 +159,13 @@ for row in range(rows):
             top.shapes(layer["cells"]).insert(db.Box(left, bottom, left + tile, bottom + tile))
 for box in macros:
     top.shapes(layer["macro"]).insert(box)
+
+# Spare clusters are about 2 um across, so each is drawn at least 3 um wide to be seen.
+least = int(3 * units)
+for box in clusters.values():
+    grow_x = max(0, least - box.width()) // 2
+    grow_y = max(0, least - box.height()) // 2
+    top.shapes(layer["spare"]).insert(box.enlarged(grow_x, grow_y))
 if not macros or top.shapes(layer["cells"]).is_empty():
     fail(f"no macro or no standard cell placed in {args.def_file}")
 
@@ -169,6 +182,7 @@ legend = [
     ("cells", "standard cells", 1, 0),
     ("m8", "M8 strap (horizontal)", 2, 0),
     ("band", "M7 band, free for the chip's routes", 0, 1),
+    ("spare", "spare cell cluster", 0, 2),
     ("m9", "M9 strap (vertical)", 2, 1),
 ]
 swatch = int(4 * units)
@@ -206,6 +220,7 @@ colours = {
     "cells": (0xd4eac8, 0xd4eac8, 0, 0),
     "macro": (0x9aa0a8, 0x505860, 0, 1),
     "band": (0xff8c00, 0xff8c00, 6, 2),
+    "spare": (0x006d2c, 0x006d2c, 0, 1),
     "m8": (0xd01c8b, 0xd01c8b, 1, 1),
     "m9": (0x2050e0, 0x2050e0, 1, 1),
     "die": (0x000000, 0x000000, 1, 2),
@@ -220,7 +235,7 @@ for name, (fill, frame, pattern, line_width) in colours.items():
     properties.width = line_width
     view.insert_layer(view.end_layers(), properties)
 
-frame = db.Box(die.left, die.bottom - int(16 * units), die.right, die.top)
+frame = db.Box(die.left, die.bottom - int(22 * units), die.right, die.top)
 frame = frame.enlarged(int(2 * units))
 height = round(args.width * frame.height() / frame.width())
 target = frame.to_dtype(layout.dbu)
@@ -233,5 +248,5 @@ add_png_text(args.png, [
     ("Software", "flow/overview_picture.py"),
     ("Source", f"{args.def_file} sha256 {def_sum}"),
 ])
-print(f"overview_picture: {args.png} {args.width}x{height}, {len(macros)} macros, "
+print(f"overview_picture: {args.png} {args.width}x{height}, {len(macros)} macros, {len(clusters)} spare groups, "
       f"{len(design['bands'])} M7 bands, {len(design['straps'])} straps")
