@@ -7,16 +7,16 @@ unst_bpu,bench_response_latency_max,4
 unst_bpu,bench_update_rate_pct,100
 unst_bpu,bench_workload_end_ns,5607
 unst_bpu,bench_workload_start_ns,2079
-unst_bpu,cell_area_um2,3663.12
+unst_bpu,cell_area_um2,3741.34
 unst_bpu,core_area_um2,16059.9
 unst_bpu,die_area_um2,16627.2
 unst_bpu,excepted_endpoints,8234
-unst_bpu,exceptions,56
-unst_bpu,hold_slack_ns,0.014104
+unst_bpu,exceptions,55
+unst_bpu,hold_slack_ns,0.013765
 unst_bpu,max_delays_ns,31.176
 unst_bpu,period_ns,1.176
-unst_bpu,power_mw,36.6942
-unst_bpu,setup_slack_ns,0.103955
+unst_bpu,power_mw,36.8076
+unst_bpu,setup_slack_ns,0.109826
 unst_bpu,synth_cells,22607
-unst_bpu,timed_endpoints,29415
-unst_bpu,wire_length_um,261918
+unst_bpu,timed_endpoints,33233
+unst_bpu,wire_length_um,263321
