@@ -29,6 +29,10 @@ foreach library $library_list {
 }
 read_db $signoff_dir/layout/final.odb
 
+# The wires go in before the constraints too, since the reference pin of the port budgets is
+# chosen from the clock arrivals when the constraints are read.
+read_spef $signoff_dir/parasitics/$corner.spef
+
 # constraints behind the built tree, then the extracted wires
 set ::clock_tree_built 1
 set ::SIGNOFF_MODE $mode
