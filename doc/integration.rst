@@ -191,7 +191,7 @@ Scan enable timing
 ``scan_en`` is a ``core_clk`` input with the budget of *Unst-BPU interface*, section Scan, so the
 tester may change it from 0 to 4.0 ns after a ``core_clk`` edge at the registers. The shift
 constraints leave it free, and sign-off times both of its transitions at the shift period into the
-scan enable pins of all 3,623 scan flops and 27 clock gates. The fall is checked at the edge one
+scan enable pins of all 3,665 scan flops and 27 clock gates. The fall is checked at the edge one
 shift period after the last shift edge, and the rise at the edge one shift period after the last
 capture pulse. The first capture pulse must therefore come at least 10 ns after the last shift
 edge, and the next shift edge at least 10 ns after the last capture pulse.
@@ -211,36 +211,36 @@ given above, and it is met with 31 ps to spare at the fast corner.
      - Slow
      - Fast
    * - Delay from the pin to the scan flops, least and most
-     - 222.7 to 536.0
-     - 111.3 to 274.2
+     - 227.6 to 433.5
+     - 113.8 to 230.8
    * - Delay from the pin to the clock gates, least and most
-     - 43.8 to 236.0
-     - 24.6 to 130.5
-   * - Spread over all 3,650 pins
-     - 492.2
-     - 249.6
+     - 44.1 to 228.9
+     - 24.8 to 128.3
+   * - Spread over all 3,692 pins
+     - 389.4
+     - 206.0
    * - Setup slack with the change 4.0 ns after the edge
-     - 5,339.0
-     - 5,635.6
+     - 5,437.0
+     - 5,681.8
    * - Hold slack with the change at the edge
-     - 169.1
-     - 76.1
+     - 172.1
+     - 80.1
    * - Steady before the next edge at the block's ``core_clk`` pin
-     - 390.2
-     - 205.7
+     - 280.0
+     - 152.5
    * - Steady after an edge at the block's ``core_clk`` pin
-     - 60.4
-     - 60.1
+     - 68.7
+     - 62.2
 
 The delays carry the sign-off derates, 0.95 on the least and 1.05 on the most. The slacks count
 from the clock arrival at the registers, as the budget does, so at the slow corner the block would
-take ``scan_en`` up to 9.3 ns after an edge. The last two rows give the window around each edge at
+take ``scan_en`` up to 9.4 ns after an edge. The last two rows give the window around each edge at
 the block's own ``core_clk`` pin, with the clock uncertainty of 35 ps for setup and 8 ps for hold.
 The chip's routes of ``core_clk`` and ``scan_en`` to the block come on top of them.
 
-These figures come from the sign-off run of release 1.1 on the layout of release 1.0, with the
-delays and the window read in OpenSTA on that run's extraction. They are to be replaced by the
-figures of the release run of 1.1 on its own layout.
+These figures come from the sign-off run of record of release 1.1, the slacks from its shift
+timing and the delays and the window from ``make scan_enable_report``, which reads them in OpenSTA
+on that run's extraction.
 
 Scan chains
 -----------

@@ -896,9 +896,9 @@ it.
 The core comes to 160.326 by 100.170 um and the die to 162.486 by 102.330 um (1.59:1), or
 16,627 um\ :sup:`2` against the limit of 16,700 um\ :sup:`2` that the outline at 53% sets. The
 plan's first estimate of 48,000 cells gave a die of 182 by 114 um, and the corrected size of
-about 23,000 cells gives this one. After the clock trees, timing repair and hold cells the layout
-holds 26,549 cells besides macros, taps and fill (3,663 um\ :sup:`2`), and the placed cells and
-taps take 55.8% of the core.
+about 23,000 cells gives this one. After the spare cells, the clock trees, timing repair and hold
+cells the layout holds 27,358 cells besides macros, taps and fill (3,741 um\ :sup:`2`), 464 of them
+spares, and the placed cells and taps take 56.3% of the core.
 
 Macros and channels
 -------------------
@@ -1095,7 +1095,7 @@ Scan chains in the layout
 -------------------------
 
 The flops are swapped for their scan twins after the floorplan and stitched after a first global
-placement. Each of the 24 chains takes a horizontal stripe of 150 or 151 flops, and the stripes go
+placement. Each of the 24 chains takes a horizontal stripe of 152 or 153 flops, and the stripes go
 to the chains in the order of their ``scan_in`` pins on the west edge. A chain runs out along the
 lower half of its stripe and back along the upper half, so both its ends are on the west.
 
@@ -1107,8 +1107,67 @@ reads as an unsynchronized crossing in the functional modes. So every chain begi
 A lockup latch (DLLx1), open while the launching clock is low, sits at each change of clock, 20 in
 all on ten chains. The two stages of each synchronizer stay together, first stage first, so a
 chain leaves a first stage only into its own second stage. Within these rules the flops follow
-placement order, which gives a mean chain wire of about 420 um and a longest of 1.22 times the
-mean.
+placement order, which gives a mean chain wire of about 426 um and a longest of 1.17 times the
+mean. The spare flops (`Spare cells`_) are stitched like the others, and each chain's stripe
+keeps one place for a ``core_clk`` spare, which the stitch assigns to the stripes in height order
+with the least total distance, so every chain holds at least one.
+
+Spare cells
+-----------
+
+Release 1.0 had no spare cells, so any later logic fix would have cost every mask. Release 1.1
+puts spare gates and flops into the base layers, so that a fix can be made in the metal layers
+alone, and keeps the RTL, synthesis and the floorplan as they were. The spares are placed by a
+layout stage of their own after the first global placement, into space that would otherwise hold
+fill, so the starting utilization of 53% is still computed on the synthesized netlist and the die
+does not grow.
+
+The spares stand in clusters on a lattice over the core. The core is split into 8 by 5 tiles of
+about 20 um, and each tile's centre is a cluster point. A point that falls on a macro or its halo
+moves to the nearest row, which puts two clusters into every channel of the macro row, and a moved
+point within half a pitch of another cluster is dropped, which leaves 38 clusters. The stage stops
+if any row site lies more than 15 um in a straight line from a cluster's centre, so the figure
+holds for every legal placement of the logic. In the final layout the farthest logic cell lies
+14.2 um from its nearest cluster (20.1 um as a route runs).
+
+Each cluster holds one each of INVx1, BUFx4f, NAND2x1, NOR2x1, AND2x2, OR2x2, AOI21x1, OAI21x1,
+AO22x1 and XOR2x1, one SDFHx1 scan flop and a TIELOx1, all LVT. The kit has no MUX2, so the AO22
+serves for one, and the buffer is x4 because a fix takes it to repeat a long net. The 380 gates
+come to 1.68% of the 22,607 synthesized cells. The plan asked for about 1%. A lattice of 7 by 4
+tiles would give 27 clusters and 1.19%, but would leave row sites up to 17.0 um from a cluster, so
+we keep the 15 um reach and the larger share. Four more ``port_clk`` scan flops, each with its own tie cell, stand beside the
+register port's pin registers on the west edge, within 0.7 um of the nearest of them.
+
+Every gate input and every spare flop's D is tied low by the cluster's tie cell, and the gate
+outputs are left open. Gates, tie cells and tie nets are ``dont_touch``. The flops are not,
+because the clock tree builder must drive them: a cluster flop takes ``core_clk`` and a port flop
+``port_clk`` from the tree, and the flops are stitched into the scan chains in placement order.
+Every spare is fixed in place. Instances are named by cluster and kind (``spare_c05_nand2``,
+``spare_p1_flop``), and *Unst-BPU spare cells* lists each with its cell, place, orientation and
+clock domain. That table is generated from the final layout, and the hand-off checks keep it equal
+to the layout.
+
+The spares stage writes a table of what it placed, and every later stage (scan stitch, detailed
+placement, clock trees and their repair, global and detailed routing, the timing ECO and fill)
+compares the database with it before saving and stops if a spare is missing, has another master,
+moved or turned, or is wired differently.
+
+The grid was sized against the first change planned for it, the ``alloc_disable`` bit of CONTROL.
+A dry run maps that change onto the netlist and spare table of the final layout, cell by cell,
+and judges each spare by its distance, the slew of its nets and the estimated setup slack of the
+paths through it. The run record *Dry run of CONTROL[3] alloc_disable* gives the result.
+
+Rebuilding the layout
+---------------------
+
+Routed databases are not kept, so a metal-only change starts from a rebuild of the released
+layout, which must equal it in every base layer. Every layout stage runs at a fixed thread count
+(four), and a rebuild from a clean checkout repeats the final DEF byte for byte. The base layers
+of each release (every component with its master, orientation and place, fill and taps included,
+the rows and pins, and the shapes on M1, M8 and M9) are kept as a digest of SHA-256 sums by row
+and by band, generated from the final layout, and ``make signoff`` compares the rebuilt layout with
+it. The vias that a signal route drops onto a cell pin belong to the route from M2 up and are not
+part of the digest.
 
 Timing budget
 -------------
@@ -1219,6 +1278,6 @@ The RTL was frozen at commit eb302f0, after the layout, the sign-off runs and th
 called for their last changes (the BIST start acknowledge and the handshake outputs' gating by the
 synchronized reset). It changed once since, at commit 2219ec7, after a simulation showed that a
 read of the BIST register could pair done with cleared fail flags (`Test access port`_). The bench
-run ``test=bist_read``, added with the change, fails on the earlier TAP. Release 1.0 carries that
-RTL. A later RTL change needs a reason from a report, a review finding or a
-failing test.
+run ``test=bist_read``, added with the change, fails on the earlier TAP. Releases 1.0 and 1.1
+carry that RTL, and 1.1 changes only the layout. A later RTL change needs a reason from a
+report, a review finding or a failing test.

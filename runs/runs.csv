@@ -18,3 +18,5 @@ record_bdb8b6c,fill,43.2,0,14.1,0,0,3667.0,sign-off (whole run: SIGNOFF PASS),si
 record_f6cfb5a,fill,104.0,0,14.1,0,0,3663.1,sign-off (whole run with --record: SIGNOFF PASS; BIST register fix),signoff.rst
 release_9761671,fill,104.0,0,14.1,0,0,3663.1,sign-off (release bars from a clean checkout: SIGNOFF PASS; context check then in the layout tool),release.rst
 release_1.0,fill,104.0,0,14.1,0,0,3663.1,sign-off (release run of 1.0 from a clean checkout of 411fff8: SIGNOFF PASS),release.rst
+spares_bufx2,fill,117.2,0,12.3,0,0,3726.0,sign-off (whole run on the first layout with spare cells and x2 spare buffers: SIGNOFF PASS),spares.rst
+record_efba92a,fill,109.8,0,13.8,0,0,3741.3,sign-off (whole run with --record: SIGNOFF PASS; spare cells with x4 buffers and scan_en timed),signoff.rst
