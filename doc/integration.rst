@@ -256,6 +256,11 @@ latches, clock stretches and output polarity of each chain are given in the *Uns
 table. The order of the flops is in the scan definition of the hand-off (``unst_bpu.scandef``),
 from which the pattern generator must read it.
 
+From release 1.1 the chains also hold the 42 spare flops (``spare_c00_flop`` to ``spare_c37_flop``
+on ``core_clk`` and ``spare_p0_flop`` to ``spare_p3_flop`` on ``port_clk``), at least one on every
+chain. They shift like the others, and their D pin is tied low, so a capture always loads 0 into
+them. The pattern generator reads them from the scan definition like any other flop.
+
 Test access port
 ----------------
 
@@ -595,7 +600,8 @@ mode's SDC without ``set_driving_cell``, since a driving cell would be counted i
 the top would time its own driver twice. A model's delay arcs hold the block's delays without the
 OCV derate, while its setup and hold arcs come from derated paths. The top therefore applies the
 block's 0.95 and 1.05 ``-cell_delay`` derates to the ``unst_bpu`` cell and no ``-cell_check``
-derate. Left underated, the top reads up to 28 ps too optimistic at the slow corner.
+derate. Left underated, the top read up to 28 ps too optimistic at the slow corner on the layout of
+release 1.0.
 
 The port budgets of the block go into the top on virtual twins of each clock, with the same
 waveform and uncertainty. Inputs count from one twin (``core_clk_budget``) whose early and late
@@ -615,29 +621,28 @@ the final layout, from OpenSTA, are the following (ps, early and late).
      - Typical
      - Fast
    * - ``core_clk``
-     - ``u_core.u_update.tage_row_q[4]$_DFFE_PP_/CLK``
-     - 219.1, 256.7
-     - 163.1, 189.9
-     - 131.4, 152.4
+     - ``u_core.u_history.drop_q[6]$_DFFE_PP_/CLK``
+     - 231.0, 268.8
+     - 171.1, 198.5
+     - 137.5, 158.9
    * - ``port_clk``
-     - ``u_regport_port.req_q$_DFFE_PP_/CLK``
-     - 233.3, 269.2
-     - 171.6, 197.3
-     - 135.9, 155.4
+     - ``u_regport_port.cmd_wdata[1]$_DFFE_PP_/CLK``
+     - 233.9, 270.2
+     - 172.1, 198.1
+     - 136.3, 156.0
    * - ``tck``
-     - ``u_tap.bist_dr[7]$_DFFE_PN0P_/CLK``
-     - 44.2, 52.9
-     - 34.1, 40.5
-     - 28.5, 33.6
+     - ``u_tap.idcode_dr[5]$_DFFE_PN0P_/CLK``
+     - 45.6, 54.6
+     - 35.6, 42.4
+     - 30.0, 35.5
 
 The context check writes such a top's constraints for each mode and corner
 (``checks/context/<mode>_<corner>/context.sdc`` under the hand-off folder), and a top can start from
 them. OpenSTA gives no reconvergence credit at the ports, so the top's timing of the model matches
-the block's flat timing within 0.3 ps wherever the top could be the more optimistic. A few checks
-come out lower in the top, up to 10.8 ps at the slow corner on the resets to the handshake outputs
-in shift and capture, 7.1 ps on the setup of ``tap_tdi`` and 3.8 ps on the hold of
-``fetch_req_valid``, because the model writer takes the inputs of a gate that carry one signal as
-switching together.
+the block's flat timing within 0.2 ps wherever the top could be the more optimistic. A few checks
+come out lower in the top, up to 12.0 ps at the slow corner on the resets to the handshake outputs
+in shift and capture and 6.0 ps on the setup of ``tap_tdi``, because the model writer takes the
+inputs of a gate that carry one signal as switching together.
 
 The reset pins
 --------------

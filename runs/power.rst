@@ -91,3 +91,28 @@ Workload, 25 in x, -25 in y    6             6             1.32% (8.3 mV)       
 The centred array is again the worst of the seven, at 1.81% on VSS, and the highest moved figure is
 1.69% on VDD with the array 25 um east. Every figure meets the limit of 2.4% and the aim of 2.16%.
 The layer breakdown of *Closure with margin* was not run again on this layout.
+
+On the layout of release 1.1
+----------------------------
+
+The spare cells of release 1.1 changed the placement again, so the BIST load and the six moved
+arrays were run on the layout of the run of record of 1.1 (commit efba92a, ``signoff.rst``) with the
+commands above and ``make bumps_shifted``, each in a folder of its own under
+``build/signoff_runs/``. The centred workload figures are those of the run of record, which the
+release run of 1.1 repeats. The spares add 0.1 mW to the workload.
+
+=============================  ============  ============  ===================  ===================
+Load and array                 VDD bumps     VSS bumps     VDD drop             VSS drop
+=============================  ============  ============  ===================  ===================
+Workload, centred              3             3             1.55% (9.7 mV)       1.81% (11.4 mV)
+BIST (34.49 mW), centred       3             3             1.47% (9.2 mV)       1.75% (11.1 mV)
+Workload, 25 um in x           4             4             1.70% (10.7 mV)      1.52% (9.6 mV)
+Workload, 25 um in y           4             5             1.54% (9.7 mV)       1.21% (7.6 mV)
+Workload, 25 um in x and y     6             6             1.21% (7.6 mV)       1.22% (7.7 mV)
+Workload, -25 um in x          4             4             1.57% (9.9 mV)       1.43% (9.0 mV)
+Workload, -25 um in y          5             4             1.22% (7.7 mV)       1.43% (9.0 mV)
+Workload, 25 in x, -25 in y    6             6             1.33% (8.3 mV)       1.35% (8.5 mV)
+=============================  ============  ============  ===================  ===================
+
+The centred array is again the worst of the seven, at 1.81% on VSS, and the highest moved figure is
+1.70% on VDD with the array 25 um east. Every figure meets the limit of 2.4% and the aim of 2.16%.
