@@ -229,7 +229,8 @@ and a cover that belongs to release 1.2 is marked planned.
        cells in all, and is mapped as a dry run on the 1.1 netlist and spare table before 1.1 is
        released.
      - The dry run of the change on the final 1.1 layout (``make dry_run``, run record *Dry run of
-       the alloc_disable change*). Planned for 1.2: sign-off equiv and rtl of the change
+       CONTROL[3] alloc_disable*): 21 spares, all within reach. Planned for 1.2: sign-off equiv and
+       rtl of the change
    * - DR-21
      - The spare flops that take the command bit and the control bit keep their cluster names, so
        the ``port_clk`` to ``core_clk`` crossing that they form is unlisted and the crossings check
