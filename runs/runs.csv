@@ -20,3 +20,4 @@ release_9761671,fill,104.0,0,14.1,0,0,3663.1,sign-off (release bars from a clean
 release_1.0,fill,104.0,0,14.1,0,0,3663.1,sign-off (release run of 1.0 from a clean checkout of 411fff8: SIGNOFF PASS),release.rst
 spares_bufx2,fill,117.2,0,12.3,0,0,3726.0,sign-off (whole run on the first layout with spare cells and x2 spare buffers: SIGNOFF PASS),spares.rst
 record_efba92a,fill,109.8,0,13.8,0,0,3741.3,sign-off (whole run with --record: SIGNOFF PASS; spare cells with x4 buffers and scan_en timed),signoff.rst
+release_1.1,fill,109.8,0,13.8,0,0,3741.3,sign-off (release run of 1.1 from a clean checkout of c88ed2a: SIGNOFF PASS),release_1.1.rst
