@@ -175,4 +175,7 @@ Open items
   within 15 um of a cluster. A 7 by 4 lattice would give 1.19% with sites up to 17.0 um away.
 * The tie-low cells each drive up to 23 pins. Neither Liberty nor the SDC limits fanout, and the
   repairs warn about these nets but leave them as they are.
-* DRC ran on 38 of the die's 187 windows, which sign-off draws, as in every run of 1.0.
+* DRC runs on 38 of the die's 187 windows, which sign-off draws, as in every run of 1.0. Two more
+  draws on the layout of the run of record, ``signoff run ... --only drc --seed 2`` and ``--seed
+  3`` (``build/signoff_runs/drc_seed2`` and ``drc_seed3``), passed as well. Which windows the draws
+  covered was not worked out, so it is not shown that every cluster lay under the deck.
