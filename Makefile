@@ -73,6 +73,7 @@ $(SYNTH_NETLIST).sha256: $(MACRO_VIEWS) FORCE
 -include checks/checks.mk
 -include scripts/num_tagged.mk
 -include flow/eco_plan/dry_run.mk
+-include flow/eco.mk
 
 # equivalence
 # The layout flow may point EQUIVALENCE_NETLIST at its placed netlist. The checker runs in the real
@@ -111,8 +112,9 @@ ci:
 	bash scripts/ci.sh
 
 # Whole sign-off: every stage to GDS, the sign-off command on every check, and the own checks on
-# the final netlist. Failures that stand in signoff/pending leave the verdict open.
-# SIGNOFF_FLAGS=--release gives the release run, with the release bars.
+# the final netlist, first for release 1.1 and then for the 1.2 change made on its layout.
+# Failures that stand in signoff/pending leave the verdict open. SIGNOFF_FLAGS=--release gives
+# the release run, with the release bars.
 SIGNOFF_OUT := build/signoff/unst_bpu
 SIGNOFF_THREADS := 8
 SIGNOFF_FLAGS ?=
@@ -120,6 +122,7 @@ SIGNOFF_FLAGS ?=
 signoff: views synth layout bumps
 	signoff run signoff/unst_bpu.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) -k checks checks_final floorplan_check clock_report base_check || status=1; \
+	$(MAKE) eco_signoff || status=1; \
 	exit $$status
 
 CLEAN_DIRS += build/views build/syn build/equivalence build/signoff_early

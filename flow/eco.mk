@@ -1,0 +1,152 @@
+# Release 1.2: the CONTROL[3] and identity change in metal only on the rebuilt 1.1 layout
+
+ECO_DIR := build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := eco/rtl.patch eco/tb.patch
+
+# patched copies of the RTL and testbench
+ECO_RTL_FILES := $(RTL_FILES:rtl/%=$(ECO_SRC)/rtl/%)
+ECO_SOURCES_STAMP := $(ECO_SRC)/patched
+
+.PHONY: eco_sources
+eco_sources: $(ECO_SOURCES_STAMP)
+
+$(ECO_SOURCES_STAMP): $(ECO_SOURCES_STAMP).sha256
+	@echo "eco: patching a copy of rtl/ and tb/"
+	@rm -rf $(ECO_SRC).new && mkdir -p $(ECO_SRC).new
+	@cp -r rtl tb $(ECO_SRC).new/
+	@for patch in $(ECO_PATCHES); do \
+		patch -d $(ECO_SRC).new -p1 --no-backup-if-mismatch -s < $$patch \
+		|| { echo "eco: $$patch does not apply"; exit 1; }; done
+	@rm -rf $(ECO_SRC) && mv $(ECO_SRC).new $(ECO_SRC)
+	@touch $@
+
+$(ECO_SOURCES_STAMP).sha256: FORCE
+	$(call stamp,$(RTL_FILES) $(shell find tb -type f | sort) $(ECO_PATCHES))
+
+CLEAN_DIRS += $(ECO_DIR)
+
+# The patched RTL synthesized as release 1.1 was, for equivalence with the ECO netlist
+ECO_SYNTH_DIR := $(ECO_DIR)/syn
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/unst_bpu.v
+
+.PHONY: eco_synth
+eco_synth: $(ECO_SYNTH_NETLIST)
+
+$(ECO_SYNTH_NETLIST): $(ECO_SYNTH_NETLIST).sha256
+	@echo "synthesis: $@ from the patched RTL"
+	@rm -rf $(ECO_SYNTH_DIR)/stages
+	@$(call synthesize,$(ECO_SYNTH_DIR),$(CELL_LIBS) $(MACRO_VIEWS),$(SYNTH_SDC),$(ECO_RTL_FILES))
+
+$(ECO_SYNTH_NETLIST).sha256: $(ECO_SOURCES_STAMP) $(MACRO_VIEWS) FORCE
+	$(call stamp,$(ECO_RTL_FILES) $(SYNTH_SDC) $(SIGNOFF_SDC_HELPER) tools/synth.tcl $(CELL_LIBS) $(MACRO_VIEWS))
+
+# The change starts only from a rebuilt 1.1 layout whose base layers equal the committed digest.
+# The marker holds the check's summary and is written only on a pass.
+ECO_START_DEF := $(PNR_DIR)/final.def
+ECO_BASE_EQUAL := $(ECO_DIR)/base_equal.txt
+
+$(ECO_BASE_EQUAL): $(ECO_BASE_EQUAL).sha256
+	@rm -f $@
+	@$(MAKE) --no-print-directory base_check BASE_CHECK_DEF=$(ECO_START_DEF) BASE_CHECK_DIR=$(ECO_DIR)/base_check \
+		|| { echo "eco: the rebuilt 1.1 layout differs from $(BASE_DIGEST), so the change is not made"; exit 1; }
+	@tail -n 1 $(ECO_DIR)/base_check/check.log > $@
+
+$(ECO_BASE_EQUAL).sha256: $(ECO_START_DEF) FORCE
+	$(call stamp,$(ECO_START_DEF) $(BASE_DIGEST) $(BASE_SCRIPT))
+
+# Routing of the change on the released layout, from the connection list of the change
+# description. It writes final.def, final.odb and final.v beside its reports, and the netlist of
+# the routed layout must be the ECO netlist.
+ECO_CONNECTIONS ?= $(ECO_DIR)/plan/connections.tsv
+ECO_LAYOUT := $(ECO_DIR)/final.odb
+ECO_ENV = $(PNR_ENV) RESULTS_DIR=$(ECO_DIR) START_DEF=$(ECO_START_DEF) CONNECTIONS=$(ECO_CONNECTIONS)
+
+.PHONY: eco_layout eco_gds
+eco_layout: $(ECO_LAYOUT)
+
+$(ECO_LAYOUT): $(ECO_LAYOUT).sha256
+	@echo "layout: metal_change"
+	@mkdir -p $(ECO_DIR)/logs
+	@$(ECO_ENV) $(PNR) flow/metal_change.tcl > $(ECO_DIR)/logs/metal_change.log 2>&1 \
+		|| { tail -20 $(ECO_DIR)/logs/metal_change.log; exit 1; }
+	@grep "^metal_change: .*nets routed again" $(ECO_DIR)/logs/metal_change.log
+	@$(ECO_NETLIST_CHECK) --connections $(ECO_CONNECTIONS) --check $(ECO_DIR)/final.v > $(ECO_DIR)/logs/netlist_check.log 2>&1 \
+		|| { tail -5 $(ECO_DIR)/logs/netlist_check.log; rm -f $@; echo "eco: the routed layout is not the ECO netlist"; exit 1; }
+	@tail -n 1 $(ECO_DIR)/logs/netlist_check.log
+
+$(ECO_DIR)/final.def $(ECO_DIR)/final.v: $(ECO_LAYOUT)
+
+$(ECO_LAYOUT).sha256: $(ECO_BASE_EQUAL) $(ECO_CONNECTIONS) $(ECO_NETLIST) FORCE
+	$(call stamp,flow/metal_change.tcl $(PNR_COMMON) constraints/shift.sdc constraints/capture.sdc \
+		$(ECO_START_DEF) $(ECO_CONNECTIONS))
+
+eco_gds: $(ECO_DIR)/final.gds
+
+$(ECO_DIR)/final.gds: $(ECO_DIR)/final.gds.sha256
+	@echo "layout: stream of the change"
+	@$(KLAYOUT) -zz -rd platform_dir=$(PLATFORM_DIR) -rd def_file=$(ECO_DIR)/final.def -rd gds_file=$@ \
+		-r flow/scripts/stream_gds.py > $(ECO_DIR)/logs/stream.log 2>&1 \
+		|| { tail -20 $(ECO_DIR)/logs/stream.log; exit 1; }
+
+$(ECO_DIR)/final.gds.sha256: $(ECO_DIR)/final.def FORCE
+	$(call stamp,flow/scripts/stream_gds.py $(ECO_DIR)/final.def)
+
+# Masks that the change alters, by comparing the 1.1 and 1.2 GDS layer by layer. Only the signal
+# routing from V1 to M7 may differ.
+ECO_MASKS := $(ECO_DIR)/masks.tsv
+
+.PHONY: eco_masks
+eco_masks: $(ECO_MASKS)
+
+$(ECO_MASKS): $(ECO_MASKS).sha256
+	@$(KLAYOUT) -zz -rd old_gds=$(PNR_DIR)/final.gds -rd new_gds=$(ECO_DIR)/final.gds -rd report=$@.new \
+		-r flow/scripts/mask_compare.py > $(ECO_DIR)/logs/mask_compare.log 2>&1; \
+		status=$$?; grep "^mask_compare: \(PASS\|FAIL\)" $(ECO_DIR)/logs/mask_compare.log \
+		|| { tail -n 5 $(ECO_DIR)/logs/mask_compare.log; echo "mask_compare: FAIL, the comparison stopped with exit $$status"; }; \
+		[ $$status -eq 0 ] && tail -n 1 $(ECO_DIR)/logs/mask_compare.log | grep -q "^mask_compare: PASS," || exit 1
+	@mv $@.new $@
+
+$(ECO_MASKS).sha256: $(PNR_DIR)/final.gds $(ECO_DIR)/final.gds FORCE
+	$(call stamp,$(PNR_DIR)/final.gds $(ECO_DIR)/final.gds flow/scripts/mask_compare.py)
+
+# The own checks of the 1.2 layout, each on the change's files
+ECO_CHECKS_DIR := $(ECO_DIR)/checks
+ECO_CHECK_SETTINGS := CHECKS_DIR=$(ECO_CHECKS_DIR) CHECK_FINAL_NETLIST=$(ECO_DIR)/final.v \
+	CHECK_SYNTH_NETLIST=$(ECO_SYNTH_NETLIST) RTL_FILES="$(ECO_RTL_FILES)"
+
+.PHONY: eco_checks eco_floorplan_check eco_clock_report
+eco_checks:
+	@$(MAKE) --no-print-directory -k scan_flush_final xcheck vt_share_final $(ECO_CHECK_SETTINGS) || status=1; \
+	$(MAKE) --no-print-directory xcheck_synth $(ECO_CHECK_SETTINGS) XCHECK_NETLIST=$(ECO_DIR)/final.v \
+		XCHECK_SYNTH_DIR=$(ECO_CHECKS_DIR)/xcheck_final || status=1; \
+	$(MAKE) --no-print-directory -k eco_floorplan_check eco_clock_report eco_masks || status=1; \
+	exit $${status:-0}
+
+eco_floorplan_check: $(ECO_LAYOUT)
+	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow \
+	CHECK_START_DEF=$(PNR_DIR)/scan_swap.def CHECK_DEF=$(ECO_DIR)/final.def \
+	CHECK_SCANDEF=$(PNR_DIR)/scan_stitch.scandef \
+	$(OPENROAD) -no_splash -exit flow/checks/floorplan_check.tcl
+
+eco_clock_report: $(ECO_LAYOUT)
+	$(PNR_ENV) RESULTS_DIR=$(ECO_DIR) STAGE=final $(PNR) flow/checks/clock_report.tcl
+
+# Sign-off of the change, then its own checks
+ECO_SIGNOFF_OUT := build/signoff/unst_bpu_1_2
+
+.PHONY: eco_signoff
+eco_signoff: views eco_sources eco_synth eco_layout eco_gds bumps
+	signoff run signoff/unst_bpu_1_2.toml --out $(ECO_SIGNOFF_OUT) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS); status=$$?; \
+	$(MAKE) -k eco_checks || status=1; \
+	exit $$status
+
+# The change's sources and testbench under the sign-off command, as CI runs them
+.PHONY: signoff_change_function
+signoff_change_function: eco_sources
+	signoff run signoff/unst_bpu_1_2.toml --only lock,design,bench --out build/signoff_ci/change -j 4
+
+# The nets whose V1 landings the change redid, for the exceptions of the change's frozen check
+.PHONY: eco_via_landings
+eco_via_landings: $(ECO_LAYOUT)
+	@python3 flow/scripts/via_landings.py $(ECO_START_DEF) $(ECO_DIR)/final.def
