@@ -50,6 +50,26 @@ class ChangeCell:
         self.dropped = False
 
 
+class Exchange:
+    """Two pins of an existing instance that trade their nets"""
+
+    def __init__(self, name, instance, first, second):
+        self.name = name
+        self.instance = instance
+        self.pins = (first, second)
+
+
+class Optional:
+    """A bit of the change that keeps its old value where any of its cells is out of reach"""
+
+    def __init__(self, name, old, new, members):
+        self.name = name
+        self.old = old
+        self.new = new
+        self.members = members
+        self.reasons = []
+
+
 class Part:
     """One spare of a change cell, with each input pin's source: ("lit", input, positive), ("tie",)
     or ("cell", index of an earlier part)"""
@@ -85,7 +105,10 @@ class Change:
         self.cells = []
         self.checks = []
         self.repeats = []
+        self.exchanges = []
+        self.optional = []
         self.siblings = []
+        self.repeater_spares = []
         self.assumptions = []
         self.options = []
         for number, raw in enumerate(read_text(path).splitlines(), 1):
@@ -98,6 +121,23 @@ class Change:
                 raise InputError(f"{path}:{number}: {error}") from None
         if self.cap is None or self.slew_share is None:
             raise InputError(f"{path}: cap and slew_share must be given")
+        known = {cell.name for cell in self.cells} | {exchange.name for exchange in self.exchanges}
+        for bit in self.optional:
+            unknown = [member for member in bit.members if member not in known]
+            if unknown:
+                raise InputError(f"{path}: optional {bit.name}: {', '.join(unknown)} is neither a cell nor an exchange")
+
+    def leave_out(self, names):
+        """The change without the named optional bits: their cells, exchanges and checks, except those
+        that a bit still in the change shares"""
+        kept = {member for bit in self.optional if bit.name not in names for member in bit.members}
+        gone = {member for bit in self.optional if bit.name in names for member in bit.members} - kept
+        nets = {cell.output.net for cell in self.cells if cell.name in gone and cell.output}
+        nets |= {exchange.name for exchange in self.exchanges if exchange.name in gone}
+        self.cells = [cell for cell in self.cells if cell.name not in gone]
+        self.exchanges = [exchange for exchange in self.exchanges if exchange.name not in gone]
+        self.checks = [check for check in self.checks if check[0] not in nets]
+        self.siblings = [sibling for sibling in self.siblings if sibling[0] not in gone]
 
     def _read_line(self, line, number):
         word, _, rest = line.partition(" ")
@@ -130,6 +170,18 @@ class Change:
         elif word == "repeat":
             fields = rest.split()
             self.repeats.append((fields[0], fields[1:]))
+        elif word == "exchange":
+            name, instance, first, second = rest.split()
+            if first == second:
+                raise InputError(f"exchange {name}: the two pins are the same")
+            self.exchanges.append(Exchange(name, instance, first, second))
+        elif word == "optional":
+            fields = rest.split()
+            if len(fields) < 4 or fields[1] not in ("0", "1") or fields[2] not in ("0", "1"):
+                raise InputError("optional needs BIT OLD NEW MEMBER...")
+            self.optional.append(Optional(fields[0], int(fields[1]), int(fields[2]), fields[3:]))
+        elif word == "repeater_spare":
+            self.repeater_spares.extend(rest.split())
         elif word == "sibling":
             fields = rest.split()
             self.siblings.append((fields[0], fields[1]))

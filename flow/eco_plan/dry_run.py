@@ -16,7 +16,7 @@ from change import Change, Part, read_spares
 from equivalents import GATE_FUNCTIONS, TIE, Enumerator, Gate
 from layout_data import (CellShapes, InputError, Liberty, Netlist, Placement, SetupTiming, layer_rc, read_text,
                          sdc_max_transition, signal_wire_rc, slow_corner_libraries)
-from logic import Cones, Space, View, evaluate, forward_closure, parse, refs_in
+from logic import Cones, Space, View, evaluate, forward_closure, names_in, parse, refs_in
 from report import write_report
 
 FLOP_PINS = {"D", "SE", "SI", "CLK", "QN"}
@@ -75,13 +75,18 @@ class Source:
 
 
 class Plan:
-    def __init__(self, args):
+    def __init__(self, args, left_out=None):
         self.args = args
         self.failures = []
         platform = args.platform
         self.netlist = Netlist(args.netlist)
         self.placement = Placement(args.def_file)
         self.change = Change(args.change)
+        self.left_out = dict(left_out or {})
+        unknown = set(self.left_out) - {bit.name for bit in self.change.optional}
+        if unknown:
+            raise InputError(f"{', '.join(sorted(unknown))} is not an optional bit of the change")
+        self.change.leave_out(self.left_out)
         self.spares = read_spares(args.spares)
         self.timing = SetupTiming(args.slack, args.slack_constraints)
         self.shapes = CellShapes(sorted(
@@ -127,6 +132,10 @@ class Plan:
         if text in self.netlist.instances:
             return text
         found = self.netlist.find_register(text)
+        if len(found) > 1:
+            # A flop with set and reset keeps its own tie cell, whose name starts with the flop's
+            found = [name for name in found if self.liberty.has(self.netlist.instances[name][0])
+                     and self.liberty.cell(self.netlist.instances[name][0]).sequential]
         if len(found) != 1:
             raise InputError(f"instance {text} is {'not in the netlist' if not found else 'ambiguous'}")
         return found[0]
@@ -436,6 +445,33 @@ class Plan:
                 else:
                     raise InputError(f"cell {cell.name}: '{connection.reference}' is neither a new net nor a signal")
 
+    def resolve_exchanges(self):
+        """Each exchange's register, and the nets that its set and reset pins trade"""
+        names = {cell.name for cell in self.change.cells} | {cell.output.net for cell in self.change.cells}
+        seen = set()
+        for exchange in self.change.exchanges:
+            if exchange.name in names or exchange.name in seen:
+                raise InputError(f"exchange {exchange.name}: the name is taken")
+            seen.add(exchange.name)
+            exchange.instance = self.instance(exchange.instance)
+            cell = self.liberty.cell(self.netlist.instances[exchange.instance][0])
+            ff = cell.ff
+            if ff is None or ff["variables"][0] not in ("IQ", "IQN"):
+                raise InputError(f"exchange {exchange.name}: {exchange.instance} is not a flop that the checks read")
+            controls = set()
+            for key in ("clear", "preset"):
+                if key in ff:
+                    controls |= names_in(parse(ff[key]))
+            for pin in exchange.pins:
+                if pin not in controls:
+                    raise InputError(f"exchange {exchange.name}: {pin} is not a set or reset pin of "
+                                     f"{cell.name}")
+            for pin in exchange.pins:
+                self.pin_reference(f"{exchange.instance}/{pin}")
+            exchange.nets = tuple(self.original.pin_net(exchange.instance, pin) for pin in exchange.pins)
+            if exchange.nets[0] == exchange.nets[1]:
+                raise InputError(f"exchange {exchange.name}: both pins are on {exchange.nets[0]}")
+
     def repeated_far(self):
         """The cells that take each repeated net through its repeaters"""
         self.far = {}
@@ -541,6 +577,10 @@ class Plan:
                       for pin, (index, positive) in literal_of.items()}
             cell.target = gate.table(tables, enumerator.full)
             found = [cells for cells in enumerator.implementations(cell.target) if not self.inverter_pair(cells)]
+            # A port must meet a buffer or an inverter before any other logic, as the sign-off
+            # electrical check asks, so a cell on a port is built from those alone.
+            if any(connection.source == "port" for connection in cell.connections if not connection.output):
+                found = [cells for cells in found if all(kind in ("buf", "inv") for kind, _ in cells)]
             if not found:
                 raise InputError(f"cell {cell.name}: no spare gates build its function")
             cell.implementations = found
@@ -654,7 +694,9 @@ class Plan:
         return median_point(fixed)
 
     def candidates(self, part):
+        # Spares kept for the repeaters are not offered to the change's cells
         return [spare for spare in self.free.values() if spare.kind == part.kind
+                and spare.instance not in self.change.repeater_spares
                 and (part.kind != "flop" or spare.domain == part.owner.domain)]
 
     def choose(self, cell, consumers):
@@ -708,6 +750,9 @@ class Plan:
     def assign_spares(self):
         """Cells placed one at a time, then moved while any move or trade lowers the cost"""
         self.free = {spare.instance: spare for spare in self.spares if spare.kind != "tielo"}
+        for name in self.change.repeater_spares:
+            if name not in self.free or self.free[name].kind != "buf":
+                raise InputError(f"repeater_spare {name} is not a spare buffer of the table")
         waiting = list(self.change.cells)
 
         def known(cell):
@@ -965,6 +1010,11 @@ class Plan:
             repeater["upstream"] = upstream
             attach(repeater["spare"], "A", self.alias[upstream])
             attach(repeater["spare"], "Y", self.alias[repeater["net"]])
+        for exchange in self.change.exchanges:
+            for pin, net in zip(exchange.pins, reversed(exchange.nets)):
+                if (exchange.instance, pin) in changed:
+                    raise InputError(f"exchange {exchange.name}: {exchange.instance}/{pin} is changed twice")
+                changed[(exchange.instance, pin)] = net
         self.changed_pins = changed
         self.changed = View(self.netlist, self.liberty, base=self.original, changed_pins=changed, added=added)
 
@@ -983,6 +1033,10 @@ class Plan:
                     raise InputError(f"the D net {origin.reference} of {cell.name} has no check")
             if (connection.take or connection.take_loads) and connection.net not in checked:
                 raise InputError(f"net {connection.net}, which takes over existing pins, has no check")
+        exchanges = {exchange.name: exchange for exchange in self.change.exchanges}
+        for name in exchanges:
+            if name not in checked:
+                raise InputError(f"exchange {name} has no check")
         original_cones = Cones(self.original)
         changed_cones = Cones(self.changed)
         names = {key: name for name, key in self.keys.items()}
@@ -993,13 +1047,19 @@ class Plan:
 
         self.check_results = []
         for name, tree, text, number in self.change.checks:
-            if name not in self.alias:
-                raise InputError(f"check on line {number}: {name} is not a new net")
-            net = self.alias[name]
             expanded = self.expand(tree)
-            keys = set(changed_cones.support(net)) | self.expression_keys(expanded, original_cones)
-            space = Space(keys)
-            got = changed_cones.table(net, space, {})
+            if name in exchanges:
+                exchange = exchanges[name]
+                keys = set(self.control_keys(exchange, changed_cones)) | self.expression_keys(expanded, original_cones)
+                space = Space(keys)
+                got = self.forced_table(exchange, changed_cones, space, {})
+            elif name in self.alias:
+                net = self.alias[name]
+                keys = set(changed_cones.support(net)) | self.expression_keys(expanded, original_cones)
+                space = Space(keys)
+                got = changed_cones.table(net, space, {})
+            else:
+                raise InputError(f"check on line {number}: {name} is neither a new net nor an exchange")
             wanted = self.expression_table(expanded, space, original_cones, {})
             failure = None if got == wanted else example(space, got ^ wanted)
             self.check_results.append((name, text, len(space.keys), failure))
@@ -1033,6 +1093,41 @@ class Plan:
             self.cell_checks.append((cell, len(space.keys), failure))
             if failure:
                 self.failures.append(f"{cell.name} does not compute its {cell.kind} function, at {failure}")
+
+    def control_keys(self, exchange, cones):
+        ff = self.liberty.cell(self.netlist.instances[exchange.instance][0]).ff
+        keys = {("state", exchange.instance)}
+        for key in ("clear", "preset"):
+            for pin in names_in(parse(ff[key])) if key in ff else ():
+                keys |= cones.support(self.changed.pin_net(exchange.instance, pin))
+        return keys
+
+    def forced_table(self, exchange, cones, space, memo):
+        """A register's value once its set and reset pins have acted, its stored state where neither
+        is asserted"""
+        name = exchange.instance
+        ff = self.liberty.cell(self.netlist.instances[name][0]).ff
+        full = space.full
+
+        def control(key):
+            if key not in ff:
+                return 0
+            return evaluate(parse(ff[key]), space,
+                            lambda leaf: cones.table(self.changed.pin_net(name, leaf[1]), space, memo))
+
+        clear, preset = control("clear"), control("preset")
+        both = clear & preset
+        if both:
+            value = {"L": 0, "H": full}.get(ff.get("clear_preset_var1"))
+            if value is None:
+                raise InputError(f"exchange {exchange.name}: {name} has no fixed value under both set and reset")
+            both &= value
+        # The checks take a flop's state as the value behind QN, so IQN holds its complement
+        inverted = ff["variables"][0] == "IQN"
+        state = space.variable(("state", name))
+        held = state ^ full if inverted else state
+        value = both | (preset & ~clear & full) | (held & ~clear & ~preset & full)
+        return value ^ full if inverted else value
 
     def named_nets(self, cell):
         """The nets that a cell's function names, through any cell that no build uses"""
@@ -1528,6 +1623,16 @@ class Plan:
                                      f"ps of slack at {pin_label(worst['pin'] or worst['end'])}, under "
                                      f"{worst['margin']:.0f} ps{pins}")
 
+    def failed_bits(self):
+        """Optional bits with a cell out of reach, each with those cells, their spares and reasons"""
+        found = {}
+        for bit in self.change.optional:
+            cells = [(cell.name, ", ".join(part.spare.instance for part in cell.parts), ", ".join(cell.reasons))
+                     for cell in self.out_of_reach if cell.name in bit.members]
+            if cells:
+                found[bit.name] = cells
+        return found
+
     def grouped_paths(self):
         groups = defaultdict(list)
         for row in self.path_rows:
@@ -1680,6 +1785,7 @@ class Plan:
         self.target_slew = self.limit * self.change.slew_share
         self.find_signals()
         self.resolve_connections()
+        self.resolve_exchanges()
         self.repeated_far()
         self.moved = self.moved_pins()
         self.build_functions()
@@ -1704,6 +1810,41 @@ class Plan:
         self.sibling_buffers()
 
 
+    # connection list
+
+    def connection_rows(self):
+        """Each pin whose net changes, by its netlist names, a net of the change named eco_NET"""
+        if self.args.spares_outside_layout:
+            raise InputError("a connection list needs spares that are in the layout")
+
+        def listed(net):
+            if not net.startswith("eco:"):
+                return net
+            name = "eco_" + net[4:]
+            if name in self.members or name in self.netlist.ports:
+                raise InputError(f"net {name} of the change is already in the netlist")
+            return name
+
+        # An open output of a spare has no net in 1.1, listed as "-"
+        rows = []
+        for (name, pin), net in sorted(self.changed_pins.items()):
+            old = self.original.pin_net(name, pin)
+            if old is None and pin not in self.liberty.cell(self.netlist.instances[name][0]).outputs():
+                raise InputError(f"input {name}/{pin} has no net in the netlist")
+            if old != net:
+                rows.append((name, pin, old or "-", listed(net)))
+        return rows
+
+
+def write_connections(path, rows):
+    os.makedirs(os.path.dirname(path) or ".", exist_ok=True)
+    with open(path + ".new", "w") as handle:
+        handle.write("instance\tpin\tnet_1_1\tnet_1_2\n")
+        for row in rows:
+            handle.write("\t".join(row) + "\n")
+    os.replace(path + ".new", path)
+
+
 class RepeaterSpare:
     """A spare buffer on a repeated net, seen as a part with both pins in use"""
 
@@ -1725,6 +1866,7 @@ def main():
     parser.add_argument("--platform", required=True)
     parser.add_argument("--flow-settings", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--connections", help="where to write the pins whose nets change, for a plan that passes")
     parser.add_argument("--layout", default="the final 1.1 layout", help="the layout, as the report names it")
     parser.add_argument("--note", default="", help="a paragraph for the report, such as why it is a draft")
     parser.add_argument("--spares-outside-layout", action="store_true",
@@ -1735,21 +1877,42 @@ def main():
     shown = [word for index, word in enumerate(words)
              if word not in ("--note", "--layout") and (index == 0 or words[index - 1] not in ("--note", "--layout"))]
     argv_text = " ".join(["flow/eco_plan/dry_run.py"] + shown)
+    if args.connections and os.path.exists(args.connections):
+        os.remove(args.connections)
+
+    # An optional bit with a cell out of reach is left out, and the plan is made again without it.
+    left_out = {}
     try:
-        plan = Plan(args)
-        plan.run()
+        while True:
+            plan = Plan(args, left_out)
+            plan.run()
+            failed = plan.failed_bits()
+            if not failed:
+                break
+            left_out.update(failed)
+        rows = plan.connection_rows() if args.connections else []
     except InputError as error:
         print(f"dry_run: {error}  FAIL")
         return 1
+    plan.connections = rows
     write_report(plan, args.report, argv_text)
+    for bit in plan.change.optional:
+        if bit.name in left_out:
+            reasons = "; ".join(f"{cell} on {spares} is out of reach: {why}" for cell, spares, why in left_out[bit.name])
+            print(f"dry_run: {bit.name} keeps its 1.1 value {bit.old}: {reasons}")
     for failure in plan.failures:
         print(f"dry_run: {failure}  FAIL")
     used = sum(len(cell.parts) for cell in plan.active_cells()) + len(plan.repeaters)
     if plan.failures:
         print(f"dry_run: FAIL, {len(plan.failures)} problem{'s' if len(plan.failures) > 1 else ''}, see {args.report}")
         return 1
+    if args.connections:
+        write_connections(args.connections, rows)
+    changed = len(plan.change.optional) - len(left_out)
+    bits = f", {changed} of {len(plan.change.optional)} optional bits changed" if plan.change.optional else ""
+    listed = f", {len(rows)} pins in {args.connections}" if args.connections else ""
     print(f"dry_run: PASS, {used} spares within reach, {len(plan.check_results) + len(plan.cell_checks)} function "
-          f"checks hold, {args.report}")
+          f"checks hold{bits}{listed}, {args.report}")
     return 0
 
 

@@ -229,9 +229,13 @@ class LibertyCell:
         self.pins = {}
         self.sequential = bool(re.search(r"\n\s*(ff|latch|statetable|ff_bank|latch_bank)\s*\(", text))
         self.latch = bool(re.search(r"\n\s*latch\s*\(", text))
+        self.ff = None
         groups = parse_groups(text)
         for kind, args, body in groups:
-            if kind == "pin":
+            if kind == "ff":
+                self.ff = {"variables": tuple(args)}
+                self.ff.update({name: value for name, _, value in body if isinstance(value, str)})
+            elif kind == "pin":
                 self.pins[args[0]] = self._pin(body, default_max_transition)
             elif kind == "bus" or kind == "bundle":
                 for sub_kind, sub_args, sub_body in body:

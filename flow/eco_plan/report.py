@@ -135,7 +135,23 @@ def head_part(plan, inputs, argv_text):
         out.append(f"**FAIL**: {count} problem{'s' if count > 1 else ''}.\n")
         out.extend(bullet(failure) for failure in plan.failures)
         out.append("")
+    if plan.change.optional:
+        out.append(paragraph(optional_summary(plan)))
     return out
+
+
+def optional_summary(plan):
+    bits = plan.change.optional
+    kept = [bit for bit in bits if bit.name in plan.left_out]
+    if not kept:
+        names = ", ".join(bit.name for bit in bits)
+        return f"Every optional bit ({names}) is within reach and takes its 1.2 value."
+    if len(kept) == 1:
+        return (f"{kept[0].name} is out of reach of the spares and keeps its 1.1 value of {kept[0].old}, as the "
+                f"Optional bits section sets out. The rest of the change goes ahead without it.")
+    names = ", ".join(bit.name for bit in kept[:-1]) + f" and {kept[-1].name}"
+    return (f"{names} are out of reach of the spares and keep their 1.1 values, as the Optional bits section "
+            f"sets out. The rest of the change goes ahead without them.")
 
 
 def signals_part(plan):
@@ -220,6 +236,73 @@ def cells_part(plan):
     dropped = [cell.name for cell in plan.change.cells if cell.dropped]
     if dropped:
         out.append(paragraph(f"No build uses the output of {', '.join(dropped)}, so it takes no spare."))
+    if plan.change.exchanges:
+        out.append(paragraph("An exchange takes no spare. The set and reset pins of a flop trade their nets, so "
+                             "only the ends of two wires move from one pin of the cell to the other."))
+        rows = []
+        for exchange in plan.change.exchanges:
+            for pin, old, new in zip(exchange.pins, exchange.nets, reversed(exchange.nets)):
+                first = pin == exchange.pins[0]
+                rows.append((exchange.name if first else "", short_name(exchange.instance) if first else "", pin,
+                             net_label(plan, old), net_label(plan, new)))
+        out.append(rst_table(["Exchange", "Flop", "Pin", "Net in 1.1", "Net after the change"], rows))
+    return out
+
+
+def net_label(plan, net):
+    """A net with its driver, a tie by its value and a buffered port by the port"""
+    driver = plan.original.driver(net)
+    if driver is None:
+        return net
+    function = plan.liberty.cell(plan.netlist.instances[driver[0]][0]).pins[driver[1]]["function"]
+    if function in ("0", "1"):
+        return f"{net} (tie-{'high' if function == '1' else 'low'})"
+    source = net
+    for _ in range(16):
+        step = plan.original.driver(source)
+        if step is None:
+            break
+        cell = plan.liberty.cell(plan.netlist.instances[step[0]][0])
+        if cell.pins[step[1]]["function"] != "A":
+            break
+        source = plan.original.pin_net(step[0], "A")
+    port = f", from {source}" if source in plan.netlist.ports else ""
+    return f"{net} ({short_name(driver[0])}/{driver[1]}{port})"
+
+
+def optional_part(plan):
+    bits = plan.change.optional
+    if not bits:
+        return []
+    out = [section("Optional bits"),
+           paragraph("A bit of the change may be optional. It takes its 1.2 value only when every cell that makes "
+                     "it is within reach. Otherwise the bit keeps its 1.1 value, and the plan is made again "
+                     "without its cells and exchanges, so that the rest of the change goes ahead. A cell that a "
+                     "bit still in the change shares stays.")]
+    cells = {cell.name: cell for cell in plan.change.cells}
+    exchanges = {exchange.name for exchange in plan.change.exchanges}
+    rows = []
+    for bit in bits:
+        kept = bit.name in plan.left_out
+        made = []
+        for member in bit.members:
+            if kept:
+                made.append(member)
+            elif member in exchanges:
+                made.append(f"{member} (exchange)")
+            elif cells[member].dropped:
+                made.append(f"{member} (no spare)")
+            else:
+                made.append(f"{member} ({', '.join(part.spare.instance for part in cells[member].parts)})")
+        result = f"keeps its 1.1 value {bit.old}" if kept else f"takes {bit.new}"
+        rows.append((bit.name, bit.old, bit.new, ", ".join(made), result))
+    out.append(rst_table(["Bit", "1.1", "1.2", "Made by", "After the change"], rows))
+    rows = [(bit.name if index == 0 else "", cell, spares, why) for bit in bits
+            for index, (cell, spares, why) in enumerate(plan.left_out.get(bit.name, ()))]
+    if rows:
+        out.append(paragraph("These cells kept their bits out of reach, on the spares that the plan which still held "
+                             "them had given them:"))
+        out.append(rst_table(["Bit", "Cell", "Spares", "Reason"], rows))
     return out
 
 
@@ -371,13 +454,61 @@ def checks_part(plan):
                      "``net:`` names the existing net on a pin before the change. The second table holds one check "
                      "for each cell, that its build, with every substitution, computes its own gate's function of "
                      f"the nets that it names. Every input of the {plan.floating_checked} spares taken was also "
-                     "checked to have a driver after the change, its tie where the build leaves it alone.")]
+                     "checked to have a driver after the change, its tie where the build leaves it alone."
+                     + exchange_text(plan))]
     rows = [(name, f"``{text}``", inputs, "holds" if example is None else f"FAILS at {example}")
             for name, text, inputs, example in plan.check_results]
-    out.append(rst_table(["Net", "Intended function", "Inputs", "Result"], rows))
+    out.append(rst_table(["Net or exchange" if plan.change.exchanges else "Net", "Intended function", "Inputs",
+                          "Result"], rows))
     rows = [(cell.name, cell.kind, form(plan, cell), inputs, "holds" if example is None else f"FAILS at {example}")
             for cell, inputs, example in plan.cell_checks]
     out.append(rst_table(["Cell", "Gate", "Build", "Inputs", "Result"], rows))
+    return out
+
+
+def exchange_text(plan):
+    if not plan.change.exchanges:
+        return ""
+    return (" The check of an exchange takes the flop's value once its set and reset pins have acted, and its "
+            "stored state where neither is asserted, so it gives the reset value and shows that nothing else "
+            "forces the flop.")
+
+
+def connection_kind(plan, name, pin):
+    if any(name == exchange.instance and pin in exchange.pins for exchange in plan.change.exchanges):
+        return "set and reset pins exchanged"
+    if any(name == repeater["spare"].instance for repeater in plan.repeaters):
+        return "repeater pins"
+    if name in plan.part_of_spare:
+        if pin in plan.liberty.cell(plan.netlist.instances[name][0]).outputs():
+            return "spare outputs onto nets of the change"
+        return "spare inputs off their ties"
+    return "existing pins moved onto a gate's output"
+
+
+def connections_part(plan):
+    path = plan.args.connections
+    if not path:
+        return []
+    out = [section("Connection list")]
+    if plan.failures:
+        out.append(paragraph("The plan fails, so no connection list was written."))
+        return out
+    rows = plan.connections
+    kinds = defaultdict(int)
+    for name, pin, _, _ in rows:
+        kinds[connection_kind(plan, name, pin)] += 1
+    new = sorted({row[3] for row in rows if row[3].startswith("eco_")})
+    existing = sorted({net for row in rows for net in row[2:] if net != "-" and not net.startswith("eco_")})
+    out.append(paragraph(f"Every pin whose net changes is listed in ``{path}``, {len(rows)} lines under the header "
+                         f"``instance pin net_1_1 net_1_2``. Names are those of the Verilog netlist without the "
+                         f"escaping backslash and trailing space. A net of the change is named ``eco_`` followed by "
+                         f"its name in this report, and a spare output that is open in 1.1 has ``-`` as its old "
+                         f"net. The list is written only when the plan passes."))
+    out.append(rst_table(["Pins", "Count"], [(kind, number) for kind, number in sorted(kinds.items())]
+                         + [("all", len(rows))]))
+    out.append(paragraph(f"The change makes {len(new)} nets: {', '.join(new)}."))
+    out.append(paragraph(f"It gains or loses pins on {len(existing)} existing nets: {', '.join(existing)}."))
     return out
 
 
@@ -467,7 +598,7 @@ def caveats_part(plan):
     items.append("Wire lengths and slews are estimates over pin centres on the flow's signal wire. No route was "
                  "tried, and the free tracks on M2 to M7 near each cell were not counted.")
     items.append("The function checks are combinational and cut at registers. The changed netlist was not "
-                 "compared with a 1.2 RTL, which does not exist yet.")
+                 "compared with the 1.2 RTL.")
     return [section("Assumed or not checked")] + [bullet(item) for item in items] + [""]
 
 
@@ -483,8 +614,8 @@ def write_report(plan, path, argv_text):
     args = plan.args
     inputs = [args.netlist, args.def_file, args.spares, args.change]
     out = head_part(plan, inputs, argv_text)
-    out += signals_part(plan) + rule_part(plan) + cells_part(plan) + nets_part(plan) + timing_part(plan)
-    out += checks_part(plan) + totals_part(plan)
+    out += signals_part(plan) + rule_part(plan) + cells_part(plan) + optional_part(plan) + nets_part(plan)
+    out += timing_part(plan) + checks_part(plan) + totals_part(plan) + connections_part(plan)
     if plan.out_of_reach:
         out += reach_part(plan)
     out += caveats_part(plan) + options_part(plan)
