@@ -92,6 +92,13 @@ directly. An access takes about five ``port_clk`` cycles to be acknowledged, bec
 acknowledge each cross two synchronizers. The CONTROL bits should be set once after reset, with fetch
 and retire idle.
 
+Release 1.2 adds CONTROL[3] (``alloc_disable``). While it is 1 the tagged tables allocate no
+entries and their useful bits do not age (*Unst-BPU specification*, section Training). It resets
+to 0, so software written for the register map of 1.0, which writes bit 3 as 0 (for example
+CONTROL = 0x7 to clear the error bit), keeps the behaviour of 1.0. In releases 1.0 and 1.1 the bit
+reads 0 and ignores writes. Software that must run on every release can tell them apart by the
+revision in ID[7:0] (*Unst-BPU interface*, section Registers).
+
 
 Chip test
 =========
@@ -261,6 +268,11 @@ on ``core_clk`` and ``spare_p0_flop`` to ``spare_p3_flop`` on ``port_clk``), at 
 chain. They shift like the others, and their D pin is tied low, so a capture always loads 0 into
 them. The pattern generator reads them from the scan definition like any other flop.
 
+In release 1.2 two of these flops hold the new register bit, one on each clock (``port_clk`` for
+bit 3 of the write data and ``core_clk`` for CONTROL[3]). Their D pins take the change's logic
+instead of the tie, so a capture loads them like any other flop of their domain. The chains and
+their order are those of 1.1, but the patterns of 1.2 must be generated from its own netlist.
+
 Test access port
 ----------------
 
@@ -274,8 +286,8 @@ changes on the falling edge.
    :start-after: .. begin tap table
    :end-before: .. end tap table
 
-Any code other than those of IDCODE and BIST selects BYPASS. The IDCODE value 32'h1B5D_0001 holds
-the fields below, and it shifts out of ``tap_tdo`` as 1000 0000 0000 0000 1011 1010 1101 1000.
+Any code other than those of IDCODE and BIST selects BYPASS. The IDCODE value holds the fields
+below.
 
 .. list-table::
    :header-rows: 1
@@ -286,7 +298,7 @@ the fields below, and it shifts out of ``tap_tdo`` as 1000 0000 0000 0000 1011 1
      - Value
    * - [31:28]
      - Version
-     - 4'h1
+     - 4'h2, or 4'h1 in releases 1.0 and 1.1
    * - [27:12]
      - Part number
      - 16'hB5D0
@@ -300,6 +312,25 @@ the fields below, and it shifts out of ``tap_tdo`` as 1000 0000 0000 0000 1011 1
 The manufacturer identity is the JEDEC code of the company that makes the chip, so it is not
 known to the block and is 0 in this build. Chip integration provides the code. It is set in the
 RTL package constant ``TAP_IDCODE`` and needs a new build of the block.
+
+From Test-Logic-Reset the IDCODE is read with ``tap_tms`` at 0, 1, 0 and 0 into Shift-DR, then 0
+(31 times) and 1 while its 32 bits shift out, and 1 and 0 through Update-DR back to
+Run-Test/Idle. With the manufacturer identity at 0 the read is one of the following, and a tester
+tells the releases apart by the version in the last four bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Release
+     - ``tap_tdo``, first bit first
+     - Value
+   * - 1.2
+     - 1000 0000 0000 0000 1011 1010 1101 0100
+     - 32'h2B5D_0001
+   * - 1.0 and 1.1
+     - 1000 0000 0000 0000 1011 1010 1101 1000
+     - 32'h1B5D_0001
 
 ``tap_tdo`` has no enable. It is driven 0 outside Shift-IR and Shift-DR, so the TAPs of several
 cores can be chained directly, while a shared TDO line needs a multiplexer.

@@ -469,10 +469,24 @@ ignored. The reset values are those after a core reset.
      - Meaning
    * - 0x00
      - ID
-     - [31:0]
+     - [7:0]
      - RO
-     - 0x4250_0A01
-     - Identification constant
+     - 0x02
+     - Revision, 0x02 in release 1.2, so that the register reads 0x4250_0A02. Releases 1.0 and
+       1.1 read 0x01 (0x4250_0A01), and software tells the releases apart by this byte.
+   * -
+     -
+     - [15:8]
+     - RO
+     - 0x0A
+     - Configuration, 0x0A for the ten tagged tables of the released build. It is a constant of the
+       RTL package and does not follow ``NUM_TAGGED``.
+   * -
+     -
+     - [31:16]
+     - RO
+     - 0x4250
+     - Block code
    * - 0x04
      - STATUS
      - [0]
@@ -522,6 +536,13 @@ ignored. The reset values are those after a core reset.
      - W
      - 0
      - Error clear. Writing 1 clears the protocol error bit. Reads 0.
+   * -
+     -
+     - [3]
+     - RW
+     - 0
+     - ``alloc_disable``. While it is 1, training allocates no tagged entry and decays no useful
+       bit. Releases 1.0 and 1.1 read 0 and ignore writes.
    * - 0x0C
      - BIST
      - [N+3:0]

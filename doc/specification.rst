@@ -418,6 +418,9 @@ useful bits are read whether or not the entry hits.
 alloc_row, alloc_e and alloc_tag are that table's row_j, e_j and tag_j for this block, and alloc_u is
 the u of its slot entry. When alloc = 0 all four are 0.
 
+The candidate is chosen and carried in the metadata whatever CONTROL[3] (``alloc_disable``) is.
+The bit acts only when the update is trained (see `Training`_).
+
 
 Statistical corrector
 =====================
@@ -478,7 +481,9 @@ sc_pred. The tables are written in U2 and the threshold at the end of U1.
 2. Allocation. If tage_pred differs from t and alloc is not 0, table alloc-1 is written at row
    alloc_row, entry 2s+alloc_e. With alloc_free = 1 the whole entry is written with tag = alloc_tag,
    ctr = 4 when t = 1 and 3 when t = 0, and u = 0. With alloc_free = 0 only the u field is written,
-   with max(alloc_u - 1, 0).
+   with max(alloc_u - 1, 0). While ``alloc_disable`` is 1, the alloc field of each slot is read as 0
+   at the output of the U1 register that holds ``upd_meta``, so this step writes nothing. No entry
+   is claimed and no u is decayed.
 3. Corrector weights. If sc_enable = 1 and either sc_pred differs from t or abs(sum) < THETA, then
    w0' and w1' are w0 and w1 plus 1 when t = 1 or minus 1 when t = 0, saturating at -32 and 31.
    Weight 5s+cls is written in table 0 at the row recomputed from ``upd_addr``
@@ -491,7 +496,8 @@ sc_pred. The tables are written in U2 and the threshold at the end of U1.
 
 The useful bits age only through step 2. A failed allocation takes one from the u of the next longer
 table's entry, so entries that have stopped being useful are claimed in time. There is no periodic
-reset of the useful bits.
+reset of the useful bits, so while ``alloc_disable`` is 1 they do not age at all. Steps 1, 3 and 4
+and the loop table, its own allocation included, train the same with the bit at 1 or 0.
 
 All writes of one update to one table go to one row, because rows are per block, and to different
 entries, so they are merged into one write with one mask. A table with nothing to write gets
@@ -691,7 +697,7 @@ register has 4 bits and captures 4'b0101. Test-Logic-Reset selects IDCODE.
    * - IDCODE
      - 4'b0001
      - 32
-     - Captures 32'h1B5D_0001
+     - Captures 32'h2B5D_0001, or 32'h1B5D_0001 in releases 1.0 and 1.1
    * - BIST
      - 4'b1000
      - ``NUM_MACROS`` + 2 (16)
@@ -705,8 +711,9 @@ register has 4 bits and captures 4'b0101. Test-Logic-Reset selects IDCODE.
 
 .. end tap table
 
-Any other code selects BYPASS. The IDCODE holds version 1, part number 0xB5D0 and bit 0 = 1, with
-the manufacturer field 0 until chip integration sets it.
+Any other code selects BYPASS. The IDCODE holds version 2, part number 0xB5D0 and bit 0 = 1, with
+the manufacturer field 0 until chip integration sets it. Releases 1.0 and 1.1 hold version 1, so a
+tester tells the releases apart by bits [31:28].
 
 The start crosses into ``core_clk`` as a request level through a two-flop synchronizer, and the
 controller starts on its rising edge. The synchronized request is echoed back to ``tck`` through
@@ -1155,7 +1162,8 @@ moved or turned, or is wired differently.
 The grid was sized against the first change planned for it, the ``alloc_disable`` bit of CONTROL.
 A dry run maps that change onto the netlist and spare table of the final layout, cell by cell,
 and judges each spare by its distance, the slew of its nets and the estimated setup slack of the
-paths through it. The run record *Dry run of CONTROL[3] alloc_disable* gives the result.
+paths through it. The run record *Dry run of CONTROL[3] alloc_disable and the 1.2 identity* gives the
+result.
 
 Rebuilding the layout
 ---------------------
@@ -1168,6 +1176,40 @@ the rows and pins, and the shapes on M1, M8 and M9) are kept as a digest of SHA-
 and by band, generated from the final layout, and ``make signoff`` compares the rebuilt layout with
 it. The vias that a signal route drops onto a cell pin belong to the route from M2 up and are not
 part of the digest.
+
+Release 1.2
+-----------
+
+Release 1.2 adds CONTROL[3] (``alloc_disable``) and a revision of its own in the ID register and
+the IDCODE (`Register map`_, `Test access port`_). It is made in the metal layers alone on the
+layout of release 1.1. Spare cells are reconnected and the wires and vias from M2 up are rerouted,
+and no cell is added, moved, resized or removed. The change starts from a rebuild of 1.1 and is
+not made unless the rebuild equals the base-layer digest of 1.1. Sign-off then checks that the 1.2
+layout keeps the cells, pins and outline and the M1, M8 and M9 shapes of that rebuild. The V1 vias
+that the change lands on the M1 pins it reconnects are the one exception, since each lies within
+its pin, and a comparison of the two GDS files shows the M1 mask unchanged.
+
+The CONTROL[3] logic and the identity bits sit in spare cells of the base layers of 1.1.
+
+* CONTROL[3]. Bit 3 of the write data is registered at the pins in a ``port_clk`` spare flop and
+  held with the other command bits while the request crosses into ``core_clk``. The control bit
+  itself is a ``core_clk`` spare flop, cleared by a core reset and read back into bit 3 of the read
+  data through spare gates. Spare gates on the outputs of the eight U1 register flops that hold the
+  two slots' alloc fields read them as zero while the bit is set. The control net runs from the
+  register port to the update logic, so spare buffers repeat it.
+* Identity. Spare gates on the D pins of read data bits 1:0 load the new revision on an ID read,
+  and gates on the D pins of IDCODE register bits 29:28 load the new version at Capture-DR. These
+  two IDCODE flops also exchange the nets on their set and reset pins, so that a TAP reset leaves
+  the new version in the register.
+
+The two spare flops keep their places on the scan chains. In the 1.2 RTL the two new registers
+carry the spares' instance names (``spare_p1_flop`` for the write data bit and ``spare_c30_flop``
+for CONTROL[3]), so that equivalence pairs the layout with the RTL register by register. The change is given cell by cell in the
+change description *CONTROL[3] alloc_disable and the 1.2 identity*. Its dry run on the final 1.1
+layout, the run record *Dry run of CONTROL[3] alloc_disable and the 1.2 identity*, maps every cell onto a spare within
+reach. The spares that the change takes and the figures of the 1.2 layout are given in the run
+record *Release 1.2 change record*. The other figures of the final layout in this document are
+those of release 1.1.
 
 Timing budget
 -------------
@@ -1279,5 +1321,6 @@ called for their last changes (the BIST start acknowledge and the handshake outp
 synchronized reset). It changed once since, at commit 2219ec7, after a simulation showed that a
 read of the BIST register could pair done with cleared fail flags (`Test access port`_). The bench
 run ``test=bist_read``, added with the change, fails on the earlier TAP. Releases 1.0 and 1.1
-carry that RTL, and 1.1 changes only the layout. A later RTL change needs a reason from a
-report, a review finding or a failing test.
+carry that RTL, and 1.1 changes only the layout. Release 1.2 adds CONTROL[3] and its own identity
+to it, on the layout of 1.1 changed in metal only (`Release 1.2`_). A later RTL change needs a
+reason from a report, a review finding or a failing test.
