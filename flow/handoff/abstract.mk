@@ -9,10 +9,10 @@ handoff_checks: abstract_check
 handoff_failures: abstract_check_failures
 
 # Passes only on a clean exit whose last line of the check is its PASS summary
-abstract_check: $(ABSTRACT_CHECK_LEF) $(PNR_DIR)/final.def
+abstract_check: $(ABSTRACT_CHECK_LEF) $(HANDOFF_LAYOUT_DEF)
 	@mkdir -p $(ABSTRACT_CHECK_DIR)
-	@echo "abstract_check: $(ABSTRACT_CHECK_LEF) against $(PNR_DIR)/final.def"
-	@PLATFORM_DIR=$(PLATFORM_DIR) ABSTRACT_LEF=$(ABSTRACT_CHECK_LEF) ABSTRACT_DEF=$(PNR_DIR)/final.def \
+	@echo "abstract_check: $(ABSTRACT_CHECK_LEF) against $(HANDOFF_LAYOUT_DEF)"
+	@PLATFORM_DIR=$(PLATFORM_DIR) ABSTRACT_LEF=$(ABSTRACT_CHECK_LEF) ABSTRACT_DEF=$(HANDOFF_LAYOUT_DEF) \
 		ABSTRACT_LOG=$(HANDOFF_DIR)/logs/abstract.log ABSTRACT_OUT=$(ABSTRACT_CHECK_DIR) \
 		timeout $(ABSTRACT_CHECK_TIMEOUT) $(PNR) flow/handoff/checks/abstract_check.tcl \
 		> $(ABSTRACT_CHECK_DIR)/check.log 2>&1; \
@@ -30,7 +30,7 @@ ABSTRACT_BAD := python3 flow/handoff/checks/abstract_bad.py
 abstract_bad_run = abstract_check ABSTRACT_CHECK_LEF=$(ABSTRACT_FAILURES_DIR)/$(1).lef \
 	ABSTRACT_CHECK_DIR=$(ABSTRACT_FAILURES_DIR)/$(1)
 
-abstract_check_failures: $(HANDOFF_DIR)/unst_bpu.lef $(PNR_DIR)/final.def
+abstract_check_failures: $(HANDOFF_DIR)/unst_bpu.lef $(HANDOFF_LAYOUT_DEF)
 	@mkdir -p $(ABSTRACT_FAILURES_DIR)
 	@$(ABSTRACT_BAD) move_pin $< core_clk 0.048 $(ABSTRACT_FAILURES_DIR)/moved_pin.lef
 	$(call expect_failure,core_clk moved by one M5 track,$(ABSTRACT_FAILURES_DIR)/moved_pin.log,^abstract_check: signal pins .*core_clk .*FAIL$$,$(call abstract_bad_run,moved_pin))
@@ -41,3 +41,30 @@ abstract_check_failures: $(HANDOFF_DIR)/unst_bpu.lef $(PNR_DIR)/final.def
 	@$(ABSTRACT_BAD) narrow_bands $< 0.040 $(ABSTRACT_FAILURES_DIR)/narrow_bands.lef
 	$(call expect_failure,bands opened by the minimum spacing only,$(ABSTRACT_FAILURES_DIR)/narrow_bands.log,^abstract_check: M7 free tracks .*LEF [0-9]* of [0-9]*.*FAIL$$,$(call abstract_bad_run,narrow_bands))
 	@echo "abstract_check_failures: PASS, the abstract check failed on each faulty copy"
+
+# A metal-only change keeps the abstract, so the current release's must equal the one written
+# from release 1.1's layout.
+ABSTRACT_BASE_DIR := $(HANDOFF_DIR)/release_1.1
+ABSTRACT_BASE_LEF := $(ABSTRACT_BASE_DIR)/unst_bpu.lef
+
+.PHONY: abstract_release_check abstract_release_failure
+handoff_checks: abstract_release_check
+handoff_failures: abstract_release_failure
+
+$(ABSTRACT_BASE_LEF): $(ABSTRACT_BASE_LEF).sha256
+	$(call handoff_run,abstract,abstract_1.1,HANDOFF_DIR=$(ABSTRACT_BASE_DIR) LAYOUT_DB=$(PNR_DIR)/fill.odb)
+
+$(ABSTRACT_BASE_LEF).sha256: $(PNR_DIR)/fill.odb FORCE
+	$(call stamp,$(PNR_DIR)/fill.odb flow/handoff/abstract.tcl)
+
+abstract_release_check: $(ABSTRACT_CHECK_LEF) $(ABSTRACT_BASE_LEF)
+	@if cmp -s $(ABSTRACT_CHECK_LEF) $(ABSTRACT_BASE_LEF); then \
+		echo "abstract_release_check: PASS, $(ABSTRACT_CHECK_LEF) equals release 1.1's abstract $(ABSTRACT_BASE_LEF)"; \
+	else \
+		diff $(ABSTRACT_BASE_LEF) $(ABSTRACT_CHECK_LEF) | head -n 6; \
+		echo "abstract_release_check: $(ABSTRACT_CHECK_LEF) differs from release 1.1's abstract  FAIL"; exit 1; \
+	fi
+
+# The copy with core_clk moved by one track, from the abstract check's bad inputs
+abstract_release_failure: abstract_check_failures $(ABSTRACT_BASE_LEF)
+	$(call expect_failure,core_clk moved by one M5 track against release 1.1's abstract,$(ABSTRACT_FAILURES_DIR)/release_moved_pin.log,^abstract_release_check: .*differs from release 1.1.s abstract  FAIL$$,abstract_release_check ABSTRACT_CHECK_LEF=$(ABSTRACT_FAILURES_DIR)/moved_pin.lef)

@@ -1,7 +1,7 @@
 # Scan chain table for chip test, from the scan definition of the final layout
 
 CHAIN_TABLE_SCANDEF ?= $(HANDOFF_DIR)/unst_bpu.scandef
-CHAIN_TABLE_NETLIST ?= $(PNR_DIR)/final.v
+CHAIN_TABLE_NETLIST ?= $(HANDOFF_NETLIST)
 CHAIN_TABLE_OUT ?= $(HANDOFF_DIR)/scan_chains.rst
 CHAIN_TABLE_LOG ?= $(HANDOFF_DIR)/logs/chain_table_check.log
 CHAIN_TABLE_DOC := doc/scan_chains.rst

@@ -1,15 +1,20 @@
 # Hand-off views for chip integration and their checks, included by the Makefile
 
-# Views from the final layout. Each corner's timing model is written in a
-# session of its own.
+# Views from the final layout of the current release, 1.2, which is release 1.1's layout with the
+# metal-only change. Each corner's timing model is written in a session of its own.
 HANDOFF_DIR := build/handoff
+HANDOFF_LAYOUT_DB := build/eco/final.odb
+HANDOFF_LAYOUT_DEF := build/eco/final.def
+HANDOFF_NETLIST := build/eco/final.v
+HANDOFF_GDS := build/eco/final.gds
+HANDOFF_SIGNOFF_OUT := build/signoff/unst_bpu_1_2
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift capture
 HANDOFF_SPEF := $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/unst_bpu_%.spef)
 # The includes of the timing models and the constraints add theirs with +=.
 HANDOFF_VIEWS := $(HANDOFF_DIR)/unst_bpu.gds $(HANDOFF_DIR)/unst_bpu.v $(HANDOFF_DIR)/unst_bpu.lef \
 	$(HANDOFF_SPEF) $(HANDOFF_DIR)/unst_bpu.scandef
-HANDOFF_ENV = PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_DIR=$(HANDOFF_DIR) LAYOUT_DB=$(PNR_DIR)/fill.odb \
+HANDOFF_ENV = PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_DIR=$(HANDOFF_DIR) LAYOUT_DB=$(HANDOFF_LAYOUT_DB) \
 	VIEWS_DIR=build/views CORNERS="$(HANDOFF_CORNERS)"
 
 # $(call handoff_run,SCRIPT,LOG,SETTINGS[,TOOL]) runs flow/handoff/SCRIPT.tcl on the final database,
@@ -45,15 +50,15 @@ handoff_checks:
 
 handoff_failures:
 
-$(HANDOFF_DIR)/unst_bpu.gds: $(PNR_DIR)/final.gds
+$(HANDOFF_DIR)/unst_bpu.gds: $(HANDOFF_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/unst_bpu.v: $(PNR_DIR)/final.v
+$(HANDOFF_DIR)/unst_bpu.v: $(HANDOFF_NETLIST)
 	@mkdir -p $(@D)
 	cp $< $@
 
-# The scan stitch writes the chains beside its database
+# The scan stitch writes the chains beside its database. The change left every chain as it was.
 $(HANDOFF_DIR)/unst_bpu.scandef: $(PNR_DIR)/scan_stitch.odb
 	@mkdir -p $(@D)
 	cp $(PNR_DIR)/scan_stitch.scandef $@
@@ -63,8 +68,8 @@ $(HANDOFF_DIR)/unst_bpu.scandef: $(PNR_DIR)/scan_stitch.odb
 $(HANDOFF_DIR)/unst_bpu.lef: $(HANDOFF_DIR)/unst_bpu.lef.sha256
 	$(call handoff_run,abstract,abstract)
 
-$(HANDOFF_DIR)/unst_bpu.lef.sha256: $(PNR_DIR)/fill.odb FORCE
-	$(call stamp,$(PNR_DIR)/fill.odb flow/handoff/abstract.tcl)
+$(HANDOFF_DIR)/unst_bpu.lef.sha256: $(HANDOFF_LAYOUT_DB) FORCE
+	$(call stamp,$(HANDOFF_LAYOUT_DB) flow/handoff/abstract.tcl)
 
 # The router's own extraction gave 9% more wire capacitance than the sign-off
 # extraction from the same rules, so the hand-off SPEF is extracted by
@@ -74,9 +79,9 @@ HANDOFF_EXTRACTOR := $(OPENROAD) -no_splash -exit -threads 4
 HANDOFF_SPEF_STAMP := $(HANDOFF_DIR)/unst_bpu_spef.sha256
 
 $(HANDOFF_SPEF) &: $(HANDOFF_SPEF_STAMP)
-	$(call handoff_run,parasitics,parasitics,LAYOUT_DEF=$(PNR_DIR)/final.def,$(HANDOFF_EXTRACTOR))
+	$(call handoff_run,parasitics,parasitics,LAYOUT_DEF=$(HANDOFF_LAYOUT_DEF),$(HANDOFF_EXTRACTOR))
 
-$(HANDOFF_SPEF_STAMP): $(PNR_DIR)/final.def FORCE
-	$(call stamp,$(PNR_DIR)/final.def flow/handoff/parasitics.tcl)
+$(HANDOFF_SPEF_STAMP): $(HANDOFF_LAYOUT_DEF) FORCE
+	$(call stamp,$(HANDOFF_LAYOUT_DEF) flow/handoff/parasitics.tcl)
 
 CLEAN_DIRS += $(HANDOFF_DIR)

@@ -13,8 +13,8 @@ $(HANDOFF_SDC): override PNR_THREADS = 1
 $(HANDOFF_SDC): $(HANDOFF_DIR)/sdc/%.sdc: $(HANDOFF_DIR)/sdc/%.sdc.sha256
 	$(call handoff_run,sdc,sdc_$*,MODE=$* HELPER=$(SIGNOFF_SDC_HELPER))
 
-$(HANDOFF_SDC:%=%.sha256): $(HANDOFF_DIR)/sdc/%.sdc.sha256: $(PNR_DIR)/fill.odb $(HANDOFF_SPEF) $(MACRO_VIEWS) FORCE
-	$(call stamp,constraints/$*.sdc flow/handoff/sdc.tcl $(SIGNOFF_SDC_HELPER) $(PNR_DIR)/fill.odb $(HANDOFF_SPEF) $(MACRO_VIEWS))
+$(HANDOFF_SDC:%=%.sha256): $(HANDOFF_DIR)/sdc/%.sdc.sha256: $(HANDOFF_LAYOUT_DB) $(HANDOFF_SPEF) $(MACRO_VIEWS) FORCE
+	$(call stamp,constraints/$*.sdc flow/handoff/sdc.tcl $(SIGNOFF_SDC_HELPER) $(HANDOFF_LAYOUT_DB) $(HANDOFF_SPEF) $(MACRO_VIEWS))
 
 # Check
 # Each mode and corner is timed in a session of its own, four at a time, with
@@ -46,22 +46,22 @@ $(SDC_CHECK_SEQ_COPIES) &: $(SDC_CHECK_SEQ_LIBS) flow/handoff/checks/sdc_liberty
 # One session: sh -c SESSION session MODE CORNER
 SDC_CHECK_SESSION = MODE=$$1 CORNER=$$2 SDC_FILE=$(SDC_CHECK_SDC_DIR)/$$1.sdc NETLIST=$(SDC_CHECK_NETLIST) \
 	SPEF=$(SDC_CHECK_PARASITICS_DIR)/unst_bpu_$$2.spef RESULT=$(SDC_CHECK_DIR)/$$1_$$2.tsv \
-	SIGNOFF_TIMING=$(SIGNOFF_OUT)/timing SEQ_DIR=$(SDC_CHECK_SEQ_DIR) PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_DIR=build/views \
+	SIGNOFF_TIMING=$(HANDOFF_SIGNOFF_OUT)/timing SEQ_DIR=$(SDC_CHECK_SEQ_DIR) PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_DIR=build/views \
 	timeout $(SDC_CHECK_TIMEOUT) $(SDC_CHECK_TIMER) flow/handoff/checks/sdc_check.tcl > $(SDC_CHECK_DIR)/$$1_$$2.log 2>&1; \
 	grep "^sdc_check" $(SDC_CHECK_DIR)/$$1_$$2.log | grep -v ": done$$"; true
 
 sdc_check: override PNR_THREADS = 1
 sdc_check: $(SDC_CHECK_SEQ_COPIES)
 	@$(call need,sdc_check,$(SDC_CHECK_MODES:%=$(SDC_CHECK_SDC_DIR)/%.sdc) $(SDC_CHECK_NETLIST) \
-		$(SDC_CHECK_CORNERS:%=$(SDC_CHECK_PARASITICS_DIR)/unst_bpu_%.spef) $(SIGNOFF_OUT)/report.json $(MACRO_VIEWS))
+		$(SDC_CHECK_CORNERS:%=$(SDC_CHECK_PARASITICS_DIR)/unst_bpu_%.spef) $(HANDOFF_SIGNOFF_OUT)/report.json $(MACRO_VIEWS))
 	@mkdir -p $(SDC_CHECK_DIR)
 	@rm -f $(SDC_CHECK_DIR)/*.tsv
-	@echo "sdc_check: $(SDC_CHECK_SDC_DIR) with $(SDC_CHECK_NETLIST) against $(SIGNOFF_OUT)/report.json"
+	@echo "sdc_check: $(SDC_CHECK_SDC_DIR) with $(SDC_CHECK_NETLIST) against $(HANDOFF_SIGNOFF_OUT)/report.json"
 	@for mode in $(SDC_CHECK_MODES); do for corner in $(SDC_CHECK_CORNERS); do echo $$mode $$corner; done; done \
 		| xargs -P 4 -L 1 sh -c '$(SDC_CHECK_SESSION)' session
-	@tclsh flow/handoff/checks/sdc_compare.tcl $(SIGNOFF_OUT)/report.json $(SDC_CHECK_DIR) \
+	@tclsh flow/handoff/checks/sdc_compare.tcl $(HANDOFF_SIGNOFF_OUT)/report.json $(SDC_CHECK_DIR) \
 		"$(SDC_CHECK_MODES)" "$(SDC_CHECK_CORNERS)" $(SDC_CHECK_TOLERANCE_PS) $(SDC_CHECK_NETLIST) \
-		$(SIGNOFF_OUT)/layout/final.v > $(SDC_CHECK_DIR)/compare.log 2>&1; \
+		$(HANDOFF_SIGNOFF_OUT)/layout/final.v > $(SDC_CHECK_DIR)/compare.log 2>&1; \
 		status=$$?; cat $(SDC_CHECK_DIR)/compare.log; \
 		if [ $$status -ne 0 ] || ! tail -n 1 $(SDC_CHECK_DIR)/compare.log | grep -q "^sdc_check: PASS,"; then \
 			tail -n 1 $(SDC_CHECK_DIR)/compare.log | grep -q "^sdc_check: FAIL," \

@@ -42,9 +42,42 @@ if {!$core_clusters || !$port_clusters} {
   fail "$core_clusters clusters and $port_clusters port groups of spares found"
 }
 
+# A spare is in use once a metal change has taken one of its pins off its tie net, or given its
+# output a load. Tie cells are never counted.
+proc spare_in_use {inst kind} {
+  if {$kind eq "tielo"} {
+    return 0
+  }
+  foreach iterm [signal_iterms $inst INPUT] {
+    if {$kind eq "flop" && [[$iterm getMTerm] getName] ne "D"} {
+      continue
+    }
+    set net [$iterm getNet]
+    set driver [expr {$net eq "NULL" ? "" : [net_driver $net]}]
+    if {$driver eq "" || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  if {$kind ne "flop"} {
+    foreach iterm [signal_iterms $inst OUTPUT] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [net_loads $net]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 set rows {}
+set used 0
 foreach name [lsort -dictionary [dict keys $spares]] {
   lassign [dict get $spares $name] cluster kind inst
+  set use ""
+  if {[spare_in_use $inst $kind]} {
+    set use $::env(RELEASE)
+    incr used
+  }
   set domain none
   if {$kind eq "flop"} {
     set domain [clock_source [$inst findITerm CLK]]
@@ -55,7 +88,7 @@ foreach name [lsort -dictionary [dict keys $spares]] {
   }
   lassign [$inst getLocation] x y
   lappend rows [list $name [[$inst getMaster] getName] [format %.3f [expr {$x / $dbu}]] \
-    [format %.3f [expr {$y / $dbu}]] [def_orient [$inst getOrient]] $domain]
+    [format %.3f [expr {$y / $dbu}]] [def_orient [$inst getOrient]] $domain $use]
 }
 
 set figures [spare_figures]
@@ -126,6 +159,12 @@ append text [paragraph "Every gate input is tied low by its cluster's tie cell, 
   ``core_clk`` spare on every chain. The cells are fixed, and their names give the cluster and the kind
   (``spare_c05_nand2``, ``spare_p1_flop``). A metal-only change reconnects a gate's inputs and output, and a
   flop's D and Q, while its scan and clock pins stay where they are."]
+if {$used} {
+  append text [paragraph "Release $::env(RELEASE) uses $used of the spares, marked $::env(RELEASE) in the table below.
+    The other [expr {$cell_count - $used}] stay as release 1.1 placed and tied them and are free for the next change."]
+} else {
+  append text [paragraph "No change uses a spare yet, so all $cell_count are free."]
+}
 
 append text "Distances\n---------\n\n"
 append text [paragraph "Distances are measured in the final layout from a cell's centre, either to the centre of
@@ -164,8 +203,8 @@ append text \n
 
 append text "Cells\n-----\n\n"
 append text [paragraph "The place of each cell is its origin in the DEF of the final layout, in um, with the DEF's
-  orientation. Gates and tie cells have no clock domain."]
-append text [string trimright [simple_table {Instance Cell "X (um)" "Y (um)" Orientation "Clock domain"} $rows]]\n
+  orientation. Gates and tie cells have no clock domain. The last column names the release that uses a spare."]
+append text [string trimright [simple_table {Instance Cell "X (um)" "Y (um)" Orientation "Clock domain" "Used by"} $rows]]\n
 
 set file [open $table_name w]
 puts -nonewline $file $text
@@ -192,4 +231,4 @@ if {[info exists ::env(DOCUMENT)]} {
   }
 }
 
-puts "spare_table: PASS, $cell_count spares in $core_clusters clusters and $port_clusters port groups, in $table_name"
+puts "spare_table: PASS, $cell_count spares in $core_clusters clusters and $port_clusters port groups, $used in use, in $table_name"

@@ -1,6 +1,7 @@
 # Spare cell table of the final layout, for metal-only changes
 
-SPARE_TABLE_DB ?= $(PNR_DIR)/fill.odb
+SPARE_TABLE_DB ?= $(HANDOFF_LAYOUT_DB)
+SPARE_TABLE_RELEASE ?= 1.2
 SPARE_TABLE_OUT ?= $(HANDOFF_DIR)/spare_cells.rst
 SPARE_TABLE_LOG ?= $(HANDOFF_DIR)/logs/spare_table_check.log
 SPARE_TABLE_DOC ?= doc/spare_cells.rst
@@ -12,7 +13,7 @@ SPARE_TABLE_WRONG := $(HANDOFF_DIR)/failures/spare_table/moved_row
 # line of the generator is its PASS summary.
 spare_table = mkdir -p $(HANDOFF_DIR)/logs $(dir $(1)) \
 	&& $(HANDOFF_ENV) LAYOUT_DB=$(SPARE_TABLE_DB) RESULTS_DIR=$(HANDOFF_DIR)/spares NUM_CORES=$(PNR_THREADS) \
-		TABLE=$(1) $(3) $(PNR) flow/handoff/spare_table.tcl > $(2) 2>&1; \
+		RELEASE=$(SPARE_TABLE_RELEASE) TABLE=$(1) $(3) $(PNR) flow/handoff/spare_table.tcl > $(2) 2>&1; \
 	status=$$?; grep "^spare_table" $(2); \
 	if [ $$status -ne 0 ] || ! grep "^spare_table" $(2) | tail -n 1 | grep -q "^spare_table: PASS,"; then \
 		grep -q "^spare_table: \(PASS\|FAIL\)," $(2) || { tail -n 15 $(2); \

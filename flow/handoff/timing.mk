@@ -26,9 +26,9 @@ $(HANDOFF_DIR)/unst_bpu_$(1)_$(2).lib: $(HANDOFF_DIR)/unst_bpu_$(1)_$(2).lib.sha
 		SDC_FILE=$(TIMING_SDC_DIR)/$(1)_no_drivers.sdc MODEL_FILE=$$@.new)
 	@mv $$@.new $$@
 
-$(HANDOFF_DIR)/unst_bpu_$(1)_$(2).lib.sha256: $(PNR_DIR)/fill.odb $(HANDOFF_DIR)/unst_bpu_$(2).spef \
+$(HANDOFF_DIR)/unst_bpu_$(1)_$(2).lib.sha256: $(HANDOFF_LAYOUT_DB) $(HANDOFF_DIR)/unst_bpu_$(2).spef \
 		$(TIMING_SDC_DIR)/$(1)_no_drivers.sdc $(MACRO_VIEWS) FORCE
-	$$(call stamp,$(PNR_DIR)/fill.odb $(HANDOFF_DIR)/unst_bpu_$(2).spef $(TIMING_SDC_DIR)/$(1)_no_drivers.sdc \
+	$$(call stamp,$(HANDOFF_LAYOUT_DB) $(HANDOFF_DIR)/unst_bpu_$(2).spef $(TIMING_SDC_DIR)/$(1)_no_drivers.sdc \
 		flow/handoff/timing_model.tcl $(MACRO_VIEWS))
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call timing_model,$(mode),$(corner)))))
