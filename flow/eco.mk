@@ -150,3 +150,25 @@ signoff_change_function: eco_sources
 .PHONY: eco_via_landings
 eco_via_landings: $(ECO_LAYOUT)
 	@python3 flow/scripts/via_landings.py $(ECO_START_DEF) $(ECO_DIR)/final.def
+
+# The mask comparison on a copy of the 1.2 GDS with one M1 rectangle added in an empty corner of
+# the core, which it must report as an M1 change
+ECO_MASKS_BAD := $(ECO_DIR)/failures/m1_added
+
+.PHONY: eco_masks_failure
+handoff_failures: eco_masks_failure
+
+eco_masks_failure: $(ECO_DIR)/final.gds
+	@mkdir -p $(ECO_MASKS_BAD)
+	@$(KLAYOUT) -zz -rd gds_in=$(ECO_DIR)/final.gds -rd gds_out=$(ECO_MASKS_BAD)/final.gds -rd layer=19/0 \
+		-rd box=2.0,2.0,2.5,2.018 -r flow/scripts/gds_add_shape.py > $(ECO_MASKS_BAD)/spoil.log 2>&1 \
+		|| { cat $(ECO_MASKS_BAD)/spoil.log; exit 1; }
+	@if $(KLAYOUT) -zz -rd old_gds=$(PNR_DIR)/final.gds -rd new_gds=$(ECO_MASKS_BAD)/final.gds \
+		-rd report=$(ECO_MASKS_BAD)/masks.tsv -r flow/scripts/mask_compare.py > $(ECO_MASKS_BAD)/compare.log 2>&1; then \
+		echo "handoff_failures: an M1 rectangle added to the 1.2 GDS: the comparison passed  FAIL"; exit 1; \
+	elif grep -q "^mask_compare: FAIL, layers outside the signal routing changed: 19/0 M1" $(ECO_MASKS_BAD)/compare.log; then \
+		echo "handoff_failures: an M1 rectangle added to the 1.2 GDS: $$(tail -n 1 $(ECO_MASKS_BAD)/compare.log)  PASS"; \
+	else \
+		tail -n 5 $(ECO_MASKS_BAD)/compare.log; \
+		echo "handoff_failures: an M1 rectangle added to the 1.2 GDS: failed without the expected line  FAIL"; exit 1; \
+	fi

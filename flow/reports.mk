@@ -42,3 +42,23 @@ path_compare:
 	@column -t -s "	" $(REPORTS_DIR)/paths/compare.tsv
 
 CLEAN_DIRS += $(REPORTS_DIR)
+
+# Worst setup and hold slack through every spare pin of the 1.2 change, in each mode at both
+# corners, from the change's sign-off run
+CHANGE_SLACK_SIGNOFF ?= build/signoff/unst_bpu_1_2
+CHANGE_SLACK_CONNECTIONS ?= build/eco/plan/connections.tsv
+
+.PHONY: change_slack_report
+change_slack_report:
+	@mkdir -p $(REPORTS_DIR)/change_slack
+	@awk -F'\t' 'NR > 1 && $$1 ~ /^spare_/ && $$2 !~ /^(SETN|RESETN)$$/ { print $$1 "/" $$2 }' $(CHANGE_SLACK_CONNECTIONS) \
+		| sort -u > $(REPORTS_DIR)/change_slack/pins.txt
+	@rm -f $(REPORTS_DIR)/change_slack.tsv
+	@for mode in func shift capture; do for corner in SS FF; do \
+		SIGNOFF_DIR=$(CHANGE_SLACK_SIGNOFF) MODE=$$mode CORNER=$$corner VIEWS_DIR=build/views \
+			PINS=$(REPORTS_DIR)/change_slack/pins.txt REPORT=$(REPORTS_DIR)/change_slack/$${mode}_$$corner.tsv \
+			$(REPORT_TIMER) flow/scripts/change_slack.tcl > $(REPORTS_DIR)/change_slack/$${mode}_$$corner.log 2>&1 \
+			|| { tail -5 $(REPORTS_DIR)/change_slack/$${mode}_$$corner.log; exit 1; }; \
+		sed "s/^/$$mode\t$$corner\t/" $(REPORTS_DIR)/change_slack/$${mode}_$$corner.tsv >> $(REPORTS_DIR)/change_slack.tsv; \
+	done; done
+	@echo "change_slack: $$(wc -l < $(REPORTS_DIR)/change_slack.tsv) rows in $(REPORTS_DIR)/change_slack.tsv"

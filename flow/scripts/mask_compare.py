@@ -51,9 +51,11 @@ if layouts["old"].top_cell().name != layouts["new"].top_cell().name:
 def layer_region(layout, key):
     index = layout.find_layer(key[0], key[1])
     if index is None:
-        return pya.Region(), pya.Texts()
+        return pya.Region(), set()
     region = pya.Region(layout.top_cell().begin_shapes_rec(index))
-    texts = pya.Texts(layout.top_cell().begin_shapes_rec(index))
+    texts = set()
+    for text in pya.Texts(layout.top_cell().begin_shapes_rec(index)).each():
+        texts.add((text.string, text.x, text.y))
     return region, texts
 
 
@@ -71,8 +73,7 @@ for key in sorted(keys):
     new_region, new_texts = layer_region(layouts["new"], key)
     difference = old_region ^ new_region
     area = difference.area() * dbu * dbu
-    text_difference = old_texts ^ new_texts
-    changed = not difference.is_empty() or not text_difference.is_empty()
+    changed = not difference.is_empty() or old_texts != new_texts
     name = NAMES.get(key, "")
     label = f"{key[0]}/{key[1]}" + (f" {name}" if name else "")
     rows.append((label, old_region.count(), new_region.count(), difference.count(), area, changed))

@@ -57,9 +57,14 @@ def main():
         sys.exit("usage: via_landings.py START.def FINAL.def")
     old = net_texts(sys.argv[1])
     new = net_texts(sys.argv[2])
-    names = sorted(name for name in set(old) | set(new)
-                   if landings(old.get(name, "")) != landings(new.get(name, "")))
-    print(f"# {len(names)} nets whose V1 landings differ, from {sys.argv[1]} to {sys.argv[2]}")
+    # A via that stays where it was is no change, even where its pin moved to another net
+    old_places = {name: landings(text) for name, text in old.items()}
+    new_places = {name: landings(text) for name, text in new.items()}
+    before = set().union(*old_places.values())
+    after = set().union(*new_places.values())
+    names = sorted({name for name, places in old_places.items() if places - after}
+                   | {name for name, places in new_places.items() if places - before})
+    print(f"# {len(names)} nets with V1 landings added or lifted, from {sys.argv[1]} to {sys.argv[2]}")
     print("except = [")
     for name in names:
         print(f'    "{name.replace(chr(92), "")}",')
