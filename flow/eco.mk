@@ -172,3 +172,19 @@ eco_masks_failure: $(ECO_DIR)/final.gds
 		tail -n 5 $(ECO_MASKS_BAD)/compare.log; \
 		echo "handoff_failures: an M1 rectangle added to the 1.2 GDS: failed without the expected line  FAIL"; exit 1; \
 	fi
+
+# Overview of the 1.2 layout with the change's routes and the spares that it uses
+.PHONY: eco_picture
+eco_picture: $(ECO_LAYOUT) flow/overview_picture.py
+	@{ grep "^change " $(ECO_DIR)/rerouted_nets.txt; \
+		awk -F'\t' 'NR > 1 && $$1 ~ /^spare_/ { print "spare " $$1 }' $(ECO_CONNECTIONS) | sort -u; } > $(ECO_DIR)/picture.txt
+	$(or $(PYTHON_EXE),python3) flow/overview_picture.py --def $(ECO_DIR)/final.def --platform $(PLATFORM_DIR) \
+		--macros $(MACROS) --png doc/img/change_1_2.png --change $(ECO_DIR)/picture.txt --width 900
+
+# Which parts of the change lie in the windows that the change's sign-off DRC drew
+ECO_DRC_RUN ?= $(ECO_SIGNOFF_OUT)
+
+.PHONY: eco_drc_windows
+eco_drc_windows: eco_picture
+	@$(or $(PYTHON_EXE),python3) flow/scripts/drc_windows.py --drc $(ECO_DRC_RUN)/drc --def $(ECO_DIR)/final.def \
+		--change $(ECO_DIR)/picture.txt | tail -n 1

@@ -16,6 +16,7 @@ SWAP_ORIENTATIONS = {"E", "W", "FE", "FW"}
 PHYSICAL_CELLS = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 SPARE_NAME = re.compile(r"^spare_([cp]\d+)_")
 SEGMENT = re.compile(r"(?:ROUTED|NEW) (M8|M9) (\d+) .*?\( (\S+) (\S+) \) \( (\S+) (\S+) \)")
+WIRE = re.compile(r"(?:ROUTED|NEW) (M[2-7]) \( (\S+) (\S+) (?:\S+ )?\) \( (\S+) (\S+) (?:\S+ )?\)")
 
 
 def fail(message):
@@ -38,7 +39,7 @@ def read_sizes(paths):
 
 
 def read_def(path):
-    design = {"die": None, "components": [], "bands": [], "straps": []}
+    design = {"die": None, "components": [], "bands": [], "straps": [], "wires": {}}
     section = None
     statement = ""
     with open(path) as def_file:
@@ -50,7 +51,7 @@ def read_def(path):
                 design["units"] = int(words[3])
             elif words[0] == "DIEAREA":
                 design["die"] = [int(word) for word in words if word.lstrip("-").isdigit()]
-            elif words[0] in ("COMPONENTS", "BLOCKAGES", "SPECIALNETS"):
+            elif words[0] in ("COMPONENTS", "BLOCKAGES", "SPECIALNETS", "NETS"):
                 section = words[0]
             elif words[0] == "END" and words[1:2] == [section]:
                 section = None
@@ -66,6 +67,15 @@ def read_def(path):
                     x2 = x1 if x2 == "*" else x2
                     y2 = y1 if y2 == "*" else y2
                     design["straps"].append((layer, int(width), int(x1), int(y1), int(x2), int(y2)))
+            elif section == "NETS":
+                if words[0] == "-":
+                    net = words[1].replace("\\", "")
+                wire = WIRE.search(line)
+                if wire:
+                    layer, x1, y1, x2, y2 = wire.groups()
+                    x2 = x1 if x2 == "*" else x2
+                    y2 = y1 if y2 == "*" else y2
+                    design["wires"].setdefault(net, []).append((int(x1), int(y1), int(x2), int(y2)))
     return design
 
 
@@ -100,6 +110,7 @@ parser.add_argument("--platform", required=True)
 parser.add_argument("--macros", nargs="+", required=True)
 parser.add_argument("--png", required=True)
 parser.add_argument("--width", type=int, default=600)
+parser.add_argument("--change", help="a list of the nets and spares of a metal change, drawn on top")
 args = parser.parse_args()
 
 # kit and design
@@ -120,7 +131,20 @@ layout = db.Layout()
 layout.dbu = 1.0 / units
 top = layout.create_cell("overview")
 layer = {name: layout.layer(number, 0) for number, name in enumerate(
-    ["cells", "macro", "spare", "band", "m8", "m9", "die", "text"], start=1)}
+    ["cells", "macro", "spare", "band", "m8", "m9", "die", "text", "change", "used"], start=1)}
+
+# A metal change: its nets' routes, and the spares that it uses, from lines "change NET" and
+# "spare NAME"
+change_nets = set()
+used_spares = set()
+if args.change:
+    with open(args.change) as listing:
+        for line in listing:
+            words = line.split()
+            if len(words) == 2 and words[0] == "change":
+                change_nets.add(words[1].replace("\\", ""))
+            elif len(words) == 2 and words[0] == "spare":
+                used_spares.add(words[1])
 
 # macros, and the logic as tiles of eight rows that hold cells
 die = db.Box(*design["die"])
@@ -141,6 +165,8 @@ for name, cell, x, y, orientation in design["components"]:
         continue
     if PHYSICAL_CELLS.match(cell):
         continue
+    if name in used_spares:
+        top.shapes(layer["used"]).insert(db.Box(x, y, x + width, y + height).enlarged(int(units), int(units)))
     cluster = SPARE_NAME.match(name)
     if cluster:
         box = db.Box(x, y, x + width, y + height)
@@ -175,6 +201,13 @@ for band in design["bands"]:
 for strap_layer, width, x1, y1, x2, y2 in design["straps"]:
     top.shapes(layer[strap_layer.lower()]).insert(db.Edge(x1, y1, x2, y2))
 top.shapes(layer["die"]).insert(die)
+drawn = 0
+for net in sorted(change_nets):
+    for x1, y1, x2, y2 in design["wires"].get(net, []):
+        top.shapes(layer["change"]).insert(db.Edge(x1, y1, x2, y2))
+        drawn += 1
+if args.change and (not drawn or len(used_spares) == 0):
+    fail(f"no route or no spare of the change in {args.change} found in {args.def_file}")
 
 # legend below the die, with three short lines for a strap
 legend = [
@@ -185,6 +218,8 @@ legend = [
     ("spare", "spare cell cluster", 0, 2),
     ("m9", "M9 strap (vertical)", 2, 1),
 ]
+if args.change:
+    legend += [("change", "route of the metal change", 2, 2), ("used", "spare used by the change", 1, 2)]
 swatch = int(4 * units)
 for name, label, column, row in legend:
     left = die.left + column * die.width() // 3
@@ -194,10 +229,10 @@ for name, label, column, row in legend:
         if name == "m8":
             line = db.Edge(left, bottom + offset, left + swatch, bottom + offset)
             top.shapes(layer[name]).insert(line)
-        elif name == "m9":
+        elif name in ("m9", "change"):
             line = db.Edge(left + offset, bottom, left + offset, bottom + swatch)
             top.shapes(layer[name]).insert(line)
-    if name not in ("m8", "m9"):
+    if name not in ("m8", "m9", "change"):
         top.shapes(layer[name]).insert(db.Box(left, bottom, left + swatch, bottom + swatch))
     text = db.Text(label, db.Trans(left + int(5.5 * units), bottom + swatch // 2))
     text.valign = db.Text.VAlignCenter
@@ -225,6 +260,8 @@ colours = {
     "m9": (0x2050e0, 0x2050e0, 1, 1),
     "die": (0x000000, 0x000000, 1, 2),
     "text": (0xffffff, 0xffffff, 1, 1),
+    "change": (0xe31a1c, 0xe31a1c, 1, 2),
+    "used": (0xe31a1c, 0xe31a1c, 0, 1),
 }
 for name, (fill, frame, pattern, line_width) in colours.items():
     properties = lay.LayerPropertiesNode()
