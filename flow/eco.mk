@@ -98,6 +98,7 @@ ECO_MASKS := $(ECO_DIR)/masks.tsv
 
 .PHONY: eco_masks
 eco_masks: $(ECO_MASKS)
+	@tail -n 1 $(ECO_DIR)/logs/mask_compare.log
 
 $(ECO_MASKS): $(ECO_MASKS).sha256
 	@$(KLAYOUT) -zz -rd old_gds=$(PNR_DIR)/final.gds -rd new_gds=$(ECO_DIR)/final.gds -rd report=$@.new \

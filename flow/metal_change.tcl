@@ -96,11 +96,17 @@ foreach name [dict keys $changed_nets] {
 # routing
 # The wiring of every changed net is removed and routed again. The router keeps the sound wiring
 # of all other nets and routes around it.
+# A net's wiring is told by its length, shape count and extent
+proc wire_signature {wire} {
+  set box [$wire getBBox]
+  return [list [$wire length] [$wire count] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
 set routed_before {}
 foreach net [$block getNets] {
   set wire [$net getWire]
   if {$wire ne "NULL" && ![dict exists $changed_nets [$net getName]]} {
-    dict set routed_before [$net getName] [$wire length]
+    dict set routed_before [$net getName] [wire_signature $wire]
   }
 }
 dict for {name unused} $changed_nets {
@@ -138,7 +144,7 @@ foreach net [$block getNets] {
   set name [$net getName]
   if {[dict exists $routed_before $name]} {
     set wire [$net getWire]
-    if {$wire eq "NULL" || [$wire length] != [dict get $routed_before $name]} {
+    if {$wire eq "NULL" || [wire_signature $wire] ne [dict get $routed_before $name]} {
       lappend neighbours $name
     }
   }

@@ -43,15 +43,16 @@ path_compare:
 
 CLEAN_DIRS += $(REPORTS_DIR)
 
-# Worst setup and hold slack through every spare pin of the 1.2 change, in each mode at both
-# corners, from the change's sign-off run
+# Worst setup and hold slack through every existing pin that the 1.2 change drives and into the D
+# pins of its spare flops, in each mode at both corners, from the change's sign-off run
 CHANGE_SLACK_SIGNOFF ?= build/signoff/unst_bpu_1_2
 CHANGE_SLACK_CONNECTIONS ?= build/eco/plan/connections.tsv
 
 .PHONY: change_slack_report
 change_slack_report:
 	@mkdir -p $(REPORTS_DIR)/change_slack
-	@awk -F'\t' 'NR > 1 && $$1 ~ /^spare_/ && $$2 !~ /^(SETN|RESETN)$$/ { print $$1 "/" $$2 }' $(CHANGE_SLACK_CONNECTIONS) \
+	@awk -F'\t' 'NR > 1 && ($$1 !~ /^spare_/ || $$2 == "D") && $$2 !~ /^(SETN|RESETN)$$/ { print $$1 "/" $$2 }' \
+		$(CHANGE_SLACK_CONNECTIONS) \
 		| sort -u > $(REPORTS_DIR)/change_slack/pins.txt
 	@rm -f $(REPORTS_DIR)/change_slack.tsv
 	@for mode in func shift capture; do for corner in SS FF; do \
