@@ -189,3 +189,6 @@ ECO_DRC_RUN ?= $(ECO_SIGNOFF_OUT)
 eco_drc_windows: eco_picture
 	@$(or $(PYTHON_EXE),python3) flow/scripts/drc_windows.py --drc $(ECO_DRC_RUN)/drc --def $(ECO_DIR)/final.def \
 		--change $(ECO_DIR)/picture.txt | tail -n 1
+
+# The ECO netlist check's bad inputs run with the hand-off checks' bad inputs
+handoff_failures: eco_netlist_failure

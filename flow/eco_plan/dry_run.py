@@ -581,6 +581,12 @@ class Plan:
             # electrical check asks, so a cell on a port is built from those alone.
             if any(connection.source == "port" for connection in cell.connections if not connection.output):
                 found = [cells for cells in found if all(kind in ("buf", "inv") for kind, _ in cells)]
+            # A buffer is a spare buffer. A gate with a tied input has an arc for each state of that
+            # input, and a timer that does not take the tie as a constant gives the slowest output
+            # slew of them, which the layout tool and its timing models do not. On the path from
+            # rp_wdata[3] an XOR2 so made the flat timing 3.3 ps slower than the hand-off model.
+            if cell.kind == "buf":
+                found = [cells for cells in found if all(kind == "buf" for kind, _ in cells)]
             if not found:
                 raise InputError(f"cell {cell.name}: no spare gates build its function")
             cell.implementations = found

@@ -42,8 +42,8 @@ abstract_check_failures: $(HANDOFF_DIR)/unst_bpu.lef $(HANDOFF_LAYOUT_DEF)
 	$(call expect_failure,bands opened by the minimum spacing only,$(ABSTRACT_FAILURES_DIR)/narrow_bands.log,^abstract_check: M7 free tracks .*LEF [0-9]* of [0-9]*.*FAIL$$,$(call abstract_bad_run,narrow_bands))
 	@echo "abstract_check_failures: PASS, the abstract check failed on each faulty copy"
 
-# A metal-only change keeps the abstract, so the current release's must equal the one written
-# from release 1.1's layout.
+# A metal-only change keeps the abstract, so the current release's must hold the same pins, shapes
+# and obstructions as the one written from release 1.1's layout.
 ABSTRACT_BASE_DIR := $(HANDOFF_DIR)/release_1.1
 ABSTRACT_BASE_LEF := $(ABSTRACT_BASE_DIR)/unst_bpu.lef
 
@@ -58,13 +58,8 @@ $(ABSTRACT_BASE_LEF).sha256: $(PNR_DIR)/fill.odb FORCE
 	$(call stamp,$(PNR_DIR)/fill.odb flow/handoff/abstract.tcl)
 
 abstract_release_check: $(ABSTRACT_CHECK_LEF) $(ABSTRACT_BASE_LEF)
-	@if cmp -s $(ABSTRACT_CHECK_LEF) $(ABSTRACT_BASE_LEF); then \
-		echo "abstract_release_check: PASS, $(ABSTRACT_CHECK_LEF) equals release 1.1's abstract $(ABSTRACT_BASE_LEF)"; \
-	else \
-		diff $(ABSTRACT_BASE_LEF) $(ABSTRACT_CHECK_LEF) | head -n 6; \
-		echo "abstract_release_check: $(ABSTRACT_CHECK_LEF) differs from release 1.1's abstract  FAIL"; exit 1; \
-	fi
+	@python3 flow/handoff/checks/lef_same.py $(ABSTRACT_BASE_LEF) $(ABSTRACT_CHECK_LEF)
 
 # The copy with core_clk moved by one track, from the abstract check's bad inputs
 abstract_release_failure: abstract_check_failures $(ABSTRACT_BASE_LEF)
-	$(call expect_failure,core_clk moved by one M5 track against release 1.1's abstract,$(ABSTRACT_FAILURES_DIR)/release_moved_pin.log,^abstract_release_check: .*differs from release 1.1.s abstract  FAIL$$,abstract_release_check ABSTRACT_CHECK_LEF=$(ABSTRACT_FAILURES_DIR)/moved_pin.lef)
+	$(call expect_failure,core_clk moved by one M5 track against release 1.1's abstract,$(ABSTRACT_FAILURES_DIR)/release_moved_pin.log,^abstract_release_check: .*pin core_clk differs.*FAIL$$,abstract_release_check ABSTRACT_CHECK_LEF=$(ABSTRACT_FAILURES_DIR)/moved_pin.lef)

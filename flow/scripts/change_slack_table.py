@@ -75,6 +75,9 @@ def main():
         if len(fields) != 6:
             fail(f"{sys.argv[2]}: cannot read '{line.strip()}'")
         mode, corner, pin, side, slack, _ = fields
+        # The netlist keeps synthesis's suffix on a register's name, the dry run names the register
+        instance, _, pin_name = pin.rpartition("/")
+        pin = f"{instance.split('$')[0]}/{pin_name}"
         slacks[(pin, mode, corner, side)] = slack
     pins = sorted({key[0] for key in slacks})
     if not pins:
