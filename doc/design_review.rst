@@ -200,7 +200,7 @@ Releases 1.1 and 1.2
 The plan for the releases after 1.0 (spare cells in the base layers in 1.1, then the control bit
 ``alloc_disable`` as a metal-only change in 1.2) was reviewed in the same way against the
 requirements and the released design. DR-19 to DR-22 are that review. Their fixes are in the plan,
-and a cover that belongs to release 1.2 is marked planned.
+and their covers come from releases 1.1 and 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -217,8 +217,11 @@ and a cover that belongs to release 1.2 is marked planned.
        stop allocating until the next core reset.
      - serious
      - The bit is ``alloc_disable``, reset 0, so a write of 0 keeps the behaviour of 1.0.
-     - Planned for 1.2: a testbench run that writes 0x3 and 0x7 after reset and checks that
-       allocations go on against the reference model
+     - ``test=controls+alloc_disable``: writes 0x3 and 0x7 after reset and requires claims and
+       decays, then 0xB and requires none while every other training goes on, and sees a core reset
+       clear the bit. It passes on the 1.2 RTL and, in the gate simulation of the 1.2 sign-off, on
+       both netlists, and fails on the RTL of 1.1 (*Release 1.2 change record*). The random runs
+       set the bit for part of each run (``+alloc_toggle=1``)
    * - DR-20
      - The plan counted one gate per slot on the allocation write, but synthesis keeps no net that
        carries it alone, and its terms are shared with provider and threshold training, so a gate
@@ -228,16 +231,18 @@ and a cover that belongs to release 1.2 is marked planned.
      - The change gates at register boundaries (the U1 allocation field reads as zero), about 25
        cells in all, and is mapped as a dry run on the 1.1 netlist and spare table before 1.1 is
        released.
-     - The dry run of the change on the final 1.1 layout (``make dry_run``, run record *Dry run of
-       CONTROL[3] alloc_disable*): 21 spares, all within reach. Planned for 1.2: sign-off equiv and
-       rtl of the change
+     - The dry run on the final 1.1 layout (``make dry_run``, run record *Dry run of CONTROL[3]
+       alloc_disable and the 1.2 identity*): 27 spares with the identity bits and the hold delay,
+       all within reach. Sign-off equiv and rtl of 1.2 pass register by register, the two new
+       registers carrying the spares' names
    * - DR-21
      - The spare flops that take the command bit and the control bit keep their cluster names, so
        the ``port_clk`` to ``core_clk`` crossing that they form is unlisted and the crossings check
        fails.
      - serious
      - The change's sign-off configuration names those flops in its crossing entries.
-     - Planned for 1.2: sign-off crossings of the change
+     - Sign-off crossings of 1.2, with an entry from ``spare_p1_flop`` to ``spare_c30_flop``: 18
+       of 18 items pass
    * - DR-22
      - Routed databases are not committed, and the frozen check of 1.2 compares with a rebuild of
        1.1. A rebuild at another thread count, or with hold cells moved by other parasitics,
@@ -246,5 +251,42 @@ and a cover that belongs to release 1.2 is marked planned.
      - Every layout stage runs at a fixed thread count, a digest of the base layers of 1.1 is
        committed at its release, and the change's build stops unless the rebuilt 1.1 matches it.
      - The base-layer check in ``make signoff``, seen to fail on a base with one cell moved, and
-       the release run of 1.1 from a clean checkout. Planned for 1.2: its release run from a clean
-       checkout
+       the release run of 1.1 from a clean checkout. The 1.2 build starts only after that check
+       passes on the rebuilt 1.1, and the release run of 1.2 from a clean checkout
+       (*Release 1.2*)
+
+Review of release 1.1
+---------------------
+
+Release 1.1 was read from what landed, with no flow run. Its points are the following, with their
+state after release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - Point
+     - State
+     - Cover
+   * - The dry run judges setup at the slow corner only, so the hold, shift and capture timing of
+       the change, and the hold cells that the new flops may need, are first judged by the
+       change's own sign-off.
+     - closed
+     - The first sign-off trial of 1.2 found 2.8 ps of hold at the fast corner into the new
+       ``port_clk`` flop, under the layout's own 10 ps. A spare buffer now delays that path, which
+       has 22.0 ps, and every mode meets setup and hold at both corners (*Release 1.2 change
+       record*).
+   * - A metal revision that leaves the IDCODE version and the ID register as they were cannot be
+       told apart by test or software.
+     - closed
+     - The ID register's low byte reads 0x02 and the IDCODE version 2 in 1.2, made in spares. The
+       testbench reads the IDCODE in ``test=tap`` and the ID register in its register checks, on
+       the RTL and, in the gate simulation of the 1.2 sign-off, on both netlists.
+   * - The spare tie cells drive up to 23 inputs each, which only a change of the base layers can
+       lower.
+     - open
+     - 1.2 changes no base layer. Its spares took 53 inputs off their ties.
+   * - Which of the die's windows the sign-off DRC drew was not worked out.
+     - worked out for 1.2
+     - The windows of the 1.2 sign-off run are read back from the cut GDS files, and the record
+       gives how much of the change lies in them (*Release 1.2 change record*).

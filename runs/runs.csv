@@ -21,3 +21,8 @@ release_1.0,fill,104.0,0,14.1,0,0,3663.1,sign-off (release run of 1.0 from a cle
 spares_bufx2,fill,117.2,0,12.3,0,0,3726.0,sign-off (whole run on the first layout with spare cells and x2 spare buffers: SIGNOFF PASS),spares.rst
 record_efba92a,fill,109.8,0,13.8,0,0,3741.3,sign-off (whole run with --record: SIGNOFF PASS; spare cells with x4 buffers and scan_en timed),signoff.rst
 release_1.1,fill,109.8,0,13.8,0,0,3741.3,sign-off (release run of 1.1 from a clean checkout of c88ed2a: SIGNOFF PASS),release_1.1.rst
+eco_pin_xor,metal_change,110.0,0,2.8,0,0,3741.3,sign-off (trial of the 1.2 change: hold 2.8 ps into spare_p1_flop at FF; rp_wdata[3] on an XOR2 failed port_buffers before it),eco_1.2.rst
+eco_hold_xor,metal_change,110.2,0,13.8,0,0,3741.3,sign-off (whole run of the 1.2 change with an XOR2 as hold delay: all passed but record; hand-off context check 3.3 ps looser at rp_wdata[3]),eco_1.2.rst
+eco_layers_m6,metal_change,106.0,0,14.2,0,0,3741.3,flow (change nets held to M2-M6: 16 still above; 21 neighbours moved),eco_1.2.rst
+eco_layers_m5,metal_change,,,,0,0,3741.3,flow (change nets held to M2-M5: 18 still above; 47 neighbours moved),eco_1.2.rst
+record_c190595,metal_change,110.0,0,13.8,0,0,3741.3,sign-off (whole run with --record: SIGNOFF PASS for 1.1 and 1.2; 27 spares; 100 nets rerouted),eco_1.2.rst

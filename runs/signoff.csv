@@ -20,3 +20,24 @@ unst_bpu,setup_slack_ns,0.109826
 unst_bpu,synth_cells,22607
 unst_bpu,timed_endpoints,33233
 unst_bpu,wire_length_um,263321
+unst_bpu_1_2,bench_bist_end_ns,2933
+unst_bpu_1_2,bench_bist_start_ns,893
+unst_bpu_1_2,bench_fetch_rate_pct,100
+unst_bpu_1_2,bench_redirect_restart_max,3
+unst_bpu_1_2,bench_response_latency_max,4
+unst_bpu_1_2,bench_update_rate_pct,100
+unst_bpu_1_2,bench_workload_end_ns,5607
+unst_bpu_1_2,bench_workload_start_ns,2079
+unst_bpu_1_2,cell_area_um2,3741.34
+unst_bpu_1_2,core_area_um2,16059.9
+unst_bpu_1_2,die_area_um2,16627.2
+unst_bpu_1_2,excepted_endpoints,8246
+unst_bpu_1_2,exceptions,55
+unst_bpu_1_2,hold_slack_ns,0.013757
+unst_bpu_1_2,max_delays_ns,31.176
+unst_bpu_1_2,period_ns,1.176
+unst_bpu_1_2,power_mw,36.8099
+unst_bpu_1_2,setup_slack_ns,0.109983
+unst_bpu_1_2,synth_cells,22656
+unst_bpu_1_2,timed_endpoints,33239
+unst_bpu_1_2,wire_length_um,264260

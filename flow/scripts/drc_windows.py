@@ -2,7 +2,7 @@
 
 Each window is taken as the extent of the via shapes in the window's GDS, which sign-off cuts from
 the layout. The change's nets and spares come from a list of lines "change NET" and "spare NAME".
-Run with the klayout Python module: drc_windows.py --drc DIR --def FINAL.def --change LIST
+Run with the klayout Python module: drc_windows.py --drc DIR [--drc DIR..] --def FINAL.def --change LIST
 """
 
 import argparse
@@ -80,7 +80,7 @@ def read_def(path, nets, spares):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--drc", required=True)
+    parser.add_argument("--drc", required=True, action="append", help="a sign-off run's drc folder; may be repeated")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--change", required=True)
     arguments = parser.parse_args()
@@ -94,7 +94,9 @@ def main():
             spares.append(words[1])
     if not nets or not spares:
         fail(f"{arguments.change} lists no net or no spare")
-    boxes = windows(arguments.drc)
+    boxes = []
+    for folder in arguments.drc:
+        boxes += [(f"{os.path.basename(os.path.dirname(os.path.abspath(folder)))}/{name}", box) for name, box in windows(folder)]
     wires, places = read_def(arguments.def_file, nets, spares)
 
     total = inside = 0.0
