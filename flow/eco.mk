@@ -192,3 +192,22 @@ eco_drc_windows: eco_picture
 
 # The ECO netlist check's bad inputs run with the hand-off checks' bad inputs
 handoff_failures: eco_netlist_failure
+
+# The change must not start from a rebuilt 1.1 that differs from the digest: here the copy of the
+# final DEF with one cell moved a site, from the base-layer check's own bad inputs
+ECO_BASE_BAD := build/eco_base_failure
+
+.PHONY: eco_base_failure
+handoff_failures: eco_base_failure
+
+eco_base_failure: base_check_moved
+	@rm -rf $(ECO_BASE_BAD)
+	@if $(MAKE) --no-print-directory $(ECO_BASE_BAD)/base_equal.txt ECO_DIR=$(ECO_BASE_BAD) \
+		ECO_START_DEF=$(BASE_FAILURES_DIR)/moved.def > $(BASE_FAILURES_DIR)/eco_start.log 2>&1; then \
+		echo "handoff_failures: the change started from a 1.1 layout with one cell moved  FAIL"; exit 1; \
+	elif grep -q "^eco: the rebuilt 1.1 layout differs" $(BASE_FAILURES_DIR)/eco_start.log; then \
+		echo "handoff_failures: a 1.1 layout with one cell moved: $$(grep -m 1 '^eco: ' $(BASE_FAILURES_DIR)/eco_start.log)  PASS"; \
+	else \
+		tail -n 5 $(BASE_FAILURES_DIR)/eco_start.log; \
+		echo "handoff_failures: a 1.1 layout with one cell moved: failed without the expected line  FAIL"; exit 1; \
+	fi

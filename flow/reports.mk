@@ -44,7 +44,7 @@ path_compare:
 CLEAN_DIRS += $(REPORTS_DIR)
 
 # Worst setup and hold slack through every existing pin that the 1.2 change drives and into the D
-# pins of its spare flops, in each mode at both corners, from the change's sign-off run
+# pins of its spare flops, in each mode at every corner, from the change's sign-off run
 CHANGE_SLACK_SIGNOFF ?= build/signoff/unst_bpu_1_2
 CHANGE_SLACK_CONNECTIONS ?= build/eco/plan/connections.tsv
 
@@ -55,7 +55,7 @@ change_slack_report:
 		$(CHANGE_SLACK_CONNECTIONS) \
 		| sort -u > $(REPORTS_DIR)/change_slack/pins.txt
 	@rm -f $(REPORTS_DIR)/change_slack.tsv
-	@for mode in func shift capture; do for corner in SS FF; do \
+	@for mode in func shift capture; do for corner in SS TT FF; do \
 		SIGNOFF_DIR=$(CHANGE_SLACK_SIGNOFF) MODE=$$mode CORNER=$$corner VIEWS_DIR=build/views \
 			PINS=$(REPORTS_DIR)/change_slack/pins.txt REPORT=$(REPORTS_DIR)/change_slack/$${mode}_$$corner.tsv \
 			$(REPORT_TIMER) flow/scripts/change_slack.tcl > $(REPORTS_DIR)/change_slack/$${mode}_$$corner.log 2>&1 \

@@ -17,7 +17,11 @@ before it went on::
     base_check: PASS, 443 groups equal to flow/base/unst_bpu.digest, 260205 cells, 2398 shapes on M1, M8 and M9
 
 The rebuilt ``final.def`` and ``final.v`` have the SHA-256 prefixes ``ea1de5ab63b6`` and
-``385da7e1834f``, those that the dry run of 1.1's release read.
+``385da7e1834f``, those that the dry run of 1.1's release read. The gate was seen to stop the change
+on the copy of the final DEF with one cell moved a site, which the base-layer check's own bad input
+makes (``make eco_base_failure``)::
+
+    handoff_failures: a 1.1 layout with one cell moved: eco: the rebuilt 1.1 layout differs from flow/base/unst_bpu.digest, so the change is not made  PASS
 
 What the change took
 --------------------
@@ -72,7 +76,8 @@ Timing through the change
 The dry run estimated setup in the functional mode at the slow corner only. The table gives its
 estimate of the least slack at each existing pin that the change drives, and at the D pins of the
 two new flops, beside the sign-off slack of the worst path through the pin in each mode, setup at
-the slow corner and hold at the fast one (``make change_slack_report`` on the run of record, with
+the slow corner and hold at the fast one. The second table gives the least slack over all these pins
+in each mode at every corner (``make change_slack_report`` on the run of record, with
 ``flow/scripts/change_slack_table.py``). All figures are in ps.
 
 =============================  ========  =============  ==============  ================  ============  =============  ===============
@@ -112,6 +117,20 @@ Pin                            Estimate  Setup func SS  Setup shift SS  Setup ca
 ``u_tap.idcode_dr[28]/D``      19496     19484.2        19484.2         19484.2           42.6          42.6           42.6
 ``u_tap.idcode_dr[29]/D``      19453     19446.0        19446.0         19446.0           40.7          40.7           40.7
 =============================  ========  =============  ==============  ================  ============  =============  ===============
+
+=======  ======  ================  ===================  ===============  ===================
+Mode     Corner  Least setup (ps)  At                   Least hold (ps)  At
+=======  ======  ================  ===================  ===============  ===================
+func     SS      222.0             ``rebuffer1532/A``   56.8             ``spare_p1_flop/D``
+func     TT      496.8             ``rebuffer1532/A``   36.5             ``spare_p1_flop/D``
+func     FF      652.2             ``rebuffer1532/A``   22.0             ``spare_p1_flop/D``
+shift    SS      5776.0            ``spare_p1_flop/D``  56.8             ``spare_p1_flop/D``
+shift    TT      5834.1            ``spare_p1_flop/D``  36.5             ``spare_p1_flop/D``
+shift    FF      5866.9            ``spare_p1_flop/D``  22.0             ``spare_p1_flop/D``
+capture  SS      222.0             ``rebuffer1532/A``   56.8             ``spare_p1_flop/D``
+capture  TT      496.8             ``rebuffer1532/A``   36.5             ``spare_p1_flop/D``
+capture  FF      652.2             ``rebuffer1532/A``   22.0             ``spare_p1_flop/D``
+=======  ======  ================  ===================  ===============  ===================
 
 On the loads of the eight allocation gates every estimate is below the sign-off slack, by 114 to
 162 ps. The dry run takes the platform's mean wire (32.3 ohm/um) for each new net, and the router

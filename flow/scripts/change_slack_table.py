@@ -1,9 +1,10 @@
 """The dry run's estimated setup slack at each pin of the change beside sign-off's slack there.
 
 Reads the two slack tables of the dry run record (existing pins that the change drives, and paths
-into the spare flops) and the change slack report, and prints an RST table: for each pin the
+into the spare flops) and the change slack report, and prints two RST tables: for each pin the
 estimate, then the sign-off setup slack in each mode at the slow corner and the hold slack in each
-mode at the fast corner, all in ps.
+mode at the fast corner, and then the least setup and hold slack over the pins in each mode at each
+corner, all in ps.
 Usage: change_slack_table.py DRY_RUN.rst CHANGE_SLACK.tsv CONNECTIONS.tsv
 """
 
@@ -95,6 +96,30 @@ def main():
         cells += [slacks.get((pin, mode, "SS", "setup"), "-") for mode in MODES]
         cells += [slacks.get((pin, mode, "FF", "hold"), "-") for mode in MODES]
         rows.append(cells)
+    widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    print(rule)
+    print("  ".join(cell.ljust(width) for cell, width in zip(header, widths)).rstrip())
+    print(rule)
+    for row in rows:
+        print("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
+    print(rule)
+
+    # the least slack over every pin of the change, in each mode at each corner
+    print()
+    header = ["Mode", "Corner", "Least setup (ps)", "At", "Least hold (ps)", "At"]
+    rows = []
+    for mode in MODES:
+        for corner in ("SS", "TT", "FF"):
+            cells = [mode, corner]
+            for side in ("setup", "hold"):
+                found = [(float(slack), pin) for (pin, row_mode, row_corner, row_side), slack in slacks.items()
+                         if row_mode == mode and row_corner == corner and row_side == side and slack != "-"]
+                if not found:
+                    fail(f"no {side} slack for {mode} {corner} in {sys.argv[2]}")
+                slack, pin = min(found)
+                cells += [f"{slack:.1f}", f"``{pin}``"]
+            rows.append(cells)
     widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
     print(rule)
