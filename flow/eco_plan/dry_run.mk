@@ -74,8 +74,8 @@ endef
 
 # The register port's logic lies within 6 um of the west edge. With no gate spare west of 45 um,
 # the nearest lies more than the 30 um cap from it. The port_clk flops stay, so that only the reach
-# fails. The identity bits are then out of reach too, and each must be reported as keeping its 1.1
-# value.
+# fails, and the buffer kept for the control net's repeater is not named, since it is gone too.
+# The identity bits are then out of reach too, and each must be reported as keeping its 1.1 value.
 DRY_RUN_FAR_X := 45
 DRY_RUN_BAD := $(DRY_RUN_DIR)/failures
 
@@ -91,7 +91,8 @@ dry_run_failure:
 	@test -f $(DRY_RUN_SPARES) && test -f $(DRY_RUN_NETLIST) \
 		|| { echo "dry_run_failure: $(DRY_RUN_SPARES) or $(DRY_RUN_NETLIST) is missing  FAIL"; exit 1; }
 	@awk -F'\t' 'NR == 1 || $$5 >= $(DRY_RUN_FAR_X) || $$8 == "port_clk"' $(DRY_RUN_SPARES) > $(DRY_RUN_BAD)/far_spares.tsv
-	$(call dry_run_expect,no gate spare west of x = $(DRY_RUN_FAR_X) um,$(DRY_RUN_BAD)/far_spares.log,is out of reach: [0-9.]* um,$(DRY_RUN_NETLIST),$(DRY_RUN_BAD)/far_spares.tsv,$(DRY_RUN_CHANGE))
+	@grep -v '^repeater_spare ' $(DRY_RUN_CHANGE) > $(DRY_RUN_BAD)/far_spares.eco
+	$(call dry_run_expect,no gate spare west of x = $(DRY_RUN_FAR_X) um,$(DRY_RUN_BAD)/far_spares.log,is out of reach: [0-9.]* um,$(DRY_RUN_NETLIST),$(DRY_RUN_BAD)/far_spares.tsv,$(DRY_RUN_BAD)/far_spares.eco)
 	@bits=$$(grep -c '^optional ' $(DRY_RUN_CHANGE)); kept=$$(grep -c 'keeps its 1.1 value' $(DRY_RUN_BAD)/far_spares.log); \
 	if [ "$$bits" -gt 0 ] && [ "$$kept" -eq "$$bits" ]; then \
 		echo "dry_run_failure: no gate spare west of x = $(DRY_RUN_FAR_X) um: all $$bits optional bits keep their 1.1 values  PASS"; \
