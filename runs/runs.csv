@@ -26,3 +26,4 @@ eco_hold_xor,metal_change,110.2,0,13.8,0,0,3741.3,sign-off (whole run of the 1.2
 eco_layers_m6,metal_change,106.0,0,14.2,0,0,3741.3,flow (change nets held to M2-M6: 16 still above; 21 neighbours moved),eco_1.2.rst
 eco_layers_m5,metal_change,,,,0,0,3741.3,flow (change nets held to M2-M5: 18 still above; 47 neighbours moved),eco_1.2.rst
 record_c190595,metal_change,110.0,0,13.8,0,0,3741.3,sign-off (whole run with --record: SIGNOFF PASS for 1.1 and 1.2; 27 spares; 100 nets rerouted),eco_1.2.rst
+release_1.2,metal_change,110.0,0,13.8,0,0,3741.3,sign-off (release run of 1.1 and 1.2 from a clean checkout of 1020255: SIGNOFF PASS for both),release_1.2.rst
