@@ -1192,7 +1192,9 @@ its pin, and a comparison of the two GDS files shows the M1 mask unchanged.
 The CONTROL[3] logic and the identity bits sit in spare cells of the base layers of 1.1.
 
 * CONTROL[3]. Bit 3 of the write data is registered at the pins in a ``port_clk`` spare flop and
-  held with the other command bits while the request crosses into ``core_clk``. The control bit
+  held with the other command bits while the request crosses into ``core_clk``. Its path from the
+  pin passes a spare buffer at the pin and a second one as a hold delay, as the other pin registers
+  have hold buffers of their own. The control bit
   itself is a ``core_clk`` spare flop, cleared by a core reset and read back into bit 3 of the read
   data through spare gates. Spare gates on the outputs of the eight U1 register flops that hold the
   two slots' alloc fields read them as zero while the bit is set. The control net runs from the
