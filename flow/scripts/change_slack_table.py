@@ -43,6 +43,17 @@ def simple_tables(path):
     return tables
 
 
+def print_table(header, rows):
+    widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    print(rule)
+    print("  ".join(cell.ljust(width) for cell, width in zip(header, widths)).rstrip())
+    print(rule)
+    for row in rows:
+        print("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
+    print(rule)
+
+
 def main():
     if len(sys.argv) != 4:
         fail("usage: change_slack_table.py DRY_RUN.rst CHANGE_SLACK.tsv CONNECTIONS.tsv")
@@ -96,14 +107,7 @@ def main():
         cells += [slacks.get((pin, mode, "SS", "setup"), "-") for mode in MODES]
         cells += [slacks.get((pin, mode, "FF", "hold"), "-") for mode in MODES]
         rows.append(cells)
-    widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
-    rule = "  ".join("=" * width for width in widths)
-    print(rule)
-    print("  ".join(cell.ljust(width) for cell, width in zip(header, widths)).rstrip())
-    print(rule)
-    for row in rows:
-        print("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
-    print(rule)
+    print_table(header, rows)
 
     # the least slack over every pin of the change, in each mode at each corner
     print()
@@ -120,14 +124,7 @@ def main():
                 slack, pin = min(found)
                 cells += [f"{slack:.1f}", f"``{pin}``"]
             rows.append(cells)
-    widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
-    rule = "  ".join("=" * width for width in widths)
-    print(rule)
-    print("  ".join(cell.ljust(width) for cell, width in zip(header, widths)).rstrip())
-    print(rule)
-    for row in rows:
-        print("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
-    print(rule)
+    print_table(header, rows)
 
 
 if __name__ == "__main__":

@@ -6,38 +6,15 @@ Usage: rerouted_nets.py START.def FINAL.def CONNECTIONS.tsv
 
 import sys
 
-
-def net_texts(path):
-    texts = {}
-    inside = False
-    name = None
-    lines = []
-    with open(path) as channel:
-        for line in channel:
-            if line.startswith("NETS "):
-                inside = True
-                continue
-            if line.startswith("END NETS"):
-                break
-            if not inside:
-                continue
-            if line.startswith("    - "):
-                name = line.split()[1].replace("\\", "")
-                lines = [line]
-            else:
-                lines.append(line)
-            if line.rstrip().endswith(";"):
-                texts[name] = "".join(lines)
-    if not texts:
-        sys.exit(f"rerouted_nets: no NETS section read from {path}")
-    return texts
+from via_landings import net_texts
 
 
 def main():
     if len(sys.argv) != 4:
         sys.exit("usage: rerouted_nets.py START.def FINAL.def CONNECTIONS.tsv")
-    old = net_texts(sys.argv[1])
-    new = net_texts(sys.argv[2])
+    # DEF escapes the brackets of flattened names, the connection list does not
+    old = {name.replace("\\", ""): text for name, text in net_texts(sys.argv[1]).items()}
+    new = {name.replace("\\", ""): text for name, text in net_texts(sys.argv[2]).items()}
     change = set()
     rows = open(sys.argv[3]).read().splitlines()
     if not rows or rows[0].split("\t") != ["instance", "pin", "net_1_1", "net_1_2"]:

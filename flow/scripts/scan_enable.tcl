@@ -3,40 +3,9 @@
 #   CORNER       SS or FF
 #   VIEWS_DIR    where to find the macro views if the run's paths are gone
 
-set signoff_dir $::env(SIGNOFF_DIR)
-set corner $::env(CORNER)
-set view $signoff_dir/timing/shift/$corner
-
-# libraries as sign-off read them
-set channel [open $view/sta.tcl]
-set script [read $channel]
-close $channel
-if {![regexp {set ::so::libs \[list ([^\]]+)\]} $script -> library_list]} {
-  error "scan_enable: no library list in $view/sta.tcl"
-}
-foreach library $library_list {
-  if {![file exists $library] && [info exists ::env(VIEWS_DIR)]} {
-    set library [file join $::env(VIEWS_DIR) [file tail $library]]
-  }
-  read_liberty $library
-}
-read_db $signoff_dir/layout/final.odb
-
-# The wires go in before the constraints too, since the reference pin of the port budgets is
-# chosen from the clock arrivals when the constraints are read.
-read_spef $signoff_dir/parasitics/$corner.spef
-
-set ::clock_tree_built 1
-set ::SIGNOFF_MODE shift
-set ::SIGNOFF_CORNER $corner
-source constraints/shift.sdc
-foreach clock [all_clocks] {
-  if {![$clock is_virtual]} {
-    set_propagated_clock $clock
-  }
-}
-sta::set_analysis_type_cmd on_chip_variation
-read_spef $signoff_dir/parasitics/$corner.spef
+set ::env(MODE) shift
+set report_name scan_enable
+source [file join [file dirname [info script]] signoff_session.tcl]
 
 proc worst {ends} {
   set least ""
