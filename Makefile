@@ -63,6 +63,7 @@ $(SYNTH_NETLIST).sha256: $(MACRO_VIEWS) FORCE
 # layout, from its own include, which may set EQUIVALENCE_NETLIST and EARLY_DATABASE below
 -include flow/layout.mk
 -include flow/base.mk
+-include flow/release.mk
 -include flow/reports.mk
 
 # hand-off views, then the includes of their checks
