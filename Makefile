@@ -99,7 +99,7 @@ $(EQUIVALENCE_RESULT).sha256: $(EQUIVALENCE_NETLIST) $(SYNTH_NETLIST) FORCE
 EARLY_DATABASE ?= $(SYNTH_NETLIST)
 
 early: $(EARLY_DATABASE)
-	signoff run signoff/unst_bpu.toml --early $(EARLY_DATABASE) --out build/signoff_early -j 4
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DATABASE) --out build/signoff_early -j 4
 
 # documents parse cleanly, with the generated pin-order table in place
 DOCS := $(wildcard doc/*.rst)
@@ -112,18 +112,20 @@ docs: doc/pin_order.rst
 ci:
 	bash scripts/ci.sh
 
-# Whole sign-off: every stage to GDS, the sign-off command on every check, and the own checks on
-# the final netlist, first for release 1.1 and then for the 1.2 change made on its layout.
+# Whole sign-off of the 1 GHz grade: every stage to GDS, the sign-off command on every check, and
+# the own checks on the final netlist. Releases 1.1 and 1.2 are then rebuilt from release 1.2's
+# commit and compared with the digest of their results, since their sign-off is on record.
 # Failures that stand in signoff/pending leave the verdict open. SIGNOFF_FLAGS=--release gives
 # the release run, with the release bars.
-SIGNOFF_OUT := build/signoff/unst_bpu
+SIGNOFF_CONFIG := signoff/unst_bpu_1g.toml
+SIGNOFF_OUT := build/signoff/unst_bpu_1g
 SIGNOFF_THREADS := 8
 SIGNOFF_FLAGS ?=
 
 signoff: views synth layout bumps
-	signoff run signoff/unst_bpu.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS); status=$$?; \
-	$(MAKE) -k checks checks_final floorplan_check clock_report base_check || status=1; \
-	$(MAKE) eco_signoff || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS); status=$$?; \
+	$(MAKE) -k checks checks_final floorplan_check clock_report || status=1; \
+	$(MAKE) release_rebuild || status=1; \
 	exit $$status
 
 CLEAN_DIRS += build/views build/syn build/equivalence build/signoff_early

@@ -31,8 +31,8 @@
  "clocks": [
   {
    "port": "core_clk",
-   "period_ns": 1.1765,
-   "target_ns": 1.1765
+   "period_ns": 1.0,
+   "target_ns": 1.0
   },
   {
    "port": "port_clk",
@@ -75,8 +75,8 @@
   "seconds": 40,
   "plusargs": [
    "+test=workload +seed=1",
-   "+test=random +seed=1",
-   "+test=random +seed=2 +mix=stress",
+   "+test=random +seed=1 +alloc_toggle=1",
+   "+test=random +seed=2 +mix=stress +alloc_toggle=1",
    "+test=resets +seed=3",
    "+test=regport +seed=4",
    "+test=tap",
@@ -85,7 +85,7 @@
    "+test=bist_traffic+bist_hold +seed=5",
    "+test=bad_tags +seed=6",
    "+test=fixed_lag +seed=7",
-   "+test=controls +seed=8"
+   "+test=controls+alloc_disable +seed=8"
   ]
  },
  "spec": "doc/specification.rst",

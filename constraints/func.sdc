@@ -3,7 +3,7 @@
 source /opt/signoff/sdc.tcl
 
 # clocks
-set core_period 1176
+set core_period 1000
 set port_period 10000
 set tck_period 20000
 

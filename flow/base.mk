@@ -1,7 +1,9 @@
 # Digest of the base layers of the final layout, and its check against a rebuild
 
 BASE_DIR := build/base
-BASE_DIGEST := flow/base/unst_bpu.digest
+# Written at a release of new base layers. Release 1.1's stays in release 1.2's tree, and 2.0's is
+# written at its release, so the check fails until then.
+BASE_DIGEST := flow/base/unst_bpu_1g.digest
 BASE_SCRIPT := flow/scripts/base_digest.py
 BASE_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 BASE_CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -48,7 +50,6 @@ BASE_M8_TRACK := 80
 # $(call base_bad_run,NAME) checks NAME.def in a folder of its own
 base_bad_run = base_check BASE_CHECK_DEF=$(BASE_FAILURES_DIR)/$(1).def BASE_CHECK_DIR=$(BASE_FAILURES_DIR)/$(1)
 
-handoff_failures: base_check_moved base_check_strap base_check_unreadable
 
 base_check_moved:
 	@mkdir -p $(BASE_FAILURES_DIR)

@@ -1,47 +1,16 @@
-# Release 1.2: the CONTROL[3] and identity change in metal only on the rebuilt 1.1 layout
+# A change in metal only on the rebuilt layout of the current base layers. Release 1.2 was made so on
+# release 1.1, and its tree (make release_rebuild) still builds it. Here the stages are kept for a
+# later change on release 2.0: the change's connection list comes from the dry run, its RTL is the
+# RTL of rtl/, and ECO_CONFIG names its sign-off configuration.
 
 ECO_DIR := build/eco
 ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := eco/rtl.patch eco/tb.patch
-
-# patched copies of the RTL and testbench
-ECO_RTL_FILES := $(RTL_FILES:rtl/%=$(ECO_SRC)/rtl/%)
-ECO_SOURCES_STAMP := $(ECO_SRC)/patched
-
-.PHONY: eco_sources
-eco_sources: $(ECO_SOURCES_STAMP)
-
-$(ECO_SOURCES_STAMP): $(ECO_SOURCES_STAMP).sha256
-	@echo "eco: patching a copy of rtl/ and tb/"
-	@rm -rf $(ECO_SRC).new && mkdir -p $(ECO_SRC).new
-	@cp -r rtl tb $(ECO_SRC).new/
-	@for patch in $(ECO_PATCHES); do \
-		patch -d $(ECO_SRC).new -p1 --no-backup-if-mismatch -s < $$patch \
-		|| { echo "eco: $$patch does not apply"; exit 1; }; done
-	@rm -rf $(ECO_SRC) && mv $(ECO_SRC).new $(ECO_SRC)
-	@touch $@
-
-$(ECO_SOURCES_STAMP).sha256: FORCE
-	$(call stamp,$(RTL_FILES) $(shell find tb -type f | sort) $(ECO_PATCHES))
+ECO_RTL_FILES ?= $(RTL_FILES)
+ECO_SYNTH_NETLIST ?= $(SYNTH_NETLIST)
 
 CLEAN_DIRS += $(ECO_DIR)
 
-# The patched RTL synthesized as release 1.1 was, for equivalence with the ECO netlist
-ECO_SYNTH_DIR := $(ECO_DIR)/syn
-ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/unst_bpu.v
-
-.PHONY: eco_synth
-eco_synth: $(ECO_SYNTH_NETLIST)
-
-$(ECO_SYNTH_NETLIST): $(ECO_SYNTH_NETLIST).sha256
-	@echo "synthesis: $@ from the patched RTL"
-	@rm -rf $(ECO_SYNTH_DIR)/stages
-	@$(call synthesize,$(ECO_SYNTH_DIR),$(CELL_LIBS) $(MACRO_VIEWS),$(SYNTH_SDC),$(ECO_RTL_FILES))
-
-$(ECO_SYNTH_NETLIST).sha256: $(ECO_SOURCES_STAMP) $(MACRO_VIEWS) FORCE
-	$(call stamp,$(ECO_RTL_FILES) $(SYNTH_SDC) $(SIGNOFF_SDC_HELPER) tools/synth.tcl $(CELL_LIBS) $(MACRO_VIEWS))
-
-# The change starts only from a rebuilt 1.1 layout whose base layers equal the committed digest.
+# The change starts only from a rebuilt layout whose base layers equal the committed digest.
 # The marker holds the check's summary and is written only on a pass.
 ECO_START_DEF := $(PNR_DIR)/final.def
 ECO_BASE_EQUAL := $(ECO_DIR)/base_equal.txt
@@ -49,7 +18,7 @@ ECO_BASE_EQUAL := $(ECO_DIR)/base_equal.txt
 $(ECO_BASE_EQUAL): $(ECO_BASE_EQUAL).sha256
 	@rm -f $@
 	@$(MAKE) --no-print-directory base_check BASE_CHECK_DEF=$(ECO_START_DEF) BASE_CHECK_DIR=$(ECO_DIR)/base_check \
-		|| { echo "eco: the rebuilt 1.1 layout differs from $(BASE_DIGEST), so the change is not made"; exit 1; }
+		|| { echo "eco: the rebuilt layout differs from $(BASE_DIGEST), so the change is not made"; exit 1; }
 	@tail -n 1 $(ECO_DIR)/base_check/check.log > $@
 
 $(ECO_BASE_EQUAL).sha256: $(ECO_START_DEF) FORCE
@@ -92,7 +61,7 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/final.gds.sha256
 $(ECO_DIR)/final.gds.sha256: $(ECO_DIR)/final.def FORCE
 	$(call stamp,flow/scripts/stream_gds.py $(ECO_DIR)/final.def)
 
-# Masks that the change alters, by comparing the 1.1 and 1.2 GDS layer by layer. Only the signal
+# Masks that the change alters, by comparing the base and the changed GDS layer by layer. Only the signal
 # routing from V1 to M7 may differ.
 ECO_MASKS := $(ECO_DIR)/masks.tsv
 
@@ -111,7 +80,7 @@ $(ECO_MASKS): $(ECO_MASKS).sha256
 $(ECO_MASKS).sha256: $(PNR_DIR)/final.gds $(ECO_DIR)/final.gds FORCE
 	$(call stamp,$(PNR_DIR)/final.gds $(ECO_DIR)/final.gds flow/scripts/mask_compare.py)
 
-# The own checks of the 1.2 layout, each on the change's files
+# The own checks of the changed layout, each on the change's files
 ECO_CHECKS_DIR := $(ECO_DIR)/checks
 ECO_CHECK_SETTINGS := CHECKS_DIR=$(ECO_CHECKS_DIR) CHECK_FINAL_NETLIST=$(ECO_DIR)/final.v \
 	CHECK_SYNTH_NETLIST=$(ECO_SYNTH_NETLIST) RTL_FILES="$(ECO_RTL_FILES)"
@@ -133,31 +102,27 @@ eco_floorplan_check: $(ECO_LAYOUT)
 eco_clock_report: $(ECO_LAYOUT)
 	$(PNR_ENV) RESULTS_DIR=$(ECO_DIR) STAGE=final $(PNR) flow/checks/clock_report.tcl
 
-# Sign-off of the change, then its own checks
-ECO_SIGNOFF_OUT := build/signoff/unst_bpu_1_2
+# Sign-off of the change with its own configuration, then its own checks
+ECO_CONFIG ?=
+ECO_SIGNOFF_OUT := build/signoff/eco
 
 .PHONY: eco_signoff
-eco_signoff: views eco_sources eco_synth eco_layout eco_gds bumps
-	signoff run signoff/unst_bpu_1_2.toml --out $(ECO_SIGNOFF_OUT) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS); status=$$?; \
+eco_signoff: views eco_layout eco_gds bumps
+	@test -n "$(ECO_CONFIG)" || { echo "eco_signoff: ECO_CONFIG names no sign-off configuration of the change"; exit 1; }
+	signoff run $(ECO_CONFIG) --out $(ECO_SIGNOFF_OUT) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) -k eco_checks || status=1; \
 	exit $$status
-
-# The change's sources and testbench under the sign-off command, as CI runs them
-.PHONY: signoff_change_function
-signoff_change_function: eco_sources
-	signoff run signoff/unst_bpu_1_2.toml --only lock,design,bench --out build/signoff_ci/change -j 4
 
 # The nets whose V1 landings the change redid, for the exceptions of the change's frozen check
 .PHONY: eco_via_landings
 eco_via_landings: $(ECO_LAYOUT)
 	@python3 flow/scripts/via_landings.py $(ECO_START_DEF) $(ECO_DIR)/final.def
 
-# The mask comparison on a copy of the 1.2 GDS with one M1 rectangle added in an empty corner of
+# The mask comparison on a copy of the changed GDS with one M1 rectangle added in an empty corner of
 # the core, which it must report as an M1 change
 ECO_MASKS_BAD := $(ECO_DIR)/failures/m1_added
 
 .PHONY: eco_masks_failure
-handoff_failures: eco_masks_failure
 
 eco_masks_failure: $(ECO_DIR)/final.gds
 	@mkdir -p $(ECO_MASKS_BAD)
@@ -166,21 +131,22 @@ eco_masks_failure: $(ECO_DIR)/final.gds
 		|| { cat $(ECO_MASKS_BAD)/spoil.log; exit 1; }
 	@if $(KLAYOUT) -zz -rd old_gds=$(PNR_DIR)/final.gds -rd new_gds=$(ECO_MASKS_BAD)/final.gds \
 		-rd report=$(ECO_MASKS_BAD)/masks.tsv -r flow/scripts/mask_compare.py > $(ECO_MASKS_BAD)/compare.log 2>&1; then \
-		echo "handoff_failures: an M1 rectangle added to the 1.2 GDS: the comparison passed  FAIL"; exit 1; \
+		echo "handoff_failures: an M1 rectangle added to the changed GDS: the comparison passed  FAIL"; exit 1; \
 	elif grep -q "^mask_compare: FAIL, layers outside the signal routing changed: 19/0 M1" $(ECO_MASKS_BAD)/compare.log; then \
-		echo "handoff_failures: an M1 rectangle added to the 1.2 GDS: $$(tail -n 1 $(ECO_MASKS_BAD)/compare.log)  PASS"; \
+		echo "handoff_failures: an M1 rectangle added to the changed GDS: $$(tail -n 1 $(ECO_MASKS_BAD)/compare.log)  PASS"; \
 	else \
 		tail -n 5 $(ECO_MASKS_BAD)/compare.log; \
-		echo "handoff_failures: an M1 rectangle added to the 1.2 GDS: failed without the expected line  FAIL"; exit 1; \
+		echo "handoff_failures: an M1 rectangle added to the changed GDS: failed without the expected line  FAIL"; exit 1; \
 	fi
 
-# Overview of the 1.2 layout with the change's routes and the spares that it uses
+# Overview of the changed layout with the change's routes and the spares that it uses
 .PHONY: eco_picture
+ECO_PICTURE ?= build/eco/change.png
 eco_picture: $(ECO_LAYOUT) flow/overview_picture.py
 	@{ grep "^change " $(ECO_DIR)/rerouted_nets.txt; \
 		awk -F'\t' 'NR > 1 && $$1 ~ /^spare_/ { print "spare " $$1 }' $(ECO_CONNECTIONS) | sort -u; } > $(ECO_DIR)/picture.txt
 	$(or $(PYTHON_EXE),python3) flow/overview_picture.py --def $(ECO_DIR)/final.def --platform $(PLATFORM_DIR) \
-		--macros $(MACROS) --png doc/img/change_1_2.png --change $(ECO_DIR)/picture.txt --width 900
+		--macros $(MACROS) --png $(ECO_PICTURE) --change $(ECO_DIR)/picture.txt --width 900
 
 # Which parts of the change lie in the windows that the change's sign-off DRC drew
 ECO_DRC_RUN ?= $(ECO_SIGNOFF_OUT)
@@ -189,25 +155,3 @@ ECO_DRC_RUN ?= $(ECO_SIGNOFF_OUT)
 eco_drc_windows: eco_picture
 	@$(or $(PYTHON_EXE),python3) flow/scripts/drc_windows.py --drc $(ECO_DRC_RUN)/drc --def $(ECO_DIR)/final.def \
 		--change $(ECO_DIR)/picture.txt | tail -n 1
-
-# The ECO netlist check's bad inputs run with the hand-off checks' bad inputs
-handoff_failures: eco_netlist_failure
-
-# The change must not start from a rebuilt 1.1 that differs from the digest: here the copy of the
-# final DEF with one cell moved a site, from the base-layer check's own bad inputs
-ECO_BASE_BAD := build/eco_base_failure
-
-.PHONY: eco_base_failure
-handoff_failures: eco_base_failure
-
-eco_base_failure: base_check_moved
-	@rm -rf $(ECO_BASE_BAD)
-	@if $(MAKE) --no-print-directory $(ECO_BASE_BAD)/base_equal.txt ECO_DIR=$(ECO_BASE_BAD) \
-		ECO_START_DEF=$(BASE_FAILURES_DIR)/moved.def > $(BASE_FAILURES_DIR)/eco_start.log 2>&1; then \
-		echo "handoff_failures: the change started from a 1.1 layout with one cell moved  FAIL"; exit 1; \
-	elif grep -q "^eco: the rebuilt 1.1 layout differs" $(BASE_FAILURES_DIR)/eco_start.log; then \
-		echo "handoff_failures: a 1.1 layout with one cell moved: $$(grep -m 1 '^eco: ' $(BASE_FAILURES_DIR)/eco_start.log)  PASS"; \
-	else \
-		tail -n 5 $(BASE_FAILURES_DIR)/eco_start.log; \
-		echo "handoff_failures: a 1.1 layout with one cell moved: failed without the expected line  FAIL"; exit 1; \
-	fi

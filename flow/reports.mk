@@ -43,9 +43,9 @@ path_compare:
 
 CLEAN_DIRS += $(REPORTS_DIR)
 
-# Worst setup and hold slack through every existing pin that the 1.2 change drives and into the D
+# Worst setup and hold slack through every existing pin that a metal change drives and into the D
 # pins of its spare flops, in each mode at every corner, from the change's sign-off run
-CHANGE_SLACK_SIGNOFF ?= build/signoff/unst_bpu_1_2
+CHANGE_SLACK_SIGNOFF ?= $(ECO_SIGNOFF_OUT)
 CHANGE_SLACK_CONNECTIONS ?= build/eco/plan/connections.tsv
 
 .PHONY: change_slack_report

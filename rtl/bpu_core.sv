@@ -32,6 +32,7 @@ module bpu_core
   // control and status
   input  logic                    sc_enable,
   input  logic                    loop_enable,
+  input  logic                    alloc_disable,
   input  logic                    error_clear,
   output logic                    protocol_error,
   output logic                    init_busy,
@@ -240,6 +241,7 @@ module bpu_core
     .u1_loop_tag    (u1_loop_tag),
     .resolved_bit   (resolved_bit),
     .sc_enable      (sc_enable),
+    .alloc_disable  (alloc_disable),
     .theta          (theta),
     .sweep_write    (sweep_write),
     .sweep_row      (sweep_row),

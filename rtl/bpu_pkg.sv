@@ -94,7 +94,7 @@ package bpu_pkg;
   parameter int LOOP_COUNT_BITS = 10;
 
   // register port
-  parameter logic [31:0] BPU_ID = 32'h4250_0A01;
-  parameter logic [31:0] TAP_IDCODE = 32'h1B5D_0001;
+  parameter logic [31:0] BPU_ID = 32'h4250_0A02;
+  parameter logic [31:0] TAP_IDCODE = 32'h2B5D_0001;
 
 endpackage

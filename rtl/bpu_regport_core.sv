@@ -11,7 +11,7 @@ module bpu_regport_core
   input  logic                  req,
   input  logic                  cmd_we,
   input  logic [7:0]            cmd_addr,
-  // Only CONTROL is writable, so bits 31:3 of the write data are never read.
+  // Only CONTROL is writable, so bits 31:4 of the write data are never read.
   // verilator lint_off UNUSEDSIGNAL
   input  logic [31:0]           cmd_wdata,
   // verilator lint_on UNUSEDSIGNAL
@@ -28,7 +28,8 @@ module bpu_regport_core
 
   output logic                  sc_enable,
   output logic                  loop_enable,
-  output logic                  error_clear
+  output logic                  error_clear,
+  output logic                  alloc_disable
 );
 
   // register map
@@ -75,6 +76,7 @@ module bpu_regport_core
       ADDR_CONTROL: begin
         read_value[0] = sc_enable;
         read_value[1] = loop_enable;
+        read_value[3] = alloc_disable;
       end
       ADDR_BIST: begin
         read_value[NUM_MACROS-1:0] = bist_fail;
@@ -109,12 +111,14 @@ module bpu_regport_core
     if (!rst_n) begin
       sc_enable <= 1'b1;
       loop_enable <= 1'b1;
+      alloc_disable <= 1'b0;
       error_clear <= 1'b0;
     end else begin
       error_clear <= control_write && cmd_wdata[2];
       if (control_write) begin
         sc_enable <= cmd_wdata[0];
         loop_enable <= cmd_wdata[1];
+        alloc_disable <= cmd_wdata[3];
       end
     end
   end

@@ -41,6 +41,9 @@ module bpu_update
   input  logic                                         sc_enable,
   output logic [THETA_BITS-1:0]                        theta,
 
+  // allocation control
+  input  logic                                         alloc_disable,
+
   // init sweep
   input  logic                                         sweep_write,
   input  logic [ROW_BITS-1:0]                          sweep_row,
@@ -182,7 +185,10 @@ module bpu_update
     assign alt[s] = u1_meta[BASE + META_ALT +: 4];
     assign alt_ctr[s] = u1_meta[BASE + META_ALT_CTR +: CTR_BITS];
     assign bim[s] = u1_meta[BASE + META_BIM +: 2];
-    assign alloc[s] = u1_meta[BASE + META_ALLOC +: 4];
+    // The allocation field is read as zero at the U1 register's output, so that neither an
+    // allocation nor the decay of a failed one reaches any write, and every other training term stays
+    // as it was.
+    assign alloc[s] = alloc_disable ? 4'd0 : u1_meta[BASE + META_ALLOC +: 4];
     assign alloc_free[s] = u1_meta[BASE + META_ALLOC_FREE];
     assign alloc_u[s] = u1_meta[BASE + META_ALLOC_U +: U_BITS];
     assign alloc_row[s] = u1_meta[BASE + META_ALLOC_ROW +: ROW_BITS];

@@ -75,6 +75,7 @@ module unst_bpu
   logic                  core_upd_ready;
   logic                  sc_enable;
   logic                  loop_enable;
+  logic                  alloc_disable;
   logic                  error_clear;
   logic                  protocol_error;
   logic                  init_busy;
@@ -119,6 +120,7 @@ module unst_bpu
     .upd_ready_q       (core_upd_ready),
     .sc_enable         (sc_enable),
     .loop_enable       (loop_enable),
+    .alloc_disable     (alloc_disable),
     .error_clear       (error_clear),
     .protocol_error    (protocol_error),
     .init_busy         (init_busy),
@@ -226,7 +228,8 @@ module unst_bpu
     .redirect_accept (redirect_accept),
     .sc_enable       (sc_enable),
     .loop_enable     (loop_enable),
-    .error_clear     (error_clear)
+    .error_clear     (error_clear),
+    .alloc_disable   (alloc_disable)
   );
 
   assign rp_ack = port_ack & port_rst_n & port_rst_sync_n;

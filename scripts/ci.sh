@@ -24,17 +24,16 @@ step() {
   fi
 }
 
-step signoff_function signoff run signoff/unst_bpu.toml --only lock,design,bench,mutants,coverage --out build/signoff_ci/function -j 4
-step signoff_change make signoff_change_function
+step signoff_function signoff run signoff/unst_bpu_1g.toml --only lock,design,bench,mutants,coverage --out build/signoff_ci/function -j 4
 step layout make layout_place
 step equivalence make equivalence EQUIVALENCE_NETLIST=build/pnr/detail_place.v
-step signoff_early signoff run signoff/unst_bpu.toml --early build/pnr/detail_place.def --out build/signoff_ci/early -j 4
+step signoff_early signoff run signoff/unst_bpu_1g.toml --early build/pnr/detail_place.def --out build/signoff_ci/early -j 4
 step floorplan_check make floorplan_check FLOORPLAN_CHECK_STAGE=detail_place
 step own_checks make -k checks
 step check_failures make check_failures
 step documents make docs
 
-grep -h "^SIGNOFF" build/ci/signoff_function.log build/ci/signoff_change.log build/ci/signoff_early.log 2>/dev/null || true
+grep -h "^SIGNOFF" build/ci/signoff_function.log build/ci/signoff_early.log 2>/dev/null || true
 if [ "$failed" -ne 0 ]; then
   echo "failed:$failures"
 fi

@@ -178,6 +178,7 @@ package bpu_ref_model_pkg;
     // register state
     bit           sc_enable;
     bit           loop_enable;
+    bit           alloc_disable;
     bit           error;
     logic [31:0]  update_count;
     logic [31:0]  redirect_count;
@@ -199,6 +200,15 @@ package bpu_ref_model_pkg;
     int           stat_sc_overrides;
     int           stat_loop_overrides;
     int           stat_allocations;
+    int           stat_claims;
+    int           stat_decays;
+    int           stat_allocations_held;
+    int           stat_provider_trains;
+    int           stat_bimodal_trains;
+    int           stat_weight_trains;
+    int           stat_threshold_moves;
+    int           stat_loop_retires;
+    int           stat_loop_allocations;
     int           stat_restores;
     int           stat_recoveries;
     int           stat_loop_saturations;
@@ -225,6 +235,7 @@ package bpu_ref_model_pkg;
       reinit(1'b1);
       sc_enable = 1;
       loop_enable = 1;
+      alloc_disable = 0;
       error = 0;
       update_count = 0;
       redirect_count = 0;
@@ -524,21 +535,27 @@ package bpu_ref_model_pkg;
           entry_lsb = 16 * (2 * s + int'(m.prov_e));
           add_write(int'(m.prov) - 1, int'(m.prov_row), entry_lsb + 11, 5,
                     64'({ctr_next[2:0], u_next[1:0]}));
+          stat_provider_trains++;
         end else begin
           bim_next = sat_step(int'(m.bim), t, 0, 3);
           add_write(num_tagged, int'(a[6:0]), 2 * (2 * int'(a[10:7]) + s), 2, 64'(bim_next[1:0]));
+          stat_bimodal_trains++;
         end
 
-        // allocation
-        if (tage_pred != t && m.alloc != 0) begin
+        // allocation, held off whole by alloc_disable
+        if (tage_pred != t && m.alloc != 0 && alloc_disable) begin
+          stat_allocations_held++;
+        end else if (tage_pred != t && m.alloc != 0) begin
           stat_allocations++;
           entry_lsb = 16 * (2 * s + int'(m.alloc_e));
           if (m.alloc_free) begin
             add_write(int'(m.alloc) - 1, int'(m.alloc_row), entry_lsb, 16,
                       64'({t ? 3'd4 : 3'd3, 2'd0, m.alloc_tag}));
+            stat_claims++;
           end else begin
             add_write(int'(m.alloc) - 1, int'(m.alloc_row), entry_lsb + 11, 2,
                       64'((m.alloc_u == 2'd0) ? 2'd0 : 2'(m.alloc_u - 2'd1)));
+            stat_decays++;
           end
         end
 
@@ -549,6 +566,7 @@ package bpu_ref_model_pkg;
           w1_next = sat_step(signed_weight(m.w1), t, -32, 31);
           add_write(num_tagged + 1, int'(7'(a[6:0] ^ a[13:7])), 6 * weight_index, 6, 64'(w0_next[5:0]));
           add_write(num_tagged + 2, int'(upd.meta[142:136]), 6 * weight_index, 6, 64'(w1_next[5:0]));
+          stat_weight_trains++;
         end
 
         // threshold
@@ -557,6 +575,7 @@ package bpu_ref_model_pkg;
       if (theta_sum < 0) theta_sum = 0;
       if (theta_sum > 255) theta_sum = 255;
       theta_next = theta_sum[7:0];
+      if (theta_next != theta) stat_threshold_moves++;
     endfunction
 
     // U1: retired loop counts, then at most one allocation, which wins over every other write
@@ -577,6 +596,7 @@ package bpu_ref_model_pkg;
           if (loop_table[k].valid && loop_table[k].slot == s[0] && loop_table[k].tag == loop_tag) hit_index = k;
         end
         if (hit_index >= 0) begin
+          stat_loop_retires++;
           entry = loop_table[hit_index];
           if (t) begin
             if (entry.ret == 10'h3ff) stat_loop_saturations++;
@@ -601,6 +621,7 @@ package bpu_ref_model_pkg;
         entry.tag = loop_tag;
         loop_next[victim] = entry;
         victim = victim + 4'd1;
+        stat_loop_allocations++;
       end
     endfunction
 

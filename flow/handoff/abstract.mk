@@ -42,8 +42,9 @@ abstract_check_failures: $(HANDOFF_DIR)/unst_bpu.lef $(HANDOFF_LAYOUT_DEF)
 	$(call expect_failure,bands opened by the minimum spacing only,$(ABSTRACT_FAILURES_DIR)/narrow_bands.log,^abstract_check: M7 free tracks .*LEF [0-9]* of [0-9]*.*FAIL$$,$(call abstract_bad_run,narrow_bands))
 	@echo "abstract_check_failures: PASS, the abstract check failed on each faulty copy"
 
-# A metal-only change keeps the abstract, so the current release's must hold the same pins, shapes
-# and obstructions as the one written from release 1.1's layout.
+# The block drops into release 1.2's place, so its abstract must hold the same pins and shapes as
+# the one written from release 1.1's layout, which make release_rebuild builds. Obstructions inside
+# may differ from 2.0 on, which this comparison does not yet allow for.
 ABSTRACT_BASE_DIR := $(HANDOFF_DIR)/release_1.1
 ABSTRACT_BASE_LEF := $(ABSTRACT_BASE_DIR)/unst_bpu.lef
 
@@ -52,10 +53,10 @@ handoff_checks: abstract_release_check
 handoff_failures: abstract_release_failure
 
 $(ABSTRACT_BASE_LEF): $(ABSTRACT_BASE_LEF).sha256
-	$(call handoff_run,abstract,abstract_1.1,HANDOFF_DIR=$(ABSTRACT_BASE_DIR) LAYOUT_DB=$(PNR_DIR)/fill.odb)
+	$(call handoff_run,abstract,abstract_1.1,HANDOFF_DIR=$(ABSTRACT_BASE_DIR) LAYOUT_DB=$(RELEASE_SRC)/build/pnr/fill.odb)
 
-$(ABSTRACT_BASE_LEF).sha256: $(PNR_DIR)/fill.odb FORCE
-	$(call stamp,$(PNR_DIR)/fill.odb flow/handoff/abstract.tcl)
+$(ABSTRACT_BASE_LEF).sha256: FORCE
+	$(call stamp,$(RELEASE_SRC)/build/pnr/fill.odb flow/handoff/abstract.tcl)
 
 abstract_release_check: $(ABSTRACT_CHECK_LEF) $(ABSTRACT_BASE_LEF)
 	@python3 flow/handoff/checks/lef_same.py $(ABSTRACT_BASE_LEF) $(ABSTRACT_CHECK_LEF)

@@ -1,13 +1,12 @@
 # Hand-off views for chip integration and their checks, included by the Makefile
 
-# Views from the final layout of the current release, 1.2, which is release 1.1's layout with the
-# metal-only change. Each corner's timing model is written in a session of its own.
+# Views from the final layout. Each corner's timing model is written in a session of its own.
 HANDOFF_DIR := build/handoff
-HANDOFF_LAYOUT_DB := build/eco/final.odb
-HANDOFF_LAYOUT_DEF := build/eco/final.def
-HANDOFF_NETLIST := build/eco/final.v
-HANDOFF_GDS := build/eco/final.gds
-HANDOFF_SIGNOFF_OUT := build/signoff/unst_bpu_1_2
+HANDOFF_LAYOUT_DB := $(PNR_DIR)/fill.odb
+HANDOFF_LAYOUT_DEF := $(PNR_DIR)/final.def
+HANDOFF_NETLIST := $(PNR_DIR)/final.v
+HANDOFF_GDS := $(PNR_DIR)/final.gds
+HANDOFF_SIGNOFF_OUT = $(SIGNOFF_OUT)
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift capture
 HANDOFF_SPEF := $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/unst_bpu_%.spef)

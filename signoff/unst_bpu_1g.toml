@@ -1,6 +1,7 @@
-# Unst-BPU release 1.2 sign-off: the CONTROL[3] and identity change in metal only on release 1.1
-include = ["signoff/unst_bpu.limits.toml", "$bumps"]
-design = "eco/design.json"
+# Unst-BPU 1 GHz speed grade sign-off, flat block
+include = ["signoff/unst_bpu_1g.limits.toml", "$bumps"]
+name = "unst_bpu_1g"
+design = "design.json"
 
 # The two loads of the IR target: sustained prediction and update, or BIST on all macros. The
 # workload run is the higher of the two; -D load=test=bist -D window_start=bist_start_ns
@@ -18,38 +19,10 @@ workload = "$load"
 from_ns = "$window_start"
 to_ns = "$window_end"
 
-# The synthesized netlist is the patched RTL's, for equivalence with the new function. The layout is
-# the rebuilt 1.1 layout with the change routed on it.
 [files]
-synth = "build/eco/syn/unst_bpu.v"
-def = "build/eco/final.def"
-gds = "build/eco/final.gds"
-
-# Everything below the signal routes stays as release 1.1 has it: cells, fill, pins, outline, M1
-# and the supply mesh.
-# The change's own nets land new V1 vias on the M1 pins that they reconnect and lift the old ones,
-# which the check counts as M1 changes. Each via's M1 enclosure lies within its pin, and the mask
-# comparison of the two GDS files finds M1 unchanged. The nets are those whose V1 landings differ
-# between the two DEFs, as make eco_via_landings lists them.
-[frozen]
-start = "build/pnr/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
-layers = ["M1", "M8", "M9"]
-except = [
-    "_01644_", "_01645_", "_01646_", "_01647_", "_01731_", "_01732_", "_01733_", "_01734_",
-    "_08716_", "_08797_", "_08802_", "_08834_", "_08849_", "_08883_", "_10921_", "_11303_",
-    "_11369_", "_14014_", "_14015_", "_15115_", "_17970_", "_17971_", "_19343_", "eco_alloc26_n",
-    "eco_alloc27_n", "eco_alloc28_n", "eco_alloc29_n", "eco_alloc94_n", "eco_alloc95_n",
-    "eco_alloc96_n", "eco_alloc97_n", "eco_alloc_disable", "eco_alloc_disable_1",
-    "eco_alloc_disable_2", "eco_control_next", "eco_control_next_n", "eco_control_read",
-    "eco_id_read_n", "eco_idcode28_next", "eco_idcode29_next", "eco_rdata0_next", "eco_rdata1_next",
-    "eco_rdata3_next", "eco_wdata_delayed", "eco_wdata_in", "eco_wdata_load", "eco_wdata_mux_1",
-    "eco_wdata_next", "net4310", "net726", "net727", "rp_wdata[3]", "scan_net_spare_c30_flop",
-    "scan_net_spare_p1_flop", "spare_c11_low", "spare_c12_low", "spare_c15_low", "spare_c16_low",
-    "spare_c20_low", "spare_c21_low", "spare_c22_low", "spare_c23_low", "spare_c28_low",
-    "spare_c30_low", "spare_c35_low", "spare_c36_low", "spare_p1_low",
-]
-reason = "release 1.2 is a metal-only change on the base layers of release 1.1, and the nets under except are the change's own V1 landings on M1 pins, with M1's mask unchanged"
+synth = "build/syn/unst_bpu.v"
+def = "build/pnr/final.def"
+gds = "build/pnr/final.gds"
 
 # Modes
 [[mode]]
@@ -190,14 +163,6 @@ scheme = "qualified"
 from = ["u_regport_port.cmd_we", "u_regport_port.cmd_addr", "u_regport_port.cmd_wdata"]
 reason = "the command is held in the port_clk pin registers until the acknowledge returns, and core_clk reads it only under the synchronized request"
 
-# The spare flop at the register port's pins holds command bit 3 as the other command bits are
-# held, and the core_clk spare flop that holds CONTROL[3] takes it only on a CONTROL write.
-[[crossing]]
-scheme = "qualified"
-from = ["spare_p1_flop"]
-to = ["spare_c30_flop"]
-reason = "CONTROL[3] write data, held in its port_clk pin register until the acknowledge returns, and taken by core_clk only under the synchronized request"
-
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regport_core.ack"]
@@ -228,20 +193,3 @@ reason = "BIST done and running from core_clk into tck"
 scheme = "qualified"
 from = ["u_core.*.bist_fail"]
 reason = "the fail flags are sticky once a run is done, and tck takes them only on the rise of the synchronized done"
-
-# The change's own targets: nothing in the base layers is added, removed, resized or moved.
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0

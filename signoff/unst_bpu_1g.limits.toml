@@ -1,4 +1,5 @@
-# Unst-BPU limits from the specification
+# Unst-BPU 1 GHz speed grade: limits from the specification, with core_clk at 1.0 GHz in func and
+# capture and the macro power scaled to that clock
 kind = "block"
 kit = "asap7"
 
@@ -15,11 +16,12 @@ ir_drop_pct = 2.4
 top_layer = "M7"
 top_supply_layer = "M9"
 
+# Macro power: 2.0 and 3.0 mW at 850 MHz, scaled by 1000/850, as it is dynamic
 [power]
 mode = "func"
 corner = "SS"
-macro_mw.fakeregfile_128x64 = 2.0
-macro_mw.fakeram7_64x256 = 3.0
+macro_mw.fakeregfile_128x64 = 2.36
+macro_mw.fakeram7_64x256 = 3.53
 
 # Clocks
 [[timing.clock]]
@@ -31,7 +33,7 @@ uncertainty_ns = [0.008, 0.035]
 [[timing.clock]]
 name = ["core_clk"]
 modes = ["func", "capture"]
-period_ns = 1.1765
+period_ns = 1.0
 uncertainty_ns = [0.008, 0.035]
 
 [[timing.clock]]
@@ -119,7 +121,7 @@ max = 5
 figure = "bench_redirect_restart_max"
 max = 4
 
-# Outline at the starting utilization of 53%, about 162.7 by 102.6 um
+# The outline of the 850 MHz grade, so that the speed grade drops into its place
 [[goal]]
 figure = "die_area_um2"
 max = 16700

@@ -1,112 +1,0 @@
-{
- "top": "unst_bpu",
- "files": [
-  "build/eco/src/rtl/bpu_pkg.sv",
-  "build/eco/src/rtl/bpu_bimodal_channel.sv",
-  "build/eco/src/rtl/bpu_clock_gate.sv",
-  "build/eco/src/rtl/bpu_core.sv",
-  "build/eco/src/rtl/bpu_corrector.sv",
-  "build/eco/src/rtl/bpu_fold.sv",
-  "build/eco/src/rtl/bpu_frontend.sv",
-  "build/eco/src/rtl/bpu_history.sv",
-  "build/eco/src/rtl/bpu_init.sv",
-  "build/eco/src/rtl/bpu_loop.sv",
-  "build/eco/src/rtl/bpu_loop_lookup.sv",
-  "build/eco/src/rtl/bpu_mbist.sv",
-  "build/eco/src/rtl/bpu_pick.sv",
-  "build/eco/src/rtl/bpu_predict.sv",
-  "build/eco/src/rtl/bpu_ram_1p.sv",
-  "build/eco/src/rtl/bpu_ram_2p.sv",
-  "build/eco/src/rtl/bpu_regport_core.sv",
-  "build/eco/src/rtl/bpu_regport_port.sv",
-  "build/eco/src/rtl/bpu_reset_sync.sv",
-  "build/eco/src/rtl/bpu_ring.sv",
-  "build/eco/src/rtl/bpu_sync.sv",
-  "build/eco/src/rtl/bpu_tage_channel.sv",
-  "build/eco/src/rtl/bpu_tap.sv",
-  "build/eco/src/rtl/bpu_update.sv",
-  "build/eco/src/rtl/unst_bpu.sv"
- ],
- "inc": [],
- "clocks": [
-  {
-   "port": "core_clk",
-   "period_ns": 1.1765,
-   "target_ns": 1.1765
-  },
-  {
-   "port": "port_clk",
-   "period_ns": 10.0,
-   "target_ns": 10.0
-  },
-  {
-   "port": "tck",
-   "period_ns": 20.0,
-   "target_ns": 20.0
-  }
- ],
- "reset": {
-  "port": "core_rst_n",
-  "active": "low",
-  "sync": false
- },
- "more_resets": [
-  {
-   "port": "port_rst_n",
-   "active": "low",
-   "sync": false
-  },
-  {
-   "port": "trst_n",
-   "active": "low",
-   "sync": false
-  }
- ],
- "bench": {
-  "top": "unst_bpu_tb",
-  "files": [
-   "build/eco/src/tb/bpu_fault_pkg.sv",
-   "build/eco/src/tb/bpu_tb_pkg.sv",
-   "build/eco/src/tb/bpu_ref_model.sv",
-   "build/eco/src/tb/unst_bpu_tb.sv"
-  ],
-  "inc": [],
-  "data": [],
-  "seconds": 40,
-  "plusargs": [
-   "+test=workload +seed=1",
-   "+test=random +seed=1 +alloc_toggle=1",
-   "+test=random +seed=2 +mix=stress +alloc_toggle=1",
-   "+test=resets +seed=3",
-   "+test=regport +seed=4",
-   "+test=tap",
-   "+test=bist",
-   "+test=bist_fault+bist_resets+bist_read",
-   "+test=bist_traffic+bist_hold +seed=5",
-   "+test=bad_tags +seed=6",
-   "+test=fixed_lag +seed=7",
-   "+test=controls+alloc_disable +seed=8"
-  ]
- },
- "spec": "doc/specification.rst",
- "model": "build/eco/src/tb/bpu_ref_model.sv",
- "macros": [
-  "fakeregfile_128x64",
-  "fakeram7_64x256"
- ],
- "platform": "asap7",
- "flow": {
-  "config": "flow/layout.mk",
-  "sdc": [
-   "constraints/func.sdc"
-  ]
- },
- "goal": {
-  "figure": null,
-  "claimed": null
- },
- "lineage": {
-  "kind": "own",
-  "documents": []
- }
-}
