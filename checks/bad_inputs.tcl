@@ -136,6 +136,159 @@ proc spare_row_moved {document instance output} {
   puts "bad_inputs: $output has $instance at x $moved instead of $x"
 }
 
+# A DEF pin's statement in a layout's text, as its start and end
+proc pin_statement {text pin} {
+  set escaped [string map {[ {\[} ] {\]}} $pin]
+  if {![regexp -indices -line "^\\s*- $escaped \\+ NET " $text found]} {
+    error "pin $pin not found"
+  }
+  set start [lindex $found 0]
+  return [list $start [string first ";" $text $start]]
+}
+
+proc pin_place {text pin} {
+  lassign [pin_statement $text $pin] start end
+  if {![regexp {\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)} [string range $text $start $end] -> x y]} {
+    error "pin $pin has no place"
+  }
+  return [list $x $y]
+}
+
+proc set_pin_place {text pin x y} {
+  lassign [pin_statement $text $pin] start end
+  regsub {\+ (FIXED|PLACED) \( -?\d+ -?\d+ \)} [string range $text $start $end] "+ \\1 ( $x $y )" statement
+  return [string replace $text $start $end $statement]
+}
+
+# One pin of a copy of a layout is moved (DEF units).
+proc pin_moved {def pin dx dy output} {
+  set text [read_text $def]
+  lassign [pin_place $text $pin] x y
+  write_text $output [set_pin_place $text $pin [expr {$x + $dx}] [expr {$y + $dy}]]
+  puts "bad_inputs: $output has $pin at ([expr {$x + $dx}] [expr {$y + $dy}]) instead of ($x $y)"
+}
+
+# Two pins of a copy of a layout change places.
+proc pins_swapped {def first second output} {
+  set text [read_text $def]
+  set first_place [pin_place $text $first]
+  set second_place [pin_place $text $second]
+  set text [set_pin_place $text $first {*}$second_place]
+  write_text $output [set_pin_place $text $second {*}$first_place]
+  puts "bad_inputs: $output has $first at ($second_place) and $second at ($first_place)"
+}
+
+# The die of a copy of a layout grows to the east (DEF units).
+proc die_wider {def dx output} {
+  set text [read_text $def]
+  if {![regexp {\nDIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \) ;} $text whole x1 y1 x2 y2]} {
+    error "no DIEAREA in $def"
+  }
+  write_text $output [string map [list $whole "\nDIEAREA ( $x1 $y1 ) ( [expr {$x2 + $dx}] $y2 ) ;"] $text]
+  puts "bad_inputs: $output has a die [expr {$x2 + $dx}] units wide instead of $x2"
+}
+
+# The M7 blockage lines of a layout, west to east, each with its corners
+proc band_lines {text} {
+  set bands {}
+  foreach line [regexp -all -inline -line {^\s*- LAYER M7 RECT \( \d+ \d+ \) \( \d+ \d+ \) ;$} $text] {
+    regexp {\( (\d+) (\d+) \) \( (\d+) (\d+) \)} $line -> x1 y1 x2 y2
+    lappend bands [list $line $x1 $y1 $x2 $y2]
+  }
+  if {![llength $bands]} {
+    error "no M7 blockage"
+  }
+  return [lsort -integer -index 1 $bands]
+}
+
+proc band_line {text band} {
+  set entry [lindex [band_lines $text] [expr {$band - 1}]]
+  if {$entry eq ""} {
+    error "no M7 band $band"
+  }
+  return $entry
+}
+
+# One M7 band of a copy of a layout moves east (DEF units), or is taken out with a shift of 0.
+proc band_moved {def band dx output} {
+  set text [read_text $def]
+  lassign [band_line $text $band] line x1 y1 x2 y2
+  if {$dx == 0} {
+    regexp {\nBLOCKAGES (\d+) ;} $text -> count
+    set text [string map [list "$line\n" "" "\nBLOCKAGES $count ;" "\nBLOCKAGES [expr {$count - 1}] ;"] $text]
+    puts "bad_inputs: $output lacks M7 band $band, from $x1 to $x2"
+  } else {
+    set moved [string map [list "( $x1 $y1 ) ( $x2 $y2 )" "( [expr {$x1 + $dx}] $y1 ) ( [expr {$x2 + $dx}] $y2 )"] $line]
+    set text [string map [list $line $moved] $text]
+    puts "bad_inputs: $output has M7 band $band from [expr {$x1 + $dx}] to [expr {$x2 + $dx}] instead of $x1 to $x2"
+  }
+  write_text $output $text
+}
+
+# A signal net of a copy of a layout gets an M7 wire from the south edge to the north edge on the
+# middle track of one band (M7 tracks from 16 on a pitch of 64 units).
+proc band_wire {def band net output} {
+  set text [read_text $def]
+  lassign [band_line $text $band] line x1 y1 x2 y2
+  set x [expr {16 + 64 * round((($x1 + $x2) / 2.0 - 16) / 64)}]
+  set escaped [string map {[ {\[} ] {\]}} $net]
+  set nets [string first "\nNETS " $text]
+  if {$nets < 0 || ![regexp -indices -line -start $nets "^\\s*- $escaped \\(.*;$" $text found]} {
+    error "net $net not found in one line of the NETS section"
+  }
+  set end [lindex $found 1]
+  write_text $output [string replace $text $end $end "\n      + ROUTED M7 ( $x $y1 ) ( $x $y2 ) ;"]
+  puts "bad_inputs: $output has a wire of $net on the M7 track at $x in band $band"
+}
+
+# The straps of one supply net on one layer of a copy of a layout move east (DEF units).
+proc straps_moved {def net layer dx output} {
+  set text [read_text $def]
+  set start [string first "\nSPECIALNETS " $text]
+  if {$start < 0 || ![regexp -indices -start $start "\n\\s*- $net \[^;\]*;" $text found]} {
+    error "no special net $net in $def"
+  }
+  lassign $found first last
+  set lines {}
+  set count 0
+  foreach line [split [string range $text $first $last] \n] {
+    if {[regexp "^(.* $layer \[1-9\]\\d* \\+ SHAPE STRIPE )\\( (\\d+) (\\d+) \\) \\( (\\d+) (\\d+) \\)(.*)$" $line -> head x1 y1 x2 y2 tail]} {
+      set line "${head}( [expr {$x1 + $dx}] $y1 ) ( [expr {$x2 + $dx}] $y2 )$tail"
+      incr count
+    }
+    lappend lines $line
+  }
+  if {!$count} {
+    error "$net has no $layer straps"
+  }
+  write_text $output [string replace $text $first $last [join $lines \n]]
+  puts "bad_inputs: $output has the $count $layer straps of $net [expr {$dx / 1000.0}] um east"
+}
+
+# One line of a copy of a table loses its last field.
+proc field_dropped {table number output} {
+  set lines [split [read_text $table] \n]
+  set index [expr {$number - 1}]
+  set line [lindex $lines $index]
+  if {[llength [split $line \t]] < 2} {
+    error "line $number of $table has no field to drop"
+  }
+  lset lines $index [join [lrange [split $line \t] 0 end-1] \t]
+  write_text $output [join $lines \n]
+  puts "bad_inputs: $output has line $number without its last field"
+}
+
+# A copy of a text file without one line
+proc line_dropped {file number output} {
+  set lines [split [read_text $file] \n]
+  set index [expr {$number - 1}]
+  if {$index < 0 || $index >= [llength $lines]} {
+    error "$file has no line $number"
+  }
+  write_text $output [join [lreplace $lines $index $index] \n]
+  puts "bad_inputs: $output lacks line $number of $file, '[string trim [lindex $lines $index]]'"
+}
+
 set command [lindex $argv 0]
 set arguments [lrange $argv 1 end]
 set usages {
@@ -145,6 +298,14 @@ set usages {
   slvt {NETLIST OUTPUT}
   spare_removed {DEF INSTANCE OUTPUT}
   spare_row_moved {DOCUMENT INSTANCE OUTPUT}
+  pin_moved {DEF PIN DX DY OUTPUT}
+  pins_swapped {DEF PIN PIN OUTPUT}
+  die_wider {DEF DX OUTPUT}
+  band_moved {DEF BAND DX OUTPUT}
+  band_wire {DEF BAND NET OUTPUT}
+  straps_moved {DEF NET LAYER DX OUTPUT}
+  field_dropped {TABLE LINE OUTPUT}
+  line_dropped {FILE LINE OUTPUT}
 }
 if {![dict exists $usages $command] || [llength $arguments] != [llength [dict get $usages $command]]} {
   dict for {name words} $usages {

@@ -129,6 +129,8 @@ CHECK_SPARE_TABLE ?= build/pnr/spares.tsv
 SPARE_REMOVED := $(FAILURES_DIR)/spare_removed
 SPARE_REMOVED_RUN := spare_check SPARE_CHECK_DEF=$(SPARE_REMOVED).def SPARE_CHECK_TABLE=$(CHECK_SPARE_TABLE) \
 	SPARE_CHECK_LOG=$(SPARE_REMOVED).check.log
+# $(call outline_run,NAME) runs the floorplan check on the faulty copy NAME.def of the placed layout
+outline_run = floorplan_check FLOORPLAN_CHECK_DB= FLOORPLAN_CHECK_DEF=$(FAILURES_DIR)/$(1).def
 
 check_failures: $(CHECK_CELLS)
 	@$(call need,check_failures,$(CHECK_SCAN_DEFINITION) $(CHECK_PLACED_NETLIST) $(CHECK_SYNTH_NETLIST) \
@@ -145,6 +147,26 @@ check_failures: $(CHECK_CELLS)
 	$(call expect_failure,a netlist statement that cannot be read,$(FAILURES_DIR)/unreadable.log,^vt_share: .*cannot read statement,$(UNREADABLE_RUN))
 	@$(BAD_INPUTS) spare_removed $(CHECK_PLACED_DEF) spare_c05_nand2 $(SPARE_REMOVED).def
 	$(call expect_failure,spare_c05_nand2 taken out of the placed layout,$(SPARE_REMOVED).log,^spares: spare_c05_nand2 is missing,$(SPARE_REMOVED_RUN))
+	@$(BAD_INPUTS) pin_moved $(CHECK_PLACED_DEF) core_clk 48 0 $(FAILURES_DIR)/pin_moved.def
+	$(call expect_failure,core_clk one M5 track east,$(FAILURES_DIR)/pin_moved.log,^FAIL  pins against release 1.1: core_clk M5 ,$(call outline_run,pin_moved))
+	@$(BAD_INPUTS) pins_swapped $(CHECK_PLACED_DEF) 'scan_in[0]' 'scan_in[1]' $(FAILURES_DIR)/pins_swapped.def
+	$(call expect_failure,scan_in[0] and scan_in[1] swapped,$(FAILURES_DIR)/pins_swapped.log,^FAIL  pin order against release 1.1: the west edge has scan_in.1. at place 1 ,$(call outline_run,pins_swapped))
+	@$(BAD_INPUTS) die_wider $(CHECK_PLACED_DEF) 54 $(FAILURES_DIR)/die_wider.def
+	$(call expect_failure,the die one site wider,$(FAILURES_DIR)/die_wider.log,^FAIL  die and core: die 0.000 0.000 162.540 ,$(call outline_run,die_wider))
+	@$(BAD_INPUTS) band_moved $(CHECK_PLACED_DEF) 8 64 $(FAILURES_DIR)/band_moved.def
+	$(call expect_failure,M7 band 8 one track east,$(FAILURES_DIR)/band_moved.log,^FAIL  M7 bands against release 1.1: band 8 .* is missing,$(call outline_run,band_moved))
+	@$(BAD_INPUTS) band_moved $(CHECK_PLACED_DEF) 8 0 $(FAILURES_DIR)/band_removed.def
+	$(call expect_failure,M7 band 8 taken out,$(FAILURES_DIR)/band_removed.log,^FAIL  M7 bands against release 1.1: band 8 .* is missing,$(call outline_run,band_removed))
+	@$(BAD_INPUTS) band_wire $(CHECK_PLACED_DEF) 8 core_rst_n $(FAILURES_DIR)/band_wire.def
+	$(call expect_failure,a wire on the middle track of M7 band 8,$(FAILURES_DIR)/band_wire.log,^FAIL  M7 bands against release 1.1: band 8 .* has 52 free tracks,$(call outline_run,band_wire))
+	@$(BAD_INPUTS) straps_moved $(CHECK_PLACED_DEF) VSS M9 1000 $(FAILURES_DIR)/straps_moved.def
+	$(call expect_failure,the VSS straps on M9 1 um east,$(FAILURES_DIR)/straps_moved.log,^FAIL  supply mesh against release 1.1: M9 VSS ,$(call outline_run,straps_moved))
+	$(call expect_failure,the VSS straps on M9 1 um east under the bumps,$(FAILURES_DIR)/straps_moved_bumps.log,^FAIL  bump feed points: ,$(call outline_run,straps_moved))
+	@$(BAD_INPUTS) line_dropped $(FLOORPLAN_CHECK_BUMPS) 6 $(FAILURES_DIR)/bumps_short.toml
+	$(call expect_failure,the sign-off bump file without its first feed point,$(FAILURES_DIR)/bumps_short.log,^FAIL  sign-off bump file: 14 feed points,floorplan_check FLOORPLAN_CHECK_DB= FLOORPLAN_CHECK_BUMPS=$(FAILURES_DIR)/bumps_short.toml)
+	@$(BAD_INPUTS) field_dropped $(OUTLINE_REFERENCE) 10 $(FAILURES_DIR)/outline_short_line.tsv
+	$(call expect_failure,a pin line of the outline reference without its last field,$(FAILURES_DIR)/outline_short_line.log,^FAIL  outline reference: .*line 10 cannot be read,floorplan_check FLOORPLAN_CHECK_DB= OUTLINE_REFERENCE=$(FAILURES_DIR)/outline_short_line.tsv)
+	$(call expect_failure,no outline reference,$(FAILURES_DIR)/outline_missing.log,^FAIL  outline reference: .*no such file,floorplan_check FLOORPLAN_CHECK_DB= OUTLINE_REFERENCE=$(FAILURES_DIR)/no_outline.tsv)
 	@echo "check_failures: PASS, every check failed on its faulty input"
 
 CLEAN_DIRS += $(CHECKS_DIR)

@@ -31,27 +31,25 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
 }
 
-# Core at the starting utilization, long edge north
-set utilization 0.53
-set aspect 1.6
+# Outline
+# The die and core are those of the 850 MHz grade, so that this grade drops into its place with the
+# same pins, M7 bands and bump alignment. The starting utilization is then a result.
 set site_width 0.054
 set row_height 0.27
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {$site_width * round(sqrt($core_area * $aspect) / $site_width)}]
-set core_height [expr {$row_height * round($core_area / $core_width / $row_height)}]
-
-# The margin is a whole number of rows and sites, so that rows and tracks
-# start on the die's grid.
 set margin 1.08
+set die_ux 162.486
+set die_uy 102.330
 set core_lx $margin
 set core_ly $margin
-set core_ux [expr {$core_lx + $core_width}]
-set core_uy [expr {$core_ly + $core_height}]
-set die_ux [expr {$core_ux + $margin}]
-set die_uy [expr {$core_uy + $margin}]
+set core_ux [expr {$die_ux - $margin}]
+set core_uy [expr {$die_uy - $margin}]
+set core_width [expr {$core_ux - $core_lx}]
+set core_height [expr {$core_uy - $core_ly}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
   $cell_area $macro_area $core_width $core_height $die_ux $die_uy]
+puts [format "floorplan: starting utilization %.1f%% against 53%%" [expr {100.0 * $utilization}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_ux $die_uy] \

@@ -94,13 +94,36 @@ signoff/bumps.toml: $(PNR_DIR)/fill.odb flow/scripts/bump_sources.tcl
 		|| { tail -20 $(PNR_DIR)/logs/bumps.log; exit 1; }
 	@tail -3 $(PNR_DIR)/logs/bumps.log
 
-# floorplan and scan targets, on the placed design or on a later stage
-FLOORPLAN_CHECK_STAGE ?= detail_place
+# Outline of release 1.1, which this grade keeps: die, core, pins, M7 bands, supply mesh and bump
+# feed points. It is written from the abstract and final DEF of release 1.1 as a build of release
+# 1.2's tree holds them (OUTLINE_BASE_BUILD), and from the bump feed points of release 1.2's commit.
+OUTLINE_REFERENCE := flow/base/outline_1.1.tsv
+OUTLINE_BASE_COMMIT := 1020255
+OUTLINE_BASE_BUILD ?=
 
-floorplan_check: $(PNR_DIR)/$(FLOORPLAN_CHECK_STAGE).odb
-	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow \
-	CHECK_START_DEF=$(PNR_DIR)/scan_swap.def CHECK_DEF=$(PNR_DIR)/$(FLOORPLAN_CHECK_STAGE).def \
-	CHECK_SCANDEF=$(PNR_DIR)/scan_stitch.scandef \
+.PHONY: outline_reference
+outline_reference:
+	@test -n "$(OUTLINE_BASE_BUILD)" || { echo "outline_reference: OUTLINE_BASE_BUILD names no build of release 1.2"; exit 1; }
+	@mkdir -p build/outline
+	@git show $(OUTLINE_BASE_COMMIT):signoff/bumps.toml > build/outline/bumps_1.1.toml
+	$(or $(PYTHON_EXE),python3) flow/scripts/outline_reference.py \
+		--lef $(OUTLINE_BASE_BUILD)/handoff/release_1.1/unst_bpu.lef --def $(OUTLINE_BASE_BUILD)/pnr/final.def \
+		--bumps build/outline/bumps_1.1.toml --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+		--release 1.1 --out $(OUTLINE_REFERENCE)
+
+# floorplan and scan targets, on the placed design or on a later stage. FLOORPLAN_CHECK_DB= with
+# the DEFs named checks a layout that this tree did not build.
+FLOORPLAN_CHECK_STAGE ?= detail_place
+FLOORPLAN_CHECK_DB ?= $(PNR_DIR)/$(FLOORPLAN_CHECK_STAGE).odb
+FLOORPLAN_CHECK_DEF ?= $(PNR_DIR)/$(FLOORPLAN_CHECK_STAGE).def
+FLOORPLAN_CHECK_START_DEF ?= $(PNR_DIR)/scan_swap.def
+FLOORPLAN_CHECK_SCANDEF ?= $(PNR_DIR)/scan_stitch.scandef
+FLOORPLAN_CHECK_BUMPS ?= signoff/bumps.toml
+
+floorplan_check: $(FLOORPLAN_CHECK_DB)
+	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow CHECK_OUTLINE=$(OUTLINE_REFERENCE) CHECK_BUMPS=$(FLOORPLAN_CHECK_BUMPS) \
+	CHECK_START_DEF=$(FLOORPLAN_CHECK_START_DEF) CHECK_DEF=$(FLOORPLAN_CHECK_DEF) \
+	CHECK_SCANDEF=$(FLOORPLAN_CHECK_SCANDEF) \
 	$(OPENROAD) -no_splash -exit flow/checks/floorplan_check.tcl
 
 # spare cells of a stage from the scan stitch on, against the table of the spares stage. It
