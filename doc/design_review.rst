@@ -290,3 +290,101 @@ state after release 1.2.
      - worked out for 1.2
      - The windows of the 1.2 sign-off run are read back from the cut GDS files, and the record
        gives how much of the change lies in them (*Release 1.2 change record*).
+
+Release 2.0
+-----------
+
+The plan for release 2.0, the 1 GHz speed grade of 1.2's function built again from the RTL with new
+base layers, was reviewed in the same way against the requirements and release 1.2. DR-23 to DR-27
+are that review. Their fixes are in the plan, and a cover that 2.0 has not made yet is marked
+planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-23
+     - The testbench reads the BIST register after 40 to 52 ``tck`` cycles in Run-Test/Idle, a
+       window fixed for 1176 ps. At 1000 ps a run ends after about 39 ``tck`` cycles, so the reads
+       no longer bracket its end and ``test=bist_read`` fails with the RTL's cycles unchanged.
+     - serious
+     - The read window is derived from the core period. The bench must pass at 1176 and 1000 ps on
+       1.2's function, and the testbench is locked for 2.0 only after that change.
+     - The bench at both periods (run record *Testbench for the 1 GHz clock*)
+   * - DR-24
+     - The port budgets stay in ps, so a path bounded by one loses the whole 176.5 ps by which the
+       period shrinks. The path from the reset pin that forces ``upd_ready`` low had +172.5 ps in
+       capture on 1.1 and comes to about -4 ps at 1 GHz. ``fetch_req_valid`` to the fold pointer
+       spends 470 ps outside the block and 415 ps in logic before any wire.
+     - serious
+     - The baseline lists every path bounded by a port budget with its slack in 1.x less 176.5 ps,
+       and the closure plan treats these paths as a class of their own.
+     - The port table of the baseline (run record *Baseline at 1 GHz*), and the sign-off slack of
+       2.0 (planned)
+   * - DR-25
+     - The flow derived the die from the netlist at 53%, and the floorplan check held the starting
+       utilization at 53% within 0.5 points. A netlist rebuilt for a 15% shorter period moves by
+       more than that, and a die derived from it would move the pins, the M7 bands and the bumps.
+     - serious
+     - The outline is a fixed input of the floorplan, checked against 1.1's abstract. The starting
+       utilization is reported against 53% and held there by area recovery off the critical paths,
+       and growth beyond 55% is explained in the run record.
+     - The floorplan check against 1.1's outline, in CI
+   * - DR-26
+     - At exactly 1, 10 and 20 ns the bench's three clocks lock in phase for a whole run, so the
+       late cases of the BIST start and done synchronizers and of the register port handshake are
+       never simulated. At 1176 ps the clocks drifted against each other.
+     - serious
+     - A ``port_clk`` phase option beside the one for ``tck``, and bench runs that sweep both
+       phases at 1000 ps.
+     - The bench runs of the two phases (run record *Testbench for the 1 GHz clock*)
+   * - DR-27
+     - Once the main line moves to 2.0, nothing committed would show a broken rebuild of 1.1 or
+       1.2. Their netlists and DEFs are not committed, and 1.1's base-layer digest leaves out the
+       twelve masks that 1.2 changed.
+     - serious
+     - A digest of 1.2's results, made at 1.2's commit, is committed with its generator, and
+       ``make signoff`` rebuilds 1.1 and 1.2 from that commit and compares them with it.
+     - ``make release_rebuild``, seen to fail on a changed file and on a clone without the history
+       (release record of 2.0, planned)
+
+Review of release 1.2
+---------------------
+
+Release 1.2 was read from its records and what landed, with no flow run. Its open points are the
+following, with their state in the plan for 2.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - Point
+     - State
+     - Cover
+   * - The change's RTL and testbench were patches on copies of 1.1's, and its two registers
+       carried the names of the spare flops that held them.
+     - closed
+     - The RTL and testbench of 2.0 hold the change directly. CONTROL[3] is
+       ``u_regport_core.alloc_disable``, written from ``u_regport_port.cmd_wdata[3]``. The bench
+       lines of 1.2 came with them, so ``test=controls+alloc_disable`` and both random runs with
+       ``+alloc_toggle=1`` still cover DR-19.
+   * - The spare tie cells drive up to 23 inputs each, which only a change of the base layers can
+       lower.
+     - planned
+     - 2.0 has new base layers, in which a tie cell drives at most 8 inputs.
+   * - The BIST read timing was simulated at the nominal clocks and a range of ``tck`` phases,
+       and a late synchronizer was worked out, not simulated.
+     - planned
+     - DR-23 and DR-26.
+   * - The IR runs with the bump array moved, and the BIST load, were made on 1.1's layout only.
+     - planned
+     - 2.0 draws more at 1 GHz and has a layout of its own, so both loads and the six moved arrays
+       are run again on it.
+   * - More than half of the change's wire lay outside every window that the sign-off DRC judged.
+     - open for 1.2
+     - 2.0 does not carry that metal, and its own layout is judged by its own sign-off.

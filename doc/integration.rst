@@ -8,23 +8,64 @@ requester on the west edge, with ``core_clk`` and ``core_rst_n`` at the middle o
 These notes cover what chip integration and chip test need beyond the port list in
 *Unst-BPU interface*.
 
+This is release 2.0, the 1 GHz speed grade of release 1.2's function, made to take 1.2's place in
+the chip (see `Drop-in for release 1.2`_). It has not yet been placed and routed to sign-off, so
+the measured figures below are those of release 1.2 at 850 MHz, or of an earlier layout, and each
+says which.
+
 
 Clocks and resets
 =================
 
-The block takes three asynchronous clocks: ``core_clk`` at 850 MHz, ``port_clk`` at 100 MHz and
-``tck`` at 50 MHz. It has one active-low reset per domain, each asynchronous at the pin, and the
-resets may be asserted and released in any order.
+The block takes three asynchronous clocks: ``core_clk`` at 1 GHz (1000 ps), ``port_clk`` at
+100 MHz and ``tck`` at 50 MHz. Only the period of ``core_clk`` in functional use and in scan capture
+differs from release 1.2, which runs it at 850 MHz (1176 ps). It has one active-low reset per
+domain, each asynchronous at the pin, and the resets may be asserted and released in any order.
 
 ``core_clk`` and ``port_clk`` must keep running while their resets are low, for the number of edges
 given in *Unst-BPU interface*, section Resets, because both domains reset through synchronizers. The
 handshake outputs are forced low by the reset pins themselves, and then by the synchronized resets
 until the registers behind them are cleared, so they are safe while the clocks are still stopped at
 power-up. After ``core_rst_n`` rises, the block clears its tables for about
-130 ``core_clk`` cycles (0.15 us) before fetch and update become ready.
+130 ``core_clk`` cycles (0.13 us) before fetch and update become ready.
 
 The static IR limit of the block covers its own grid from the bumps down. Drop in the package and
 the chip's bump connections comes on top of it.
+
+
+Drop-in for release 1.2
+=======================
+
+Release 2.0 is built again from the RTL with new base layers, and it takes the place of release 1.2
+in the chip floorplan with no change to the top's floorplan. The following stay exactly as in 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - As in release 1.2
+   * - Outline
+     - Die of 162.486 by 102.330 um, the same width and height
+   * - Pins
+     - Every signal pin with its name, direction, layer, shape and place, and the order of the pins
+       along each edge (*Unst-BPU interface*, section Pin order)
+   * - M7 bands
+     - The 16 bands kept free from the south edge to the north edge, at the same places, with at
+       least the same free tracks (847 of 2,539 in 1.2)
+   * - Supply
+     - The M8 and M9 straps at the same pitch, so the alignment under the bump array below holds
+   * - Function
+     - Ports, cycles, register map and port budgets in ps
+
+Obstructions inside the block may differ outside the M7 bands, so the top reads 2.0's own abstract
+rather than 1.2's. The port budgets stay in ps, so the top's share of each path to and from the
+block is the same as with 1.2, and only the top's own paths must meet the shorter period.
+
+The block's ID register (0x4250_0A02) and IDCODE (32'h2B5D_0001) stay those of release 1.2,
+because they name the function and its revision, not the speed grade. Software and a tester
+therefore see both grades alike, and the chip tells them apart by its own identity and test
+program.
 
 
 Placement under the bump array
@@ -40,18 +81,21 @@ which were also run. Each instance's bumps must feed its M9 straps through pads 
 Array against the block        VDD bump at                  Worst drop
 =============================  ===========================  ===================
 Centred (signed off)           (31.2, 26.2)                 1.81% (VSS)
-Moved 25 um in x               (56.2, 26.2)                 1.69% (VDD)
+Moved 25 um in x               (56.2, 26.2)                 1.70% (VDD)
 Moved 25 um in y               (31.2, 51.2)                 1.54% (VDD)
-Moved 25 um in x and y         (6.2, 1.2)                   1.31% (VSS)
+Moved 25 um in x and y         (6.2, 1.2)                   1.22% (VSS)
 Moved -25 um in x              (6.2, 26.2)                  1.57% (VDD)
 Moved -25 um in y              (31.2, 1.2)                  1.43% (VSS)
-Moved 25 um in x, -25 in y     (6.2, 51.2)                  1.34% (VSS)
+Moved 25 um in x, -25 in y     (6.2, 51.2)                  1.35% (VSS)
 =============================  ===========================  ===================
 
-The limit is 2.4% at the higher load. A move of -25 um gives the bump places of +25 um with VDD and
-VSS exchanged, so the table covers both colourings of every half-pitch alignment. No other offset
-has been run, so the rule is binding: a placement at another alignment needs its own IR run
-(``make bumps_shifted`` shows how the feed points are made for a moved array).
+The drops are those of release 1.1's layout, whose cells and supply grid release 1.2 keeps, at
+850 MHz (*Power and static IR on both loads*). Release 2.0 draws more at 1 GHz, with its macro
+power scaled by 1000/850, and must be run again on its own layout at every alignment of the
+table. The limit is 2.4% at the higher load. A move of -25 um gives the bump places of +25 um with VDD and VSS
+exchanged, so the table covers both colourings of every half-pitch alignment. No other offset has
+been run, so the rule is binding: a placement at another alignment needs its own IR run (``make
+bumps_shifted`` shows how the feed points are made for a moved array).
 
 
 Fetch and retire at a redirect
@@ -92,12 +136,13 @@ directly. An access takes about five ``port_clk`` cycles to be acknowledged, bec
 acknowledge each cross two synchronizers. The CONTROL bits should be set once after reset, with fetch
 and retire idle.
 
-Release 1.2 adds CONTROL[3] (``alloc_disable``). While it is 1 the tagged tables allocate no
-entries and their useful bits do not age (*Unst-BPU specification*, section Training). It resets
-to 0, so software written for the register map of 1.0, which writes bit 3 as 0 (for example
-CONTROL = 0x7 to clear the error bit), keeps the behaviour of 1.0. In releases 1.0 and 1.1 the bit
-reads 0 and ignores writes. Software that must run on every release can tell them apart by the
-revision in ID[7:0] (*Unst-BPU interface*, section Registers).
+CONTROL[3] (``alloc_disable``) came with release 1.2 and is kept in 2.0. While it is 1 the tagged
+tables allocate no entries and their useful bits do not age (*Unst-BPU specification*, section
+Training). It resets to 0, so software written for the register map of 1.0, which writes bit 3 as 0
+(for example CONTROL = 0x7 to clear the error bit), keeps the behaviour of 1.0. In releases 1.0 and
+1.1 the bit reads 0 and ignores writes. Software that must run on every release can tell 1.0 and
+1.1 from the later releases by the revision in ID[7:0] (*Unst-BPU interface*, section Registers).
+Releases 1.2 and 2.0 read the same revision and behave alike.
 
 
 Chip test
@@ -151,10 +196,10 @@ Pins in each mode
      - 1
      - 1
    * - ``core_clk``
-     - 1,176 ps
-     - 1,176 ps
+     - 1,000 ps
+     - 1,000 ps
      - 10 ns, one source with ``port_clk``
-     - Pulses at 1,176 ps
+     - Pulses at 1,000 ps
    * - ``port_clk``
      - 10 ns
      - 10 ns
@@ -171,7 +216,7 @@ constraints give both a period of 10,000 ps with coincident rising edges and tim
 so a chain can pass between the two clocks through its lockup latches. ``scan_in``, ``scan_en``
 and ``scan_out`` are timed on ``core_clk`` with the budgets of *Unst-BPU interface*, section Scan.
 
-Capture runs ``core_clk`` at speed, with its pulses 1,176 ps apart. ``port_clk`` is not tested at
+Capture runs ``core_clk`` at speed, with its pulses 1,000 ps apart. ``port_clk`` is not tested at
 speed. The capture constraints keep its functional period of 10 ns and treat it as asynchronous to
 ``core_clk``, as in functional mode, so a path between the two clocks is bounded only by one
 ``core_clk`` period and has no hold check. A pattern must therefore not launch on one of the two
@@ -247,7 +292,8 @@ The chip's routes of ``core_clk`` and ``scan_en`` to the block come on top of th
 
 These figures come from the sign-off run of record of release 1.1, the slacks from its shift
 timing and the delays and the window from ``make scan_enable_report``, which reads them in OpenSTA
-on that run's extraction.
+on that run's extraction. Shift timing does not depend on the functional period, but the layout of
+2.0 will give figures of its own.
 
 Scan chains
 -----------
@@ -263,15 +309,15 @@ latches, clock stretches and output polarity of each chain are given in the *Uns
 table. The order of the flops is in the scan definition of the hand-off (``unst_bpu.scandef``),
 from which the pattern generator must read it.
 
-From release 1.1 the chains also hold the 42 spare flops (``spare_c00_flop`` to ``spare_c37_flop``
-on ``core_clk`` and ``spare_p0_flop`` to ``spare_p3_flop`` on ``port_clk``), at least one on every
-chain. They shift like the others, and their D pin is tied low, so a capture always loads 0 into
-them. The pattern generator reads them from the scan definition like any other flop.
+From release 1.1 the chains also hold spare flops, at least one on every chain (42 in the layouts
+of 1.1 and 1.2, ``spare_c00_flop`` to ``spare_c37_flop`` on ``core_clk`` and ``spare_p0_flop`` to
+``spare_p3_flop`` on ``port_clk``). They shift like the others, and their D pin is tied low, so a
+capture always loads 0 into them. The pattern generator reads them from the scan definition like
+any other flop.
 
-In release 1.2 two of these flops hold the new register bit, one on each clock (``port_clk`` for
-bit 3 of the write data and ``core_clk`` for CONTROL[3]). Their D pins take the change's logic
-instead of the tie, so a capture loads them like any other flop of their domain. The chains and
-their order are those of 1.1, but the patterns of 1.2 must be generated from its own netlist.
+In release 2.0 CONTROL[3] and bit 3 of the command data are ordinary flops of the register port,
+built from the RTL, and the chains and their order come from 2.0's own layout. Patterns are
+generated from each release's own netlist and scan definition, and those of 1.2 do not fit 2.0.
 
 Test access port
 ----------------
@@ -316,7 +362,8 @@ RTL package constant ``TAP_IDCODE`` and needs a new build of the block.
 From Test-Logic-Reset the IDCODE is read with ``tap_tms`` at 0, 1, 0 and 0 into Shift-DR, then 0
 (31 times) and 1 while its 32 bits shift out, and 1 and 0 through Update-DR back to
 Run-Test/Idle. With the manufacturer identity at 0 the read is one of the following, and a tester
-tells the releases apart by the version in the last four bits.
+tells 1.0 and 1.1 from the later releases by the version in the last four bits. The two speed grades
+read the same.
 
 .. list-table::
    :header-rows: 1
@@ -325,7 +372,7 @@ tells the releases apart by the version in the last four bits.
    * - Release
      - ``tap_tdo``, first bit first
      - Value
-   * - 1.2
+   * - 1.2 and 2.0
      - 1000 0000 0000 0000 1011 1010 1101 0100
      - 32'h2B5D_0001
    * - 1.0 and 1.1
@@ -447,11 +494,16 @@ third ``core_clk`` edge after it (two edges for the synchronizer and one for the
 the fourth when the first synchronizer stage resolves late. March C- then takes 6 x 129 = 774
 cycles on the two-port macros, while the checkpoint macro's 640 cycles run alongside, and the last
 read is compared two cycles later. Done therefore rises at the 779th ``core_clk`` edge after the
-start request, or the 780th, at most 917 ns later at 1,176 ps. It reaches the TAP through two
-``tck`` flops, and the fail flags and the register's done bit are taken one ``tck`` edge later. With
-``tck`` at 50 MHz the first read that shows done = 1 follows 46 cycles in Run-Test/Idle between the
-start and the read, in simulation at every phase of ``tck`` against ``core_clk`` that was tried. A
-wait of 47 cycles covers a late synchronizer as well.
+start request, or the 780th, at most 780 ns later at 1,000 ps. It reaches the TAP through two
+``tck`` flops, and the fail flags and the register's done bit are taken one ``tck`` edge later.
+
+With ``tck`` at 50 MHz, 780 ns is exactly 39 ``tck`` cycles, so done reaches the first ``tck`` flop
+at the 39th edge after the start request or at the 40th, depending on the phase of ``tck``. The
+first read that shows done = 1 then follows 39 or 40 cycles in Run-Test/Idle between the start and
+the read, and a wait of 41 cycles covers a late synchronizer as well. These counts are worked out
+from the cycles above, and the testbench's reads around the end of a run at both periods are given
+in the run record *Testbench for the 1 GHz clock*. At 1,176 ps (release 1.2) the first read with
+done = 1 followed 46 cycles in simulation, and a wait of 47 cycles serves both grades.
 
 A run is started and read as follows, from Test-Logic-Reset. The ``tap_tms`` and ``tap_tdi`` bits
 are listed in the order of the rising ``tck`` edges that sample them, and the ``tap_tdo`` bits in
@@ -508,7 +560,7 @@ the order in which the tester samples them on the same edges.
      - 0
    * - Wait
      - Run-Test/Idle
-     - 0 (47 times or more)
+     - 0 (41 times or more)
      - Any
      - 0
    * - Read
@@ -528,7 +580,7 @@ the order in which the tester samples them on the same edges.
      - 0
 
 The read is repeated until it shows done = 1 and running = 0, which it does at once when
-``core_clk`` runs at 1,176 ps. A slower ``core_clk`` lengthens the run in proportion. Each poll
+``core_clk`` runs at 1,000 ps. A slower ``core_clk`` lengthens the run in proportion. Each poll
 shifts in 0 as bit 0, because an Update-DR with bit 0 = 1 after a finished run starts a new one.
 
 A read with done = 1 always carries the finished run's fail bits, whenever it is taken. From a
@@ -572,6 +624,12 @@ Hand-off views
 is missing or empty, and then runs the check of each view and each check's runs on bad inputs.
 Each file is also a make target of its own, and a view is rebuilt only when the content of one of
 its inputs changes.
+
+Until release 2.0 is released, the views to hand off are those of release 1.2, built from its
+layout at 850 MHz, and every figure in this section is release 1.2's, or that of an earlier layout
+where the text names it. The views of 2.0 are built the same way from its own layout, with
+``core_clk`` at 1000 ps in the func and capture constraints and models, and its abstract must
+match 1.2's as given in `Drop-in for release 1.2`_.
 
 .. list-table::
    :header-rows: 1
@@ -640,7 +698,7 @@ source latency are the reference register's early and late clock arrival at that
 count from a second twin (``core_clk_out_budget``) with the two swapped, because the sign-off
 timer takes the reference pin's late arrival for an output's setup check and its early arrival
 for its hold check. Every exception that names the clock also names both twins. The arrivals on
-the final layout, from OpenSTA, are the following (ps, early and late).
+the final layout of release 1.1, from OpenSTA, are the following (ps, early and late).
 
 .. list-table::
    :header-rows: 1

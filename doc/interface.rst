@@ -13,7 +13,9 @@ Ports
 
 Each data input and output is registered next to its pin. Budgets count from the mean clock
 arrival at the port registers. An input budget is the time after the clock edge at which the input
-arrives, and an output budget is the time before the next edge by which the output is needed.
+arrives, and an output budget is the time before the next edge by which the output is needed. The
+budgets of the fetch and update ports are the same in ps at 1 GHz as they were at 850 MHz in
+release 1.2.
 
 Clocks and resets
 -----------------
@@ -31,7 +33,7 @@ Clocks and resets
      - in
      - 1
      - south
-     - Predictor clock, 850 MHz
+     - Predictor clock, 1 GHz
    * - ``core_rst_n``
      - in
      - 1
@@ -472,8 +474,9 @@ ignored. The reset values are those after a core reset.
      - [7:0]
      - RO
      - 0x02
-     - Revision, 0x02 in release 1.2, so that the register reads 0x4250_0A02. Releases 1.0 and
-       1.1 read 0x01 (0x4250_0A01), and software tells the releases apart by this byte.
+     - Revision, 0x02 from release 1.2, so that the register reads 0x4250_0A02. Releases 1.0 and
+       1.1 read 0x01 (0x4250_0A01), and software tells them from 1.2 by this byte. Release 2.0,
+       the 1 GHz grade of 1.2's function, reads 0x02 as well.
    * -
      -
      - [15:8]

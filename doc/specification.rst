@@ -5,13 +5,19 @@ Unst-BPU specification
 Unst-BPU is the conditional branch predictor of one core. It is a TAGE-SC-L predictor that takes one
 fetch block per cycle, predicts the two conditional slots of the block and trains on one resolved
 block per cycle. The top level ``unst_bpu`` is built flat in ASAP7 with 14 SRAM macros, and the
-predictor runs on ``core_clk`` at 850 MHz (1176 ps). The planned size is about 23,000 cells, and
+predictor runs on ``core_clk`` at 1 GHz (1000 ps). The planned size is about 23,000 cells, and
 the size figure of the sign-off limits is twice that (46,000), because synthesis settings alone
 move the count by half. Sign-off bounds the synthesized count at 1.5 times that figure (69,000).
 The plan first estimated 48,000 cells. The first synthesis with ten tagged tables, the largest
 count allowed, gave 22,912, because most of the state sits in the macros, so the planned size was
 corrected to that count. No logic was added or removed to meet either figure. The block has full
 scan, a March C- memory BIST and an IEEE 1149.1 TAP.
+
+This is release 2.0, the 1 GHz speed grade of release 1.2's function. It is built again from the
+RTL with new base layers and drops into the place of release 1.2, which runs at 850 MHz
+(1176 ps), with the same outline, pins and cycles (see `Speed grades`_). Release 2.0 has not yet
+been placed and routed to sign-off, so every measured figure of the layout in this document is
+that of release 1.2 and is marked so.
 
 A prediction combines ten tagged tables of geometric history length, a bimodal base table, a
 statistical corrector with two weight tables and a 16-entry loop predictor. History is updated
@@ -616,7 +622,7 @@ the write port and reads on the read port. In an element that reads and writes, 
 one cycle and written in the next, while address a+1 is read. Each element therefore takes
 128 + 1 = 129 cycles, and the two-port run takes 6 x 129 = 774 cycles. The checkpoint macro has its
 own sequencer over 64 rows, one operation per cycle, and takes 64 x 10 = 640 cycles in parallel. A
-run is done when both sequencers have finished, about 780 ``core_clk`` cycles (0.92 us) after the
+run is done when both sequencers have finished, about 780 ``core_clk`` cycles (0.78 us) after the
 start reaches the core. The last element leaves all words zero.
 
 Each macro has a comparator, which checks all read bits against the expected value in the cycle the
@@ -713,7 +719,8 @@ register has 4 bits and captures 4'b0101. Test-Logic-Reset selects IDCODE.
 
 Any other code selects BYPASS. The IDCODE holds version 2, part number 0xB5D0 and bit 0 = 1, with
 the manufacturer field 0 until chip integration sets it. Releases 1.0 and 1.1 hold version 1, so a
-tester tells the releases apart by bits [31:28].
+tester tells them from 1.2 by bits [31:28]. Release 2.0 keeps the IDCODE of 1.2, because it names
+the function and its revision, not the speed grade.
 
 The start crosses into ``core_clk`` as a request level through a two-flop synchronizer, and the
 controller starts on its rising edge. The synchronized request is echoed back to ``tck`` through
@@ -786,6 +793,13 @@ registers are the following.
    :start-after: .. begin register table
    :end-before: .. end register table
 
+The CONTROL bits are held in one ``core_clk`` register of the core side of the port
+(``u_regport_core``), where ``alloc_disable`` sits beside ``sc_enable`` and ``loop_enable``. A
+CONTROL write loads the three bits from bits 0, 1 and 3 of the command data that the pin side holds
+(``u_regport_port.cmd_wdata``) in the core cycle that makes the access, and a core reset sets them
+to their reset values. ``alloc_disable`` gates the allocation field at the output of the U1
+register (see `Training`_).
+
 
 Clocks, modes and resets
 ========================
@@ -808,7 +822,7 @@ and the registers, ``port_clk`` the pin side of the register port, and ``tck`` t
    * - func
      - 0
      - 0
-     - 1176 ps
+     - 1000 ps
      - 10 ns
      - 20 ns
    * - shift
@@ -820,7 +834,7 @@ and the registers, ``port_clk`` the pin side of the register port, and ``tck`` t
    * - capture
      - 1
      - 0
-     - 1176 ps
+     - 1000 ps
      - 10 ns
      - 20 ns
 
@@ -875,13 +889,16 @@ own: ``rclk`` is enabled by the read enable, ``wclk`` by the write enable and th
 Floorplan and clocking
 ======================
 
+The rules below are those of release 2.0. The figures of the layout are those of release 1.2, whose
+base layers are those of release 1.1, built for 850 MHz, until 2.0 has a layout of its own.
+
 Die size
 --------
 
-The die is a rectangle near 1.6:1 with the long edge north. The core is sized from the synthesized
-netlist at a starting utilization of 53% (cells and macros over the core area), with every flop
-counted at the area of its scan twin, and a margin of 1.08 um (four rows, twenty sites) surrounds
-it.
+The die is a rectangle near 1.6:1 with the long edge north. It was sized for release 1.1 from the
+synthesized netlist at a starting utilization of 53% (cells and macros over the core area), with
+every flop counted at the area of its scan twin, and a margin of 1.08 um (four rows, twenty sites)
+surrounds the core.
 
 .. list-table::
    :header-rows: 1
@@ -904,8 +921,16 @@ The core comes to 160.326 by 100.170 um and the die to 162.486 by 102.330 um (1.
 16,627 um\ :sup:`2` against the limit of 16,700 um\ :sup:`2` that the outline at 53% sets. The
 plan's first estimate of 48,000 cells gave a die of 182 by 114 um, and the corrected size of
 about 23,000 cells gives this one. After the spare cells, the clock trees, timing repair and hold
-cells the layout holds 27,358 cells besides macros, taps and fill (3,741 um\ :sup:`2`), 464 of them
-spares, and the placed cells and taps take 56.3% of the core.
+cells the layout of release 1.2 holds 27,358 cells besides macros, taps and fill
+(3,741 um\ :sup:`2`), 464 of them spares, and the placed cells and taps take 56.3% of the core.
+
+From release 2.0 the die and core are fixed inputs of the floorplan and are no longer derived from
+the netlist. A netlist built for a 15% shorter period moves by more than the 0.5 points of
+utilization that the floorplan check allowed until then, and a die derived from it would move the
+pins, the M7 bands and the bump alignment. The floorplan check compares the outline, the pins and their order on each edge,
+the M7 bands and the supply mesh with those of release 1.1. The starting utilization is then a
+result, which the floorplan reports against 53%. Area recovery off the critical paths holds it
+near 53%, and growth beyond 55% must be explained in the run record of the layout.
 
 Macros and channels
 -------------------
@@ -1011,9 +1036,9 @@ The power grid has these layers.
 The M9 straps are the block's supply pins. The vias from M6 to M7 and from M8 to M9 are set at cut
 pitches of 0.078 and 0.114 um, because the default via arrays break the kit's cut spacing. Long M8
 and M9 edges need 1 um of spacing, so the mesh is made of a few wide straps. Most of the static
-drop is taken in this mesh between the bumps and the macro row, which draws 26 mW in the south of
-the die, so the straps are as wide as the rules allow on M8 and as wide on M9 as still leaves two
-straps of each net under every bump pad (see the record *Closure with margin*).
+drop is taken in this mesh between the bumps and the macro row, which draws 30.7 mW in the south of
+the die (26 mW at 850 MHz), so the straps are as wide as the rules allow on M8 and as wide on M9 as
+still leaves two straps of each net under every bump pad (see the record *Closure with margin*).
 
 Bumps sit on a 50 um grid over the block, VDD and VSS alternating in a checkerboard, which is the
 stricter reading of a 50 um pitch. The grid is centred on the die with as few bumps as that pitch
@@ -1026,13 +1051,18 @@ the block, stated in *Unst-BPU integration notes*.
 
 Static IR is limited to 3% of the supply per rail at 1.25 times the higher of two loads (sustained
 prediction and update, or BIST on all macros). Static drop scales with current, so this is 2.4% at
-the load itself, 15.1 mV of the 0.63 V supply at the slow corner. Macro power is taken as 2.0 mW per
-two-port macro and 3.0 mW for the checkpoint macro, 29.0 mW in all. The kit's macro views carry
-placeholder clock-pin energies of about 2.3 mW per clock pin at 850 MHz, which would add to that
-figure, so sign-off reads macro views with the power tables removed and the timing unchanged, made
-at build time by a committed script. An early estimate on the placed design, with these bumps and
-the logic at an assumed activity of 0.2, gave a drop under 1% on each rail. Both loads are
-computed from the full layout.
+the load itself, 15.1 mV of the 0.63 V supply at the slow corner. Macro power is dynamic, so it is
+scaled with the clock from the 850 MHz figures of 2.0 mW per two-port macro and 3.0 mW for the
+checkpoint macro. At 1 GHz that gives 2.36 and 3.53 mW, 34.2 mW in all (29.0 mW at 850 MHz). The
+kit's macro views carry placeholder clock-pin energies of about 2.7 mW per clock pin at 1 GHz, which
+would add to that figure, so sign-off reads macro views with the power tables removed and the
+timing unchanged, made at build time by a committed script. Both loads are computed from the full
+layout.
+
+At 850 MHz the layout of release 1.2 read 1.81% at the higher load, sustained traffic (*Power and
+static IR on both loads*). Scaled by 1000/850 as if all of that load were dynamic, it would read
+2.13%, under the limit of 2.4% by 0.27 points, before any cell that 2.0 adds. The drop of 2.0 is
+therefore judged again on its own layout with the scaled macro power.
 
 Macro clock lead
 ----------------
@@ -1071,7 +1101,7 @@ In shift mode ``port_clk`` and ``core_clk`` come from one source and are timed t
 registers is within 10 ps of that of ``core_clk`` at the slow corner. The ``tck`` tree has none,
 since shift mode keeps ``tck`` apart.
 
-The final layout, on extracted wires, gives these figures.
+The final layout of release 1.2, on extracted wires, gives these figures.
 
 .. list-table::
    :header-rows: 1
@@ -1126,31 +1156,33 @@ Release 1.0 had no spare cells, so any later logic fix would have cost every mas
 puts spare gates and flops into the base layers, so that a fix can be made in the metal layers
 alone, and keeps the RTL, synthesis and the floorplan as they were. The spares are placed by a
 layout stage of their own after the first global placement, into space that would otherwise hold
-fill, so the starting utilization of 53% is still computed on the synthesized netlist and the die
-does not grow.
+fill, so the starting utilization is computed on the synthesized netlist alone.
 
 The spares stand in clusters on a lattice over the core. The core is split into 8 by 5 tiles of
 about 20 um, and each tile's centre is a cluster point. A point that falls on a macro or its halo
 moves to the nearest row, which puts two clusters into every channel of the macro row, and a moved
 point within half a pitch of another cluster is dropped, which leaves 38 clusters. The stage stops
 if any row site lies more than 15 um in a straight line from a cluster's centre, so the figure
-holds for every legal placement of the logic. In the final layout the farthest logic cell lies
-14.2 um from its nearest cluster (20.1 um as a route runs).
+holds for every legal placement of the logic. In the final layout of release 1.2 the farthest
+logic cell lies 14.2 um from its nearest cluster (20.1 um as a route runs).
 
 Each cluster holds one each of INVx1, BUFx4f, NAND2x1, NOR2x1, AND2x2, OR2x2, AOI21x1, OAI21x1,
-AO22x1 and XOR2x1, one SDFHx1 scan flop and a TIELOx1, all LVT. The kit has no MUX2, so the AO22
-serves for one, and the buffer is x4 because a fix takes it to repeat a long net. The 380 gates
-come to 1.68% of the 22,607 synthesized cells. The plan asked for about 1%. A lattice of 7 by 4
-tiles would give 27 clusters and 1.19%, but would leave row sites up to 17.0 um from a cluster, so
-we keep the 15 um reach and the larger share. Four more ``port_clk`` scan flops, each with its own tie cell, stand beside the
-register port's pin registers on the west edge, within 0.7 um of the nearest of them.
+AO22x1 and XOR2x1, one SDFHx1 scan flop and its TIELOx1 tie cells, all LVT. The kit has no MUX2, so
+the AO22 serves for one, and the buffer is x4 because a fix takes it to repeat a long net. The 380
+gates come to 1.68% of the 22,607 synthesized cells. The plan asked for about 1%. A lattice of 7 by
+4 tiles would give 27 clusters and 1.19%, but would leave row sites up to 17.0 um from a cluster, so
+we keep the 15 um reach and the larger share. Four more ``port_clk`` scan flops, each with its own
+tie cell, stand beside the register port's pin registers on the west edge, within 0.7 um of the
+nearest of them.
 
-Every gate input and every spare flop's D is tied low by the cluster's tie cell, and the gate
-outputs are left open. Gates, tie cells and tie nets are ``dont_touch``. The flops are not,
+Every gate input and every spare flop's D is tied low by a tie cell of its cluster, and the gate
+outputs are left open. From release 2.0 a tie cell drives at most 8 inputs, so each cluster, with
+23 inputs, takes at least three. The one tie cell of each cluster in the layout of release 1.1
+drove up to 23. Gates, tie cells and tie nets are ``dont_touch``. The flops are not,
 because the clock tree builder must drive them: a cluster flop takes ``core_clk`` and a port flop
 ``port_clk`` from the tree, and the flops are stitched into the scan chains in placement order.
 Every spare is fixed in place. Instances are named by cluster and kind (``spare_c05_nand2``,
-``spare_p1_flop``), and *Unst-BPU spare cells* lists each with its cell, place, orientation and
+``spare_c05_flop``), and *Unst-BPU spare cells* lists each with its cell, place, orientation and
 clock domain. That table is generated from the final layout, and the hand-off checks keep it equal
 to the layout.
 
@@ -1159,70 +1191,43 @@ placement, clock trees and their repair, global and detailed routing, the timing
 compares the database with it before saving and stops if a spare is missing, has another master,
 moved or turned, or is wired differently.
 
-The grid was sized against the first change planned for it, the ``alloc_disable`` bit of CONTROL.
-A dry run maps that change onto the netlist and spare table of the final layout, cell by cell,
-and judges each spare by its distance, the slew of its nets and the estimated setup slack of the
-paths through it. The run record *Dry run of CONTROL[3] alloc_disable and the 1.2 identity* gives the
-result.
+The grid of release 1.1 was sized against the first change planned for it, the ``alloc_disable``
+bit of CONTROL, which release 1.2 then made in the metal layers alone. A dry run mapped that change
+onto the netlist and spare table of 1.1's final layout, cell by cell, and judged each spare by its
+distance, the slew of its nets and the estimated setup slack of the paths through it. The run
+record *Dry run of CONTROL[3] alloc_disable and the 1.2 identity* gives the result.
 
 Rebuilding the layout
 ---------------------
 
-Routed databases are not kept, so a metal-only change starts from a rebuild of the released
-layout, which must equal it in every base layer. Every layout stage runs at a fixed thread count
-(four), and a rebuild from a clean checkout repeats the final DEF byte for byte. The base layers
-of each release (every component with its master, orientation and place, fill and taps included,
-the rows and pins, and the shapes on M1, M8 and M9) are kept as a digest of SHA-256 sums by row
-and by band, generated from the final layout, and ``make signoff`` compares the rebuilt layout with
-it. The vias that a signal route drops onto a cell pin belong to the route from M2 up and are not
-part of the digest.
+Routed databases are not kept, so an older release is rebuilt from its commit when it is needed.
+Every layout stage runs at a fixed thread count (four), and a rebuild from a clean checkout repeats
+the final DEF byte for byte.
 
-Release 1.2
------------
+Release 1.2 added CONTROL[3] (``alloc_disable``) and a revision of its own in the ID register and
+the IDCODE to the layout of release 1.1, in the metal layers alone, and no cell was added, moved,
+resized or removed. Its build started from a rebuild of 1.1 and stopped unless that rebuild equalled
+1.1's base-layer digest, SHA-256 sums by row and by band of every component with its master,
+orientation and place, the rows and pins, and the shapes on M1, M8 and M9. The run records *Dry run
+of CONTROL[3] alloc_disable and the 1.2 identity* and *Release 1.2 change record* give how it was
+made. Release 2.0 builds the same function from the RTL with new base layers.
 
-Release 1.2 adds CONTROL[3] (``alloc_disable``) and a revision of its own in the ID register and
-the IDCODE (`Register map`_, `Test access port`_). It is made in the metal layers alone on the
-layout of release 1.1. Spare cells are reconnected and the wires and vias from M2 up are rerouted,
-and no cell is added, moved, resized or removed. The change starts from a rebuild of 1.1 and is
-not made unless the rebuild equals the base-layer digest of 1.1. Sign-off then checks that the 1.2
-layout keeps the cells, pins and outline and the M1, M8 and M9 shapes of that rebuild. The V1 vias
-that the change lands on the M1 pins it reconnects are the one exception, since each lies within
-its pin, and a comparison of the two GDS files shows the M1 mask unchanged.
-
-The CONTROL[3] logic and the identity bits sit in spare cells of the base layers of 1.1.
-
-* CONTROL[3]. Bit 3 of the write data is registered at the pins in a ``port_clk`` spare flop and
-  held with the other command bits while the request crosses into ``core_clk``. Its path from the
-  pin passes a spare buffer at the pin and a second one as a hold delay, as the other pin registers
-  have hold buffers of their own. The control bit
-  itself is a ``core_clk`` spare flop, cleared by a core reset and read back into bit 3 of the read
-  data through spare gates. Spare gates on the outputs of the eight U1 register flops that hold the
-  two slots' alloc fields read them as zero while the bit is set. The control net runs from the
-  register port to the update logic, so spare buffers repeat it.
-* Identity. Spare gates on the D pins of read data bits 1:0 load the new revision on an ID read,
-  and gates on the D pins of IDCODE register bits 29:28 load the new version at Capture-DR. These
-  two IDCODE flops also exchange the nets on their set and reset pins, so that a TAP reset leaves
-  the new version in the register.
-
-The two spare flops keep their places on the scan chains. In the 1.2 RTL the two new registers
-carry the spares' instance names (``spare_p1_flop`` for the write data bit and ``spare_c30_flop``
-for CONTROL[3]), so that equivalence pairs the layout with the RTL register by register. The change is given cell by cell in the
-change description *CONTROL[3] alloc_disable and the 1.2 identity*. Its dry run on the final 1.1
-layout, the run record *Dry run of CONTROL[3] alloc_disable and the 1.2 identity*, maps every cell onto a spare within
-reach. The spares that the change takes and the figures of the 1.2 layout are given in the run
-record *Release 1.2 change record*. The other figures of the final layout in this document are
-those of release 1.1.
+Releases 1.1 and 1.2 stay buildable from the repository's history. ``make release_rebuild`` exports
+the commit of release 1.2 into the build tree, rebuilds 1.1 and 1.2 there, and compares the
+synthesized and final netlists, the DEFs and every GDS layer of both with a digest of those
+results. The digest was made at 1.2's commit and is committed with its generator. ``make signoff``
+runs the rebuild after the sign-off of 2.0.
 
 Timing budget
 -------------
 
-At the slow corner the period is 1176 ps less 35 ps of setup uncertainty, 1141 ps, with 5% OCV on
+At the slow corner the period is 1000 ps less 35 ps of setup uncertainty, 965 ps, with 5% OCV on
 cells and nets and 10% on the macros, whose views are typical only. A path that ends at a macro pin
-also loses the planned 70 ps lead and the derated 55 ps setup, so it has 1016 ps. A path that
-starts at a macro gains the lead, and its 218 ps read, 240 ps derated, ends 170 ps after the edge.
-The estimates below are the logic delays with OCV added, so all figures are estimates. The lead as
-built is 100 to 119 ps at the slow corner (see Clock trees), so P1 and U2 lose up to 49 ps more
-than the table shows, which their margins cover.
+also loses the planned 70 ps lead and the derated 55 ps setup, so it has 840 ps. A path that starts
+at a macro gains the lead, and its 218 ps read, 240 ps derated, ends 170 ps after the edge. The
+estimates below are the planned logic delays with OCV added, the same as for 1176 ps, so all
+figures are estimates. The lead as built in release 1.2 is 100 to 119 ps at the slow corner (see
+Clock trees), so P1 and U2 lose up to 49 ps more than the table shows.
 
 .. list-table::
    :header-rows: 1
@@ -1235,44 +1240,129 @@ than the table shows, which their margins cover.
      - Margin
    * - P0
      - Fold, path and pointer update at acceptance, from registers
-     - 1141 ps
+     - 965 ps
      - 473 ps
-     - 668 ps
+     - 492 ps
    * - P1
      - Hash to macro read address
-     - 1016 ps
+     - 840 ps
      - 473 ps
-     - 543 ps
+     - 367 ps
    * - P2
      - Macro read, entry select, tag compare
-     - 1141 ps
+     - 965 ps
      - 170 + 296 ps
-     - 675 ps
+     - 499 ps
    * - P3
      - Pick, loop override, corrector sum and threshold, metadata
-     - 1141 ps
+     - 965 ps
      - 840 ps
-     - 301 ps
+     - 125 ps
    * - R2
      - Checkpoint read to restored folds
-     - 1141 ps
+     - 965 ps
      - 170 + 454 ps
-     - 517 ps
+     - 341 ps
    * - U2
      - Write registers to macro pins
-     - 1016 ps
+     - 840 ps
      - 315 ps
-     - 701 ps
+     - 525 ps
 
-P3 is the critical stage. Two paths start at an input pin and end inside the block, so they have only
-what the port budget leaves (*Unst-BPU interface*, section Ports). These are ``fetch_req_valid`` to
-the acceptance enables of the history, ring and fetch registers in P0 (671 ps), and ``upd_valid`` and
-``upd_redirect`` to the squash of the blocks in flight and the ready registers in R0 (491 ps).
-Their delays come from the first synthesis.
+P3 is the critical stage of the plan. The first synthesis, made at 1176 ps with ideal clocks and no
+wire load (*Synthesis at the slow corner*), found longer paths than these estimates. Less the
+176.5 ps by which the period shrinks, its slacks leave three paths short before any wire: U2 from
+the BIST select ``u_mbist.running`` to the macros' write data (-43.5 ps), the U1 loop table update
+from ``upd_valid`` (-17.5 ps), and P1 from ``u_mbist.running`` to the macros' read enables
+(-4.5 ps). The measured baseline at 1000 ps and its closure plan are in the run record *Baseline at
+1 GHz*.
+
+Some paths start at an input pin and end inside the block, so they have only what the port budget
+leaves (*Unst-BPU interface*, section Ports). The budgets stay in ps from release 1.2, so these
+paths take the whole cut of the period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Path
+     - Input at
+     - Left at 1176 ps
+     - Left at 1000 ps
+   * - ``fetch_req_valid`` to the acceptance enables of the history, ring and fetch registers in P0
+     - 470 ps
+     - 671 ps
+     - 495 ps
+   * - ``upd_valid`` and ``upd_redirect`` to the squash of the blocks in flight and the ready
+       registers in R0
+     - 650 ps
+     - 491 ps
+     - 315 ps
+
+The times left are after the setup uncertainty. Without it an update input leaves 350 ps inside
+the block, against 526 ps at 1176 ps. The path from ``fetch_req_valid`` to the fold pointer has
+415 ps of logic, and its slack at the first synthesis, 249 ps before any wire, comes to 72.5 ps at
+1000 ps. The path from ``core_rst_n`` through
+its gate to ``upd_ready`` is bounded by the period as well. It had 172.5 ps to spare in capture on
+release 1.1 and comes to about -4 ps at 1000 ps.
+
+Synthesis and the layout's repairs may use SLVT cells where a path needs them, up to 28% of the
+cells. Release 1.2 used 0.01%.
 
 The gate after placement is slack, not delay. WNS at the slow corner, with scan flops, clock gates,
 OCV, uncertainty, the macro derate and the macro clock lead modelled, must be within 5% of the period
-(-59 ps). A path that misses it is moved in the RTL before layout work goes on.
+(-50 ps). A path that misses it is moved in the RTL before layout work goes on.
+
+Speed grades
+============
+
+Release 2.0 is the 1 GHz speed grade of release 1.2's function. It is built again from the same RTL
+with new base layers, and it drops into 1.2's place on the chip. Everything that the fetch unit, the
+retire side, software and the chip's floorplan see stays as in 1.2:
+
+* Function and cycles. The ports, the register map with CONTROL[3], the pipeline from P0 to P4, the
+  restart three cycles after a redirect, one block per cycle on each side, and the fixed lag of the
+  history.
+* Identity. The ID register reads 0x4250_0A02 and the IDCODE 32'h2B5D_0001, as in 1.2.
+* Outline. The die of 162.486 by 102.330 um (at most 16,700 um\ :sup:`2`), the pins with their
+  order and places, the 16 free M7 bands, the alignment under the bump array and the pitch of the
+  supply mesh. Obstructions inside the block may differ.
+* Constraints other than the core period. ``core_clk`` in shift (10 ns), ``port_clk`` (10 ns) and
+  ``tck`` (20 ns), the uncertainty of 35 ps for setup and 8 ps for hold, 5% OCV, the 10% macro
+  derate, the SS and FF corners, and every port budget.
+
+What differs is the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Release 1.2
+     - Release 2.0
+   * - ``core_clk`` in func and capture
+     - 1176 ps (850 MHz)
+     - 1000 ps (1 GHz)
+   * - Time left inside the block after an update input
+     - 526 ps
+     - 350 ps
+   * - Macro power, two-port and checkpoint macro
+     - 2.0 and 3.0 mW
+     - 2.36 and 3.53 mW
+   * - SLVT share
+     - at most 28% of cells (0.01% used)
+     - at most 28% of cells, as paths need
+   * - Inputs per tie cell
+     - up to 23 on the spare ties
+     - at most 8
+   * - Die and core
+     - derived from 1.1's netlist at 53%
+     - fixed at 1.1's, with the starting utilization reported against 53% and growth beyond 55%
+       explained
+
+The ID register and the IDCODE name the function and its revision, not the speed grade, so both
+grades read the same through the register port and the TAP. The chip tells the grades apart by
+its own identity and test program.
 
 
 Refinements of the architecture
@@ -1324,5 +1414,7 @@ synchronized reset). It changed once since, at commit 2219ec7, after a simulatio
 read of the BIST register could pair done with cleared fail flags (`Test access port`_). The bench
 run ``test=bist_read``, added with the change, fails on the earlier TAP. Releases 1.0 and 1.1
 carry that RTL, and 1.1 changes only the layout. Release 1.2 adds CONTROL[3] and its own identity
-to it, on the layout of 1.1 changed in metal only (`Release 1.2`_). A later RTL change needs a
-reason from a report, a review finding or a failing test.
+to it, on the layout of 1.1 changed in metal only (`Rebuilding the layout`_). Release 2.0 carries
+1.2's RTL, with CONTROL[3] and the identity written into the RTL itself, and starts with no change
+for timing. A later RTL change, one for timing at 1 GHz included, needs a reason from a report, a
+review finding or a failing test.
