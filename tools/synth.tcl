@@ -46,9 +46,12 @@ foreach sdc $sdc_files {
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
 
 # build
-# A late derate 5% above the SDC's leaves room for what placement and the clock tree lose. High
-# effort also builds at medium effort and keeps the better netlist.
-set_layout_estimate -figures {derate 0.05}
+# A late derate 5% above the SDC's leaves room for what placement and the clock tree lose. The
+# derate lengthens only paths between registers, so we also aim at 97% of the period, which keeps
+# 30 ps on the paths from the port budgets too. At 1000 ps the update inputs into the loop table
+# met the synthesis estimate by 1 ps and missed by 31 ps after placement. High effort also builds
+# at medium effort and keeps the better netlist.
+set_layout_estimate -figures {derate 0.05 aim 0.97}
 synthesize -effort high -stages $out/stages
 
 # reports
