@@ -38,6 +38,11 @@ set_dont_touch $trst_buffer
 estimate_parasitics -placement
 repair_design
 
+# Setup repair keeps 15 ps in hand for the clock tree, which may leave a register up to half its
+# 30 ps skew bound early against the mean arrival that the port budgets count from. The repair adds
+# its own allowance for the wires to come. Hold waits for the built tree.
+repair_timing -setup -setup_margin 15
+
 detailed_placement
 improve_placement
 optimize_mirroring

@@ -56,10 +56,11 @@ proc flow_settings {} {
     set_routing_layers -signal M2-M7 -clock M4-M7
   }
 
-  # Repairs keep to LVT, as synthesis does for all but its late paths. Left
-  # free, they turn most cells into RVT to save leakage, and the netlist then
-  # needs libraries that synthesis and equivalence do not read.
-  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DLL* *_ASAP7_75t_R *_ASAP7_75t_SL}
+  # Repairs take LVT and SLVT, as synthesis does. Left free, they turn most
+  # cells into RVT to save leakage, and the netlist then needs libraries that
+  # synthesis and equivalence do not read. SLVT is kept to the late paths by
+  # the setup repair, and the SLVT share is checked on the placed netlist.
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DLL* *_ASAP7_75t_R}
 }
 
 # Load the previous stage, or the netlist for the first one. Behind the clock
