@@ -43,9 +43,9 @@ path_compare:
 
 CLEAN_DIRS += $(REPORTS_DIR)
 
-# Worst setup and hold slack through every existing pin that a metal change drives and into the D
+# Worst setup and hold slack through every existing pin that the 1.2 change drives and into the D
 # pins of its spare flops, in each mode at every corner, from the change's sign-off run
-CHANGE_SLACK_SIGNOFF ?= $(ECO_SIGNOFF_OUT)
+CHANGE_SLACK_SIGNOFF ?= build/signoff/unst_bpu_1_2
 CHANGE_SLACK_CONNECTIONS ?= build/eco/plan/connections.tsv
 
 .PHONY: change_slack_report
@@ -63,3 +63,79 @@ change_slack_report:
 		sed "s/^/$$mode\t$$corner\t/" $(REPORTS_DIR)/change_slack/$${mode}_$$corner.tsv >> $(REPORTS_DIR)/change_slack.tsv; \
 	done; done
 	@echo "change_slack: $$(wc -l < $(REPORTS_DIR)/change_slack.tsv) rows in $(REPORTS_DIR)/change_slack.tsv"
+
+# Setup slack by path group, the worst endpoints and hold of a placed design, in func and capture,
+# for the speed grade record. SPEED_RELEASE_SIGNOFF names the sign-off run of an older release and
+# SPEED_RELEASE_PLACED its placed database, which are timed in the same groups with the constraints
+# of SPEED_RELEASE_COMMIT. SPEED_MORE_RUNS puts the folders of other layouts first in the tables, as
+# --run NAME FOLDER.
+SPEED_STAGE ?= detail_place
+SPEED_NAME ?= $(SPEED_STAGE)
+SPEED_OUT ?= $(REPORTS_DIR)/speed
+SPEED_MODES := func capture
+SPEED_RELEASE_SIGNOFF ?=
+SPEED_RELEASE_PLACED ?=
+SPEED_RELEASE_COMMIT ?= 1020255
+SPEED_MORE_RUNS ?=
+
+# $(call speed_placed,DATABASE,SDC_DIR,OUT_DIR) times a layout database in each mode
+speed_placed = for mode in $(SPEED_MODES); do \
+		mkdir -p $(3)/$$mode; \
+		$(PNR_ENV) SPEED_DB=$(1) SPEED_SDC=$(2)/$$mode.sdc SPEED_OUT=$(3)/$$mode \
+			$(PNR) flow/scripts/speed_report.tcl > $(3)/$$mode/speed_report.log 2>&1 \
+			|| { tail -5 $(3)/$$mode/speed_report.log; exit 1; }; \
+		grep "^speed_report" $(3)/$$mode/speed_report.log; \
+	done
+
+.PHONY: speed_report
+speed_report: $(PNR_DIR)/$(SPEED_STAGE).odb
+	@$(call speed_placed,$(PNR_DIR)/$(SPEED_STAGE).odb,constraints,$(SPEED_OUT))
+	@if [ -n "$(SPEED_RELEASE_SIGNOFF)$(SPEED_RELEASE_PLACED)" ]; then \
+		mkdir -p $(SPEED_OUT)/release/constraints; \
+		for mode in $(SPEED_MODES); do \
+			git show $(SPEED_RELEASE_COMMIT):constraints/$$mode.sdc > $(SPEED_OUT)/release/constraints/$$mode.sdc || exit 1; \
+		done; \
+	fi
+	@if [ -n "$(SPEED_RELEASE_SIGNOFF)" ]; then \
+		test -f $(SPEED_RELEASE_SIGNOFF)/layout/final.odb || { echo "speed_report: no sign-off layout in $(SPEED_RELEASE_SIGNOFF)"; exit 1; }; \
+		for mode in $(SPEED_MODES); do \
+			( cd $(SPEED_OUT)/release && SIGNOFF_DIR=$(abspath $(SPEED_RELEASE_SIGNOFF)) MODE=$$mode CORNER=SS \
+				VIEWS_DIR=$(abspath build/views) SPEED_OUT=$$mode \
+				$(REPORT_TIMER) $(CURDIR)/flow/scripts/speed_report.tcl > $$mode.log 2>&1 ) \
+				|| { tail -5 $(SPEED_OUT)/release/$$mode.log; exit 1; }; \
+			grep "^speed_report" $(SPEED_OUT)/release/$$mode.log; \
+		done; \
+	fi
+	@if [ -n "$(SPEED_RELEASE_PLACED)" ]; then \
+		test -f $(SPEED_RELEASE_PLACED) || { echo "speed_report: $(SPEED_RELEASE_PLACED) is missing"; exit 1; }; \
+		$(call speed_placed,$(SPEED_RELEASE_PLACED),$(SPEED_OUT)/release/constraints,$(SPEED_OUT)/release_placed); \
+	fi
+	@python3 flow/scripts/speed_tables.py $(SPEED_MORE_RUNS) --run "$(SPEED_NAME)" $(SPEED_OUT) \
+		$(if $(SPEED_RELEASE_PLACED),--release-placed $(SPEED_OUT)/release_placed) \
+		$(if $(SPEED_RELEASE_SIGNOFF),--release $(SPEED_OUT)/release) > $(SPEED_OUT)/tables.rst
+	@echo "speed_report: tables in $(SPEED_OUT)/tables.rst"
+
+# Static drop of a placed design, split by layer group as ir_breakdown does, before there is a
+# routed layout for sign-off's power and ir checks. A sign-off power run on the placed DEF
+# (-D def=build/pnr/detail_place.def) simulates the workload and writes the pin activities to
+# activity/activity.tcl before its extraction stops on the unrouted nets. SPEED_ACTIVITY names
+# that file. The macros draw the 1 GHz figures of the locked limits.
+SPEED_ACTIVITY ?=
+SPEED_IR_OUT ?= $(REPORTS_DIR)/ir_placed
+SPEED_MACRO_MW := fakeregfile_128x64 2.36 fakeram7_64x256 3.53
+
+.PHONY: speed_ir
+speed_ir: $(PNR_DIR)/$(SPEED_STAGE).odb
+	@test -f "$(SPEED_ACTIVITY)" || { echo "speed_ir: no activity file '$(SPEED_ACTIVITY)'"; exit 1; }
+	@mkdir -p $(SPEED_IR_OUT)
+	@$(PNR_ENV) POWER_DB=$(PNR_DIR)/$(SPEED_STAGE).odb POWER_ACTIVITY=$(SPEED_ACTIVITY) \
+		POWER_OUT=$(SPEED_IR_OUT)/instances.tsv $(PNR) flow/scripts/placed_power.tcl > $(SPEED_IR_OUT)/power.log 2>&1 \
+		|| { tail -5 $(SPEED_IR_OUT)/power.log; exit 1; }
+	@grep "^placed_power" $(SPEED_IR_OUT)/power.log
+	@for net in VDD VSS; do \
+		PLATFORM_DIR=$(PLATFORM_DIR) IR_NET=$$net IR_POWER=$(SPEED_IR_OUT)/instances.tsv IR_BUMPS=$(IR_BUMPS) \
+		IR_DB=$(PNR_DIR)/$(SPEED_STAGE).odb IR_OUT=$(SPEED_IR_OUT) IR_MACRO_MW="$(SPEED_MACRO_MW)" \
+		$(PNR) flow/scripts/ir_breakdown.tcl > $(SPEED_IR_OUT)/$$net.log 2>&1 \
+		|| { tail -5 $(SPEED_IR_OUT)/$$net.log; exit 1; }; \
+		echo "$$net:"; cat $(SPEED_IR_OUT)/$$net.txt; \
+	done

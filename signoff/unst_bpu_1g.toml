@@ -7,9 +7,11 @@ design = "design.json"
 # workload run is the higher of the two; -D load=test=bist -D window_start=bist_start_ns
 # -D window_end=bist_end_ns gives the other. The bump feed points are those of the block's
 # placement rule under the chip's bump array; -D bumps=build/bumps/shift_x.toml (or shift_y,
-# shift_xy, from make bumps_shifted) moves the array by half a pitch.
+# shift_xy, from make bumps_shifted) moves the array by half a pitch. -D def=build/pnr/detail_place.def
+# points the layout checks at the placed design.
 [vars]
 bumps = "signoff/bumps.toml"
+def = "build/pnr/final.def"
 load = "test=workload,seed=1"
 window_start = "workload_start_ns"
 window_end = "workload_end_ns"
@@ -21,7 +23,7 @@ to_ns = "$window_end"
 
 [files]
 synth = "build/syn/unst_bpu.v"
-def = "build/pnr/final.def"
+def = "$def"
 gds = "build/pnr/final.gds"
 
 # Modes
