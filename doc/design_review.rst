@@ -350,8 +350,9 @@ planned.
      - serious
      - A digest of 1.2's results, made at 1.2's commit, is committed with its generator, and
        ``make signoff`` rebuilds 1.1 and 1.2 from that commit and compares them with it.
-     - ``make release_rebuild``, seen to fail on a changed file and on a clone without the history
-       (release record of 2.0, planned)
+     - ``make release_rebuild``, passed from a clean clone after the main line moved, and seen to
+       fail on a changed file and on a clone without the history (run record *Rebuild of releases
+       1.1 and 1.2*)
 
 Review of release 1.2
 ---------------------

@@ -29,3 +29,4 @@ record_c190595,metal_change,110.0,0,13.8,0,0,3741.3,sign-off (whole run with --r
 release_1.2,metal_change,110.0,0,13.8,0,0,3741.3,sign-off (release run of 1.1 and 1.2 from a clean checkout of 1020255: SIGNOFF PASS for both),release_1.2.rst
 speed_1g_run1,detail_place,-31.1,-3635.8,3.3,,,3572.1,flow (1000 ps with 1.2's settings on 77b1770; ideal clocks),speed_1g.rst
 speed_1g_run2,detail_place,28.5,0,2.9,,,3566.4,flow (1000 ps; synthesis aimed at 97% and SLVT setup repair at placement; ideal clocks),speed_1g.rst
+release_rebuild_e593323,fill,,,,,,,release_rebuild (1.1 and 1.2 rebuilt from 1020255 in a clean clone of e593323: 92 of 92 digest items equal),release_rebuild.rst
