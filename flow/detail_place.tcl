@@ -41,7 +41,25 @@ repair_design
 # Setup repair keeps 15 ps in hand for the clock tree, which may leave a register up to half its
 # 30 ps skew bound early against the mean arrival that the port budgets count from. The repair adds
 # its own allowance for the wires to come. Hold waits for the built tree.
+# The scan_en tree is held at 0 in this mode, yet the setup repair rebuilt a fifth of it with
+# inverter pairs, which a scan check that follows buffers cannot trace. The tree's nets are kept
+# out of the repair and handed back to the later repairs after it.
+set scan_en_tree {}
+set frontier [list [[[ord::get_db_block] findBTerm scan_en] getNet]]
+while {[llength $frontier]} {
+  set net [lindex $frontier 0]
+  set frontier [lrange $frontier 1 end]
+  lappend scan_en_tree [$net getName]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      lappend frontier [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+}
+set_dont_touch [get_nets $scan_en_tree]
 repair_timing -setup -setup_margin 15
+unset_dont_touch [get_nets $scan_en_tree]
+puts "detail_place: [llength $scan_en_tree] scan_en tree nets kept out of the setup repair"
 
 detailed_placement
 improve_placement
