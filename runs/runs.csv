@@ -28,5 +28,6 @@ eco_layers_m5,metal_change,,,,0,0,3741.3,flow (change nets held to M2-M5: 18 sti
 record_c190595,metal_change,110.0,0,13.8,0,0,3741.3,sign-off (whole run with --record: SIGNOFF PASS for 1.1 and 1.2; 27 spares; 100 nets rerouted),eco_1.2.rst
 release_1.2,metal_change,110.0,0,13.8,0,0,3741.3,sign-off (release run of 1.1 and 1.2 from a clean checkout of 1020255: SIGNOFF PASS for both),release_1.2.rst
 speed_1g_run1,detail_place,-31.1,-3635.8,3.3,,,3572.1,flow (1000 ps with 1.2's settings on 77b1770; ideal clocks),speed_1g.rst
-speed_1g_run2,detail_place,28.5,0,2.9,,,3566.4,flow (1000 ps; synthesis aimed at 97% and SLVT setup repair at placement; ideal clocks),speed_1g.rst
+speed_1g_run2_first,detail_place,28.5,0,2.9,,,3566.4,flow (first layout of run 2; floorplan check failed: setup repair rebuilt the scan_en tree with inverter pairs),speed_1g.rst
+speed_1g_run2,detail_place,29.7,0,2.9,,,3566.2,flow (1000 ps on fd55cd8; synthesis aimed at 97% and SLVT setup repair at placement with the scan_en tree held out; ideal clocks),speed_1g.rst
 release_rebuild_e593323,fill,,,,,,,release_rebuild (1.1 and 1.2 rebuilt from 1020255 in a clean clone of e593323: 92 of 92 digest items equal),release_rebuild.rst
