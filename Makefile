@@ -72,6 +72,7 @@ $(SYNTH_NETLIST).sha256: $(MACRO_VIEWS) FORCE
 
 # own checks beside sign-off
 -include checks/checks.mk
+-include checks/bench.mk
 -include scripts/num_tagged.mk
 -include flow/eco_plan/dry_run.mk
 -include flow/eco.mk

@@ -79,13 +79,13 @@
    "+test=random +seed=2 +mix=stress +alloc_toggle=1",
    "+test=resets +seed=3",
    "+test=regport +seed=4",
-   "+test=tap",
    "+test=bist",
    "+test=bist_fault+bist_resets+bist_read",
    "+test=bist_traffic+bist_hold +seed=5",
-   "+test=bad_tags +seed=6",
-   "+test=fixed_lag +seed=7",
-   "+test=controls+alloc_disable +seed=8"
+   "+test=bad_tags+fixed_lag+tap +seed=6",
+   "+test=controls+alloc_disable +seed=8",
+   "+tck_phase_ns=9.8 +port_phase_ns=5.7 +test=resets+regport+bist_fault+bist_resets+bist_read+bist_traffic+bist_hold +seed=9",
+   "+tck_phase_ns=16.2 +port_phase_ns=8.8 +test=resets+regport+bist_fault+bist_resets+bist_read+bist_traffic+bist_hold +seed=10"
   ]
  },
  "spec": "doc/specification.rst",

@@ -315,7 +315,7 @@ planned.
      - serious
      - The read window is derived from the core period. The bench must pass at 1176 and 1000 ps on
        1.2's function, and the testbench is locked for 2.0 only after that change.
-     - The bench at both periods (run record *Testbench for the 1 GHz clock*)
+     - The bench at both periods (run record *Testbench at the 1 GHz core clock*)
    * - DR-24
      - The port budgets stay in ps, so a path bounded by one loses the whole 176.5 ps by which the
        period shrinks. The path from the reset pin that forces ``upd_ready`` low had +172.5 ps in
@@ -342,7 +342,7 @@ planned.
      - serious
      - A ``port_clk`` phase option beside the one for ``tck``, and bench runs that sweep both
        phases at 1000 ps.
-     - The bench runs of the two phases (run record *Testbench for the 1 GHz clock*)
+     - The bench runs of the two phases (run record *Testbench at the 1 GHz core clock*)
    * - DR-27
      - Once the main line moves to 2.0, nothing committed would show a broken rebuild of 1.1 or
        1.2. Their netlists and DEFs are not committed, and 1.1's base-layer digest leaves out the

@@ -500,10 +500,9 @@ start request, or the 780th, at most 780 ns later at 1,000 ps. It reaches the TA
 With ``tck`` at 50 MHz, 780 ns is exactly 39 ``tck`` cycles, so done reaches the first ``tck`` flop
 at the 39th edge after the start request or at the 40th, depending on the phase of ``tck``. The
 first read that shows done = 1 then follows 39 or 40 cycles in Run-Test/Idle between the start and
-the read, and a wait of 41 cycles covers a late synchronizer as well. These counts are worked out
-from the cycles above, and the testbench's reads around the end of a run at both periods are given
-in the run record *Testbench for the 1 GHz clock*. At 1,176 ps (release 1.2) the first read with
-done = 1 followed 46 cycles in simulation, and a wait of 47 cycles serves both grades.
+the read, and a wait of 41 cycles covers a late synchronizer as well. In simulation at 1,000 ps
+the first read with done = 1 followed 39 cycles, and at 1,176 ps (release 1.2) 46 cycles, so a wait
+of 47 cycles serves both grades (run record *Testbench at the 1 GHz core clock*).
 
 A run is started and read as follows, from Test-Logic-Reset. The ``tap_tms`` and ``tap_tdi`` bits
 are listed in the order of the rising ``tck`` edges that sample them, and the ``tap_tdo`` bits in

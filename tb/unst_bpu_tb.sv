@@ -25,6 +25,10 @@ module unst_bpu_tb;
   // the synchronizer and one for the running flag.
   localparam int BIST_START_EDGES = 3;
 
+  // done rises at this core_clk edge after the start request, as the last read is compared two
+  // cycles after March C- ends
+  localparam int BIST_DONE_EDGES = BIST_START_EDGES + 6 * 129 + 2;
+
   // run age at the start of a TAP poll that surely captures the running bit
   localparam int BIST_POLL_AGE_MIN = 40;
   localparam int BIST_POLL_AGE_MAX = 600;
@@ -51,6 +55,7 @@ module unst_bpu_tb;
   real port_period_ns = 10.0;
   real tck_period_ns = 20.0;
   real tck_phase_ns = 2.7;
+  real port_phase_ns = 1.3;
   real watchdog_ns = 60000.0;
 
   // pins
@@ -144,12 +149,14 @@ module unst_bpu_tb;
     forever #(core_period_ns / 2.0) core_clk = ~core_clk;
   end
 
+  // +port_phase_ns and +tck_phase_ns move port_clk and tck against core_clk, so a crossing can be
+  // tried on either side of an edge
   initial begin
-    #1.3;
+    void'($value$plusargs("port_phase_ns=%f", port_phase_ns));
+    #(port_phase_ns);
     forever #(port_period_ns / 2.0) port_clk = ~port_clk;
   end
 
-  // +tck_phase_ns moves tck against core_clk, so a crossing can be tried on either side of an edge
   initial begin
     void'($value$plusargs("tck_phase_ns=%f", tck_phase_ns));
     #(tck_phase_ns);
@@ -2457,9 +2464,17 @@ module unst_bpu_tb;
 
   // BIST register reads timed around the end of a run and straight after a start. Every read with
   // done = 1 must carry the flags of the run that has just ended.
-  localparam int READ_IDLE_FIRST = 40;
-  localparam int READ_IDLE_LAST = 52;
   localparam int READ_LIMIT = 12;
+
+  // reads on each side of the first one expected to show done
+  localparam int READ_IDLE_MARGIN = 6;
+
+  // Done reaches the TAP through two tck flops and is taken at the next edge, and a read captures
+  // three tck edges after its wait in Run-Test/Idle. The first read with done = 1 therefore follows
+  // the wait that ends on the first tck edge after done rises.
+  function automatic int read_idle_done();
+    return int'($ceil(BIST_DONE_EDGES * core_period_ns / tck_period_ns));
+  endfunction
 
   // from Select-DR-Scan through Capture-DR and Shift-DR to Update-DR
   task automatic bist_dr_scan(logic [15:0] data_in, output logic [15:0] data_out);
@@ -2509,7 +2524,9 @@ module unst_bpu_tb;
     string read;
     int first_done = -1;
     int last_running = -1;
-    for (int idle = READ_IDLE_FIRST; idle <= READ_IDLE_LAST; idle++) begin
+    int idle_first = read_idle_done() - READ_IDLE_MARGIN;
+    int idle_last = read_idle_done() + READ_IDLE_MARGIN;
+    for (int idle = idle_first; idle <= idle_last; idle++) begin
       bist_read_start(1'b0);
       tap_steps(1'b0, idle);
       tap_steps(1'b1, 1);
@@ -2527,9 +2544,10 @@ module unst_bpu_tb;
     end
     if (last_running < 0 || first_done < 0) begin
       fail($sformatf("reads after %0d to %0d tck cycles in Run-Test/Idle do not bracket the end of a %s",
-                     READ_IDLE_FIRST, READ_IDLE_LAST, run));
+                     idle_first, idle_last, run));
     end
-    $display("INFO BIST %s: first read with done = 1 after %0d tck cycles in Run-Test/Idle", run, first_done);
+    $display("INFO BIST %s: first read with done = 1 after %0d tck cycles in Run-Test/Idle, reads after %0d to %0d", run,
+             first_done, idle_first, idle_last);
   endtask
 
   // A start left through Select-DR-Scan, so the first capture is two tck edges after the start,
@@ -3125,6 +3143,8 @@ module unst_bpu_tb;
              rp_rise_min, rp_rise_max, rp_fall_max);
     $display("INFO writes: %0d compared with the model, %0d sweep and %0d BIST writes checked", writes_checked,
              sweep_writes_checked, bist_writes_checked);
+    $display("INFO clocks: core_clk period %0.4f ns, port_clk phase %0.2f ns, tck phase %0.2f ns", core_period_ns,
+             port_phase_ns, tck_phase_ns);
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", error_count);
     $finish;
