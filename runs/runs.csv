@@ -31,3 +31,4 @@ speed_1g_run1,detail_place,-31.1,-3635.8,3.3,,,3572.1,flow (1000 ps with 1.2's s
 speed_1g_run2_first,detail_place,28.5,0,2.9,,,3566.4,flow (first layout of run 2; floorplan check failed: setup repair rebuilt the scan_en tree with inverter pairs),speed_1g.rst
 speed_1g_run2,detail_place,29.7,0,2.9,,,3566.2,flow (1000 ps on fd55cd8; synthesis aimed at 97% and SLVT setup repair at placement with the scan_en tree held out; ideal clocks),speed_1g.rst
 release_rebuild_e593323,fill,,,,,,,release_rebuild (1.1 and 1.2 rebuilt from 1020255 in a clean clone of e593323: 92 of 92 digest items equal),release_rebuild.rst
+speed_1g_run2_route,global_route,-0.82,-0.82,10.01,2,,3640.2,flow (run 2 taken on: clock tree nearly met; global route stopped on 2 vertical edges over the history's drop_q selection),speed_1g.rst

@@ -364,6 +364,26 @@ verdict::
 
 (run 2; run 1 gave the same items with 33,241 timed endpoints and 8,238 excepted).
 
+Past placement
+--------------
+
+To see what the routed run will meet first, run 2's layout was taken on with ``make layout`` on
+commit 3ef0b0d, which has the flow of fd55cd8. The clock tree stage, with its own setup and hold
+repairs, ended nearly met, and global routing then stopped, since the flow fails on any overflow
+before detailed routing::
+
+    figures cts: setup_wns -0.82 setup_tns -0.82 setup_worst -0.82 hold_wns 0.00 hold_tns 0.00 hold_worst 10.01 cells 26255 cell_area 3640.2
+    [INFO GRT-9011] Tightest area (84.4, 80.9) (86.6, 83.2) um: 108% of what detailed routing can fill; 0.3% of the die is above 100%.
+    Error: global_route.tcl, 38 global_route: 2 gcell edges over capacity, see build/pnr/reports/congestion_repaired.rpt
+
+Both edges are vertical, one track over (29 on 28 and 19 on 18), near (87 to 93, 82) um. The
+cells there are 139 AO32, 94 AO221 and 34 OR5 gates, and following their outputs leads to the
+history's ``drop_q`` registers, so it is the wide selection of the history bits that leave the
+folds, packed into one spot. 1.1's layout, on the same outline and at the same density target,
+routed with no overflow, which points to this netlist's placement of that logic rather than to
+the outline. Nothing past global routing was
+run, and no sign-off figure of 2.0 exists yet.
+
 Closure plan
 ------------
 
@@ -373,7 +393,10 @@ between placement and sign-off on 1.2. In the order we would take them:
 
 1. Routed run with run 2's settings (layout). Take run 2 through the clock tree, routing and the
    ECO, and run sign-off's slack, power and ir checks (``--only slack,power,ir``). Every figure
-   above is a placement estimate, and the next decisions need routed ones. On 1.2 the update
+   above is a placement estimate, and the next decisions need routed ones. Its global route first
+   needs the two overflowed edges over the history's ``drop_q`` selection cleared (above): cell
+   padding or a lower density over that logic at placement, judged at global route, is the fix we
+   would try first. On 1.2 the update
    inputs gained 65 ps between placement and sign-off and the P0, P3, U1 and checkpoint read
    groups 29 to 86 ps, while the write port and clock gate groups lost 133 and 137 ps. Added to
    run 2's figures, these changes leave every group above +85 ps, the thinnest being the reset into
