@@ -448,8 +448,11 @@ Not run or weak
   estimate), but the share of each in the placed result was not measured.
 * SLVT is now allowed in every layout stage that repairs (placement, clock tree, ECO), and its
   share was checked on the placed netlist only (5.19%).
-* The setup repair rebuilt 268 logic cones. Equivalence of the placed netlist passes, but sign-off's
-  RTL, structure and equivalence checks were not run on it.
+* The setup repair rebuilt 268 logic cones. Equivalence of the placed netlist passes, and so do
+  sign-off's size, structure, equiv, rtl and crossings checks on it (``signoff run
+  signoff/unst_bpu_1g.toml --only size,equiv,rtl,structure,crossings -D
+  def=build/pnr/detail_place.def``, 5 of 5 on fd55cd8's layout), so the folded CONTROL[3] registers
+  pair with the RTL by name. None of them was run on a routed netlist.
 * Sign-off's power and ir checks cannot run on an unrouted DEF. The IR figures are the own model's,
   with the power of the placed design and no clock tree. The ``def`` entry in the configuration
   was used for that power run, and for nothing else yet. IR was run on run 2 only.
