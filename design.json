@@ -77,15 +77,15 @@
    "+test=workload +seed=1",
    "+test=random +seed=1 +alloc_toggle=1",
    "+test=random +seed=2 +mix=stress +alloc_toggle=1",
-   "+test=resets +seed=3",
-   "+test=regport +seed=4",
+   "+test=resets+regport +seed=3",
    "+test=bist",
-   "+test=bist_fault+bist_resets+bist_read",
-   "+test=bist_traffic+bist_hold +seed=5",
+   "+test=bist_fault+bist_resets+bist_read+bist_traffic+bist_hold +seed=5",
    "+test=bad_tags+fixed_lag+tap +seed=6",
    "+test=controls+alloc_disable +seed=8",
-   "+tck_phase_ns=9.8 +port_phase_ns=5.7 +test=resets+regport+bist_fault+bist_resets+bist_read+bist_traffic+bist_hold +seed=9",
-   "+tck_phase_ns=16.2 +port_phase_ns=8.8 +test=resets+regport+bist_fault+bist_resets+bist_read+bist_traffic+bist_hold +seed=10"
+   "+tck_phase_ns=9.8 +port_phase_ns=5.7 +test=bist+resets+regport+bist_fault+bist_resets+bist_read+bist_traffic+bist_hold +seed=9",
+   "+tck_phase_ns=16.2 +port_phase_ns=8.8 +test=resets+regport+bist_fault+bist_resets+bist_read+bist_traffic+bist_hold +seed=10",
+   "+tck_phase_ns=0.8 +test=bist",
+   "+tck_phase_ns=10.8 +test=bist"
   ]
  },
  "spec": "doc/specification.rst",

@@ -386,8 +386,9 @@ BIST register
 -------------
 
 The BIST instruction selects a data register of ``NUM_MACROS`` + 2 bits, 16 in this build.
-Capture-DR loads it as below. Update-DR with bit 0 = 1 starts a run, unless one is running or
-the previous start is still being acknowledged, and the other bits are ignored at Update-DR.
+Capture-DR loads it as below. Update-DR with bit 0 = 1 starts a run, unless one is running, the
+previous start is still being acknowledged or the core is in reset or has just left it (`Running
+BIST`_), and the other bits are ignored at Update-DR.
 
 .. list-table::
    :header-rows: 1
@@ -484,10 +485,23 @@ Running BIST
 ------------
 
 Chip test runs BIST through the TAP in functional mode, with ``core_clk`` at speed, the core out
-of reset, and the fetch and retire sides idle. A start that reaches the core during a core
-reset is dropped. A run drops all blocks in flight and leaves the ring empty, so traffic must not
-be in progress. When the run ends, the core initializes its state and sweeps its tables, and fetch
-and update become ready again about 130 ``core_clk`` cycles later.
+of reset, and the fetch and retire sides idle. A run drops all blocks in flight and leaves the ring
+empty, so traffic must not be in progress. When the run ends, the core initializes its state and
+sweeps its tables, and fetch and update become ready again about 130 ``core_clk`` cycles later.
+
+The ``tck`` edge that leaves Update-DR and starts the run must come at least four ``core_clk``
+cycles after ``core_rst_n`` rises (4 ns at 1,000 ps). One ``tck`` cycle covers this at either speed
+grade, and the sequence below, begun after the release, always does. A start given while
+``core_rst_n`` is low is dropped. One given after the rise but sooner than that may be dropped or
+run, depending on where ``tck`` falls against ``core_clk``, so a test program must rely on neither.
+A dropped start is still acknowledged, and it clears the TAP's copy of the fail flags, so the
+register reads 16'h0000 and the next start is taken as usual. The edge-by-edge account is in
+*Unst-BPU specification*, section Starts around a core reset.
+
+Release 1.2 dropped a start given during a core reset at some phases of ``tck`` and ran it at
+others. Release 2.0 drops it at every phase, and the outcome depends on the phase only for a start
+given in roughly the first three ``core_clk`` cycles after the release. A program that waits as
+above gets a run from both.
 
 The start request rises at the ``tck`` edge that leaves Update-DR. The controller starts at the
 third ``core_clk`` edge after it (two edges for the synchronizer and one for the running flag), or

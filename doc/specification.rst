@@ -726,13 +726,64 @@ The start crosses into ``core_clk`` as a request level through a two-flop synchr
 controller starts on its rising edge. The synchronized request is echoed back to ``tck`` through
 another two-flop synchronizer, and the request falls when the echo arrives. A TAP reset only lowers
 the request, so it never starts a run. A start given while the core is in reset is acknowledged and
-dropped. Done crosses back through a two-flop synchronizer. The fail flags are taken into the ``tck``
-domain when the synchronized done rises, and the register's done bit is set on that same edge, so a
-read with done = 1 always carries the finished run's flags. A start clears the copy and the done bit
-together, and done then reads 0 until the new run's flags are taken, even while the synchronized done
-of the previous run is still high. Capturing the synchronized done itself would read done = 1 with
-the flags still cleared for one ``tck`` cycle at the end of a run, and for up to two cycles after a
-start, which on a failing part reads as a pass.
+dropped (`Starts around a core reset`_). Done crosses back through a two-flop synchronizer. The fail
+flags are taken into the ``tck`` domain when the synchronized done rises, and the register's done
+bit is set on that same edge, so a read with done = 1 always carries the finished run's flags. A
+start clears the copy and the done bit together, and done then reads 0 until the new run's flags are
+taken, even while the synchronized done of the previous run is still high. Capturing the
+synchronized done itself would read done = 1 with the flags still cleared for one ``tck`` cycle at
+the end of a run, and for up to two cycles after a start, which on a failing part reads as a pass.
+
+Starts around a core reset
+--------------------------
+
+A start given while ``core_rst_n`` is low is acknowledged and dropped at every phase of ``tck``
+against ``core_clk``. The start synchronizer and the edge detector behind it have no reset, so they
+follow the request through a core reset. The controller is armed only after the reset. Two flops
+(``start_armed``) are cleared by the synchronized core reset and shift in ones after it, and a
+rising edge of the synchronized request starts a run only while ``start_armed[1]`` is set.
+
+Call e0 the last ``core_clk`` edge at which the core's flops are still reset. It is the second edge
+after ``core_rst_n`` rises, or the third when the first stage of the reset synchronizer resolves
+late. e1 and e2 are the two edges after it. The outcome of a start then depends only on the edge at
+which the synchronized request rises.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Synchronized request rises at
+     - Outcome
+   * - e0 or earlier
+     - Dropped. The controller is not armed when the edge detector sees the rise.
+   * - e1
+     - Dropped. ``start_armed`` is still 2'b01 in the cycle after e1.
+   * - e2 or later
+     - A run starts at the next edge.
+
+The request rises at the ``tck`` edge that leaves Update-DR and reaches the synchronizer's output
+two ``core_clk`` edges later, or three when its first stage resolves late. A request that rises
+while ``core_rst_n`` is low therefore arrives at e1 at the latest and is always dropped. One that
+rises in roughly the first three ``core_clk`` cycles after ``core_rst_n`` rises may be dropped or
+run, depending on the phase. From the fourth cycle after the rise on, it always runs, so a wait of
+four cycles (4 ns at 1000 ps) is always enough. That is well under one ``tck`` cycle, and a start
+given one ``tck`` cycle or more after the release always runs.
+
+For example, with ``core_rst_n`` rising 0.3 ns after a ``core_clk`` edge E at 1000 ps, e0 is
+E + 2 ns, or E + 3 ns. A request that rises 0.2 ns before the pin reaches the synchronizer's output
+at E + 2 ns or E + 3 ns and is dropped whichever stage resolves late. One that rises at E + 1.5 ns
+reaches it at E + 3 ns or E + 4 ns and may go either way. One that rises at E + 4.5 ns reaches it
+at E + 6 ns or later, after e2 in every case, and starts a run.
+
+Release 1.2 had no arming flops. A synchronized request that rose on e0 showed its edge in the cycle
+after e0, when the controller had just left reset, and started a run, while one that rose earlier
+was seen during the reset and dropped. A start given during a reset therefore ran or was dropped
+depending on where ``tck`` fell against ``core_clk``. At 1000 ps the testbench's ``test=bist``,
+which gives a start during a core reset and releases the pin about one core cycle later, started a
+run at ``tck`` phases 0.8, 9.8 and 10.8 ns on that RTL (run record *Testbench at the 1 GHz core
+clock*). Release 2.0 drops such a start at every phase, and the bench gives it at 0.8, 2.7, 9.8 and
+10.8 ns. A late synchronizer stage cannot happen in a simulation without delays, so the late cases
+above come from the RTL alone, and no test gives a start inside the window after the release.
 
 BIST results after a reset
 --------------------------

@@ -76,7 +76,20 @@ module bpu_mbist (
     request_seen <= request_sync;
   end
 
-  assign start = request_sync && !request_seen && !running;
+  // Starts are taken from the third edge after the core reset ends. A request raised while the
+  // core is in reset can reach the controller on the edge that ends the reset, or one edge later
+  // through a late synchronizer stage, and it must be dropped at every phase of tck.
+  logic [1:0] start_armed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_armed <= 2'b00;
+    end else begin
+      start_armed <= {start_armed[0], 1'b1};
+    end
+  end
+
+  assign start = request_sync && !request_seen && !running && start_armed[1];
   assign start_acknowledge = request_sync;
 
   // two-port sequencer state
