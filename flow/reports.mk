@@ -139,3 +139,17 @@ speed_ir: $(PNR_DIR)/$(SPEED_STAGE).odb
 		|| { tail -5 $(SPEED_IR_OUT)/$$net.log; exit 1; }; \
 		echo "$$net:"; cat $(SPEED_IR_OUT)/$$net.txt; \
 	done
+
+# Estimated routing demand of a placed stage, drawn in bins of 1 um with the scale topping out at
+# 160% of the signal layers' supply, and its peak over the history's drop_q selection, where
+# global routing once overflowed
+CONGESTION_DEF ?= $(PNR_DIR)/cts.def
+CONGESTION_PNG ?= $(REPORTS_DIR)/congestion.png
+CONGESTION_WINDOW := 80 78 96 88
+
+.PHONY: congestion_map
+congestion_map:
+	@test -f $(CONGESTION_DEF) || { echo "congestion_map: $(CONGESTION_DEF) is missing"; exit 1; }
+	@mkdir -p $(dir $(CONGESTION_PNG))
+	python3 flow/scripts/congestion_map.py --def $(CONGESTION_DEF) --png $(CONGESTION_PNG) --bin 1.0 --full 1.6 \
+		--window $(CONGESTION_WINDOW)

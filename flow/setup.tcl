@@ -75,6 +75,7 @@ proc read_stage {stage} {
   } else {
     read_db $results_dir/$stage.odb
   }
+  pad_history_selection
   set tree [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
   set sdc_files [list $::env(SDC_FILE)]
   if {$tree} {
@@ -91,6 +92,56 @@ proc read_stage {stage} {
   } else {
     flow_settings
   }
+}
+
+# History selection padding
+# Each drop_q register ORs one of 512 history bits, picked by the fold pointer,
+# and the eleven selections read the same history flops. Packed at the
+# placement density they overflowed two vertical edges of the global route. The
+# cells of their fan-in cones keep one free site on each side, in every stage
+# that places or legalizes, so that the selection spreads over more columns.
+proc pad_history_selection {} {
+  set block [ord::get_db_block]
+  set frontier {}
+  foreach inst [$block getInsts] {
+    if {[string match {u_core.u_history.drop_q*} [$inst getName]]} {
+      set data [$inst findITerm D]
+      if {$data ne "NULL" && [$data getNet] ne "NULL"} {
+        lappend frontier [$data getNet]
+      }
+    }
+  }
+  if {![llength $frontier]} {
+    error "pad_history_selection: no drop_q register found"
+  }
+  set cone {}
+  set seen_nets {}
+  while {[llength $frontier]} {
+    set net [lindex $frontier end]
+    set frontier [lrange $frontier 0 end-1]
+    if {[dict exists $seen_nets [$net getName]]} {
+      continue
+    }
+    dict set seen_nets [$net getName] 1
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(DFF|SDF|DHL|DLL|ICG)} [$master getName]] || [dict exists $cone [$inst getName]]} {
+      continue
+    }
+    dict set cone [$inst getName] $inst
+    foreach iterm [signal_iterms $inst INPUT] {
+      if {[$iterm getNet] ne "NULL"} {
+        lappend frontier [$iterm getNet]
+      }
+    }
+  }
+  set names [dict keys $cone]
+  set_placement_padding -instances [get_cells $names] -left 1 -right 1
+  puts "pad_history_selection: [llength $names] cells in the drop_q cones padded by one site each side"
 }
 
 # A constraint that names nothing, or any other warning, stops the flow
