@@ -1,8 +1,14 @@
 # Macro clock lead, read by the layout flow before the clock tree exists and never at sign-off
 
-# The macro clock pins hang on a branch of their own that leads the register clock pins by about
-# 70 ps at the slow corner, so the macros' input hold is met mostly by skew. Until the tree is built
-# the lead is modelled as a negative latency on those pins.
-set macro_lead 70
+# The macro clock gates and the macro clock pins hang on a branch of their own that leads the
+# register clock pins, so the macros' input hold is met mostly by skew. Until the tree is built the
+# lead is modelled as a negative latency on those pins. The figures are the means of the built tree
+# at 1000 ps at the slow corner: 114 to 132 ps at the macro clock pins, and 171 to 185 ps at the
+# clock pins of their gates, whose enables are checked against that earlier edge.
+set macro_lead 125
+set gate_lead 178
 set macros [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64 || ref_name == fakeram7_64x256" *]
-set_clock_latency [expr {-$macro_lead}] [get_pins -of_objects $macros -filter "is_clock"]
+set macro_clock_pins [get_pins -of_objects $macros -filter "is_clock"]
+set_clock_latency [expr {-$macro_lead}] $macro_clock_pins
+set macro_gates [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $macro_clock_pins] -filter "direction == output"]]
+set_clock_latency [expr {-$gate_lead}] [get_pins -of_objects $macro_gates -filter "is_clock"]

@@ -40,6 +40,7 @@ foreach gate $macro_gates {
 }
 set macros [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64 || ref_name == fakeram7_64x256" *]
 unset_clock_latency [get_pins -of_objects $macros -filter "is_clock"]
+unset_clock_latency [get_pins -of_objects [get_cells [lmap gate $macro_gates {$gate getName}]] -filter "is_clock"]
 puts "cts: [llength $macro_gates] macro clock gates taken off [$gate_clock_net getName]"
 
 # Register trees. CTS_ARGS carries the tree builder's own limits, such as a
