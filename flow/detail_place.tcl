@@ -6,17 +6,10 @@ read_stage scan_stitch
 set reports $results_dir/reports
 file mkdir $reports
 
-# A tie cell for every few loads, whatever Vt synthesis chose
-set tie_masters {}
-foreach inst [[ord::get_db_block] getInsts] {
-  set master_name [[$inst getMaster] getName]
-  if {[regexp {^TIE(HI|LO)} $master_name -> level]} {
-    dict set tie_masters $master_name [expr {$level eq "HI" ? "H" : "L"}]
-  }
-}
-dict for {master_name pin} $tie_masters {
-  repair_tie_fanout -separation 1.0 $master_name/$pin
-}
+# The spares stage already gave each constant load a tie cell. The scan stitch
+# then took the scan-out buffers off theirs, and the repair run again removes
+# those ties, which drive nothing.
+repair_logic_ties
 
 # A buffer at every port that switches. The test inputs are under case
 # analysis in the functional mode, which buffer_ports passes over, so they get

@@ -62,7 +62,7 @@ $(PNR_DIR)/cts_args.txt: FORCE
 $(PNR_DIR)/detail_route.odb: private override PNR_THREADS = $(ROUTE_THREADS)
 
 .PHONY: layout layout_floorplan layout_place layout_cts layout_route layout_final gds bumps
-.PHONY: floorplan_check spare_check clock_report layout_picture pin_order
+.PHONY: floorplan_check spare_check tie_check tie_check_failure clock_report layout_picture pin_order
 
 layout_floorplan: $(PNR_DIR)/scan_swap.odb
 layout_place: $(PNR_DIR)/detail_place.odb
@@ -143,6 +143,40 @@ spare_check:
 		if [ $$status -ne 0 ] || ! grep -q "^spares: \([0-9]*\) of \1 in place after" $(SPARE_CHECK_LOG); then \
 			tail -n 3 $(SPARE_CHECK_LOG); echo "spares: FAIL, see $(SPARE_CHECK_LOG)"; exit 1; \
 		fi
+
+# tie cell fanout of a stage's database from the spares stage on. It passes only on a clean exit
+# with the summary line, which gives the ties counted and the most loads on one.
+TIE_CHECK_STAGE ?= detail_place
+TIE_CHECK_DB ?= $(PNR_DIR)/$(TIE_CHECK_STAGE).odb
+TIE_CHECK_SCRIPT ?= flow/checks/tie_check.tcl
+TIE_CHECK_LOG ?= build/checks/tie_check.log
+
+tie_check:
+	@test -f $(TIE_CHECK_DB) || { echo "ties: $(TIE_CHECK_DB) is missing  FAIL"; exit 1; }
+	@mkdir -p $(dir $(TIE_CHECK_LOG))
+	@$(PNR_ENV) RESULTS_DIR=build/checks/ties TIE_CHECK_DB=$(TIE_CHECK_DB) \
+		$(PNR) $(TIE_CHECK_SCRIPT) > $(TIE_CHECK_LOG) 2>&1; \
+		status=$$?; grep "^tie" $(TIE_CHECK_LOG); \
+		if [ $$status -ne 0 ] || ! grep -q "^ties: [1-9][0-9]* tie cells after .*, at most [0-8] loads, on " $(TIE_CHECK_LOG); then \
+			tail -n 1 $(TIE_CHECK_LOG); echo "ties: FAIL, see $(TIE_CHECK_LOG)"; exit 1; \
+		fi
+
+# The placed database with its most loaded tie given a ninth load taken from other ties
+TIE_OVERLOAD := build/checks/failures/tie_overload
+
+tie_check_failure:
+	@mkdir -p $(dir $(TIE_OVERLOAD))
+	@if $(MAKE) --no-print-directory tie_check TIE_CHECK_SCRIPT=flow/checks/tie_overload.tcl \
+		TIE_CHECK_LOG=$(TIE_OVERLOAD).log > $(TIE_OVERLOAD).make.log 2>&1; then \
+		echo "check_failures: a tie cell given a ninth load: the check passed  FAIL"; exit 1; \
+	elif grep -q "^ties: .* drives 9 loads, over 8$$" $(TIE_OVERLOAD).log; then \
+		echo "check_failures: a tie cell given a ninth load: $$(grep -m 1 '^ties: .* drives 9 loads' $(TIE_OVERLOAD).log)  PASS"; \
+	else \
+		tail -n 15 $(TIE_OVERLOAD).make.log; \
+		echo "check_failures: a tie cell given a ninth load: failed without the expected line  FAIL"; exit 1; \
+	fi
+
+check_failures: tie_check_failure
 
 # macro clock lead, skew and insertion delay, on a database from the clock tree on
 CLOCK_REPORT_STAGE ?= fill

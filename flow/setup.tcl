@@ -200,11 +200,13 @@ proc captured {command} {
 }
 
 # Netlists leave out the taps, which have no logic. From the spares stage on,
-# a stage saves nothing unless every spare is as the spares stage left it.
+# a stage saves nothing unless every spare is as the spares stage left it and
+# no tie cell drives more than its limit.
 proc save_stage {stage} {
   global results_dir spare_stages
   if {$stage in $spare_stages} {
     audit_spares $stage [expr {$stage ne "spares"}]
+    check_tie_fanout $stage
   }
   write_db $results_dir/$stage.odb
   write_def $results_dir/$stage.def
@@ -470,6 +472,70 @@ proc add_test_modes {} {
 set spare_stages {spares scan_stitch detail_place cts global_route detail_route eco fill}
 set spare_columns {instance cell cluster kind x_um y_um orientation domain}
 
+# Tie cells
+# A tie cell drives at most this many loads, input pins and output ports alike
+set tie_fanout_limit 8
+
+proc tie_cells {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^TIE(HI|LO)} [[$inst getMaster] getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# Every constant load of the logic on a tie cell of its own. The spare ties are
+# kept whole, because their nets are dont_touch.
+proc repair_logic_ties {} {
+  set tie_masters {}
+  foreach inst [tie_cells] {
+    set master_name [[$inst getMaster] getName]
+    dict set tie_masters $master_name [expr {[string match TIEHI* $master_name] ? "H" : "L"}]
+  }
+  dict for {master_name pin} $tie_masters {
+    repair_tie_fanout -separation 1.0 $master_name/$pin
+  }
+}
+
+# Stops on any tie cell over the limit, and returns the count of ties and the
+# most loads with the tie that drives them
+proc check_tie_fanout {label} {
+  global tie_fanout_limit
+  set counts {}
+  foreach inst [tie_cells] {
+    set loads 0
+    foreach iterm [signal_iterms $inst OUTPUT] {
+      if {[$iterm getNet] ne "NULL"} {
+        incr loads [net_loads [$iterm getNet]]
+      }
+    }
+    lappend counts [list [$inst getName] $loads]
+  }
+  if {![llength $counts]} {
+    error "ties: no TIEHI or TIELO cell found after $label"
+  }
+  set counts [lsort -integer -decreasing -index 1 [lsort -dictionary -index 0 $counts]]
+  lassign [lindex $counts 0] most_tie most
+  set over 0
+  foreach entry $counts {
+    lassign $entry name loads
+    if {$loads > $tie_fanout_limit} {
+      if {$over < 20} {
+        puts "ties: $name drives $loads loads, over $tie_fanout_limit"
+      }
+      incr over
+    }
+  }
+  if {$over} {
+    error "ties: $over of [llength $counts] tie cells drive more than $tie_fanout_limit loads\
+      after $label, the most $most on $most_tie"
+  }
+  puts "ties: [llength $counts] tie cells after $label, at most $most loads, on $most_tie"
+  return [list [llength $counts] $most $most_tie]
+}
+
 proc def_orient {orient} {
   return [dict get {R0 N R90 W R180 S R270 E MY FN MYR90 FE MX FS MXR90 FW} $orient]
 }
@@ -577,8 +643,8 @@ proc spare_problems {row ties stitched} {
     flop {
       set data [[$inst findITerm D] getNet]
       set driver [expr {$data eq "NULL" ? "" : [net_driver $data]}]
-      if {$driver eq "" || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} {
-        lappend found "D of $instance is not on a tie-low net"
+      if {$driver eq "" || [[$driver getInst] getName] ni [dict get $ties $cluster]} {
+        lappend found "D of $instance is not on a tie net of $cluster"
       }
       set clock [clock_source [$inst findITerm CLK]]
       if {$clock ne $domain} {
@@ -604,7 +670,7 @@ proc spare_problems {row ties stitched} {
         set net [$iterm getNet]
         set driver [expr {$net eq "NULL" ? "" : [net_driver $net]}]
         if {$driver eq "" || [[$driver getInst] getName] ni [dict get $ties $cluster]} {
-          lappend found "[[$iterm getMTerm] getName] of $instance is not on the tie net of $cluster"
+          lappend found "[[$iterm getMTerm] getName] of $instance is not on a tie net of $cluster"
         }
       }
       foreach iterm [signal_iterms $inst OUTPUT] {
@@ -655,11 +721,12 @@ proc audit_spares {label {stitched 1} {table ""}} {
 }
 
 # Spare cells found by their names, spare_cNN_KIND in the clusters and
-# spare_pN_KIND beside the register port, as {name {cluster kind inst}}
+# spare_pN_KIND beside the register port, as {name {cluster kind inst}}. A
+# group that holds several cells of a kind numbers them (spare_c05_tielo_2).
 proc spare_cells {} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {^spare_([cp]\d+)_([a-z0-9]+)$} [$inst getName] -> cluster kind]} {
+    if {[regexp {^spare_([cp]\d+)_([a-z0-9]+)(?:_\d+)?$} [$inst getName] -> cluster kind]} {
       dict set found [$inst getName] [list $cluster $kind $inst]
     }
   }

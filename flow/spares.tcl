@@ -10,6 +10,11 @@ set core [$block getCoreArea]
 set reports $results_dir/reports
 file mkdir $reports
 
+# Logic ties
+# The tie check runs from this stage on, and synthesis hangs every constant of
+# the logic on one tie cell, so each constant load gets a tie of its own here.
+repair_logic_ties
+
 # Cells of a cluster. The kit has no MUX2, so AO22 stands in for it. The buffer is x4,
 # because a metal-only change takes it to repeat a long net, where an x2 on a 100 um segment
 # costs about 90 ps.
@@ -25,11 +30,12 @@ dict for {kind master_name} $masters {
   }
 }
 
-# Three rows about the cluster's point, the tie cell in the middle one
+# Three rows about the cluster's point, each with a tie cell for the 7 or 8
+# inputs of its own row
 set cluster_rows {
-  1 {flop inv}
-  0 {tielo xor2 ao22 aoi21 buf}
-  -1 {oai21 nand2 nor2 and2 or2}
+  1 {flop tielo nand2 ao22}
+  0 {inv buf tielo nor2 and2 or2}
+  -1 {aoi21 tielo oai21 xor2}
 }
 set port_rows {0 {flop tielo}}
 
@@ -128,9 +134,13 @@ proc free_spot {x y width} {
 
 # Places a group of rows of cells about x y. Each row of the group goes as
 # one block to the free place nearest to its own, and its cells are fixed.
+# Returns the rows, each as a dict of kind and instance. A group with a tie
+# cell in several rows numbers them from the top row down.
 proc place_group {prefix group x y} {
   global db block masters row_height taken core
   set anchor_y [expr {[$core yMin] + $row_height * int(floor(double($y - [$core yMin]) / $row_height))}]
+  set tie_rows [llength [lsearch -all [dict values $group] *tielo*]]
+  set tie_index 0
   set placed {}
   foreach {offset kinds} $group {
     set width 0
@@ -139,9 +149,15 @@ proc place_group {prefix group x y} {
     }
     lassign [free_spot [expr {$x - $width / 2}] [expr {$anchor_y + $offset * $row_height}] $width] spot_x spot_y orient
     dict lappend taken $spot_y [list $spot_x [expr {$spot_x + $width}]]
+    set row {}
     foreach kind $kinds {
+      set name ${prefix}_$kind
+      if {$kind eq "tielo" && $tie_rows > 1} {
+        set name ${prefix}_tielo_$tie_index
+        incr tie_index
+      }
       set master [$db findMaster [dict get $masters $kind]]
-      set inst [odb::dbInst_create $block $master ${prefix}_$kind]
+      set inst [odb::dbInst_create $block $master $name]
       $inst setOrient $orient
       $inst setLocation $spot_x $spot_y
       $inst setPlacementStatus FIRM
@@ -149,22 +165,24 @@ proc place_group {prefix group x y} {
       if {[$box xMin] != $spot_x || [$box yMin] != $spot_y} {
         error "spares: [$inst getName] landed at ([$box xMin] [$box yMin]), not ($spot_x $spot_y)"
       }
-      dict set placed $kind $inst
+      dict set row $kind $inst
       incr spot_x [$master getWidth]
     }
+    lappend placed $row
   }
   return $placed
 }
 
-# Every gate input and the flop's D on the group's tie cell. Gate outputs
-# stay open. Gates, tie cells and tie nets are kept from the repairs, flops
-# are not, because the tree builder stops at a flop that it may not touch.
-proc wire_group {prefix cells clock_net} {
+# Every gate input of a row and a flop's D on the row's own tie cell (net
+# spare_c05_low_1 for spare_c05_tielo_1). Gate outputs stay open. Gates, tie
+# cells and tie nets are kept from the repairs, flops are not, because the tree
+# builder stops at a flop that it may not touch.
+proc wire_row {row clock_net} {
   global block
-  set tie [dict get $cells tielo]
-  set low [odb::dbNet_create $block ${prefix}_low]
+  set tie [dict get $row tielo]
+  set low [odb::dbNet_create $block [string map {_tielo _low} [$tie getName]]]
   [$tie findITerm L] connect $low
-  dict for {kind inst} $cells {
+  dict for {kind inst} $row {
     if {$kind eq "flop"} {
       [$inst findITerm D] connect $low
       [$inst findITerm CLK] connect $clock_net
@@ -239,10 +257,11 @@ set cluster_list {}
 set index 0
 foreach point $points {
   set cluster [format c%02d $index]
-  set cells [place_group spare_$cluster $cluster_rows {*}$point]
-  wire_group spare_$cluster $cells $core_clock
-  dict for {kind inst} $cells {
-    lappend table [list $inst $cluster $kind [expr {$kind eq "flop" ? "core_clk" : "none"}]]
+  foreach row [place_group spare_$cluster $cluster_rows {*}$point] {
+    wire_row $row $core_clock
+    dict for {kind inst} $row {
+      lappend table [list $inst $cluster $kind [expr {$kind eq "flop" ? "core_clk" : "none"}]]
+    }
   }
   lappend cluster_list [list $cluster {*}$point]
   incr index
@@ -270,10 +289,11 @@ for {set group 0} {$group < $port_flop_count} {incr group} {
   set x [expr {round([tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members])}]
   set y [expr {round([tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / [llength $members])}]
   set cluster p$group
-  set cells [place_group spare_$cluster $port_rows $x $y]
-  wire_group spare_$cluster $cells $port_clock
-  dict for {kind inst} $cells {
-    lappend table [list $inst $cluster $kind [expr {$kind eq "flop" ? "port_clk" : "none"}]]
+  foreach row [place_group spare_$cluster $port_rows $x $y] {
+    wire_row $row $port_clock
+    dict for {kind inst} $row {
+      lappend table [list $inst $cluster $kind [expr {$kind eq "flop" ? "port_clk" : "none"}]]
+    }
   }
 }
 global_connect
@@ -354,6 +374,16 @@ foreach entry $table {
   dict incr kinds [lindex $entry 2]
 }
 set gates [expr {[llength $cluster_list] * [dict size $gate_masters]}]
+set tie_most {0 ""}
+foreach entry $table {
+  lassign $entry inst cluster kind
+  if {$kind eq "tielo"} {
+    set loads [net_loads [[$inst findITerm L] getNet]]
+    if {$loads > [lindex $tie_most 0]} {
+      set tie_most [list $loads [$inst getName]]
+    }
+  }
+}
 
 set lines_out {}
 lappend lines_out "Spare cells placed after global placement"
@@ -363,6 +393,8 @@ lappend lines_out [format "Clusters          %d, from a lattice of %d x %d point
 lappend lines_out [format "Lattice points    %d moved off macros and halos to the nearest row, %d of them dropped beside a cluster" \
   $moved $dropped]
 lappend lines_out "Cells by kind     [join [lmap {kind count} $kinds {format "%s %d" $kind $count}] {, }]"
+lappend lines_out [format "Tie cells         %d in each cluster, at most %d inputs on one (%s)" \
+  [llength [lsearch -all [dict values $cluster_rows] *tielo*]] {*}$tie_most]
 lappend lines_out [format "Gates             %d, %.2f%% of the %d synthesized cells (all %d spares %.2f%%)" \
   $gates [expr {100.0 * $gates / $synthesized}] $synthesized [llength $table] [expr {100.0 * [llength $table] / $synthesized}]]
 lappend lines_out ""
