@@ -392,7 +392,9 @@ if {$root_net eq "NULL"} {
   set root_net [new_net scan_en_net]
   $scan_en connect $root_net
 }
-set root [new_cell BUFx4_ASAP7_75t_R scan_en_root [list [expr {[$core xMin] + 3 * $dbu}] [lindex [port_location scan_en] 1]]]
+# The root drives the trunk to every branch across the core. An x4 root left the far branches at
+# 0.321 ns of slew at SS, just over the 0.32 ns limit, so the root is an x8.
+set root [new_cell BUFx8_ASAP7_75t_R scan_en_root [list [expr {[$core xMin] + 3 * $dbu}] [lindex [port_location scan_en] 1]]]
 [$root findITerm A] connect $root_net
 set trunk [new_net scan_en_trunk]
 [$root findITerm Y] connect $trunk
