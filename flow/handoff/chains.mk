@@ -24,7 +24,7 @@ chain_table = mkdir -p $(HANDOFF_DIR)/logs $(dir $(1)) \
 # The document is committed, so the docs parse it without a layout.
 docs: $(CHAIN_TABLE_DOC)
 
-scan_chain_table:
+scan_chain_table: $(CHAIN_TABLE_SCANDEF) $(CHAIN_TABLE_NETLIST) $(HANDOFF_LAYOUT_DB)
 	@$(call chain_table,$(CHAIN_TABLE_DOC),$(HANDOFF_DIR)/logs/chain_table.log)
 
 # The committed document must be the table of the final layout

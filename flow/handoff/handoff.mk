@@ -43,6 +43,10 @@ handoff: handoff_views
 handoff_check:
 	$(handoff_manifest)
 
+# The committed scan chain and spare tables, written again from the final layout
+.PHONY: handoff_tables
+handoff_tables: scan_chain_table spare_table
+
 # Each view's own check adds itself here, from its include beside this one,
 # and its run on a bad input to handoff_failures.
 handoff_checks:

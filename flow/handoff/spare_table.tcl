@@ -21,19 +21,97 @@ read_db $::env(LAYOUT_DB)
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDefUnits])}]
 
-# Spares by cluster, each cluster with its whole set of cells
-set cluster_kinds {inv buf nand2 nor2 and2 or2 aoi21 oai21 ao22 xor2 flop tielo}
-set port_kinds {flop tielo}
-set spares [spare_cells]
+# Spares as the spare stage listed them
+set list_name $::env(SPARE_LIST)
+if {![file readable $list_name]} {
+  stop "$list_name is missing"
+}
+set file [open $list_name]
+set list_lines [split [string trimright [read $file] \n] \n]
+close $file
+set columns [split [lindex $list_lines 0] \t]
+foreach column {instance cell cluster kind} {
+  set position($column) [lsearch -exact $columns $column]
+  if {$position($column) < 0} {
+    stop "$list_name has no column $column"
+  }
+}
+set listed {}
+set line_number 1
+foreach line [lrange $list_lines 1 end] {
+  incr line_number
+  set fields [split $line \t]
+  if {[llength $fields] != [llength $columns]} {
+    stop "$list_name:$line_number has [llength $fields] fields, not [llength $columns]"
+  }
+  if {[dict exists $listed [lindex $fields $position(instance)]]} {
+    stop "$list_name:$line_number lists [lindex $fields $position(instance)] again"
+  }
+  dict set listed [lindex $fields $position(instance)] [list [lindex $fields $position(cluster)] \
+    [lindex $fields $position(kind)] [lindex $fields $position(cell)]]
+}
+if {![dict size $listed]} {
+  stop "$list_name lists no spares"
+}
+
+# Each spare of the list in the layout with its cell, and every spare of the layout in the list
+dict for {name entry} $listed {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    fail "$name of $list_name is not in the layout"
+  } elseif {[[$inst getMaster] getName] ne [lindex $entry 2]} {
+    fail "$name is a [[$inst getMaster] getName] in the layout, $list_name has [lindex $entry 2]"
+  }
+}
+foreach name [dict keys [spare_cells]] {
+  if {![dict exists $listed $name]} {
+    fail "$name is not in $list_name"
+  }
+}
+if {$problems} {
+  stop "$problems problems in $::env(LAYOUT_DB) against $list_name, no table written"
+}
+
+# Kinds by cell: tie cells, flops and gates
+proc kind_class {cell} {
+  if {[string match TIE* $cell]} {
+    return tie
+  }
+  if {[regexp {^(SDF|DFF)} $cell]} {
+    return flop
+  }
+  return gate
+}
+
+# Every cluster of a group holds the kinds that most of the group's clusters hold, a kind
+# such as the tie cell possibly more than once
 set clusters {}
-dict for {name entry} $spares {
-  lassign $entry cluster kind
+set kind_cells {}
+dict for {name entry} $listed {
+  lassign $entry cluster kind cell
   dict lappend clusters $cluster $kind
+  dict set kind_cells $kind $cell
+}
+foreach group {c p} {
+  set sets {}
+  dict for {cluster kinds} $clusters {
+    if {[string index $cluster 0] eq $group} {
+      dict incr sets [lsort $kinds]
+    }
+  }
+  set group_kinds($group) {}
+  set most 0
+  dict for {kinds number} $sets {
+    if {$number > $most} {
+      set group_kinds($group) $kinds
+      set most $number
+    }
+  }
 }
 dict for {cluster kinds} $clusters {
-  set expected [expr {[string match c* $cluster] ? $cluster_kinds : $port_kinds}]
-  if {[lsort $kinds] ne [lsort $expected]} {
-    fail "cluster $cluster holds [lsort $kinds], not [lsort $expected]"
+  set expected $group_kinds([string index $cluster 0])
+  if {[lsort $kinds] ne $expected} {
+    fail "cluster $cluster holds [lsort $kinds], not $expected"
   }
 }
 set core_clusters [llength [lsearch -all [dict keys $clusters] c*]]
@@ -41,24 +119,30 @@ set port_clusters [llength [lsearch -all [dict keys $clusters] p*]]
 if {!$core_clusters || !$port_clusters} {
   fail "$core_clusters clusters and $port_clusters port groups of spares found"
 }
+set tie_cells {}
+dict for {name entry} $listed {
+  if {[kind_class [lindex $entry 2]] eq "tie"} {
+    lappend tie_cells $name
+  }
+}
 
-# A spare is in use once a metal change has taken one of its pins off its tie net, or given its
+# A spare is in use once a metal change has taken one of its pins off its tie cells, or given its
 # output a load. Tie cells are never counted.
-proc spare_in_use {inst kind} {
-  if {$kind eq "tielo"} {
+proc spare_in_use {inst class} {
+  if {$class eq "tie"} {
     return 0
   }
   foreach iterm [signal_iterms $inst INPUT] {
-    if {$kind eq "flop" && [[$iterm getMTerm] getName] ne "D"} {
+    if {$class eq "flop" && [[$iterm getMTerm] getName] ne "D"} {
       continue
     }
     set net [$iterm getNet]
     set driver [expr {$net eq "NULL" ? "" : [net_driver $net]}]
-    if {$driver eq "" || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq "" || [[$driver getInst] getName] ni $::tie_cells} {
       return 1
     }
   }
-  if {$kind ne "flop"} {
+  if {$class ne "flop"} {
     foreach iterm [signal_iterms $inst OUTPUT] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [net_loads $net]} {
@@ -71,15 +155,17 @@ proc spare_in_use {inst kind} {
 
 set rows {}
 set used 0
-foreach name [lsort -dictionary [dict keys $spares]] {
-  lassign [dict get $spares $name] cluster kind inst
+foreach name [lsort -dictionary [dict keys $listed]] {
+  lassign [dict get $listed $name] cluster kind cell
+  set inst [$block findInst $name]
+  set class [kind_class $cell]
   set use ""
-  if {[spare_in_use $inst $kind]} {
+  if {[spare_in_use $inst $class]} {
     set use $::env(RELEASE)
     incr used
   }
   set domain none
-  if {$kind eq "flop"} {
+  if {$class eq "flop"} {
     set domain [clock_source [$inst findITerm CLK]]
     set wanted [expr {[string match c* $cluster] ? "core_clk" : "port_clk"}]
     if {$domain ne $wanted} {
@@ -143,25 +229,95 @@ proc simple_table {header rows} {
   return "$text$rule\n\n"
 }
 
+# Contents of a cluster in words, the gates in the order of the kit's usual families
+set gate_order {inv buf nand2 nor2 and2 or2 aoi21 oai21 ao22 xor2}
+set gate_words {inv inverter buf buffer}
+set counts {1 one 2 two 3 three 4 four 5 five}
+
+proc kinds_of {kinds class} {
+  set found {}
+  foreach kind $kinds {
+    if {[kind_class [dict get $::kind_cells $kind]] eq $class} {
+      lappend found $kind
+    }
+  }
+  return $found
+}
+
+proc gate_kinds {kinds} {
+  set gates [kinds_of $kinds gate]
+  set known {}
+  foreach kind $::gate_order {
+    if {$kind in $gates} {
+      lappend known $kind
+    }
+  }
+  return [concat $known [lsort [lmap kind $gates {if {$kind in $::gate_order} continue; set kind}]]]
+}
+
+proc count_words {number singular plural {article a}} {
+  if {$number == 1} {
+    return "$article $singular"
+  }
+  return "[expr {[dict exists $::counts $number] ? [dict get $::counts $number] : $number}] $plural"
+}
+
+proc series {items} {
+  if {[llength $items] < 2} {
+    return [join $items]
+  }
+  return "[join [lrange $items 0 end-1] {, }] and [lindex $items end]"
+}
+
+# Tie cells of a group, as "a tie-low cell" or "three tie-low cells"
+proc tie_words {kinds {article a}} {
+  set ties {}
+  foreach kind [kinds_of $kinds tie] {
+    dict incr ties [expr {[string match TIEHI* [dict get $::kind_cells $kind]] ? "tie-high" : "tie-low"}]
+  }
+  return [series [lmap {type number} $ties {count_words $number "$type cell" "$type cells" $article}]]
+}
+
+proc flop_words {kinds} {
+  return [count_words [llength [kinds_of $kinds flop]] "scan flop" "scan flops"]
+}
+
+set core_kinds $group_kinds(c)
+set port_kinds $group_kinds(p)
+set gates [gate_kinds $core_kinds]
+set gate_names [lmap kind $gates {expr {[dict exists $gate_words $kind] ? [dict get $gate_words $kind] : [string toupper $kind]}}]
+set cell_vts [lsort -unique [lmap {kind cell} $kind_cells {regsub {^.*_ASAP7_75t_} $cell {}}]]
+set vt_words [expr {$cell_vts eq "L" ? ", all LVT" : ""}]
+set core_ties [llength [kinds_of $core_kinds tie]]
+set tie_highs [lmap kind [kinds_of [dict keys $kind_cells] tie] {if {![string match TIEHI* [dict get $kind_cells $kind]]} continue; set kind}]
+set tied [expr {[llength $tie_highs] ? "tied to a constant" : "tied low"}]
+
 set cell_count [llength $rows]
-set gate_count [expr {$core_clusters * 10}]
+set gate_count [expr {$core_clusters * [llength $gates]}]
 set text ".. Generated by flow/handoff/spare_table.tcl from the final layout (make spare_table). Do not edit.\n\n"
 append text "Unst-BPU spare cells\n====================\n\n"
+set contents "Each cluster holds one [series $gate_names], [flop_words $core_kinds] and [tie_words $core_kinds]$vt_words,
+  which gives $gate_count spare gates in the block."
+if {"ao22" in $gates} {
+  append contents " The kit has no MUX2, so the AO22 serves as one."
+}
 append text [paragraph "The base layers of the block hold $cell_count spare cells, so that a logic fix can later be
   made in the metal layers alone. They stand in $core_clusters clusters spread over the standard-cell area, the
-  channels between the macros included, and in $port_clusters groups beside the register port. Each cluster holds
-  one inverter, buffer, NAND2, NOR2, AND2, OR2, AOI21, OAI21, AO22 and XOR2, a scan flop and a tie-low cell, all
-  LVT, which gives $gate_count spare gates in the block. The kit has no MUX2, so the AO22 serves as one. Each group at the register port
-  holds a scan flop and its tie-low cell."]
-append text [paragraph "Every gate input is tied low by its cluster's tie cell, and every gate output is left open.
-  A flop's D is tied low as well. Its clock comes from the ``core_clk`` tree, or from the ``port_clk`` tree for the
+  channels between the macros included, and in $port_clusters groups beside the register port. $contents
+  Each group at the register port holds [flop_words $port_kinds] and [tie_words $port_kinds its]."]
+set tie_owner [expr {$core_ties == 1 ? "its cluster's tie cell" : "the tie cell in its own row of the cluster"}]
+append text [paragraph "Every gate input is $tied by $tie_owner, and no tie cell drives more than
+  $tie_fanout_limit inputs. Every gate output is left open.
+  A flop's D is $tied as well. Its clock comes from the ``core_clk`` tree, or from the ``port_clk`` tree for the
   flops at the register port, and it is stitched into a scan chain like any other flop, at least one
   ``core_clk`` spare on every chain. The cells are fixed, and their names give the cluster and the kind
-  (``spare_c05_nand2``, ``spare_p1_flop``). A metal-only change reconnects a gate's inputs and output, and a
+  (``spare_c05_nand2``, ``spare_p1_flop``), with the number of the row for a cluster's tie cells
+  (``spare_c05_tielo_0`` in the top row). A metal-only change reconnects a gate's inputs and output, and a
   flop's D and Q, while its scan and clock pins stay where they are."]
 if {$used} {
   append text [paragraph "Release $::env(RELEASE) uses $used of the spares, marked $::env(RELEASE) in the table below.
-    The other [expr {$cell_count - $used}] stay as release 1.1 placed and tied them and are free for the next change."]
+    The other [expr {$cell_count - $used}] stay as the base layers placed and tied them and are free for the next
+    change."]
 } else {
   append text [paragraph "No change uses a spare yet, so all $cell_count are free."]
 }

@@ -68,6 +68,27 @@ def narrow_bands(text, amount):
     return write_rects(text, start, end, rects)
 
 
+# Every rectangle of LAYER's obstruction ends AMOUNT short of its east side
+def trim_obstruction(text, layer, amount):
+    obs = text.index("\n  OBS\n")
+    match = re.compile(rf"^    LAYER {re.escape(layer)} ;\n((?:\s+RECT .*\n)+)", re.M).search(text, obs)
+    if not match:
+        sys.exit(f"abstract_bad: no {layer} obstruction")
+    rects = [[float(v) for v in line.split()[1:5]] for line in match.group(1).splitlines()]
+    for rect in rects:
+        rect[2] -= amount
+    return write_rects(text, match.start(1), match.end(1), rects)
+
+
+# The outline wider by AMOUNT
+def widen(text, amount):
+    match = re.search(r"^  SIZE (\S+) BY (\S+) ;$", text, re.M)
+    if not match:
+        sys.exit("abstract_bad: no SIZE")
+    size = f"  SIZE {float(match.group(1)) + amount:.3f} BY {match.group(2)} ;"
+    return text[:match.start()] + size + text[match.end():]
+
+
 def main():
     fault, source, *values, target = sys.argv[1:]
     with open(source) as handle:
@@ -80,6 +101,10 @@ def main():
         text = close_band(text, int(values[0]))
     elif fault == "narrow_bands":
         text = narrow_bands(text, float(values[0]))
+    elif fault == "trim_obstruction":
+        text = trim_obstruction(text, values[0], float(values[1]))
+    elif fault == "widen":
+        text = widen(text, float(values[0]))
     else:
         sys.exit(f"abstract_bad: unknown fault {fault}")
     with open(target, "w") as handle:
