@@ -29,8 +29,8 @@ proc find_net {block name} {
 # that is not where the row says stops the stage, since the list was then made from another layout.
 set channel [open $connections]
 set header [gets $channel]
-if {$header ne "instance\tpin\tnet_1_1\tnet_1_2"} {
-  error "metal_change: $connections does not begin with the header 'instance pin net_1_1 net_1_2'"
+if {$header ne "instance\tpin\tnet_before\tnet_after"} {
+  error "metal_change: $connections does not begin with the header 'instance pin net_before net_after'"
 }
 set changed_nets {}
 set moved_pins 0

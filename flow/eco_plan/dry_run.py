@@ -1387,13 +1387,13 @@ class Plan:
                 for start, (arrival, out_slew, path) in arrivals[last.spare.instance].items():
                     origin = starts[start]
                     if slack is None:
-                        self.path_row(origin["label"], group, path, None, None, "no setup check in 1.1", clocks,
-                                      pin=f"{name}/{pin}")
+                        self.path_row(origin["label"], group, path, None, None, "no setup check before the change",
+                                      clocks, pin=f"{name}/{pin}")
                         continue
                     if not origin["clocks"] <= clocks:
                         raise InputError(f"the path from {origin['label']} to {name}/{pin} starts on "
                                          f"{', '.join(sorted(origin['clocks']))}, which does not reach that pin "
-                                         f"in 1.1, so the estimate does not time it")
+                                         f"before the change, so the estimate does not time it")
                     new_slew = math.sqrt(out_slew ** 2 + wire_slew ** 2)
                     beyond = derate * self.slew_penalty(name, pin, old_slew, new_slew)
                     added = arrival + delay + beyond - old_arrival
@@ -1424,7 +1424,7 @@ class Plan:
             after = self.worst_delay(library_cell, driver_pin, input_slew, row["capacitance"])
             added = derate * ((after - before) + self.wire_resistance * old_length *
                               (row["capacitance"] - old_total))
-            # A net that had no load in 1.1 has no path for the added load to delay
+            # A net that had no load before the change has no path for the added load to delay
             slack, clocks = self.net_slack(row["net"])
             if not self.loads.get(row["net"]):
                 slack = None
@@ -1831,7 +1831,7 @@ class Plan:
                 raise InputError(f"net {name} of the change is already in the netlist")
             return name
 
-        # An open output of a spare has no net in 1.1, listed as "-"
+        # An open output of a spare has no net before the change, listed as "-"
         rows = []
         for (name, pin), net in sorted(self.changed_pins.items()):
             old = self.original.pin_net(name, pin)
@@ -1845,7 +1845,7 @@ class Plan:
 def write_connections(path, rows):
     os.makedirs(os.path.dirname(path) or ".", exist_ok=True)
     with open(path + ".new", "w") as handle:
-        handle.write("instance\tpin\tnet_1_1\tnet_1_2\n")
+        handle.write("instance\tpin\tnet_before\tnet_after\n")
         for row in rows:
             handle.write("\t".join(row) + "\n")
     os.replace(path + ".new", path)
@@ -1873,7 +1873,7 @@ def main():
     parser.add_argument("--flow-settings", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--connections", help="where to write the pins whose nets change, for a plan that passes")
-    parser.add_argument("--layout", default="the final 1.1 layout", help="the layout, as the report names it")
+    parser.add_argument("--layout", default="the final layout", help="the layout, as the report names it")
     parser.add_argument("--note", default="", help="a paragraph for the report, such as why it is a draft")
     parser.add_argument("--spares-outside-layout", action="store_true",
                         help="take the spares from the table alone, for a table that is not the layout's")
@@ -1905,7 +1905,7 @@ def main():
     for bit in plan.change.optional:
         if bit.name in left_out:
             reasons = "; ".join(f"{cell} on {spares} is out of reach: {why}" for cell, spares, why in left_out[bit.name])
-            print(f"dry_run: {bit.name} keeps its 1.1 value {bit.old}: {reasons}")
+            print(f"dry_run: {bit.name} keeps its old value {bit.old}: {reasons}")
     for failure in plan.failures:
         print(f"dry_run: {failure}  FAIL")
     used = sum(len(cell.parts) for cell in plan.active_cells()) + len(plan.repeaters)

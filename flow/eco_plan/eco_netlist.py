@@ -13,7 +13,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from layout_data import InputError, Liberty, Netlist, plain_name, read_text, slow_corner_libraries
 
-HEADER = ["instance", "pin", "net_1_1", "net_1_2"]
+HEADER = ["instance", "pin", "net_before", "net_after"]
 OPEN = "-"
 NEW_PREFIX = "eco_"
 HEAD = re.compile(r"\s*(\w+)\s+(\\\S+\s|\w+)\s*\(", re.S)

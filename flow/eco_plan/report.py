@@ -19,7 +19,7 @@ def file_digest(path):
 
 def rst_table(headers, rows):
     cells = [[str(value) for value in row] for row in rows]
-    widths = [max(len(headers[column]), *(len(row[column]) for row in cells)) for column in range(len(headers))]
+    widths = [max([len(headers[column])] + [len(row[column]) for row in cells]) for column in range(len(headers))]
     rule = "  ".join("=" * width for width in widths)
     lines = [rule, "  ".join(header.ljust(width) for header, width in zip(headers, widths)).rstrip(), rule]
     lines += ["  ".join(value.ljust(width) for value, width in zip(row, widths)).rstrip() for row in cells]
@@ -145,12 +145,12 @@ def optional_summary(plan):
     kept = [bit for bit in bits if bit.name in plan.left_out]
     if not kept:
         names = ", ".join(bit.name for bit in bits)
-        return f"Every optional bit ({names}) is within reach and takes its 1.2 value."
+        return f"Every optional bit ({names}) is within reach and takes its new value."
     if len(kept) == 1:
-        return (f"{kept[0].name} is out of reach of the spares and keeps its 1.1 value of {kept[0].old}, as the "
+        return (f"{kept[0].name} is out of reach of the spares and keeps its old value of {kept[0].old}, as the "
                 f"Optional bits section sets out. The rest of the change goes ahead without it.")
     names = ", ".join(bit.name for bit in kept[:-1]) + f" and {kept[-1].name}"
-    return (f"{names} are out of reach of the spares and keep their 1.1 values, as the Optional bits section "
+    return (f"{names} are out of reach of the spares and keep their old values, as the Optional bits section "
             f"sets out. The rest of the change goes ahead without them.")
 
 
@@ -245,7 +245,7 @@ def cells_part(plan):
                 first = pin == exchange.pins[0]
                 rows.append((exchange.name if first else "", short_name(exchange.instance) if first else "", pin,
                              net_label(plan, old), net_label(plan, new)))
-        out.append(rst_table(["Exchange", "Flop", "Pin", "Net in 1.1", "Net after the change"], rows))
+        out.append(rst_table(["Exchange", "Flop", "Pin", "Net before the change", "Net after the change"], rows))
     return out
 
 
@@ -275,8 +275,8 @@ def optional_part(plan):
     if not bits:
         return []
     out = [section("Optional bits"),
-           paragraph("A bit of the change may be optional. It takes its 1.2 value only when every cell that makes "
-                     "it is within reach. Otherwise the bit keeps its 1.1 value, and the plan is made again "
+           paragraph("A bit of the change may be optional. It takes its new value only when every cell that makes "
+                     "it is within reach. Otherwise the bit keeps its old value, and the plan is made again "
                      "without its cells and exchanges, so that the rest of the change goes ahead. A cell that a "
                      "bit still in the change shares stays.")]
     cells = {cell.name: cell for cell in plan.change.cells}
@@ -294,9 +294,9 @@ def optional_part(plan):
                 made.append(f"{member} (no spare)")
             else:
                 made.append(f"{member} ({', '.join(part.spare.instance for part in cells[member].parts)})")
-        result = f"keeps its 1.1 value {bit.old}" if kept else f"takes {bit.new}"
+        result = f"keeps its old value {bit.old}" if kept else f"takes {bit.new}"
         rows.append((bit.name, bit.old, bit.new, ", ".join(made), result))
-    out.append(rst_table(["Bit", "1.1", "1.2", "Made by", "After the change"], rows))
+    out.append(rst_table(["Bit", "Old", "New", "Made by", "After the change"], rows))
     rows = [(bit.name if index == 0 else "", cell, spares, why) for bit in bits
             for index, (cell, spares, why) in enumerate(plan.left_out.get(bit.name, ()))]
     if rows:
@@ -349,7 +349,8 @@ def nets_part(plan):
         net = plan.alias[segment["name"]]
         rows.append((segment["name"], segment["driver"][3], len(segment["loads"]),
                      f"{plan.net_rows[net]['length']:.1f}"))
-    out.append(rst_table(["Segment", "Driver", "Loads", "Length (um)"], rows))
+    if rows:
+        out.append(rst_table(["Segment", "Driver", "Loads", "Length (um)"], rows))
     return out
 
 
@@ -381,15 +382,17 @@ def timing_part(plan):
            paragraph(f"Every path through a pin that the change meets must keep an estimated setup slack of at "
                      f"least {plan.margin_text}, the constraints' setup uncertainty counted a second time as a "
                      f"margin for the estimate's own error. Where the change drives an existing pin, the slack left "
-                     f"is the 1.1 slack through the pin less the added delay. That is the latest estimated arrival "
-                     f"there from each start, less the pin's 1.1 arrival, plus what the cell beyond the pin gains "
-                     f"from a slower input slew. A spare flop's D pin has no slack in 1.1, so its path is given the "
+                     f"is the slack through the pin before the change less the added delay. That is the latest "
+                     f"estimated arrival there from each start, less the pin's arrival before the change, plus what "
+                     f"the cell beyond the pin gains from a slower input slew. A spare flop's D pin has no slack "
+                     f"before the change, so its path is given the "
                      f"time from its start to the flop's required time (clock arrival plus period, less "
                      f"uncertainty and the Liberty setup time, or a crossing's bound), less the change's own delay. "
                      f"A tapped net that carries data of two clocks gives its own slack instead. An existing net "
                      f"that gains a load delays its own paths by its driver's added Liberty delay and the added "
                      f"charge of its wire, taken from the slack at the driver. The share is the added delay over "
-                     f"the 1.1 slack, and is given only to show how much of the old margin the change uses.")]
+                     f"the slack before the change, and is given only to show how much of the old margin the "
+                     f"change uses.")]
 
     by_pin = defaultdict(list)
     for row in plan.path_rows:
@@ -408,7 +411,7 @@ def timing_part(plan):
     if rows:
         out.append(paragraph("Existing pins that the change drives, each with the start that leaves it the least "
                              "slack:"))
-        out.append(rst_table(["Pin", "Driven by", "From", "1.1 slack (ps)", "Added (ps)", "Left (ps)", "Share",
+        out.append(rst_table(["Pin", "Driven by", "From", "Slack before (ps)", "Added (ps)", "Left (ps)", "Share",
                               "Verdict"], rows))
 
     rows = [(row["start"], row["end"], f"{row['slack']:.0f}", f"{row['added']:.0f}", f"{row['left']:.0f}",
@@ -424,7 +427,7 @@ def timing_part(plan):
              share_text(row["added"], row["slack"]) if row["slack"] is not None else "-",
              "ok" if row["good"] else "UNDER") for row in plan.tap_rows]
     out.append(paragraph("Existing nets that gain loads, timed at their drivers:"))
-    out.append(rst_table(["Net", "Driver", "1.1 slack (ps)", "Added (ps)", "Left (ps)", "Share", "Verdict"], rows))
+    out.append(rst_table(["Net", "Driver", "Slack before (ps)", "Added (ps)", "Left (ps)", "Share", "Verdict"], rows))
 
     timed = [row for row in plan.path_rows if row["left"] is not None]
     if timed:
@@ -441,7 +444,7 @@ def timing_part(plan):
             stages.append((f"beyond the pin, slew {old_slew:.0f} to {new_slew:.0f} ps", "-",
                            f"+{worst['beyond']:.1f}"))
         if worst["old_arrival"] is not None:
-            stages.append(("1.1 arrival at the pin", "-", f"{worst['old_arrival']:.0f}"))
+            stages.append(("arrival before the change", "-", f"{worst['old_arrival']:.0f}"))
         out.append(rst_table(["Stage", "In", "Out"], stages))
     return out
 
@@ -501,10 +504,10 @@ def connections_part(plan):
     new = sorted({row[3] for row in rows if row[3].startswith("eco_")})
     existing = sorted({net for row in rows for net in row[2:] if net != "-" and not net.startswith("eco_")})
     out.append(paragraph(f"Every pin whose net changes is listed in ``{path}``, {len(rows)} lines under the header "
-                         f"``instance pin net_1_1 net_1_2``. Names are those of the Verilog netlist without the "
+                         f"``instance pin net_before net_after``. Names are those of the Verilog netlist without the "
                          f"escaping backslash and trailing space. A net of the change is named ``eco_`` followed by "
-                         f"its name in this report, and a spare output that is open in 1.1 has ``-`` as its old "
-                         f"net. The list is written only when the plan passes."))
+                         f"its name in this report, and a spare output that is open before the change has ``-`` as "
+                         f"its old net. The list is written only when the plan passes."))
     out.append(rst_table(["Pins", "Count"], [(kind, number) for kind, number in sorted(kinds.items())]
                          + [("all", len(rows))]))
     out.append(paragraph(f"The change makes {len(new)} nets: {', '.join(new)}."))
@@ -582,10 +585,10 @@ def caveats_part(plan):
         else:
             items.append(f"Hold was not timed. ``{short_name(register)}``, the register beside ``{cell_name}``, "
                          f"has no buffer on its D pin.")
-    items.append("Where the change drives an existing pin, the added delay is counted from the 1.1 arrival "
-                 "there, so a new path into that pin is charged with all that it arrives later than the old worst "
-                 "path. A tapped net that carries two clocks holds a new flop's path to the net's own slack, as if "
-                 "the flop were its existing registers, so their clock skew is not counted.")
+    items.append("Where the change drives an existing pin, the added delay is counted from the arrival there "
+                 "before the change, so a new path into that pin is charged with all that it arrives later than "
+                 "the old worst path. A tapped net that carries two clocks holds a new flop's path to the net's own "
+                 "slack, as if the flop were its existing registers, so their clock skew is not counted.")
     items.append("A slower slew at a driven pin is carried through the one cell beyond it and no further. An "
                  "existing net that gains a load is charged its driver's added delay and wire, but not the slower "
                  "slew at its other loads.")
@@ -598,14 +601,14 @@ def caveats_part(plan):
     items.append("Wire lengths and slews are estimates over pin centres on the flow's signal wire. No route was "
                  "tried, and the free tracks on M2 to M7 near each cell were not counted.")
     items.append("The function checks are combinational and cut at registers. The changed netlist was not "
-                 "compared with the 1.2 RTL.")
+                 "compared with the RTL of the change.")
     return [section("Assumed or not checked")] + [bullet(item) for item in items] + [""]
 
 
 def options_part(plan):
     if not plan.change.options:
         return []
-    return [section("Notes for the 1.2 work"),
+    return [section("Notes for the RTL of the change"),
             paragraph("These would change the planned change itself, so the plan above does not take them."),
             *[bullet(item) for item in plan.change.options], ""]
 

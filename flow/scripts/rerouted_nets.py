@@ -17,7 +17,7 @@ def main():
     new = {name.replace("\\", ""): text for name, text in net_texts(sys.argv[2]).items()}
     change = set()
     rows = open(sys.argv[3]).read().splitlines()
-    if not rows or rows[0].split("\t") != ["instance", "pin", "net_1_1", "net_1_2"]:
+    if not rows or rows[0].split("\t") != ["instance", "pin", "net_before", "net_after"]:
         sys.exit(f"rerouted_nets: {sys.argv[3]} is not a connection list")
     for row in rows[1:]:
         fields = row.split("\t")
