@@ -77,6 +77,9 @@ SPEED_RELEASE_SIGNOFF ?=
 SPEED_RELEASE_PLACED ?=
 SPEED_RELEASE_COMMIT ?= 1020255
 SPEED_MORE_RUNS ?=
+# SPEED_SIGNOFF names a sign-off run of the same layout, timed in the same groups with this tree's
+# constraints, so that the tables give placed against signed-off slack by group
+SPEED_SIGNOFF ?=
 
 # $(call speed_placed,DATABASE,SDC_DIR,OUT_DIR) times a layout database in each mode
 speed_placed = for mode in $(SPEED_MODES); do \
@@ -110,7 +113,20 @@ speed_report: $(PNR_DIR)/$(SPEED_STAGE).odb
 		test -f $(SPEED_RELEASE_PLACED) || { echo "speed_report: $(SPEED_RELEASE_PLACED) is missing"; exit 1; }; \
 		$(call speed_placed,$(SPEED_RELEASE_PLACED),$(SPEED_OUT)/release/constraints,$(SPEED_OUT)/release_placed); \
 	fi
+	@if [ -n "$(SPEED_SIGNOFF)" ]; then \
+		test -f $(SPEED_SIGNOFF)/layout/final.odb || { echo "speed_report: no sign-off layout in $(SPEED_SIGNOFF)"; exit 1; }; \
+		mkdir -p $(SPEED_OUT)/signed_off/constraints; \
+		cp constraints/*.sdc $(SPEED_OUT)/signed_off/constraints/; \
+		for mode in $(SPEED_MODES); do \
+			( cd $(SPEED_OUT)/signed_off && SIGNOFF_DIR=$(abspath $(SPEED_SIGNOFF)) MODE=$$mode CORNER=SS \
+				VIEWS_DIR=$(abspath build/views) SPEED_OUT=$$mode \
+				$(REPORT_TIMER) $(CURDIR)/flow/scripts/speed_report.tcl > $$mode.log 2>&1 ) \
+				|| { tail -5 $(SPEED_OUT)/signed_off/$$mode.log; exit 1; }; \
+			grep "^speed_report" $(SPEED_OUT)/signed_off/$$mode.log; \
+		done; \
+	fi
 	@python3 flow/scripts/speed_tables.py $(SPEED_MORE_RUNS) --run "$(SPEED_NAME)" $(SPEED_OUT) \
+		$(if $(SPEED_SIGNOFF),--signed-off $(SPEED_OUT)/signed_off) \
 		$(if $(SPEED_RELEASE_PLACED),--release-placed $(SPEED_OUT)/release_placed) \
 		$(if $(SPEED_RELEASE_SIGNOFF),--release $(SPEED_OUT)/release) > $(SPEED_OUT)/tables.rst
 	@echo "speed_report: tables in $(SPEED_OUT)/tables.rst"
@@ -153,3 +169,9 @@ congestion_map:
 	@mkdir -p $(dir $(CONGESTION_PNG))
 	python3 flow/scripts/congestion_map.py --def $(CONGESTION_DEF) --png $(CONGESTION_PNG) --bin 1.0 --full 1.6 \
 		--window $(CONGESTION_WINDOW)
+
+# Where the SLVT cells of the final netlist went, by the unit of the registers that they feed
+.PHONY: vt_units
+vt_units:
+	@test -f $(PNR_DIR)/final.v || { echo "vt_units: $(PNR_DIR)/final.v is missing"; exit 1; }
+	python3 flow/scripts/vt_units.py $(PNR_DIR)/final.v
