@@ -1,8 +1,8 @@
 # Digest of the base layers of the final layout, and its check against a rebuild
 
 BASE_DIR := build/base
-# Written at a release of new base layers. Release 1.1's stays in release 1.2's tree, and 2.0's is
-# written at its release, so the check fails until then.
+# Written at a release of new base layers from its layout of record. Release 1.1's stays in
+# release 1.2's tree. make signoff checks a rebuild against 2.0's.
 BASE_DIGEST := flow/base/unst_bpu_1g.digest
 BASE_SCRIPT := flow/scripts/base_digest.py
 BASE_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
