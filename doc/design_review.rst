@@ -296,8 +296,7 @@ Release 2.0
 
 The plan for release 2.0, the 1 GHz speed grade of 1.2's function built again from the RTL with new
 base layers, was reviewed in the same way against the requirements and release 1.2. DR-23 to DR-27
-are that review. Their fixes are in the plan, and a cover that 2.0 has not made yet is marked
-planned.
+are that review. Their fixes are in the plan, and the last column gives the run that covers each.
 
 .. list-table::
    :header-rows: 1
@@ -315,7 +314,8 @@ planned.
      - serious
      - The read window is derived from the core period. The bench must pass at 1176 and 1000 ps on
        1.2's function, and the testbench is locked for 2.0 only after that change.
-     - The bench at both periods (run record *Testbench at the 1 GHz core clock*)
+     - The bench at both periods (run record *Testbench at the 1 GHz core clock*), and the locked
+       testbench passing on 2.0's RTL at 1000 ps and in ``make bench_1176``
    * - DR-24
      - The port budgets stay in ps, so a path bounded by one loses the whole 176.5 ps by which the
        period shrinks. The path from the reset pin that forces ``upd_ready`` low had +172.5 ps in
@@ -324,8 +324,9 @@ planned.
      - serious
      - The baseline lists every path bounded by a port budget with its slack in 1.x less 176.5 ps,
        and the closure plan treats these paths as a class of their own.
-     - The port table of the baseline (run record *Baseline at 1 GHz*), and the sign-off slack of
-       2.0 (planned)
+     - The port table of the baseline and the placed against signed-off table of the layout of
+       record (run record *Closing the 1 GHz grade*). At sign-off the update inputs have +21.8 ps
+       and the reset into the handshake outputs +118.8 ps in func and +77.6 ps in capture
    * - DR-25
      - The flow derived the die from the netlist at 53%, and the floorplan check held the starting
        utilization at 53% within 0.5 points. A netlist rebuilt for a 15% shorter period moves by
@@ -334,7 +335,8 @@ planned.
      - The outline is a fixed input of the floorplan, checked against 1.1's abstract. The starting
        utilization is reported against 53% and held there by area recovery off the critical paths,
        and growth beyond 55% is explained in the run record.
-     - The floorplan check against 1.1's outline, in CI
+     - The floorplan check against 1.1's outline, in CI and on the final layout. The starting
+       utilization is 53.2% and the placed one 55%
    * - DR-26
      - At exactly 1, 10 and 20 ns the bench's three clocks lock in phase for a whole run, so the
        late cases of the BIST start and done synchronizers and of the register port handshake are
@@ -342,7 +344,8 @@ planned.
      - serious
      - A ``port_clk`` phase option beside the one for ``tck``, and bench runs that sweep both
        phases at 1000 ps.
-     - The bench runs of the two phases (run record *Testbench at the 1 GHz core clock*)
+     - The bench runs of the two phases (run record *Testbench at the 1 GHz core clock*), and
+       ``test=bist`` at ``tck`` phases 0.8, 9.8 and 10.8 ns beside the default
    * - DR-27
      - Once the main line moves to 2.0, nothing committed would show a broken rebuild of 1.1 or
        1.2. Their netlists and DEFs are not committed, and 1.1's base-layer digest leaves out the
@@ -376,16 +379,71 @@ following, with their state in the plan for 2.0.
        ``+alloc_toggle=1`` still cover DR-19.
    * - The spare tie cells drive up to 23 inputs each, which only a change of the base layers can
        lower.
-     - planned
-     - 2.0 has new base layers, in which a tie cell drives at most 8 inputs.
+     - closed in 2.0
+     - 2.0's clusters have a tie cell in each row, and no tie cell drives more than 8 inputs. A
+       check stops every layout stage over that (``make tie_check``).
    * - The BIST read timing was simulated at the nominal clocks and a range of ``tck`` phases,
        and a late synchronizer was worked out, not simulated.
      - planned
      - DR-23 and DR-26.
    * - The IR runs with the bump array moved, and the BIST load, were made on 1.1's layout only.
-     - planned
-     - 2.0 draws more at 1 GHz and has a layout of its own, so both loads and the six moved arrays
-       are run again on it.
+     - closed in 2.0
+     - Both loads and the six moved arrays were run on 2.0's layout, every one under 2.2% (run
+       record *Closing the 1 GHz grade*).
    * - More than half of the change's wire lay outside every window that the sign-off DRC judged.
      - open for 1.2
      - 2.0 does not carry that metal, and its own layout is judged by its own sign-off.
+
+Review of the first step of release 2.0
+---------------------------------------
+
+The first step of 2.0 (commit ca04d8a) was read from what landed, with one run of the locked
+testbench in a clean clone at 1000 ps. Its points and their state at release 2.0:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - Point
+     - State
+     - Cover
+   * - A BIST start given while the core is in reset was dropped or run depending on the phase
+       of ``tck`` against ``core_clk`` (``test=bist`` failed at phases 0.8, 9.8 and 10.8 ns).
+     - closed
+     - The controller is armed only from the third edge after the reset ends, so such a start is
+       dropped at every phase (*Unst-BPU specification*, section Starts around a core reset).
+       ``test=bist`` runs at the three phases and the default, passes, and fails at the three
+       phases on the RTL of ca04d8a.
+   * - The update inputs into ``loop_spec`` met at placement only with every cell SLVT.
+     - open, met
+     - Sign-off leaves them +21.8 ps, over the plan's bar of +20 ps, so the RTL keeps them. They
+       are the 20 worst paths of the block and have nothing left to give.
+   * - IR by the project's own solve was 2.31% before a clock tree existed.
+     - closed
+     - Sign-off reads 2.13% at the workload and 2.07% at BIST on the routed layout, and at most
+       2.01% at the six moved bump arrays, so the grid is unchanged.
+   * - The flow's macro clock lead gave the macro clock gates no early clock.
+     - closed, one group open
+     - The lead is modelled from the first routed tree, 125 ps at the macro pins and 178 ps at the
+       gates, and the clock report prints the branch (final means 117.6 and 170.0 ps). Placement
+       now judges the checkpoint inputs within 8 ps and the gate enables 33 ps pessimistically,
+       but the write ports 69 ps optimistically, because the repair behind the tree rebuilds the
+       fan-out of ``u_mbist.running``.
+   * - Global route overflowed by one track on two edges over the ``drop_q`` selection.
+     - closed
+     - The selection's cells are padded by one site each side. On ca04d8a's netlist that alone
+       clears the overflow (108% to 100% at the tightest area).
+   * - The spare stage left 38 tie cells over the fanout of 8.
+     - closed
+     - Three tie cells a cluster and a tie check after every stage.
+   * - The spare table, scan chain table and hand-off views were still 1.2's, the abstract's
+       comparison did not let inner obstructions differ, and the notes gave a 41-cycle BIST wait
+       where the bench measured 39.
+     - closed
+     - Both tables are written from 2.0's layout, the comparison holds the outline, pins and M7
+       openings and names the obstructions that differ, and the integration notes give the
+       measured 39 cycles beside the 41-cycle wait that covers a late synchronizer.
+   * - The testbench's default period, without ``+period_ns``, is still 1176 ps.
+     - open
+     - The testbench is locked for 2.0. Sign-off passes the period to every run, so only runs
+       made by hand are affected.

@@ -9,9 +9,8 @@ These notes cover what chip integration and chip test need beyond the port list 
 *Unst-BPU interface*.
 
 This is release 2.0, the 1 GHz speed grade of release 1.2's function, made to take 1.2's place in
-the chip (see `Drop-in for release 1.2`_). It has not yet been placed and routed to sign-off, so
-the measured figures below are those of release 1.2 at 850 MHz, or of an earlier layout, and each
-says which.
+the chip (see `Drop-in for release 1.2`_). Its layout is placed, routed and signed off, and the
+measured figures below are those of 2.0's final layout unless they name another release.
 
 
 Clocks and resets
@@ -52,15 +51,21 @@ in the chip floorplan with no change to the top's floorplan. The following stay 
        along each edge (*Unst-BPU interface*, section Pin order)
    * - M7 bands
      - The 16 bands kept free from the south edge to the north edge, at the same places, with at
-       least the same free tracks (847 of 2,539 in 1.2)
+       least the same free tracks (847 of 2,539 in 1.2 and in 2.0)
    * - Supply
      - The M8 and M9 straps at the same pitch, so the alignment under the bump array below holds
    * - Function
      - Ports, cycles, register map and port budgets in ps
 
 Obstructions inside the block may differ outside the M7 bands, so the top reads 2.0's own abstract
-rather than 1.2's. The port budgets stay in ps, so the top's share of each path to and from the
-block is the same as with 1.2, and only the top's own paths must meet the shorter period.
+rather than 1.2's. The abstract blocks every layer that the block uses over the whole die, the
+threshold-voltage implant layers included, so a layer can appear in or drop out of the obstructions
+of 2.0 with the cells and wires that use it. The openings of the M7 obstruction over the bands must
+stay as in 1.2. In the abstract of 2.0's final layout all 31 obstruction rectangles equal those of
+1.1's abstract, which 1.2 keeps, and so do the size, the 638 signal pins, the two supply pins and
+the 16 M7 openings (``abstract_release_check``, see `Checks of the views`_). The port budgets stay
+in ps, so the top's share of each path to and from the block is the same as with 1.2, and only the
+top's own paths must meet the shorter period.
 
 The block's ID register (0x4250_0A02) and IDCODE (32'h2B5D_0001) stay those of release 1.2,
 because they name the function and its revision, not the speed grade. Software and a tester
@@ -80,22 +85,26 @@ which were also run. Each instance's bumps must feed its M9 straps through pads 
 =============================  ===========================  ===================
 Array against the block        VDD bump at                  Worst drop
 =============================  ===========================  ===================
-Centred (signed off)           (31.2, 26.2)                 1.81% (VSS)
-Moved 25 um in x               (56.2, 26.2)                 1.70% (VDD)
-Moved 25 um in y               (31.2, 51.2)                 1.54% (VDD)
-Moved 25 um in x and y         (6.2, 1.2)                   1.22% (VSS)
-Moved -25 um in x              (6.2, 26.2)                  1.57% (VDD)
-Moved -25 um in y              (31.2, 1.2)                  1.43% (VSS)
-Moved 25 um in x, -25 in y     (6.2, 51.2)                  1.35% (VSS)
+Centred (signed off)           (31.2, 26.2)                 2.13% (VSS)
+Moved 25 um in x               (56.2, 26.2)                 2.01% (VDD)
+Moved 25 um in y               (31.2, 51.2)                 1.82% (VDD)
+Moved 25 um in x and y         (6.2, 1.2)                   1.69% (VSS)
+Moved -25 um in x              (6.2, 26.2)                  1.87% (VDD)
+Moved -25 um in y              (31.2, 1.2)                  1.76% (VSS)
+Moved 25 um in x, -25 in y     (6.2, 51.2)                  1.73% (VSS)
 =============================  ===========================  ===================
 
-The drops are those of release 1.1's layout, whose cells and supply grid release 1.2 keeps, at
-850 MHz (*Power and static IR on both loads*). Release 2.0 draws more at 1 GHz, with its macro
-power scaled by 1000/850, and must be run again on its own layout at every alignment of the
-table. The limit is 2.4% at the higher load. A move of -25 um gives the bump places of +25 um with VDD and VSS
-exchanged, so the table covers both colourings of every half-pitch alignment. No other offset has
-been run, so the rule is binding: a placement at another alignment needs its own IR run (``make
-bumps_shifted`` shows how the feed points are made for a moved array).
+The drops are those of 2.0's final layout at 1 GHz under the workload, the higher of the two
+loads, with the macro power scaled by 1000/850. The centred figure comes from the sign-off run of
+record, and the moved arrays were run on the same layout with their own feed points (run record
+*Closing the 1 GHz grade*, section Static IR). The limit is 2.4% at the higher load. Under BIST
+the centred array reads 2.07%. On release 1.1's layout, whose cells and supply grid release 1.2
+keeps, the same alignments read 1.22% to 1.81% at 850 MHz (*Power and static IR on both loads*).
+
+A move of -25 um gives the bump places of +25 um with VDD and VSS exchanged, so the table covers
+both colourings of every half-pitch alignment. No other offset has been run, so the rule is
+binding: a placement at another alignment needs its own IR run (``make bumps_shifted`` shows how
+the feed points are made for a moved array).
 
 
 Fetch and retire at a redirect
@@ -243,7 +252,7 @@ Scan enable timing
 ``scan_en`` is a ``core_clk`` input with the budget of *Unst-BPU interface*, section Scan, so the
 tester may change it from 0 to 4.0 ns after a ``core_clk`` edge at the registers. The shift
 constraints leave it free, and sign-off times both of its transitions at the shift period into the
-scan enable pins of all 3,665 scan flops and 27 clock gates. The fall is checked at the edge one
+scan enable pins of all 3,669 scan flops and 27 clock gates. The fall is checked at the edge one
 shift period after the last shift edge, and the rise at the edge one shift period after the last
 capture pulse. The first capture pulse must therefore come at least 10 ns after the last shift
 edge, and the next shift edge at least 10 ns after the last capture pulse.
@@ -253,47 +262,69 @@ across ``core_clk`` and ``port_clk`` as well, because the two come from one sour
 This covers the launch at the last shift edge, which both clocks share, into the first capture
 pulse of either clock when that pulse comes at least 10 ns later. The hold of the paths between
 the two clocks would matter only if both pulsed together in a capture, which the tester avoids as
-given above, and it is met with 31 ps to spare at the fast corner.
+given above. It was met with 31 ps to spare at the fast corner on the layout of release 1.0
+(*Scan enable timing in shift mode*, section Paths between the two clocks). On 2.0 the paths
+between the two clocks were not reported apart, but no hold path of shift mode has less than
++13.9 ps at the fast corner.
 
 .. list-table::
    :header-rows: 1
-   :widths: 58 21 21
+   :widths: 40 15 15 15 15
 
    * - ``scan_en`` (ps)
-     - Slow
-     - Fast
+     - Slow, 1.1
+     - Fast, 1.1
+     - Slow, 2.0
+     - Fast, 2.0
    * - Delay from the pin to the scan flops, least and most
      - 227.6 to 433.5
      - 113.8 to 230.8
+     - 243.8 to 513.6
+     - 116.5 to 266.4
    * - Delay from the pin to the clock gates, least and most
      - 44.1 to 228.9
      - 24.8 to 128.3
-   * - Spread over all 3,692 pins
+     - 47.1 to 257.9
+     - 26.1 to 142.2
+   * - Spread over all enable pins (3,692 in 1.1, 3,696 in 2.0)
      - 389.4
      - 206.0
+     - 466.5
+     - 240.3
    * - Setup slack with the change 4.0 ns after the edge
      - 5,437.0
      - 5,681.8
+     - 5,358.7
+     - 5,638.1
    * - Hold slack with the change at the edge
      - 172.1
      - 80.1
+     - 184.7
+     - 81.5
    * - Steady before the next edge at the block's ``core_clk`` pin
      - 280.0
      - 152.5
+     - 362.3
+     - 198.0
    * - Steady after an edge at the block's ``core_clk`` pin
      - 68.7
      - 62.2
+     - 52.3
+     - 59.7
 
 The delays carry the sign-off derates, 0.95 on the least and 1.05 on the most. The slacks count
-from the clock arrival at the registers, as the budget does, so at the slow corner the block would
-take ``scan_en`` up to 9.4 ns after an edge. The last two rows give the window around each edge at
-the block's own ``core_clk`` pin, with the clock uncertainty of 35 ps for setup and 8 ps for hold.
-The chip's routes of ``core_clk`` and ``scan_en`` to the block come on top of them.
+from the clock arrival at the registers, as the budget does, so at the slow corner 2.0 would take
+``scan_en`` up to 9.3 ns after an edge (9.4 ns on 1.1). The last two rows give the window around
+each edge at the block's own ``core_clk`` pin, with the clock uncertainty of 35 ps for setup and
+8 ps for hold. The chip's routes of ``core_clk`` and ``scan_en`` to the block come on top of them.
 
-These figures come from the sign-off run of record of release 1.1, the slacks from its shift
-timing and the delays and the window from ``make scan_enable_report``, which reads them in OpenSTA
-on that run's extraction. Shift timing does not depend on the functional period, but the layout of
-2.0 will give figures of its own.
+The figures of each release come from its sign-off run of record, the slacks from its shift timing
+and the delays and the window from ``make scan_enable_report``, which reads them in OpenSTA on that
+run's extraction (run record *Scan enable timing in shift mode* for 1.1). The slacks of 2.0 are the worst over
+the scan enable pins of its 3,669 scan flops in the shift timing of its whole sign-off run of
+record. Its clock gates have more, 5,452.3 and 5,688.5 ps of setup and 203.0 and 109.0 ps of hold.
+Shift timing does not depend on the functional period, and the slacks of 2.0 stay
+within 79 ps of those of 1.1.
 
 Scan chains
 -----------
@@ -307,13 +338,16 @@ The ASAP7 scan flops have only an inverted output, so each flop inverts the data
 a chain's output is its input inverted once per flop. The ports, length, end flops, lockup
 latches, clock stretches and output polarity of each chain are given in the *Unst-BPU scan chains*
 table. The order of the flops is in the scan definition of the hand-off (``unst_bpu.scandef``),
-from which the pattern generator must read it.
+from which the pattern generator must read it. In the final layout of 2.0 the chains hold 3,669
+scan flops. Chains 0 to 20 have 153 flops and are inverted, and chains 21 to 23 have 152 and are
+true. Chains 14 to 23 each take a stretch of ``port_clk`` flops between two lockup latches, 20
+latches in all.
 
-From release 1.1 the chains also hold spare flops, at least one on every chain (42 in the layouts
-of 1.1 and 1.2, ``spare_c00_flop`` to ``spare_c37_flop`` on ``core_clk`` and ``spare_p0_flop`` to
-``spare_p3_flop`` on ``port_clk``). They shift like the others, and their D pin is tied low, so a
-capture always loads 0 into them. The pattern generator reads them from the scan definition like
-any other flop.
+From release 1.1 the chains also hold spare flops, at least one on every chain (42 in the
+layouts of 1.1, 1.2 and 2.0, ``spare_c00_flop`` to ``spare_c37_flop`` on ``core_clk`` and
+``spare_p0_flop`` to ``spare_p3_flop`` on ``port_clk``). They shift like the others, and their D
+pin is tied low, so a capture always loads 0 into them. The pattern generator reads them from the
+scan definition like any other flop.
 
 In release 2.0 CONTROL[3] and bit 3 of the command data are ordinary flops of the register port,
 built from the RTL, and the chains and their order come from 2.0's own layout. Patterns are
@@ -638,11 +672,11 @@ is missing or empty, and then runs the check of each view and each check's runs 
 Each file is also a make target of its own, and a view is rebuilt only when the content of one of
 its inputs changes.
 
-Until release 2.0 is released, the views to hand off are those of release 1.2, built from its
-layout at 850 MHz, and every figure in this section is release 1.2's, or that of an earlier layout
-where the text names it. The views of 2.0 are built the same way from its own layout, with
-``core_clk`` at 1000 ps in the func and capture constraints and models, and its abstract must
-match 1.2's as given in `Drop-in for release 1.2`_.
+The views to hand off are those of release 2.0, built from the final layout that the sign-off run
+of record signed off, with ``core_clk`` at 1000 ps in the func and capture constraints and models.
+``make handoff`` passed on that layout with every check below, and each check failed on its
+faulty inputs in the same run. The figures in this section are those of that run unless the text
+names another layout. The abstract matches 1.2's as given in `Drop-in for release 1.2`_.
 
 .. list-table::
    :header-rows: 1
@@ -702,16 +736,19 @@ mode's SDC without ``set_driving_cell``, since a driving cell would be counted i
 the top would time its own driver twice. A model's delay arcs hold the block's delays without the
 OCV derate, while its setup and hold arcs come from derated paths. The top therefore applies the
 block's 0.95 and 1.05 ``-cell_delay`` derates to the ``unst_bpu`` cell and no ``-cell_check``
-derate. Left underated, the top read up to 28 ps too optimistic at the slow corner on the layout of
-release 1.0.
+derate. Left underated, the top would read up to 27.1 ps too optimistic at the slow corner on the
+layout of 2.0, as the context check finds (28 ps on the layout of release 1.0).
 
 The port budgets of the block go into the top on virtual twins of each clock, with the same
 waveform and uncertainty. Inputs count from one twin (``core_clk_budget``) whose early and late
 source latency are the reference register's early and late clock arrival at that corner. Outputs
 count from a second twin (``core_clk_out_budget``) with the two swapped, because the sign-off
 timer takes the reference pin's late arrival for an output's setup check and its early arrival
-for its hold check. Every exception that names the clock also names both twins. The arrivals on
-the final layout of release 1.1, from OpenSTA, are the following (ps, early and late).
+for its hold check. Every exception that names the clock also names both twins. The reference
+pins and their arrivals on the final layout of 2.0, from the hand-off SDC and the context check
+in OpenSTA, are the following (ps, early and late). They are the same in all three modes. The
+pins are chosen again on each layout, and they differ from those of 1.1's layout, so the top must
+take them from the SDC of the release that it reads.
 
 .. list-table::
    :header-rows: 1
@@ -723,28 +760,29 @@ the final layout of release 1.1, from OpenSTA, are the following (ps, early and 
      - Typical
      - Fast
    * - ``core_clk``
-     - ``u_core.u_history.drop_q[6]$_DFFE_PP_/CLK``
-     - 231.0, 268.8
-     - 171.1, 198.5
-     - 137.5, 158.9
+     - ``u_core.u_history.gh[121]$_DFF_P_/CLK``
+     - 227.3, 264.6
+     - 168.9, 195.9
+     - 136.4, 157.4
    * - ``port_clk``
-     - ``u_regport_port.cmd_wdata[1]$_DFFE_PP_/CLK``
-     - 233.9, 270.2
-     - 172.1, 198.1
-     - 136.3, 156.0
+     - ``u_regport_port.cmd_addr[6]$_DFFE_PP_/CLK``
+     - 237.1, 273.9
+     - 174.5, 201.1
+     - 138.3, 158.5
    * - ``tck``
-     - ``u_tap.idcode_dr[5]$_DFFE_PN0P_/CLK``
-     - 45.6, 54.6
-     - 35.6, 42.4
-     - 30.0, 35.5
+     - ``u_tap.bist_dr[0]$_DFFE_PN0P_/CLK``
+     - 47.7, 56.8
+     - 36.4, 43.2
+     - 30.1, 35.4
 
 The context check writes such a top's constraints for each mode and corner
 (``checks/context/<mode>_<corner>/context.sdc`` under the hand-off folder), and a top can start from
-them. OpenSTA gives no reconvergence credit at the ports, so the top's timing of the model matches
-the block's flat timing within 0.2 ps wherever the top could be the more optimistic. A few checks
-come out lower in the top, up to 12.0 ps at the slow corner on the resets to the handshake outputs
-in shift and capture and 6.0 ps on the setup of ``tap_tdi``, because the model writer takes the
-inputs of a gate that carry one signal as switching together.
+them. OpenSTA gives no reconvergence credit at the ports, so on 2.0's layout the top's timing of
+the model matches the block's flat timing within 0.2 ps wherever the top could be the more
+optimistic. A few checks come out lower in the top, up to 12.4 ps at the slow corner on the resets
+to the handshake outputs in shift and capture (``port_rst_n`` to ``rp_ack``) and 5.4 ps on the
+setup of ``tap_tdi``, because the model writer takes the inputs of a gate that carry one signal as
+switching together.
 
 The reset pins
 --------------
@@ -758,8 +796,9 @@ on it. The top should do the same:
   stand for the reset synchronizer's first stage or, in shift and capture, for a reset that the
   tester holds still around every edge.
 * Bound the setup arc by one period less the reference register's early latency at that corner
-  (table above), which matches the block's own bound within 2 ps. In shift and capture, where
-  the resets bypass their synchronizers, the arc covers every register of the domain.
+  (table above), which matches the block's own bound within 2.1 ps on 2.0's layout. In shift and
+  capture, where the resets bypass their synchronizers, the arc covers every register of the
+  domain.
 * Take the arcs from ``core_rst_n`` and ``port_rst_n`` to ``fetch_req_ready``, ``fetch_rsp_valid``,
   ``upd_ready`` and ``rp_ack`` as they stand. They are combinational, and the block bounds them
   by one period.
@@ -801,6 +840,13 @@ also run on a faulty copy of its input and failed there, in the same run.
        dropped on the straps.
      - A pin moved by one track, a pin's direction flipped, a band closed, the bands opened by
        the minimum spacing
+   * - ``abstract_release_check``
+     - Size, every pin with its direction, use and shapes, the supply pins and the M7 openings,
+       against the abstract written from release 1.1's layout, which ``make release_rebuild``
+       builds. Obstructions inside the outline may differ, and each layer that differs is listed
+       with its rectangles.
+     - A pin moved by one track, a band closed, the outline one site wider. An M2 obstruction cut
+       short passes, with the difference listed.
    * - ``sdc_check``
      - Each mode's SDC read alone in a clean OpenSTA session a corner, with the kit's libraries,
        the macro views, the netlist and its SPEF, with no warning. Its worst setup, hold, output

@@ -15,9 +15,10 @@ scan, a March C- memory BIST and an IEEE 1149.1 TAP.
 
 This is release 2.0, the 1 GHz speed grade of release 1.2's function. It is built again from the
 RTL with new base layers and drops into the place of release 1.2, which runs at 850 MHz
-(1176 ps), with the same outline, pins and cycles (see `Speed grades`_). Release 2.0 has not yet
-been placed and routed to sign-off, so every measured figure of the layout in this document is
-that of release 1.2 and is marked so.
+(1176 ps), with the same outline, pins and cycles (see `Speed grades`_). Its layout is placed,
+routed and signed off, and the measured figures of the layout in this document are those of 2.0's
+final layout unless they name another release. Most of them come from the run record *Closing
+the 1 GHz grade*, section Closure, and each names its source.
 
 A prediction combines ten tagged tables of geometric history length, a bimodal base table, a
 statistical corrector with two weight tables and a 16-entry loop predictor. History is updated
@@ -940,8 +941,9 @@ own: ``rclk`` is enabled by the read enable, ``wclk`` by the write enable and th
 Floorplan and clocking
 ======================
 
-The rules below are those of release 2.0. The figures of the layout are those of release 1.2, whose
-base layers are those of release 1.1, built for 850 MHz, until 2.0 has a layout of its own.
+The rules below are those of release 2.0, and the figures of the layout are those of 2.0's final
+layout. Where a figure of release 1.2 is given for comparison, it is that of 1.1's base layers,
+built for 850 MHz.
 
 Die size
 --------
@@ -972,8 +974,9 @@ The core comes to 160.326 by 100.170 um and the die to 162.486 by 102.330 um (1.
 16,627 um\ :sup:`2` against the limit of 16,700 um\ :sup:`2` that the outline at 53% sets. The
 plan's first estimate of 48,000 cells gave a die of 182 by 114 um, and the corrected size of
 about 23,000 cells gives this one. After the spare cells, the clock trees, timing repair and hold
-cells the layout of release 1.2 holds 27,358 cells besides macros, taps and fill
-(3,741 um\ :sup:`2`), 464 of them spares, and the placed cells and taps take 56.3% of the core.
+cells the final layout of release 2.0 holds 27,591 cells besides macros, taps and fill
+(3,767.5 um\ :sup:`2`), 540 of them spares, and the placed cells and taps take 56.4% of the core.
+Release 1.2 held 27,358 cells (3,741 um\ :sup:`2`), 464 of them spares, at 56.3%.
 
 From release 2.0 the die and core are fixed inputs of the floorplan and are no longer derived from
 the netlist. A netlist built for a 15% shorter period moves by more than the 0.5 points of
@@ -981,7 +984,10 @@ utilization that the floorplan check allowed until then, and a die derived from 
 pins, the M7 bands and the bump alignment. The floorplan check compares the outline, the pins and their order on each edge,
 the M7 bands and the supply mesh with those of release 1.1. The starting utilization is then a
 result, which the floorplan reports against 53%. Area recovery off the critical paths holds it
-near 53%, and growth beyond 55% must be explained in the run record of the layout.
+near 53%, and growth beyond 55% must be explained in the run record of the layout. Release 2.0
+starts at 53.2% and reaches 55% after detailed placement and 56.4% in the final layout. The
+growth is the clock trees' buffers and the hold repairs, 1,847 cells and 183 um\ :sup:`2` (run
+record *Closing the 1 GHz grade*, section Final figures against 1.2).
 
 Macros and channels
 -------------------
@@ -1011,7 +1017,8 @@ The row stands at y = 1.104 um, a multiple of the M4 pitch, so the pins also sit
 A channel must stay below 65% full, counted as the area of the cells placed in it over the area
 of its rows, or the floorplan becomes an L with the bimodal, corrector and checkpoint macros on the
 east edge. On the filled design, hold cells included, every channel is below that, so the row
-stands.
+stands. The densities below are those that the floorplan check gives on the filled layout of 2.0.
+In release 1.2 they ranged from 37% to 55%.
 
 .. list-table::
    :header-rows: 1
@@ -1022,25 +1029,25 @@ stands.
      - Density
    * - ``u_tage_t8``, ``u_tage_t6``
      - 7.68 um
-     - 37%
+     - 44%
    * - ``u_tage_t4``, ``u_tage_t2``
      - 7.68 um
-     - 54%
+     - 46%
    * - ``u_tage_t0``, ``u_sc_w0``
      - 7.68 um
-     - 55%
+     - 46%
    * - ``u_bimodal``, ``u_sc_w1``
      - 7.68 um
-     - 54%
+     - 39%
    * - ``u_tage_t1``, ``u_tage_t3``
      - 7.68 um
-     - 51%
+     - 45%
    * - ``u_tage_t5``, ``u_tage_t7``
      - 7.68 um
-     - 52%
+     - 43%
    * - ``u_tage_t7``, ``u_tage_t9``
      - 4.17 um
-     - 49%
+     - 50%
 
 The checkpoint macro stands at the east edge of the core with its pins facing west. A strip of
 rows 5.4 um high separates it from the row (it spans y = 40.13 to 86.93 um), so the channels below
@@ -1110,10 +1117,13 @@ would add to that figure, so sign-off reads macro views with the power tables re
 timing unchanged, made at build time by a committed script. Both loads are computed from the full
 layout.
 
-At 850 MHz the layout of release 1.2 read 1.81% at the higher load, sustained traffic (*Power and
-static IR on both loads*). Scaled by 1000/850 as if all of that load were dynamic, it would read
-2.13%, under the limit of 2.4% by 0.27 points, before any cell that 2.0 adds. The drop of 2.0 is
-therefore judged again on its own layout with the scaled macro power.
+The final layout of release 2.0 draws 43.6 mW at the workload and 40.7 mW at BIST, and its worst
+static drop is 2.13% at the workload and 2.07% at BIST, both on VSS at ``u_tage_t9``, the east end
+of the macro row (run record *Closing the 1 GHz grade*, sections Final figures against 1.2 and
+Static IR). That is under the limit of 2.4% by 0.27 points, so the grid of 1.1 is kept as it is.
+With the bump array moved by half a pitch, the worst drop of each of the six alignments lies
+between 1.69% and 2.01%. At 850 MHz release 1.2 read 1.81% at the workload on 1.1's layout
+(*Power and static IR on both loads*).
 
 Macro clock lead
 ----------------
@@ -1128,6 +1138,16 @@ it by at least 40 ps at the fast corner, which gives 33 + 40 = 73 ps against 63 
 taken from the setup time of paths into a macro pin and added to paths from the macro read data.
 The clock report prints the lead of every macro clock pin at both corners.
 
+Until the tree is built, the layout flow models the lead as a negative clock latency of 125 ps on
+the macro clock pins and 178 ps on the clock pins of their gates, which stand on the leading branch
+too. These were read off the first tree built at 1000 ps, against the mean arrival of the
+``core_clk`` registers at the slow corner. The clock report prints that branch on any layout: on the
+final layout the macro clock pins lead by 106.8 to 122.4 ps (mean 117.6) and the gates by 161.7 to
+174.6 ps (mean 170.0), so the model is 7 to 8 ps over the final means (run record *Closing the 1 GHz
+grade*, section Macro clock lead). The clock tree stage removes both before it builds the
+tree, and sign-off times the built tree alone. Release 1.2's flow modelled 70 ps at the macro pins
+and gave the gates no lead.
+
 Clock trees
 -----------
 
@@ -1139,7 +1159,8 @@ of the row, and each of these drives the gates of its channel's macros. Gates wi
 other along the row share a buffer, so the checkpoint macro's gate shares the buffer of
 ``u_tage_t5``, and ``u_tage_t7`` has one of its own, eight in all. A macro clock pin loads 25 fF,
 which the wrapper's ICGx1 drives with a 230 ps edge at the slow corner, so the gates are sized up
-to ICGx5, which gives a 54 ps edge there.
+to ICGx5, which gave a 54 ps edge there on the layout of release 1.0 (*Clock trees and the macro
+clock lead*). The edge at the macro clock pins was not measured again on 2.0.
 
 The register trees of ``core_clk``, ``port_clk`` and ``tck`` are built by the tree builder with a
 skew bound of 30 ps. The macro branch is about as deep as the ``core_clk`` register tree, so that
@@ -1152,7 +1173,9 @@ In shift mode ``port_clk`` and ``core_clk`` come from one source and are timed t
 registers is within 10 ps of that of ``core_clk`` at the slow corner. The ``tck`` tree has none,
 since shift mode keeps ``tck`` apart.
 
-The final layout of release 1.2, on extracted wires, gives these figures.
+The clock report on the final layout of release 2.0, on extracted wires, gives these figures
+(run record *Closing the 1 GHz grade*, section Clock trees). The lead is taken over the mean
+arrival of each macro's launching registers.
 
 .. list-table::
    :header-rows: 1
@@ -1162,22 +1185,25 @@ The final layout of release 1.2, on extracted wires, gives these figures.
      - Slow corner
      - Fast corner
    * - Macro clock lead
-     - 100 to 119 ps
-     - 53 to 66 ps
+     - 106.6 to 123.2 ps
+     - 60.0 to 72.6 ps
    * - ``core_clk`` mean insertion, skew
-     - 258 ps, 10 ps
-     - 149 ps, 9 ps
+     - 259.4 ps, 7.3 ps
+     - 152.9 ps, 7.1 ps
    * - ``port_clk`` mean insertion, skew
-     - 253 ps, 1 ps
-     - 144 ps, 1 ps
+     - 261.9 ps, 1.4 ps
+     - 150.6 ps, 2.0 ps
    * - ``tck`` mean insertion, skew
-     - 70 ps, 2 ps
-     - 40 ps, 2 ps
+     - 72.5 ps, 2.8 ps
+     - 41.1 ps, 1.3 ps
 
-The smallest lead is that of the checkpoint macro, whose gate lies beside the macro's clock pin
-near its top, about 34 um above its channel buffer. The lead at the slow corner is nearly twice
-that at the fast one, because the fast corner's delays are a little over half of the slow
-corner's.
+The smallest leads are those of the checkpoint macro (107.1 ps at the slow corner, 60.0 ps at the
+fast one) and of the read port of ``u_tage_t5`` (106.6 and 60.5 ps), whose gates share one channel
+buffer. The checkpoint macro's gate lies beside the macro's clock pin near its top, about 35 um
+above that buffer. The lead at the slow corner is about 1.7 times that at the fast one, because
+the fast corner's delays are a little over half of the slow corner's. The built lead at the slow
+corner stays 2 to 18 ps under the 125 ps modelled before the tree. In release 1.2 the lead was 100
+to 119 ps at the slow corner and 53 to 66 ps at the fast one.
 
 Scan chains in the layout
 -------------------------
@@ -1195,10 +1221,12 @@ reads as an unsynchronized crossing in the functional modes. So every chain begi
 A lockup latch (DLLx1), open while the launching clock is low, sits at each change of clock, 20 in
 all on ten chains. The two stages of each synchronizer stay together, first stage first, so a
 chain leaves a first stage only into its own second stage. Within these rules the flops follow
-placement order, which gives a mean chain wire of about 426 um and a longest of 1.17 times the
-mean. The spare flops (`Spare cells`_) are stitched like the others, and each chain's stripe
-keeps one place for a ``core_clk`` spare, which the stitch assigns to the stripes in height order
-with the least total distance, so every chain holds at least one.
+placement order, which in the final layout of 2.0 gives a mean chain wire of 432 um and a longest
+of 1.15 times the mean (426 um and 1.17 in release 1.2). The 3,669 scan flops make chains of 152
+and 153 flops (*Unst-BPU scan chains*). The spare flops (`Spare cells`_) are stitched like the
+others, and each chain's stripe keeps one place for a ``core_clk`` spare, which the stitch assigns
+to the stripes in height order with the least total distance, so every chain holds at least one.
+In the final layout of 2.0 each chain holds 1 to 6 of the 38 ``core_clk`` spares.
 
 Spare cells
 -----------
@@ -1214,28 +1242,33 @@ about 20 um, and each tile's centre is a cluster point. A point that falls on a 
 moves to the nearest row, which puts two clusters into every channel of the macro row, and a moved
 point within half a pitch of another cluster is dropped, which leaves 38 clusters. The stage stops
 if any row site lies more than 15 um in a straight line from a cluster's centre, so the figure
-holds for every legal placement of the logic. In the final layout of release 1.2 the farthest
-logic cell lies 14.2 um from its nearest cluster (20.1 um as a route runs).
+holds for every legal placement of the logic. In the final layout of release 2.0 the farthest
+logic cell lies 14.23 um from its nearest cluster (20.01 um as a route runs), and in that of
+release 1.2 it lay 14.2 um (20.1 um) away (*Unst-BPU spare cells*, section Distances).
 
 Each cluster holds one each of INVx1, BUFx4f, NAND2x1, NOR2x1, AND2x2, OR2x2, AOI21x1, OAI21x1,
 AO22x1 and XOR2x1, one SDFHx1 scan flop and its TIELOx1 tie cells, all LVT. The kit has no MUX2, so
 the AO22 serves for one, and the buffer is x4 because a fix takes it to repeat a long net. The 380
-gates come to 1.68% of the 22,607 synthesized cells. The plan asked for about 1%. A lattice of 7 by
+gates came to 1.68% of the 22,607 cells synthesized for release 1.1, and come to 1.66% of the
+22,936 synthesized for 2.0. The plan asked for about 1%. A lattice of 7 by
 4 tiles would give 27 clusters and 1.19%, but would leave row sites up to 17.0 um from a cluster, so
 we keep the 15 um reach and the larger share. Four more ``port_clk`` scan flops, each with its own
-tie cell, stand beside the register port's pin registers on the west edge, within 0.7 um of the
-nearest of them.
+tie cell, stand beside the register port's pin registers on the west edge. In the final layout
+of 2.0 three of them lie within 0.6 um of their nearest pin register and ``spare_p1_flop`` lies
+3.29 um from its own.
 
 Every gate input and every spare flop's D is tied low by a tie cell of its cluster, and the gate
-outputs are left open. From release 2.0 a tie cell drives at most 8 inputs, so each cluster, with
-23 inputs, takes at least three. The one tie cell of each cluster in the layout of release 1.1
-drove up to 23. Gates, tie cells and tie nets are ``dont_touch``. The flops are not,
+outputs are left open. From release 2.0 a tie cell drives at most 8 inputs. A cluster stands in
+three rows, and each row has a tie cell of its own for the 7 or 8 inputs in that row, so the 23
+inputs of a cluster are spread over three ties. In releases 1.1 and 1.2 a cluster had one tie cell,
+which drove all 23. Gates, tie cells and tie nets are ``dont_touch``. The flops are not,
 because the clock tree builder must drive them: a cluster flop takes ``core_clk`` and a port flop
 ``port_clk`` from the tree, and the flops are stitched into the scan chains in placement order.
 Every spare is fixed in place. Instances are named by cluster and kind (``spare_c05_nand2``,
-``spare_c05_flop``), and *Unst-BPU spare cells* lists each with its cell, place, orientation and
-clock domain. That table is generated from the final layout, and the hand-off checks keep it equal
-to the layout.
+``spare_c05_flop``), and a cluster's tie cells are numbered from the top row down
+(``spare_c05_tielo_0`` to ``spare_c05_tielo_2``). *Unst-BPU spare cells* lists each with its cell,
+place, orientation and clock domain. That table is generated from the final layout, and the
+hand-off checks keep it equal to the layout.
 
 The spares stage writes a table of what it placed, and every later stage (scan stitch, detailed
 placement, clock trees and their repair, global and detailed routing, the timing ECO and fill)
@@ -1274,59 +1307,72 @@ Timing budget
 
 At the slow corner the period is 1000 ps less 35 ps of setup uncertainty, 965 ps, with 5% OCV on
 cells and nets and 10% on the macros, whose views are typical only. A path that ends at a macro pin
-also loses the planned 70 ps lead and the derated 55 ps setup, so it has 840 ps. A path that starts
-at a macro gains the lead, and its 218 ps read, 240 ps derated, ends 170 ps after the edge. The
-estimates below are the planned logic delays with OCV added, the same as for 1176 ps, so all
-figures are estimates. The lead as built in release 1.2 is 100 to 119 ps at the slow corner (see
-Clock trees), so P1 and U2 lose up to 49 ps more than the table shows.
+also loses the macro clock lead, 125 ps as the flow models it before the tree, and the derated
+55 ps setup, so it has 785 ps. A path that starts at a macro gains the lead, and its 218 ps read,
+240 ps derated, ends 115 ps after the edge. The estimates below are the planned logic delays with
+OCV added, the same as for 1176 ps, so they are estimates only. The plan took a lead of 70 ps,
+which left 840 ps into the macros and put the read data 170 ps after the edge. The built lead is
+106.6 to 123.2 ps at the slow corner (see `Clock trees`_), so P1 and U2 have up to 18 ps more
+than the table shows, and P2 and R2 up to 18 ps less. The last column gives the worst setup slack
+of the stage's paths on the signed-off layout of 2.0 (run record *Closing the 1 GHz grade*,
+section Placed against signed-off slack).
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 46 14 16 16
+   :widths: 8 38 12 14 12 16
 
    * - Stage
      - Path
      - Available
      - Estimate
      - Margin
+     - Signed off
    * - P0
      - Fold, path and pointer update at acceptance, from registers
      - 965 ps
      - 473 ps
      - 492 ps
+     - +153.2 ps
    * - P1
      - Hash to macro read address
-     - 840 ps
+     - 785 ps
      - 473 ps
-     - 367 ps
+     - 312 ps
+     - +148.3 ps
    * - P2
      - Macro read, entry select, tag compare
      - 965 ps
-     - 170 + 296 ps
-     - 499 ps
+     - 115 + 296 ps
+     - 554 ps
+     - +143.6 ps
    * - P3
      - Pick, loop override, corrector sum and threshold, metadata
      - 965 ps
      - 840 ps
      - 125 ps
+     - +147.3 ps
    * - R2
      - Checkpoint read to restored folds
      - 965 ps
-     - 170 + 454 ps
-     - 341 ps
+     - 115 + 454 ps
+     - 396 ps
+     - +140.5 ps
    * - U2
      - Write registers to macro pins
-     - 840 ps
+     - 785 ps
      - 315 ps
-     - 525 ps
+     - 470 ps
+     - +162.9 ps
 
 P3 is the critical stage of the plan. The first synthesis, made at 1176 ps with ideal clocks and no
 wire load (*Synthesis at the slow corner*), found longer paths than these estimates. Less the
 176.5 ps by which the period shrinks, its slacks leave three paths short before any wire: U2 from
 the BIST select ``u_mbist.running`` to the macros' write data (-43.5 ps), the U1 loop table update
 from ``upd_valid`` (-17.5 ps), and P1 from ``u_mbist.running`` to the macros' read enables
-(-4.5 ps). The measured baseline at 1000 ps and its closure plan are in the run record *Baseline at
-1 GHz*.
+(-4.5 ps). The baseline at 1000 ps, the closure plan and the closure itself are in the run record
+*Closing the 1 GHz grade*. On the signed-off layout the write port has +162.9 ps and the read
+addresses +148.3 ps, while the update inputs into the loop table, at +21.8 ps, are the worst
+paths of the block (see below).
 
 Some paths start at an input pin and end inside the block, so they have only what the port budget
 leaves (*Unst-BPU interface*, section Ports). The budgets stay in ps from release 1.2, so these
@@ -1353,23 +1399,34 @@ paths take the whole cut of the period.
 The times left are after the setup uncertainty. Without it an update input leaves 350 ps inside
 the block, against 526 ps at 1176 ps. The path from ``fetch_req_valid`` to the fold pointer has
 415 ps of logic, and its slack at the first synthesis, 249 ps before any wire, comes to 72.5 ps at
-1000 ps. The path from ``core_rst_n`` through
-its gate to ``upd_ready`` is bounded by the period as well. It had 172.5 ps to spare in capture on
-release 1.1 and comes to about -4 ps at 1000 ps.
+1000 ps. The path from ``core_rst_n`` through its gate to ``upd_ready`` is bounded by the period
+as well. It had 172.5 ps to spare in capture on release 1.1, which would have come to about -4 ps
+at 1000 ps on that layout.
+
+On the signed-off layout of 2.0 the fetch request inputs have +58.7 ps in func, and the update
+inputs +21.8 ps in func and capture alike. All 20 worst setup paths of the block run from
+``upd_valid`` or ``upd_redirect`` into the loop table's speculative counts (``loop_spec``), every
+cell on them SLVT, so a later change to the loop table or the update port should take the port
+off these flops first. The reset path to the handshake outputs has +118.8 ps in func and +77.6 ps
+in capture (run record *Closing the 1 GHz grade*, sections Placed against signed-off slack and
+Update inputs, reset forcing and macro inputs).
 
 Synthesis and the layout's repairs may use SLVT cells where a path needs them, up to 28% of the
-cells. Release 1.2 used 0.01%.
+cells. Release 1.2 used 0.01%, and the final netlist of 2.0 uses 5.56% (1,535 of 27,591 cells),
+nearly all on the paths from the update inputs and the fold update.
 
 The gate after placement is slack, not delay. WNS at the slow corner, with scan flops, clock gates,
 OCV, uncertainty, the macro derate and the macro clock lead modelled, must be within 5% of the period
-(-50 ps). A path that misses it is moved in the RTL before layout work goes on.
+(-50 ps). A path that misses it is moved in the RTL before layout work goes on. The layout of
+record of 2.0 had +24.8 ps after detailed placement.
 
 Speed grades
 ============
 
-Release 2.0 is the 1 GHz speed grade of release 1.2's function. It is built again from the same RTL
-with new base layers, and it drops into 1.2's place on the chip. Everything that the fetch unit, the
-retire side, software and the chip's floorplan see stays as in 1.2:
+Release 2.0 is the 1 GHz speed grade of release 1.2's function. It is built again with new base
+layers from 1.2's RTL, changed only in the BIST start, and it drops into 1.2's place on the chip.
+Everything that the fetch unit, the retire side, software and the chip's floorplan see stays as in
+1.2:
 
 * Function and cycles. The ports, the register map with CONTROL[3], the pipeline from P0 to P4, the
   restart three cycles after a redirect, one block per cycle on each side, and the fixed lag of the
@@ -1400,16 +1457,46 @@ What differs is the following.
    * - Macro power, two-port and checkpoint macro
      - 2.0 and 3.0 mW
      - 2.36 and 3.53 mW
-   * - SLVT share
+   * - Worst setup slack at SS, func and capture
+     - +110.0 ps
+     - +21.8 ps
+   * - Worst hold slack at FF, every mode
+     - +13.8 ps
+     - +13.9 ps
+   * - SLVT share of the final netlist
      - at most 28% of cells (0.01% used)
-     - at most 28% of cells, as paths need
+     - at most 28% of cells (5.56% used)
+   * - Power at the workload
+     - 36.8 mW
+     - 43.6 mW
+   * - Static IR, workload and BIST
+     - 1.81% and 1.75%, on 1.1's layout
+     - 2.13% and 2.07%
+   * - Macro clock lead modelled before the tree
+     - 70 ps at the macro pins, none at their gates
+     - 125 ps at the macro pins, 178 ps at their gates
+   * - Macro clock lead as built, over the launching registers
+     - 100 to 119 ps at SS, 53 to 66 ps at FF
+     - 106.6 to 123.2 ps at SS, 60.0 to 72.6 ps at FF
+   * - Tie cells of a spare cluster
+     - one, driving all 23 inputs
+     - three, one in each row
    * - Inputs per tie cell
      - up to 23 on the spare ties
      - at most 8
    * - Die and core
      - derived from 1.1's netlist at 53%
-     - fixed at 1.1's, with the starting utilization reported against 53% and growth beyond 55%
-       explained
+     - fixed at 1.1's, with the starting utilization reported against 53% (53.2%) and growth
+       beyond 55% explained (56.4% in the final layout)
+   * - BIST start given while ``core_rst_n`` is low
+     - dropped or run, depending on the phase of ``tck``
+     - dropped at every phase (`Starts around a core reset`_)
+
+The figures of 2.0 are those of the sign-off of its final layout, which passed every check, and of
+the own checks on that layout (run record *Closing the 1 GHz grade*, section Closure). The BIST
+load's IR was run on the same layout on its own. Those of 1.2 come from its release run at 850 MHz (run record *Closing the 1 GHz
+grade*, section Final figures against 1.2). The release run of 2.0 from a clean checkout is
+recorded in *Release 2.0*.
 
 The ID register and the IDCODE name the function and its revision, not the speed grade, so both
 grades read the same through the register port and the TAP. The chip tells the grades apart by
@@ -1468,4 +1555,8 @@ carry that RTL, and 1.1 changes only the layout. Release 1.2 adds CONTROL[3] and
 to it, on the layout of 1.1 changed in metal only (`Rebuilding the layout`_). Release 2.0 carries
 1.2's RTL, with CONTROL[3] and the identity written into the RTL itself, and starts with no change
 for timing. A later RTL change, one for timing at 1 GHz included, needs a reason from a report, a
-review finding or a failing test.
+review finding or a failing test. The first such change arms the BIST start only after a core reset,
+because ``test=bist`` started a run from a start given during the reset at three ``tck`` phases
+(`Starts around a core reset`_). It stayed the only one, because every path group of the routed
+layout met the closure plan's bar of +20 ps and no change for timing was needed (run record
+*Closing the 1 GHz grade*, section Update inputs, reset forcing and macro inputs).

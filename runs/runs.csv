@@ -32,3 +32,9 @@ speed_1g_run2_first,detail_place,28.5,0,2.9,,,3566.4,flow (first layout of run 2
 speed_1g_run2,detail_place,29.7,0,2.9,,,3566.2,flow (1000 ps on fd55cd8; synthesis aimed at 97% and SLVT setup repair at placement with the scan_en tree held out; ideal clocks),speed_1g.rst
 release_rebuild_e593323,fill,,,,,,,release_rebuild (1.1 and 1.2 rebuilt from 1020255 in a clean clone of e593323: 92 of 92 digest items equal),release_rebuild.rst
 speed_1g_run2_route,global_route,-0.82,-0.82,10.01,2,,3640.2,flow (run 2 taken on: clock tree nearly met; global route stopped on 2 vertical edges over the history's drop_q selection),speed_1g.rst
+closure_base,global_route,-0.82,-0.82,10.01,2,,3640.2,flow (run 2 of the baseline made again on ca04d8a: global route stops on 2 edges over the drop_q selection),speed_1g.rst
+closure_pad0,global_route,10.13,0,10.07,0,,3692.7,flow (efae037 with the BIST controller of ca04d8a, to judge the drop_q cone padding alone: no overflow; tightest area 100%),speed_1g.rst
+closure_pre,global_route,9.69,0,10.00,0,,3697.3,flow (BIST start change alone on 50b23eb: no overflow unpadded; tightest area 104%),speed_1g.rst
+closure_A,fill,25.6,0,13.9,0,0,3785.7,sign-off (slack clocks electrical power ir on efae037: all passed; IR 2.13% workload and 2.07% BIST),speed_1g.rst
+closure_B,fill,24.3,0,13.4,0,0,3770.2,sign-off (slack clocks electrical on cc75d1d: electrical failed on scan_en branch slew 0.3209 ns),speed_1g.rst
+closure_C,fill,21.8,0,13.9,0,0,3767.5,sign-off (slack clocks electrical power ir on 18498d4: all passed; IR at six moved bump arrays and BIST),speed_1g.rst
