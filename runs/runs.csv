@@ -38,3 +38,4 @@ closure_pre,global_route,9.69,0,10.00,0,,3697.3,flow (BIST start change alone on
 closure_A,fill,25.6,0,13.9,0,0,3785.7,sign-off (slack clocks electrical power ir on efae037: all passed; IR 2.13% workload and 2.07% BIST),speed_1g.rst
 closure_B,fill,24.3,0,13.4,0,0,3770.2,sign-off (slack clocks electrical on cc75d1d: electrical failed on scan_en branch slew 0.3209 ns),speed_1g.rst
 closure_C,fill,21.8,0,13.9,0,0,3767.5,sign-off (slack clocks electrical power ir on 18498d4: all passed; IR at six moved bump arrays and BIST),speed_1g.rst
+record_190d795,fill,21.8,0,13.9,0,0,3767.5,sign-off (whole run with --record on 190d795: SIGNOFF PASS; 28 passed),speed_1g.rst

@@ -41,3 +41,24 @@ unst_bpu_1_2,setup_slack_ns,0.109983
 unst_bpu_1_2,synth_cells,22656
 unst_bpu_1_2,timed_endpoints,33239
 unst_bpu_1_2,wire_length_um,264260
+unst_bpu_1g,bench_bist_end_ns,2913
+unst_bpu_1g,bench_bist_start_ns,873
+unst_bpu_1g,bench_fetch_rate_pct,100
+unst_bpu_1g,bench_redirect_restart_max,3
+unst_bpu_1g,bench_response_latency_max,4
+unst_bpu_1g,bench_update_rate_pct,100
+unst_bpu_1g,bench_workload_end_ns,4762
+unst_bpu_1g,bench_workload_start_ns,1762
+unst_bpu_1g,cell_area_um2,3767.54
+unst_bpu_1g,core_area_um2,16059.9
+unst_bpu_1g,die_area_um2,16627.2
+unst_bpu_1g,excepted_endpoints,8254
+unst_bpu_1g,exceptions,55
+unst_bpu_1g,hold_slack_ns,0.013887
+unst_bpu_1g,max_delays_ns,31
+unst_bpu_1g,period_ns,1
+unst_bpu_1g,power_mw,43.5871
+unst_bpu_1g,setup_slack_ns,0.021793
+unst_bpu_1g,synth_cells,22936
+unst_bpu_1g,timed_endpoints,33261
+unst_bpu_1g,wire_length_um,260497
