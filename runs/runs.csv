@@ -39,3 +39,4 @@ closure_A,fill,25.6,0,13.9,0,0,3785.7,sign-off (slack clocks electrical power ir
 closure_B,fill,24.3,0,13.4,0,0,3770.2,sign-off (slack clocks electrical on cc75d1d: electrical failed on scan_en branch slew 0.3209 ns),speed_1g.rst
 closure_C,fill,21.8,0,13.9,0,0,3767.5,sign-off (slack clocks electrical power ir on 18498d4: all passed; IR at six moved bump arrays and BIST),speed_1g.rst
 record_190d795,fill,21.8,0,13.9,0,0,3767.5,sign-off (whole run with --record on 190d795: SIGNOFF PASS; 28 passed),speed_1g.rst
+release_2.0,fill,21.8,0,13.9,0,0,3767.5,sign-off (release run of 2.0 from a clean checkout of 8fd70f1: SIGNOFF PASS; record 23 of 23 equal),release_2.0.rst
