@@ -1,5 +1,5 @@
 # Unst-BPU 1 GHz speed grade: limits from the specification, with core_clk at 1.0 GHz in func and
-# capture and the macro power scaled to that clock
+# capture, the macro power scaled to that clock, and the power of release 2.1
 kind = "block"
 kit = "asap7"
 
@@ -125,3 +125,8 @@ max = 4
 [[goal]]
 figure = "die_area_um2"
 max = 16700
+
+# Power at the workload: the macros' 34.2 mW and the logic's 9.4 mW of release 2.0 less 15%
+[[goal]]
+figure = "power_mw"
+max = 42.2
