@@ -115,7 +115,8 @@ ci:
 
 # Whole sign-off of the 1 GHz grade: every stage to GDS, the sign-off command on every check, and
 # the own checks on the final netlist. Releases 1.1 and 1.2 are then rebuilt from release 1.2's
-# commit and compared with the digest of their results, since their sign-off is on record.
+# commit, and 2.0 from its own, and compared with the digests of their results, since their
+# sign-off is on record.
 # Failures that stand in signoff/pending leave the verdict open. SIGNOFF_FLAGS=--release gives
 # the release run, with the release bars.
 SIGNOFF_CONFIG := signoff/unst_bpu_1g.toml

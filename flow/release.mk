@@ -1,5 +1,5 @@
-# Releases 1.1 and 1.2 rebuilt from the repository's history and held to the committed digest of
-# their results
+# Releases 1.1, 1.2 and 2.0 rebuilt from the repository's history and held to the committed digests
+# of their results
 
 RELEASE_DIGEST := flow/base/release_1.2.digest
 RELEASE_DIGEST_SCRIPT := flow/scripts/release_digest.py
@@ -19,65 +19,124 @@ release_results = 1.1:synth_netlist=$(1)/syn/unst_bpu.v 1.1:final_netlist=$(1)/p
 # The targets that build every result of the digest in release 1.2's tree
 RELEASE_TARGETS := layout eco_synth eco_layout eco_gds
 
+# Release 2.0's commit. Its tree builds the 1 GHz grade from the RTL, the layout at 4 threads.
+RELEASE_2.0_DIGEST := flow/base/release_2.0.digest
+RELEASE_2.0_COMMIT := 8fd70f18134130a92f0a988b83238848dce57360
+RELEASE_2.0_DIR := build/release_2.0
+RELEASE_2.0_SRC := $(RELEASE_2.0_DIR)/src
+
+release_2.0_results = 2.0:synth_netlist=$(1)/syn/unst_bpu.v 2.0:final_netlist=$(1)/pnr/final.v \
+	2.0:final_def=$(1)/pnr/final.def 2.0:gds=$(1)/pnr/final.gds
+
+RELEASE_2.0_TARGETS := synth layout
+
 .PHONY: release_digest release_export release_rebuild release_check release_failures
 .PHONY: release_changed_failure release_history_failure
+.PHONY: release_rebuild_1.2 release_rebuild_2.0 release_digest_2.0 release_export_2.0 release_check_2.0
+.PHONY: release_changed_failure_2.0
 
-# The committed digest is written only by this target, from a build of 1.2's tree
+# The committed digests are written only by these targets, each from a build of its release's tree
 RELEASE_DIGEST_BUILD ?= $(RELEASE_SRC)/build
+RELEASE_2.0_DIGEST_BUILD ?= $(RELEASE_2.0_SRC)/build
 
 release_digest:
 	@$(RELEASE_PYTHON) write $(RELEASE_DIGEST) $(call release_results,$(RELEASE_DIGEST_BUILD))
 
+release_digest_2.0:
+	@$(RELEASE_PYTHON) write --target release_digest_2.0 $(RELEASE_2.0_DIGEST) \
+		$(call release_2.0_results,$(RELEASE_2.0_DIGEST_BUILD))
+
 # The export stops when the commit is not in this clone's history, as in a shallow clone. It is
 # redone only when the commit changes, and it keeps the tree's own build folder.
+# $(call release_export_run,RELEASE,COMMIT,SRC)
+define release_export_run
+@git cat-file -e $(2)^{commit} 2> /dev/null \
+	|| { echo "release_export: commit $(2) of release $(1) is not in this repository's history  FAIL"; exit 1; }
+@if [ "$$(cat $(3)/.commit 2> /dev/null)" != "$(2)" ]; then \
+	echo "release_export: release $(1) ($(2)) into $(3)"; \
+	rm -rf $(3) && mkdir -p $(3)/build \
+	&& git archive $(2) | tar -x -C $(3) \
+	&& echo $(2) > $(3)/.commit; \
+fi
+endef
+
 release_export:
-	@git cat-file -e $(RELEASE_COMMIT)^{commit} 2> /dev/null \
-		|| { echo "release_export: commit $(RELEASE_COMMIT) of release 1.2 is not in this repository's history  FAIL"; exit 1; }
-	@if [ "$$(cat $(RELEASE_SRC)/.commit 2> /dev/null)" != "$(RELEASE_COMMIT)" ]; then \
-		echo "release_export: release 1.2 ($(RELEASE_COMMIT)) into $(RELEASE_SRC)"; \
-		rm -rf $(RELEASE_SRC) && mkdir -p $(RELEASE_SRC)/build \
-		&& git archive $(RELEASE_COMMIT) | tar -x -C $(RELEASE_SRC) \
-		&& echo $(RELEASE_COMMIT) > $(RELEASE_SRC)/.commit; \
-	fi
+	$(call release_export_run,1.2,$(RELEASE_COMMIT),$(RELEASE_SRC))
 
-# The released tree is built by its own make file, with none of this make's settings passed on
-release_rebuild: release_export
-	@echo "release_rebuild: building 1.1 and 1.2 in $(RELEASE_SRC)"
-	@cd $(RELEASE_SRC) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES \
-		$(MAKE) --no-print-directory $(RELEASE_TARGETS) > ../rebuild.log 2>&1 \
-		|| { tail -n 20 ../rebuild.log; echo "release_rebuild: the build of release 1.2's tree failed  FAIL"; exit 1; }
-	@$(MAKE) --no-print-directory release_check
+release_export_2.0:
+	$(call release_export_run,2.0,$(RELEASE_2.0_COMMIT),$(RELEASE_2.0_SRC))
 
-# The check has no prerequisites, so that it never starts a build, and fails on a missing file
+# A released tree is built by its own make file, with none of this make's settings passed on but a
+# dry run's -n. The rebuild line calls make, so make -n runs it, and without the -n the released
+# trees would be built for real. A dry run prints their commands instead of logging them.
+RELEASE_DRY_RUN = $(if $(findstring n,$(firstword -$(MAKEFLAGS))),-n)
+
+# $(call release_build,RELEASES,RELEASE,SRC,TARGETS)
+release_build = echo "release_rebuild: building $(1) in $(3)" \
+	&& (cd $(3) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES \
+		$(MAKE) --no-print-directory $(RELEASE_DRY_RUN) $(4) $(if $(RELEASE_DRY_RUN),,> ../rebuild.log 2>&1)) \
+	|| { tail -n 20 $(dir $(3))rebuild.log; echo "release_rebuild: the build of release $(2)'s tree failed  FAIL"; false; }
+
+# Both releases are built and checked in turn, each layout at its 4 threads, and the rebuild fails
+# if either does
+release_rebuild:
+	@status=0; \
+	$(MAKE) --no-print-directory release_rebuild_1.2 || status=1; \
+	$(MAKE) --no-print-directory release_rebuild_2.0 || status=1; \
+	exit $$status
+
+release_rebuild_1.2: release_export
+	@$(call release_build,1.1 and 1.2,1.2,$(RELEASE_SRC),$(RELEASE_TARGETS)) \
+		&& $(MAKE) --no-print-directory release_check
+
+release_rebuild_2.0: release_export_2.0
+	@$(call release_build,2.0,2.0,$(RELEASE_2.0_SRC),$(RELEASE_2.0_TARGETS)) \
+		&& $(MAKE) --no-print-directory release_check_2.0
+
+# The checks have no prerequisites, so that they never start a build, and fail on a missing file
 RELEASE_CHECK_BUILD ?= $(RELEASE_SRC)/build
 RELEASE_CHECK_LOG ?= $(RELEASE_DIR)/check.log
+RELEASE_2.0_CHECK_BUILD ?= $(RELEASE_2.0_SRC)/build
+RELEASE_2.0_CHECK_LOG ?= $(RELEASE_2.0_DIR)/check.log
+
+# $(call release_check_run,DIGEST,RESULTS,LOG)
+define release_check_run
+@mkdir -p $(dir $(3))
+@$(RELEASE_PYTHON) check $(1) $(2) \
+	> $(3) 2>&1; \
+status=$$?; grep "FAIL\|PASS" $(3); \
+if [ $$status -ne 0 ] || ! tail -n 1 $(3) | grep -q "^release_digest: PASS,"; then \
+	grep -q "^release_digest: \(PASS\|FAIL\)," $(3) || { tail -n 15 $(3); \
+		echo "release_digest: FAIL, the check stopped with exit $$status"; }; \
+	exit 1; \
+fi
+endef
 
 release_check:
-	@mkdir -p $(dir $(RELEASE_CHECK_LOG))
-	@$(RELEASE_PYTHON) check $(RELEASE_DIGEST) $(call release_results,$(RELEASE_CHECK_BUILD)) \
-		> $(RELEASE_CHECK_LOG) 2>&1; \
-	status=$$?; grep "FAIL\|PASS" $(RELEASE_CHECK_LOG); \
-	if [ $$status -ne 0 ] || ! tail -n 1 $(RELEASE_CHECK_LOG) | grep -q "^release_digest: PASS,"; then \
-		grep -q "^release_digest: \(PASS\|FAIL\)," $(RELEASE_CHECK_LOG) || { tail -n 15 $(RELEASE_CHECK_LOG); \
-			echo "release_digest: FAIL, the check stopped with exit $$status"; }; \
-		exit 1; \
-	fi
+	$(call release_check_run,$(RELEASE_DIGEST),$(call release_results,$(RELEASE_CHECK_BUILD)),$(RELEASE_CHECK_LOG))
 
-# Bad inputs: the rebuilt 1.2 DEF with one cell moved a site, and the export in a clone without
-# the history behind its last commit
+release_check_2.0:
+	$(call release_check_run,$(RELEASE_2.0_DIGEST),$(call release_2.0_results,$(RELEASE_2.0_CHECK_BUILD)),$(RELEASE_2.0_CHECK_LOG))
+
+# Bad inputs: the rebuilt 1.2 and 2.0 DEFs with one cell moved a site, and the exports in a clone
+# without the history behind its last commit
 RELEASE_FAILURES_DIR := $(RELEASE_DIR)/failures
 RELEASE_BAD_BUILD := $(RELEASE_FAILURES_DIR)/build
+RELEASE_2.0_FAILURES_DIR := $(RELEASE_2.0_DIR)/failures
+RELEASE_2.0_BAD_BUILD := $(RELEASE_2.0_FAILURES_DIR)/build
 
-release_failures: release_changed_failure release_history_failure
+release_failures: release_changed_failure release_changed_failure_2.0 release_history_failure
+
+# The clock gate of the checkpoint macro is moved by one site (54 nm)
+RELEASE_MOVE_CELL = awk '!moved && /^ *- u_core.u_ckpt.u_clock_gate.u_icg / { match($$0, /\( [0-9]+ /); \
+	x = substr($$0, RSTART + 2, RLENGTH - 3); sub("\\( " x " ", "( " x + 54 " "); moved = 1 } { print }'
 
 release_changed_failure:
 	@rm -rf $(RELEASE_BAD_BUILD) && mkdir -p $(RELEASE_BAD_BUILD)/eco
 	@for result in syn pnr eco/syn; do mkdir -p $(RELEASE_BAD_BUILD)/$$result; done
 	@for file in syn/unst_bpu.v pnr/final.v pnr/final.def pnr/final.gds eco/syn/unst_bpu.v eco/final.v eco/final.gds; do \
 		ln -s $(abspath $(RELEASE_SRC)/build)/$$file $(RELEASE_BAD_BUILD)/$$file || exit 1; done
-	@awk '!moved && /^ *- u_core.u_ckpt.u_clock_gate.u_icg / { match($$0, /\( [0-9]+ /); \
-		x = substr($$0, RSTART + 2, RLENGTH - 3); sub("\\( " x " ", "( " x + 54 " "); moved = 1 } { print }' \
-		$(RELEASE_SRC)/build/eco/final.def > $(RELEASE_BAD_BUILD)/eco/final.def
+	@$(RELEASE_MOVE_CELL) $(RELEASE_SRC)/build/eco/final.def > $(RELEASE_BAD_BUILD)/eco/final.def
 	@! cmp -s $(RELEASE_SRC)/build/eco/final.def $(RELEASE_BAD_BUILD)/eco/final.def \
 		|| { echo "release_failures: the bad copy of the 1.2 DEF equals the rebuild"; exit 1; }
 	@if $(MAKE) --no-print-directory release_check RELEASE_CHECK_BUILD=$(RELEASE_BAD_BUILD) \
@@ -91,21 +150,47 @@ release_changed_failure:
 		echo "release_failures: the 1.2 DEF with one cell moved a site: failed without the expected line  FAIL"; exit 1; \
 	fi
 
+release_changed_failure_2.0:
+	@rm -rf $(RELEASE_2.0_BAD_BUILD) && mkdir -p $(RELEASE_2.0_BAD_BUILD)/syn $(RELEASE_2.0_BAD_BUILD)/pnr
+	@for file in syn/unst_bpu.v pnr/final.v pnr/final.gds; do \
+		ln -s $(abspath $(RELEASE_2.0_SRC)/build)/$$file $(RELEASE_2.0_BAD_BUILD)/$$file || exit 1; done
+	@$(RELEASE_MOVE_CELL) $(RELEASE_2.0_SRC)/build/pnr/final.def > $(RELEASE_2.0_BAD_BUILD)/pnr/final.def
+	@! cmp -s $(RELEASE_2.0_SRC)/build/pnr/final.def $(RELEASE_2.0_BAD_BUILD)/pnr/final.def \
+		|| { echo "release_failures: the bad copy of the 2.0 DEF equals the rebuild"; exit 1; }
+	@if $(MAKE) --no-print-directory release_check_2.0 RELEASE_2.0_CHECK_BUILD=$(RELEASE_2.0_BAD_BUILD) \
+		RELEASE_2.0_CHECK_LOG=$(RELEASE_2.0_FAILURES_DIR)/changed.log > $(RELEASE_2.0_FAILURES_DIR)/changed.out 2>&1; then \
+		echo "release_failures: the 2.0 DEF with one cell moved a site: the check passed  FAIL"; exit 1; \
+	elif grep -q "^release_digest: 2.0 final_def file: .*FAIL$$" $(RELEASE_2.0_FAILURES_DIR)/changed.log \
+		&& [ "$$(grep -c "FAIL$$" $(RELEASE_2.0_FAILURES_DIR)/changed.log)" -eq 1 ]; then \
+		echo "release_failures: the 2.0 DEF with one cell moved a site: $$(grep -m 1 'FAIL$$' $(RELEASE_2.0_FAILURES_DIR)/changed.log)  PASS"; \
+	else \
+		tail -n 10 $(RELEASE_2.0_FAILURES_DIR)/changed.log; \
+		echo "release_failures: the 2.0 DEF with one cell moved a site: failed without the expected line  FAIL"; exit 1; \
+	fi
+
+# The clone runs this tree's release rules rather than its own, so that rules not yet committed are
+# the ones tried
 RELEASE_SHALLOW := $(RELEASE_FAILURES_DIR)/shallow
 
+# $(call release_shallow_export,TARGET,RELEASE,LOG)
+define release_shallow_export
+@if env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES $(MAKE) --no-print-directory -C $(RELEASE_SHALLOW) \
+	-f $(abspath flow/release.mk) $(1) > $(3) 2>&1; then \
+	echo "release_failures: the export in a clone of depth 1: the export of $(2) passed  FAIL"; exit 1; \
+elif grep -q "^release_export: commit .* of release $(2) is not in this repository's history  FAIL$$" $(3); then \
+	echo "release_failures: the export in a clone of depth 1: $$(grep -m 1 '^release_export: ' $(3))  PASS"; \
+else \
+	tail -n 10 $(3); \
+	echo "release_failures: the export in a clone of depth 1: the export of $(2) failed without the expected line  FAIL"; exit 1; \
+fi
+endef
+
 release_history_failure:
-	@rm -rf $(RELEASE_SHALLOW) && mkdir -p $(RELEASE_FAILURES_DIR)
+	@rm -rf $(RELEASE_SHALLOW) && mkdir -p $(RELEASE_FAILURES_DIR) $(RELEASE_2.0_FAILURES_DIR)
 	@git clone -q --depth 1 file://$(CURDIR) $(RELEASE_SHALLOW) \
 		|| { echo "release_failures: a shallow clone could not be made"; exit 1; }
-	@if env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES $(MAKE) --no-print-directory -C $(RELEASE_SHALLOW) \
-		release_export > $(RELEASE_FAILURES_DIR)/shallow.log 2>&1; then \
-		echo "release_failures: the export in a clone of depth 1: the export passed  FAIL"; exit 1; \
-	elif grep -q "^release_export: commit .* is not in this repository's history  FAIL$$" $(RELEASE_FAILURES_DIR)/shallow.log; then \
-		echo "release_failures: the export in a clone of depth 1: $$(grep -m 1 '^release_export: ' $(RELEASE_FAILURES_DIR)/shallow.log)  PASS"; \
-	else \
-		tail -n 10 $(RELEASE_FAILURES_DIR)/shallow.log; \
-		echo "release_failures: the export in a clone of depth 1: failed without the expected line  FAIL"; exit 1; \
-	fi
+	$(call release_shallow_export,release_export,1.2,$(RELEASE_FAILURES_DIR)/shallow.log)
+	$(call release_shallow_export,release_export_2.0,2.0,$(RELEASE_2.0_FAILURES_DIR)/shallow.log)
 	@rm -rf $(RELEASE_SHALLOW)
 
-CLEAN_DIRS += $(RELEASE_DIR)
+CLEAN_DIRS += $(RELEASE_DIR) $(RELEASE_2.0_DIR)

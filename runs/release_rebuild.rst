@@ -66,6 +66,61 @@ The first copies the rebuilt results and moves one cell of the 1.2 DEF by a site
 must name that file alone. The second makes a clone of depth 1, which holds main's last commit
 only, and the export must stop there before it builds anything.
 
+Release 2.0
+-----------
+
+Release 2.0 (commit 8fd70f1) replaced 1.2 on main and is held to a digest of its own,
+``flow/base/release_2.0.digest``. ``make release_rebuild`` now also exports 8fd70f1 into
+``build/release_2.0/src``, runs ``make synth layout`` in that tree and compares the results with
+this digest. The two releases are built and checked in turn, and the target fails if either
+check fails. ``make release_rebuild_1.2`` and ``make release_rebuild_2.0`` rebuild one release.
+
+The digest holds 46 sums: 2.0's synthesized netlist, final netlist and final DEF, and the top cell
+and 42 layers of its GDS, the same layers as 1.1's. ``make release_digest_2.0`` wrote it from the
+build folder of 2.0's release run (*Release 2.0*), after that build was found equal to the prefixes
+on record:
+
+=====================  ================  ===============================================
+Result                 SHA-256 prefix    Equal to
+=====================  ================  ===============================================
+Final DEF              ``944ebc4ddbdf``  *Release 2.0* and *Closing the 1 GHz grade*
+Final netlist          ``92e466c992f2``  *Dry run of a metal-only change on the base
+                                         layers of 2.0*
+Spare table            ``636a46252d0b``  the same dry run (not in the digest)
+Synthesized netlist    ``d9698499a321``  no record names it
+=====================  ================  ===============================================
+
+The rebuild ran with the release rules of the commit that adds this section, on top of 84c4ceb,
+with ``make release_rebuild_2.0``, which is the 2.0 half of ``make release_rebuild``, into an
+empty folder::
+
+    start 2026-12-21T11:39:16Z at 84c4ceb10f644e5f80473ebb0b8da823886bde0d
+    release_export: release 2.0 (8fd70f18134130a92f0a988b83238848dce57360) into build/release_2.0/src
+    release_rebuild: building 2.0 in build/release_2.0/src
+    release_digest: PASS, 46 items equal to flow/base/release_2.0.digest
+    release_rebuild_2.0 exit 0 after 291 s, 2026-12-21T11:44:07Z
+
+The build took 198 s (synthesis 21 s, then the layout at 4 threads and the GDS stream) and the
+comparison 93 s. All 46 items were equal, and the rebuilt files give the same four prefixes as the
+table.
+
+The 1.2 half was not rebuilt. Its check ran against the rebuild of 1.2 that 2.0's release run had
+left (``release_digest: PASS, 92 items equal to flow/base/release_1.2.digest``, 202 s), and the
+digest written again from that build is byte-identical with the committed one. ``make -n
+release_rebuild`` printed the commands of both halves without building anything. The released trees
+now get the ``-n`` of a dry run. The rebuild line calls make, so it runs even under ``-n``, and
+until now a dry run built release 1.2's tree for real.
+
+Then ``make release_changed_failure_2.0 release_history_failure`` failed as it must (119 s)::
+
+    release_failures: the 2.0 DEF with one cell moved a site: release_digest: 2.0 final_def file: ff3665b06627 against 944ebc4ddbdf  FAIL  PASS
+    release_failures: the export in a clone of depth 1: release_export: commit 10202559f3fcd9a35f65634f6039939b7ae84ab6 of release 1.2 is not in this repository's history  FAIL  PASS
+    release_failures: the export in a clone of depth 1: release_export: commit 8fd70f18134130a92f0a988b83238848dce57360 of release 2.0 is not in this repository's history  FAIL  PASS
+
+The first moves the same clock gate as for 1.2 by one site in the rebuilt 2.0 DEF. The clone of
+depth 1 now tries both exports, with the working tree's release rules. The 1.2 DEF case was not run,
+since no rebuild of 1.2 stands in ``build/release_1.2``.
+
 What this does not cover
 ------------------------
 

@@ -1,9 +1,10 @@
 """Digest of a release's results, and its check against a rebuild.
 
-Run as: release_digest.py write|check DIGEST RELEASE:KIND=PATH ...
+Run as: release_digest.py write|check [--target TARGET] DIGEST RELEASE:KIND=PATH ...
 KIND is synth_netlist, final_netlist, final_def or gds. Netlists and DEFs are hashed whole, since
 they hold no date. A GDS is hashed layer by layer on its flattened, merged shapes and texts, which
-leaves out the dates in its headers.
+leaves out the dates in its headers. A written digest names TARGET, the make target that writes
+it (release_digest unless given).
 """
 
 import hashlib
@@ -106,10 +107,21 @@ def read_digest(path):
 
 
 def main():
-    if len(sys.argv) < 4 or sys.argv[1] not in ("write", "check"):
-        fail("usage: release_digest.py write|check DIGEST RELEASE:KIND=PATH ...")
-    mode, digest_path = sys.argv[1], sys.argv[2]
-    items = parse_items(sys.argv[3:])
+    usage = "usage: release_digest.py write|check [--target TARGET] DIGEST RELEASE:KIND=PATH ..."
+    arguments = sys.argv[1:]
+    if not arguments or arguments[0] not in ("write", "check"):
+        fail(usage)
+    mode = arguments.pop(0)
+    target = "release_digest"
+    if arguments[:1] == ["--target"]:
+        if len(arguments) < 2:
+            fail(usage)
+        target = arguments[1]
+        arguments = arguments[2:]
+    if len(arguments) < 2:
+        fail(usage)
+    digest_path = arguments[0]
+    items = parse_items(arguments[1:])
 
     computed = {}
     for release, kind, path in items:
@@ -119,7 +131,7 @@ def main():
 
     if mode == "write":
         with open(digest_path, "w") as channel:
-            channel.write("# Written by flow/scripts/release_digest.py (make release_digest); do not edit.\n")
+            channel.write(f"# Written by flow/scripts/release_digest.py (make {target}); do not edit.\n")
             channel.write("# release  result  item  SHA-256\n")
             for key in sorted(computed):
                 channel.write(f"{key[0]} {key[1]} {key[2]} {computed[key]}\n")
