@@ -8,3 +8,9 @@ SIM_CHECK_OPTIONS := --threads 2 --seed 1
 
 # $(call sim_define,NAME,VALUE) sets a text macro of the testbench
 sim_define = -D$(1)=$(2)
+
+# $(call SIM_VCD,FILE) dumps every signal of the design to FILE
+SIM_VCD = -vcd $(1)
+
+# $(call sim_include,FOLDER) adds a folder to the search path of `include
+sim_include = -I$(1)
