@@ -73,9 +73,11 @@ $(SYNTH_NETLIST).sha256: $(MACRO_VIEWS) FORCE
 # own checks beside sign-off
 -include checks/checks.mk
 -include checks/bench.mk
+-include checks/gating.mk
 -include scripts/num_tagged.mk
 -include flow/eco_plan/dry_run.mk
 -include flow/eco.mk
+-include flow/power.mk
 
 # equivalence
 # The layout flow may point EQUIVALENCE_NETLIST at its placed netlist. The checker runs in the real
