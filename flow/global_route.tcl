@@ -23,6 +23,14 @@ repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose
+
+# The first route's overflow markers stay in the database, and the router
+# writes them again into the report of a later route that has none. They are
+# removed, so that the report holds this route's overflow alone.
+set first_markers [[ord::get_db_block] findMarkerCategory "Global route"]
+if {$first_markers ne "NULL"} {
+  odb::dbMarkerCategory_destroy $first_markers
+}
 file delete -force $reports/congestion_repaired.rpt
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt -verbose
 
