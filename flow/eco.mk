@@ -26,10 +26,14 @@ $(ECO_BASE_EQUAL).sha256: $(ECO_START_DEF) FORCE
 
 # Routing of the change on the released layout, from the connection list of the change
 # description. It writes final.def, final.odb and final.v beside its reports, and the netlist of
-# the routed layout must be the ECO netlist.
+# the routed layout must be the ECO netlist. Like the layout stages from the spares on, it saves
+# nothing unless the spares are as the released table has them, bar those that the change takes,
+# and no tie cell drives more than 8 loads.
 ECO_CONNECTIONS ?= $(ECO_DIR)/plan/connections.tsv
+ECO_SPARES := $(PNR_DIR)/spares.tsv
 ECO_LAYOUT := $(ECO_DIR)/final.odb
-ECO_ENV = $(PNR_ENV) RESULTS_DIR=$(ECO_DIR) START_DEF=$(ECO_START_DEF) CONNECTIONS=$(ECO_CONNECTIONS)
+ECO_ENV = $(PNR_ENV) RESULTS_DIR=$(ECO_DIR) START_DEF=$(ECO_START_DEF) CONNECTIONS=$(ECO_CONNECTIONS) \
+	SPARE_TABLE=$(ECO_SPARES)
 
 .PHONY: eco_layout eco_gds
 eco_layout: $(ECO_LAYOUT)
@@ -39,16 +43,47 @@ $(ECO_LAYOUT): $(ECO_LAYOUT).sha256
 	@mkdir -p $(ECO_DIR)/logs
 	@$(ECO_ENV) $(PNR) flow/metal_change.tcl > $(ECO_DIR)/logs/metal_change.log 2>&1 \
 		|| { tail -20 $(ECO_DIR)/logs/metal_change.log; exit 1; }
-	@grep "^metal_change: .*nets routed again" $(ECO_DIR)/logs/metal_change.log
+	@grep "^metal_change: .*nets routed again\|^spares: \|^ties: " $(ECO_DIR)/logs/metal_change.log
 	@$(ECO_NETLIST_CHECK) --connections $(ECO_CONNECTIONS) --check $(ECO_DIR)/final.v > $(ECO_DIR)/logs/netlist_check.log 2>&1 \
 		|| { tail -5 $(ECO_DIR)/logs/netlist_check.log; rm -f $@; echo "eco: the routed layout is not the ECO netlist"; exit 1; }
 	@tail -n 1 $(ECO_DIR)/logs/netlist_check.log
 
 $(ECO_DIR)/final.def $(ECO_DIR)/final.v: $(ECO_LAYOUT)
 
+# The stage on faulty copies of its inputs, each of which must stop it before it saves: an input of
+# a taken spare left open, every taken input put on one tie, and a spare that is no longer fixed.
+ECO_BAD := $(ECO_DIR)/failures
+
+# $(call eco_layout_failure,NAME,WHAT,EXPECTED LINE,START DEF) runs the stage on the connection
+# list in $(ECO_BAD)/NAME
+define eco_layout_failure
+@if $(ECO_ENV) RESULTS_DIR=$(ECO_BAD)/$(1) CONNECTIONS=$(ECO_BAD)/$(1)/connections.tsv START_DEF=$(4) \
+	$(PNR) flow/metal_change.tcl > $(ECO_BAD)/$(1)/metal_change.log 2>&1; then \
+	echo "check_failures: $(2): the stage saved its layout  FAIL"; exit 1; \
+elif grep -q "$(3)" $(ECO_BAD)/$(1)/metal_change.log; then \
+	echo "check_failures: $(2): $$(grep -m 1 "$(3)" $(ECO_BAD)/$(1)/metal_change.log)  PASS"; \
+else \
+	tail -n 5 $(ECO_BAD)/$(1)/metal_change.log; \
+	echo "check_failures: $(2): failed without the expected line  FAIL"; exit 1; \
+fi
+endef
+
+.PHONY: eco_layout_failures
+eco_layout_failures: $(ECO_BASE_EQUAL) $(ECO_CONNECTIONS)
+	@mkdir -p $(ECO_BAD)/open_input $(ECO_BAD)/tie_overload $(ECO_BAD)/unfixed_spare
+	@awk -F'\t' -v OFS='\t' 'NR > 1 && !done && $$3 ~ /^spare_/ { $$4 = "-"; done = 1 } { print }' \
+		$(ECO_CONNECTIONS) > $(ECO_BAD)/open_input/connections.tsv
+	@awk -F'\t' -v OFS='\t' 'NR > 1 && $$3 ~ /^spare_/ { if (tie == "") tie = $$3; $$4 = tie } { print }' \
+		$(ECO_CONNECTIONS) > $(ECO_BAD)/tie_overload/connections.tsv
+	@cp $(ECO_CONNECTIONS) $(ECO_BAD)/unfixed_spare/connections.tsv
+	@sed 's/^\( *- spare_c05_nand2 .*\) + FIXED /\1 + PLACED /' $(ECO_START_DEF) > $(ECO_BAD)/unfixed_spare/final.def
+	$(call eco_layout_failure,open_input,an input of a taken spare left open,^spares: .* is open after the change$$,$(ECO_START_DEF))
+	$(call eco_layout_failure,tie_overload,every taken input on one tie,^ties: .* drives [0-9]* loads. over 8$$,$(ECO_START_DEF))
+	$(call eco_layout_failure,unfixed_spare,a spare of the start layout no longer fixed,^spares: spare_c05_nand2 is PLACED. not fixed$$,$(ECO_BAD)/unfixed_spare/final.def)
+
 $(ECO_LAYOUT).sha256: $(ECO_BASE_EQUAL) $(ECO_CONNECTIONS) $(ECO_NETLIST) FORCE
 	$(call stamp,flow/metal_change.tcl $(PNR_COMMON) constraints/shift.sdc constraints/capture.sdc \
-		$(ECO_START_DEF) $(ECO_CONNECTIONS))
+		$(ECO_START_DEF) $(ECO_CONNECTIONS) $(ECO_SPARES))
 
 eco_gds: $(ECO_DIR)/final.gds
 

@@ -178,11 +178,63 @@ tie_check_failure:
 
 check_failures: tie_check_failure
 
-# macro clock lead, skew and insertion delay, on a database from the clock tree on
+# macro clock lead, register clock gates, skew and insertion delay, on a database from the clock
+# tree on. The report is kept beside the stage's reports.
 CLOCK_REPORT_STAGE ?= fill
+CLOCK_REPORT_LOG ?= $(PNR_DIR)/reports/clock_report_$(CLOCK_REPORT_STAGE).log
+
+# $(call clock_report_run,STAGE,LOG) writes the clock report of a stage to LOG and exits as the report does
+clock_report_run = mkdir -p $(dir $(2)) && $(PNR_ENV) STAGE=$(1) $(PNR) flow/checks/clock_report.tcl > $(2) 2>&1
 
 clock_report: $(PNR_DIR)/$(CLOCK_REPORT_STAGE).odb
-	$(PNR_ENV) STAGE=$(CLOCK_REPORT_STAGE) $(PNR) flow/checks/clock_report.tcl
+	@$(call clock_report_run,$(CLOCK_REPORT_STAGE),$(CLOCK_REPORT_LOG)); status=$$?; \
+		cat $(CLOCK_REPORT_LOG); exit $$status
+
+# Macro clock lead constraints, written from the clock report of the final tree. The check passes
+# only when both committed leads are within 3 ps of what the report of the current build gives.
+MACRO_LEAD_SDC := constraints/macro_clock_lead.sdc
+MACRO_LEAD_COMMITTED ?= $(MACRO_LEAD_SDC)
+MACRO_LEAD_DIR := build/checks/macro_lead
+MACRO_LEAD_REPORT ?= $(MACRO_LEAD_DIR)/clock_report.log
+MACRO_LEAD = python3 -B flow/scripts/macro_lead_sdc.py
+
+.PHONY: macro_lead_sdc macro_lead_check macro_lead_check_failure
+
+macro_lead_sdc: $(PNR_DIR)/fill.odb
+	@$(call clock_report_run,fill,$(MACRO_LEAD_REPORT)); $(MACRO_LEAD) --report $(MACRO_LEAD_REPORT) --out $(MACRO_LEAD_SDC)
+
+macro_lead_check: $(PNR_DIR)/fill.odb
+	@$(call clock_report_run,fill,$(MACRO_LEAD_REPORT)); $(MACRO_LEAD) --report $(MACRO_LEAD_REPORT) --check $(MACRO_LEAD_COMMITTED)
+
+# The check on a copy of the generated file with the pin lead 4 ps longer, and on a copy of the
+# clock report without its line for the macro clock gates
+MACRO_LEAD_BAD := build/checks/failures/macro_lead
+
+macro_lead_check_failure: $(PNR_DIR)/fill.odb
+	@$(call clock_report_run,fill,$(MACRO_LEAD_BAD)/clock_report.log); \
+		$(MACRO_LEAD) --report $(MACRO_LEAD_BAD)/clock_report.log --out $(MACRO_LEAD_BAD)/generated.sdc
+	@awk '/^set macro_lead [0-9]+$$/ { $$3 += 4 } { print }' $(MACRO_LEAD_BAD)/generated.sdc > $(MACRO_LEAD_BAD)/longer_lead.sdc
+	@if $(MACRO_LEAD) --report $(MACRO_LEAD_BAD)/clock_report.log --check $(MACRO_LEAD_BAD)/longer_lead.sdc \
+		> $(MACRO_LEAD_BAD)/longer_lead.log 2>&1; then \
+		echo "check_failures: the macro lead 4 ps longer than the tree's: the check passed  FAIL"; exit 1; \
+	elif grep -q "^macro_lead_check: FAIL, $(MACRO_LEAD_BAD)/longer_lead.sdc has " $(MACRO_LEAD_BAD)/longer_lead.log; then \
+		echo "check_failures: the macro lead 4 ps longer than the tree's: $$(tail -n 1 $(MACRO_LEAD_BAD)/longer_lead.log)  PASS"; \
+	else \
+		tail -n 5 $(MACRO_LEAD_BAD)/longer_lead.log; \
+		echo "check_failures: the macro lead 4 ps longer than the tree's: failed without the expected line  FAIL"; exit 1; \
+	fi
+	@grep -v "^macro clock gates " $(MACRO_LEAD_BAD)/clock_report.log > $(MACRO_LEAD_BAD)/no_gate_line.log
+	@if $(MACRO_LEAD) --report $(MACRO_LEAD_BAD)/no_gate_line.log --check $(MACRO_LEAD_BAD)/generated.sdc \
+		> $(MACRO_LEAD_BAD)/no_gate_line.out 2>&1; then \
+		echo "check_failures: a clock report without the macro clock gates: the check passed  FAIL"; exit 1; \
+	elif grep -q "^macro_lead_check: FAIL, .* has no line for the macro clock gates$$" $(MACRO_LEAD_BAD)/no_gate_line.out; then \
+		echo "check_failures: a clock report without the macro clock gates: $$(tail -n 1 $(MACRO_LEAD_BAD)/no_gate_line.out)  PASS"; \
+	else \
+		cat $(MACRO_LEAD_BAD)/no_gate_line.out; \
+		echo "check_failures: a clock report without the macro clock gates: failed without the expected line  FAIL"; exit 1; \
+	fi
+
+check_failures: macro_lead_check_failure
 
 # pictures of the placed and the routed design for the README, and an overview of the routed
 # block with its macros, M7 bands and supply mesh

@@ -33,6 +33,7 @@ if {$header ne "instance\tpin\tnet_before\tnet_after"} {
   error "metal_change: $connections does not begin with the header 'instance pin net_before net_after'"
 }
 set changed_nets {}
+set changed_cells {}
 set moved_pins 0
 set new_nets 0
 while {[gets $channel line] >= 0} {
@@ -55,6 +56,7 @@ while {[gets $channel line] >= 0} {
   if {$inst eq "NULL"} {
     error "metal_change: $inst_name is not in $block_def"
   }
+  dict set changed_cells [$inst getName] 1
   set iterm [$inst findITerm $pin_name]
   if {$iterm eq "NULL"} {
     error "metal_change: $inst_name has no pin $pin_name"
@@ -169,6 +171,57 @@ report_figures metal_change
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded > $reports/metal_change_paths.rpt
 report_checks -path_delay min -group_path_count 20 -sort_by_slack -format full_clock_expanded > $reports/metal_change_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# spares and ties
+# A spare that the change names is taken: it keeps its cell, place and clock, and each of its inputs
+# must be driven, but it is no longer held to its ties. Every other spare is audited as in the
+# layout stages, against the table without the taken ones.
+set spare_rows [read_spare_table $::env(SPARE_TABLE)]
+set ties {}
+foreach row $spare_rows {
+  dict lappend ties [dict get $row cluster]
+  if {[dict get $row kind] eq "tielo"} {
+    dict lappend ties [dict get $row cluster] [dict get $row instance]
+  }
+}
+set kept_table $results_dir/spares_kept.tsv
+set channel [open $kept_table w]
+puts $channel [join $spare_columns \t]
+set taken {}
+set problems {}
+foreach row $spare_rows {
+  set name [dict get $row instance]
+  if {![dict exists $changed_cells $name]} {
+    puts $channel [join [lmap column $spare_columns {dict get $row $column}] \t]
+    continue
+  }
+  lappend taken $name
+  foreach problem [spare_problems $row $ties 1] {
+    if {![regexp {is not on a tie net of|drives \d+ loads$} $problem]} {
+      lappend problems $problem
+    }
+  }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  foreach iterm [signal_iterms $inst INPUT] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ([net_driver $net] eq "" && "INPUT" ni [lmap port [$net getBTerms] {$port getIoType}])} {
+      lappend problems "[[$iterm getMTerm] getName] of $name is open after the change"
+    }
+  }
+}
+close $channel
+foreach problem $problems {
+  puts "spares: $problem"
+}
+if {[llength $problems]} {
+  error "spares: [llength $problems] problems with the [llength $taken] spares that the change takes"
+}
+puts "spares: [llength $taken] taken by the change ([join $taken {, }]), each in its place with every input driven"
+audit_spares "the metal change" 1 $kept_table
+check_tie_fanout "the metal change"
 
 write_db $results_dir/final.odb
 write_def $results_dir/final.def
