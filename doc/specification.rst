@@ -938,6 +938,86 @@ own: ``rclk`` is enabled by the read enable, ``wclk`` by the write enable and th
 ``ce_in``.
 
 
+Clock gating
+============
+
+Most ``core_clk`` registers take their clock in every cycle. The groups that take a new value in
+few cycles are clocked through a clock gate of their own (``bpu_clock_gate``, the ASAP7 ICG). A
+gate's enable is the OR of the conditions of every branch of the RTL that assigns the group, so it
+is on in every cycle in which the group can change. The flops keep their hold multiplexers, so an
+enable that is on in a cycle where nothing changes costs power and nothing else. The test enable of
+every gate is ``scan_en``. In shift mode every gate passes the clock, and in capture mode the gates
+work as in func.
+
+The groups were chosen from the enable duty of every register group at the workload, measured on
+release 2.0 (run record *Power of release 2.1*, section Measurement of 2.0). A group is gated when
+it holds at least 8 flops and takes a new value in under half of the workload's cycles, and when
+its RTL does not assign it in every cycle. The loop table is gated by entry and all 16 entries
+have a gate, because which entry is busy follows the program.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 24 40
+
+   * - Group
+     - Flops
+     - Gate
+     - Enable terms
+   * - History slice s (``gh[16s+15:16s]``, s = 0 to 31)
+     - 16 each
+     - ``u_history.g_slice[s].u_gate``
+     - reset, ``clear`` (BIST hold or the dead-tag recovery), ``restore_q`` (the R2 write of the
+       resolved bit, whose restored seq can be in any slice), and ``rsp_valid`` with
+       ``write_ptr[8:4]`` = s (the P4 write)
+   * - Loop entry k (valid, slot, tag, trip, spec, ret, conf; k = 0 to 15)
+     - 44 each
+     - ``u_loop.g_entry[k].u_gate``
+     - reset, ``clear``, the allocation at entry k, the retired update of entry k, the R2 copy
+       when entry k is valid, and the P3 count of either slot at index k
+   * - U2 write registers of tagged table i (row, data, mask; i = 0 to 9)
+     - 51 each
+     - ``u_update.g_tage_q[i].u_gate``
+     - the init sweep (``sweep_write``) and a provider or allocation write of either slot into
+       table i (``tage_en[i]``)
+   * - U2 write registers of the bimodal table
+     - 43
+     - ``u_update.u_bim_gate``
+     - the init sweep and a bimodal write of either slot (``bim_en``)
+   * - U2 write registers of the corrector tables
+     - 60
+     - ``u_update.u_sc_gate``
+     - the init sweep and a weight write of either slot (``sc_en``)
+   * - Redirect count
+     - 32
+     - ``u_regport_core.u_redirect_gate``
+     - reset and a taken redirect (``redirect_accept``)
+
+These are 61 gates over 1,861 flops. The flop counts are those of the synthesized netlist, which
+drops the tagged tables' data bits that are always written as zero. An enable is made from flops
+of the block through a few gates and never from a port. The gate is clocked ahead of its flops by
+the part of the tree below it, so its enable has that much less time than a flop's data input.
+The gates are nodes of the ``core_clk`` tree, and the tree is balanced over the gated and
+ungated registers to one skew target (`Clock trees`_).
+
+The registers that the RTL assigns in every cycle stay ungated, even where their value seldom
+changes: the register port's read data, which is cleared in every cycle without a request, the
+threshold and the loop table's P2 and P3 indexes. The BIST controller's counters, the
+``port_clk`` and the ``tck`` registers would save a few microwatts each and are not gated.
+
+The P3 count of the loop table is written whatever a redirect accepted in the same cycle (R0)
+does. The count then changes in R0, where 2.0 left it, but the R2 copy of a valid redirect, the
+clear of a dead-tag recovery or the clear of a BIST hold that starts in R1 overwrites every entry
+that a P3 count can reach before any block reads it, so the ports see no change. This takes the update handshake off the count flops and off
+their gates' enables.
+
+Each RAM wrapper holds its own copy of the BIST select (``bist_active``), loaded from the
+controller's next state of ``running``, so that the copy equals ``u_mbist.running`` in every cycle
+and the ports pass to BIST at the same edge at which the core is held. A copy loaded from
+``running`` itself would still give the ports to the core in the first held cycle, where a
+training write in U1 reaches a table. The copies take the fanout of about 2,000 multiplexer
+selects off the controller's flop.
+
+
 Floorplan and clocking
 ======================
 

@@ -9,6 +9,7 @@ module bpu_history
 (
   input  logic                                         clk,
   input  logic                                         rst_n,
+  input  logic                                         test_se,
   input  logic                                         hold,
 
   // acceptance in P0
@@ -115,11 +116,35 @@ module bpu_history
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
-      gh <= '0;
-    end else begin
-      gh <= (gh & ~write_select) | (write_select & {GHIST_BITS{write_bit}});
+  // The buffer is clocked in slices of 16 bits. A slice loads when the P4 write
+  // pointer is in it, in R2 (the restored seq can be anywhere), on a clear and
+  // in reset.
+  localparam int SLICE_BITS = 16;
+  localparam int SLICES = GHIST_BITS / SLICE_BITS;
+  localparam int SLICE_SELECT_BITS = PTR_BITS - $clog2(SLICE_BITS);
+
+  logic [SLICES-1:0] slice_enable;
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_slice
+    logic slice_clock;
+
+    assign slice_enable[s] = !rst_n || clear || restore_q
+                             || (rsp_valid && write_ptr[PTR_BITS-1 -: SLICE_SELECT_BITS] == SLICE_SELECT_BITS'(s));
+
+    bpu_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (slice_enable[s]),
+      .test_se (test_se),
+      .gclk    (slice_clock)
+    );
+
+    always_ff @(posedge slice_clock) begin
+      if (!rst_n || clear) begin
+        gh[s*SLICE_BITS +: SLICE_BITS] <= '0;
+      end else begin
+        gh[s*SLICE_BITS +: SLICE_BITS] <= (gh[s*SLICE_BITS +: SLICE_BITS] & ~write_select[s*SLICE_BITS +: SLICE_BITS])
+                                          | (write_select[s*SLICE_BITS +: SLICE_BITS] & {SLICE_BITS{write_bit}});
+      end
     end
   end
 

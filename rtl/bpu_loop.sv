@@ -8,6 +8,7 @@ module bpu_loop
 (
   input  logic                                             clk,
   input  logic                                             rst_n,
+  input  logic                                             test_se,
   input  logic                                             clear,
 
   // prediction side
@@ -83,7 +84,21 @@ module bpu_loop
     assign spec_here[0] = spec_we[0] && spec_index[0] == LOOP_INDEX_BITS'(k);
     assign spec_here[1] = spec_we[1] && spec_index[1] == LOOP_INDEX_BITS'(k);
 
-    always_ff @(posedge clk) begin
+    // entry clock, on for every branch below
+    logic entry_enable;
+    logic entry_clock;
+
+    assign entry_enable = !rst_n || clear || allocate_here || retire_here
+                          || (copy && loop_valid[k]) || spec_here[0] || spec_here[1];
+
+    bpu_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (entry_enable),
+      .test_se (test_se),
+      .gclk    (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
       if (!rst_n || clear) begin
         loop_valid[k] <= 1'b0;
         loop_slot[k] <= 1'b0;

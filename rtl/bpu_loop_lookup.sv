@@ -20,7 +20,7 @@ module bpu_loop_lookup
 
   // P3 speculative count
   input  logic                                         p3_valid,
-  input  logic                                         squash,
+  input  logic                                         hold,
   input  logic [1:0]                                   final_taken,
   output logic [1:0]                                   loop_spec_we,
   output logic [1:0][LOOP_INDEX_BITS-1:0]              loop_spec_index,
@@ -94,7 +94,10 @@ module bpu_loop_lookup
     // the count saturates at its top value
     assign spec_next[s] = (&spec[s]) ? spec[s] : spec[s] + 1'b1;
 
-    assign loop_spec_we[s] = p3_valid & p3_hit[s] & ~squash;
+    // A redirect does not cancel the count of a P3 block in R0. The R2 copy or the
+    // recovery's clear overwrites it before any block reads the entry again, and the
+    // late update handshake stays off the count flops.
+    assign loop_spec_we[s] = p3_valid & p3_hit[s] & ~hold;
     assign loop_spec_index[s] = p3_index[s];
     assign loop_spec_value[s] = spec_next[s] & {LOOP_COUNT_BITS{final_taken[s]}};
   end

@@ -10,7 +10,7 @@ module bpu_mbist (
   output logic       start_acknowledge,
 
   output logic       bist_hold,
-  output logic       bist_active,
+  output logic       bist_active_next,
   output logic       bist_clear,
 
   output logic       bist2_rd_en,
@@ -134,7 +134,10 @@ module bpu_mbist (
   end
 
   assign bist_hold = running;
-  assign bist_active = running;
+
+  // Next state of running, for the copies in the RAM wrappers. Each copy then equals running in
+  // every cycle, so the ports pass to BIST on the same edge as the core is held.
+  assign bist_active_next = start || (running && !finished);
 
   // two-port sequencer, steps 0..128 per element, read at step s and write of step s-1's address
   always_ff @(posedge clk) begin

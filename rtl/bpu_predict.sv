@@ -10,6 +10,7 @@ module bpu_predict
 (
   input  logic clk, input logic rst_n,
   input  logic squash,
+  input  logic hold,
   // P1 block
   // address bits 33:24 and 1:0 take no part in any hash
   /* verilator lint_off UNUSEDSIGNAL */
@@ -206,7 +207,7 @@ module bpu_predict
     .loop_use        (loop_use),
     .loop_pred       (loop_pred),
     .p3_valid        (p3_valid),
-    .squash          (squash),
+    .hold            (hold),
     .final_taken     (final_taken),
     .loop_spec_we    (loop_spec_we),
     .loop_spec_index (loop_spec_index),

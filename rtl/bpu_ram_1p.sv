@@ -12,7 +12,7 @@ module bpu_ram_1p
   input  logic [255:0] wr_data,
   output logic [255:0] rd_data,
 
-  input  logic         bist_active,
+  input  logic         bist_active_next,
   input  logic         bist_clear,
   input  logic         bist_en,
   input  logic         bist_we,
@@ -28,6 +28,17 @@ module bpu_ram_1p
   logic [5:0]   address;
   logic [255:0] write_data;
   logic         macro_clock;
+
+  // BIST select, a local copy of the controller's running flag
+  logic bist_active;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bist_active <= 1'b0;
+    end else begin
+      bist_active <= bist_active_next;
+    end
+  end
 
   // BIST mux
   assign enable = bist_active ? bist_en : en;

@@ -15,7 +15,7 @@ module bpu_ram_2p
   input  logic [63:0] wr_data,
   input  logic [63:0] wr_mask,
 
-  input  logic        bist_active,
+  input  logic        bist_active_next,
   input  logic        bist_clear,
   input  logic        bist_rd_en,
   input  logic [6:0]  bist_rd_addr,
@@ -35,6 +35,17 @@ module bpu_ram_2p
   logic [63:0] write_mask;
   logic        read_clock;
   logic        write_clock;
+
+  // BIST select, a local copy of the controller's running flag
+  logic bist_active;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bist_active <= 1'b0;
+    end else begin
+      bist_active <= bist_active_next;
+    end
+  end
 
   // BIST mux
   assign read_enable = bist_active ? bist_rd_en : rd_en;

@@ -7,6 +7,7 @@ module bpu_regport_core
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  test_se,
 
   input  logic                  req,
   input  logic                  cmd_we,
@@ -127,14 +128,26 @@ module bpu_regport_core
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       update_count <= 32'd0;
+    end else if (upd_accept) begin
+      update_count <= update_count + 32'd1;
+    end
+  end
+
+  // The redirect count is clocked only in reset and when a redirect is taken.
+  logic redirect_clock;
+
+  bpu_clock_gate u_redirect_gate (
+    .clk     (clk),
+    .enable  (!rst_n || redirect_accept),
+    .test_se (test_se),
+    .gclk    (redirect_clock)
+  );
+
+  always_ff @(posedge redirect_clock) begin
+    if (!rst_n) begin
       redirect_count <= 32'd0;
-    end else begin
-      if (upd_accept) begin
-        update_count <= update_count + 32'd1;
-      end
-      if (redirect_accept) begin
-        redirect_count <= redirect_count + 32'd1;
-      end
+    end else if (redirect_accept) begin
+      redirect_count <= redirect_count + 32'd1;
     end
   end
 

@@ -8,6 +8,7 @@ module bpu_update
 (
   input  logic                                         clk,
   input  logic                                         rst_n,
+  input  logic                                         test_se,
   input  logic                                         hold,
   input  logic                                         ready_allow,
 
@@ -365,8 +366,19 @@ module bpu_update
     end
   end
 
+  // Each table's registers, the bimodal's and the correctors' are clocked only
+  // in training that writes them and in the init sweep.
   for (genvar i = 0; i < NUM_TAGGED; i++) begin : g_tage_q
-    always_ff @(posedge clk) begin
+    logic tage_clock;
+
+    bpu_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (sweep_write || tage_en[i]),
+      .test_se (test_se),
+      .gclk    (tage_clock)
+    );
+
+    always_ff @(posedge tage_clock) begin
       if (sweep_write) begin
         tage_row_q[i] <= sweep_row;
         tage_data_q[i] <= '0;
@@ -379,7 +391,16 @@ module bpu_update
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic bim_clock;
+
+  bpu_clock_gate u_bim_gate (
+    .clk     (clk),
+    .enable  (sweep_write || bim_en),
+    .test_se (test_se),
+    .gclk    (bim_clock)
+  );
+
+  always_ff @(posedge bim_clock) begin
     if (sweep_write) begin
       bim_row_q <= sweep_row;
       bim_data_q <= '0;
@@ -391,7 +412,16 @@ module bpu_update
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic sc_clock;
+
+  bpu_clock_gate u_sc_gate (
+    .clk     (clk),
+    .enable  (sweep_write || sc_en),
+    .test_se (test_se),
+    .gclk    (sc_clock)
+  );
+
+  always_ff @(posedge sc_clock) begin
     if (sweep_write) begin
       sc_row_q <= {2{sweep_row}};
       sc_data_q <= '0;

@@ -82,7 +82,7 @@ module unst_bpu
   logic                  upd_accept;
   logic                  redirect_accept;
   logic                  bist_hold;
-  logic                  bist_active;
+  logic                  bist_active_next;
   logic                  bist_clear;
   logic                  bist2_rd_en;
   logic [6:0]            bist2_rd_addr;
@@ -127,7 +127,7 @@ module unst_bpu
     .upd_accept        (upd_accept),
     .redirect_accept   (redirect_accept),
     .bist_hold         (bist_hold),
-    .bist_active       (bist_active),
+    .bist_active_next  (bist_active_next),
     .bist_clear        (bist_clear),
     .bist2_rd_en       (bist2_rd_en),
     .bist2_rd_addr     (bist2_rd_addr),
@@ -165,7 +165,7 @@ module unst_bpu
     .start_request  (bist_start_request),
     .start_acknowledge (bist_start_acknowledge),
     .bist_hold      (bist_hold),
-    .bist_active    (bist_active),
+    .bist_active_next (bist_active_next),
     .bist_clear     (bist_clear),
     .bist2_rd_en    (bist2_rd_en),
     .bist2_rd_addr  (bist2_rd_addr),
@@ -213,6 +213,7 @@ module unst_bpu
   bpu_regport_core u_regport_core (
     .clk             (core_clk),
     .rst_n           (core_rst_sync_n),
+    .test_se         (scan_en),
     .req             (port_req),
     .cmd_we          (cmd_we),
     .cmd_addr        (cmd_addr),
