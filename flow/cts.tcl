@@ -163,6 +163,7 @@ puts [format "cts: %d delay buffers on port_clk, %.1f ps behind core_clk at the 
 
 # The branch, the delays and the gates keep their cells through the repairs
 set_dont_touch [concat $branch_cells $delay_cells $port_delay_cells [lmap gate $macro_gates {get_cells [$gate getName]}]]
+pad_history_selection
 detailed_placement
 audit_spares "the clock tree"
 
@@ -182,6 +183,7 @@ set_dont_touch [get_cells {scan_en_*}]
 repair_design
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10
+pad_history_selection
 detailed_placement
 check_placement -verbose
 

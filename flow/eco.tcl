@@ -61,6 +61,7 @@ if {$setup_miss || $hold_miss} {
       lappend locked $inst
     }
   }
+  pad_history_selection
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED

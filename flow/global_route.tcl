@@ -21,6 +21,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10
+pad_history_selection
 detailed_placement
 check_placement -verbose
 

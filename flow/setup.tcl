@@ -100,6 +100,8 @@ proc read_stage {stage} {
 # placement density they overflowed two vertical edges of the global route. The
 # cells of their fan-in cones keep one free site on each side, in every stage
 # that places or legalizes, so that the selection spreads over more columns.
+# The stages that repair apply it again before they legalize, so that a buffer
+# that a repair puts into a cone is padded too.
 proc pad_history_selection {} {
   set block [ord::get_db_block]
   set frontier {}
