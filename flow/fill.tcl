@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
-read_stage eco
+read_stage leakage
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]

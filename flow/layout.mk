@@ -49,7 +49,9 @@ $(eval $(call layout_stage,global_route,$(PNR_DIR)/cts.odb))
 $(eval $(call layout_stage,detail_route,$(PNR_DIR)/global_route.odb))
 # The ECO repairs hold in the test modes too, so their constraints are inputs of its own.
 $(eval $(call layout_stage,eco,$(PNR_DIR)/detail_route.odb,constraints/shift.sdc constraints/capture.sdc))
-$(eval $(call layout_stage,fill,$(PNR_DIR)/eco.odb))
+# Leakage recovery changes masters between threshold twins only. It times the test modes as the ECO does.
+$(eval $(call layout_stage,leakage,$(PNR_DIR)/eco.odb,constraints/shift.sdc constraints/capture.sdc))
+$(eval $(call layout_stage,fill,$(PNR_DIR)/leakage.odb))
 
 # The tree builder's own options come with the tool settings. They are kept in
 # a file, so that a change of them redoes the tree.
@@ -63,6 +65,7 @@ $(PNR_DIR)/detail_route.odb: private override PNR_THREADS = $(ROUTE_THREADS)
 
 .PHONY: layout layout_floorplan layout_place layout_cts layout_route layout_final gds bumps
 .PHONY: floorplan_check spare_check tie_check tie_check_failure clock_report layout_picture pin_order
+.PHONY: leakage_check leakage_check_failures
 
 layout_floorplan: $(PNR_DIR)/scan_swap.odb
 layout_place: $(PNR_DIR)/detail_place.odb
@@ -177,6 +180,46 @@ tie_check_failure:
 	fi
 
 check_failures: tie_check_failure
+
+# The leakage stage's DEF against the ECO's. It passes only when every component keeps its place,
+# orientation and status, every master change is to a threshold twin, and all else is the same,
+# the nets' wiring included.
+LEAKAGE_CHECK_BEFORE ?= $(PNR_DIR)/eco.def
+LEAKAGE_CHECK_AFTER ?= $(PNR_DIR)/leakage.def
+LEAKAGE_CHECK_LOG ?= build/checks/leakage_check.log
+
+leakage_check:
+	@for input in $(LEAKAGE_CHECK_BEFORE) $(LEAKAGE_CHECK_AFTER); do \
+		test -f $$input || { echo "leakage_check: $$input is missing  FAIL"; exit 1; }; done
+	@mkdir -p $(dir $(LEAKAGE_CHECK_LOG))
+	@$(or $(PYTHON_EXE),python3) flow/checks/leakage_check.py --before $(LEAKAGE_CHECK_BEFORE) \
+		--after $(LEAKAGE_CHECK_AFTER) > $(LEAKAGE_CHECK_LOG) 2>&1; \
+		status=$$?; cat $(LEAKAGE_CHECK_LOG); \
+		if [ $$status -ne 0 ] || ! grep -q "^leakage_check: .* unchanged  PASS$$" $(LEAKAGE_CHECK_LOG); then \
+			echo "leakage_check: FAIL, see $(LEAKAGE_CHECK_LOG)"; exit 1; \
+		fi
+
+# The leakage stage's DEF with one cell moved by a site, one inverter given the next size, and one
+# routed point of a net shifted by a track
+LEAKAGE_FAULTS ?= build/checks/failures/leakage
+LEAKAGE_FAULT_LINES := moved:changed.place.or.status footprint:not.to.a.threshold.twin wire:^leakage_check:.NETS.*differs
+
+leakage_check_failures:
+	@mkdir -p $(LEAKAGE_FAULTS)
+	@for entry in $(LEAKAGE_FAULT_LINES); do \
+		fault=$${entry%%:*}; expected=$${entry#*:}; \
+		$(or $(PYTHON_EXE),python3) flow/checks/leakage_check.py --after $(LEAKAGE_CHECK_AFTER) --spoil $$fault \
+			--out $(LEAKAGE_FAULTS)/$$fault.def || exit 1; \
+		if $(MAKE) --no-print-directory leakage_check LEAKAGE_CHECK_AFTER=$(LEAKAGE_FAULTS)/$$fault.def \
+			LEAKAGE_CHECK_LOG=$(LEAKAGE_FAULTS)/$$fault.log > $(LEAKAGE_FAULTS)/$$fault.make.log 2>&1; then \
+			echo "check_failures: leakage DEF with a $$fault fault: the check passed  FAIL"; exit 1; \
+		elif grep -q "$$expected" $(LEAKAGE_FAULTS)/$$fault.log; then \
+			echo "check_failures: leakage DEF with a $$fault fault: $$(grep -m 1 "$$expected" $(LEAKAGE_FAULTS)/$$fault.log)  PASS"; \
+		else \
+			tail -n 5 $(LEAKAGE_FAULTS)/$$fault.make.log; \
+			echo "check_failures: leakage DEF with a $$fault fault: failed without the expected line  FAIL"; exit 1; \
+		fi; \
+	done
 
 # macro clock lead, register clock gates, skew and insertion delay, on a database from the clock
 # tree on. The report is kept beside the stage's reports.

@@ -171,7 +171,17 @@ congestion_map:
 		--window $(CONGESTION_WINDOW)
 
 # Where the SLVT cells of the final netlist went, by the unit of the registers that they feed
-.PHONY: vt_units
+.PHONY: vt_units vt_units_leakage
 vt_units:
 	@test -f $(PNR_DIR)/final.v || { echo "vt_units: $(PNR_DIR)/final.v is missing"; exit 1; }
 	python3 flow/scripts/vt_units.py $(PNR_DIR)/final.v
+
+# Cells of each threshold and their Liberty leakage at SS by unit, before and after the leakage stage
+VT_UNITS_BEFORE ?= $(PNR_DIR)/eco.v
+VT_UNITS_AFTER ?= $(PNR_DIR)/leakage.v
+
+vt_units_leakage:
+	@for netlist in $(VT_UNITS_BEFORE) $(VT_UNITS_AFTER); do \
+		test -f $$netlist || { echo "vt_units: $$netlist is missing"; exit 1; }; done
+	@mkdir -p $(REPORTS_DIR)
+	python3 flow/scripts/vt_units.py --before $(VT_UNITS_BEFORE) $(VT_UNITS_AFTER) --tsv $(REPORTS_DIR)/vt_units_leakage.tsv

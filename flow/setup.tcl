@@ -471,7 +471,7 @@ proc add_test_modes {} {
 # Spare cells
 # The spares stage writes spares.tsv beside its database, one line a spare
 # cell, and later stages are held to it.
-set spare_stages {spares scan_stitch detail_place cts global_route detail_route eco fill}
+set spare_stages {spares scan_stitch detail_place cts global_route detail_route eco leakage fill}
 set spare_columns {instance cell cluster kind x_um y_um orientation domain}
 
 # Tie cells
