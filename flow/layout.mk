@@ -234,7 +234,10 @@ clock_report: $(PNR_DIR)/$(CLOCK_REPORT_STAGE).odb
 		cat $(CLOCK_REPORT_LOG); exit $$status
 
 # Macro clock lead constraints, written from the clock report of the final tree. The check passes
-# only when both committed leads are within 3 ps of what the report of the current build gives.
+# only when both committed leads are within 25 ps of what the report of the current build gives.
+# The tree builder adds delay buffers of about 11 ps at the slow corner until every macro leads by
+# 50 ps at the fast corner, so the built lead moves in those steps, and a model taken from one tree
+# has given a tree 21 ps away (run record *Power of release 2.1*, section Macro clock lead).
 MACRO_LEAD_SDC := constraints/macro_clock_lead.sdc
 MACRO_LEAD_COMMITTED ?= $(MACRO_LEAD_SDC)
 MACRO_LEAD_DIR := build/checks/macro_lead
@@ -249,22 +252,22 @@ macro_lead_sdc: $(PNR_DIR)/fill.odb
 macro_lead_check: $(PNR_DIR)/fill.odb
 	@$(call clock_report_run,fill,$(MACRO_LEAD_REPORT)); $(MACRO_LEAD) --report $(MACRO_LEAD_REPORT) --check $(MACRO_LEAD_COMMITTED)
 
-# The check on a copy of the generated file with the pin lead 4 ps longer, and on a copy of the
+# The check on a copy of the generated file with the pin lead 30 ps longer, and on a copy of the
 # clock report without its line for the macro clock gates
 MACRO_LEAD_BAD := build/checks/failures/macro_lead
 
 macro_lead_check_failure: $(PNR_DIR)/fill.odb
 	@$(call clock_report_run,fill,$(MACRO_LEAD_BAD)/clock_report.log); \
 		$(MACRO_LEAD) --report $(MACRO_LEAD_BAD)/clock_report.log --out $(MACRO_LEAD_BAD)/generated.sdc
-	@awk '/^set macro_lead [0-9]+$$/ { $$3 += 4 } { print }' $(MACRO_LEAD_BAD)/generated.sdc > $(MACRO_LEAD_BAD)/longer_lead.sdc
+	@awk '/^set macro_lead [0-9]+$$/ { $$3 += 30 } { print }' $(MACRO_LEAD_BAD)/generated.sdc > $(MACRO_LEAD_BAD)/longer_lead.sdc
 	@if $(MACRO_LEAD) --report $(MACRO_LEAD_BAD)/clock_report.log --check $(MACRO_LEAD_BAD)/longer_lead.sdc \
 		> $(MACRO_LEAD_BAD)/longer_lead.log 2>&1; then \
-		echo "check_failures: the macro lead 4 ps longer than the tree's: the check passed  FAIL"; exit 1; \
+		echo "check_failures: the macro lead 30 ps longer than the tree's: the check passed  FAIL"; exit 1; \
 	elif grep -q "^macro_lead_check: FAIL, $(MACRO_LEAD_BAD)/longer_lead.sdc has " $(MACRO_LEAD_BAD)/longer_lead.log; then \
-		echo "check_failures: the macro lead 4 ps longer than the tree's: $$(tail -n 1 $(MACRO_LEAD_BAD)/longer_lead.log)  PASS"; \
+		echo "check_failures: the macro lead 30 ps longer than the tree's: $$(tail -n 1 $(MACRO_LEAD_BAD)/longer_lead.log)  PASS"; \
 	else \
 		tail -n 5 $(MACRO_LEAD_BAD)/longer_lead.log; \
-		echo "check_failures: the macro lead 4 ps longer than the tree's: failed without the expected line  FAIL"; exit 1; \
+		echo "check_failures: the macro lead 30 ps longer than the tree's: failed without the expected line  FAIL"; exit 1; \
 	fi
 	@grep -v "^macro clock gates " $(MACRO_LEAD_BAD)/clock_report.log > $(MACRO_LEAD_BAD)/no_gate_line.log
 	@if $(MACRO_LEAD) --report $(MACRO_LEAD_BAD)/no_gate_line.log --check $(MACRO_LEAD_BAD)/generated.sdc \

@@ -104,6 +104,9 @@ proc clock_load_kind {pin} {
     return buffer
   } elseif {[regexp {^(DFF|SDF|ASYNC_DFF)} $ref] && [get_property $pin is_register_clock]} {
     return register
+  } elseif {[string match DLL* $ref] && [string match lockup_* [get_full_name [get_cells -of_objects $pin]]]} {
+    # A scan lockup latch takes the clock of the flop before it, gated or not
+    return lockup
   }
   return other
 }
