@@ -128,13 +128,14 @@ equal_loads: $(GATING_DIR)/registers_2.0.tsv $(GATING_CELLS)
 equal_loads_short: $(GATING_DIR)/registers_2.0.tsv $(GATING_CELLS)
 	$(call equal_loads,equal_loads_short,$(GATING_DIR)/equal_loads_short,rtl,$(GATING_SHORT_LINES))
 
-# The faulty copy moves one load: release 2.0 without the history's restore write in R2.
+# The faulty copy of the RTL moves one load: restore_q is taken out of the gate enable of the history
+# slices, so the resolved bit that R2 writes is lost.
 EQUAL_LOADS_FAULT_DIR := $(GATING_DIR)/equal_loads_failures
 EQUAL_LOADS_FAULT_RTL := $(EQUAL_LOADS_FAULT_DIR)/rtl
 EQUAL_LOADS_FAULT_FILE := bpu_history.sv
-EQUAL_LOADS_FAULT_EDIT := s/write_select = restored_select;/write_select = '0;/
-EQUAL_LOADS_FAULT_SOURCE := $(GATING_RTL_2_0)
-EQUAL_LOADS_FAULT_TITLE := the history's restore write taken out of release 2.0
+EQUAL_LOADS_FAULT_EDIT := /slice_enable.*restore_q/ s/ *|| *restore_q//
+EQUAL_LOADS_FAULT_SOURCE := rtl
+EQUAL_LOADS_FAULT_TITLE := restore_q taken out of the history slices' gate enable
 EQUAL_LOADS_FAULT_RUN = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) equal_loads_fault_run
 
 equal_loads_failures: $(GATING_DIR)/registers_2.0.tsv $(GATING_CELLS)

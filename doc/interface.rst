@@ -290,6 +290,12 @@ reset drops all blocks in flight.
 block until its update. ``fetch_rsp_meta`` is opaque to the fetch unit, and its map is given in
 *Unst-BPU specification*, section Metadata.
 
+``fetch_rsp_taken``, ``fetch_rsp_ckpt`` and ``fetch_rsp_meta`` are defined only in a cycle with
+``fetch_rsp_valid`` high. In other cycles they carry whatever the empty or squashed stage before
+them holds. In release 2.1 the directions of those cycles can differ from release 2.0's in the two
+cycles after R1 of a redirect, because the loop table's speculative counts are no longer held back
+in R0 (*Unst-BPU specification*, section Clock gating).
+
 
 Update handshake
 ================

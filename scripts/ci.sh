@@ -31,6 +31,10 @@ step signoff_early signoff run signoff/unst_bpu_1g.toml --early build/pnr/detail
 step floorplan_check make floorplan_check FLOORPLAN_CHECK_STAGE=detail_place
 step own_checks make -k checks
 step check_failures make check_failures
+step enable_assertions make enable_assertions
+step enable_failures make enable_failures
+step equal_loads_short make equal_loads_short
+step equal_loads_failures make equal_loads_failures
 step documents make docs
 
 grep -h "^SIGNOFF" build/ci/signoff_function.log build/ci/signoff_early.log 2>/dev/null || true

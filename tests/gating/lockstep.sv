@@ -70,6 +70,7 @@ module gating_lockstep (
   localparam int PLAIN = 0;
   localparam int LOOP_SPECULATIVE = 1;
   localparam int RUNNING_COPY = 2;
+  localparam int LOOP_RESPONSE = 3;
 
   localparam int REPORT_LIMIT = 20;
 
@@ -81,22 +82,28 @@ module gating_lockstep (
   longint unsigned compares = 0;
   longint unsigned mismatches = 0;
   longint unsigned skipped_cycles = 0;
+  longint unsigned skipped_responses = 0;
   longint unsigned writes_compared = 0;
   longint unsigned write_mismatches = 0;
   int              reported = 0;
   bit              skip_loop_speculative;
+  bit              skip_loop_response;
+  bit              after_skip = 1'b0;
 
   // The R1 and R2 cycles of a redirect in release 2.0, in which the speculative loop counts of the
   // two releases may differ until the copy at the edge ending R2
   assign skip_loop_speculative = (u_r20.u_core.u_update.u1_valid && u_r20.u_core.u_update.u1_redirect) === 1'b1
                                  || u_r20.u_core.u_history.restore_q === 1'b1;
 
+  // The response registers of the cycle after those, while release 2.0 gives no valid response
+  assign skip_loop_response = after_skip && u_r20.u_core.u_predict.rsp_valid === 1'b0;
+
   `include "lockstep_registers.svh"
 
   // Bits that are not flops are masked to zero, and an x in release 2.0 must be an x in the other.
   function automatic void compare(string name, int width, int kind, logic [COMPARE_BITS-1:0] reference,
                                   logic [COMPARE_BITS-1:0] current, logic [COMPARE_BITS-1:0] mask);
-    if (kind == LOOP_SPECULATIVE && skip_loop_speculative) begin
+    if ((kind == LOOP_SPECULATIVE && skip_loop_speculative) || (kind == LOOP_RESPONSE && skip_loop_response)) begin
       return;
     end
     compares++;
@@ -119,7 +126,9 @@ module gating_lockstep (
   always @(negedge core_clk) begin
     cycles++;
     if (skip_loop_speculative) skipped_cycles++;
+    if (skip_loop_response) skipped_responses++;
     compare_registers();
+    after_skip = skip_loop_speculative;
   end
 
   // macro writes of the two copies, pairwise at each edge
@@ -183,8 +192,9 @@ module gating_lockstep (
   end
 
   final begin
-    $display("LOCKSTEP SUMMARY %0d registers with %0d flops of release 2.0 and %0d running copies compared in %0d cycles, %0d mismatches; %0d macro writes compared, %0d mismatches; loop_spec skipped in %0d cycles",
-             REGISTERS, FLOPS, RUNNING_COPIES, cycles, mismatches, writes_compared, write_mismatches, skipped_cycles);
+    $display("LOCKSTEP SUMMARY %0d registers with %0d flops of release 2.0 and %0d running copies compared in %0d cycles, %0d mismatches; %0d macro writes compared, %0d mismatches; loop_spec skipped in %0d cycles, the squashed response in %0d",
+             REGISTERS, FLOPS, RUNNING_COPIES, cycles, mismatches, writes_compared, write_mismatches, skipped_cycles,
+             skipped_responses);
   end
 
 endmodule
