@@ -28,6 +28,24 @@ set trst_buffer [insert_buffer -net [get_nets -of_objects [get_ports trst_n]] -b
   -buffer_name trst_n_port_buffer -net_name trst_n_buffered]
 set_dont_touch $trst_buffer
 
+# buffer_ports also takes a buffer that timing-driven placement left on a port
+# for its port buffer, and the setup repair of the gated netlist removed three
+# of those (fetch_req_valid, upd_valid, upd_redirect) and put the port straight
+# on logic. Every port buffer is kept through the repairs.
+set port_buffers {}
+foreach port [get_ports *] {
+  set net [get_nets -quiet -of_objects $port]
+  if {$net eq ""} {
+    continue
+  }
+  set pins [get_pins -quiet -of_objects $net -filter [expr {[get_property $port direction] eq "input" ? "direction == input" : "direction == output"}]]
+  if {[llength $pins] == 1 && [string match BUF* [get_property [get_cells -of_objects $pins] ref_name]]} {
+    lappend port_buffers [get_cells -of_objects $pins]
+  }
+}
+set_dont_touch $port_buffers
+puts "detail_place: [llength $port_buffers] port buffers kept through the repairs"
+
 estimate_parasitics -placement
 repair_design
 
