@@ -128,7 +128,8 @@ SIGNOFF_FLAGS ?=
 
 signoff: views synth layout bumps
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS); status=$$?; \
-	$(MAKE) -k checks checks_final floorplan_check clock_report tie_check spare_check base_check \
+	$(MAKE) -k checks checks_final floorplan_check clock_report macro_lead_check leakage_check \
+		tie_check spare_check base_check \
 		TIE_CHECK_STAGE=fill SPARE_CHECK_STAGE=fill || status=1; \
 	$(MAKE) release_rebuild || status=1; \
 	exit $$status

@@ -280,7 +280,10 @@ macro_lead_check_failure: $(PNR_DIR)/fill.odb
 		echo "check_failures: a clock report without the macro clock gates: failed without the expected line  FAIL"; exit 1; \
 	fi
 
-check_failures: macro_lead_check_failure
+# The bad inputs of the checks that need the final layout. CI builds only to placement, so these
+# run beside make signoff.
+.PHONY: layout_check_failures
+layout_check_failures: macro_lead_check_failure leakage_check_failures
 
 # pictures of the placed and the routed design for the README, and an overview of the routed
 # block with its macros, M7 bands and supply mesh
