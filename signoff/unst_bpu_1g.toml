@@ -136,6 +136,20 @@ names = [
 ]
 reason = "only the CONTROL register is writable, and it has four bits"
 
+# Coverage
+# A gated register's clock edge comes only when its gate's enable is high, and the enable is the OR
+# of the conditions of the register's branches, so the implicit hold arm after the last condition
+# never runs in simulation. The hold is kept so that the register holds whatever the gate does.
+[[coverage.exclude]]
+module = "bpu_update"
+text = ["end else if (tage_en[i]) begin", "end else if (bim_en) begin", "end else if (sc_en) begin"]
+reason = "the U2 write registers are clocked only when sweep_write or their write enable is high, so their hold arm has no clock edge"
+
+[[coverage.exclude]]
+module = "bpu_regport_core"
+text = ["end else if (redirect_accept) begin"]
+reason = "the redirect count is clocked only in reset or when a redirect is taken, so its hold arm has no clock edge"
+
 # Crossings in test modes, where the reset pins bypass their synchronizers
 [[crossing]]
 scheme = "other"
