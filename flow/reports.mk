@@ -76,6 +76,9 @@ SPEED_MODES := func capture
 SPEED_RELEASE_SIGNOFF ?=
 SPEED_RELEASE_PLACED ?=
 SPEED_RELEASE_COMMIT ?= 1020255
+# The older release's name in the tables. Release 1.2 ran at 1176 ps, and its slacks are given less
+# the period's loss as well.
+SPEED_RELEASE_NAME ?= 1.2
 SPEED_MORE_RUNS ?=
 # SPEED_SIGNOFF names a sign-off run of the same layout, timed in the same groups with this tree's
 # constraints, so that the tables give placed against signed-off slack by group
@@ -128,7 +131,8 @@ speed_report: $(PNR_DIR)/$(SPEED_STAGE).odb
 	@python3 flow/scripts/speed_tables.py $(SPEED_MORE_RUNS) --run "$(SPEED_NAME)" $(SPEED_OUT) \
 		$(if $(SPEED_SIGNOFF),--signed-off $(SPEED_OUT)/signed_off) \
 		$(if $(SPEED_RELEASE_PLACED),--release-placed $(SPEED_OUT)/release_placed) \
-		$(if $(SPEED_RELEASE_SIGNOFF),--release $(SPEED_OUT)/release) > $(SPEED_OUT)/tables.rst
+		$(if $(SPEED_RELEASE_SIGNOFF),--release $(SPEED_OUT)/release --release-name $(SPEED_RELEASE_NAME) \
+			$(if $(filter 1.2,$(SPEED_RELEASE_NAME)),,--same-period)) > $(SPEED_OUT)/tables.rst
 	@echo "speed_report: tables in $(SPEED_OUT)/tables.rst"
 
 # Static drop of a placed design, split by layer group as ir_breakdown does, before there is a
@@ -185,3 +189,44 @@ vt_units_leakage:
 		test -f $$netlist || { echo "vt_units: $$netlist is missing"; exit 1; }; done
 	@mkdir -p $(REPORTS_DIR)
 	python3 flow/scripts/vt_units.py --before $(VT_UNITS_BEFORE) $(VT_UNITS_AFTER) --tsv $(REPORTS_DIR)/vt_units_leakage.tsv
+
+# Slack at the enable of every clock gate, register and macro gates apart, on a sign-off run's
+# extracted wires and built tree: setup at SS in func and capture, hold at FF in every mode. An
+# enable that no timed path reaches fails. GATE_ENABLES_SIGNOFF names the run.
+GATE_ENABLES_SIGNOFF ?= $(SIGNOFF_OUT)
+GATE_ENABLES_OUT ?= $(REPORTS_DIR)/gate_enables
+GATE_ENABLES_VIEWS := func:SS:setup capture:SS:setup func:FF:hold shift:FF:hold capture:FF:hold
+
+# $(call gate_enables_run,OUT,MORE ENVIRONMENT)
+define gate_enables_run
+@test -f $(GATE_ENABLES_SIGNOFF)/layout/final.odb || { echo "gate_enables: no sign-off layout in $(GATE_ENABLES_SIGNOFF)  FAIL"; exit 1; }
+@mkdir -p $(1)/constraints && cp constraints/*.sdc $(1)/constraints/
+@for view in $(GATE_ENABLES_VIEWS); do \
+	mode=$${view%%:*}; rest=$${view#*:}; corner=$${rest%%:*}; check=$${rest#*:}; \
+	( cd $(1) && SIGNOFF_DIR=$(abspath $(GATE_ENABLES_SIGNOFF)) MODE=$$mode CORNER=$$corner GATE_CHECK=$$check \
+		VIEWS_DIR=$(abspath build/views) $(2) $(REPORT_TIMER) $(CURDIR)/flow/scripts/gate_enables.tcl \
+		> $$mode.$$corner.$$check.log 2>&1 ); status=$$?; \
+	grep "^gate_enables" $(1)/$$mode.$$corner.$$check.log; \
+	[ $$status -eq 0 ] && tail -n 1 $(1)/$$mode.$$corner.$$check.log | grep -q "^gate_enables: PASS" || exit 1; \
+done
+endef
+
+.PHONY: gate_enables gate_enables_failure
+gate_enables:
+	$(call gate_enables_run,$(GATE_ENABLES_OUT),)
+
+# The report with the enable arcs of one history slice gate disabled must fail on that gate
+gate_enables_failure:
+	@mkdir -p $(GATE_ENABLES_OUT)
+	@if $(MAKE) --no-print-directory gate_enables GATE_ENABLES_OUT=$(GATE_ENABLES_OUT)/failure \
+		GATE_ENABLES_VIEWS=func:SS:setup GATE_UNTIMED='u_core.u_history.g_slice\[3\].u_gate.u_icg' \
+		> $(GATE_ENABLES_OUT)/failure.log 2>&1; then \
+		echo "check_failures: a gate enable without timing arcs: the report passed  FAIL"; exit 1; \
+	elif grep -q "^gate_enables: FAIL, 1 enables with no timed path: u_core.u_history.g_slice\[3\]" $(GATE_ENABLES_OUT)/failure.log; then \
+		echo "check_failures: a gate enable without timing arcs: $$(grep -m 1 '^gate_enables: FAIL' $(GATE_ENABLES_OUT)/failure.log)  PASS"; \
+	else \
+		tail -n 5 $(GATE_ENABLES_OUT)/failure.log; \
+		echo "check_failures: a gate enable without timing arcs: failed without the expected line  FAIL"; exit 1; \
+	fi
+
+layout_check_failures: gate_enables_failure
