@@ -71,8 +71,11 @@ set_propagated_clock [all_clocks]
 # A register's latency is midway between the early and late arrival of its
 # active clock edge. The mean at each corner counts the clock's registers of
 # either edge, and leaves out macros and clock gates, which are no sinks of
-# the tree. The reference is the rising-edge register whose largest offset
-# from the mean over the corners is least, the first by name among equals.
+# the tree. The reference is the rising-edge register whose early and late
+# arrivals lie nearest their means over the corners, the first by name among
+# equals. A -max delay counts from the pin's late arrival and a -min delay from
+# its early one, and behind the register clock gates of 2.1 two registers with
+# the same midway latency differed by 1 ps in their late arrival.
 # The register farthest from the mean is recorded too, as a bad reference for
 # the check's failure run.
 proc latency {pin clock mark corner} {
@@ -82,7 +85,8 @@ proc latency {pin clock mark corner} {
   foreach {early late} [list $rise_early $rise_late $fall_early $fall_late] {
     if {[string is double -strict $early] && [string is double -strict $late]} {
       set edge [lindex [[lindex [get_clocks $clock] 0] waveform] [expr {$mark eq "^" ? 0 : 1}]]
-      return [expr {($early + $late) / 2.0 - [sta::time_sta_ui $edge]}]
+      set offset [sta::time_sta_ui $edge]
+      return [list [expr {($early + $late) / 2.0 - $offset}] [expr {$early - $offset}] [expr {$late - $offset}]]
     }
   }
   return ""
@@ -109,16 +113,19 @@ foreach clock $asked {
   set latencies [dict filter $latencies script {name times} { expr {[dict size $times] == [llength $corners]} }]
   set means {}
   foreach corner $corners {
-    set sum 0.0
-    dict for {name times} $latencies { set sum [expr {$sum + [dict get $times $corner]}] }
-    dict set means $corner [expr {$sum / [dict size $latencies]}]
+    foreach part {0 1 2} {
+      set sum 0.0
+      dict for {name times} $latencies { set sum [expr {$sum + [lindex [dict get $times $corner] $part]}] }
+      dict set means $corner $part [expr {$sum / [dict size $latencies]}]
+    }
   }
   set ranked {}
   foreach name [lsort $candidates] {
     if {![dict exists $latencies $name]} continue
-    lappend ranked $name [tcl::mathfunc::max {*}[lmap corner $corners {
-      expr {abs([dict get $latencies $name $corner] - [dict get $means $corner])}
-    }]]
+    lappend ranked $name [tcl::mathfunc::max {*}[concat {*}[lmap corner $corners {
+      list [expr {abs([lindex [dict get $latencies $name $corner] 1] - [dict get $means $corner 1])}] \
+        [expr {abs([lindex [dict get $latencies $name $corner] 2] - [dict get $means $corner 2])}]
+    }]]]
   }
   if {![llength $ranked]} {
     error "sdc: no rising-edge register of $clock has a propagated clock"
@@ -129,8 +136,8 @@ foreach clock $asked {
   foreach {kind name} [list chosen [lindex $ranked 0] farthest [lindex $ranked end-1]] {
     set offsets {}
     foreach corner $corners {
-      set time [dict get $latencies $name $corner]
-      set mean [dict get $means $corner]
+      set time [lindex [dict get $latencies $name $corner] 0]
+      set mean [dict get $means $corner 0]
       lappend offsets [format %+.3f [expr {$time - $mean}]]
       puts $record [join [list $kind $clock $name $corner [format %.3f $time] [format %.3f $mean] [lindex $offsets end]] \t]
     }
