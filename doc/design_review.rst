@@ -357,6 +357,68 @@ are that review. Their fixes are in the plan, and the last column gives the run 
        fail on a changed file and on a clone without the history (run record *Rebuild of releases
        1.1 and 1.2*)
 
+Release 2.1
+-----------
+
+The plan for release 2.1, release 2.0 with register clock gates, the registered BIST select copies,
+the update inputs taken off the loop table's counts and leakage recovery after routing, was
+reviewed in the same way against the requirements, the RTL and records of 2.0 and the locked
+testbench. DR-28 to DR-31 are that review, each shown with a line of the locked testbench. No fault
+was shown in taking the update inputs off the counts or in the threshold swap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-28
+     - A copy of ``u_mbist.running`` registered from ``running`` is still 0 in the first held
+       cycle, where ``running`` is already 1. An update whose U1 falls in the last cycle before the
+       hold has ``tage_en_q`` and ``bim_en_q`` set, so the provider and bimodal writes land at that
+       edge (``test=bist_hold``, "BIST write 0 differs"), and a P1 block in that cycle writes the
+       checkpoint macro.
+     - serious
+     - Each copy is loaded from the controller's next state of ``running``, so that it equals
+       ``running`` in every cycle.
+     - ``test=bist_hold`` in the locked testbench, and the check of equal loads, which holds each
+       copy equal to 2.0's ``running`` in every cycle of every bench line (run record *Power of
+       release 2.1*)
+   * - DR-29
+     - History slices enabled by the write pointer alone miss the R2 write of the resolved bit at
+       ``restored_seq``, made while ``write_ptr`` is old and ``rsp_valid`` is 0. GH keeps the
+       predicted bit, and the fourth block after the restart folds it in, so its rows and tags
+       differ from the model.
+     - serious
+     - Every slice's enable holds ``restore_q``, a flop, beside the pointer write, the clear and
+       the reset.
+     - The enable assertions on 2.0's and 2.1's RTL over every bench line, seen to fail with
+       ``restore_q`` removed, and the check of equal loads, seen to fail with ``restore_q`` taken
+       out of the slices' gate enable
+   * - DR-30
+     - The U2 write registers have no reset and load only in training and in the init sweep
+       (``sweep_write``). An enable of training, reset or hold loads row 0 once and holds it, so
+       the sweep writes row 0 128 times and leaves rows 1 to 127 as they powered up
+       (``check_sweep`` after a core reset and after BIST).
+     - serious
+     - A gate's enable is the OR of every branch that assigns its group in 2.0's RTL, here with
+       ``sweep_write``. Each proposed enable was checked on 2.0's RTL, over every locked bench
+       line, with an assertion that the group never changes while its enable is low.
+     - The enable assertions, seen to fail with ``sweep_write`` removed, and the sweep checks of
+       the locked testbench
+   * - DR-31
+     - The dead-tag ``recover`` clears the history and the loop table through ``clear = hold ||
+       recover``, which is neither the reset nor the BIST hold. Slices and entries not otherwise
+       enabled keep stale bits, so the folds restart over stale history and P1 hits stale loop
+       entries (``test=bad_tags``, the strict cycles after the recovery).
+     - serious
+     - The history and loop enables hold the RTL's ``clear``, ``recover`` included.
+     - ``test=bad_tags`` in the locked testbench, and the enable assertions, seen to fail with
+       ``hold`` in place of ``clear``
+
 Review of release 1.2
 ---------------------
 
@@ -447,3 +509,54 @@ testbench in a clean clone at 1000 ps. Its points and their state at release 2.0
      - open
      - The testbench is locked for 2.0. Sign-off passes the period to every run, so only runs
        made by hand are affected.
+
+Review of release 2.0
+---------------------
+
+Release 2.0 (commit 8fd70f1) was read from what landed, with no flow run. Its points and their
+state at release 2.1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - Point
+     - State
+     - Cover
+   * - The 20 worst paths were ``upd_valid`` and ``upd_redirect`` into ``loop_spec``, nine SLVT
+       cells each, 1.8 ps over the closure plan's bar, and they held 62% of the SLVT cells.
+     - closed
+     - The P3 count is no longer cancelled by a redirect in R0, so the handshake does not reach the
+       count flops. The update input group signs off at +36.3 ps, and the SLVT cells fell from
+       1,535 to 99 before leakage recovery and 51 after it (run record *Power of release 2.1*).
+   * - Placement judged the write-port group 69 ps better than sign-off, because the repair behind
+       the tree rebuilt the 2,000-load fan-out of ``u_mbist.running``.
+     - closed, not measured
+     - Each RAM wrapper holds its own select copy (DR-28), so that fan-out is gone. The leakage
+       stage now spends slack in every group, so placement reads every group better than sign-off,
+       and the write-port group's estimate was not measured against a sign-off before the stage.
+       The group signs off at +183.7 ps.
+   * - The macro clock lead in the constraints was read by hand from an earlier tree.
+     - closed, one weakness
+     - ``make macro_lead_sdc`` writes it from the clock report of a built tree (109/162 ps), and
+       ``make macro_lead_check`` holds it within 25 ps of the current tree. The tree builder's delay
+       buffers move the built lead in steps of about 11 ps, so it is not held closer.
+   * - None of the 3,669 core flops was clock gated, and the logic drew 9.4 mW of the 43.6 mW.
+     - closed
+     - 61 gates over 1,861 flops, chosen from the measured duty. The block draws 40.955 mW at the
+       workload, the standard cells 6.678 mW.
+   * - 93.7% of the cells were LVT, with no leakage recovery after routing.
+     - closed
+     - The leakage stage leaves 73.0% RVT, 26.9% LVT and 0.18% SLVT, and leakage fell from 0.416 to
+       0.177 mW at the workload, with the wires and placement unchanged (``make leakage_check``).
+   * - The metal-change stage saved its layout without the spare audit and the tie check.
+     - closed
+     - The stage audits both and stops on each of three bad inputs (run record *Dry run of a
+       metal-only change on the base layers of 2.1*).
+   * - A BIST start given in the first three ``core_clk`` cycles after the core reset may be dropped
+       or run, and no test gives a start inside that window.
+     - open
+     - Unchanged in 2.1, listed in the README.
+   * - The testbench's default period is still 1176 ps.
+     - open
+     - The testbench stays locked for 2.1. Sign-off passes the period to every run.

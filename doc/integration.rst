@@ -8,9 +8,11 @@ requester on the west edge, with ``core_clk`` and ``core_rst_n`` at the middle o
 These notes cover what chip integration and chip test need beyond the port list in
 *Unst-BPU interface*.
 
-This is release 2.0, the 1 GHz speed grade of release 1.2's function, made to take 1.2's place in
-the chip (see `Drop-in for release 1.2`_). Its layout is placed, routed and signed off, and the
-measured figures below are those of 2.0's final layout unless they name another release.
+This is release 2.1, the 1 GHz speed grade of release 1.2's function with register clock gating
+and its leakage recovered, made to take the place of release 2.0 in the chip (see `Drop-in for
+release 2.0`_), as 2.0 took 1.2's (see `Drop-in for release 1.2`_). Its layout is placed, routed
+and signed off, and the measured figures below are those of 2.1's final layout unless they name
+another release.
 
 
 Clocks and resets
@@ -30,6 +32,37 @@ power-up. After ``core_rst_n`` rises, the block clears its tables for about
 
 The static IR limit of the block covers its own grid from the bumps down. Drop in the package and
 the chip's bump connections comes on top of it.
+
+
+Drop-in for release 2.0
+=======================
+
+Release 2.1 changes nothing at the pins. Its outline, pins and their order, M7 bands, supply
+straps, bump alignment, clocks, port budgets, function, cycles, register map, ID register and
+IDCODE are those of release 2.0, and so of 1.2, so it drops into 2.0's place with no change to
+the top. The abstract of 2.1 equals 1.1's in size, signal pins, supply pins and M7 openings
+(``abstract_release_check``). Inside, 61 clock gates stop the clock of registers that hold, and
+most cells are RVT, so the block draws less power:
+
+===========================  ==============  ==============  ==============  ==============
+Power (mW), SS, 1 GHz        2.0 workload    2.1 workload    2.0 BIST        2.1 BIST
+===========================  ==============  ==============  ==============  ==============
+Total                        43.587          40.955          40.673          38.718
+Macros                       34.277          34.277          34.212          34.212
+Standard cells               9.310           6.678           6.461           4.506
+Leakage                      0.416           0.177           0.431           0.176
+===========================  ==============  ==============  ==============  ==============
+
+The figures are sign-off's power check on each release's final layout, with the macros at the
+specification's figures (run record *Power of release 2.1*). The macro power is the same, so the
+saving lies in the standard cells alone. The top should budget the block's power from these
+figures, and its IR drop from the table under `Placement under the bump array`_.
+
+Outputs that come with a valid bit are defined only while it is high. In 2.1 the directions on
+``fetch_rsp_taken`` in the two cycles after R1 of a redirect, while ``fetch_rsp_valid`` is low, can
+differ from 2.0's, because the loop table's speculative counts are no longer held back in R0
+(*Unst-BPU interface*, section Fetch handshake). A top that reads them only with the valid bit,
+as the interface asks, sees no difference.
 
 
 Drop-in for release 1.2
@@ -85,20 +118,20 @@ which were also run. Each instance's bumps must feed its M9 straps through pads 
 =============================  ===========================  ===================
 Array against the block        VDD bump at                  Worst drop
 =============================  ===========================  ===================
-Centred (signed off)           (31.2, 26.2)                 2.13% (VSS)
-Moved 25 um in x               (56.2, 26.2)                 2.01% (VDD)
-Moved 25 um in y               (31.2, 51.2)                 1.82% (VDD)
-Moved 25 um in x and y         (6.2, 1.2)                   1.69% (VSS)
-Moved -25 um in x              (6.2, 26.2)                  1.87% (VDD)
-Moved -25 um in y              (31.2, 1.2)                  1.76% (VSS)
-Moved 25 um in x, -25 in y     (6.2, 51.2)                  1.73% (VSS)
+Centred (signed off)           (31.2, 26.2)                 2.08% (VSS)
+Moved 25 um in x               (56.2, 26.2)                 1.93% (VDD)
+Moved 25 um in y               (31.2, 51.2)                 1.78% (VDD)
+Moved 25 um in x and y         (6.2, 1.2)                   1.51% (VSS)
+Moved -25 um in x              (6.2, 26.2)                  1.86% (VDD)
+Moved -25 um in y              (31.2, 1.2)                  1.66% (VSS)
+Moved 25 um in x, -25 in y     (6.2, 51.2)                  1.55% (VSS)
 =============================  ===========================  ===================
 
-The drops are those of 2.0's final layout at 1 GHz under the workload, the higher of the two
+The drops are those of 2.1's final layout at 1 GHz under the workload, the higher of the two
 loads, with the macro power scaled by 1000/850. The centred figure comes from the sign-off run of
 record, and the moved arrays were run on the same layout with their own feed points (run record
-*Closing the 1 GHz grade*, section Static IR). The limit is 2.4% at the higher load. Under BIST
-the centred array reads 2.07%. On release 1.1's layout, whose cells and supply grid release 1.2
+*Power of release 2.1*, section Static IR). The limit is 2.4% at the higher load. Under BIST
+the centred array reads 2.03%. On 2.0's layout the same alignments read 1.69% to 2.13%. On release 1.1's layout, whose cells and supply grid release 1.2
 keeps, the same alignments read 1.22% to 1.81% at 850 MHz (*Power and static IR on both loads*).
 
 A move of -25 um gives the bump places of +25 um with VDD and VSS exchanged, so the table covers
@@ -746,9 +779,11 @@ count from a second twin (``core_clk_out_budget``) with the two swapped, because
 timer takes the reference pin's late arrival for an output's setup check and its early arrival
 for its hold check. Every exception that names the clock also names both twins. The reference
 pins and their arrivals on the final layout of 2.0, from the hand-off SDC and the context check
-in OpenSTA, are the following (ps, early and late). They are the same in all three modes. The
-pins are chosen again on each layout, and they differ from those of 1.1's layout, so the top must
-take them from the SDC of the release that it reads.
+in OpenSTA, are the following (ps, early and late), those of release 2.1. They are the same in all
+three modes. The pins are chosen again on each layout, so the top must take them from the SDC of
+the release that it reads. Since 2.1 each pin is the register whose early and late arrivals lie
+nearest their means, because behind the register clock gates two registers with the same midpoint
+differed by 1 ps in their late arrival.
 
 .. list-table::
    :header-rows: 1
@@ -760,26 +795,30 @@ take them from the SDC of the release that it reads.
      - Typical
      - Fast
    * - ``core_clk``
-     - ``u_core.u_history.gh[121]$_DFF_P_/CLK``
-     - 227.3, 264.6
-     - 168.9, 195.9
-     - 136.4, 157.4
+     - ``u_core.u_update.tage_data_q[220]$_DFFE_PP_/CLK``
+     - 222.6, 261.9
+     - 164.1, 191.8
+     - 131.0, 152.3
    * - ``port_clk``
-     - ``u_regport_port.cmd_addr[6]$_DFFE_PP_/CLK``
-     - 237.1, 273.9
-     - 174.5, 201.1
-     - 138.3, 158.5
+     - ``u_regport_port.rdata_q[21]$_DFFE_PP_/CLK``
+     - 233.5, 269.7
+     - 171.6, 197.5
+     - 135.7, 155.4
    * - ``tck``
-     - ``u_tap.bist_dr[0]$_DFFE_PN0P_/CLK``
-     - 47.7, 56.8
-     - 36.4, 43.2
-     - 30.1, 35.4
+     - ``u_tap.bist_dr[2]$_DFFE_PN0P_/CLK``
+     - 48.8, 58.4
+     - 37.8, 45.1
+     - 31.7, 37.7
 
 The context check writes such a top's constraints for each mode and corner
 (``checks/context/<mode>_<corner>/context.sdc`` under the hand-off folder), and a top can start from
 them. OpenSTA gives no reconvergence credit at the ports, so on 2.0's layout the top's timing of
-the model matches the block's flat timing within 0.2 ps wherever the top could be the more
-optimistic. A few checks come out lower in the top, up to 12.4 ps at the slow corner on the resets
+the model matched the block's flat timing within 0.2 ps wherever the top could be the more
+optimistic. On 2.1's layout the shift and capture models do so within 0.24 ps, but the func models
+read up to 3.68 ps more optimistic than flat timing on ``fetch_req_ready``, ``fetch_rsp_valid`` and
+``upd_ready`` from the core reset synchronizer, whose path runs through a buffer of 44 loads, at
+all three corners. The context check fails on these, and the top should keep 4 ps of margin on
+the three outputs in func. A few checks come out lower in the top, up to 12.4 ps at the slow corner on the resets
 to the handshake outputs in shift and capture (``port_rst_n`` to ``rp_ack``) and 5.4 ps on the
 setup of ``tap_tdi``, because the model writer takes the inputs of a gate that carry one signal as
 switching together.

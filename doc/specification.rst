@@ -13,12 +13,13 @@ count allowed, gave 22,912, because most of the state sits in the macros, so the
 corrected to that count. No logic was added or removed to meet either figure. The block has full
 scan, a March C- memory BIST and an IEEE 1149.1 TAP.
 
-This is release 2.0, the 1 GHz speed grade of release 1.2's function. It is built again from the
-RTL with new base layers and drops into the place of release 1.2, which runs at 850 MHz
-(1176 ps), with the same outline, pins and cycles (see `Speed grades`_). Its layout is placed,
-routed and signed off, and the measured figures of the layout in this document are those of 2.0's
-final layout unless they name another release. Most of them come from the run record *Closing
-the 1 GHz grade*, section Closure, and each names its source.
+This is release 2.1, the 1 GHz speed grade of release 1.2's function with register clock gating
+and leakage recovery. Release 2.0 built that grade again from the RTL with new base layers, to
+drop into the place of release 1.2, which runs at 850 MHz (1176 ps), with the same outline, pins
+and cycles (see `Speed grades`_), and 2.1 drops into 2.0's place in turn (see `Clock gating`_).
+Its layout is placed, routed and signed off, and the measured figures of the layout in this
+document are those of 2.1's final layout unless they name another release. They come from the run
+record *Power of release 2.1*, or, where they are unchanged, from *Closing the 1 GHz grade*.
 
 A prediction combines ten tagged tables of geometric history length, a bimodal base table, a
 statistical corrector with two weight tables and a 16-entry loop predictor. History is updated
@@ -1218,15 +1219,16 @@ it by at least 40 ps at the fast corner, which gives 33 + 40 = 73 ps against 63 
 taken from the setup time of paths into a macro pin and added to paths from the macro read data.
 The clock report prints the lead of every macro clock pin at both corners.
 
-Until the tree is built, the layout flow models the lead as a negative clock latency of 125 ps on
-the macro clock pins and 178 ps on the clock pins of their gates, which stand on the leading branch
-too. These were read off the first tree built at 1000 ps, against the mean arrival of the
-``core_clk`` registers at the slow corner. The clock report prints that branch on any layout: on the
-final layout the macro clock pins lead by 106.8 to 122.4 ps (mean 117.6) and the gates by 161.7 to
-174.6 ps (mean 170.0), so the model is 7 to 8 ps over the final means (run record *Closing the 1 GHz
-grade*, section Macro clock lead). The clock tree stage removes both before it builds the
-tree, and sign-off times the built tree alone. Release 1.2's flow modelled 70 ps at the macro pins
-and gave the gates no lead.
+Until the tree is built, the layout flow models the lead as a negative clock latency on the macro
+clock pins and on the clock pins of their gates, which stand on the leading branch too. In 2.1 the
+model is 109 ps and 162 ps, written by ``make macro_lead_sdc`` from the clock report of a built
+tree, against the mean arrival of the ``core_clk`` registers at the slow corner. On 2.1's final
+layout the macro clock pins lead by 99.3 to 116.8 ps (mean 110.8) and the gates by 154.6 to
+168.9 ps (mean 163.4). The tree builder adds its delay buffers in steps of about 11 ps, so the
+built lead and the model can stand a step or two apart, and ``make macro_lead_check`` holds them
+within 25 ps (run record *Power of release 2.1*, section Macro clock lead). The clock tree stage
+removes the model before it builds the tree, and sign-off times the built tree alone. Release 2.0
+modelled 125 and 178 ps, read by hand, and release 1.2 70 ps at the macro pins alone.
 
 Clock trees
 -----------
@@ -1253,9 +1255,11 @@ In shift mode ``port_clk`` and ``core_clk`` come from one source and are timed t
 registers is within 10 ps of that of ``core_clk`` at the slow corner. The ``tck`` tree has none,
 since shift mode keeps ``tck`` apart.
 
-The clock report on the final layout of release 2.0, on extracted wires, gives these figures
-(run record *Closing the 1 GHz grade*, section Clock trees). The lead is taken over the mean
-arrival of each macro's launching registers.
+The register gates of `Clock gating`_ are nodes of the ``core_clk`` register tree, which the tree
+builder balances over the gated and ungated registers to the same bound. The clock report on the
+final layout of release 2.1, on extracted wires, gives these figures (run record *Power of release
+2.1*, section Clock tree). The lead is taken over the mean arrival of each macro's launching
+registers.
 
 .. list-table::
    :header-rows: 1
@@ -1265,25 +1269,29 @@ arrival of each macro's launching registers.
      - Slow corner
      - Fast corner
    * - Macro clock lead
-     - 106.6 to 123.2 ps
-     - 60.0 to 72.6 ps
-   * - ``core_clk`` mean insertion, skew
-     - 259.4 ps, 7.3 ps
-     - 152.9 ps, 7.1 ps
+     - 96.8 to 120.2 ps
+     - 52.9 to 65.8 ps
+   * - ``core_clk`` mean insertion, skew over all 3,627 registers
+     - 254.6 ps, 16.7 ps
+     - 147.4 ps, 12.4 ps
+   * - the same over the 1,861 gated registers
+     - 256.6 ps, 16.7 ps
+     - 148.1 ps, 12.4 ps
+   * - Register gate lead over its registers
+     - 51.3 to 80.6 ps
+     - 28.9 to 45.7 ps
    * - ``port_clk`` mean insertion, skew
-     - 261.9 ps, 1.4 ps
-     - 150.6 ps, 2.0 ps
+     - 258.0 ps, 1.0 ps
+     - 148.3 ps, 1.2 ps
    * - ``tck`` mean insertion, skew
-     - 72.5 ps, 2.8 ps
-     - 41.1 ps, 1.3 ps
+     - 71.1 ps, 1.2 ps
+     - 41.9 ps, 1.5 ps
 
-The smallest leads are those of the checkpoint macro (107.1 ps at the slow corner, 60.0 ps at the
-fast one) and of the read port of ``u_tage_t5`` (106.6 and 60.5 ps), whose gates share one channel
-buffer. The checkpoint macro's gate lies beside the macro's clock pin near its top, about 35 um
-above that buffer. The lead at the slow corner is about 1.7 times that at the fast one, because
-the fast corner's delays are a little over half of the slow corner's. The built lead at the slow
-corner stays 2 to 18 ps under the 125 ps modelled before the tree. In release 1.2 the lead was 100
-to 119 ps at the slow corner and 53 to 66 ps at the fast one.
+The smallest lead is the checkpoint macro's (96.8 ps at the slow corner, 52.9 ps at the fast one),
+as in 2.0. The lead at the slow corner is about 1.8 times that at the fast one, because the fast
+corner's delays are a little over half of the slow corner's. In release 2.0 the lead was 106.6 to
+123.2 ps at the slow corner and 60.0 to 72.6 ps at the fast one, with a skew of 7.3 ps over
+registers that were all ungated.
 
 Scan chains in the layout
 -------------------------
@@ -1583,6 +1591,39 @@ grades read the same through the register port and the TAP. The chip tells the g
 its own identity and test program.
 
 
+Release 2.1 is the same grade with register clock gating and leakage recovery, and it drops into
+2.0's place with the same pins, cycles, outline, clocks and budgets. What differs from 2.0 is the
+following (run record *Power of release 2.1*, section Final figures against 2.0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Release 2.0
+     - Release 2.1
+   * - Power at the workload
+     - 43.6 mW
+     - 41.0 mW, against the goal of 42.2 mW
+   * - Clock gated registers
+     - none
+     - 1,861 of 3,627 ``core_clk`` registers, behind 61 gates
+   * - Threshold mix of the final netlist
+     - 93.7% LVT, 5.56% SLVT
+     - 26.9% LVT, 73.0% RVT, 0.18% SLVT
+   * - Worst setup slack at SS, func and capture
+     - +21.8 ps
+     - +36.3 ps
+   * - Worst hold slack at FF, every mode
+     - +13.9 ps
+     - +13.4 ps
+   * - Macro clock lead modelled before the tree
+     - 125 and 178 ps, read by hand
+     - 109 and 162 ps, written from a built tree
+   * - Update handshake into the loop table's counts
+     - through the squash of a redirect in R0
+     - none
+
 Refinements of the architecture
 ===============================
 
@@ -1639,4 +1680,7 @@ review finding or a failing test. The first such change arms the BIST start only
 because ``test=bist`` started a run from a start given during the reset at three ``tck`` phases
 (`Starts around a core reset`_). It stayed the only one, because every path group of the routed
 layout met the closure plan's bar of +20 ps and no change for timing was needed (run record
-*Closing the 1 GHz grade*, section Update inputs, reset forcing and macro inputs).
+*Closing the 1 GHz grade*, section Update inputs, reset forcing and macro inputs). Release 2.1 changes the RTL
+for power alone, with the register clock gates, the BIST select copies and the loop table's P3
+count (`Clock gating`_), each answering the duty measurement or the report that the run record
+*Power of release 2.1* gives, and keeps every cycle at the ports.

@@ -40,3 +40,7 @@ closure_B,fill,24.3,0,13.4,0,0,3770.2,sign-off (slack clocks electrical on cc75d
 closure_C,fill,21.8,0,13.9,0,0,3767.5,sign-off (slack clocks electrical power ir on 18498d4: all passed; IR at six moved bump arrays and BIST),speed_1g.rst
 record_190d795,fill,21.8,0,13.9,0,0,3767.5,sign-off (whole run with --record on 190d795: SIGNOFF PASS; 28 passed),speed_1g.rst
 release_2.0,fill,21.8,0,13.9,0,0,3767.5,sign-off (release run of 2.0 from a clean checkout of 8fd70f1: SIGNOFF PASS; record 23 of 23 equal),release_2.0.rst
+attempt_1_gates,fill,63.4,0,14.2,0,,3839.8,flow (power check alone: 41.341 mW),power_2.1.rst
+attempt_2_redirect_count,fill,76.1,0,14.4,0,,3837.7,flow (power check alone: 41.299 mW),power_2.1.rst
+attempt_3_leakage,fill,30.3,0,14.1,0,0,3854.4,sign-off (whole run: port_buffers and record failed; 40.960 mW),power_2.1.rst
+record_f4ce046,fill,36.3,0,13.4,0,0,3840.0,sign-off (whole run with --record on f4ce046: SIGNOFF PASS; 28 passed; 40.955 mW),power_2.1.rst
