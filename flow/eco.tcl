@@ -33,11 +33,42 @@ proc net_pins {} {
 set hold_target 10
 set hold_margin 12
 
+# Loads of the test_mode port buffer that lie far from it. In the functional
+# mode test_mode is held low by case analysis, yet the sign-off timer still
+# carries the edge of a constant input into the output edge of the gate that
+# it enters. The core reset synchronizer's bypass gates stand over 100 um from
+# the port buffer at the block's edge, and the 101 ps edge at the end of that
+# wire (SS, sign-off timer) slowed the synchronized reset into fetch_req_ready,
+# fetch_rsp_valid and upd_ready by 3 ps in flat timing. The layout tool's timer,
+# which writes the hand-off timing models, drops that edge, so the models read
+# the outputs 3 ps early. The far loads get a repeater of their own beside them.
+set repeat_distance 40.0
+proc far_loads {port limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set buffer [[lindex [[[$block findBTerm $port] getNet] getITerms] 0] getInst]
+  set bx [[$buffer getBBox] xCenter]
+  set by [[$buffer getBBox] yCenter]
+  set loads {}
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set box [$inst getBBox]
+    set distance [expr {(abs([$box xCenter] - $bx) + abs([$box yCenter] - $by)) / double($dbu)}]
+    if {$distance > $limit} {
+      lappend loads [list "[$inst getName]/[[$iterm getMTerm] getName]" \
+        [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}] $distance]
+    }
+  }
+  return $loads
+}
+set test_mode_far [far_loads test_mode $repeat_distance]
+
 set figures [report_figures eco_start]
 set setup_miss [expr {[dict get $figures setup_wns] < 0}]
 set hold_miss [expr {[dict get $figures hold_worst] < $hold_target}]
 
-if {$setup_miss || $hold_miss} {
+if {$setup_miss || $hold_miss || [llength $test_mode_far]} {
   set cells_before [cell_states]
   set nets_before [net_pins]
 
@@ -47,7 +78,25 @@ if {$setup_miss || $hold_miss} {
   if {$setup_miss} {
     repair_timing -setup -setup_margin 5
   }
-  repair_timing -hold -hold_margin $hold_margin
+  if {$setup_miss || $hold_miss} {
+    repair_timing -hold -hold_margin $hold_margin
+  }
+
+  # The repeater for test_mode's far loads, at their centre, kept through the
+  # leakage stage
+  if {[llength $test_mode_far]} {
+    set x 0.0
+    set y 0.0
+    foreach load $test_mode_far {
+      puts [format "eco: test_mode load %s at %.1f um from its port buffer" [lindex $load 0] [lindex $load 3]]
+      set x [expr {$x + [lindex $load 1] / [llength $test_mode_far]}]
+      set y [expr {$y + [lindex $load 2] / [llength $test_mode_far]}]
+    }
+    set repeater [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins [lmap load $test_mode_far {lindex $load 0}]] \
+      -location [list $x $y] -buffer_name test_mode_repeater -net_name test_mode_repeated]
+    set_dont_touch $repeater
+    puts "eco: a repeater drives [llength $test_mode_far] test_mode loads"
+  }
 
   set cells_after [cell_states]
   set changed {}
