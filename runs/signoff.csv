@@ -49,16 +49,16 @@ unst_bpu_1g,bench_response_latency_max,4
 unst_bpu_1g,bench_update_rate_pct,100
 unst_bpu_1g,bench_workload_end_ns,4762
 unst_bpu_1g,bench_workload_start_ns,1762
-unst_bpu_1g,cell_area_um2,3840.01
+unst_bpu_1g,cell_area_um2,3840.11
 unst_bpu_1g,core_area_um2,16059.9
 unst_bpu_1g,die_area_um2,16627.2
 unst_bpu_1g,excepted_endpoints,8506
 unst_bpu_1g,exceptions,55
-unst_bpu_1g,hold_slack_ns,0.013422
+unst_bpu_1g,hold_slack_ns,0.013472
 unst_bpu_1g,max_delays_ns,31
 unst_bpu_1g,period_ns,1
-unst_bpu_1g,power_mw,40.9555
-unst_bpu_1g,setup_slack_ns,0.036286
+unst_bpu_1g,power_mw,40.9557
+unst_bpu_1g,setup_slack_ns,0.036288
 unst_bpu_1g,synth_cells,23147
 unst_bpu_1g,timed_endpoints,33603
-unst_bpu_1g,wire_length_um,273560
+unst_bpu_1g,wire_length_um,273564
