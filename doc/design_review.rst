@@ -543,8 +543,8 @@ state at release 2.1:
        buffers move the built lead in steps of about 11 ps, so it is not held closer.
    * - None of the 3,669 core flops was clock gated, and the logic drew 9.4 mW of the 43.6 mW.
      - closed
-     - 61 gates over 1,861 flops, chosen from the measured duty. The block draws 40.955 mW at the
-       workload, the standard cells 6.678 mW.
+     - 61 gates over 1,861 flops, chosen from the measured duty. The block draws 40.956 mW at the
+       workload, the standard cells 6.679 mW.
    * - 93.7% of the cells were LVT, with no leakage recovery after routing.
      - closed
      - The leakage stage leaves 73.0% RVT, 26.9% LVT and 0.18% SLVT, and leakage fell from 0.416 to

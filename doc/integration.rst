@@ -47,9 +47,9 @@ most cells are RVT, so the block draws less power:
 ===========================  ==============  ==============  ==============  ==============
 Power (mW), SS, 1 GHz        2.0 workload    2.1 workload    2.0 BIST        2.1 BIST
 ===========================  ==============  ==============  ==============  ==============
-Total                        43.587          40.955          40.673          38.718
+Total                        43.587          40.956          40.673          38.718
 Macros                       34.277          34.277          34.212          34.212
-Standard cells               9.310           6.678           6.461           4.506
+Standard cells               9.310           6.679           6.461           4.507
 Leakage                      0.416           0.177           0.431           0.176
 ===========================  ==============  ==============  ==============  ==============
 
@@ -814,14 +814,20 @@ The context check writes such a top's constraints for each mode and corner
 (``checks/context/<mode>_<corner>/context.sdc`` under the hand-off folder), and a top can start from
 them. OpenSTA gives no reconvergence credit at the ports, so on 2.0's layout the top's timing of
 the model matched the block's flat timing within 0.2 ps wherever the top could be the more
-optimistic. On 2.1's layout the shift and capture models do so within 0.24 ps, but the func models
-read up to 3.68 ps more optimistic than flat timing on ``fetch_req_ready``, ``fetch_rsp_valid`` and
-``upd_ready`` from the core reset synchronizer, whose path runs through a buffer of 44 loads, at
-all three corners. The context check fails on these, and the top should keep 4 ps of margin on
-the three outputs in func. A few checks come out lower in the top, up to 12.4 ps at the slow corner on the resets
-to the handshake outputs in shift and capture (``port_rst_n`` to ``rp_ack``) and 5.4 ps on the
+optimistic. On 2.1's layout every model does so within 0.89 ps (func at the fast corner, on
+``rp_ack``), and within 0.24 ps in shift and capture. A few checks come out lower in the top, up
+to 14.8 ps at the slow corner on the resets to the handshake outputs in shift and capture
+(``port_rst_n`` to ``rp_ack``), 5.1 ps on the hold bound of ``fetch_req_valid`` and 4.2 ps on the
 setup of ``tap_tdi``, because the model writer takes the inputs of a gate that carry one signal as
 switching together.
+
+The timer of the model writer leaves out the edge of an input held constant by case analysis,
+where OpenSTA carries it into the gate's output edge. In the first build of 2.1 the functional
+mode's ``test_mode``, which enters the core reset synchronizer's bypass gates 117 um from its port
+buffer, had a 101 ps edge there at the slow corner, and OpenSTA's flat timing of
+``fetch_req_ready``, ``fetch_rsp_valid`` and ``upd_ready`` was up to 3.7 ps later than the models.
+The release's layout gives those two gates a repeater of their own, and the models and the flat
+timing then agree. A top timed in another tool may read such constant edges either way.
 
 The reset pins
 --------------

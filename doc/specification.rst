@@ -1269,7 +1269,7 @@ registers.
      - Slow corner
      - Fast corner
    * - Macro clock lead
-     - 96.8 to 120.2 ps
+     - 96.8 to 120.3 ps
      - 52.9 to 65.8 ps
    * - ``core_clk`` mean insertion, skew over all 3,627 registers
      - 254.6 ps, 16.7 ps
@@ -1616,7 +1616,7 @@ following (run record *Power of release 2.1*, section Final figures against 2.0)
      - +36.3 ps
    * - Worst hold slack at FF, every mode
      - +13.9 ps
-     - +13.4 ps
+     - +13.5 ps
    * - Macro clock lead modelled before the tree
      - 125 and 178 ps, read by hand
      - 109 and 162 ps, written from a built tree

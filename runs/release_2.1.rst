@@ -1,8 +1,60 @@
 Release 2.1
 ===========
 
-Release 2.1, the 1 GHz grade with register clock gating and its leakage recovered, is commit
-1deb54a. It was cloned into an empty folder, with ``build/`` a link to an empty cache folder, and
+Release 2.1 is the 1 GHz grade with register clock gating and its leakage recovered. Its first
+candidate, commit 1deb54a, signed off in a release run from a clean checkout, but its hand-off
+failed the context check of the func timing models on three outputs. The cause was found, the ECO
+stage now puts a repeater on ``test_mode``, and the release run of the commit that carries it is
+recorded here once made. The candidate's release run follows below as it was made.
+
+The context check and the repeater
+----------------------------------
+
+On 1deb54a's layout the func models read ``fetch_req_ready``, ``fetch_rsp_valid`` and
+``upd_ready`` up to 3.68 ps earlier than the flat timing of the netlist in OpenSTA, at all three
+corners. The models are written by the layout tool's timer. Both timers report the same path,
+from ``u_core_reset_sync.stage2`` through the bypass gate ``_24317_`` (NOR2) and an OR2x6 into the
+synchronized reset and the outputs' AND gates, but at SS OpenSTA gives ``_24317_/Y`` an edge of
+33.4 ps and the layout tool's timer 25.2 ps, and the OR2x6 behind it then takes 66.9 against
+64.0 ps. The gate's other input is ``test_mode``, held at 0 by case analysis in func, at the end
+of 117 um of wire from its port buffer at the west edge: OpenSTA gives that input a 101 ps edge
+and carries it into the gate's output edge, and the layout tool's timer leaves it out. With that
+edge set to 15 ps in OpenSTA, its flat arrivals came within 0.6 ps of the models at every corner
+(``tools/README.rst``).
+
+The ECO stage (commit a3423e4) therefore gives every load of ``test_mode``'s port buffer that
+lies over 40 um from it a repeater (BUFx4, kept through the leakage stage) at the loads' centre::
+
+    eco: test_mode load _24318_/A at 109.1 um from its port buffer
+    eco: test_mode load _24317_/A at 116.7 um from its port buffer
+    eco: a repeater drives 2 test_mode loads
+
+Nothing else in the layout moved: the ECO changed one cell more than before (939), the leakage
+stage gave ten cells the other twin of the same footprint, and the fill followed them. A whole
+sign-off run on that layout passed (29 checks, the lock among them), and ``make handoff`` passed
+every check and failed each on its bad inputs. The context check now reads::
+
+    context_check func slow: PASS, 638 rows, largest difference 4.48 ps at fetch_req_valid (all, required_min), largest looser difference 0.24 ps at upd_br_valid[0] (all, required_min), 2 rows tighter by more than 2.0 ps (largest 4.48 ps at fetch_req_valid (all, required_min))
+    context_check func typical: PASS, 638 rows, largest difference 5.14 ps at fetch_req_valid (all, required_min), largest looser difference 0.16 ps at upd_br_valid[1] (all, required_min), 3 rows tighter by more than 2.0 ps (largest 5.14 ps at fetch_req_valid (all, required_min))
+    context_check func fast: PASS, 638 rows, largest difference 4.30 ps at fetch_req_valid (all, required_min), largest looser difference 0.89 ps at rp_ack (registers, arrival_max), 1 rows tighter by more than 2.0 ps (largest 4.30 ps at fetch_req_valid (all, required_min))
+    context_check: PASS, 9 modes and corners agree with the flat timing, tables in build/handoff/checks/context
+
+The sign-off timer now reads those outputs 2.8 ps earlier at SS than on 1deb54a
+(``upd_ready`` +62.6 ps against +59.8 ps, the fetch response +92.0 against +89.2 ps). The whole
+sign-off run with ``--record`` on commit 4df4362 then gave the figures of ``runs/signoff.csv``:
+40.956 mW, setup +36.3 ps, hold +13.5 ps and 28,271 cells, against 40.955 mW, +36.3 ps, +13.4 ps
+and 28,270 on 1deb54a's layout. The base-layer digest was written again (11 cell rows differ) and
+the dry run of the example change repeated on it (*Dry run of a metal-only change on the base
+layers of 2.1*).
+
+OpenSTA's own model writer was tried in the layout tool's place on 1deb54a's views, and its
+outputs' early arrivals lay over 100 ps above flat timing, which hides hold at a top, so the
+models are still written by the layout tool.
+
+First candidate, commit 1deb54a
+-------------------------------
+
+The first candidate of release 2.1 was commit 1deb54a. It was cloned into an empty folder, with ``build/`` a link to an empty cache folder, and
 built and judged there with two commands::
 
     make signoff SIGNOFF_FLAGS=--release     # 14:31:15 to 15:14:44 UTC, 2,609 s
@@ -23,7 +75,7 @@ whole run of record on commit f4ce046 (``final.def`` SHA-256 prefix ``b42a7e07e1
 same commit in another clone ran beside it.
 
 Sign-off
---------
+~~~~~~~~
 
 The verdict lines, with the notes left out::
 
@@ -73,7 +125,7 @@ missing or changed, 1 pending row, which is the project's own). The row
 check of the sign-off command, and the verdict stayed SIGNOFF PASS.
 
 Own checks
-----------
+~~~~~~~~~~
 
 The own checks of ``make signoff`` passed on the layout, and the rebuilds of the three earlier
 releases equalled their digests::
@@ -102,7 +154,7 @@ synthesized netlist, and the floorplan check on the placed layout, where the sta
 is 53.4% and the placed one 55.4%.
 
 Hand-off
---------
+~~~~~~~~
 
 ``make handoff`` wrote the views from the 2.1 layout. Every check passed but ``context_check``:
 
@@ -145,7 +197,7 @@ short chain, the constraints check on three faulty SDC files, the spare table on
 relisted cell, and the context check on the fast model against slow timing.
 
 CI
---
+~~
 
 ``.ci/run`` in a fresh clone of commit 1deb54a with an empty ``HOME``, beside the release run,
 took 897 s::
@@ -165,7 +217,7 @@ took 897 s::
     12 passed, 0 failed
 
 Not run
--------
+~~~~~~~
 
 * The IR at the six moved bump arrays and at the BIST load is not part of the release run. It was
   run on the layout of record, which this one equals, with ``--only power,ir`` (run record *Power

@@ -44,4 +44,6 @@ attempt_1_gates,fill,63.4,0,14.2,0,,3839.8,flow (power check alone: 41.341 mW),p
 attempt_2_redirect_count,fill,76.1,0,14.4,0,,3837.7,flow (power check alone: 41.299 mW),power_2.1.rst
 attempt_3_leakage,fill,30.3,0,14.1,0,0,3854.4,sign-off (whole run: port_buffers and record failed; 40.960 mW),power_2.1.rst
 record_f4ce046,fill,36.3,0,13.4,0,0,3840.0,sign-off (whole run with --record on f4ce046: SIGNOFF PASS; 28 passed; 40.955 mW),power_2.1.rst
-release_2.1,fill,36.3,0,13.4,0,0,3840.0,sign-off (release run of 2.1 from a clean checkout of 1deb54a: SIGNOFF PASS; record 23 of 23 equal),release_2.1.rst
+candidate_2.1_1deb54a,fill,36.3,0,13.4,0,0,3840.0,sign-off (release run of the first candidate of 2.1 from a clean checkout of 1deb54a: SIGNOFF PASS; record 23 of 23 equal; hand-off context check failed),release_2.1.rst
+test_mode_repeater_a3423e4,fill,36.3,0,13.5,0,0,3840.1,sign-off (whole run without --record on the layout of a3423e4: SIGNOFF PASS; 29 passed; 40.956 mW; hand-off context check passed),release_2.1.rst
+record_4df4362,fill,36.3,0,13.5,0,0,3840.1,sign-off (whole run with --record on 4df4362: SIGNOFF PASS; 28 passed; 40.956 mW),power_2.1.rst
