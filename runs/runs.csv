@@ -47,3 +47,4 @@ record_f4ce046,fill,36.3,0,13.4,0,0,3840.0,sign-off (whole run with --record on 
 candidate_2.1_1deb54a,fill,36.3,0,13.4,0,0,3840.0,sign-off (release run of the first candidate of 2.1 from a clean checkout of 1deb54a: SIGNOFF PASS; record 23 of 23 equal; hand-off context check failed),release_2.1.rst
 test_mode_repeater_a3423e4,fill,36.3,0,13.5,0,0,3840.1,sign-off (whole run without --record on the layout of a3423e4: SIGNOFF PASS; 29 passed; 40.956 mW; hand-off context check passed),release_2.1.rst
 record_4df4362,fill,36.3,0,13.5,0,0,3840.1,sign-off (whole run with --record on 4df4362: SIGNOFF PASS; 28 passed; 40.956 mW),power_2.1.rst
+release_2.1,fill,36.3,0,13.5,0,0,3840.1,sign-off (release run of 2.1 from a clean checkout of e8aa7da: SIGNOFF PASS; 29 passed; record 23 of 23 equal; hand-off checks all passed),release_2.1.rst
