@@ -1,4 +1,4 @@
-# Releases 1.1, 1.2 and 2.0 rebuilt from the repository's history and held to the committed digests
+# Releases 1.1, 1.2, 2.0 and 2.1 rebuilt from the repository's history and held to the committed digests
 # of their results
 
 RELEASE_DIGEST := flow/base/release_1.2.digest
@@ -30,14 +30,27 @@ release_2.0_results = 2.0:synth_netlist=$(1)/syn/unst_bpu.v 2.0:final_netlist=$(
 
 RELEASE_2.0_TARGETS := synth layout
 
+# Release 2.1's commit, built as 2.0's is
+RELEASE_2.1_DIGEST := flow/base/release_2.1.digest
+RELEASE_2.1_COMMIT := e8aa7daf2a6c93bd2fbca18a95a0f282d42d9229
+RELEASE_2.1_DIR := build/release_2.1
+RELEASE_2.1_SRC := $(RELEASE_2.1_DIR)/src
+
+release_2.1_results = 2.1:synth_netlist=$(1)/syn/unst_bpu.v 2.1:final_netlist=$(1)/pnr/final.v \
+	2.1:final_def=$(1)/pnr/final.def 2.1:gds=$(1)/pnr/final.gds
+
+RELEASE_2.1_TARGETS := synth layout
+
 .PHONY: release_digest release_export release_rebuild release_check release_failures
 .PHONY: release_changed_failure release_history_failure
 .PHONY: release_rebuild_1.2 release_rebuild_2.0 release_digest_2.0 release_export_2.0 release_check_2.0
 .PHONY: release_changed_failure_2.0
+.PHONY: release_rebuild_2.1 release_digest_2.1 release_export_2.1 release_check_2.1 release_changed_failure_2.1
 
 # The committed digests are written only by these targets, each from a build of its release's tree
 RELEASE_DIGEST_BUILD ?= $(RELEASE_SRC)/build
 RELEASE_2.0_DIGEST_BUILD ?= $(RELEASE_2.0_SRC)/build
+RELEASE_2.1_DIGEST_BUILD ?= $(RELEASE_2.1_SRC)/build
 
 release_digest:
 	@$(RELEASE_PYTHON) write $(RELEASE_DIGEST) $(call release_results,$(RELEASE_DIGEST_BUILD))
@@ -45,6 +58,10 @@ release_digest:
 release_digest_2.0:
 	@$(RELEASE_PYTHON) write --target release_digest_2.0 $(RELEASE_2.0_DIGEST) \
 		$(call release_2.0_results,$(RELEASE_2.0_DIGEST_BUILD))
+
+release_digest_2.1:
+	@$(RELEASE_PYTHON) write --target release_digest_2.1 $(RELEASE_2.1_DIGEST) \
+		$(call release_2.1_results,$(RELEASE_2.1_DIGEST_BUILD))
 
 # The export stops when the commit is not in this clone's history, as in a shallow clone. It is
 # redone only when the commit changes, and it keeps the tree's own build folder.
