@@ -487,9 +487,9 @@ ignored. The reset values are those after a core reset.
      -
      - [15:8]
      - RO
-     - 0x0A
-     - Configuration, 0x0A for the ten tagged tables of the released build. It is a constant of the
-       RTL package and does not follow ``NUM_TAGGED``.
+     - N
+     - Configuration, the number of tagged tables ``NUM_TAGGED``: 0x0A for the ten-table block,
+       0x08 for the eight-table derivative ``unst_bpu_t8``.
    * -
      -
      - [31:16]

@@ -705,7 +705,8 @@ register has 4 bits and captures 4'b0101. Test-Logic-Reset selects IDCODE.
    * - IDCODE
      - 4'b0001
      - 32
-     - Captures 32'h2B5D_0001, or 32'h1B5D_0001 in releases 1.0 and 1.1
+     - Captures the IDCODE below (32'h2B5D_0001 at N = 10, 32'h2B5D_2001 at N = 8), or
+       32'h1B5D_0001 in releases 1.0 and 1.1
    * - BIST
      - 4'b1000
      - ``NUM_MACROS`` + 2 (16)
@@ -719,10 +720,37 @@ register has 4 bits and captures 4'b0101. Test-Logic-Reset selects IDCODE.
 
 .. end tap table
 
-Any other code selects BYPASS. The IDCODE holds version 2, part number 0xB5D0 and bit 0 = 1, with
+Any other code selects BYPASS. The IDCODE holds version 2, a part number, and bit 0 = 1, with
 the manufacturer field 0 until chip integration sets it. Releases 1.0 and 1.1 hold version 1, so a
 tester tells them from 1.2 by bits [31:28]. Release 2.0 keeps the IDCODE of 1.2, because it names
 the function and its revision, not the speed grade.
+
+The part number names the table count, so that a tester tells the ten-table block from the
+eight-table derivative. It is 16'hB5D0 plus the number of tagged tables left out of ten:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 25 30
+
+   * - N
+     - Part number
+     - IDCODE
+     - ID register
+   * - 10
+     - 16'hB5D0
+     - 32'h2B5D_0001
+     - 0x4250_0A02
+   * - 9
+     - 16'hB5D1
+     - 32'h2B5D_1001
+     - 0x4250_0902
+   * - 8
+     - 16'hB5D2
+     - 32'h2B5D_2001
+     - 0x4250_0802
+
+So IDCODE = {4'h2, 16'hB5D0 + (10 - N), 11'h000, 1'b1}, and the ID register's configuration byte
+is N itself (see `Register map`_). At N = 10 both are the values of release 2.1.
 
 The start crosses into ``core_clk`` as a request level through a two-flop synchronizer, and the
 controller starts on its rising edge. The synchronized request is echoed back to ``tck`` through
@@ -845,6 +873,10 @@ registers are the following.
 .. include:: interface.rst
    :start-after: .. begin register table
    :end-before: .. end register table
+
+The ID register reads {16'h4250, N, 8'h02}: the block code, the tagged-table count of the build
+as its configuration byte, and the revision. The ten-table block reads 0x4250_0A02 and the
+eight-table derivative 0x4250_0802, so software tells them apart by bits [15:8].
 
 The CONTROL bits are held in one ``core_clk`` register of the core side of the port
 (``u_regport_core``), where ``alloc_disable`` sits beside ``sc_enable`` and ``loop_enable``. A

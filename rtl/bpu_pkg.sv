@@ -1,7 +1,12 @@
+// Tagged-table count of the build, 10 unless the design description sets it (8, 9 or 10)
+`ifndef BPU_NUM_TAGGED
+`define BPU_NUM_TAGGED 10
+`endif
+
 package bpu_pkg;
 
   // sizing
-  parameter int NUM_TAGGED = 10;
+  parameter int NUM_TAGGED = `BPU_NUM_TAGGED;
   parameter int NUM_MACROS = NUM_TAGGED + 4;
   parameter int NUM_TWO_PORT = NUM_TAGGED + 3;
 
@@ -93,8 +98,12 @@ package bpu_pkg;
   parameter int LOOP_TAG_BITS = 10;
   parameter int LOOP_COUNT_BITS = 10;
 
-  // register port
-  parameter logic [31:0] BPU_ID = 32'h4250_0A02;
-  parameter logic [31:0] TAP_IDCODE = 32'h2B5D_0001;
+  // identity
+  // The configuration byte of the ID register is the tagged-table count, and the IDCODE part
+  // number counts up from 16'hB5D0 by the tables left out of ten, so each build names itself.
+  parameter logic [7:0] ID_REVISION = 8'h02;
+  parameter logic [31:0] BPU_ID = {16'h4250, 8'(NUM_TAGGED), ID_REVISION};
+  parameter logic [15:0] IDCODE_PART = 16'hB5D0 + 16'(10 - NUM_TAGGED);
+  parameter logic [31:0] TAP_IDCODE = {4'h2, IDCODE_PART, 11'h000, 1'b1};
 
 endpackage
