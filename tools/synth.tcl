@@ -1,5 +1,5 @@
 # Synthesis of unst_bpu at the slow corner
-# gatesyn tools/synth.tcl OUT_DIR -- LIBERTY.. -- SDC.. -- RTL..
+# gatesyn tools/synth.tcl OUT_DIR -- LIBERTY.. -- SDC.. -- RTL.. [-- NAME=VALUE..]
 
 set groups {{}}
 foreach word $argv {
@@ -9,7 +9,7 @@ foreach word $argv {
         lset groups end [concat [lindex $groups end] [list $word]]
     }
 }
-lassign $groups out libraries sdc_files rtl_files
+lassign $groups out libraries sdc_files rtl_files defines
 set_thread_count 4
 
 # libraries
@@ -35,7 +35,11 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # design
-read_rtl -top unst_bpu {*}$rtl_files
+set define_options {}
+foreach define $defines {
+    lappend define_options -define $define
+}
+read_rtl -top unst_bpu {*}$define_options {*}$rtl_files
 
 # constraints
 foreach sdc $sdc_files {

@@ -9,16 +9,17 @@ EQUIVALENCE_TOOL := eqcheck
 TOOL_VERSIONS := $(shell $(SYNTH_TOOL) --version 2>&1; $(EQUIVALENCE_TOOL) --version 2>&1; $(PNR_TOOL) -version 2>&1 | head -1)
 
 # synthesis
-# $(call synthesize,OUT_DIR,LIBERTY,SDC,RTL) writes OUT_DIR/unst_bpu.v, its stages and reports.
-synthesize = $(SYNTH_TOOL) tools/synth.tcl $(1) -- $(2) -- $(3) -- $(4) > $(1)/synth.log 2>&1 \
+# $(call synthesize,OUT_DIR,LIBERTY,SDC,RTL,DEFINES) writes OUT_DIR/unst_bpu.v, its stages and
+# reports. DEFINES are NAME=VALUE words for the RTL, and may be left out.
+synthesize = $(SYNTH_TOOL) tools/synth.tcl $(1) -- $(2) -- $(3) -- $(4)$(if $(strip $(5)), -- $(5)) > $(1)/synth.log 2>&1 \
 	|| { tail -20 $(1)/synth.log; exit 1; }
 
 # equivalence
 EQUIVALENCE_SCRIPTS := tools/eqcheck_job.tcl
-# $(call prove_equal,WORK_DIR,NETLIST,STAGES_DIR,LIBERTY,RTL) proves NETLIST equal to the RTL in
-# WORK_DIR, which must be a real folder. Only exit 0 of the checker is a pass.
+# $(call prove_equal,WORK_DIR,NETLIST,STAGES_DIR,LIBERTY,RTL,DEFINES) proves NETLIST equal to the
+# RTL in WORK_DIR, which must be a real folder. Only exit 0 of the checker is a pass.
 prove_equal = rm -rf $(1) && mkdir -p $(1)/in \
-	&& $(SYNTH_TOOL) ref --top unst_bpu $(addprefix --lib ,$(4)) --remove-port scan_out \
+	&& $(SYNTH_TOOL) ref --top unst_bpu $(addprefix --lib ,$(4)) $(addprefix -D ,$(6)) --remove-port scan_out \
 		--findings $(1)/in/findings.txt -o $(1)/in/ref.v $(5) > $(1)/ref.log 2>&1 \
 	&& tclsh tools/eqcheck_job.tcl $(1) $(2) $(3) $(4) \
 	&& cd $(1) && $(EQUIVALENCE_TOOL) --config job.yaml > run.log 2>&1; \
@@ -33,5 +34,6 @@ PNR = $(PNR_TOOL) -no_splash -exit -threads $(PNR_THREADS)
 CTS_ARGS := -max_skew 30
 
 # simulation
-# $(SIM) -f LIST --top TOP --seed N compiles and runs a testbench in four states.
-SIM = $(SIM_TOOL) sim
+# $(SIM) -f LIST --top TOP --seed N compiles and runs a testbench in four states, with the level's
+# defines.
+SIM = $(SIM_TOOL) sim $(addprefix -D,$(RTL_DEFINES))
