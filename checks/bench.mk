@@ -2,7 +2,7 @@
 
 .PHONY: bench_1176
 
-BENCH_1176_DIR := build/bench_1176
+BENCH_1176_DIR := $(BUILD)/bench_1176
 BENCH_1176_PERIOD_NS := 1.1765
 
 # The sign-off command adds the first clock's period to every run, so the bench runs from copies of
@@ -17,6 +17,6 @@ bench_1176:
 		> $(BENCH_1176_DIR)/$(notdir $(SIGNOFF_CONFIG))
 	@grep -q '^design = "$(BENCH_1176_DIR)/design.json"$$' $(BENCH_1176_DIR)/$(notdir $(SIGNOFF_CONFIG)) \
 		|| { echo "bench_1176: no design line in $(SIGNOFF_CONFIG) to point at the copy  FAIL"; exit 1; }
-	signoff run $(BENCH_1176_DIR)/$(notdir $(SIGNOFF_CONFIG)) --only bench --out build/signoff_runs/bench_1176 -j 4
+	signoff run $(BENCH_1176_DIR)/$(notdir $(SIGNOFF_CONFIG)) --only bench --out $(BUILD)/signoff_runs/bench_1176 -j 4
 
 CLEAN_DIRS += $(BENCH_1176_DIR)

@@ -5,16 +5,16 @@ include tools/sim_checks.mk
 .PHONY: checks checks_final check_failures
 .PHONY: scan_flush scan_flush_final xcheck xcheck_rtl xcheck_synth vt_share vt_share_final
 
-CHECKS_DIR := build/checks
+CHECKS_DIR := $(BUILD)/checks
 CHECK_TIMEOUT := 120
 CHECK_KIT_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CHECK_CELLS := $(CHECKS_DIR)/cells/asap7_cells.v
 CHECK_MACRO_MODELS = tb/bpu_fault_pkg.sv $(MACROS:%=tb/models/%.sv)
 
-CHECK_SYNTH_NETLIST ?= build/syn/unst_bpu.v
-CHECK_PLACED_NETLIST ?= build/pnr/detail_place.v
-CHECK_FINAL_NETLIST ?= build/pnr/final.v
-CHECK_SCAN_DEFINITION ?= build/pnr/scan_stitch.scandef
+CHECK_SYNTH_NETLIST ?= $(BUILD)/syn/unst_bpu.v
+CHECK_PLACED_NETLIST ?= $(BUILD)/pnr/detail_place.v
+CHECK_FINAL_NETLIST ?= $(BUILD)/pnr/final.v
+CHECK_SCAN_DEFINITION ?= $(BUILD)/pnr/scan_stitch.scandef
 
 # Clock edges during each reset, the minimum of the interface's reset rules
 XCHECK_RESET_EDGES := 2
@@ -124,8 +124,8 @@ UNRESET_RUN := xcheck_synth XCHECK_NETLIST=$(UNRESET).v XCHECK_SYNTH_DIR=$(UNRES
 SLVT := $(FAILURES_DIR)/slvt
 SLVT_RUN := vt_share VT_SHARE_NETLISTS=$(SLVT).v
 UNREADABLE_RUN := vt_share VT_SHARE_NETLISTS=tests/cases/vt_share_unreadable.v
-CHECK_PLACED_DEF ?= build/pnr/detail_place.def
-CHECK_SPARE_TABLE ?= build/pnr/spares.tsv
+CHECK_PLACED_DEF ?= $(BUILD)/pnr/detail_place.def
+CHECK_SPARE_TABLE ?= $(BUILD)/pnr/spares.tsv
 SPARE_REMOVED := $(FAILURES_DIR)/spare_removed
 SPARE_REMOVED_RUN := spare_check SPARE_CHECK_DEF=$(SPARE_REMOVED).def SPARE_CHECK_TABLE=$(CHECK_SPARE_TABLE) \
 	SPARE_CHECK_LOG=$(SPARE_REMOVED).check.log

@@ -6,8 +6,8 @@ include tools/sim_checks.mk
 .PHONY: enable_assertions enable_assertions_2.0 enable_failures
 .PHONY: equal_loads equal_loads_short equal_loads_failures gating_release_2.0
 
-GATING_DIR := build/gating
-GATING_CELLS ?= build/checks/cells/asap7_cells.v
+GATING_DIR := $(BUILD)/gating
+GATING_CELLS ?= $(BUILD)/checks/cells/asap7_cells.v
 GATING_TIMEOUT := 300
 GATING_JOBS := 2
 

@@ -1,6 +1,6 @@
 # Digest of the base layers of the final layout, and its check against a rebuild
 
-BASE_DIR := build/base
+BASE_DIR := $(BUILD)/base
 # Written at a release of new base layers from its layout of record. Release 1.1's stays in
 # release 1.2's tree. make signoff checks a rebuild against 2.0's.
 BASE_DIGEST := flow/base/unst_bpu_1g.digest

@@ -3,7 +3,7 @@
 # later change on release 2.0: the change's connection list comes from the dry run, its RTL is the
 # RTL of rtl/, and ECO_CONFIG names its sign-off configuration.
 
-ECO_DIR := build/eco
+ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_RTL_FILES ?= $(RTL_FILES)
 ECO_SYNTH_NETLIST ?= $(SYNTH_NETLIST)
@@ -139,7 +139,7 @@ eco_clock_report: $(ECO_LAYOUT)
 
 # Sign-off of the change with its own configuration, then its own checks
 ECO_CONFIG ?=
-ECO_SIGNOFF_OUT := build/signoff/eco
+ECO_SIGNOFF_OUT := $(BUILD)/signoff/eco
 
 .PHONY: eco_signoff
 eco_signoff: views eco_layout eco_gds bumps
@@ -176,7 +176,7 @@ eco_masks_failure: $(ECO_DIR)/final.gds
 
 # Overview of the changed layout with the change's routes and the spares that it uses
 .PHONY: eco_picture
-ECO_PICTURE ?= build/eco/change.png
+ECO_PICTURE ?= $(BUILD)/eco/change.png
 eco_picture: $(ECO_LAYOUT) flow/overview_picture.py
 	@{ grep "^change " $(ECO_DIR)/rerouted_nets.txt; \
 		awk -F'\t' 'NR > 1 && $$1 ~ /^spare_/ { print "spare " $$1 }' $(ECO_CONNECTIONS) | sort -u; } > $(ECO_DIR)/picture.txt

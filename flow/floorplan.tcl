@@ -6,39 +6,19 @@ read_stage netlist
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-# Cell area as it will be after the scan swap
-proc scan_twin {master_name} {
-  if {[regexp {^DFFHQNx([123])(_ASAP7_75t_\w+)$} $master_name -> drive suffix]} {
-    return SDFHx$drive$suffix
-  }
-  return ""
-}
-
-set cell_area 0.0
-set macro_area 0.0
-set db [ord::get_db]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-    continue
-  }
-  set twin [$db findMaster [scan_twin [$master getName]]]
-  if {$twin ne "NULL"} {
-    set area [expr {double([$twin getWidth]) * [$twin getHeight] / ($dbu * $dbu)}]
-  }
-  set cell_area [expr {$cell_area + $area}]
-}
+lassign [placed_areas] cell_area macro_area
 
 # Outline
-# The die and core are those of the 850 MHz grade, so that this grade drops into its place with the
-# same pins, M7 bands and bump alignment. The starting utilization is then a result.
+# The die is the level's fixed outline. The ten-table grade keeps the 850 MHz grade's, so that it
+# drops into its place with the same pins, M7 bands and bump alignment, and the derivative's was
+# derived from its first scan-inserted netlist. The starting utilization is then a result.
 set site_width 0.054
 set row_height 0.27
 set margin 1.08
-set die_ux 162.486
-set die_uy 102.330
+if {[llength $::env(DIE_SIZE)] != 2} {
+  error "floorplan: DIE_SIZE '$::env(DIE_SIZE)' is not a width and a height"
+}
+lassign $::env(DIE_SIZE) die_ux die_uy
 set core_lx $margin
 set core_ly $margin
 set core_ux [expr {$die_ux - $margin}]
@@ -100,14 +80,17 @@ if {[llength $row_order] != [dict size $two_port]} {
 
 # Adjacent pairs are mirrored so that their pins face one shared channel: the
 # west macro of a pair is flipped (MY, pins east) and the east one is not (R0,
-# pins west). Pairs stand back to back. An odd macro at the east end faces
-# west into a channel of its own, half as wide.
+# pins west). Pairs stand back to back. An odd macro stands alone at one end
+# and faces a channel of its own, half as wide. It goes to the end that keeps
+# the bimodal table the west macro of its pair, so that the pairs around the
+# middle are the same at every table count.
 set macro_master [[lindex [dict values $two_port] 0] getMaster]
 set macro_width [expr {double([$macro_master getWidth]) / $dbu}]
 set macro_height [expr {double([$macro_master getHeight]) / $dbu}]
 set count [llength $row_order]
 set pairs [expr {$count / 2}]
 set lone [expr {$count % 2}]
+set lone_west [expr {$lone && [lsearch $row_order u_bimodal] % 2 == 1}]
 set macro_step [expr {$site_width * ceil($macro_width / $site_width)}]
 set free_width [expr {$core_width - $count * $macro_step}]
 
@@ -127,18 +110,34 @@ proc on_phase {edge phase direction} {
 }
 set channel [expr {$site_width * floor(($free_width / ($pairs + 0.5 * $lone) - $track_period) / $site_width)}]
 
+# Channel widths in front of each flipped macro, west to east. The free width is shared evenly
+# unless the level sets the widths, and the lone macro's channel at the east end takes the rest.
+if {[info exists ::env(CHANNEL_WIDTHS)] && $::env(CHANNEL_WIDTHS) ne ""} {
+  set channels $::env(CHANNEL_WIDTHS)
+} else {
+  set channels [lrepeat $pairs $channel]
+  if {$lone_west} {
+    set channels [linsert $channels 0 [expr {$site_width * floor($channel / 2 / $site_width)}]]
+  }
+}
+if {[llength $channels] != $pairs + $lone_west} {
+  error "floorplan: [llength $channels] channel widths for [expr {$pairs + $lone_west}] flipped macros"
+}
+
 # Macro pins sit on M4 tracks when the macro's y is a multiple of the M4 pitch.
 set m4_pitch 0.048
 set row_y [expr {$m4_pitch * ceil($core_ly / $m4_pitch - 1e-6)}]
 
 set x $core_lx
 set position 0
+set flipped 0
 foreach table $row_order {
   set inst [dict get $two_port $table]
-  if {$position % 2 == 0 && $position < 2 * $pairs} {
+  set pair_position [expr {$position - $lone_west}]
+  if {$pair_position % 2 == 0 && $pair_position < 2 * $pairs || $pair_position < 0} {
     set orientation MY
     set x [expr {[on_phase [expr {$x + $macro_width}] $edge_phase(MY) 1] - $macro_width}]
-  } elseif {$lone && $position == $count - 1} {
+  } elseif {$lone && !$lone_west && $position == $count - 1} {
     set orientation R0
     set x [on_phase [expr {$core_ux - $macro_width}] $edge_phase(R0) -1]
   } else {
@@ -149,7 +148,8 @@ foreach table $row_order {
   $inst setPlacementStatus FIRM
   puts [format "floorplan: %-10s %-3s x %8.3f" $table $orientation $x]
   if {$orientation eq "MY"} {
-    set x [expr {$x + $macro_width + $channel}]
+    set x [expr {$x + $macro_width + [lindex $channels $flipped]}]
+    incr flipped
   } else {
     set x [expr {$x + $macro_width}]
   }
@@ -158,7 +158,7 @@ foreach table $row_order {
 if {$x > $core_ux + 1e-6} {
   error "floorplan: the macro row overruns the core by [expr {$x - $core_ux}] um"
 }
-puts [format "floorplan: channel %.3f to %.3f um between pairs" $channel [expr {$channel + $track_period}]]
+puts "floorplan: channels [join $channels { }] um in front of the flipped macros, up to $track_period um more on phase"
 
 # Checkpoint macro at the east edge, pins west, with a strip of rows between it
 # and the row so that the channels under it stay open to the north.

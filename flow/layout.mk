@@ -1,10 +1,10 @@
 # Layout from the synthesized netlist to the routed and filled design, included by the Makefile.
 # $(PNR) runs a layout script and exits. It is set with the other tools.
 
-PNR_DIR := build/pnr
+PNR_DIR := $(BUILD)/pnr
 PNR_NETLIST ?= $(SYNTH_NETLIST)
 PNR_SDC ?= constraints/func.sdc
-PNR_FLOW_SDC ?= constraints/macro_clock_lead.sdc
+PNR_FLOW_SDC ?= $(MACRO_LEAD_SDC)
 # Thread counts are fixed, because a stage repeats its result exactly only at the same count, and a
 # later metal-only change must start from a rebuild equal to the released layout.
 override PNR_THREADS := 4
@@ -14,8 +14,8 @@ KLAYOUT ?= klayout
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PNR_ENV = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(PNR_DIR) NETLIST=$(PNR_NETLIST) \
-	SDC_FILE=$(PNR_SDC) FLOW_SDC=$(PNR_FLOW_SDC) VIEWS_DIR=build/views NUM_CORES=$(PNR_THREADS) \
-	CTS_ARGS="$(CTS_ARGS)"
+	SDC_FILE=$(PNR_SDC) FLOW_SDC=$(PNR_FLOW_SDC) VIEWS_DIR=$(BUILD)/views NUM_CORES=$(PNR_THREADS) \
+	CTS_ARGS="$(CTS_ARGS)" DIE_SIZE="$(DIE_SIZE)" CHANNEL_WIDTHS="$(CHANNEL_WIDTHS)"
 
 # $(call pnr_run,STAGE) runs flow/STAGE.tcl, which writes STAGE.odb and STAGE.def
 pnr_run = @mkdir -p $(PNR_DIR)/logs && echo "layout: $(1)" \
@@ -35,7 +35,7 @@ $(PNR_DIR)/$(1).odb.sha256: $(2) $(3) $(PNR_COMMON) FORCE
 	$$(call stamp,flow/$(1).tcl $(PNR_COMMON) $(2) $(3))
 endef
 
-$(eval $(call layout_stage,floorplan,$(PNR_NETLIST)))
+$(eval $(call layout_stage,floorplan,$(PNR_NETLIST),$(PNR_DIR)/floorplan_settings.txt))
 $(eval $(call layout_stage,pins,$(PNR_DIR)/floorplan.odb,flow/pin_order.tcl))
 $(eval $(call layout_stage,m7_bands,$(PNR_DIR)/pins.odb))
 $(eval $(call layout_stage,pdn,$(PNR_DIR)/m7_bands.odb))
@@ -52,6 +52,14 @@ $(eval $(call layout_stage,eco,$(PNR_DIR)/detail_route.odb,constraints/shift.sdc
 # Leakage recovery changes masters between threshold twins only. It times the test modes as the ECO does.
 $(eval $(call layout_stage,leakage,$(PNR_DIR)/eco.odb,constraints/shift.sdc constraints/capture.sdc))
 $(eval $(call layout_stage,fill,$(PNR_DIR)/leakage.odb))
+
+# The level's die and channel widths are kept in a file, so that a change of them redoes the
+# floorplan.
+$(PNR_DIR)/floorplan_settings.txt: FORCE
+	@mkdir -p $(@D)
+	@test -n "$(DIE_SIZE)" || { echo "layout: $(LEVEL) has no outline yet (make outline LEVEL=$(LEVEL))"; exit 1; }
+	@printf 'die %s\nchannels %s\n' "$(DIE_SIZE)" "$(CHANNEL_WIDTHS)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # The tree builder's own options come with the tool settings. They are kept in
 # a file, so that a change of them redoes the tree.
@@ -90,28 +98,27 @@ $(PNR_DIR)/final.gds.sha256: $(PNR_DIR)/final.def FORCE
 	$(call stamp,flow/scripts/stream_gds.py $(PNR_DIR)/final.def)
 
 # Bump feed points for static IR, read by sign-off beside its configuration
-bumps: signoff/bumps.toml
+bumps: $(BUMPS_FILE)
 
-signoff/bumps.toml: $(PNR_DIR)/fill.odb flow/scripts/bump_sources.tcl
-	$(PNR_ENV) $(PNR) flow/scripts/bump_sources.tcl > $(PNR_DIR)/logs/bumps.log 2>&1 \
+$(BUMPS_FILE): $(PNR_DIR)/fill.odb flow/scripts/bump_sources.tcl
+	$(PNR_ENV) BUMPS_FILE=$@ $(PNR) flow/scripts/bump_sources.tcl > $(PNR_DIR)/logs/bumps.log 2>&1 \
 		|| { tail -20 $(PNR_DIR)/logs/bumps.log; exit 1; }
 	@tail -3 $(PNR_DIR)/logs/bumps.log
 
 # Outline of release 1.1, which this grade keeps: die, core, pins, M7 bands, supply mesh and bump
 # feed points. It is written from the abstract and final DEF of release 1.1 as a build of release
 # 1.2's tree holds them (OUTLINE_BASE_BUILD), and from the bump feed points of release 1.2's commit.
-OUTLINE_REFERENCE := flow/base/outline_1.1.tsv
 OUTLINE_BASE_COMMIT := 1020255
 OUTLINE_BASE_BUILD ?=
 
 .PHONY: outline_reference
 outline_reference:
 	@test -n "$(OUTLINE_BASE_BUILD)" || { echo "outline_reference: OUTLINE_BASE_BUILD names no build of release 1.2"; exit 1; }
-	@mkdir -p build/outline
-	@git show $(OUTLINE_BASE_COMMIT):signoff/bumps.toml > build/outline/bumps_1.1.toml
+	@mkdir -p $(BUILD)/outline
+	@git show $(OUTLINE_BASE_COMMIT):signoff/bumps.toml > $(BUILD)/outline/bumps_1.1.toml
 	$(or $(PYTHON_EXE),python3) flow/scripts/outline_reference.py \
 		--lef $(OUTLINE_BASE_BUILD)/handoff/release_1.1/unst_bpu.lef --def $(OUTLINE_BASE_BUILD)/pnr/final.def \
-		--bumps build/outline/bumps_1.1.toml --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+		--bumps $(BUILD)/outline/bumps_1.1.toml --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 		--release 1.1 --out $(OUTLINE_REFERENCE)
 
 # floorplan and scan targets, on the placed design or on a later stage. FLOORPLAN_CHECK_DB= with
@@ -121,7 +128,7 @@ FLOORPLAN_CHECK_DB ?= $(PNR_DIR)/$(FLOORPLAN_CHECK_STAGE).odb
 FLOORPLAN_CHECK_DEF ?= $(PNR_DIR)/$(FLOORPLAN_CHECK_STAGE).def
 FLOORPLAN_CHECK_START_DEF ?= $(PNR_DIR)/scan_swap.def
 FLOORPLAN_CHECK_SCANDEF ?= $(PNR_DIR)/scan_stitch.scandef
-FLOORPLAN_CHECK_BUMPS ?= signoff/bumps.toml
+FLOORPLAN_CHECK_BUMPS ?= $(BUMPS_FILE)
 
 floorplan_check: $(FLOORPLAN_CHECK_DB)
 	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow CHECK_OUTLINE=$(OUTLINE_REFERENCE) CHECK_BUMPS=$(FLOORPLAN_CHECK_BUMPS) \
@@ -134,13 +141,13 @@ floorplan_check: $(FLOORPLAN_CHECK_DB)
 SPARE_CHECK_STAGE ?= detail_place
 SPARE_CHECK_DEF ?= $(PNR_DIR)/$(SPARE_CHECK_STAGE).def
 SPARE_CHECK_TABLE ?= $(PNR_DIR)/spares.tsv
-SPARE_CHECK_LOG ?= build/checks/spare_check.log
+SPARE_CHECK_LOG ?= $(BUILD)/checks/spare_check.log
 
 spare_check:
 	@for input in $(SPARE_CHECK_DEF) $(SPARE_CHECK_TABLE); do \
 		test -f $$input || { echo "spares: $$input is missing  FAIL"; exit 1; }; done
 	@mkdir -p $(dir $(SPARE_CHECK_LOG))
-	@$(PNR_ENV) RESULTS_DIR=build/checks/spares SPARE_CHECK_DEF=$(SPARE_CHECK_DEF) SPARE_TABLE=$(SPARE_CHECK_TABLE) \
+	@$(PNR_ENV) RESULTS_DIR=$(BUILD)/checks/spares SPARE_CHECK_DEF=$(SPARE_CHECK_DEF) SPARE_TABLE=$(SPARE_CHECK_TABLE) \
 		$(PNR) flow/checks/spare_check.tcl > $(SPARE_CHECK_LOG) 2>&1; \
 		status=$$?; grep "^spares" $(SPARE_CHECK_LOG); \
 		if [ $$status -ne 0 ] || ! grep -q "^spares: \([0-9]*\) of \1 in place after" $(SPARE_CHECK_LOG); then \
@@ -152,12 +159,12 @@ spare_check:
 TIE_CHECK_STAGE ?= detail_place
 TIE_CHECK_DB ?= $(PNR_DIR)/$(TIE_CHECK_STAGE).odb
 TIE_CHECK_SCRIPT ?= flow/checks/tie_check.tcl
-TIE_CHECK_LOG ?= build/checks/tie_check.log
+TIE_CHECK_LOG ?= $(BUILD)/checks/tie_check.log
 
 tie_check:
 	@test -f $(TIE_CHECK_DB) || { echo "ties: $(TIE_CHECK_DB) is missing  FAIL"; exit 1; }
 	@mkdir -p $(dir $(TIE_CHECK_LOG))
-	@$(PNR_ENV) RESULTS_DIR=build/checks/ties TIE_CHECK_DB=$(TIE_CHECK_DB) \
+	@$(PNR_ENV) RESULTS_DIR=$(BUILD)/checks/ties TIE_CHECK_DB=$(TIE_CHECK_DB) \
 		$(PNR) $(TIE_CHECK_SCRIPT) > $(TIE_CHECK_LOG) 2>&1; \
 		status=$$?; grep "^tie" $(TIE_CHECK_LOG); \
 		if [ $$status -ne 0 ] || ! grep -q "^ties: [1-9][0-9]* tie cells after .*, at most [0-8] loads, on " $(TIE_CHECK_LOG); then \
@@ -165,7 +172,7 @@ tie_check:
 		fi
 
 # The placed database with its most loaded tie given a ninth load taken from other ties
-TIE_OVERLOAD := build/checks/failures/tie_overload
+TIE_OVERLOAD := $(BUILD)/checks/failures/tie_overload
 
 tie_check_failure:
 	@mkdir -p $(dir $(TIE_OVERLOAD))
@@ -186,7 +193,7 @@ check_failures: tie_check_failure
 # the nets' wiring included.
 LEAKAGE_CHECK_BEFORE ?= $(PNR_DIR)/eco.def
 LEAKAGE_CHECK_AFTER ?= $(PNR_DIR)/leakage.def
-LEAKAGE_CHECK_LOG ?= build/checks/leakage_check.log
+LEAKAGE_CHECK_LOG ?= $(BUILD)/checks/leakage_check.log
 
 leakage_check:
 	@for input in $(LEAKAGE_CHECK_BEFORE) $(LEAKAGE_CHECK_AFTER); do \
@@ -201,7 +208,7 @@ leakage_check:
 
 # The leakage stage's DEF with one cell moved by a site, one inverter given the next size, and one
 # routed point of a net shifted by a track
-LEAKAGE_FAULTS ?= build/checks/failures/leakage
+LEAKAGE_FAULTS ?= $(BUILD)/checks/failures/leakage
 LEAKAGE_FAULT_LINES := moved:changed.place.or.status footprint:not.to.a.threshold.twin wire:^leakage_check:.NETS.*differs
 
 leakage_check_failures:
@@ -238,9 +245,8 @@ clock_report: $(PNR_DIR)/$(CLOCK_REPORT_STAGE).odb
 # The tree builder adds delay buffers of about 11 ps at the slow corner until every macro leads by
 # 50 ps at the fast corner, so the built lead moves in those steps, and a model taken from one tree
 # has given a tree 21 ps away (run record *Power of release 2.1*, section Macro clock lead).
-MACRO_LEAD_SDC := constraints/macro_clock_lead.sdc
 MACRO_LEAD_COMMITTED ?= $(MACRO_LEAD_SDC)
-MACRO_LEAD_DIR := build/checks/macro_lead
+MACRO_LEAD_DIR := $(BUILD)/checks/macro_lead
 MACRO_LEAD_REPORT ?= $(MACRO_LEAD_DIR)/clock_report.log
 MACRO_LEAD = python3 -B flow/scripts/macro_lead_sdc.py
 
@@ -254,7 +260,7 @@ macro_lead_check: $(PNR_DIR)/fill.odb
 
 # The check on a copy of the generated file with the pin lead 30 ps longer, and on a copy of the
 # clock report without its line for the macro clock gates
-MACRO_LEAD_BAD := build/checks/failures/macro_lead
+MACRO_LEAD_BAD := $(BUILD)/checks/failures/macro_lead
 
 macro_lead_check_failure: $(PNR_DIR)/fill.odb
 	@$(call clock_report_run,fill,$(MACRO_LEAD_BAD)/clock_report.log); \
@@ -307,24 +313,24 @@ CLEAN_DIRS += $(PNR_DIR)
 # the block, for the IR runs of the placement rule. A move of -25 um puts the
 # bumps where +25 um does, with VDD and VSS exchanged.
 BUMP_SHIFTS := shift_x:25:0 shift_y:0:25 shift_xy:25:25 swap_x:-25:0 swap_y:0:-25 swap_xy:25:-25
-BUMPS_SHIFTED := $(foreach shift,$(BUMP_SHIFTS),build/bumps/$(word 1,$(subst :, ,$(shift))).toml)
+BUMPS_SHIFTED := $(foreach shift,$(BUMP_SHIFTS),$(BUILD)/bumps/$(word 1,$(subst :, ,$(shift))).toml)
 
 .PHONY: bumps_shifted ir_breakdown
 bumps_shifted: $(BUMPS_SHIFTED)
 
-$(BUMPS_SHIFTED): build/bumps/%.toml: $(PNR_DIR)/fill.odb flow/scripts/bump_sources.tcl
+$(BUMPS_SHIFTED): $(BUILD)/bumps/%.toml: $(PNR_DIR)/fill.odb flow/scripts/bump_sources.tcl
 	@mkdir -p $(@D)
 	$(eval shift := $(subst :, ,$(filter $*:%,$(BUMP_SHIFTS))))
 	$(PNR_ENV) BUMPS_FILE=$@ BUMP_SHIFT_X=$(word 2,$(shift)) BUMP_SHIFT_Y=$(word 3,$(shift)) \
-		$(PNR) flow/scripts/bump_sources.tcl > build/bumps/$*.log 2>&1 || { tail -20 build/bumps/$*.log; exit 1; }
-	@grep "bump at\|feed points" build/bumps/$*.log
+		$(PNR) flow/scripts/bump_sources.tcl > $(BUILD)/bumps/$*.log 2>&1 || { tail -20 $(BUILD)/bumps/$*.log; exit 1; }
+	@grep "bump at\|feed points" $(BUILD)/bumps/$*.log
 
 # Static drop split by layer group, on the final layout, with the instance
 # power of a sign-off power run (IR_POWER) and the macros at the
 # specification's figures
 IR_POWER ?= $(SIGNOFF_OUT)/power/instances.tsv
-IR_BUMPS ?= signoff/bumps.toml
-IR_OUT ?= build/ir/breakdown
+IR_BUMPS ?= $(BUMPS_FILE)
+IR_OUT ?= $(BUILD)/ir/breakdown
 IR_MACRO_MW := fakeregfile_128x64 2.0 fakeram7_64x256 3.0
 
 ir_breakdown: $(PNR_DIR)/fill.odb
@@ -337,3 +343,13 @@ ir_breakdown: $(PNR_DIR)/fill.odb
 		|| { tail -5 $(IR_OUT)/$$net.log; exit 1; }; \
 		echo "$$net:"; cat $(IR_OUT)/$$net.txt; \
 	done
+
+# Outline of a level from its synthesized netlist. It is written once, committed, and from then on
+# a fixed input of the floorplan.
+.PHONY: outline
+outline: $(PNR_NETLIST)
+	@test -n "$(OUTLINE_FILE)" || { echo "outline: $(LEVEL) keeps a fixed outline and derives none"; exit 1; }
+	@mkdir -p $(PNR_DIR)/logs
+	$(PNR_ENV) OUTLINE_FILE=$(OUTLINE_FILE) $(PNR) flow/outline.tcl > $(PNR_DIR)/logs/outline.log 2>&1 \
+		|| { tail -20 $(PNR_DIR)/logs/outline.log; exit 1; }
+	@grep "^outline:" $(PNR_DIR)/logs/outline.log

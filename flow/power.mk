@@ -3,7 +3,7 @@
 
 .PHONY: register_duty register_duty_table register_duty_failures
 
-POWER_DIR := build/power
+POWER_DIR := $(BUILD)/power
 POWER_TIMEOUT := 120
 POWER_VCD := $(POWER_DIR)/workload.vcd
 POWER_LOG := $(POWER_DIR)/workload.log

@@ -1,6 +1,6 @@
 # Reports read from a whole sign-off run, for the run records
 
-REPORTS_DIR := build/reports
+REPORTS_DIR := $(BUILD)/reports
 REPORTS_SIGNOFF ?= $(SIGNOFF_OUT)
 REPORT_TIMER := $(OPENROAD) -no_splash -exit -threads 1
 
@@ -11,7 +11,7 @@ scan_enable_report:
 	@mkdir -p $(REPORTS_DIR)
 	@rm -f $(REPORTS_DIR)/scan_enable.txt
 	@for corner in SS FF; do \
-		SIGNOFF_DIR=$(REPORTS_SIGNOFF) CORNER=$$corner VIEWS_DIR=build/views \
+		SIGNOFF_DIR=$(REPORTS_SIGNOFF) CORNER=$$corner VIEWS_DIR=$(BUILD)/views \
 			$(REPORT_TIMER) flow/scripts/scan_enable.tcl > $(REPORTS_DIR)/scan_enable_$$corner.log 2>&1 \
 			|| { tail -5 $(REPORTS_DIR)/scan_enable_$$corner.log; exit 1; }; \
 		grep "^scan_enable" $(REPORTS_DIR)/scan_enable_$$corner.log >> $(REPORTS_DIR)/scan_enable.txt; \
@@ -34,7 +34,7 @@ path_compare:
 	@SIGNOFF_DIR=$(PATHS_OLD) VIEWS_DIR=$(PATHS_OLD_VIEWS) ENDPOINTS=$(REPORTS_DIR)/paths/endpoints.txt \
 		REPORT=$(REPORTS_DIR)/paths/old.rpt $(REPORT_TIMER) flow/scripts/worst_paths.tcl > $(REPORTS_DIR)/paths/old.log 2>&1 \
 		|| { tail -5 $(REPORTS_DIR)/paths/old.log; exit 1; }
-	@SIGNOFF_DIR=$(REPORTS_SIGNOFF) VIEWS_DIR=build/views ENDPOINTS=$(REPORTS_DIR)/paths/endpoints.txt \
+	@SIGNOFF_DIR=$(REPORTS_SIGNOFF) VIEWS_DIR=$(BUILD)/views ENDPOINTS=$(REPORTS_DIR)/paths/endpoints.txt \
 		REPORT=$(REPORTS_DIR)/paths/new.rpt $(REPORT_TIMER) flow/scripts/worst_paths.tcl > $(REPORTS_DIR)/paths/new.log 2>&1 \
 		|| { tail -5 $(REPORTS_DIR)/paths/new.log; exit 1; }
 	@python3 flow/scripts/path_compare.py --old $(REPORTS_DIR)/paths/old.rpt --new $(REPORTS_DIR)/paths/new.rpt \
@@ -45,8 +45,8 @@ CLEAN_DIRS += $(REPORTS_DIR)
 
 # Worst setup and hold slack through every existing pin that the 1.2 change drives and into the D
 # pins of its spare flops, in each mode at every corner, from the change's sign-off run
-CHANGE_SLACK_SIGNOFF ?= build/signoff/unst_bpu_1_2
-CHANGE_SLACK_CONNECTIONS ?= build/eco/plan/connections.tsv
+CHANGE_SLACK_SIGNOFF ?= $(BUILD)/signoff/unst_bpu_1_2
+CHANGE_SLACK_CONNECTIONS ?= $(BUILD)/eco/plan/connections.tsv
 
 .PHONY: change_slack_report
 change_slack_report:
@@ -56,7 +56,7 @@ change_slack_report:
 		| sort -u > $(REPORTS_DIR)/change_slack/pins.txt
 	@rm -f $(REPORTS_DIR)/change_slack.tsv
 	@for mode in func shift capture; do for corner in SS TT FF; do \
-		SIGNOFF_DIR=$(CHANGE_SLACK_SIGNOFF) MODE=$$mode CORNER=$$corner VIEWS_DIR=build/views \
+		SIGNOFF_DIR=$(CHANGE_SLACK_SIGNOFF) MODE=$$mode CORNER=$$corner VIEWS_DIR=$(BUILD)/views \
 			PINS=$(REPORTS_DIR)/change_slack/pins.txt REPORT=$(REPORTS_DIR)/change_slack/$${mode}_$$corner.tsv \
 			$(REPORT_TIMER) flow/scripts/change_slack.tcl > $(REPORTS_DIR)/change_slack/$${mode}_$$corner.log 2>&1 \
 			|| { tail -5 $(REPORTS_DIR)/change_slack/$${mode}_$$corner.log; exit 1; }; \
@@ -106,7 +106,7 @@ speed_report: $(PNR_DIR)/$(SPEED_STAGE).odb
 		test -f $(SPEED_RELEASE_SIGNOFF)/layout/final.odb || { echo "speed_report: no sign-off layout in $(SPEED_RELEASE_SIGNOFF)"; exit 1; }; \
 		for mode in $(SPEED_MODES); do \
 			( cd $(SPEED_OUT)/release && SIGNOFF_DIR=$(abspath $(SPEED_RELEASE_SIGNOFF)) MODE=$$mode CORNER=SS \
-				VIEWS_DIR=$(abspath build/views) SPEED_OUT=$$mode \
+				VIEWS_DIR=$(abspath $(BUILD)/views) SPEED_OUT=$$mode \
 				$(REPORT_TIMER) $(CURDIR)/flow/scripts/speed_report.tcl > $$mode.log 2>&1 ) \
 				|| { tail -5 $(SPEED_OUT)/release/$$mode.log; exit 1; }; \
 			grep "^speed_report" $(SPEED_OUT)/release/$$mode.log; \
@@ -122,7 +122,7 @@ speed_report: $(PNR_DIR)/$(SPEED_STAGE).odb
 		cp constraints/*.sdc $(SPEED_OUT)/signed_off/constraints/; \
 		for mode in $(SPEED_MODES); do \
 			( cd $(SPEED_OUT)/signed_off && SIGNOFF_DIR=$(abspath $(SPEED_SIGNOFF)) MODE=$$mode CORNER=SS \
-				VIEWS_DIR=$(abspath build/views) SPEED_OUT=$$mode \
+				VIEWS_DIR=$(abspath $(BUILD)/views) SPEED_OUT=$$mode \
 				$(REPORT_TIMER) $(CURDIR)/flow/scripts/speed_report.tcl > $$mode.log 2>&1 ) \
 				|| { tail -5 $(SPEED_OUT)/signed_off/$$mode.log; exit 1; }; \
 			grep "^speed_report" $(SPEED_OUT)/signed_off/$$mode.log; \
@@ -204,7 +204,7 @@ define gate_enables_run
 @for view in $(GATE_ENABLES_VIEWS); do \
 	mode=$${view%%:*}; rest=$${view#*:}; corner=$${rest%%:*}; check=$${rest#*:}; \
 	( cd $(1) && SIGNOFF_DIR=$(abspath $(GATE_ENABLES_SIGNOFF)) MODE=$$mode CORNER=$$corner GATE_CHECK=$$check \
-		VIEWS_DIR=$(abspath build/views) $(2) $(REPORT_TIMER) $(CURDIR)/flow/scripts/gate_enables.tcl \
+		VIEWS_DIR=$(abspath $(BUILD)/views) $(2) $(REPORT_TIMER) $(CURDIR)/flow/scripts/gate_enables.tcl \
 		> $$mode.$$corner.$$check.log 2>&1 ); status=$$?; \
 	grep "^gate_enables" $(1)/$$mode.$$corner.$$check.log; \
 	[ $$status -eq 0 ] && tail -n 1 $(1)/$$mode.$$corner.$$check.log | grep -q "^gate_enables: PASS" || exit 1; \

@@ -886,3 +886,34 @@ proc spare_figures {} {
     from_port_flop $from_port_flop port_spares $port_spares port_registers [llength $port_registers] \
     pin_registers [llength $pin_registers] off_rows $off_rows]
 }
+
+# Cell and macro area of the netlist, each flop counted at the area of its scan twin, as it will
+# be after the scan swap
+proc scan_twin {master_name} {
+  if {[regexp {^DFFHQNx([123])(_ASAP7_75t_\w+)$} $master_name -> drive suffix]} {
+    return SDFHx$drive$suffix
+  }
+  return ""
+}
+
+proc placed_areas {} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set cell_area 0.0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+      continue
+    }
+    set twin [$db findMaster [scan_twin [$master getName]]]
+    if {$twin ne "NULL"} {
+      set area [expr {double([$twin getWidth]) * [$twin getHeight] / ($dbu * $dbu)}]
+    }
+    set cell_area [expr {$cell_area + $area}]
+  }
+  return [list $cell_area $macro_area]
+}

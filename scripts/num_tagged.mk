@@ -4,14 +4,14 @@
 
 NUM_TAGGED_RUN ?=
 NUM_TAGGED_LEGAL := 8 9 10
-NUM_TAGGED_DIR := build/num_tagged/$(NUM_TAGGED_RUN)
+NUM_TAGGED_DIR := $(BUILD)/num_tagged/$(NUM_TAGGED_RUN)
 NUM_TAGGED_PACKAGE ?= rtl/bpu_pkg.sv
 NUM_TAGGED_SDC ?= $(SYNTH_SDC)
 NUM_TAGGED_TIMEOUT := 120
 NUM_TAGGED_RTL := $(addprefix $(NUM_TAGGED_DIR)/,$(RTL_FILES))
 NUM_TAGGED_SUMMARY := $(NUM_TAGGED_DIR)/summary.txt
 NUM_TAGGED_SETTING := ^\( *parameter int NUM_TAGGED *= *\)[0-9][0-9]*;
-CLEAN_DIRS += build/num_tagged
+CLEAN_DIRS += $(BUILD)/num_tagged
 
 # bench runs, files and clock as sign-off takes them from the design description
 NUM_TAGGED_TESTS ?= $(shell python3 -c 'import json; bench = json.load(open("design.json"))["bench"]; \
@@ -94,7 +94,7 @@ num_tagged:
 	@echo "num_tagged $(NUM_TAGGED_RUN): PASS, $(words $(NUM_TAGGED_TESTS)) bench runs and the synthesis"
 
 # Failure demonstrations, each in a folder of its own so that no real run is emptied
-NUM_TAGGED_FAILURES := build/num_tagged/failures
+NUM_TAGGED_FAILURES := $(BUILD)/num_tagged/failures
 NUM_TAGGED_FAILURE_RUN = num_tagged NUM_TAGGED_DIR=$(NUM_TAGGED_FAILURES)/$(1) $(2)
 comma := ,
 

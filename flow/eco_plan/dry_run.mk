@@ -5,18 +5,18 @@
 
 .PHONY: dry_run eco_netlist
 
-DRY_RUN_NETLIST ?= build/pnr/final.v
-DRY_RUN_DEF ?= build/pnr/final.def
-DRY_RUN_SPARES ?= build/pnr/spares.tsv
+DRY_RUN_NETLIST ?= $(BUILD)/pnr/final.v
+DRY_RUN_DEF ?= $(BUILD)/pnr/final.def
+DRY_RUN_SPARES ?= $(BUILD)/pnr/spares.tsv
 DRY_RUN_CHANGE ?=
-DRY_RUN_REPORT ?= build/eco_plan/dry_run.rst
+DRY_RUN_REPORT ?= $(BUILD)/eco_plan/dry_run.rst
 DRY_RUN_SDC := constraints/func.sdc constraints/shift.sdc constraints/capture.sdc
 DRY_RUN_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
-DRY_RUN_DIR := build/eco_plan
-DRY_RUN_VIEWS := $(sort $(wildcard build/views/*.lib))
+DRY_RUN_DIR := $(BUILD)/eco_plan
+DRY_RUN_VIEWS := $(sort $(wildcard $(BUILD)/views/*.lib))
 DRY_RUN_SCRIPTS := $(sort $(wildcard flow/eco_plan/*.py)) flow/eco_plan/setup_slack.tcl
 # Pins whose nets change, written only by a plan that passes
-ECO_CONNECTIONS := build/eco/plan/connections.tsv
+ECO_CONNECTIONS := $(BUILD)/eco/plan/connections.tsv
 # --spares-outside-layout takes a spare table that is not the layout's, for trying the script
 DRY_RUN_FLAGS ?=
 # The layout as the report names it, and a paragraph for the report, such as why a plan is a draft
@@ -32,7 +32,7 @@ key=$$(cat $(1) constraints/func.sdc flow/eco_plan/setup_slack.tcl $(DRY_RUN_VIE
 slack=$(DRY_RUN_DIR)/timing/$$key.tsv; \
 if [ ! -f $$slack ]; then \
 	mkdir -p $(DRY_RUN_DIR)/timing && echo "dry_run: timing $(1)" && \
-	DEF=$(1) PLATFORM_DIR=$(DRY_RUN_PLATFORM) VIEWS_DIR=build/views SDC_FILE=constraints/func.sdc \
+	DEF=$(1) PLATFORM_DIR=$(DRY_RUN_PLATFORM) VIEWS_DIR=$(BUILD)/views SDC_FILE=constraints/func.sdc \
 		SLACK_TABLE=$$slack $(OPENROAD) -no_splash -threads 4 -exit flow/eco_plan/setup_slack.tcl \
 		> $(DRY_RUN_DIR)/timing/$$key.log 2>&1 \
 	|| { tail -5 $(DRY_RUN_DIR)/timing/$$key.log; echo "dry_run: timing $(1) failed  FAIL"; exit 1; }; \
@@ -63,12 +63,12 @@ $(ECO_CONNECTIONS).sha256: FORCE
 	$(call stamp,$(DRY_RUN_NETLIST) $(DRY_RUN_DEF) $(DRY_RUN_SPARES) $(DRY_RUN_CHANGE) $(DRY_RUN_SDC) \
 		$(DRY_RUN_SCRIPTS) $(DRY_RUN_VIEWS) flow/setup.tcl)
 
-CLEAN_DIRS += $(DRY_RUN_DIR) build/eco/plan
+CLEAN_DIRS += $(DRY_RUN_DIR) $(BUILD)/eco/plan
 
 # ECO netlist: the final netlist with exactly the listed pins reconnected
-ECO_NETLIST := build/eco/netlist/unst_bpu.v
+ECO_NETLIST := $(BUILD)/eco/netlist/unst_bpu.v
 ECO_NETLIST_CHECK = python3 -B flow/eco_plan/eco_netlist.py --netlist $(DRY_RUN_NETLIST) \
-	--platform $(DRY_RUN_PLATFORM) --views build/views
+	--platform $(DRY_RUN_PLATFORM) --views $(BUILD)/views
 
 eco_netlist: $(ECO_NETLIST)
 
@@ -79,4 +79,4 @@ $(ECO_NETLIST).sha256: $(ECO_CONNECTIONS) $(MACRO_VIEWS) FORCE
 	$(call stamp,$(DRY_RUN_NETLIST) $(ECO_CONNECTIONS) flow/eco_plan/eco_netlist.py flow/eco_plan/layout_data.py \
 		$(MACRO_VIEWS))
 
-CLEAN_DIRS += build/eco/netlist
+CLEAN_DIRS += $(BUILD)/eco/netlist

@@ -4,7 +4,7 @@ CHAIN_TABLE_SCANDEF ?= $(HANDOFF_DIR)/unst_bpu.scandef
 CHAIN_TABLE_NETLIST ?= $(HANDOFF_NETLIST)
 CHAIN_TABLE_OUT ?= $(HANDOFF_DIR)/scan_chains.rst
 CHAIN_TABLE_LOG ?= $(HANDOFF_DIR)/logs/chain_table_check.log
-CHAIN_TABLE_DOC := doc/scan_chains.rst
+CHAIN_TABLE_DOC := $(LEVEL_DOC_DIR)/scan_chains.rst
 CHAIN_TABLE_SHORT := $(HANDOFF_DIR)/failures/chain_table/short_chain
 
 .PHONY: scan_chain_table chain_table_check chain_table_short_chain

@@ -1,7 +1,7 @@
 # Hand-off views for chip integration and their checks, included by the Makefile
 
 # Views from the final layout. Each corner's timing model is written in a session of its own.
-HANDOFF_DIR := build/handoff
+HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_LAYOUT_DB := $(PNR_DIR)/fill.odb
 HANDOFF_LAYOUT_DEF := $(PNR_DIR)/final.def
 HANDOFF_NETLIST := $(PNR_DIR)/final.v
@@ -14,7 +14,7 @@ HANDOFF_SPEF := $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/unst_bpu_%.spef)
 HANDOFF_VIEWS := $(HANDOFF_DIR)/unst_bpu.gds $(HANDOFF_DIR)/unst_bpu.v $(HANDOFF_DIR)/unst_bpu.lef \
 	$(HANDOFF_SPEF) $(HANDOFF_DIR)/unst_bpu.scandef
 HANDOFF_ENV = PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_DIR=$(HANDOFF_DIR) LAYOUT_DB=$(HANDOFF_LAYOUT_DB) \
-	VIEWS_DIR=build/views CORNERS="$(HANDOFF_CORNERS)"
+	VIEWS_DIR=$(BUILD)/views CORNERS="$(HANDOFF_CORNERS)"
 
 # $(call handoff_run,SCRIPT,LOG,SETTINGS[,TOOL]) runs flow/handoff/SCRIPT.tcl on the final database,
 # under the layout tool unless TOOL names another

@@ -46,7 +46,7 @@ $(SDC_CHECK_SEQ_COPIES) &: $(SDC_CHECK_SEQ_LIBS) flow/handoff/checks/sdc_liberty
 # One session: sh -c SESSION session MODE CORNER
 SDC_CHECK_SESSION = MODE=$$1 CORNER=$$2 SDC_FILE=$(SDC_CHECK_SDC_DIR)/$$1.sdc NETLIST=$(SDC_CHECK_NETLIST) \
 	SPEF=$(SDC_CHECK_PARASITICS_DIR)/unst_bpu_$$2.spef RESULT=$(SDC_CHECK_DIR)/$$1_$$2.tsv \
-	SIGNOFF_TIMING=$(HANDOFF_SIGNOFF_OUT)/timing SEQ_DIR=$(SDC_CHECK_SEQ_DIR) PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_DIR=build/views \
+	SIGNOFF_TIMING=$(HANDOFF_SIGNOFF_OUT)/timing SEQ_DIR=$(SDC_CHECK_SEQ_DIR) PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_DIR=$(BUILD)/views \
 	timeout $(SDC_CHECK_TIMEOUT) $(SDC_CHECK_TIMER) flow/handoff/checks/sdc_check.tcl > $(SDC_CHECK_DIR)/$$1_$$2.log 2>&1; \
 	grep "^sdc_check" $(SDC_CHECK_DIR)/$$1_$$2.log | grep -v ": done$$"; true
 

@@ -5,7 +5,7 @@ SPARE_TABLE_LIST ?= $(PNR_DIR)/spares.tsv
 SPARE_TABLE_RELEASE ?= 2.0
 SPARE_TABLE_OUT ?= $(HANDOFF_DIR)/spare_cells.rst
 SPARE_TABLE_LOG ?= $(HANDOFF_DIR)/logs/spare_table_check.log
-SPARE_TABLE_DOC ?= doc/spare_cells.rst
+SPARE_TABLE_DOC ?= $(LEVEL_DOC_DIR)/spare_cells.rst
 SPARE_TABLE_WRONG := $(HANDOFF_DIR)/failures/spare_table/moved_row
 
 .PHONY: spare_table spare_table_check spare_table_moved_row

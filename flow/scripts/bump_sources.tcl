@@ -1,7 +1,7 @@
 # Bump feed points on the M9 mesh, written as the sign-off power sources
 
 set results_dir $::env(RESULTS_DIR)
-set output [expr {[info exists ::env(BUMPS_FILE)] ? $::env(BUMPS_FILE) : "signoff/bumps.toml"}]
+set output $::env(BUMPS_FILE)
 read_db $results_dir/fill.odb
 
 set block [ord::get_db_block]

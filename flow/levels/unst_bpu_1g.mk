@@ -1,0 +1,18 @@
+# The ten-table 1 GHz grade, built in build/ as releases 2.0 and 2.1 were
+
+BUILD := build
+DESIGN := design.json
+RTL_DEFINES :=
+SIGNOFF_CONFIG := signoff/unst_bpu_1g.toml
+
+# Outline of release 1.1, which this grade keeps: die width and height in um
+DIE_SIZE := 162.486 102.330
+
+# Files written from this level's layout and read back by its build and checks
+MACRO_LEAD_SDC := constraints/unst_bpu_1g/macro_clock_lead.sdc
+BUMPS_FILE := signoff/unst_bpu_1g.bumps.toml
+OUTLINE_REFERENCE := flow/base/outline_1.1.tsv
+BASE_DIGEST := flow/base/unst_bpu_1g.digest
+LEVEL_DOC_DIR := doc/unst_bpu_1g
+# Channel widths: the free width shared evenly
+CHANNEL_WIDTHS :=
