@@ -104,6 +104,7 @@ $(BUILD)/defines.txt: FORCE
 -include checks/bench.mk
 -include checks/gating.mk
 -include scripts/num_tagged.mk
+-include tests/identity/identity.mk
 -include flow/eco_plan/dry_run.mk
 -include flow/eco.mk
 -include flow/power.mk

@@ -7,8 +7,9 @@ module unst_bpu_tb;
 
   localparam int NUM_TAGGED = bpu_pkg::NUM_TAGGED;
   localparam int NUM_MACROS = NUM_TAGGED + 4;
-  localparam logic [31:0] BPU_ID = 32'h4250_0A02;
-  localparam logic [31:0] IDCODE = 32'h2B5D_0001;
+  // identity by the table count, as the specification gives it
+  localparam logic [31:0] BPU_ID = {16'h4250, 8'(NUM_TAGGED), 8'h02};
+  localparam logic [31:0] IDCODE = {4'h2, 16'hB5D0 + 16'(10 - NUM_TAGGED), 11'h000, 1'b1};
 
   // ready must stay low for the synchronizer and the 128-row sweep after a core reset
   localparam int SWEEP_EDGES_MIN = 130;
