@@ -22,8 +22,19 @@ set pitch 50.0
 set pad 16.0
 set shift_x [expr {[info exists ::env(BUMP_SHIFT_X)] ? double($::env(BUMP_SHIFT_X)) : 0.0}]
 set shift_y [expr {[info exists ::env(BUMP_SHIFT_Y)] ? double($::env(BUMP_SHIFT_Y)) : 0.0}]
-set centred_columns [expr {max(1, int(floor(($die_ux - $die_lx) / $pitch)))}]
-set centred_rows [expr {max(1, int(floor(($die_uy - $die_ly) / $pitch)))}]
+
+# Along each edge the grid has either a bump in the middle of the die or the middle between two
+# bumps, whichever puts fewer pads over the die. Counting only whole pitches inside the die put a
+# third row of pads over the edges of a die just under 100 um high.
+proc centred_count {length} {
+  global pitch pad
+  set reach [expr {$length / 2 + $pad / 2}]
+  set odd [expr {1 + 2 * int(floor($reach / $pitch - 1e-9))}]
+  set even [expr {$reach > $pitch / 2 ? 2 * (int(floor(($reach - $pitch / 2) / $pitch - 1e-9)) + 1) : 0}]
+  return [expr {$even > 0 && $even < $odd ? $even : $odd}]
+}
+set centred_columns [centred_count [expr {$die_ux - $die_lx}]]
+set centred_rows [centred_count [expr {$die_uy - $die_ly}]]
 set origin_x [expr {($die_lx + $die_ux - ($centred_columns - 1) * $pitch) / 2 + $shift_x}]
 set origin_y [expr {($die_ly + $die_uy - ($centred_rows - 1) * $pitch) / 2 + $shift_y}]
 set first_column [expr {int(ceil(($die_lx - $pad / 2 - $origin_x) / $pitch + 1e-9))}]
