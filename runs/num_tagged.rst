@@ -105,6 +105,34 @@ outside git were also seen to stop before any copy was made. The check that the 
 value on exactly one line has not been seen to fail, because the substitution cannot produce
 another result once the source has exactly one match.
 
+Runs by the define
+------------------
+
+The package now takes ``NUM_TAGGED`` from the define ``BPU_NUM_TAGGED``, so the target no longer
+copies the RTL. It runs the bench lines on ``rtl/`` with the define given to the simulator, and
+passes the same define to synthesis. The checks of the package copy went with the copy, and so did
+the two bad inputs that tested them. The target now also stops when the level already sets the
+define, because the simulator takes the level's defines as well. These runs were made on commit
+47b7833 with the make include changed and not yet committed. From the summary at 8::
+
+    num_tagged 8: RTL of rtl/ with BPU_NUM_TAGGED=8
+    num_tagged 8: test=workload,seed=1: PASS
+    num_tagged 8: test=bad_tags+fixed_lag+tap,seed=6: PASS
+    num_tagged 8: test=bist_fault+bist_resets+bist_read+bist_traffic+bist_hold,seed=5: INFO stuck bit in u_bimodal row 127 bit 63 flagged as macro 8
+    num_tagged 8: synthesis cells 21069
+    num_tagged 8: synthesis macros 12, macro area 4544.479
+    num_tagged 8: PASS, 12 bench runs and the synthesis
+
+The runs at 9 and 10 passed as well, with 22,117 and 23,161 cells. These counts come from the
+current RTL and differ from the table above. The netlist at 10 is identical to the one that
+``make synth`` gives without the define. ``make num_tagged_failures`` gave::
+
+    check_failures: NUM_TAGGED of 7: num_tagged: NUM_TAGGED_RUN=7 is not one of 8 9 10 FAIL  PASS
+    check_failures: the eight-table level at 9 tables: num_tagged: LEVEL=unst_bpu_t8 sets BPU_NUM_TAGGED=8 already FAIL  PASS
+    check_failures: constraints on table 9 at 9 tables: num_tagged: the constraints name table 9, which NUM_TAGGED=9 leaves out FAIL  PASS
+    check_failures: stuck bit in table 9 at 9 tables: num_tagged 9: test=bist_fault,stuck_instance=u_tage_t9: FAIL, exit 1, BENCH FAIL no macro named u_tage_t9 (at 182.250 ns)  PASS
+    num_tagged_failures: PASS, every bad input failed the run
+
 Not run
 -------
 

@@ -1,16 +1,13 @@
-# Bench and synthesis runs at another legal NUM_TAGGED, on a copy of the RTL
+# Bench and synthesis runs at another legal NUM_TAGGED, given to the RTL by the define BPU_NUM_TAGGED
 
 .PHONY: num_tagged num_tagged_failures
 
 NUM_TAGGED_RUN ?=
 NUM_TAGGED_LEGAL := 8 9 10
 NUM_TAGGED_DIR := $(BUILD)/num_tagged/$(NUM_TAGGED_RUN)
-NUM_TAGGED_PACKAGE ?= rtl/bpu_pkg.sv
 NUM_TAGGED_SDC ?= $(SYNTH_SDC)
 NUM_TAGGED_TIMEOUT := 120
-NUM_TAGGED_RTL := $(addprefix $(NUM_TAGGED_DIR)/,$(RTL_FILES))
 NUM_TAGGED_SUMMARY := $(NUM_TAGGED_DIR)/summary.txt
-NUM_TAGGED_SETTING := ^\( *parameter int NUM_TAGGED *= *\)[0-9][0-9]*;
 CLEAN_DIRS += $(BUILD)/num_tagged
 
 # bench runs, files and clock as sign-off takes them from the design description
@@ -25,41 +22,37 @@ NUM_TAGGED_WORKLOAD = $(firstword $(filter test=workload%,$(NUM_TAGGED_TESTS)))
 num_tagged:
 	@case " $(NUM_TAGGED_LEGAL) " in *" $(NUM_TAGGED_RUN) "*) ;; \
 		*) echo "num_tagged: NUM_TAGGED_RUN=$(NUM_TAGGED_RUN) is not one of $(NUM_TAGGED_LEGAL)  FAIL"; exit 1;; esac
+
+# The simulator takes the level's defines as well, so a level that sets the table count would
+# give the bench two values. The runs start from the ten-table level.
+	@test -z "$(filter BPU_NUM_TAGGED=%,$(RTL_DEFINES))" \
+		|| { echo "num_tagged: LEVEL=$(LEVEL) sets $(filter BPU_NUM_TAGGED=%,$(RTL_DEFINES)) already  FAIL"; exit 1; }
 	@test -n "$(NUM_TAGGED_WORKLOAD)" && test -n "$(NUM_TAGGED_TOP)" && test -n "$(NUM_TAGGED_PERIOD)" \
 		|| { echo "num_tagged: no workload run, bench top or clock period in design.json  FAIL"; exit 1; }
-	@for input in $(MACRO_VIEWS) $(NUM_TAGGED_PACKAGE) $(NUM_TAGGED_SDC); do test -f $$input \
+	@for input in $(MACRO_VIEWS) $(NUM_TAGGED_SDC); do test -f $$input \
 		|| { echo "num_tagged: $$input is missing (make views gives the macro views)  FAIL"; exit 1; }; done
 	@git rev-parse HEAD > /dev/null 2>&1 || { echo "num_tagged: no git commit here to record with the run  FAIL"; exit 1; }
-	@settings=$$(grep -c "$(NUM_TAGGED_SETTING)" $(NUM_TAGGED_PACKAGE)); test "$$settings" -eq 1 \
-		|| { echo "num_tagged: $(NUM_TAGGED_PACKAGE) sets NUM_TAGGED on $$settings lines, not on one  FAIL"; exit 1; }
 
-# Constraints that name a tagged table beyond the copy's last one would find nothing.
+# Constraints that name a tagged table beyond the build's last one would find nothing.
 	@last=$$(($(lastword $(NUM_TAGGED_LEGAL)) - 1)); for index in $$(seq $(NUM_TAGGED_RUN) $$last); do \
 		if grep -n "tage_t$$index\b" $(NUM_TAGGED_SDC); then \
 			echo "num_tagged: the constraints name table $$index, which NUM_TAGGED=$(NUM_TAGGED_RUN) leaves out  FAIL"; exit 1; \
 		fi; done
 
-# RTL copy, with NUM_TAGGED changed and nothing else
-	@rm -rf $(NUM_TAGGED_DIR) && mkdir -p $(NUM_TAGGED_DIR)/rtl $(NUM_TAGGED_DIR)/sim $(NUM_TAGGED_DIR)/syn
-	@cp $(RTL_FILES) $(NUM_TAGGED_DIR)/rtl/
-	@sed "s/$(NUM_TAGGED_SETTING)/\1$(NUM_TAGGED_RUN);/" $(NUM_TAGGED_PACKAGE) > $(NUM_TAGGED_DIR)/rtl/bpu_pkg.sv
-	@diff $(NUM_TAGGED_PACKAGE) $(NUM_TAGGED_DIR)/rtl/bpu_pkg.sv > $(NUM_TAGGED_DIR)/bpu_pkg.diff; \
-		changed=$$(grep -c "^>" $(NUM_TAGGED_DIR)/bpu_pkg.diff); \
-		settings=$$(grep -c "^ *parameter int NUM_TAGGED *= *$(NUM_TAGGED_RUN);" $(NUM_TAGGED_DIR)/rtl/bpu_pkg.sv); \
-		test "$$changed" -le 1 && test "$$settings" -eq 1 \
-		|| { cat $(NUM_TAGGED_DIR)/bpu_pkg.diff; echo "num_tagged: the package copy has $$changed changed lines  FAIL"; exit 1; }
+# run folder, with the commit and the tree's state
+	@rm -rf $(NUM_TAGGED_DIR) && mkdir -p $(NUM_TAGGED_DIR)/sim $(NUM_TAGGED_DIR)/syn
 	@{ echo "commit $$(git rev-parse HEAD)"; git status --short; } > $(NUM_TAGGED_DIR)/commit.txt
-	@echo "num_tagged $(NUM_TAGGED_RUN): RTL copy in $(NUM_TAGGED_DIR)/rtl, package lines changed: $$(grep -c "^>" $(NUM_TAGGED_DIR)/bpu_pkg.diff)" \
-		| tee $(NUM_TAGGED_SUMMARY)
+	@echo "num_tagged $(NUM_TAGGED_RUN): RTL of rtl/ with BPU_NUM_TAGGED=$(NUM_TAGGED_RUN)" | tee $(NUM_TAGGED_SUMMARY)
 
 # bench runs
 	@tclsh checks/cell_models.tcl $(CHECK_KIT_MODELS) $(NUM_TAGGED_DIR)/sim/cells.v > $(NUM_TAGGED_DIR)/sim/cells.log 2>&1 \
 		|| { cat $(NUM_TAGGED_DIR)/sim/cells.log; echo "num_tagged: no cell models  FAIL"; exit 1; }
-	@printf '%s\n' $(CHECK_MACRO_MODELS) $(NUM_TAGGED_DIR)/sim/cells.v $(NUM_TAGGED_RTL) $(NUM_TAGGED_BENCH) \
+	@printf '%s\n' $(CHECK_MACRO_MODELS) $(NUM_TAGGED_DIR)/sim/cells.v $(RTL_FILES) $(NUM_TAGGED_BENCH) \
 		> $(NUM_TAGGED_DIR)/sim/files.f
 	@for run in $(NUM_TAGGED_TESTS); do \
 		log="$(NUM_TAGGED_DIR)/sim/$$run.log"; \
-		timeout $(NUM_TAGGED_TIMEOUT) $(SIM) $(SIM_CHECK_OPTIONS) -f $(NUM_TAGGED_DIR)/sim/files.f --top $(NUM_TAGGED_TOP) \
+		timeout $(NUM_TAGGED_TIMEOUT) $(SIM) $(SIM_CHECK_OPTIONS) $(call sim_define,BPU_NUM_TAGGED,$(NUM_TAGGED_RUN)) \
+			-f $(NUM_TAGGED_DIR)/sim/files.f --top $(NUM_TAGGED_TOP) \
 			+$$(echo $$run | sed 's/,/ +/g') +period_ns=$(NUM_TAGGED_PERIOD) > "$$log" 2>&1; status=$$?; \
 		if [ $$status -eq 0 ] && [ "$$(tail -n 1 "$$log")" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$$log"; then \
 			echo "num_tagged $(NUM_TAGGED_RUN): $$run: PASS"; \
@@ -77,9 +70,9 @@ num_tagged:
 		|| echo "num_tagged $(NUM_TAGGED_RUN): $(NUM_TAGGED_WORKLOAD) printed no $$figure: FAIL" | tee -a $(NUM_TAGGED_SUMMARY); \
 	done
 
-# synthesis of the copy
+# synthesis
 	@echo "num_tagged $(NUM_TAGGED_RUN): synthesis in $(NUM_TAGGED_DIR)/syn"
-	@$(call synthesize,$(NUM_TAGGED_DIR)/syn,$(CELL_LIBS) $(MACRO_VIEWS),$(NUM_TAGGED_SDC),$(NUM_TAGGED_RTL))
+	@$(call synthesize,$(NUM_TAGGED_DIR)/syn,$(CELL_LIBS) $(MACRO_VIEWS),$(NUM_TAGGED_SDC),$(RTL_FILES),BPU_NUM_TAGGED=$(NUM_TAGGED_RUN))
 	@awk '$$1 == "cells" || $$1 == "registers" || $$1 == "area" {print "num_tagged $(NUM_TAGGED_RUN): synthesis " $$0}' \
 		$(NUM_TAGGED_DIR)/syn/results.txt | tee -a $(NUM_TAGGED_SUMMARY)
 	@awk '$(foreach macro,$(MACROS),$$3 == "$(macro)" ||) 0 {count += $$1; area += $$2} \
@@ -102,16 +95,12 @@ num_tagged_failures:
 	@rm -rf $(NUM_TAGGED_FAILURES) && mkdir -p $(NUM_TAGGED_FAILURES)
 	$(call expect_failure,NUM_TAGGED of 7,$(NUM_TAGGED_FAILURES)/seven.log,^num_tagged: NUM_TAGGED_RUN=7 is not one of,\
 		$(call NUM_TAGGED_FAILURE_RUN,seven,NUM_TAGGED_RUN=7))
-	@sed "s/^\( *parameter int NUM_TAGGED *= *\)10;/\15 * 2;/" rtl/bpu_pkg.sv > $(NUM_TAGGED_FAILURES)/expression_pkg.sv
-	$(call expect_failure,NUM_TAGGED set by an expression,$(NUM_TAGGED_FAILURES)/expression.log,sets NUM_TAGGED on 0 lines,\
-		$(call NUM_TAGGED_FAILURE_RUN,expression,NUM_TAGGED_RUN=8 NUM_TAGGED_PACKAGE=$(NUM_TAGGED_FAILURES)/expression_pkg.sv))
-	@sed "/^ *parameter int NUM_TAGGED *=/p" rtl/bpu_pkg.sv > $(NUM_TAGGED_FAILURES)/twice_pkg.sv
-	$(call expect_failure,NUM_TAGGED set twice,$(NUM_TAGGED_FAILURES)/twice.log,sets NUM_TAGGED on 2 lines,\
-		$(call NUM_TAGGED_FAILURE_RUN,twice,NUM_TAGGED_RUN=8 NUM_TAGGED_PACKAGE=$(NUM_TAGGED_FAILURES)/twice_pkg.sv))
+	$(call expect_failure,the eight-table level at 9 tables,$(NUM_TAGGED_FAILURES)/level.log,^num_tagged: LEVEL=unst_bpu_t8 sets BPU_NUM_TAGGED=8 already,\
+		$(call NUM_TAGGED_FAILURE_RUN,level,NUM_TAGGED_RUN=9 LEVEL=unst_bpu_t8))
 	@{ cat constraints/func.sdc; echo "set_dont_touch [get_cells -hierarchical *u_tage_t9]"; } \
 		> $(NUM_TAGGED_FAILURES)/table_nine.sdc
 	$(call expect_failure,constraints on table 9 at 9 tables,$(NUM_TAGGED_FAILURES)/table_nine.log,name table 9,\
-		$(call NUM_TAGGED_FAILURE_RUN,table_nine,NUM_TAGGED_RUN=9 NUM_TAGGED_SDC="$(NUM_TAGGED_FAILURES)/table_nine.sdc constraints/macro_clock_lead.sdc"))
+		$(call NUM_TAGGED_FAILURE_RUN,table_nine,NUM_TAGGED_RUN=9 NUM_TAGGED_SDC="$(NUM_TAGGED_FAILURES)/table_nine.sdc $(MACRO_LEAD_SDC)"))
 	$(call expect_failure,stuck bit in table 9 at 9 tables,$(NUM_TAGGED_FAILURES)/stuck.log,test=bist_fault.*: FAIL,\
 		$(call NUM_TAGGED_FAILURE_RUN,stuck,NUM_TAGGED_RUN=9 NUM_TAGGED_TESTS="test=workload$(comma)seed=1 test=bist_fault$(comma)stuck_instance=u_tage_t9"))
 	@echo "num_tagged_failures: PASS, every bad input failed the run"
