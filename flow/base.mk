@@ -1,9 +1,8 @@
 # Digest of the base layers of the final layout, and its check against a rebuild
 
 BASE_DIR := $(BUILD)/base
-# Written at a release of new base layers from its layout of record. Release 1.1's stays in
-# release 1.2's tree. make signoff checks a rebuild against 2.0's.
-BASE_DIGEST := flow/base/unst_bpu_1g.digest
+# The level names its digest (BASE_DIGEST), written at a release of new base layers from its layout
+# of record. Release 1.1's stays in release 1.2's tree.
 BASE_SCRIPT := flow/scripts/base_digest.py
 BASE_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 BASE_CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
