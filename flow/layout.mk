@@ -292,16 +292,17 @@ macro_lead_check_failure: $(PNR_DIR)/fill.odb
 layout_check_failures: macro_lead_check_failure leakage_check_failures
 
 # pictures of the placed and the routed design for the README, and an overview of the routed
-# block with its macros, M7 bands and supply mesh
+# block with its macros, M7 bands and supply mesh, in the level's folder of pictures
 layout_picture: $(PNR_DIR)/detail_place.odb $(PNR_DIR)/final.def flow/picture.tcl \
 		flow/overview_picture.py
-	@mkdir -p doc/img
-	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(PNR_DIR)/detail_place.def PNG=doc/img/placed.png \
+	@test -n "$(PICTURE_DIR)" || { echo "layout_picture: $(LEVEL) names no folder of pictures (PICTURE_DIR)"; exit 1; }
+	@mkdir -p $(PICTURE_DIR)
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(PNR_DIR)/detail_place.def PNG=$(PICTURE_DIR)/placed.png \
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/picture.tcl
-	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(PNR_DIR)/final.def PNG=doc/img/routed.png ROUTED=1 \
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(PNR_DIR)/final.def PNG=$(PICTURE_DIR)/routed.png ROUTED=1 \
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/picture.tcl
 	$(or $(PYTHON_EXE),python3) flow/overview_picture.py --def $(PNR_DIR)/final.def \
-		--platform $(PLATFORM_DIR) --macros $(MACROS) --png doc/img/overview.png
+		--platform $(PLATFORM_DIR) --macros $(MACROS) --png $(PICTURE_DIR)/overview.png
 
 # pin order table for the interface document
 pin_order: flow/pin_order.tcl flow/pin_table.tcl

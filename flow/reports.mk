@@ -137,7 +137,7 @@ speed_report: $(PNR_DIR)/$(SPEED_STAGE).odb
 
 # Static drop of a placed design, split by layer group as ir_breakdown does, before there is a
 # routed layout for sign-off's power and ir checks. A sign-off power run on the placed DEF
-# (-D def=build/pnr/detail_place.def) simulates the workload and writes the pin activities to
+# (-D def=$(PNR_DIR)/detail_place.def) simulates the workload and writes the pin activities to
 # activity/activity.tcl before its extraction stops on the unrouted nets. SPEED_ACTIVITY names
 # that file. The macros draw the 1 GHz figures of the locked limits.
 SPEED_ACTIVITY ?=
@@ -161,18 +161,17 @@ speed_ir: $(PNR_DIR)/$(SPEED_STAGE).odb
 	done
 
 # Estimated routing demand of a placed stage, drawn in bins of 1 um with the scale topping out at
-# 160% of the signal layers' supply, and its peak over the history's drop_q selection, where
-# global routing once overflowed
+# 160% of the signal layers' supply, and its peak over the level's CONGESTION_WINDOW where it
+# names one
 CONGESTION_DEF ?= $(PNR_DIR)/cts.def
 CONGESTION_PNG ?= $(REPORTS_DIR)/congestion.png
-CONGESTION_WINDOW := 80 78 96 88
 
 .PHONY: congestion_map
 congestion_map:
 	@test -f $(CONGESTION_DEF) || { echo "congestion_map: $(CONGESTION_DEF) is missing"; exit 1; }
 	@mkdir -p $(dir $(CONGESTION_PNG))
 	python3 flow/scripts/congestion_map.py --def $(CONGESTION_DEF) --png $(CONGESTION_PNG) --bin 1.0 --full 1.6 \
-		--window $(CONGESTION_WINDOW)
+		$(if $(CONGESTION_WINDOW),--window $(CONGESTION_WINDOW))
 
 # Where the SLVT cells of the final netlist went, by the unit of the registers that they feed
 .PHONY: vt_units vt_units_leakage

@@ -16,3 +16,10 @@ BASE_DIGEST := flow/base/unst_bpu_1g.digest
 LEVEL_DOC_DIR := doc/unst_bpu_1g
 # Channel widths: the free width shared evenly
 CHANNEL_WIDTHS :=
+
+# Layout pictures of record
+PICTURE_DIR := doc/img
+
+# Routing demand window over the history's drop_q selection, where global routing once overflowed:
+# x1 y1 x2 y2 in um
+CONGESTION_WINDOW := 80 78 96 88

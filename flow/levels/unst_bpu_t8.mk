@@ -19,3 +19,10 @@ LEVEL_DOC_DIR := doc/unst_bpu_t8
 # Channel widths in front of the flipped macros, west to east. Empty shares the free width evenly,
 # which the floorplan record of the derivative chose over two uneven shares.
 CHANNEL_WIDTHS :=
+
+# Layout pictures of record
+PICTURE_DIR := doc/img/unst_bpu_t8
+
+# Routing demand window: none until a routing problem of this layout names one, so the map gives
+# the whole die and its hottest bins
+CONGESTION_WINDOW :=
