@@ -8,10 +8,12 @@ POWER_TIMEOUT := 120
 POWER_VCD := $(POWER_DIR)/workload.vcd
 POWER_LOG := $(POWER_DIR)/workload.log
 
-# The workload line of the testbench, at the first clock's period as sign-off runs it
-POWER_PLUSARGS := +test=workload +seed=1 +period_ns=1.0
-BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
-BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+# The workload line of the testbench, at the first clock's period as sign-off runs it, with the
+# bench of the level's design description
+BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN)"))["bench"]["top"])')
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["bench"]["files"]))')
+BENCH_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN)"))["clocks"][0]["period_ns"])')
+POWER_PLUSARGS := +test=workload +seed=1 +period_ns=$(BENCH_PERIOD_NS)
 
 REGISTER_DUTY_NETLIST ?= $(SYNTH_NETLIST)
 REGISTER_DUTY_INSTANCES ?= $(SIGNOFF_OUT)/power/instances.tsv

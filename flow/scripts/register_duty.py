@@ -15,21 +15,22 @@ from collections import defaultdict
 
 # Groups that split or join RTL registers: an aggregate name (or None), the number of parts, the
 # name of each part, and the registers. Part k of a register of W bits holds bits k*W/parts up to
-# (k+1)*W/parts - 1.
-SPLITS = [
-    ("u_core.u_history.gh (32 slices)", 32, "u_core.u_history.gh[{high}:{low}]",
-     ["u_core.u_history.gh"]),
-    ("u_core.u_loop (16 entries)", 16, "u_core.u_loop entry {part}",
-     ["u_core.u_loop.loop_valid", "u_core.u_loop.loop_slot", "u_core.u_loop.loop_tag",
-      "u_core.u_loop.loop_trip", "u_core.u_loop.loop_spec", "u_core.u_loop.retired",
-      "u_core.u_loop.loop_conf"]),
-    ("u_core.u_update (10 tables)", 10, "u_core.u_update table {part}",
-     ["u_core.u_update.tage_row_q", "u_core.u_update.tage_data_q", "u_core.u_update.tage_mask_q"]),
-    (None, 1, "u_core.u_update bim",
-     ["u_core.u_update.bim_row_q", "u_core.u_update.bim_data_q", "u_core.u_update.bim_mask_q"]),
-    (None, 1, "u_core.u_update sc",
-     ["u_core.u_update.sc_row_q", "u_core.u_update.sc_data_q", "u_core.u_update.sc_mask_q"]),
-]
+# (k+1)*W/parts - 1. The update's write registers split by tagged table, as many as the netlist has.
+def splits(tables):
+    return [
+        ("u_core.u_history.gh (32 slices)", 32, "u_core.u_history.gh[{high}:{low}]",
+         ["u_core.u_history.gh"]),
+        ("u_core.u_loop (16 entries)", 16, "u_core.u_loop entry {part}",
+         ["u_core.u_loop.loop_valid", "u_core.u_loop.loop_slot", "u_core.u_loop.loop_tag",
+          "u_core.u_loop.loop_trip", "u_core.u_loop.loop_spec", "u_core.u_loop.retired",
+          "u_core.u_loop.loop_conf"]),
+        (f"u_core.u_update ({tables} tables)", tables, "u_core.u_update table {part}",
+         ["u_core.u_update.tage_row_q", "u_core.u_update.tage_data_q", "u_core.u_update.tage_mask_q"]),
+        (None, 1, "u_core.u_update bim",
+         ["u_core.u_update.bim_row_q", "u_core.u_update.bim_data_q", "u_core.u_update.bim_mask_q"]),
+        (None, 1, "u_core.u_update sc",
+         ["u_core.u_update.sc_row_q", "u_core.u_update.sc_data_q", "u_core.u_update.sc_mask_q"]),
+    ]
 
 TIME_UNITS = {"s": 1e9, "ms": 1e6, "us": 1e3, "ns": 1.0, "ps": 1e-3, "fs": 1e-6}
 
@@ -52,19 +53,24 @@ def read_text(path, what):
         fail(f"cannot read the {what} {path}: {error.strerror}")
 
 
-# flops of the netlist
-def read_flops(path, cell_pattern):
+# flops of the netlist, and its count of tagged tables
+def read_flops(path, cell_pattern, table_pattern):
     text = read_text(path, "netlist")
     modules = re.findall(r"^\s*module\s+(\S+?)\s*\(", text, re.M)
     if len(modules) != 1:
         fail(f"{path} holds {len(modules)} modules, and only a flat netlist names its flops by RTL signal")
 
     statement = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
+    cells = [(cell, name.lstrip("\\")) for cell, name in statement.findall(text)]
     cell_match = re.compile(cell_pattern)
-    flops = [name.lstrip("\\") for cell, name in statement.findall(text) if cell_match.search(cell)]
+    flops = [name for cell, name in cells if cell_match.search(cell)]
     if not flops:
         fail(f"{path} has no cell matching {cell_pattern}")
-    return flops
+    table_match = re.compile(table_pattern)
+    tables = sum(1 for _, name in cells if table_match.search(name))
+    if not tables:
+        fail(f"{path} has no tagged-table macro matching {table_pattern}")
+    return flops, tables
 
 
 def rtl_bit(flop):
@@ -143,9 +149,9 @@ def split_name(name, part, stride):
     return name.format(part=part, high=(part + 1) * stride - 1, low=part * stride)
 
 
-def assign_groups(flops, variables):
+def assign_groups(flops, variables, register_splits):
     split_of = {}
-    for index, (aggregate, parts, name, signals) in enumerate(SPLITS):
+    for index, (aggregate, parts, name, signals) in enumerate(register_splits):
         for signal in signals:
             if signal not in variables:
                 fail(f"the register {signal} of the group {split_name(name, 0, 0)} is not in the VCD")
@@ -162,14 +168,14 @@ def assign_groups(flops, variables):
             groups[signal].append(flop_index)
             continue
         index, stride = split_of[signal]
-        aggregate, parts, name, signals = SPLITS[index]
+        aggregate, parts, name, signals = register_splits[index]
         part = (bit or 0) // stride
         groups[split_name(name, part, split_of[signals[0]][1])].append(flop_index)
         if aggregate:
             aggregates[aggregate].append(flop_index)
 
     # every part of every split must hold flops
-    for aggregate, parts, name, signals in SPLITS:
+    for aggregate, parts, name, signals in register_splits:
         for part in range(parts):
             label = split_name(name, part, split_of[signals[0]][1])
             if not groups.get(label):
@@ -292,6 +298,8 @@ def main():
     parser.add_argument("--scope", required=True, help="the design's instance in the VCD")
     parser.add_argument("--clock", required=True, help="the clock whose rising edges are counted")
     parser.add_argument("--flop-cells", default=r"^(DFF|SDF)", help="cells that are flops")
+    parser.add_argument("--table-macros", default=r"(^|\.)u_tage_t\d+\.u_macro$",
+                        help="instances that are the tagged tables' macros, one a table")
     parser.add_argument("--out", required=True, help="the table of groups")
     parser.add_argument("--flop-out", help="a table of each flop's cycles with a new value")
     parser.add_argument("--instances", help="sign-off's power of each instance, at the same workload")
@@ -304,7 +312,7 @@ def main():
     if bool(options.instances) != bool(options.gates):
         fail("--instances and --gates go together")
 
-    flops = read_flops(options.netlist, options.flop_cells)
+    flops, tables = read_flops(options.netlist, options.flop_cells, options.table_macros)
     window = (read_figure(options.log, options.start_figure), read_figure(options.log, options.end_figure))
     if window[1] <= window[0]:
         fail(f"the window from {window[0]} to {window[1]} ns is empty")
@@ -347,7 +355,7 @@ def main():
         if len(gates) < 2:
             fail(f"{options.instances} has {len(gates)} instances matching {options.gates}, too few for a fit")
 
-    groups, aggregates = assign_groups(flops, variables)
+    groups, aggregates = assign_groups(flops, variables, splits(tables))
     names = sorted(groups, key=natural_key) + list(aggregates)
     members = [groups[name] for name in names[:len(groups)]] + list(aggregates.values())
     flop_groups = [[] for _ in flops]
