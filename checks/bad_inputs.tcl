@@ -289,6 +289,66 @@ proc line_dropped {file number output} {
   puts "bad_inputs: $output lacks line $number of $file, '[string trim [lindex $lines $index]]'"
 }
 
+# The lone macro of a copy of a layout's macro row turns to face the other way. It is the end macro
+# whose neighbour has the same orientation.
+proc lone_macro_turned {def master output} {
+  set text [read_text $def]
+  set row {}
+  foreach {line name x orient} [regexp -all -inline -line "^\\s*- (\\S+) $master \\+ FIXED \\( (-?\\d+) -?\\d+ \\) (N|FN) ;$" $text] {
+    lappend row [list $line $name $x $orient]
+  }
+  if {[llength $row] < 3} {
+    error "no row of $master macros in $def"
+  }
+  set row [lsort -integer -index 2 $row]
+  if {[lindex $row 0 3] eq [lindex $row 1 3]} {
+    set lone [lindex $row 0]
+  } elseif {[lindex $row end 3] eq [lindex $row end-1 3]} {
+    set lone [lindex $row end]
+  } else {
+    error "the row of $master macros in $def has no lone macro"
+  }
+  lassign $lone line name x orient
+  set turned [expr {$orient eq "N" ? "FN" : "N"}]
+  regsub { (N|FN) ;$} $line " $turned ;" new_line
+  write_text $output [string map [list $line $new_line] $text]
+  puts "bad_inputs: $output has $name $turned instead of $orient"
+}
+
+# The die and core of a copy of an outline reference change to another die width and height (um).
+# The core keeps its margin.
+proc outline_die {table width height output} {
+  set lines [split [read_text $table] \n]
+  set die_index [lsearch -regexp $lines {^die\t}]
+  set core_index [lsearch -regexp $lines {^core\t}]
+  if {$die_index < 0 || $core_index < 0} {
+    error "$table has no die or no core line"
+  }
+  lassign [lrange [split [lindex $lines $die_index] \t] 1 end] die_lx die_ly die_ux die_uy
+  lassign [lrange [split [lindex $lines $core_index] \t] 1 end] core_lx core_ly core_ux core_uy
+  lset lines $die_index [join [list die $die_lx $die_ly [format %.3f $width] [format %.3f $height]] \t]
+  lset lines $core_index [join [list core $core_lx $core_ly [format %.3f [expr {$width - ($die_ux - $core_ux)}]] \
+    [format %.3f [expr {$height - ($die_uy - $core_uy)}]]] \t]
+  write_text $output [join $lines \n]
+  puts "bad_inputs: $output has a die of $width x $height um instead of $die_ux x $die_uy um"
+}
+
+# One bump of a copy of an outline reference moves east (um).
+proc bump_moved {table number dx output} {
+  set lines [split [read_text $table] \n]
+  set indexes [lsearch -all -regexp $lines {^bump\t}]
+  set index [lindex $indexes [expr {$number - 1}]]
+  if {$index eq ""} {
+    error "$table has no bump $number"
+  }
+  set fields [split [lindex $lines $index] \t]
+  set x [lindex $fields 2]
+  lset fields 2 [format %.3f [expr {$x + $dx}]]
+  lset lines $index [join $fields \t]
+  write_text $output [join $lines \n]
+  puts "bad_inputs: $output has bump $number at x [lindex $fields 2] um instead of $x um"
+}
+
 set command [lindex $argv 0]
 set arguments [lrange $argv 1 end]
 set usages {
@@ -306,6 +366,9 @@ set usages {
   straps_moved {DEF NET LAYER DX OUTPUT}
   field_dropped {TABLE LINE OUTPUT}
   line_dropped {FILE LINE OUTPUT}
+  lone_macro_turned {DEF MASTER OUTPUT}
+  outline_die {TABLE WIDTH HEIGHT OUTPUT}
+  bump_moved {TABLE BUMP DX OUTPUT}
 }
 if {![dict exists $usages $command] || [llength $arguments] != [llength [dict get $usages $command]]} {
   dict for {name words} $usages {

@@ -131,10 +131,23 @@ SPARE_REMOVED_RUN := spare_check SPARE_CHECK_DEF=$(SPARE_REMOVED).def SPARE_CHEC
 	SPARE_CHECK_LOG=$(SPARE_REMOVED).check.log
 # $(call outline_run,NAME) runs the floorplan check on the faulty copy NAME.def of the placed layout
 outline_run = floorplan_check FLOORPLAN_CHECK_DB= FLOORPLAN_CHECK_DEF=$(FAILURES_DIR)/$(1).def
+# $(call reference_run,NAME) runs it with the faulty copy NAME.tsv of the outline reference
+reference_run = floorplan_check FLOORPLAN_CHECK_DB= OUTLINE_REFERENCE=$(FAILURES_DIR)/$(1).tsv
+
+# Figures of the level's outline reference and bump file that the faults change
+DIE_WIDER := $(shell awk '$$1 == "die" {printf "%.3f", $$4 + 0.054}' $(OUTLINE_REFERENCE) 2> /dev/null)
+BAND_8_WIRED := $(shell awk '$$1 == "band" && $$2 == 8 {print $$5 - 1}' $(OUTLINE_REFERENCE) 2> /dev/null)
+FEEDS_SHORT := $(shell grep -c '^ *\["M9", ' $(BUMPS_FILE) 2> /dev/null | awk '{print $$1 - 1}')
+
+# A die that is not the level's: the derivative's for the ten-table grade, release 1.1's for the derivative
+OTHER_DIE := $(shell awk '$$1 == "die" {print $$(NF - 1), $$NF}' \
+	$(if $(OUTLINE_RELEASE),flow/levels/unst_bpu_t8.outline,flow/base/outline_1.1.tsv) 2> /dev/null)
 
 check_failures: $(CHECK_CELLS)
 	@$(call need,check_failures,$(CHECK_SCAN_DEFINITION) $(CHECK_PLACED_NETLIST) $(CHECK_SYNTH_NETLIST) \
-		$(CHECK_PLACED_DEF) $(CHECK_SPARE_TABLE))
+		$(CHECK_PLACED_DEF) $(CHECK_SPARE_TABLE) $(OUTLINE_REFERENCE) $(BUMPS_FILE))
+	@test -n "$(DIE_WIDER)" && test -n "$(BAND_8_WIRED)" && test -n "$(FEEDS_SHORT)" && test -n "$(OTHER_DIE)" \
+		|| { echo "check_failures: no die, band 8 or feed points in $(OUTLINE_REFERENCE) or $(BUMPS_FILE)  FAIL"; exit 1; }
 	@mkdir -p $(FAILURES_DIR)
 	@$(BAD_INPUTS) short_chain $(CHECK_SCAN_DEFINITION) 5 $(SHORT_CHAIN).scandef
 	$(call expect_failure,chain 5 one flop short in the scan definition,$(SHORT_CHAIN).log,^scan_flush: chain  5 .*FAIL$$,$(SHORT_CHAIN_RUN))
@@ -148,25 +161,31 @@ check_failures: $(CHECK_CELLS)
 	@$(BAD_INPUTS) spare_removed $(CHECK_PLACED_DEF) spare_c05_nand2 $(SPARE_REMOVED).def
 	$(call expect_failure,spare_c05_nand2 taken out of the placed layout,$(SPARE_REMOVED).log,^spares: spare_c05_nand2 is missing,$(SPARE_REMOVED_RUN))
 	@$(BAD_INPUTS) pin_moved $(CHECK_PLACED_DEF) core_clk 48 0 $(FAILURES_DIR)/pin_moved.def
-	$(call expect_failure,core_clk one M5 track east,$(FAILURES_DIR)/pin_moved.log,^FAIL  pins against release 1.1: core_clk M5 ,$(call outline_run,pin_moved))
+	$(call expect_failure,core_clk one M5 track east,$(FAILURES_DIR)/pin_moved.log,^FAIL  pins against $(OUTLINE_NAME): core_clk M5 ,$(call outline_run,pin_moved))
 	@$(BAD_INPUTS) pins_swapped $(CHECK_PLACED_DEF) 'scan_in[0]' 'scan_in[1]' $(FAILURES_DIR)/pins_swapped.def
-	$(call expect_failure,scan_in[0] and scan_in[1] swapped,$(FAILURES_DIR)/pins_swapped.log,^FAIL  pin order against release 1.1: the west edge has scan_in.1. at place 1 ,$(call outline_run,pins_swapped))
+	$(call expect_failure,scan_in[0] and scan_in[1] swapped,$(FAILURES_DIR)/pins_swapped.log,^FAIL  pin order against $(OUTLINE_NAME): the west edge has scan_in.1. at place 1 ,$(call outline_run,pins_swapped))
 	@$(BAD_INPUTS) die_wider $(CHECK_PLACED_DEF) 54 $(FAILURES_DIR)/die_wider.def
-	$(call expect_failure,the die one site wider,$(FAILURES_DIR)/die_wider.log,^FAIL  die and core: die 0.000 0.000 162.540 ,$(call outline_run,die_wider))
+	$(call expect_failure,the die one site wider,$(FAILURES_DIR)/die_wider.log,^FAIL  die and core: die 0.000 0.000 $(DIE_WIDER) ,$(call outline_run,die_wider))
 	@$(BAD_INPUTS) band_moved $(CHECK_PLACED_DEF) 8 64 $(FAILURES_DIR)/band_moved.def
-	$(call expect_failure,M7 band 8 one track east,$(FAILURES_DIR)/band_moved.log,^FAIL  M7 bands against release 1.1: band 8 .* is missing,$(call outline_run,band_moved))
+	$(call expect_failure,M7 band 8 one track east,$(FAILURES_DIR)/band_moved.log,^FAIL  M7 bands against $(OUTLINE_NAME): band 8 .* is missing,$(call outline_run,band_moved))
 	@$(BAD_INPUTS) band_moved $(CHECK_PLACED_DEF) 8 0 $(FAILURES_DIR)/band_removed.def
-	$(call expect_failure,M7 band 8 taken out,$(FAILURES_DIR)/band_removed.log,^FAIL  M7 bands against release 1.1: band 8 .* is missing,$(call outline_run,band_removed))
+	$(call expect_failure,M7 band 8 taken out,$(FAILURES_DIR)/band_removed.log,^FAIL  M7 bands against $(OUTLINE_NAME): band 8 .* is missing,$(call outline_run,band_removed))
 	@$(BAD_INPUTS) band_wire $(CHECK_PLACED_DEF) 8 core_rst_n $(FAILURES_DIR)/band_wire.def
-	$(call expect_failure,a wire on the middle track of M7 band 8,$(FAILURES_DIR)/band_wire.log,^FAIL  M7 bands against release 1.1: band 8 .* has 52 free tracks,$(call outline_run,band_wire))
+	$(call expect_failure,a wire on the middle track of M7 band 8,$(FAILURES_DIR)/band_wire.log,^FAIL  M7 bands against $(OUTLINE_NAME): band 8 .* has $(BAND_8_WIRED) free tracks,$(call outline_run,band_wire))
 	@$(BAD_INPUTS) straps_moved $(CHECK_PLACED_DEF) VSS M9 1000 $(FAILURES_DIR)/straps_moved.def
-	$(call expect_failure,the VSS straps on M9 1 um east,$(FAILURES_DIR)/straps_moved.log,^FAIL  supply mesh against release 1.1: M9 VSS ,$(call outline_run,straps_moved))
+	$(call expect_failure,the VSS straps on M9 1 um east,$(FAILURES_DIR)/straps_moved.log,^FAIL  supply mesh against $(OUTLINE_NAME): M9 VSS ,$(call outline_run,straps_moved))
 	$(call expect_failure,the VSS straps on M9 1 um east under the bumps,$(FAILURES_DIR)/straps_moved_bumps.log,^FAIL  bump feed points: ,$(call outline_run,straps_moved))
 	@$(BAD_INPUTS) line_dropped $(FLOORPLAN_CHECK_BUMPS) 6 $(FAILURES_DIR)/bumps_short.toml
-	$(call expect_failure,the sign-off bump file without its first feed point,$(FAILURES_DIR)/bumps_short.log,^FAIL  sign-off bump file: 14 feed points,floorplan_check FLOORPLAN_CHECK_DB= FLOORPLAN_CHECK_BUMPS=$(FAILURES_DIR)/bumps_short.toml)
+	$(call expect_failure,the sign-off bump file without its first feed point,$(FAILURES_DIR)/bumps_short.log,^FAIL  sign-off bump file: $(FEEDS_SHORT) feed points,floorplan_check FLOORPLAN_CHECK_DB= FLOORPLAN_CHECK_BUMPS=$(FAILURES_DIR)/bumps_short.toml)
 	@$(BAD_INPUTS) field_dropped $(OUTLINE_REFERENCE) 10 $(FAILURES_DIR)/outline_short_line.tsv
-	$(call expect_failure,a pin line of the outline reference without its last field,$(FAILURES_DIR)/outline_short_line.log,^FAIL  outline reference: .*line 10 cannot be read,floorplan_check FLOORPLAN_CHECK_DB= OUTLINE_REFERENCE=$(FAILURES_DIR)/outline_short_line.tsv)
-	$(call expect_failure,no outline reference,$(FAILURES_DIR)/outline_missing.log,^FAIL  outline reference: .*no such file,floorplan_check FLOORPLAN_CHECK_DB= OUTLINE_REFERENCE=$(FAILURES_DIR)/no_outline.tsv)
+	$(call expect_failure,a pin line of the outline reference without its last field,$(FAILURES_DIR)/outline_short_line.log,^FAIL  outline reference: .*line 10 cannot be read,$(call reference_run,outline_short_line))
+	$(call expect_failure,no outline reference,$(FAILURES_DIR)/outline_missing.log,^FAIL  outline reference: .*no such file,$(call reference_run,no_outline))
+	@$(BAD_INPUTS) outline_die $(OUTLINE_REFERENCE) $(OTHER_DIE) $(FAILURES_DIR)/outline_other_die.tsv
+	$(call expect_failure,the outline reference with the other level's die,$(FAILURES_DIR)/outline_other_die.log,^FAIL  floorplan settings: die $(word 1,$(DIE_SIZE)) x $(word 2,$(DIE_SIZE)) um .* has $(word 1,$(OTHER_DIE)) x $(word 2,$(OTHER_DIE)) um,$(call reference_run,outline_other_die))
+	@$(BAD_INPUTS) bump_moved $(OUTLINE_REFERENCE) 1 25 $(FAILURES_DIR)/bump_moved.tsv
+	$(call expect_failure,the first bump of the outline reference half a pitch east,$(FAILURES_DIR)/bump_moved.log,^FAIL  bump array: bumps at x = .* are not 50 um apart,$(call reference_run,bump_moved))
+	@$(BAD_INPUTS) lone_macro_turned $(CHECK_PLACED_DEF) fakeregfile_128x64 $(FAILURES_DIR)/lone_macro_turned.def
+	$(call expect_failure,the lone macro of the row turned away from its channel,$(FAILURES_DIR)/lone_macro_turned.log,^FAIL  macro orientation: .* does not face a channel of its own,$(call outline_run,lone_macro_turned))
 	@echo "check_failures: PASS, every check failed on its faulty input"
 
 CLEAN_DIRS += $(CHECKS_DIR)

@@ -105,21 +105,33 @@ $(BUMPS_FILE): $(PNR_DIR)/fill.odb flow/scripts/bump_sources.tcl
 		|| { tail -20 $(PNR_DIR)/logs/bumps.log; exit 1; }
 	@tail -3 $(PNR_DIR)/logs/bumps.log
 
-# Outline of release 1.1, which this grade keeps: die, core, pins, M7 bands, supply mesh and bump
-# feed points. It is written from the abstract and final DEF of release 1.1 as a build of release
-# 1.2's tree holds them (OUTLINE_BASE_BUILD), and from the bump feed points of release 1.2's commit.
+# Outline reference of the level: die, core, pins, M7 bands, supply mesh and bump feed points.
+# The ten-table grade keeps release 1.1's, written from the abstract and final DEF of release 1.1 as
+# a build of release 1.2's tree holds them (OUTLINE_BASE_BUILD), and from the bump feed points of
+# release 1.2's commit. A level without a release writes its own from its final DEF and bump file.
 OUTLINE_BASE_COMMIT := 1020255
 OUTLINE_BASE_BUILD ?=
+OUTLINE_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
 .PHONY: outline_reference
+ifeq ($(OUTLINE_RELEASE),1.1)
 outline_reference:
 	@test -n "$(OUTLINE_BASE_BUILD)" || { echo "outline_reference: OUTLINE_BASE_BUILD names no build of release 1.2"; exit 1; }
 	@mkdir -p $(BUILD)/outline
 	@git show $(OUTLINE_BASE_COMMIT):signoff/bumps.toml > $(BUILD)/outline/bumps_1.1.toml
 	$(or $(PYTHON_EXE),python3) flow/scripts/outline_reference.py \
 		--lef $(OUTLINE_BASE_BUILD)/handoff/release_1.1/unst_bpu.lef --def $(OUTLINE_BASE_BUILD)/pnr/final.def \
-		--bumps $(BUILD)/outline/bumps_1.1.toml --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+		--bumps $(BUILD)/outline/bumps_1.1.toml --tech-lef $(OUTLINE_TECH_LEF) \
 		--release 1.1 --out $(OUTLINE_REFERENCE)
+else
+# The final layout is read as it stands and not rebuilt. The bump file must give the feed points
+# of its M9 straps, or no table is written.
+outline_reference:
+	@for input in $(PNR_DIR)/final.def $(BUMPS_FILE); do \
+		test -f $$input || { echo "outline_reference: $$input is missing"; exit 1; }; done
+	$(or $(PYTHON_EXE),python3) flow/scripts/outline_reference.py --level $(LEVEL) \
+		--def $(PNR_DIR)/final.def --bumps $(BUMPS_FILE) --tech-lef $(OUTLINE_TECH_LEF) --out $(OUTLINE_REFERENCE)
+endif
 
 # floorplan and scan targets, on the placed design or on a later stage. FLOORPLAN_CHECK_DB= with
 # the DEFs named checks a layout that this tree did not build.
@@ -132,6 +144,7 @@ FLOORPLAN_CHECK_BUMPS ?= $(BUMPS_FILE)
 
 floorplan_check: $(FLOORPLAN_CHECK_DB)
 	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow CHECK_OUTLINE=$(OUTLINE_REFERENCE) CHECK_BUMPS=$(FLOORPLAN_CHECK_BUMPS) \
+	CHECK_OUTLINE_NAME="$(OUTLINE_NAME)" CHECK_TWO_PORT=$(TWO_PORT_MACROS) DIE_SIZE="$(DIE_SIZE)" \
 	CHECK_START_DEF=$(FLOORPLAN_CHECK_START_DEF) CHECK_DEF=$(FLOORPLAN_CHECK_DEF) \
 	CHECK_SCANDEF=$(FLOORPLAN_CHECK_SCANDEF) \
 	$(OPENROAD) -no_splash -exit flow/checks/floorplan_check.tcl

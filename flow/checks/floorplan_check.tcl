@@ -10,6 +10,8 @@ set channel_density_limit 0.65
 set m7_share [expr {1.0 / 3}]
 set signal_top_layer M7
 set supply_top_layer M9
+set bump_pitch 50.0
+set bump_pad 16.0
 
 set platform_dir $::env(PLATFORM_DIR)
 set flow_dir $::env(FLOW_DIR)
@@ -215,7 +217,9 @@ item "die shape" {
     [format "%.2f x %.2f um, %.3f:1 with the long edge north, target %.1f:1" $width $height $ratio $target_aspect]
 }
 
-# Outline of release 1.1, which this grade keeps so that it drops into the same place
+# Outline reference of the level. The ten-table grade keeps release 1.1's, so that it drops into the
+# same place, and the derivative is held to its own.
+set reference_name [expr {[info exists ::env(CHECK_OUTLINE_NAME)] ? $::env(CHECK_OUTLINE_NAME) : "the outline reference"}]
 set outline {}
 set outline_formats {
   die {^die(\t\d+\.\d{3}){4}$}
@@ -282,16 +286,23 @@ item "die and core" {
     set expected [lmap value [lindex [outline $name] 0] {units $value}]
     set actual [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     if {$actual ne $expected} {
-      lappend problems "$name [box_text $actual] um, release 1.1 has [box_text $expected]"
+      lappend problems "$name [box_text $actual] um, $reference_name has [box_text $expected]"
     }
   }
   list [expr {[llength $problems] == 0}] [expr {[llength $problems] ? [join $problems "; "] : \
-    "die [box_text [lmap value [lindex [outline die] 0] {units $value}]] um and core [box_text [lmap value [lindex [outline core] 0] {units $value}]] um, as release 1.1"}]
+    "die [box_text [lmap value [lindex [outline die] 0] {units $value}]] um and core [box_text [lmap value [lindex [outline core] 0] {units $value}]] um, as $reference_name"}]
 }
 
+# The floorplan takes the die from the level's DIE_SIZE, which make passes here as well
 item "floorplan settings" {
-  set width [setting floorplan.tcl {^set die_ux (\S+)}]
-  set height [setting floorplan.tcl {^set die_uy (\S+)}]
+  if {[setting floorplan.tcl {^lassign \$::env\((\w+)\) die_ux die_uy$}] ne "DIE_SIZE"} {
+    error "floorplan.tcl takes the die from another variable"
+  }
+  set die_size [expr {[info exists ::env(DIE_SIZE)] ? $::env(DIE_SIZE) : ""}]
+  if {[llength $die_size] != 2} {
+    error "DIE_SIZE '$die_size' is not a width and a height"
+  }
+  lassign $die_size width height
   set margin [setting floorplan.tcl {^set margin (\S+)}]
   lassign [lindex [outline die] 0] die_lx die_ly die_ux die_uy
   lassign [lindex [outline core] 0] core_lx core_ly core_ux core_uy
@@ -299,14 +310,18 @@ item "floorplan settings" {
     [units [expr {$die_ux - $core_ux}]] [units [expr {$die_uy - $core_uy}]]]
   set set_here [list [units $width] [units $height] [units $margin] [units $margin] [units $margin] [units $margin]]
   list [expr {$set_here eq $expected && $die_lx == 0 && $die_ly == 0}] \
-    "die $width x $height um with a $margin um margin, release 1.1 has $die_ux x $die_uy um and a core from $core_lx $core_ly to $core_ux $core_uy um"
+    "die $width x $height um with a $margin um margin, $reference_name has $die_ux x $die_uy um and a core from $core_lx $core_ly to $core_ux $core_uy um"
 }
 
 item "macros" {
+  set expected $::env(CHECK_TWO_PORT)
+  if {![string is integer -strict $expected] || $expected < 1} {
+    error "CHECK_TWO_PORT '$expected' is no count of two-port macros"
+  }
   set problems {}
   set all [concat $two_port $checkpoint]
-  if {[llength $two_port] != 13 || [llength $checkpoint] != 1} {
-    lappend problems "[llength $two_port] two-port and [llength $checkpoint] checkpoint macros"
+  if {[llength $two_port] != $expected || [llength $checkpoint] != 1} {
+    lappend problems "[llength $two_port] two-port and [llength $checkpoint] checkpoint macros, $expected and 1 expected"
   }
   foreach inst $all {
     set box [$inst getBBox]
@@ -322,7 +337,7 @@ item "macros" {
       }
     }
   }
-  list [expr {[llength $problems] == 0}] [expr {[llength $problems] ? [join $problems "; "] : "13 two-port macros and the checkpoint macro, fixed, inside the core, apart"}]
+  list [expr {[llength $problems] == 0}] [expr {[llength $problems] ? [join $problems "; "] : "$expected two-port macros and the checkpoint macro, fixed, inside the core, apart"}]
 }
 
 # The row, from west to east
@@ -342,6 +357,9 @@ item "macro row" {
   list [expr {[llength $problems] == 0}] [expr {[llength $problems] ? [join $problems "; "] : "[llength $row] macros in one row on the south edge"}]
 }
 
+# A lone macro stands at the end that keeps the bimodal table the west macro of its pair, as the
+# floorplan puts it. In the floorplan's row the bimodal table follows the even-numbered tagged
+# tables and u_sc_w0, so the lone macro is east with ten tagged tables and west with eight.
 item "macro orientation" {
   set problems {}
   set sides {}
@@ -349,7 +367,9 @@ item "macro orientation" {
     lappend sides [pin_side $inst]
   }
   set count [llength $row]
-  for {set i 0} {$i + 1 < $count} {incr i 2} {
+  set tagged [llength [lsearch -all [lmap inst $row {$inst getName}] *u_tage_t*]]
+  set lone_west [expr {$count % 2 && (($tagged + 1) / 2 + 1) % 2}]
+  for {set i $lone_west} {$i + 1 < $count} {incr i 2} {
     set left [lindex $row $i]
     set right [lindex $row [expr {$i + 1}]]
     if {[lindex $sides $i] ne "east" || [lindex $sides [expr {$i + 1}]] ne "west"} {
@@ -363,13 +383,20 @@ item "macro orientation" {
       lappend problems "channel of [format %.2f $channel] um between [$left getName] and [$right getName]"
     }
   }
-  if {$count % 2} {
+  set facing [expr {$lone_west ? "east" : "west"}]
+  if {$count % 2 && $lone_west} {
+    set lone [lindex $row 0]
+    set side [lindex $sides 0]
+    set gap [um [expr {[[[lindex $row 1] getBBox] xMin] - [[$lone getBBox] xMax]}]]
+  } elseif {$count % 2} {
     set lone [lindex $row end]
-    if {[lindex $sides end] ne "west" || [um [expr {[[$lone getBBox] xMin] - [[[lindex $row end-1] getBBox] xMax]}]] < 2.0} {
-      lappend problems "[$lone getName] does not face a channel of its own"
-    }
+    set side [lindex $sides end]
+    set gap [um [expr {[[$lone getBBox] xMin] - [[[lindex $row end-1] getBBox] xMax]}]]
   }
-  list [expr {[llength $problems] == 0}] [expr {[llength $problems] ? [join $problems "; "] : "[expr {$count / 2}] mirrored pairs sharing a channel each, [expr {$count % 2}] alone facing west"}]
+  if {$count % 2 && ($side ne $facing || $gap < 2.0)} {
+    lappend problems "[$lone getName] does not face a channel of its own"
+  }
+  list [expr {[llength $problems] == 0}] [expr {[llength $problems] ? [join $problems "; "] : "[expr {$count / 2}] mirrored pairs sharing a channel each, [expr {$count % 2}] alone facing $facing"}]
 }
 
 item "macro order" {
@@ -507,7 +534,7 @@ proc shapes_text {shapes} {
   return [join [lmap shape $shapes {format "%s (%s)" [lindex $shape 0] [box_text [lrange $shape 1 end]]}] ", "]
 }
 
-item "pins against release 1.1" {
+item "pins against $reference_name" {
   set directions {}
   set expected {}
   foreach entry [outline pin] {
@@ -526,22 +553,22 @@ item "pins against release 1.1" {
     set shapes [pin_shapes $bterm]
     set wanted [lsort $wanted]
     if {$direction ne [dict get $directions $name]} {
-      lappend problems "$name is $direction, release 1.1 has [dict get $directions $name]"
+      lappend problems "$name is $direction, $reference_name has [dict get $directions $name]"
     }
     if {$shapes ne $wanted} {
-      lappend problems "$name [shapes_text $shapes], release 1.1 has [shapes_text $wanted]"
+      lappend problems "$name [shapes_text $shapes], $reference_name has [shapes_text $wanted]"
     }
   }
   foreach bterm [$block getBTerms] {
     if {![dict exists $expected [$bterm getName]]} {
-      lappend problems "[$bterm getName] is not a pin of release 1.1"
+      lappend problems "[$bterm getName] is not a pin of $reference_name"
     }
   }
   list [expr {[llength $problems] == 0}] [expr {[llength $problems] ? [join [lrange $problems 0 5] "; "] : \
-    "[dict size $expected] pins with the direction, layer, shape and place of release 1.1"}]
+    "[dict size $expected] pins with the direction, layer, shape and place of $reference_name"}]
 }
 
-item "pin order against release 1.1" {
+item "pin order against $reference_name" {
   set expected {}
   foreach entry [lsort -integer -index 1 [outline pin]] {
     lassign $entry edge order name
@@ -578,10 +605,10 @@ item "pin order against release 1.1" {
     while {[lindex $order $place] eq [lindex $names $place]} {
       incr place
     }
-    lappend problems "the $edge edge has [expr {$place < [llength $order] ? [lindex $order $place] : "no pin"}] at place [expr {$place + 1}] of [llength $order], release 1.1 has [lindex $names $place] of [llength $names]"
+    lappend problems "the $edge edge has [expr {$place < [llength $order] ? [lindex $order $place] : "no pin"}] at place [expr {$place + 1}] of [llength $order], $reference_name has [lindex $names $place] of [llength $names]"
   }
   list [expr {[llength $problems] == 0}] [expr {[llength $problems] ? [join $problems "; "] : \
-    "[join [lmap {edge names} $expected {format "%d %s" [llength $names] $edge}] {, }] pins in the order of release 1.1"}]
+    "[join [lmap {edge names} $expected {format "%d %s" [llength $names] $edge}] {, }] pins in the order of $reference_name"}]
 }
 
 item "routing layer settings" {
@@ -787,7 +814,7 @@ proc m7_spans {} {
   return $spans
 }
 
-item "M7 bands against release 1.1" {
+item "M7 bands against $reference_name" {
   set m7 [$tech findLayer M7]
   set half [expr {[$m7 getWidth] / 2}]
   set reach [expr {$half + [$m7 getSpacing]}]
@@ -828,16 +855,16 @@ item "M7 bands against release 1.1" {
     }
     incr free_total $free
     if {$free < $needed} {
-      lappend problems [format "band %d (%.3f to %.3f um) has %d free tracks, release 1.1 has %d" $index [um $x1] [um $x2] $free $needed]
+      lappend problems [format "band %d (%.3f to %.3f um) has %d free tracks, %s has %d" $index [um $x1] [um $x2] $free $reference_name $needed]
     }
   }
   foreach band $bands {
     if {[lsearch -exact [lmap entry [outline band] {list [units [lindex $entry 1]] [units [lindex $entry 2]]}] $band] < 0} {
-      lappend problems [format "a band from %.3f to %.3f um that release 1.1 does not have" [um [lindex $band 0]] [um [lindex $band 1]]]
+      lappend problems [format "a band from %.3f to %.3f um that %s does not have" [um [lindex $band 0]] [um [lindex $band 1]] $reference_name]
     }
   }
   list [expr {[llength $problems] == 0}] [expr {[llength $problems] ? [join [lrange $problems 0 5] "; "] : \
-    "[llength $bands] bands at the x of release 1.1, $free_total tracks free end to end, release 1.1 has [tcl::mathop::+ {*}[lmap entry [outline band] {lindex $entry 3}]]"}]
+    "[llength $bands] bands at the x of $reference_name, $free_total tracks free end to end, $reference_name has [tcl::mathop::+ {*}[lmap entry [outline band] {lindex $entry 3}]]"}]
 }
 
 # Supply straps of one net on one layer, as boxes
@@ -859,7 +886,7 @@ proc straps {net_name layer_name} {
   return $boxes
 }
 
-item "supply mesh against release 1.1" {
+item "supply mesh against $reference_name" {
   set problems {}
   foreach entry [outline mesh] {
     lassign $entry layer net direction width pitch first count from to
@@ -882,15 +909,15 @@ item "supply mesh against release 1.1" {
       [um [lindex $centres 0]] [llength $centres] [join [lmap span $spans {format "%.3f to %.3f" [um [lindex $span 0]] [um [lindex $span 1]]}] /]]
     set expected [format "width %.3f, pitch %.3f, first centre %.3f, %d straps from %.3f to %.3f" $width $pitch $first $count $from $to]
     if {$actual ne $expected} {
-      lappend problems "$layer $net $actual um, release 1.1 has $expected um"
+      lappend problems "$layer $net $actual um, $reference_name has $expected um"
     }
   }
   set summary [join [lmap entry [outline mesh] {format "%s %s %s um wide on %s um" {*}[lmap index {0 1 3 4} {lindex $entry $index}]}] ", "]
   list [expr {[llength $problems] == 0}] [expr {[llength $problems] ? [join $problems "; "] : \
-    "$summary, with the offsets and ends of release 1.1"}]
+    "$summary, with the offsets and ends of $reference_name"}]
 }
 
-# Bump feed points worked out from the M9 straps under each bump of release 1.1, as the bump
+# Bump feed points worked out from the M9 straps under each bump of the reference, as the bump
 # source script does. The bumps themselves are the chip's and no DEF shows them.
 item "bump feed points" {
   set die_box [list [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]]
@@ -916,8 +943,82 @@ item "bump feed points" {
   set missing [lmap feed $expected {expr {$feed in $feeds ? [continue] : $feed}}]
   set extra [lmap feed $feeds {expr {$feed in $expected ? [continue] : $feed}}]
   list [expr {[llength $missing] + [llength $extra] == 0}] [expr {[llength $missing] + [llength $extra] ? \
-    "[llength $missing] feed points of release 1.1 missing, such as [expr {[llength $missing] ? "[lindex $missing 0]" : "none"}]; [llength $extra] new, such as [expr {[llength $extra] ? "[lindex $extra 0]" : "none"}]" : \
-    "[llength $feeds] feed points on the M9 straps under the [llength [outline bump]] bumps of release 1.1, as in release 1.1"}]
+    "[llength $missing] feed points of $reference_name missing, such as [expr {[llength $missing] ? "[lindex $missing 0]" : "none"}]; [llength $extra] new, such as [expr {[llength $extra] ? "[lindex $extra 0]" : "none"}]" : \
+    "[llength $feeds] feed points on the M9 straps under the [llength [outline bump]] bumps of $reference_name, as in $reference_name"}]
+}
+
+# Bumps of the reference against the chip's array: a 50 um grid centred on the die with as few pads
+# over it as that pitch allows, VDD and VSS in a checkerboard, 16 um pads, and every bump whose pad
+# meets the die. The bump file's heading must state the same array.
+item "bump array" {
+  set die_box [list [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]]
+  set bumps [outline bump]
+  set columns [lsort -real -unique [lmap entry $bumps {lindex $entry 1}]]
+  set rows [lsort -real -unique [lmap entry $bumps {lindex $entry 2}]]
+  set problems {}
+  set centre {}
+  set other_phase {}
+  foreach axis {x y} places [list $columns $rows] low [lrange $die_box 0 1] high [lrange $die_box 2 3] {
+    foreach a [lrange $places 0 end-1] b [lrange $places 1 end] {
+      if {abs($b - $a - $bump_pitch) > 0.002} {
+        lappend problems [format "bumps at %s = %s and %s um are not %.0f um apart" $axis $a $b $bump_pitch]
+      }
+    }
+    set first [lindex $places 0]
+    set last [lindex $places end]
+    lappend centre [format %.3f [expr {($first + $last) / 2}]]
+    if {abs(($first + $last) / 2 - ($low + $high) / 2) > 0.002} {
+      lappend problems [format "the array is centred at %s = %.3f um, the die at %.3f um" $axis [expr {($first + $last) / 2}] [expr {($low + $high) / 2}]]
+    }
+    if {$first + $bump_pad / 2 <= $low || $last - $bump_pad / 2 >= $high} {
+      lappend problems "a pad at $axis = $first or $last um misses the die"
+    }
+    if {$first - $bump_pitch + $bump_pad / 2 > $low || $last + $bump_pitch - $bump_pad / 2 < $high} {
+      lappend problems "a further bump in $axis would meet the die"
+    }
+    # grid shifted by half a pitch
+    set count 0
+    for {set place [expr {$first - $bump_pitch / 2}]} {$place <= $last + $bump_pitch / 2} {set place [expr {$place + $bump_pitch}]} {
+      incr count [expr {$place + $bump_pad / 2 > $low && $place - $bump_pad / 2 < $high}]
+    }
+    lappend other_phase $count
+  }
+  set corner_net [lindex $bumps 0 0]
+  set corner_parity [expr {([lsearch -real -exact $columns [lindex $bumps 0 1]] + [lsearch -real -exact $rows [lindex $bumps 0 2]]) % 2}]
+  set seen {}
+  foreach entry $bumps {
+    lassign $entry net x y pad
+    set parity [expr {([lsearch -real -exact $columns $x] + [lsearch -real -exact $rows $y]) % 2}]
+    if {($net eq $corner_net) != ($parity == $corner_parity)} {
+      lappend problems "the $net bump at ($x, $y) um breaks the checkerboard"
+    }
+    if {$pad != $bump_pad} {
+      lappend problems "the bump at ($x, $y) um has a $pad um pad"
+    }
+    if {"$x $y" in $seen} {
+      lappend problems "two bumps at ($x, $y) um"
+    }
+    lappend seen "$x $y"
+  }
+  if {[llength $seen] != [llength $columns] * [llength $rows]} {
+    lappend problems "[llength $seen] bumps in [llength $columns] columns and [llength $rows] rows"
+  }
+  set channel [open $::env(CHECK_BUMPS)]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line {^# (\d+) x (\d+) bumps at a (\d+) um pitch, .* (\d+) um pads\.$} $text -> file_columns file_rows file_pitch file_pad]} {
+    error "$::env(CHECK_BUMPS) states no bump array"
+  }
+  if {$file_columns != [llength $columns] || $file_rows != [llength $rows] || $file_pitch != $bump_pitch || $file_pad != $bump_pad} {
+    lappend problems "$::env(CHECK_BUMPS) states $file_columns x $file_rows bumps at $file_pitch um with $file_pad um pads"
+  }
+  if {[lindex $other_phase 0] < [llength $columns] || [lindex $other_phase 1] < [llength $rows]} {
+    lappend problems [format "a grid shifted by half a pitch would put %d columns and %d rows of pads over the die, not %d and %d" \
+      {*}$other_phase [llength $columns] [llength $rows]]
+  }
+  list [expr {[llength $problems] == 0}] [expr {[llength $problems] ? [join [lrange $problems 0 5] "; "] : \
+    [format "%d x %d bumps of %s at a %.0f um pitch in a checkerboard, centred at (%s) um on the die, %.0f um pads, as %s states" \
+      [llength $columns] [llength $rows] $reference_name $bump_pitch [join $centre ", "] $bump_pad $::env(CHECK_BUMPS)]}]
 }
 
 # The feed points that sign-off reads, which make bumps writes from the final layout
@@ -942,7 +1043,7 @@ item "sign-off bump file" {
   }
   set expected [lmap entry [outline feed] {join $entry}]
   list [expr {[lsort $feeds] eq [lsort $expected]}] \
-    "[llength $feeds] feed points in $::env(CHECK_BUMPS), release 1.1 has [llength $expected][expr {[lsort $feeds] eq [lsort $expected] ? ", the same" : ", not the same"}]"
+    "[llength $feeds] feed points in $::env(CHECK_BUMPS), $reference_name has [llength $expected][expr {[lsort $feeds] eq [lsort $expected] ? ", the same" : ", not the same"}]"
 }
 
 # Scan chains from the scan definition

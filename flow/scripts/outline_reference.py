@@ -1,10 +1,14 @@
 #!/usr/bin/env python3
-"""Outline of a released layout as a table: die, core, pins, M7 bands, supply mesh and bump feeds.
+"""Outline of a layout as a table: die, core, pins, M7 bands, supply mesh and bump feeds.
 
-The table is written from the release's LEF abstract, its final DEF and its bump feed points, and
+A release's table is written from its LEF abstract, its final DEF and its bump feed points, and
 each source is checked against the others on the way, so a table is only written when they agree.
-Usage: outline_reference.py --lef ABSTRACT.lef --def FINAL.def --bumps BUMPS.toml --tech-lef TECH.lef
-       --release NAME --out TABLE.tsv
+A level without an abstract gives its final DEF and bump feed points alone, and its pins and M7
+bands are then the DEF's.
+Usage: outline_reference.py --lef ABSTRACT.lef --release NAME --def FINAL.def --bumps BUMPS.toml
+       --tech-lef TECH.lef --out TABLE.tsv
+       outline_reference.py --level NAME --def FINAL.def --bumps BUMPS.toml --tech-lef TECH.lef
+       --out TABLE.tsv
 """
 
 import argparse
@@ -226,13 +230,22 @@ def read_bumps(path):
     return feeds, columns, rows, pitch, pad
 
 
+# Bumps along one edge of a grid centred on the die: one in the middle, or the middle between two,
+# whichever puts fewer pads over the die
+def centred_count(length, pitch, pad):
+    reach = length / 2 + pad / 2
+    odd = 1 + 2 * math.floor(reach / pitch - 1e-9)
+    even = 2 * (math.floor((reach - pitch / 2) / pitch - 1e-9) + 1) if reach > pitch / 2 else 0
+    return even if 0 < even < odd else odd
+
+
 # The bumps over the die and the feed point on each strap of a bump's net under its pad, worked
 # out as the bump source script does
 def bump_feeds(layout, pitch, pad):
     dbu = layout["dbu"]
     die_lx, die_ly, die_ux, die_uy = (value / dbu for value in layout["die"])
-    origin_x = (die_lx + die_ux - (max(1, int((die_ux - die_lx) // pitch)) - 1) * pitch) / 2
-    origin_y = (die_ly + die_uy - (max(1, int((die_uy - die_ly) // pitch)) - 1) * pitch) / 2
+    origin_x = (die_lx + die_ux - (centred_count(die_ux - die_lx, pitch, pad) - 1) * pitch) / 2
+    origin_y = (die_ly + die_uy - (centred_count(die_uy - die_ly, pitch, pad) - 1) * pitch) / 2
     first_column = math.ceil((die_lx - pad / 2 - origin_x) / pitch + 1e-9)
     last_column = math.floor((die_ux + pad / 2 - origin_x) / pitch - 1e-9)
     first_row = math.ceil((die_ly - pad / 2 - origin_y) / pitch + 1e-9)
@@ -262,13 +275,17 @@ def edge_of(box, die):
 
 def main():
     parser = argparse.ArgumentParser()
-    for option in ("--lef", "--def", "--bumps", "--tech-lef", "--release", "--out"):
+    for option in ("--def", "--bumps", "--tech-lef", "--out"):
         parser.add_argument(option, required=True)
+    for option in ("--lef", "--release", "--level"):
+        parser.add_argument(option)
     arguments = parser.parse_args()
+    if bool(arguments.lef) != bool(arguments.release) or bool(arguments.release) == bool(arguments.level):
+        parser.error("give --lef with --release, or --level alone")
 
     layout = read_def(arguments.__dict__["def"])
     dbu = layout["dbu"]
-    abstract = read_lef(arguments.lef, dbu)
+    abstract = read_lef(arguments.lef, dbu) if arguments.lef else None
     feeds, columns, rows, pitch, pad = read_bumps(arguments.bumps)
     m7_width = None
     layer = None
@@ -282,7 +299,9 @@ def main():
 
     # die and core
     die = layout["die"]
-    if die[:2] != (0, 0) or die[2:] != abstract["size"]:
+    if die[:2] != (0, 0):
+        raise SourceError(f"the DEF's die {die} does not start at the origin")
+    if abstract and die[2:] != abstract["size"]:
         raise SourceError(f"the DEF's die {die} is not the abstract's size {abstract['size']}")
     core = (min(row[0] for row in layout["rows"]), min(row[1] for row in layout["rows"]),
             max(row[2] for row in layout["rows"]), max(row[1] for row in layout["rows"]) + ROW_HEIGHT)
@@ -290,13 +309,15 @@ def main():
         raise SourceError("the rows are not on one grid of cell rows")
 
     # pins, the abstract's against the DEF's
-    if set(abstract["pins"]) != set(layout["pins"]):
-        raise SourceError(f"pins differ: {sorted(set(abstract['pins']) ^ set(layout['pins']))[:5]}")
+    if abstract:
+        if set(abstract["pins"]) != set(layout["pins"]):
+            raise SourceError(f"pins differ: {sorted(set(abstract['pins']) ^ set(layout['pins']))[:5]}")
+        for name, (direction, shapes) in abstract["pins"].items():
+            if (direction, sorted(shapes)) != layout["pins"][name]:
+                raise SourceError(f"pin {name} differs between the abstract and the DEF")
     pins = []
-    for name, (direction, shapes) in abstract["pins"].items():
-        if (direction, sorted(shapes)) != layout["pins"][name]:
-            raise SourceError(f"pin {name} differs between the abstract and the DEF")
-        for shape in sorted(shapes):
+    for name, (direction, shapes) in layout["pins"].items():
+        for shape in shapes:
             edge = edge_of(shape, die) if direction != "INOUT" else "inside"
             if edge is None:
                 raise SourceError(f"pin {name} is on no edge, or on two")
@@ -311,17 +332,20 @@ def main():
         pin.insert(1, order)
     pins.sort(key=lambda pin: (("south", "east", "north", "west", "inside").index(pin[0]), pin[1]))
 
-    # M7 bands, each inside one opening of the abstract's M7 obstruction
+    # M7 bands, from edge to edge, each inside one opening of the abstract's M7 obstruction
     bands = sorted(layout["bands"])
-    obstructions = sorted(abstract["m7_obstructions"])
-    openings = [(left[2], right[0]) for left, right in zip(obstructions, obstructions[1:])]
-    if len(openings) != len(bands):
-        raise SourceError(f"{len(bands)} M7 blockages in the DEF and {len(openings)} openings in the abstract")
+    if abstract:
+        obstructions = sorted(abstract["m7_obstructions"])
+        openings = [(left[2], right[0]) for left, right in zip(obstructions, obstructions[1:])]
+        if len(openings) != len(bands):
+            raise SourceError(f"{len(bands)} M7 blockages in the DEF and {len(openings)} openings in the abstract")
     start, count, step = layout["m7_tracks"]
     tracks = [start + index * step for index in range(count)]
     band_rows = []
-    for index, ((x1, y1, x2, y2), (open_lx, open_ux)) in enumerate(zip(bands, openings), 1):
-        if (y1, y2) != (die[1], die[3]) or not open_lx <= x1 < x2 <= open_ux:
+    for index, (x1, y1, x2, y2) in enumerate(bands, 1):
+        if (y1, y2) != (die[1], die[3]) or x1 >= x2:
+            raise SourceError(f"M7 band {index} does not run from edge to edge")
+        if abstract and not openings[index - 1][0] <= x1 < x2 <= openings[index - 1][1]:
             raise SourceError(f"M7 band {index} is not open in the abstract from edge to edge")
         inside = sum(1 for x in tracks if x - m7_width // 2 >= x1 and x + m7_width // 2 <= x2)
         band_rows.append(["band", index, um(x1, dbu), um(x2, dbu), inside])
@@ -349,11 +373,21 @@ def main():
     if len(bumps) != columns * rows:
         raise SourceError(f"{len(bumps)} bumps over the die, the bump file has {columns} x {rows}")
 
-    lines = [
-        f"# Generated by flow/scripts/outline_reference.py from release {arguments.release}'s abstract, "
-        "final DEF and bump feed points; write it with make outline_reference.",
-        f"# The outline of release {arguments.release} that a drop-in must keep, in um. Pins are numbered "
-        "along each edge from west to east or from south to north.",
+    if abstract:
+        heading = [
+            f"# Generated by flow/scripts/outline_reference.py from release {arguments.release}'s abstract, "
+            "final DEF and bump feed points; write it with make outline_reference.",
+            f"# The outline of release {arguments.release} that a drop-in must keep, in um. Pins are numbered "
+            "along each edge from west to east or from south to north.",
+        ]
+    else:
+        heading = [
+            f"# Generated by flow/scripts/outline_reference.py from {arguments.level}'s final DEF and bump "
+            f"feed points; write it with make outline_reference LEVEL={arguments.level}.",
+            f"# The outline of {arguments.level} that its later layouts must keep, in um. Pins are numbered "
+            "along each edge from west to east or from south to north.",
+        ]
+    lines = heading + [
         "# die\tx1\ty1\tx2\ty2",
         "\t".join(["die"] + [um(value, dbu) for value in die]),
         "# core\tx1\ty1\tx2\ty2",
