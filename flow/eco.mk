@@ -129,10 +129,7 @@ eco_checks:
 	exit $${status:-0}
 
 eco_floorplan_check: $(ECO_LAYOUT)
-	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow \
-	CHECK_START_DEF=$(PNR_DIR)/scan_swap.def CHECK_DEF=$(ECO_DIR)/final.def \
-	CHECK_SCANDEF=$(PNR_DIR)/scan_stitch.scandef \
-	$(OPENROAD) -no_splash -exit flow/checks/floorplan_check.tcl
+	$(MAKE) --no-print-directory floorplan_check FLOORPLAN_CHECK_DB= FLOORPLAN_CHECK_DEF=$(ECO_DIR)/final.def
 
 eco_clock_report: $(ECO_LAYOUT)
 	$(PNR_ENV) RESULTS_DIR=$(ECO_DIR) STAGE=final $(PNR) flow/checks/clock_report.tcl
