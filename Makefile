@@ -145,6 +145,10 @@ docs: doc/pin_order.rst
 ci:
 	bash scripts/ci.sh
 
+.PHONY: print_build
+print_build:
+	@echo $(BUILD)
+
 # Whole sign-off of both levels, one after the other: every stage of a level to GDS, the sign-off
 # command on every check, and the own checks on the final netlist. Releases 1.1 and 1.2 are then
 # rebuilt from release 1.2's commit, and 2.0 and 2.1 from their own, and compared with the digests
