@@ -41,27 +41,17 @@ release_2.1_results = 2.1:synth_netlist=$(1)/syn/unst_bpu.v 2.1:final_netlist=$(
 
 RELEASE_2.1_TARGETS := synth layout
 
+# The releases of the 1 GHz grade, whose rules are all written by release_1g_rules below
+RELEASES_1G := 2.0 2.1
+
 .PHONY: release_digest release_export release_rebuild release_check release_failures
-.PHONY: release_changed_failure release_history_failure
-.PHONY: release_rebuild_1.2 release_rebuild_2.0 release_digest_2.0 release_export_2.0 release_check_2.0
-.PHONY: release_changed_failure_2.0
-.PHONY: release_rebuild_2.1 release_digest_2.1 release_export_2.1 release_check_2.1 release_changed_failure_2.1
+.PHONY: release_changed_failure release_history_failure release_rebuild_1.2
 
 # The committed digests are written only by these targets, each from a build of its release's tree
 RELEASE_DIGEST_BUILD ?= $(RELEASE_SRC)/build
-RELEASE_2.0_DIGEST_BUILD ?= $(RELEASE_2.0_SRC)/build
-RELEASE_2.1_DIGEST_BUILD ?= $(RELEASE_2.1_SRC)/build
 
 release_digest:
 	@$(RELEASE_PYTHON) write $(RELEASE_DIGEST) $(call release_results,$(RELEASE_DIGEST_BUILD))
-
-release_digest_2.0:
-	@$(RELEASE_PYTHON) write --target release_digest_2.0 $(RELEASE_2.0_DIGEST) \
-		$(call release_2.0_results,$(RELEASE_2.0_DIGEST_BUILD))
-
-release_digest_2.1:
-	@$(RELEASE_PYTHON) write --target release_digest_2.1 $(RELEASE_2.1_DIGEST) \
-		$(call release_2.1_results,$(RELEASE_2.1_DIGEST_BUILD))
 
 # The export stops when the commit is not in this clone's history, as in a shallow clone. It is
 # redone only when the commit changes, and it keeps the tree's own build folder.
@@ -80,9 +70,6 @@ endef
 release_export:
 	$(call release_export_run,1.2,$(RELEASE_COMMIT),$(RELEASE_SRC))
 
-release_export_2.0:
-	$(call release_export_run,2.0,$(RELEASE_2.0_COMMIT),$(RELEASE_2.0_SRC))
-
 # A released tree is built by its own make file, with none of this make's settings passed on but a
 # dry run's -n. The rebuild line calls make, so make -n runs it, and without the -n the released
 # trees would be built for real. A dry run prints their commands instead of logging them.
@@ -94,27 +81,22 @@ release_build = echo "release_rebuild: building $(1) in $(3)" \
 		$(MAKE) --no-print-directory $(RELEASE_DRY_RUN) $(4) $(if $(RELEASE_DRY_RUN),,> ../rebuild.log 2>&1)) \
 	|| { tail -n 20 $(dir $(3))rebuild.log; echo "release_rebuild: the build of release $(2)'s tree failed  FAIL"; false; }
 
-# Both releases are built and checked in turn, each layout at its 4 threads, and the rebuild fails
-# if either does
+# The releases are built and checked in turn, each layout at its 4 threads, and the rebuild fails
+# if any of them does
 release_rebuild:
 	@status=0; \
-	$(MAKE) --no-print-directory release_rebuild_1.2 || status=1; \
-	$(MAKE) --no-print-directory release_rebuild_2.0 || status=1; \
+	for release in 1.2 $(RELEASES_1G); do \
+		$(MAKE) --no-print-directory release_rebuild_$$release || status=1; \
+	done; \
 	exit $$status
 
 release_rebuild_1.2: release_export
 	@$(call release_build,1.1 and 1.2,1.2,$(RELEASE_SRC),$(RELEASE_TARGETS)) \
 		&& $(MAKE) --no-print-directory release_check
 
-release_rebuild_2.0: release_export_2.0
-	@$(call release_build,2.0,2.0,$(RELEASE_2.0_SRC),$(RELEASE_2.0_TARGETS)) \
-		&& $(MAKE) --no-print-directory release_check_2.0
-
 # The checks have no prerequisites, so that they never start a build, and fail on a missing file
 RELEASE_CHECK_BUILD ?= $(RELEASE_SRC)/build
 RELEASE_CHECK_LOG ?= $(RELEASE_DIR)/check.log
-RELEASE_2.0_CHECK_BUILD ?= $(RELEASE_2.0_SRC)/build
-RELEASE_2.0_CHECK_LOG ?= $(RELEASE_2.0_DIR)/check.log
 
 # $(call release_check_run,DIGEST,RESULTS,LOG)
 define release_check_run
@@ -132,58 +114,76 @@ endef
 release_check:
 	$(call release_check_run,$(RELEASE_DIGEST),$(call release_results,$(RELEASE_CHECK_BUILD)),$(RELEASE_CHECK_LOG))
 
-release_check_2.0:
-	$(call release_check_run,$(RELEASE_2.0_DIGEST),$(call release_2.0_results,$(RELEASE_2.0_CHECK_BUILD)),$(RELEASE_2.0_CHECK_LOG))
-
-# Bad inputs: the rebuilt 1.2 and 2.0 DEFs with one cell moved a site, and the exports in a clone
-# without the history behind its last commit
+# Bad inputs: the rebuilt DEFs with one cell moved a site, and the exports in a clone without the
+# history behind its last commit
 RELEASE_FAILURES_DIR := $(RELEASE_DIR)/failures
-RELEASE_BAD_BUILD := $(RELEASE_FAILURES_DIR)/build
-RELEASE_2.0_FAILURES_DIR := $(RELEASE_2.0_DIR)/failures
-RELEASE_2.0_BAD_BUILD := $(RELEASE_2.0_FAILURES_DIR)/build
 
-release_failures: release_changed_failure release_changed_failure_2.0 release_history_failure
+release_failures: release_changed_failure $(addprefix release_changed_failure_,$(RELEASES_1G)) release_history_failure
 
 # The clock gate of the checkpoint macro is moved by one site (54 nm)
 RELEASE_MOVE_CELL = awk '!moved && /^ *- u_core.u_ckpt.u_clock_gate.u_icg / { match($$0, /\( [0-9]+ /); \
 	x = substr($$0, RSTART + 2, RLENGTH - 3); sub("\\( " x " ", "( " x + 54 " "); moved = 1 } { print }'
 
-release_changed_failure:
-	@rm -rf $(RELEASE_BAD_BUILD) && mkdir -p $(RELEASE_BAD_BUILD)/eco
-	@for result in syn pnr eco/syn; do mkdir -p $(RELEASE_BAD_BUILD)/$$result; done
-	@for file in syn/unst_bpu.v pnr/final.v pnr/final.def pnr/final.gds eco/syn/unst_bpu.v eco/final.v eco/final.gds; do \
-		ln -s $(abspath $(RELEASE_SRC)/build)/$$file $(RELEASE_BAD_BUILD)/$$file || exit 1; done
-	@$(RELEASE_MOVE_CELL) $(RELEASE_SRC)/build/eco/final.def > $(RELEASE_BAD_BUILD)/eco/final.def
-	@! cmp -s $(RELEASE_SRC)/build/eco/final.def $(RELEASE_BAD_BUILD)/eco/final.def \
-		|| { echo "release_failures: the bad copy of the 1.2 DEF equals the rebuild"; exit 1; }
-	@if $(MAKE) --no-print-directory release_check RELEASE_CHECK_BUILD=$(RELEASE_BAD_BUILD) \
-		RELEASE_CHECK_LOG=$(RELEASE_FAILURES_DIR)/changed.log > $(RELEASE_FAILURES_DIR)/changed.out 2>&1; then \
-		echo "release_failures: the 1.2 DEF with one cell moved a site: the check passed  FAIL"; exit 1; \
-	elif grep -q "^release_digest: 1.2 final_def file: .*FAIL$$" $(RELEASE_FAILURES_DIR)/changed.log \
-		&& [ "$$(grep -c "FAIL$$" $(RELEASE_FAILURES_DIR)/changed.log)" -eq 1 ]; then \
-		echo "release_failures: the 1.2 DEF with one cell moved a site: $$(grep -m 1 'FAIL$$' $(RELEASE_FAILURES_DIR)/changed.log)  PASS"; \
-	else \
-		tail -n 10 $(RELEASE_FAILURES_DIR)/changed.log; \
-		echo "release_failures: the 1.2 DEF with one cell moved a site: failed without the expected line  FAIL"; exit 1; \
-	fi
+# The bad build folder links every result of BUILD in LINKS and holds its own copy of the DEF.
+# $(call release_changed_run,RELEASE,CHECK,SETTINGS,BUILD,FAILURES,DEF,LINKS) runs the target CHECK
+# on FAILURES/build through SETTINGS_CHECK_BUILD and SETTINGS_CHECK_LOG
+define release_changed_run
+@rm -rf $(5)/build && mkdir -p $(5)/build/$(dir $(6))
+@for file in $(7); do mkdir -p $(5)/build/$$(dirname $$file) \
+	&& ln -s $(abspath $(4))/$$file $(5)/build/$$file || exit 1; done
+@$(RELEASE_MOVE_CELL) $(4)/$(6) > $(5)/build/$(6)
+@! cmp -s $(4)/$(6) $(5)/build/$(6) \
+	|| { echo "release_failures: the bad copy of the $(1) DEF equals the rebuild"; exit 1; }
+@if $(MAKE) --no-print-directory $(2) $(3)_CHECK_BUILD=$(5)/build \
+	$(3)_CHECK_LOG=$(5)/changed.log > $(5)/changed.out 2>&1; then \
+	echo "release_failures: the $(1) DEF with one cell moved a site: the check passed  FAIL"; exit 1; \
+elif grep -q "^release_digest: $(1) final_def file: .*FAIL$$" $(5)/changed.log \
+	&& [ "$$(grep -c "FAIL$$" $(5)/changed.log)" -eq 1 ]; then \
+	echo "release_failures: the $(1) DEF with one cell moved a site: $$(grep -m 1 'FAIL$$' $(5)/changed.log)  PASS"; \
+else \
+	tail -n 10 $(5)/changed.log; \
+	echo "release_failures: the $(1) DEF with one cell moved a site: failed without the expected line  FAIL"; exit 1; \
+fi
+endef
 
-release_changed_failure_2.0:
-	@rm -rf $(RELEASE_2.0_BAD_BUILD) && mkdir -p $(RELEASE_2.0_BAD_BUILD)/syn $(RELEASE_2.0_BAD_BUILD)/pnr
-	@for file in syn/unst_bpu.v pnr/final.v pnr/final.gds; do \
-		ln -s $(abspath $(RELEASE_2.0_SRC)/build)/$$file $(RELEASE_2.0_BAD_BUILD)/$$file || exit 1; done
-	@$(RELEASE_MOVE_CELL) $(RELEASE_2.0_SRC)/build/pnr/final.def > $(RELEASE_2.0_BAD_BUILD)/pnr/final.def
-	@! cmp -s $(RELEASE_2.0_SRC)/build/pnr/final.def $(RELEASE_2.0_BAD_BUILD)/pnr/final.def \
-		|| { echo "release_failures: the bad copy of the 2.0 DEF equals the rebuild"; exit 1; }
-	@if $(MAKE) --no-print-directory release_check_2.0 RELEASE_2.0_CHECK_BUILD=$(RELEASE_2.0_BAD_BUILD) \
-		RELEASE_2.0_CHECK_LOG=$(RELEASE_2.0_FAILURES_DIR)/changed.log > $(RELEASE_2.0_FAILURES_DIR)/changed.out 2>&1; then \
-		echo "release_failures: the 2.0 DEF with one cell moved a site: the check passed  FAIL"; exit 1; \
-	elif grep -q "^release_digest: 2.0 final_def file: .*FAIL$$" $(RELEASE_2.0_FAILURES_DIR)/changed.log \
-		&& [ "$$(grep -c "FAIL$$" $(RELEASE_2.0_FAILURES_DIR)/changed.log)" -eq 1 ]; then \
-		echo "release_failures: the 2.0 DEF with one cell moved a site: $$(grep -m 1 'FAIL$$' $(RELEASE_2.0_FAILURES_DIR)/changed.log)  PASS"; \
-	else \
-		tail -n 10 $(RELEASE_2.0_FAILURES_DIR)/changed.log; \
-		echo "release_failures: the 2.0 DEF with one cell moved a site: failed without the expected line  FAIL"; exit 1; \
-	fi
+release_changed_failure:
+	$(call release_changed_run,1.2,release_check,RELEASE,$(RELEASE_SRC)/build,$(RELEASE_FAILURES_DIR),eco/final.def,\
+		syn/unst_bpu.v pnr/final.v pnr/final.def pnr/final.gds eco/syn/unst_bpu.v eco/final.v eco/final.gds)
+
+# The rules of one release of the 1 GHz grade, from its settings RELEASE_<release>_* and
+# release_<release>_results
+# $(call release_1g_rules,RELEASE)
+define release_1g_rules
+.PHONY: release_digest_$(1) release_export_$(1) release_rebuild_$(1) release_check_$(1)
+.PHONY: release_changed_failure_$(1)
+
+RELEASE_$(1)_DIGEST_BUILD ?= $$(RELEASE_$(1)_SRC)/build
+RELEASE_$(1)_CHECK_BUILD ?= $$(RELEASE_$(1)_SRC)/build
+RELEASE_$(1)_CHECK_LOG ?= $$(RELEASE_$(1)_DIR)/check.log
+RELEASE_$(1)_FAILURES_DIR := $$(RELEASE_$(1)_DIR)/failures
+
+release_digest_$(1):
+	@$$(RELEASE_PYTHON) write --target release_digest_$(1) $$(RELEASE_$(1)_DIGEST) \
+		$$(call release_$(1)_results,$$(RELEASE_$(1)_DIGEST_BUILD))
+
+release_export_$(1):
+	$$(call release_export_run,$(1),$$(RELEASE_$(1)_COMMIT),$$(RELEASE_$(1)_SRC))
+
+release_rebuild_$(1): release_export_$(1)
+	@$$(call release_build,$(1),$(1),$$(RELEASE_$(1)_SRC),$$(RELEASE_$(1)_TARGETS)) \
+		&& $$(MAKE) --no-print-directory release_check_$(1)
+
+release_check_$(1):
+	$$(call release_check_run,$$(RELEASE_$(1)_DIGEST),$$(call release_$(1)_results,$$(RELEASE_$(1)_CHECK_BUILD)),$$(RELEASE_$(1)_CHECK_LOG))
+
+release_changed_failure_$(1):
+	$$(call release_changed_run,$(1),release_check_$(1),RELEASE_$(1),$$(RELEASE_$(1)_SRC)/build,$$(RELEASE_$(1)_FAILURES_DIR),pnr/final.def,\
+		syn/unst_bpu.v pnr/final.v pnr/final.gds)
+
+CLEAN_DIRS += $$(RELEASE_$(1)_DIR)
+endef
+
+$(foreach release,$(RELEASES_1G),$(eval $(call release_1g_rules,$(release))))
 
 # The clone runs this tree's release rules rather than its own, so that rules not yet committed are
 # the ones tried
@@ -203,11 +203,13 @@ fi
 endef
 
 release_history_failure:
-	@rm -rf $(RELEASE_SHALLOW) && mkdir -p $(RELEASE_FAILURES_DIR) $(RELEASE_2.0_FAILURES_DIR)
+	@rm -rf $(RELEASE_SHALLOW) && mkdir -p $(RELEASE_FAILURES_DIR) \
+		$(foreach release,$(RELEASES_1G),$(RELEASE_$(release)_FAILURES_DIR))
 	@git clone -q --depth 1 file://$(CURDIR) $(RELEASE_SHALLOW) \
 		|| { echo "release_failures: a shallow clone could not be made"; exit 1; }
 	$(call release_shallow_export,release_export,1.2,$(RELEASE_FAILURES_DIR)/shallow.log)
 	$(call release_shallow_export,release_export_2.0,2.0,$(RELEASE_2.0_FAILURES_DIR)/shallow.log)
+	$(call release_shallow_export,release_export_2.1,2.1,$(RELEASE_2.1_FAILURES_DIR)/shallow.log)
 	@rm -rf $(RELEASE_SHALLOW)
 
-CLEAN_DIRS += $(RELEASE_DIR) $(RELEASE_2.0_DIR)
+CLEAN_DIRS += $(RELEASE_DIR)

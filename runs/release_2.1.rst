@@ -229,10 +229,10 @@ same commit in another clone ran beside it.
 Sign-off of 1deb54a
 ~~~~~~~~~~~~~~~~~~~
 
-The verdict lines, with the notes left out::
+The run was made without the grade's locked limits beside it, so its lock check had nothing to
+compare. The other verdict lines, with the notes left out::
 
     N/A   frozen       the configuration freezes nothing
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   antenna      the kit has no antenna rules
     PASS  size         2 of 2 items passed, 39 s

@@ -121,6 +121,59 @@ The first moves the same clock gate as for 1.2 by one site in the rebuilt 2.0 DE
 depth 1 now tries both exports, with the working tree's release rules. The 1.2 DEF case was not run,
 since no rebuild of 1.2 stands in ``build/release_1.2``.
 
+Release 2.1
+-----------
+
+Release 2.1 (commit e8aa7da) replaced 2.0 on main and is held to the digest
+``flow/base/release_2.1.digest``, which ``make release_digest_2.1`` wrote from the build folder of
+2.1's release run (*Release 2.1*). It holds the same 46 items as 2.0's. ``make release_rebuild`` now
+also exports e8aa7da into ``build/release_2.1/src``, runs ``make synth layout`` in that tree and
+compares the results with this digest. The three releases are built and checked in turn, and the
+target fails if any check fails. ``make release_rebuild_2.1`` rebuilds 2.1 alone. One set of
+rules, given the release, now writes the export, rebuild, check, digest and bad DEF targets of both
+2.0 and 2.1, and the bad DEF of 1.2 uses the same recipe.
+
+The rebuild ran with the release rules of the commit that adds this section, on top of df593e5,
+into an empty folder::
+
+    start 2026-12-21T19:25:41Z at df593e527095461e2cda3ee4acd4c083a772f3d6
+    release_export: release 2.1 (e8aa7daf2a6c93bd2fbca18a95a0f282d42d9229) into build/release_2.1/src
+    release_rebuild: building 2.1 in build/release_2.1/src
+    release_digest: PASS, 46 items equal to flow/base/release_2.1.digest
+    release_rebuild_2.1 exit 0 after 400 s, 2026-12-21T19:32:21Z
+
+The build took 272 s (synthesis 22 s, then the layout at 4 threads and the GDS stream) and the
+comparison 127 s. The rebuilt synthesized netlist, final netlist and final DEF give the prefixes of
+2.1's records, ``033d8bc8ec56``, ``3a7fd8583244`` and ``5c1924568cbd``.
+
+Then ``make release_changed_failure_2.1`` (120 s) and ``make release_history_failure`` (1 s) failed
+as they must, on 9006991, which main had reached in the meantime::
+
+    release_failures: the 2.1 DEF with one cell moved a site: release_digest: 2.1 final_def file: bf686187f338 against 5c1924568cbd  FAIL  PASS
+    release_failures: the export in a clone of depth 1: release_export: commit 10202559f3fcd9a35f65634f6039939b7ae84ab6 of release 1.2 is not in this repository's history  FAIL  PASS
+    release_failures: the export in a clone of depth 1: release_export: commit 8fd70f18134130a92f0a988b83238848dce57360 of release 2.0 is not in this repository's history  FAIL  PASS
+    release_failures: the export in a clone of depth 1: release_export: commit e8aa7daf2a6c93bd2fbca18a95a0f282d42d9229 of release 2.1 is not in this repository's history  FAIL  PASS
+
+The first moves the same clock gate as for 1.2 and 2.0 by one site in the rebuilt 2.1 DEF, and the
+final DEF is the one item of 46 that the check fails. The clone of depth 1 now tries all three
+exports.
+
+Since the rules of 1.2 and 2.0 had changed as well, the whole ``make release_rebuild`` and ``make
+release_failures`` ran next on the same commit, in the same build folder::
+
+    release_digest: PASS, 92 items equal to flow/base/release_1.2.digest
+    release_digest: PASS, 46 items equal to flow/base/release_2.0.digest
+    release_digest: PASS, 46 items equal to flow/base/release_2.1.digest
+    release_rebuild exit 0 after 1166 s, 2026-12-21T19:54:12Z
+    release_failures: the 1.2 DEF with one cell moved a site: release_digest: 1.2 final_def file: d6857e083ba2 against 19c43cb6d186  FAIL  PASS
+    release_failures: the 2.0 DEF with one cell moved a site: release_digest: 2.0 final_def file: ff3665b06627 against 944ebc4ddbdf  FAIL  PASS
+    release_failures: the 2.1 DEF with one cell moved a site: release_digest: 2.1 final_def file: bf686187f338 against 5c1924568cbd  FAIL  PASS
+    release_failures exit 0 after 397 s, 2026-12-21T20:00:49Z
+
+Releases 1.2 and 2.0 were exported and built from empty folders (703 s and 327 s with their
+checks). The 2.1 tree found its build up to date, so only its check ran again (133 s). The three
+export lines of the clone of depth 1 were as above.
+
 What this does not cover
 ------------------------
 
