@@ -560,3 +560,143 @@ state at release 2.1:
    * - The testbench's default period is still 1176 ps.
      - open
      - The testbench stays locked for 2.1. Sign-off passes the period to every run.
+
+Review of release 2.1
+---------------------
+
+Release 2.1 (commit e8aa7da) was read from what landed, with no flow run. Its release run gave
+SIGNOFF PASS under the release bars, with 29 checks passed and 23 of 23 record items equal. The own
+checks and the base-layer check passed, the rebuilds of the earlier releases equalled their
+digests, and every hand-off check passed and failed on its bad inputs (run record *Release 2.1*).
+The block draws 40.956 mW at the workload against the goal of 42.2 mW. Its points and their state
+at the first step of release 3.0:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - Point
+     - State
+     - Cover
+   * - The gated registers' skew at SS is 16.7 ps, against 6.5 ps for the ungated ones, under the
+       tree builder's bound of 30 ps.
+     - noted
+     - Within the bound, so 2.1 keeps it. It is noted for a later grade (run record *Power of
+       release 2.1*, section Clock tree).
+   * - The loop table's P3 count is no longer cancelled by a redirect in R0, so it changes in R0,
+       where 2.0 left it.
+     - accepted
+     - The R2 copy of a valid redirect, the clear of a dead-tag recovery or the clear of a BIST
+       hold overwrites every entry that such a count can reach before a block reads it, so the
+       ports see no change while ``fetch_rsp_valid`` is high (*Unst-BPU specification*, section
+       Clock gating). The change takes the update handshake off the count flops.
+   * - The release record quoted a sign-off line of the first candidate's run that named the
+       lock's folder by a relative path.
+     - closed
+     - The line is replaced by the statement that that run was made without the grade's locked
+       limits beside it (run record *Release 2.1*, section Sign-off of 1deb54a).
+   * - The timing models are written by a timer that leaves out the edge of an input held
+       constant by case analysis, which the sign-off timer carries into the gate that it enters.
+     - open
+     - The repeater on ``test_mode`` mends the one place found, and the context check holds every
+       port of every model within 2 ps, but a later layout can bring such a place back.
+   * - The macro clock lead model is held to the built tree within 25 ps, not closer.
+     - open
+     - The tree builder's delay buffers move the built lead in steps of about 11 ps.
+   * - Whether the select copies closed 2.0's gap of 69 ps in the write-port group was not
+       measured before the leakage stage spent the slack.
+     - open
+     - The group signs off at +183.7 ps.
+   * - Coverage leaves out 8 hold arms, those of the gated U2 write registers and the redirect
+       count.
+     - open
+     - They have no clock edge, with that reason in the configuration.
+   * - The enable duty was measured at the workload only.
+     - open
+     - The gates' enables were checked over every bench line, but the saving under other programs
+       was not measured.
+   * - A BIST start given in the first three ``core_clk`` cycles after ``core_rst_n`` rises may be
+       dropped or run, and no test gives a start inside that window.
+     - open
+     - Unchanged since 2.0.
+   * - The testbench's default period without ``+period_ns`` is still 1176 ps.
+     - open
+     - Sign-off passes the period to every run.
+
+The points marked open are listed in the README among the open items of 2.1.
+
+Release 3.0
+-----------
+
+The plan for release 3.0, a derivative block with eight tagged tables (``unst_bpu_t8``) built from
+the same RTL, testbench and flow beside the ten-table grade, was reviewed in the same way against
+the requirements, the plan, the RTL, testbench, flow and records of 2.1 and the locked limits. The
+review showed that the metadata (143 of 192 bits) and the checkpoint row (188 of 256 bits) fit at
+eight tables, that every width of the RTL and the testbench and the macro numbering follow
+``NUM_TAGGED``, and that no constraint names a table. It recomputed the outline (a core of about
+152.9 by 95.6 um, with about 18 um of its width left over beside the macro row), the pin pitch on
+the shortened edges (0.61 um on the north edge and 0.23 um on the east), the M7 bands (813 of 2,437
+tracks free) and the bumps, and found no fault in them. The outline derived from the derivative's
+first synthesized netlist has a core of 152.604 by 95.310 um, and its first layout keeps 806 of
+2,418 M7 tracks free.
+
+DR-32 to DR-35 are that review. DR-32 concerns the function, DR-33 the interfaces, and DR-34 and
+DR-35 the budgets. DR-35 is rated moderate, because it costs CI time and leaves every target of the
+block as it is.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-32
+     - The plan gives the derivative its own identity (configuration byte 0x08 and a new IDCODE
+       part number), but the testbench fixed ``BPU_ID`` = 32'h4250_0A02 and ``IDCODE`` =
+       32'h2B5D_0001 as constants. ``check_all_registers`` reads the ID register in 23 places,
+       ``test_workload`` among them, and ``tap_expect_idcode`` compares the IDCODE, so at eight
+       tables at least 8 of the 12 bench lines fail and the power and throughput goals have no
+       figure.
+     - serious
+     - The testbench computes both expected values from ``NUM_TAGGED`` by the specification's
+       rule, written in the testbench and not read from the RTL.
+     - The bench at ten and at eight tables, all 12 lines passing at both (run record *Testbench
+       for the eight-table derivative*), and ``make identity_failures``, which shows the identity
+       checks failing at eight on an RTL that keeps the ten-table identity
+   * - DR-33
+     - Sign-off simulates the netlists with the top ``unst_bpu`` and looks for that cell in the
+       GDS, so a derivative built as ``unst_bpu_t8`` could not be signed off, and the library
+       names of the two blocks' timing models would clash.
+     - serious
+     - The derivative is signed off as ``unst_bpu``. One scripted rename writes its delivered
+       views, which are checked: the GDS layer by layer, the netlist by equivalence, one name in
+       every view and library, TAP and BIST simulation on the delivered netlist, and no cell name
+       shared between the two blocks' GDS except library cells and macros.
+     - Open. It is to be covered by the hand-off checks of 3.0, the next step, which are not
+       written yet.
+   * - DR-34
+     - The macro clock lead constraint and the bump feed points were written at one path from one
+       build's layout, so a derivative build would have rewritten the ten-table grade's inputs.
+     - serious
+     - Every file generated from one level's layout and read back sits at a path of its level:
+       the macro clock lead (``macro_clock_lead.sdc`` under ``constraints/unst_bpu_1g/`` and
+       ``constraints/unst_bpu_t8/``), the bump feed points
+       (``signoff/unst_bpu_1g.bumps.toml`` and ``signoff/unst_bpu_t8.bumps.toml``), the outline
+       and pin reference (``flow/base/outline_1.1.tsv`` and
+       ``flow/base/unst_bpu_t8.outline.tsv``), the base digest (``flow/base/unst_bpu_1g.digest``
+       and, at its release, ``unst_bpu_t8.digest``), and the chain and spare tables (under
+       ``doc/unst_bpu_1g/`` and ``doc/unst_bpu_t8/``).
+     - To be shown by the rebuild of the ten-table grade from this step's last commit, which must
+       equal 2.1's digest
+   * - DR-35
+     - CI of 2.1 took 979 s and its mutant check 1,100 s in release runs. Adding the derivative in
+       series would take 1,700 to 1,900 s against the 20 minutes of CI, and ``scripts/ci.sh``
+       knew one configuration.
+     - moderate
+     - CI runs both levels side by side and records its measured time. If both cannot fit,
+       mutants and coverage run in CI for the derivative alone, and ``make signoff`` runs them
+       for both.
+     - The CI time of 3.0's commits, to be measured

@@ -14,6 +14,11 @@ release 2.0`_), as 2.0 took 1.2's (see `Drop-in for release 1.2`_). Its layout i
 and signed off, and the measured figures below are those of 2.1's final layout unless they name
 another release.
 
+Release 3.0 adds a second block beside this one, ``unst_bpu_t8``, with eight tagged tables in place
+of ten. It is laid out to GDS and run through sign-off, but not yet released. What differs for it
+is given in `The eight-table derivative`_, and the rest of these notes describe the ten-table
+block.
+
 
 Clocks and resets
 =================
@@ -191,9 +196,9 @@ Chip test
 =========
 
 The block has full scan over its ``core_clk`` and ``port_clk`` flops, a March C- memory BIST over
-its 14 macros, and an IEEE 1149.1 TAP on ``tck`` that starts BIST and reads its result. The TAP
-flops are not on the scan chains. BIST runs with the block in functional mode, while scan has two
-modes of its own, shift and capture.
+its 14 macros (12 in the eight-table derivative), and an IEEE 1149.1 TAP on ``tck`` that starts
+BIST and reads its result. The TAP flops are not on the scan chains. BIST runs with the block in
+functional mode, while scan has two modes of its own, shift and capture.
 
 Pins in each mode
 -----------------
@@ -414,7 +419,7 @@ below.
      - 4'h2, or 4'h1 in releases 1.0 and 1.1
    * - [27:12]
      - Part number
-     - 16'hB5D0
+     - 16'hB5D0, or 16'hB5D2 in the eight-table derivative
    * - [11:1]
      - Manufacturer identity
      - 11'h000
@@ -452,7 +457,8 @@ cores can be chained directly, while a shared TDO line needs a multiplexer.
 BIST register
 -------------
 
-The BIST instruction selects a data register of ``NUM_MACROS`` + 2 bits, 16 in this build.
+The BIST instruction selects a data register of ``NUM_MACROS`` + 2 bits, 16 in the ten-table block
+and 14 in the eight-table derivative.
 Capture-DR loads it as below. Update-DR with bit 0 = 1 starts a run, unless one is running, the
 previous start is still being acknowledged or the core is in reset or has just left it (`Running
 BIST`_), and the other bits are ignored at Update-DR.
@@ -479,9 +485,9 @@ BIST`_), and the other bits are ignored at Update-DR.
      - Bit 2+k is the fail flag of macro k in the last run, taken from the core when done rises
      - 0
 
-After power-up the register reads 16'h0000 until the first run ends. The fail bits
-belong to the macros as follows, with the instance names of the final netlist. Bit k of the BIST
-register of the register port belongs to the same macro k.
+After power-up the register reads 16'h0000 until the first run ends. In the ten-table block the
+fail bits belong to the macros as follows, with the instance names of the final netlist. Bit k of
+the BIST register of the register port belongs to the same macro k.
 
 .. list-table::
    :header-rows: 1
@@ -912,3 +918,185 @@ also run on a faulty copy of its input and failed there, in the same run.
      - A scan definition with chain 5 one flop short
 
 The register map is given in *Unst-BPU interface*, section Registers.
+
+
+The eight-table derivative
+==========================
+
+Release 3.0 adds ``unst_bpu_t8``, a block with eight tagged tables in place of ten, for a floorplan
+slot that needs less area. It is built from the same RTL and testbench with ``NUM_TAGGED`` = 8,
+selected by the define ``BPU_NUM_TAGGED=8``, and keeps the ten-table block's ports with their
+widths, edges and pin order. ``fetch_rsp_meta`` and ``upd_meta`` stay 192 bits wide, and 143 of them
+are used in either block. The cycles, register map, clocks, modes, port budgets, clock uncertainty,
+corners and the pins in each test mode are also those of the ten-table block.
+
+The derivative is laid out to GDS and run through a whole sign-off, but it is not released. Until
+its release it is built and signed off under the module name ``unst_bpu``, and none of its views
+is handed off. Its hand-off views come with its release, renamed to ``unst_bpu_t8``, together with
+the checks of the renamed views. The figures below are those of its first full layout, built from
+commit c4cc91c. Its measured power and static drop come from its whole sign-off run and are not
+given here. Its power goal at the workload is at most 36.2 mW (eleven two-port macros at
+2.36 mW, the checkpoint macro at 3.53 mW, and 2.1's 6.7 mW of standard cells).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - Ten-table block
+     - Eight-table derivative
+   * - ID register
+     - 0x4250_0A02
+     - 0x4250_0802
+   * - IDCODE
+     - 32'h2B5D_0001, part number 16'hB5D0
+     - 32'h2B5D_2001, part number 16'hB5D2
+   * - Macros under BIST
+     - 14, numbered 0 to 13
+     - 12, numbered 0 to 11 (below)
+   * - TAP BIST data register
+     - 16 bits
+     - 14 bits, {fail[11:0], running, done}
+   * - Init sweep
+     - 13 two-port macros
+     - 11 two-port macros
+   * - Die
+     - 162.486 by 102.330 um
+     - 154.764 by 97.470 um (15,085 um\ :sup:`2`, 1.588:1)
+   * - Core, 1.08 um inside the die
+     - 160.326 by 100.170 um
+     - 152.604 by 95.310 um
+   * - M7 tracks free end to end in 16 bands
+     - 847 of 2,539
+     - 806 of 2,418
+   * - M8 and M9 straps of each net, same widths and pitches
+     - 17 and 20
+     - 16 and 19
+   * - Scan
+     - 3,683 flops on 24 chains of 153 to 154, 20 lockup latches
+     - 3,433 flops on 24 chains of 143 to 144, 16 lockup latches
+   * - Spare cells
+     - 540
+     - 512
+
+The ten-table figures of the scan chains and spare cells are those of 2.1's final layout, as its
+generated tables give them. Patterns for the derivative are generated from its own netlist and scan
+definition, which come with its hand-off views. The derivative's die and core were derived from its
+first synthesized netlist (21,069 cells) at a starting utilization of 53% (*Unst-BPU specification*,
+section Eight-table derivative), and they are fixed inputs of its floorplan from then on.
+
+Identity
+--------
+
+The configuration byte of the ID register is the number of tagged tables, and the IDCODE part
+number is 16'hB5D0 plus the number of tables left out of ten (*Unst-BPU specification*, section
+Test access port). Software and a tester therefore tell the two blocks apart. The IDCODE is read
+with the sequence of `Test access port`_, and with the manufacturer identity at 0 it reads as
+follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Block
+     - ``tap_tdo``, first bit first
+     - Value
+   * - Ten-table
+     - 1000 0000 0000 0000 1011 1010 1101 0100
+     - 32'h2B5D_0001
+   * - Eight-table
+     - 1000 0000 0000 0100 1011 1010 1101 0100
+     - 32'h2B5D_2001
+
+BIST
+----
+
+The derivative numbers its macros in the same order as the ten-table block, with the two missing
+tagged tables left out, so the fail bits from the bimodal table on move down by two. BIST covers
+all twelve macros, and the init sweep the eleven two-port macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 50 30
+
+   * - Bit
+     - Macro
+     - Instance
+     - Cell
+   * - 2 to 9
+     - 0 to 7
+     - ``u_core.u_tage_t0.u_macro`` to ``u_core.u_tage_t7.u_macro``
+     - fakeregfile_128x64
+   * - 10
+     - 8
+     - ``u_core.u_bimodal.u_macro``
+     - fakeregfile_128x64
+   * - 11
+     - 9
+     - ``u_core.u_sc_w0.u_macro``
+     - fakeregfile_128x64
+   * - 12
+     - 10
+     - ``u_core.u_sc_w1.u_macro``
+     - fakeregfile_128x64
+   * - 13
+     - 11
+     - ``u_core.u_ckpt.u_macro``
+     - fakeram7_64x256
+
+A run is started and read as in `Running BIST`_, with every Shift-DR of 14 bits: ``tap_tms`` at 0
+13 times and then 1, and for the start ``tap_tdi`` at 1 and then 0 13 times. A program written for
+the ten-table block's 16 bits would shift its start bit out of the register and start no run. The
+run takes as many ``core_clk`` cycles as in the ten-table block, so the wait of 41 ``tck`` cycles
+serves as well. The reads of the derivative are the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Read
+     - ``tap_tdo``, first bit first
+     - Value
+   * - Before any run
+     - 0000 0000 0000 00
+     - 14'h0000
+   * - During a run
+     - 0100 0000 0000 00
+     - 14'h0002
+   * - Run passed
+     - 1000 0000 0000 00
+     - 14'h0001
+   * - Run failed in ``u_bimodal`` alone
+     - 1000 0000 0010 00
+     - 14'h0401
+
+In the BIST register of the register port the fail flags take bits 0 to 11, bits 12 to 15 read 0,
+and done and running stay at bits 16 and 17.
+
+Pins, bands and bumps
+---------------------
+
+Each edge carries the pins of the ten-table block in the same order, at new places. The table
+gives the centres of the first and last pin of each edge, counted from the west end of the north
+and south edges and from the south end of the east and west edges, from the outline reference of
+the derivative's final layout (``flow/base/unst_bpu_t8.outline.tsv``) and that of release 1.1.
+
+==========  ======  =====  ====================  ====================
+Edge        Pins    Layer  Ten-table (um)        Derivative (um)
+==========  ======  =====  ====================  ====================
+North       251     M5     2.316 to 160.188      2.316 to 152.460
+East        253     M4     36.828 to 100.188     36.828 to 95.340
+West        132     M4     36.924 to 100.092     36.924 to 95.244
+South       2       M5     86.748 and 87.756     83.532 and 84.540
+==========  ======  =====  ====================  ====================
+
+``core_rst_n`` and ``core_clk`` stand in the channel of the macro row nearest the middle of the
+south edge. The 16 M7 bands are laid out again on the narrower die, and they keep 806 tracks free
+from the south edge to the north edge.
+
+The derivative's sign-off judges its static drop under the rule of `Placement under the bump
+array`_, with the positions of its own die. The chip's 50 um array is centred on the die, VDD and VSS in a
+checkerboard, with bump centres at x = 27.4, 77.4 and 127.4 um and y = 23.7 and 73.7 um from the
+block's origin, and VDD at (27.4, 23.7), (127.4, 23.7) and (77.4, 73.7). The six bumps, three a
+rail, feed the M9 straps at 15 points, 8 for VDD and 7 for VSS, through pads of 16 um. No moved
+array has been run on the derivative, so each instance is placed with the array at this alignment.

@@ -7,6 +7,10 @@ the register requester on its west edge. The fetch and update interfaces run on 
 register port on ``port_clk`` and the TAP on ``tck``. This document gives what is seen at the ports
 and registers. The design behind them is in *Unst-BPU specification*.
 
+The ten-table block ``unst_bpu`` and the eight-table derivative ``unst_bpu_t8`` of release 3.0
+have the same ports with the same widths, edges and order. Where a register or a width follows the
+number of tagged tables, both values are given.
+
 
 Ports
 =====
@@ -111,7 +115,7 @@ All fetch ports are on the north edge and clocked by ``core_clk``.
      - out
      - 192
      - 530 ps
-     - Metadata of the block, returned at update
+     - Metadata of the block, returned at update. 143 of the bits are used in either block.
 
 Update
 ------
@@ -480,9 +484,10 @@ ignored. The reset values are those after a core reset.
      - [7:0]
      - RO
      - 0x02
-     - Revision, 0x02 from release 1.2, so that the register reads 0x4250_0A02. Releases 1.0 and
-       1.1 read 0x01 (0x4250_0A01), and software tells them from 1.2 by this byte. Release 2.0,
-       the 1 GHz grade of 1.2's function, reads 0x02 as well.
+     - Revision, 0x02 from release 1.2, so that the register reads 0x4250_0A02 in the ten-table
+       block and 0x4250_0802 in the derivative. Releases 1.0 and 1.1 read 0x01 (0x4250_0A01), and
+       software tells them from 1.2 by this byte. Release 2.0, the 1 GHz grade of 1.2's function,
+       reads 0x02 as well.
    * -
      -
      - [15:8]
@@ -557,7 +562,8 @@ ignored. The reset values are those after a core reset.
      - [N+3:0]
      - RO
      - 0
-     - Fail flags of the last run, bit k for macro k
+     - Fail flags of the last run, bit k for macro k. They take bits [13:0] in the ten-table
+       block and [11:0] in the derivative, where bits 12 to 15 read 0.
    * -
      -
      - [16]
@@ -592,6 +598,8 @@ macros. BIST changes none of these registers except the BIST status bits.
 Pin order
 =========
 
-The order of the pins on each edge is given by the generated table included below.
+The order of the pins on each edge is given by the generated table included below. It holds for
+both blocks, which place the pins at different points along the edges (*Unst-BPU integration
+notes*, section The eight-table derivative).
 
 .. include:: pin_order.rst
