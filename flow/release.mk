@@ -213,3 +213,15 @@ release_history_failure:
 	@rm -rf $(RELEASE_SHALLOW)
 
 CLEAN_DIRS += $(RELEASE_DIR)
+
+# The level built from this tree against the release whose results it must keep: the ten-table
+# grade's synthesized and final netlists, final DEF and every GDS layer must stay 2.1's. A level
+# with no such release has nothing to compare, and the check says so and fails.
+.PHONY: grade_check
+GRADE_CHECK_BUILD ?= $(BUILD)
+GRADE_CHECK_LOG ?= $(BUILD)/checks/grade_check.log
+
+grade_check:
+	@test -n "$(GRADE_RELEASE)" || { echo "grade_check: $(LEVEL) keeps no release's results  FAIL"; exit 1; }
+	@echo "grade_check: $(LEVEL) in $(GRADE_CHECK_BUILD) against release $(GRADE_RELEASE)"
+	$(call release_check_run,$(RELEASE_$(GRADE_RELEASE)_DIGEST),$(call release_$(GRADE_RELEASE)_results,$(GRADE_CHECK_BUILD)),$(GRADE_CHECK_LOG))
