@@ -62,3 +62,24 @@ unst_bpu_1g,setup_slack_ns,0.036288
 unst_bpu_1g,synth_cells,23147
 unst_bpu_1g,timed_endpoints,33603
 unst_bpu_1g,wire_length_um,273564
+unst_bpu_t8,bench_bist_end_ns,2753
+unst_bpu_t8,bench_bist_start_ns,873
+unst_bpu_t8,bench_fetch_rate_pct,100
+unst_bpu_t8,bench_redirect_restart_max,3
+unst_bpu_t8,bench_response_latency_max,4
+unst_bpu_t8,bench_update_rate_pct,100
+unst_bpu_t8,bench_workload_end_ns,4762
+unst_bpu_t8,bench_workload_start_ns,1762
+unst_bpu_t8,cell_area_um2,3513.47
+unst_bpu_t8,core_area_um2,14544.7
+unst_bpu_t8,die_area_um2,15084.8
+unst_bpu_t8,excepted_endpoints,8270
+unst_bpu_t8,exceptions,55
+unst_bpu_t8,hold_slack_ns,0.01409
+unst_bpu_t8,max_delays_ns,31
+unst_bpu_t8,period_ns,1
+unst_bpu_t8,power_mw,35.6306
+unst_bpu_t8,setup_slack_ns,0.039258
+unst_bpu_t8,synth_cells,21026
+unst_bpu_t8,timed_endpoints,30929
+unst_bpu_t8,wire_length_um,241246
