@@ -689,8 +689,8 @@ block as it is.
        ``flow/base/unst_bpu_t8.outline.tsv``), the base digest (``flow/base/unst_bpu_1g.digest``
        and, at its release, ``unst_bpu_t8.digest``), and the chain and spare tables (under
        ``doc/unst_bpu_1g/`` and ``doc/unst_bpu_t8/``).
-     - To be shown by the rebuild of the ten-table grade from this step's last commit, which must
-       equal 2.1's digest
+     - ``make grade_check``, which ``make signoff`` runs on the ten-table grade built from the
+       current tree against 2.1's digest
    * - DR-35
      - CI of 2.1 took 979 s and its mutant check 1,100 s in release runs. Adding the derivative in
        series would take 1,700 to 1,900 s against the 20 minutes of CI, and ``scripts/ci.sh``
@@ -699,4 +699,5 @@ block as it is.
      - CI runs both levels side by side and records its measured time. If both cannot fit,
        mutants and coverage run in CI for the derivative alone, and ``make signoff`` runs them
        for both.
-     - The CI time of 3.0's commits, to be measured
+     - CI of commit 546308c in a fresh clone: both levels side by side with their mutants and
+       coverage, 20 steps passed in 862 s

@@ -20,6 +20,8 @@ and cycles (see `Speed grades`_), and 2.1 drops into 2.0's place in turn (see `C
 Its layout is placed, routed and signed off, and the measured figures of the layout in this
 document are those of 2.1's final layout unless they name another release. They come from the run
 record *Power of release 2.1*, or, where they are unchanged, from *Closing the 1 GHz grade*.
+Release 3.0, in progress, adds the eight-table derivative ``unst_bpu_t8`` beside this grade (see
+`Eight-table derivative`_), and its figures are those of its first pass.
 
 A prediction combines ten tagged tables of geometric history length, a bimodal base table, a
 statistical corrector with two weight tables and a 16-entry loop predictor. History is updated
@@ -709,7 +711,7 @@ register has 4 bits and captures 4'b0101. Test-Logic-Reset selects IDCODE.
        32'h1B5D_0001 in releases 1.0 and 1.1
    * - BIST
      - 4'b1000
-     - ``NUM_MACROS`` + 2 (16)
+     - ``NUM_MACROS`` + 2 (16 at N = 10, 14 at N = 8)
      - Captures {fail[N+3:0], running, done}, with done at bit 0, running at bit 1 and the fail flag
        of macro k at bit 2+k. Update-DR with bit 0 = 1 starts a run, and is ignored while one
        is running or while the previous start is still being acknowledged.
@@ -1416,11 +1418,13 @@ orientation and place, the rows and pins, and the shapes on M1, M8 and M9. The r
 of CONTROL[3] alloc_disable and the 1.2 identity* and *Release 1.2 change record* give how it was
 made. Release 2.0 builds the same function from the RTL with new base layers.
 
-Releases 1.1 and 1.2 stay buildable from the repository's history. ``make release_rebuild`` exports
-the commit of release 1.2 into the build tree, rebuilds 1.1 and 1.2 there, and compares the
-synthesized and final netlists, the DEFs and every GDS layer of both with a digest of those
-results. The digest was made at 1.2's commit and is committed with its generator. ``make signoff``
-runs the rebuild after the sign-off of 2.0.
+Releases 1.1, 1.2, 2.0 and 2.1 stay buildable from the repository's history. ``make
+release_rebuild`` exports the commit of release 1.2 into the build tree and rebuilds 1.1 and 1.2
+there, exports the commits of 2.0 and 2.1 and rebuilds each there, and compares the synthesized
+and final netlists, the DEFs and every GDS layer with a digest of each release's results. Each
+digest was made while the main line was still that release and is committed with its generator.
+``make signoff`` runs the rebuild after the sign-off of both levels, and ``make grade_check``
+holds the ten-table grade built from the current tree to 2.1's digest.
 
 Timing budget
 -------------
@@ -1655,6 +1659,120 @@ following (run record *Power of release 2.1*, section Final figures against 2.0)
    * - Update handshake into the loop table's counts
      - through the squash of a redirect in R0
      - none
+
+Eight-table derivative
+======================
+
+Release 3.0 adds a derivative block with eight tagged tables, ``unst_bpu_t8``, for a floorplan slot
+that needs less area, beside the ten-table 1 GHz grade. It is the same RTL and testbench with
+``NUM_TAGGED`` = 8, which its design description passes to every tool as the define
+``BPU_NUM_TAGGED``. The package's default stays 10, so a build without the define is the ten-table
+grade, and that grade's netlists and layout stay those of release 2.1. The derivative keeps the
+ports and their widths, the pipeline and every cycle at the ports, the register map, the clock
+gating, the clocks, budgets and corners of the ten-table grade. It has its own outline, floorplan,
+base layers and sign-off configuration. It is built and signed off as ``unst_bpu``, because the
+testbench and sign-off's gate-level runs instantiate that module, and its hand-off views will be
+renamed to ``unst_bpu_t8`` by a script when it is released.
+
+What follows from N = 8:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Ten-table grade
+     - Derivative
+   * - Two-port macros, with the checkpoint macro
+     - 13, 14 in all
+     - 11 (``u_tage_t0`` to ``u_tage_t7``, then ``u_bimodal`` = 8, ``u_sc_w0`` = 9, ``u_sc_w1`` =
+       10), 12 in all with ``u_ckpt`` = 11
+   * - History lengths of the tagged tables
+     - 5, 8, 14, 22, 37, 60, 99, 163, 268, 444
+     - 5, 8, 14, 22, 37, 60, 163, 444
+   * - BIST data register
+     - 16 bits
+     - 14 bits
+   * - ID register, IDCODE
+     - 0x4250_0A02, 32'h2B5D_0001
+     - 0x4250_0802, 32'h2B5D_2001
+   * - Synthesized cells at 1000 ps
+     - 23,161
+     - 21,069
+   * - Power goal at the workload
+     - 42.2 mW
+     - 36.2 mW (eleven macros at 2.36 mW, the checkpoint macro at 3.53 mW, and 2.1's 6.7 mW of
+       standard cells)
+
+Outline of the derivative
+-------------------------
+
+The derivative's die is derived as the ten-table one was (`Die size`_), from its own synthesized
+netlist at 1000 ps with every flop counted at the area of its scan twin, at a starting
+utilization of 53%, a core near 1.6:1 on whole sites and rows and the margin of 1.08 um.
+``make outline LEVEL=unst_bpu_t8`` writes the figures, and from then on the outline is a fixed
+input of the floorplan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Area
+   * - 11 two-port macros, 8.36 x 33.6 um each
+     - 3,090 um\ :sup:`2`
+   * - Checkpoint macro, 33.25 x 46.8 um
+     - 1,556 um\ :sup:`2`
+   * - Cells of the synthesized netlist (21,069), scan flops included
+     - 3,070 um\ :sup:`2`
+   * - Total placed
+     - 7,716 um\ :sup:`2`
+   * - Core at 53%
+     - 14,559 um\ :sup:`2`
+
+The core comes to 152.604 by 95.310 um (2,826 sites by 353 rows, 1.60:1) and the die to 154.764 by
+97.470 um (1.59:1), 15,085 um\ :sup:`2` against 16,627 um\ :sup:`2` for the ten-table grade. The
+floorplan check reads a starting utilization of 53.0%.
+
+Floorplan of the derivative
+---------------------------
+
+The floorplan script is the ten-table grade's, and it finds the macros by query. The eleven
+two-port macros stand in one row on the south edge with the bimodal table in the middle, a
+corrector table on each side and the tagged tables outward by history length. With an odd count one
+macro stands alone and faces a channel of its own, half as wide. It goes to the end that keeps the
+bimodal table the west macro of its pair, so the pairs around the middle are the ten-table row's.
+At eight tables that is the west end, and the row from west to east is ``u_tage_t6`` (alone,
+facing east), ``u_tage_t4`` and ``u_tage_t2``, ``u_tage_t0`` and ``u_sc_w0``, ``u_bimodal`` and
+``u_sc_w1``, ``u_tage_t1`` and ``u_tage_t3``, ``u_tage_t5`` and ``u_tage_t7``.
+
+At the ten-table grade's channel widths (7.68 um a pair, 4.17 um alone) the row would leave about
+18 um of the core's width free. Every pair channel holds the same logic, two tables' hash, compare,
+P2 and write registers, BIST multiplexers and comparators, so the free width is shared evenly. Each
+pair channel is 10.53 um wide (up to 0.43 um more where a pin edge is snapped to the track phase)
+and the lone one 5.24 um. Two uneven shares were placed beside it. One in proportion to the cell
+area that the even share had placed in each channel gave ``u_tage_t0`` and ``u_sc_w0`` 12.0 um,
+but the placer filled that channel to the same 44%, and ``u_tage_t1`` then stood nearer the middle
+than ``u_tage_t0``. One that put the free width into the east channels under the checkpoint macro
+moved density from the east to the west channels and raised the lone channel to 47%. The even share
+gave the best slack after placement and keeps the order by history length (run record *First pass
+of the eight-table derivative*, section Floorplan).
+
+The checkpoint macro stands at the east edge, 5.4 um above the row, pins west, as in the ten-table
+grade. The pins keep the ten-table grade's edges and order at new places: 251 on the north edge
+(about 0.60 um apart), 253 on the east and 132 on the west above the row, and ``core_rst_n`` and
+``core_clk`` in the channel nearest the middle of the south edge. The M7 bands are laid out again
+on the new width: 16 bands keep 806 of the 2,418 tracks free end to end. The supply mesh has the
+ten-table grade's layers, widths and pitches. The bump array is centred on the die, with three
+columns (x = 27.4, 77.4 and 127.4 um) and two rows (y = 23.7 and 73.7 um), three bumps a rail and
+15 feed points.
+
+The derivative's own macro clock lead model, written from the clock report of its first tree,
+is 105 ps at the 23 macro clock pins and 158 ps at their gates. Its first full pass signed off
+with every check of the sign-off command: setup +39.3 ps at SS, hold +14.1 ps at FF, 35.6 mW at the
+workload against its goal of 36.2 mW, and a static drop of 2.01% at the workload and 1.94% at BIST
+(run record *First pass of the eight-table derivative*). The final layout holds 25,918 cells, and
+every channel of the row is at most 50% full.
 
 Refinements of the architecture
 ===============================

@@ -48,3 +48,10 @@ candidate_2.1_1deb54a,fill,36.3,0,13.4,0,0,3840.0,sign-off (release run of the f
 test_mode_repeater_a3423e4,fill,36.3,0,13.5,0,0,3840.1,sign-off (whole run without --record on the layout of a3423e4: SIGNOFF PASS; 29 passed; 40.956 mW; hand-off context check passed),release_2.1.rst
 record_4df4362,fill,36.3,0,13.5,0,0,3840.1,sign-off (whole run with --record on 4df4362: SIGNOFF PASS; 28 passed; 40.956 mW),power_2.1.rst
 release_2.1,fill,36.3,0,13.5,0,0,3840.1,sign-off (release run of 2.1 from a clean checkout of e8aa7da: SIGNOFF PASS; 29 passed; record 23 of 23 equal; hand-off checks all passed),release_2.1.rst
+t8_lone_east,detail_place,88.7,0,6.3,,,3289.7,flow (2.1's macro lead),derivative_t8.rst
+t8_even_share,detail_place,96.1,0,4.7,,,3294.1,flow (2.1's macro lead),derivative_t8.rst
+t8_proportional_share,detail_place,87.9,0,4.8,,,3292.7,flow (2.1's macro lead),derivative_t8.rst
+t8_east_share,detail_place,85.9,0,4.7,,,3300.5,flow (2.1's macro lead),derivative_t8.rst
+t8_first_layout,fill,30.0,0,14.0,,,3518.6,flow (2.1's macro lead),derivative_t8.rst
+t8_own_lead,fill,30.0,0,14.3,0,0,3513.5,flow,derivative_t8.rst
+record_t8_c4cc91c,fill,39.3,0,14.1,0,0,3513.5,sign-off (whole run with --record on c4cc91c: SIGNOFF PASS; 28 passed; 35.631 mW),derivative_t8.rst
