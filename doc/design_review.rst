@@ -690,7 +690,7 @@ block as it is.
        and, at its release, ``unst_bpu_t8.digest``), and the chain and spare tables (under
        ``doc/unst_bpu_1g/`` and ``doc/unst_bpu_t8/``).
      - ``make grade_check``, which ``make signoff`` runs on the ten-table grade built from the
-       current tree against 2.1's digest
+       current tree against 2.1's digest: 46 of 46 items equal from a clean clone of 59be293
    * - DR-35
      - CI of 2.1 took 979 s and its mutant check 1,100 s in release runs. Adding the derivative in
        series would take 1,700 to 1,900 s against the 20 minutes of CI, and ``scripts/ci.sh``

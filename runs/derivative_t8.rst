@@ -233,6 +233,16 @@ Bumps moved east and south  1.30        1.33        VSS at ``u_tage_t7``
 The centred array is the worst alignment, as for the ten-table grade (2.08% in 2.1), and the drop
 is largest at the east end of the macro row, in the south-east corner of the die.
 
+Rebuild from a clean clone
+--------------------------
+
+``make signoff`` in a clean clone of 59be293 with an empty build folder rebuilt the derivative
+from its RTL, and its synthesized netlist, final netlist and final DEF were byte-identical to those
+of the run of record (final DEF prefix a8b7100984bd). Its sign-off gave SIGNOFF PASS with 28
+checks passed, the record check among them with every figure equal, and the own checks gave the
+same results, base_check failing for want of the digest. The ten-table grade built beside it
+equalled 2.1's digest in all 46 items.
+
 What was not run
 ----------------
 
