@@ -699,5 +699,5 @@ block as it is.
      - CI runs both levels side by side and records its measured time. If both cannot fit,
        mutants and coverage run in CI for the derivative alone, and ``make signoff`` runs them
        for both.
-     - CI of commit 546308c in a fresh clone: both levels side by side with their mutants and
-       coverage, 20 steps passed in 862 s
+     - CI in a fresh clone: both levels side by side with their mutants and coverage, 20 steps
+       passed in 606 s on commit 037dcc9 (862 s on 546308c)
