@@ -105,6 +105,7 @@ $(BUILD)/defines.txt: FORCE
 -include checks/gating.mk
 -include scripts/num_tagged.mk
 -include tests/identity/identity.mk
+-include tests/faults/faults.mk
 -include flow/eco_plan/dry_run.mk
 -include flow/eco.mk
 -include flow/power.mk
