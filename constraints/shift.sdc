@@ -89,7 +89,11 @@ set_max_delay -ignore_clock_latency $port_period -from [get_ports port_rst_n] -t
 set_false_path -hold -from [get_ports port_rst_n] -to [get_ports rp_ack]
 # trst_n clears the TAP flops directly, and TMS is held high while it is released.
 set_max_delay -ignore_clock_latency $tck_period -from [get_ports trst_n] -to [get_clocks tck]
-# Release against tck is safe while TMS is high, so no removal check applies.
+# No removal check applies to the flops that trst_n releases. With TMS high each loads its own reset
+# value at the next tck edge: the controller in Test-Logic-Reset, the instruction and data registers,
+# the start request, tap_tdo and the second stage of the result flops' reset synchronizer. That
+# synchronizer's first stage may resolve either way and is read only by its second. The result flops
+# are released from the synchronizer, so their recovery and removal are checked inside tck.
 set_false_path -hold -from [get_ports trst_n] -to [get_clocks tck]
 
 # crossings

@@ -2,6 +2,7 @@
  "top": "unst_bpu",
  "files": [
   "rtl/bpu_pkg.sv",
+  "rtl/bpu_async_reset_sync.sv",
   "rtl/bpu_bimodal_channel.sv",
   "rtl/bpu_clock_gate.sv",
   "rtl/bpu_core.sv",

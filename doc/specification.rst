@@ -844,7 +844,7 @@ fail flags are F.
      - F, 0, 1, unchanged
      - F with done 1, unchanged
    * - ``trst_n``
-     - F, 0, 1, cleared and taken again at the first ``tck`` edge
+     - F, 0, 1, cleared and taken again at the third or fourth ``tck`` edge after the release
      - F with done 1, unchanged
    * - Test-Logic-Reset through ``tap_tms``
      - F, 0, 1, unchanged
@@ -859,9 +859,12 @@ A core reset clears the core's fail flags and done, so the register port reads t
 It does not reach the TAP, whose copy of F stays until a new start, so a tester can still see what
 the last run found after the system has reset the core. Done reads 0 there, and a result counts only
 with done = 1. The port reset touches neither the core nor the TAP.
-``trst_n`` clears the TAP's copy, its done bit and its edge detector on done, but the core's done is
-still high, so the first ``tck`` edge after the reset sees done rise again and takes F once more. The register
-therefore reads as before, and it is cleared for good only when done is low, as after a core reset.
+``trst_n`` clears the TAP's copy, its done bit and its edge detector on done at once. These result
+flops are released through a two-flop reset synchronizer on ``tck``, whose output rises at the
+second ``tck`` edge after ``trst_n`` rises, or the third when its first stage resolves late, so all
+of them leave reset together at the next edge. The core's done is still high, so that edge sees done
+rise again and takes F once more. The register therefore reads as before long before an instruction
+load can select it again, and it is cleared for good only when done is low, as after a core reset.
 Test-Logic-Reset reached through ``tap_tms`` only selects IDCODE and leaves the copy as it is.
 
 
@@ -933,7 +936,9 @@ source, so the two are timed together there and the lockup paths are checked.
 Each domain has its own active-low reset pin, asynchronous at the pin: ``core_rst_n``,
 ``port_rst_n`` and ``trst_n``. The scan flops of ASAP7 have no reset pin, so the ``core_clk`` and
 ``port_clk`` domains use synchronous resets from a two-flop synchronizer each, and only the TAP flops
-use ``trst_n`` asynchronously. Because the synchronized reset arrives two cycles late, the handshake
+use ``trst_n`` asynchronously. The TAP's BIST result flops are released through a reset synchronizer
+on ``tck`` (see `BIST results after a reset`_), and the other TAP flops directly, because with
+``tap_tms`` high each of them keeps its reset value at the first edge. Because the synchronized reset arrives two cycles late, the handshake
 outputs of each domain are also gated by the raw pin and fall at once. They are gated by the
 synchronized reset as well, so they stay low until the registers behind them have been cleared,
 even when the pin was low for only two edges.

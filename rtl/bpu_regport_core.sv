@@ -60,6 +60,10 @@ module bpu_regport_core
   assign access = req_sync && !ack && rst_n;
   assign control_write = access && cmd_we && cmd_addr == ADDR_CONTROL;
 
+  // The error clear acts at the edge that ends the access cycle, as the other control bits do, so
+  // an error set at that same edge wins over it.
+  assign error_clear = control_write && cmd_wdata[2];
+
   // read mux
   always_comb begin
     read_value = 32'd0;
@@ -113,9 +117,7 @@ module bpu_regport_core
       sc_enable <= 1'b1;
       loop_enable <= 1'b1;
       alloc_disable <= 1'b0;
-      error_clear <= 1'b0;
     end else begin
-      error_clear <= control_write && cmd_wdata[2];
       if (control_write) begin
         sc_enable <= cmd_wdata[0];
         loop_enable <= cmd_wdata[1];

@@ -137,12 +137,23 @@ module bpu_tap
     .q     (running_sync)
   );
 
+  // The result flops load from done and the fail flags in Test-Logic-Reset too, so a release of
+  // trst_n straight into them could let them leave reset on different tck edges and lose the result.
+  // Their release comes from this synchronizer instead and is timed in tck.
+  logic result_rst_n;
+
+  bpu_async_reset_sync u_result_reset_sync (
+    .clk       (tck),
+    .rst_pin_n (trst_n),
+    .rst_n     (result_rst_n)
+  );
+
   // The fail flags are only taken on the rising edge of the synchronized done, so they have been
   // stable in core_clk for at least two tck cycles. The done bit that the register captures is
   // done_taken, set with them. It drops at a start, while the synchronized done of the last run may
   // still be high, and when the synchronized done falls after a core reset.
-  always_ff @(posedge tck or negedge trst_n) begin
-    if (!trst_n) begin
+  always_ff @(posedge tck or negedge result_rst_n) begin
+    if (!result_rst_n) begin
       done_seen <= 1'b0;
       done_taken <= 1'b0;
       fail_result <= '0;

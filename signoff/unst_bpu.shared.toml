@@ -126,7 +126,7 @@ reason = "asynchronous reset pins, each released into its domain through a two-f
 [[crossing]]
 scheme = "other"
 from = ["trst_n"]
-reason = "trst_n clears the TAP flops asynchronously as IEEE 1149.1 asks, and TMS is held high while it is released, so the controller stays in Test-Logic-Reset"
+reason = "trst_n clears the TAP flops asynchronously as IEEE 1149.1 asks, and TMS is held high while it is released, so the controller, the instruction and data registers, the start request and tap_tdo load their reset values at the first tck edge. The BIST result flops are released through a two-flop reset synchronizer on tck, whose first stage is read only by its second"
 
 # Register port
 [[crossing]]
