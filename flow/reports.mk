@@ -229,3 +229,41 @@ gate_enables_failure:
 	fi
 
 layout_check_failures: gate_enables_failure
+
+# Recovery and removal at the reset pins of the TAP's BIST result flops, on a sign-off run's
+# extracted wires and built tree, in every mode: recovery at SS and removal at FF. Each pin must be
+# timed from the output stage of the result flops' reset synchronizer. TAP_RELEASE_SIGNOFF names the run.
+TAP_RELEASE_SIGNOFF ?= $(SIGNOFF_OUT)
+TAP_RELEASE_OUT ?= $(REPORTS_DIR)/tap_reset_release
+TAP_RELEASE_VIEWS := func:SS:recovery capture:SS:recovery shift:SS:recovery \
+	func:FF:removal capture:FF:removal shift:FF:removal
+
+.PHONY: tap_reset_release tap_reset_release_failure
+tap_reset_release:
+	@test -f $(TAP_RELEASE_SIGNOFF)/layout/final.odb \
+		|| { echo "tap_reset_release: no sign-off layout in $(TAP_RELEASE_SIGNOFF)  FAIL"; exit 1; }
+	@mkdir -p $(TAP_RELEASE_OUT)/constraints && cp constraints/*.sdc $(TAP_RELEASE_OUT)/constraints/
+	@for view in $(TAP_RELEASE_VIEWS); do \
+		mode=$${view%%:*}; rest=$${view#*:}; corner=$${rest%%:*}; check=$${rest#*:}; \
+		( cd $(TAP_RELEASE_OUT) && SIGNOFF_DIR=$(abspath $(TAP_RELEASE_SIGNOFF)) MODE=$$mode CORNER=$$corner \
+			RELEASE_CHECK=$$check VIEWS_DIR=$(abspath $(BUILD)/views) $(TAP_RELEASE_ENV) \
+			$(REPORT_TIMER) $(CURDIR)/flow/scripts/tap_reset_release.tcl > $$mode.$$corner.$$check.log 2>&1 ); \
+		status=$$?; grep "^tap_reset_release" $(TAP_RELEASE_OUT)/$$mode.$$corner.$$check.log; \
+		[ $$status -eq 0 ] && tail -n 1 $(TAP_RELEASE_OUT)/$$mode.$$corner.$$check.log \
+			| grep -q "^tap_reset_release: PASS" || exit 1; \
+	done
+
+# The report with the removal check into the result flops cut, as the reset exception once did
+tap_reset_release_failure:
+	@mkdir -p $(TAP_RELEASE_OUT)
+	@if $(MAKE) --no-print-directory tap_reset_release TAP_RELEASE_OUT=$(TAP_RELEASE_OUT)/failure \
+		TAP_RELEASE_VIEWS=func:FF:removal TAP_RELEASE_ENV=RELEASE_CUT=1 > $(TAP_RELEASE_OUT)/failure.log 2>&1; then \
+		echo "check_failures: the result flops' removal check cut: the report passed  FAIL"; exit 1; \
+	elif grep -q "^tap_reset_release: FAIL, .* has no timed removal path" $(TAP_RELEASE_OUT)/failure.log; then \
+		echo "check_failures: the result flops' removal check cut: $$(grep -m 1 '^tap_reset_release: FAIL' $(TAP_RELEASE_OUT)/failure.log)  PASS"; \
+	else \
+		tail -n 5 $(TAP_RELEASE_OUT)/failure.log; \
+		echo "check_failures: the result flops' removal check cut: failed without the expected line  FAIL"; exit 1; \
+	fi
+
+layout_check_failures: tap_reset_release_failure
