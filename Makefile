@@ -170,7 +170,7 @@ signoff:
 signoff_level: views synth layout bumps
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) -k checks checks_final floorplan_check clock_report macro_lead_check leakage_check \
-		tie_check spare_check base_check $(if $(GRADE_RELEASE),grade_check) \
+		tie_check spare_check base_check record_check \
 		TIE_CHECK_STAGE=fill SPARE_CHECK_STAGE=fill || status=1; \
 	exit $$status
 

@@ -214,14 +214,26 @@ release_history_failure:
 
 CLEAN_DIRS += $(RELEASE_DIR)
 
-# The level built from this tree against the release whose results it must keep: the ten-table
-# grade's synthesized and final netlists, final DEF and every GDS layer must stay 2.1's. A level
-# with no such release has nothing to compare, and the check says so and fails.
-.PHONY: grade_check
-GRADE_CHECK_BUILD ?= $(BUILD)
-GRADE_CHECK_LOG ?= $(BUILD)/checks/grade_check.log
+# The level built from this tree against the digest of its own run of record: the synthesized and
+# final netlists, the final DEF and every GDS layer. make record_digest writes the digest from the
+# build of that run, and nothing else writes it.
+.PHONY: record_digest record_check record_changed_failure
+RECORD_DIGEST := flow/base/$(LEVEL).record.digest
+RECORD_CHECK_BUILD ?= $(BUILD)
+RECORD_CHECK_LOG ?= $(BUILD)/checks/record_check.log
+RECORD_FAILURES_DIR := $(BUILD)/checks/record_failures
 
-grade_check:
-	@test -n "$(GRADE_RELEASE)" || { echo "grade_check: $(LEVEL) keeps no release's results  FAIL"; exit 1; }
-	@echo "grade_check: $(LEVEL) in $(GRADE_CHECK_BUILD) against release $(GRADE_RELEASE)"
-	$(call release_check_run,$(RELEASE_$(GRADE_RELEASE)_DIGEST),$(call release_$(GRADE_RELEASE)_results,$(GRADE_CHECK_BUILD)),$(GRADE_CHECK_LOG))
+record_results = $(LEVEL):synth_netlist=$(1)/syn/unst_bpu.v $(LEVEL):final_netlist=$(1)/pnr/final.v \
+	$(LEVEL):final_def=$(1)/pnr/final.def $(LEVEL):gds=$(1)/pnr/final.gds
+
+record_digest:
+	@$(RELEASE_PYTHON) write --target "record_digest LEVEL=$(LEVEL)" $(RECORD_DIGEST) $(call record_results,$(BUILD))
+
+record_check:
+	@echo "record_check: $(LEVEL) in $(RECORD_CHECK_BUILD) against $(RECORD_DIGEST)"
+	$(call release_check_run,$(RECORD_DIGEST),$(call record_results,$(RECORD_CHECK_BUILD)),$(RECORD_CHECK_LOG))
+
+# bad input: the level's DEF with one cell moved a site
+record_changed_failure:
+	$(call release_changed_run,$(LEVEL),record_check,RECORD,$(BUILD),$(RECORD_FAILURES_DIR),pnr/final.def,\
+		syn/unst_bpu.v pnr/final.v pnr/final.gds)

@@ -31,6 +31,3 @@ PICTURE_DIR := doc/img
 # Routing demand window over the history's drop_q selection, where global routing once overflowed:
 # x1 y1 x2 y2 in um
 CONGESTION_WINDOW := 80 78 96 88
-
-# Release whose netlists, DEF and GDS this level's build must equal (make grade_check)
-GRADE_RELEASE := 2.1

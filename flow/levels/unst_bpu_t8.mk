@@ -33,6 +33,3 @@ PICTURE_DIR := doc/img/unst_bpu_t8
 # Routing demand window: none until a routing problem of this layout names one, so the map gives
 # the whole die and its hottest bins
 CONGESTION_WINDOW :=
-
-# No release's results to keep yet
-GRADE_RELEASE :=
