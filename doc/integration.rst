@@ -32,8 +32,9 @@ domain, each asynchronous at the pin, and the resets may be asserted and release
 given in *Unst-BPU interface*, section Resets, because both domains reset through synchronizers. The
 handshake outputs are forced low by the reset pins themselves, and then by the synchronized resets
 until the registers behind them are cleared, so they are safe while the clocks are still stopped at
-power-up. After ``core_rst_n`` rises, the block clears its tables for about
-130 ``core_clk`` cycles (0.13 us) before fetch and update become ready.
+power-up. After ``core_rst_n`` rises, the block clears its tables, and fetch and update
+become ready at the 131st or 132nd rising edge of ``core_clk`` (0.13 us at 1,000 ps), as given in
+*Unst-BPU interface*, section Resets.
 
 The static IR limit of the block covers its own grid from the bumps down. Drop in the package and
 the chip's bump connections comes on top of it.
@@ -170,7 +171,10 @@ The retire side must do the following.
 * Expect ``upd_ready`` low in R1 and R2.
 
 The same applies after a BIST run or a core reset, which drop all blocks in flight. An update for
-such a block finds an empty ring and only sets the protocol error bit. An update accepted as a BIST
+such a block trains like any update and is judged by the ring rules (*Unst-BPU specification*,
+section Checkpoint ring). On the empty ring it releases no tag and sets the protocol error bit.
+Once fetch has restarted the ring is not empty, so it releases the oldest live tag and sets the
+bit unless its tag happens to be that one. An update accepted as a BIST
 run starts is dropped without setting it (*Unst-BPU interface*, section Where requests meet).
 
 
@@ -180,8 +184,9 @@ Register port
 The register port is a four-phase request and acknowledge on ``port_clk``, given in full in
 *Unst-BPU interface*, section Register port handshake. A requester on ``port_clk`` can drive it
 directly. An access takes about five ``port_clk`` cycles to be acknowledged, because the request and
-acknowledge each cross two synchronizers. The CONTROL bits should be set once after reset, with fetch
-and retire idle.
+acknowledge each cross two synchronizers. Bits 0, 1 and 3 of CONTROL should be set once after
+reset, with fetch and retire idle. A write that only clears the error bit (bit 2 set, the others
+kept) may be made at any time.
 
 CONTROL[3] (``alloc_disable``) came with release 1.2 and is kept in 2.0. While it is 1 the tagged
 tables allocate no entries and their useful bits do not age (*Unst-BPU specification*, section

@@ -367,6 +367,9 @@ rising edge of ``core_clk`` after the TAP raises the start request, which it doe
      - Both land, because they write different fields.
    * - A loop entry with a P3 speculative write and a U1 allocation at one edge
      - The allocation wins.
+   * - One slot's retired update in U1 on the entry that the other slot's allocation replaces in the
+       same U1
+     - The allocation wins.
    * - A loop entry replaced by a U1 allocation between a block's P1 search and its P3 read
      - The block reads and writes the new entry at its registered index.
    * - The error recovery of a redirect and the same update's U1 loop write at the end of R1
@@ -381,7 +384,8 @@ rising edge of ``core_clk`` after the TAP raises the start request, which it doe
      - The oldest live tag is released all the same, the protocol error bit is set, and the update
        trains normally.
    * - A plain update when no tag is live
-     - No tag is released, the error bit is set, and the update trains normally.
+     - No tag is released, the error bit is set, and the update trains normally. A block accepted
+       in the same cycle does not count as live and keeps its tag.
    * - A redirect whose tag is not live (a dead tag)
      - The error bit is set, the ring, history and loop table return to their reset state at the end
        of R1, and the update trains normally. Ready is low in R1 and R2 as for any redirect.
@@ -393,8 +397,8 @@ rising edge of ``core_clk`` after the TAP raises the start request, which it doe
    * - A BIST start while blocks are in flight
      - Blocks in flight are dropped. The response in the first held cycle is still given and none
        after it, and both ready outputs are low from the next cycle for the run and the init sweep
-       after it. The ring is then empty, so an update of a block from before the run counts as a
-       plain update on an empty ring or a redirect with a dead tag.
+       after it. The ring is then empty, and an update of a block from before the run is judged by the
+       ring rules against the tags of the blocks accepted since, as the rows above give.
    * - An update accepted in the cycle before the first held cycle, or in the first held cycle
      - It is counted in UPDATES (and REDIRECTS) and then dropped whole. It releases no tag, writes no
        table and leaves the protocol error bit as it is, whatever its tag, and a redirect starts no
@@ -404,8 +408,9 @@ rising edge of ``core_clk`` after the TAP raises the start request, which it doe
        nothing, because the run rewrites every word.
    * - A request accepted in the first held cycle
      - It takes no tag and is not answered.
-   * - A register write to CONTROL while fetch or update is active
-     - Not allowed. The first block to see the new value is not defined.
+   * - A register write to CONTROL that changes bit 0, 1 or 3 while fetch or update is active
+     - Not allowed. The first block to see the new value is not defined. A write that sets bit 2
+       and keeps bits 0, 1 and 3 as they are may be made at any time.
    * - An error and an error clear in the same cycle
      - The error bit stays set.
 
@@ -438,8 +443,9 @@ transfer while the logic behind it is in reset.
    * - ``core_rst_n``
      - ``fetch_req_ready``, ``fetch_rsp_valid`` and ``upd_ready`` fall with the pin. After the pin
        rises they stay low for the 2 cycles of the synchronizer and the 128 cycles of the init sweep,
-       at least 130 ``core_clk`` cycles, and then ``fetch_req_ready`` and ``upd_ready`` rise in the
-       same cycle. A request or update offered in that first ready cycle is accepted, and the first
+       and ``fetch_req_ready`` and ``upd_ready`` rise together at the 131st rising edge of
+       ``core_clk`` after the pin rises, or at the 132nd when the synchronizer's first stage
+       resolves late. A request or update offered in that first ready cycle is accepted, and the first
        response follows four cycles after the first request. Register accesses resume after the 2
        synchronizer cycles, without waiting for the sweep.
    * - ``port_rst_n``

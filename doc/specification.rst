@@ -309,7 +309,9 @@ is made in U1.
 
 * A plain update (``upd_redirect`` = 0) with a count above zero releases the head (head increments,
   count decrements) and sets the sticky protocol error bit if ``upd_ckpt`` was not the old head. With
-  a count of zero it releases nothing and sets the error bit.
+  a count of zero it releases nothing and sets the error bit. The count is the one before this
+  cycle's acceptance, so on an empty ring a block accepted in the same cycle does not count, and
+  it keeps its tag.
 * A redirect is valid when the count is above zero and ``upd_ckpt`` is the head, both as they are in
   R1, after R0's acceptance has been counted. Any other redirect sets the error bit and starts the
   error recovery.
@@ -682,7 +684,8 @@ The run empties the ring and rewrites every word of every macro, so such an upda
 to release or train, and a tag judged against a ring that is being emptied would say nothing about
 the retire side. The UPDATES and REDIRECTS counters still count every accepted update, dropped or
 not. The error bit after the run shows only errors found before the hold. An update for a block
-from before the run that arrives after it is judged against the empty ring as usual.
+from before the run that arrives after it is judged by the ring rules as usual, against the tags of
+the blocks accepted since the run.
 
 A request accepted in the first held cycle takes no tag and is never answered. The block in P1 in
 that cycle loses its checkpoint write, which no redirect can ask for after the run.
@@ -757,7 +760,8 @@ is N itself (see `Register map`_). At N = 10 both are the values of release 2.1.
 The start crosses into ``core_clk`` as a request level through a two-flop synchronizer, and the
 controller starts on its rising edge. The synchronized request is echoed back to ``tck`` through
 another two-flop synchronizer, and the request falls when the echo arrives. A TAP reset only lowers
-the request, so it never starts a run. A start given while the core is in reset is acknowledged and
+the request, so it never starts a run. A ``trst_n`` that falls within one ``core_clk`` cycle of the
+``tck`` edge that leaves Update-DR may or may not cancel the run, and a later one leaves it running. A start given while the core is in reset is acknowledged and
 dropped (`Starts around a core reset`_). Done crosses back through a two-flop synchronizer. The fail
 flags are taken into the ``tck`` domain when the synchronized done rises, and the register's done
 bit is set on that same edge, so a read with done = 1 always carries the finished run's flags. A
