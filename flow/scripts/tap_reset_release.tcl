@@ -14,7 +14,7 @@ set release_stage {u_tap.u_result_reset_sync.rst_n*}
 # result flops and their reset pins
 set pins {}
 foreach pattern {u_tap.done_seen* u_tap.done_taken* u_tap.fail_result*} {
-  set flops [get_cells -quiet $pattern]
+  set flops [get_cells -quiet -filter "ref_name =~ *DFF*" $pattern]
   if {![llength $flops]} {
     puts "tap_reset_release: FAIL, no flop matches $pattern"
     exit 1
