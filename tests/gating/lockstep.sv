@@ -71,6 +71,8 @@ module gating_lockstep (
   localparam int LOOP_SPECULATIVE = 1;
   localparam int RUNNING_COPY = 2;
   localparam int LOOP_RESPONSE = 3;
+  localparam int ERROR_BIT = 4;
+  localparam int TAP_RESULT = 5;
 
   localparam int REPORT_LIMIT = 20;
 
@@ -83,6 +85,8 @@ module gating_lockstep (
   longint unsigned mismatches = 0;
   longint unsigned skipped_cycles = 0;
   longint unsigned skipped_responses = 0;
+  longint unsigned skipped_error_bit = 0;
+  longint unsigned skipped_tap_result = 0;
   longint unsigned writes_compared = 0;
   longint unsigned write_mismatches = 0;
   int              reported = 0;
@@ -98,12 +102,28 @@ module gating_lockstep (
   // The response registers of the cycle after those, while release 2.0 gives no valid response
   assign skip_loop_response = after_skip && u_r20.u_core.u_predict.rsp_valid === 1'b0;
 
+  // The cycle after an error clear's access, in which release 2.0 has yet to apply the clear
+  bit skip_error_bit;
+  assign skip_error_bit = u_r20.u_regport_core.error_clear === 1'b1;
+
+  // Whether the result flops here were out of reset at the last tck edge. Until then release 2.0's
+  // may already hold the result that these take again once their reset synchronizer releases them.
+  bit tap_result_loaded = 1'b0;
+  always @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      tap_result_loaded <= 1'b0;
+    end else begin
+      tap_result_loaded <= u_tap.result_rst_n === 1'b1;
+    end
+  end
+
   `include "lockstep_registers.svh"
 
   // Bits that are not flops are masked to zero, and an x in release 2.0 must be an x in the other.
   function automatic void compare(string name, int width, int kind, logic [COMPARE_BITS-1:0] reference,
                                   logic [COMPARE_BITS-1:0] current, logic [COMPARE_BITS-1:0] mask);
-    if ((kind == LOOP_SPECULATIVE && skip_loop_speculative) || (kind == LOOP_RESPONSE && skip_loop_response)) begin
+    if ((kind == LOOP_SPECULATIVE && skip_loop_speculative) || (kind == LOOP_RESPONSE && skip_loop_response)
+        || (kind == ERROR_BIT && skip_error_bit) || (kind == TAP_RESULT && !tap_result_loaded)) begin
       return;
     end
     compares++;
@@ -127,6 +147,8 @@ module gating_lockstep (
     cycles++;
     if (skip_loop_speculative) skipped_cycles++;
     if (skip_loop_response) skipped_responses++;
+    if (skip_error_bit) skipped_error_bit++;
+    if (!tap_result_loaded) skipped_tap_result++;
     compare_registers();
     after_skip = skip_loop_speculative;
   end
@@ -192,9 +214,9 @@ module gating_lockstep (
   end
 
   final begin
-    $display("LOCKSTEP SUMMARY %0d registers with %0d flops of release 2.0 and %0d running copies compared in %0d cycles, %0d mismatches; %0d macro writes compared, %0d mismatches; loop_spec skipped in %0d cycles, the squashed response in %0d",
+    $display("LOCKSTEP SUMMARY %0d registers with %0d flops of release 2.0 and %0d running copies compared in %0d cycles, %0d mismatches; %0d macro writes compared, %0d mismatches; loop_spec skipped in %0d cycles, the squashed response in %0d, the error bit in %0d, the TAP result in %0d",
              REGISTERS, FLOPS, RUNNING_COPIES, cycles, mismatches, writes_compared, write_mismatches, skipped_cycles,
-             skipped_responses);
+             skipped_responses, skipped_error_bit, skipped_tap_result);
   end
 
 endmodule

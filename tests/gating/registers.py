@@ -136,6 +136,13 @@ LOOP_SPECULATIVE = {"u_core.u_loop.loop_spec"}
 # (bit 68 * slot + 67). A hex mask limits the exception to those bits, None takes the whole register.
 LOOP_RESPONSE = {"u_core.u_predict.rsp_taken": None, "u_core.u_predict.rsp_meta_used": (1 << 67) | (1 << 135)}
 RUNNING_SOURCE = "u_mbist.running"
+
+# The current RTL takes an error clear in its access cycle, so release 2.0's registered clear has no
+# counterpart and its error bit falls one cycle later. The TAP's result flops leave trst_n through a
+# reset synchronizer, two tck edges after release 2.0's.
+ERROR_CLEAR = "u_regport_core.error_clear"
+ERROR_BIT = {"u_core.u_ring.protocol_error"}
+TAP_RESULT = {"u_tap.done_seen", "u_tap.done_taken", "u_tap.fail_result"}
 RUNNING_MODULES = {"bpu_ram_2p", "bpu_ram_1p"}
 
 
@@ -159,6 +166,10 @@ def lockstep_code(args):
     running = []
 
     for register, (width, flops, mask, module) in sorted(reference.items()):
+        if register == ERROR_CLEAR and register not in current:
+            print(f"{name}: {register} ({flops} flops, {module}) of release 2.0 is taken from the access cycle in the "
+                  f"current RTL, not compared")
+            continue
         if register not in current:
             failures.append(f"{name}: {register} ({flops} flops, {module}) of release 2.0 is missing in the current RTL  FAIL")
             continue
@@ -172,6 +183,10 @@ def lockstep_code(args):
             continue
         if register in LOOP_SPECULATIVE:
             compared.append((register, width, "LOOP_SPECULATIVE", mask))
+        elif register in ERROR_BIT:
+            compared.append((register, width, "ERROR_BIT", mask))
+        elif register in TAP_RESULT:
+            compared.append((register, width, "TAP_RESULT", mask))
         elif register in LOOP_RESPONSE:
             response = mask if LOOP_RESPONSE[register] is None else mask & LOOP_RESPONSE[register]
             compared.append((register, width, "LOOP_RESPONSE", response))
