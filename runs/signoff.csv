@@ -49,19 +49,19 @@ unst_bpu_1g,bench_response_latency_max,4
 unst_bpu_1g,bench_update_rate_pct,100
 unst_bpu_1g,bench_workload_end_ns,4762
 unst_bpu_1g,bench_workload_start_ns,1762
-unst_bpu_1g,cell_area_um2,3840.11
+unst_bpu_1g,cell_area_um2,3842.03
 unst_bpu_1g,core_area_um2,16059.9
 unst_bpu_1g,die_area_um2,16627.2
-unst_bpu_1g,excepted_endpoints,8506
+unst_bpu_1g,excepted_endpoints,8418
 unst_bpu_1g,exceptions,55
-unst_bpu_1g,hold_slack_ns,0.013472
+unst_bpu_1g,hold_slack_ns,0.013745
 unst_bpu_1g,max_delays_ns,31
 unst_bpu_1g,period_ns,1
-unst_bpu_1g,power_mw,40.9557
-unst_bpu_1g,setup_slack_ns,0.036288
-unst_bpu_1g,synth_cells,23147
-unst_bpu_1g,timed_endpoints,33603
-unst_bpu_1g,wire_length_um,273564
+unst_bpu_1g,power_mw,40.9151
+unst_bpu_1g,setup_slack_ns,0.029423
+unst_bpu_1g,synth_cells,23226
+unst_bpu_1g,timed_endpoints,33605
+unst_bpu_1g,wire_length_um,278764
 unst_bpu_t8,bench_bist_end_ns,2753
 unst_bpu_t8,bench_bist_start_ns,873
 unst_bpu_t8,bench_fetch_rate_pct,100
@@ -70,16 +70,16 @@ unst_bpu_t8,bench_response_latency_max,4
 unst_bpu_t8,bench_update_rate_pct,100
 unst_bpu_t8,bench_workload_end_ns,4762
 unst_bpu_t8,bench_workload_start_ns,1762
-unst_bpu_t8,cell_area_um2,3513.47
+unst_bpu_t8,cell_area_um2,3502.74
 unst_bpu_t8,core_area_um2,14544.7
 unst_bpu_t8,die_area_um2,15084.8
-unst_bpu_t8,excepted_endpoints,8270
+unst_bpu_t8,excepted_endpoints,8194
 unst_bpu_t8,exceptions,55
-unst_bpu_t8,hold_slack_ns,0.01409
+unst_bpu_t8,hold_slack_ns,0.013925
 unst_bpu_t8,max_delays_ns,31
 unst_bpu_t8,period_ns,1
-unst_bpu_t8,power_mw,35.6306
-unst_bpu_t8,setup_slack_ns,0.039258
-unst_bpu_t8,synth_cells,21026
-unst_bpu_t8,timed_endpoints,30929
-unst_bpu_t8,wire_length_um,241246
+unst_bpu_t8,power_mw,35.5936
+unst_bpu_t8,setup_slack_ns,0.034395
+unst_bpu_t8,synth_cells,21065
+unst_bpu_t8,timed_endpoints,30931
+unst_bpu_t8,wire_length_um,244944
