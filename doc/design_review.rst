@@ -687,10 +687,11 @@ block as it is.
        (``signoff/unst_bpu_1g.bumps.toml`` and ``signoff/unst_bpu_t8.bumps.toml``), the outline
        and pin reference (``flow/base/outline_1.1.tsv`` and
        ``flow/base/unst_bpu_t8.outline.tsv``), the base digest (``flow/base/unst_bpu_1g.digest``
-       and, at its release, ``unst_bpu_t8.digest``), and the chain and spare tables (under
+       and ``flow/base/unst_bpu_t8.digest``), and the chain and spare tables (under
        ``doc/unst_bpu_1g/`` and ``doc/unst_bpu_t8/``).
-     - ``make grade_check``, which ``make signoff`` runs on the ten-table grade built from the
-       current tree against 2.1's digest: 46 of 46 items equal from a clean clone of 59be293
+     - ``make grade_check`` held the ten-table grade built from the tree to 2.1's digest (46 of 46
+       items equal from a clean clone of 59be293) until the layouts of both levels changed with the
+       mends of 3.0. ``make record_check`` now holds each level to its own run of record.
    * - DR-35
      - CI of 2.1 took 979 s and its mutant check 1,100 s in release runs. Adding the derivative in
        series would take 1,700 to 1,900 s against the 20 minutes of CI, and ``scripts/ci.sh``

@@ -1432,8 +1432,9 @@ release_rebuild`` exports the commit of release 1.2 into the build tree and rebu
 there, exports the commits of 2.0 and 2.1 and rebuilds each there, and compares the synthesized
 and final netlists, the DEFs and every GDS layer with a digest of each release's results. Each
 digest was made while the main line was still that release and is committed with its generator.
-``make signoff`` runs the rebuild after the sign-off of both levels, and ``make grade_check``
-holds the ten-table grade built from the current tree to 2.1's digest.
+``make signoff`` runs the rebuild after the sign-off of both levels, and ``make record_check``
+holds each level built from the current tree to the digest of its own run of record
+(``flow/base/unst_bpu_1g.record.digest`` and ``flow/base/unst_bpu_t8.record.digest``).
 
 Timing budget
 -------------
