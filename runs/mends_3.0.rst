@@ -188,8 +188,22 @@ digest by ``make release_rebuild``.
 Not run
 -------
 
-The speed report by path group, the clock gate enable report, the scan enable report, the
-congestion maps and the VT report by unit were not run again on these layouts. The dry runs of the
+The clock gate enables (``make gate_enables``) and the scan enable (``make scan_enable_report``)
+were timed again on both runs of record, and every check of them passed:
+
+=====================================  =====================  =====================
+Report                                 ``unst_bpu_1g``        ``unst_bpu_t8``
+=====================================  =====================  =====================
+Register gate enables, setup at SS     61 gates, +45.4 ps     59 gates, +48.7 ps
+Register gate enables, hold at FF      +93.4 ps               +120.5 ps
+Macro gate enables, setup / hold       27 gates, +140.4 /     23 gates, +104.1 /
+                                       +125.2 ps              +113.9 ps
+scan_en setup / hold at SS             +5,308.9 / +81.0 ps    +5,200.0 / +73.3 ps
+scan_en setup / hold at FF             +5,616.9 / +36.4 ps    +5,559.5 / +34.9 ps
+=====================================  =====================  =====================
+
+The speed report by path group, the congestion maps and the VT report by unit were not run again
+on these layouts. The dry runs of the
 example metal changes (``flow/eco_plan/example_2.0.eco`` and ``example_2.1.eco``) belong to the
 base layers of 2.0 (commit 8fd70f1) and 2.1 (commit e8aa7da) and were not run on the new ones.
 
