@@ -185,6 +185,22 @@ both levels were written from the same builds, so the derivative's base-layer ch
 its pending row is gone. Release 2.1 stays rebuildable from its commit and is held to its own
 digest by ``make release_rebuild``.
 
+Repeat from a clean clone
+-------------------------
+
+``make signoff`` from a clean clone of commit 182298d with an empty build folder gave SIGNOFF PASS
+for both levels (28 passed each, every recorded figure equal), and every own check passed. Both
+layouts were byte-identical to their runs of record::
+
+    record_check: unst_bpu_1g in build against flow/base/unst_bpu_1g.record.digest
+    release_digest: PASS, 46 items equal to flow/base/unst_bpu_1g.record.digest
+    record_check: unst_bpu_t8 in build/unst_bpu_t8 against flow/base/unst_bpu_t8.record.digest
+    release_digest: PASS, 46 items equal to flow/base/unst_bpu_t8.record.digest
+
+The rebuilds of 1.1 and 1.2, 2.0 and 2.1 from their commits gave 92, 46 and 46 items equal to
+their digests, and the make exited with 0 after 94 minutes. CI in a fresh clone of 137a1f7 with an
+empty ``HOME`` gave 20 passed and 0 failed in 1,007 s, with those rebuilds running beside it.
+
 Not run
 -------
 

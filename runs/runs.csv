@@ -58,3 +58,4 @@ record_t8_c4cc91c,fill,39.3,0,14.1,0,0,3513.5,sign-off (whole run with --record 
 clean_clone_59be293,fill,39.3,0,14.1,0,0,3513.5,sign-off (make signoff from a clean clone of 59be293: SIGNOFF PASS for unst_bpu_t8 and unst_bpu_1g; 28 passed each; t8 final DEF equal to the run of record; 1g equal to 2.1's digest),derivative_t8.rst
 mends_1g_2a3da93,fill,29.4,0,13.7,0,0,3842.0,sign-off (whole run with --record started on 2a3da93: SIGNOFF PASS; 28 passed; 40.915 mW),mends_3.0.rst
 mends_t8_18e7c0d,fill,34.4,0,13.9,0,0,3502.7,sign-off (whole run with --record on 18e7c0d: SIGNOFF PASS; 28 passed; 35.594 mW),mends_3.0.rst
+clean_clone_182298d,fill,34.4,0,13.9,0,0,3502.7,sign-off (make signoff from a clean clone of 182298d: SIGNOFF PASS for unst_bpu_1g and unst_bpu_t8; 28 passed each; both layouts equal to their runs of record; rebuilds of 1.1 to 2.1 equal),mends_3.0.rst
